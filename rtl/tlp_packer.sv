@@ -1,0 +1,565 @@
+// ----------------------------------------------------------------
+// tlp_packer.sv: flit-mode TLP assembly and lane split
+// ----------------------------------------------------------------
+module tlp_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Grant from issue_arbiter
+  input  logic         grant_valid,
+  input  logic [1:0]   grant_kind,
+  input  logic [127:0] grant_header,
+  input  logic [2:0]   grant_header_dw,
+  input  logic [6:0]   grant_payload_dw,
+  input  logic [2:0]   grant_buffer_beat,
+  output logic         packer_ready,
+
+  // Posted head descriptor
+  input  logic [6:0]   ph_length,
+  input  logic [63:2]  ph_addr,
+  input  logic [3:0]   ph_first_be,
+  input  logic [3:0]   ph_last_be,
+  input  logic [15:0]  ph_requester_id,
+  input  logic [2:0]   ph_tc,
+  input  logic         ph_ro,
+  input  logic         ph_ido,
+  input  logic [3:0]   ph_start_dw,
+  input  logic [2:0]   ph_first_beat,
+  input  logic [2:0]   ph_release_beats,
+  output logic         ph_pop,
+
+  // Posted payload in the flop head
+  output logic [2:0]   pq_read_index_a,
+  input  logic [511:0] pq_read_data_a,
+  output logic [2:0]   pq_read_index_b,
+  input  logic [511:0] pq_read_data_b,
+  output logic [3:0]   pq_release_beats,
+
+  // Completion data buffer in cpl_slots
+  output logic [2:0]   cpl_buffer_read_index,
+  input  logic [511:0] cpl_buffer_read_data,
+  output logic         cpl_buffer_release,
+  output logic [2:0]   cpl_buffer_release_beats,
+
+  // Beats to both tx_lane instances
+  output logic [255:0] lane0_data,
+  output logic [255:0] lane1_data,
+  output logic [7:0]   lane_ctrl
+);
+
+  localparam logic [1:0] KindPosted     = 2'd0;
+  localparam logic [1:0] KindCompletion = 2'd2;
+  localparam int         QueueDepth     = 3;
+
+  // A TLP as the scheduler sees it. Header and payload sit on one DW line:
+  // payload DW i at line position first_dw + i, header DW h at
+  // first_dw - header_dw + h. Line beat k (16 DW) is payload beat k of the
+  // source, and line beat -1 holds only header DWs.
+  typedef struct packed {
+    logic         posted;
+    logic         completion;
+    logic [6:0]   total_dw;
+    logic [3:0]   first_dw;
+    logic [4:0]   line_start;
+    logic [2:0]   payload_beats;
+    logic [2:0]   source_beat;
+    logic [2:0]   release_beats;
+    logic [127:0] fields;
+  } tlp_t;
+
+  // ----------------------------------------------------------------
+  // Grant decode and posted header build
+  // ----------------------------------------------------------------
+
+  tlp_t         incoming;
+  logic         posted_grant;
+  logic         posted_ohc;
+  logic [127:0] posted_fields;
+  logic [2:0]   incoming_header_dw;
+  logic [6:0]   incoming_payload_dw;
+  logic [3:0]   incoming_first_dw;
+  logic [2:0]   incoming_last_beat;
+
+  assign posted_grant = grant_kind == KindPosted;
+  assign ph_pop       = grant_valid & posted_grant;
+
+  // OHC-A1 unless both byte enables are full (a 1-DW write has last BE 0)
+  assign posted_ohc = ~((ph_first_be == 4'hF)
+                     & ((ph_last_be == 4'hF) | ((ph_length == 7'd1) & (ph_last_be == 4'h0))));
+
+  // A posted TLP waits with its raw descriptor fields, built into a header
+  // only when it starts
+  assign posted_fields = {29'd0, posted_ohc, ph_last_be, ph_first_be, ph_length, ph_ido, ph_ro, ph_tc,
+                          ph_requester_id, ph_addr};
+
+  assign incoming_header_dw   = posted_grant ? (posted_ohc ? 3'd5 : 3'd4) : grant_header_dw;
+  assign incoming_payload_dw  = posted_grant ? ph_length : grant_payload_dw;
+  assign incoming_first_dw    = posted_grant             ? ph_start_dw
+                              : (grant_payload_dw == 0)  ? {1'b0, grant_header_dw}
+                              :                            4'd0;
+  assign incoming_last_beat   = 3'(({3'b000, incoming_first_dw} + incoming_payload_dw - 7'd1) >> 4);
+
+  assign incoming = '{
+    posted:        posted_grant,
+    completion:    grant_kind == KindCompletion,
+    total_dw:      {4'd0, incoming_header_dw} + incoming_payload_dw,
+    first_dw:      incoming_first_dw,
+    line_start:    {1'b0, incoming_first_dw} - {2'b00, incoming_header_dw},
+    payload_beats: (incoming_payload_dw == 0) ? 3'd0 : incoming_last_beat + 3'd1,
+    source_beat:   posted_grant ? ph_first_beat : grant_buffer_beat,
+    release_beats: ph_release_beats,
+    fields:        posted_grant ? posted_fields : grant_header
+  };
+
+  // ----------------------------------------------------------------
+  // Granted TLPs waiting to start
+  // ----------------------------------------------------------------
+
+  tlp_t       queue [QueueDepth];
+  logic [1:0] queue_count;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic       queue_push;
+  logic       queue_pop;
+  logic [1:0] queue_count_next;
+  tlp_t       candidate;
+  logic       candidate_valid;
+  logic       start;
+
+  assign candidate_valid = (queue_count != 2'd0) | grant_valid;
+  assign candidate       = (queue_count != 2'd0) ? queue[queue_head] : incoming;
+
+  // Posted header from the raw fields: address 61:0, requester ID 77:62,
+  // TC 80:78, RO 81, IDO 82, length 89:83, first BE 93:90, last BE 97:94,
+  // OHC-A1 98
+  logic [159:0] candidate_header;
+  logic [63:0]  candidate_address;
+
+  assign candidate_address = {candidate.fields[61:0], 2'b00};
+  assign candidate_header  = ~candidate.posted ? {32'd0, candidate.fields} : {
+    candidate.fields[97:90], 24'd0,
+    candidate_address[7:0], candidate_address[15:8], candidate_address[23:16], candidate_address[31:24],
+    candidate_address[39:32], candidate_address[47:40], candidate_address[55:48], candidate_address[63:56],
+    16'd0, candidate.fields[69:62], candidate.fields[77:70],
+    {1'b0, candidate.fields[89:83]}, {3'b000, candidate.fields[82:81], 3'b000},
+    {candidate.fields[80:78], 4'b0000, candidate.fields[98]}, 8'h60
+  };
+
+  // A grant that starts in its own cycle skips the queue
+  assign queue_pop        = (queue_count != 2'd0) & start;
+  assign queue_push       = grant_valid & ~((queue_count == 2'd0) & start);
+  assign queue_count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count  <= '0;
+      queue_head   <= '0;
+      queue_tail   <= '0;
+      packer_ready <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (queue_pop)
+        queue_head <= (queue_head == 2'(QueueDepth - 1)) ? 2'd0 : queue_head + 2'd1;
+      if (queue_push)
+        queue_tail <= (queue_tail == 2'(QueueDepth - 1)) ? 2'd0 : queue_tail + 2'd1;
+      // Room for a grant in flight from this cycle's pick and one more
+      packer_ready <= ({1'b0, queue_count_next} + {2'b00, packer_ready} + 3'd1) <= 3'(QueueDepth);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QueueDepth; entry++) begin
+      if (queue_push && queue_tail == 2'(entry))
+        queue[entry] <= incoming;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Beat schedule
+  // ----------------------------------------------------------------
+
+  // Two engines take turns, so the TLP that ends in a beat and the TLP that
+  // starts in it each have their own window and rotator. At most one TLP
+  // starts in a beat, which matches the one-grant-a-cycle issue rate.
+  logic               busy          [2];
+  logic               engine_posted [2];
+  logic               engine_cpl    [2];
+  logic signed [7:0]  line          [2];
+  logic        [6:0]  remaining     [2];
+  logic signed [3:0]  loaded        [2];
+  logic        [2:0]  fetched       [2];
+  logic        [2:0]  payload_beats [2];
+  logic        [3:0]  first_dw      [2];
+  logic        [2:0]  source_beat   [2];
+  logic        [2:0]  release_left  [2];
+  logic       [159:0] header;
+  logic       [3:0]   header_rotate;
+
+  logic [1:0] flit_beat;
+  logic       flit_open;
+  logic [2:0] release_seq;
+
+  function automatic logic [15:0] header_mask(logic signed [3:0] line_beat,
+                                              logic [2:0] beats, logic [3:0] first);
+    logic [15:0] mask;
+    if (line_beat < 0)
+      mask = 16'hFFFF;
+    else if (line_beat == 0 && beats == 3'd0)
+      mask = 16'hFFFF;
+    else if (line_beat == 0)
+      mask = (16'd1 << first) - 16'd1;
+    else
+      mask = 16'h0000;
+    return mask;
+  endfunction
+
+  function automatic logic [15:0] span_mask(logic [4:0] from, logic [4:0] count);
+    logic [31:0] ones;
+    ones = (32'd1 << count) - 32'd1;
+    return 16'(ones << from);
+  endfunction
+
+  logic [4:0]        beat_width;
+  logic              x_busy;
+  logic              x;
+  logic              y;
+  logic              x_ends;
+  logic [4:0]        x_count;
+  logic signed [3:0] x_line_beat;
+  logic signed [3:0] x_load_beat;
+  logic              x_slide;
+  logic              x_read;
+  logic [2:0]        x_fetched_next;
+  logic              start_room;
+  logic [4:0]        y_offset;
+  logic signed [7:0] y_line;
+  logic signed [3:0] y_line_beat;
+  logic signed [3:0] y_high_beat;
+  logic              y_low_read;
+  logic              y_high_read;
+  logic              y_ends;
+  logic [4:0]        y_count;
+  logic [2:0]        y_fetched;
+  logic [2:0]        x_read_index;
+  logic [2:0]        y_high_index;
+  logic              x_header;
+  logic              bank_clash;
+  logic              conflict;
+  logic              emit;
+  logic [5:0]        flit_offset;
+  logic [2:0]        x_release;
+  logic [2:0]        y_release;
+  logic [2:0]        x_release_room;
+  logic [2:0]        y_release_room;
+
+  assign beat_width = (flit_beat == 2'd3) ? 5'd11 : 5'd16;
+  assign x_busy     = busy[0] | busy[1];
+  assign x          = busy[1];
+  assign y          = x_busy & ~x;
+
+  // Continuing TLP
+  assign x_ends         = remaining[x] <= {2'b00, beat_width};
+  assign x_count        = x_ends ? remaining[x][4:0] : beat_width;
+  assign x_line_beat    = line[x][7:4];
+  assign x_load_beat    = x_line_beat + 4'sd1;
+  assign x_slide        = x_busy & (x_load_beat > loaded[x]);
+  assign x_read         = x_slide & ~x_load_beat[3] & (x_load_beat[2:0] < payload_beats[x]);
+  assign x_fetched_next = fetched[x] + {2'b00, x_read};
+
+  // Starting TLP
+  assign start_room  = ~x_busy | (x_ends & (x_count != beat_width));
+  assign y_offset    = x_busy ? x_count : 5'd0;
+  assign y_line      = {{3{candidate.line_start[4]}}, candidate.line_start} - {3'b000, y_offset};
+  assign y_line_beat = y_line[7:4];
+  assign y_high_beat = y_line_beat + 4'sd1;
+  assign y_low_read  = (y_line_beat == 4'sd0) & (candidate.payload_beats != 3'd0);
+  assign y_high_read = ~y_high_beat[3] & (y_high_beat[2:0] < candidate.payload_beats);
+  assign y_ends      = candidate.total_dw <= {2'b00, beat_width - y_offset};
+  assign y_count     = y_ends ? candidate.total_dw[4:0] : beat_width - y_offset;
+  assign y_fetched   = {2'b00, y_low_read} + {2'b00, y_high_read};
+
+  // Source beat indices, in the posted head ring or the completion buffer
+  assign x_read_index = source_beat[x] + x_load_beat[2:0];
+  assign y_high_index = candidate.source_beat + y_high_beat[2:0];
+
+  // One header register serves both engines. It still holds the continuing
+  // TLP's header when that TLP began too late in a beat to reach its payload.
+  assign x_header = x_slide & (x_load_beat[3] | ((x_load_beat == 4'sd0)
+                  & ((first_dw[x] != 4'd0) | (payload_beats[x] == 3'd0))));
+
+  // Posted head ports read one bank of four slots each, by slot parity
+  assign bank_clash = x_read & engine_posted[x] & y_high_read & candidate.posted
+                    & (x_read_index != y_high_index) & (x_read_index[0] == y_high_index[0]);
+
+  // The low window half of a starting TLP reads through the other engine's
+  // posted port, and both engines share the one completion port
+  assign conflict = (y_low_read & x_read & engine_posted[x])
+                  | (y_high_read & candidate.completion & x_read & engine_cpl[x])
+                  | x_header
+                  | bank_clash;
+  assign start    = candidate_valid & start_room & ~conflict;
+  assign emit     = flit_open | x_busy | start;
+
+  // First TLP or NOP start in a flit, 63 when the flit holds none
+  assign flit_offset = ~x_busy                      ? 6'd0
+                     : (remaining[x] >= 7'd59)       ? 6'd63
+                     :                                 remaining[x][5:0];
+
+  // Posted beats are released as they are fetched, within each TLP's count
+  assign x_release_room = source_beat[x] + x_fetched_next - release_seq;
+  assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
+                        : (release_left[x] < x_release_room) ? release_left[x]
+                        :                                      x_release_room;
+  assign y_release_room = candidate.source_beat + y_fetched - release_seq - x_release;
+  assign y_release      = (~start | ~candidate.posted)                ? 3'd0
+                        : (candidate.release_beats < y_release_room) ? candidate.release_beats
+                        :                                              y_release_room;
+
+  // Engine state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy[0]     <= 1'b0;
+      busy[1]     <= 1'b0;
+      flit_beat   <= '0;
+      flit_open   <= 1'b0;
+      release_seq <= '0;
+    end else begin
+      if (x_busy)
+        busy[x] <= ~x_ends;
+      if (start)
+        busy[y] <= ~y_ends;
+      if (emit) begin
+        flit_beat <= flit_beat + 2'd1;
+        flit_open <= flit_beat != 2'd3;
+      end
+      release_seq <= release_seq + x_release + y_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_busy) begin
+      line[x]         <= line[x] + {3'b000, x_count};
+      remaining[x]    <= remaining[x] - {2'b00, x_count};
+      fetched[x]      <= x_fetched_next;
+      release_left[x] <= release_left[x] - x_release;
+      if (x_slide)
+        loaded[x] <= x_load_beat;
+    end
+    if (start) begin
+      engine_posted[y] <= candidate.posted;
+      engine_cpl[y]    <= candidate.completion;
+      line[y]          <= {{3{candidate.line_start[4]}}, candidate.line_start} + {3'b000, y_count};
+      remaining[y]     <= candidate.total_dw - {2'b00, y_count};
+      loaded[y]        <= y_high_beat;
+      fetched[y]       <= y_fetched;
+      payload_beats[y] <= candidate.payload_beats;
+      first_dw[y]      <= candidate.first_dw;
+      source_beat[y]   <= candidate.source_beat;
+      release_left[y]  <= candidate.release_beats - y_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      header        <= candidate_header;
+      header_rotate <= candidate.line_start[3:0];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Fetch controls and releases
+  // ----------------------------------------------------------------
+
+  logic        fetch_high_load  [2];
+  logic [15:0] fetch_high_mask  [2];
+  logic        fetch_low_slide  [2];
+  logic        fetch_low_load   [2];
+  logic [15:0] fetch_low_mask   [2];
+  logic [3:0]  fetch_rotate     [2];
+  logic [15:0] fetch_span       [2];
+  logic [7:0]  fetch_ctrl;
+
+  logic        x_cpl_done;
+  logic        y_cpl_done;
+
+  logic        port_a_used;
+  logic        port_b_used;
+  logic [2:0]  port_a_index;
+  logic [2:0]  port_b_index;
+
+  // Port of engine e serves its own high half, and the low half of a TLP
+  // starting on the other engine
+  assign port_a_used  = (x_read & engine_posted[x] & ~x)
+                      | (start & candidate.posted & ((y_high_read & ~y) | (y_low_read & y)));
+  assign port_b_used  = (x_read & engine_posted[x] & x)
+                      | (start & candidate.posted & ((y_high_read & y) | (y_low_read & ~y)));
+  assign port_a_index = (start && y && y_low_read) ? candidate.source_beat
+                      : (x_busy && !x)             ? x_read_index
+                      :                              y_high_index;
+  assign port_b_index = (start && !y && y_low_read) ? candidate.source_beat
+                      : (x_busy && x)               ? x_read_index
+                      :                               y_high_index;
+  assign x_cpl_done   = x_read & engine_cpl[x] & (x_fetched_next == payload_beats[x]);
+  assign y_cpl_done   = start & candidate.completion & y_high_read & (y_fetched == candidate.payload_beats);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 2; e++) begin
+        fetch_high_load[e] <= 1'b0;
+        fetch_low_slide[e] <= 1'b0;
+        fetch_low_load[e]  <= 1'b0;
+        fetch_span[e]      <= '0;
+      end
+      fetch_ctrl               <= '0;
+      pq_release_beats         <= '0;
+      cpl_buffer_release       <= 1'b0;
+      cpl_buffer_release_beats <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (x_busy && x == 1'(e)) begin
+          fetch_high_load[e] <= x_slide;
+          fetch_low_slide[e] <= x_slide;
+          fetch_low_load[e]  <= 1'b0;
+          fetch_span[e]      <= span_mask(5'd0, x_count);
+        end else if (start && y == 1'(e)) begin
+          fetch_high_load[e] <= 1'b1;
+          fetch_low_slide[e] <= 1'b0;
+          fetch_low_load[e]  <= 1'b1;
+          fetch_span[e]      <= span_mask(y_offset, y_count);
+        end else begin
+          fetch_high_load[e] <= 1'b0;
+          fetch_low_slide[e] <= 1'b0;
+          fetch_low_load[e]  <= 1'b0;
+          fetch_span[e]      <= '0;
+        end
+      end
+      fetch_ctrl               <= emit ? {(flit_beat == 2'd0) ? flit_offset : 6'd0, flit_beat == 2'd0, 1'b1}
+                                       : 8'd0;
+      pq_release_beats         <= {1'b0, x_release} + {1'b0, y_release};
+      cpl_buffer_release       <= x_cpl_done | y_cpl_done;
+      cpl_buffer_release_beats <= x_cpl_done ? payload_beats[x] : candidate.payload_beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (x_busy && x == 1'(e)) begin
+        fetch_high_mask[e] <= header_mask(x_load_beat, payload_beats[x], first_dw[x]);
+        fetch_rotate[e]    <= line[x][3:0];
+      end else begin
+        fetch_high_mask[e] <= header_mask(y_high_beat, candidate.payload_beats, candidate.first_dw);
+        fetch_rotate[e]    <= y_line[3:0];
+      end
+      fetch_low_mask[e] <= header_mask(y_line_beat, candidate.payload_beats, candidate.first_dw);
+    end
+
+    // An idle port repeats the other port's index, so it never claims the
+    // other bank of the posted head
+    pq_read_index_a <= port_a_used ? port_a_index : port_b_index;
+    pq_read_index_b <= port_b_used ? port_b_index : port_a_index;
+    cpl_buffer_read_index <= (x_read && engine_cpl[x]) ? x_read_index : y_high_index;
+  end
+
+  // ----------------------------------------------------------------
+  // Window fetch
+  // ----------------------------------------------------------------
+
+  logic [511:0] window_low    [2];
+  logic [511:0] window_high   [2];
+  logic [511:0] header_beat;
+  logic [3:0]   rotate_amount [2];
+  logic [15:0]  rotate_span   [2];
+  logic [7:0]   rotate_ctrl;
+
+  assign header_beat = 512'({2{352'd0, header}} >> (11'd512 - {2'b00, header_rotate, 5'd0}));
+
+  // Each window DW takes exactly one source, selected one-hot per DW
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int dw = 0; dw < 16; dw++) begin
+        logic low_hold;
+        logic low_header;
+        logic low_port;
+        logic high_hold;
+        logic high_header;
+        logic high_posted;
+        logic high_cpl;
+
+        low_hold    = ~fetch_low_slide[e] & ~fetch_low_load[e];
+        low_header  = fetch_low_load[e] & fetch_low_mask[e][dw];
+        low_port    = fetch_low_load[e] & ~fetch_low_mask[e][dw];
+        high_hold   = ~fetch_high_load[e];
+        high_header = fetch_high_load[e] & fetch_high_mask[e][dw];
+        high_posted = fetch_high_load[e] & ~fetch_high_mask[e][dw] & ~engine_cpl[e];
+        high_cpl    = fetch_high_load[e] & ~fetch_high_mask[e][dw] & engine_cpl[e];
+
+        window_low[e][32*dw +: 32]  <= ({32{low_hold}}            & window_low[e][32*dw +: 32])
+                                     | ({32{fetch_low_slide[e]}}  & window_high[e][32*dw +: 32])
+                                     | ({32{low_header}}          & header_beat[32*dw +: 32])
+                                     | ({32{low_port}}            & ((e == 0) ? pq_read_data_b[32*dw +: 32]
+                                                                              : pq_read_data_a[32*dw +: 32]));
+        window_high[e][32*dw +: 32] <= ({32{high_hold}}           & window_high[e][32*dw +: 32])
+                                     | ({32{high_header}}         & header_beat[32*dw +: 32])
+                                     | ({32{high_posted}}         & ((e == 0) ? pq_read_data_a[32*dw +: 32]
+                                                                              : pq_read_data_b[32*dw +: 32]))
+                                     | ({32{high_cpl}}            & cpl_buffer_read_data[32*dw +: 32]);
+      end
+      rotate_amount[e] <= fetch_rotate[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_span[0] <= '0;
+      rotate_span[1] <= '0;
+      rotate_ctrl    <= '0;
+    end else begin
+      rotate_span[0] <= fetch_span[0];
+      rotate_span[1] <= fetch_span[1];
+      rotate_ctrl    <= fetch_ctrl;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // DW rotate and flit assembly
+  // ----------------------------------------------------------------
+
+  logic [511:0] rotated [2];
+  logic [511:0] assembled;
+  logic [7:0]   assemble_ctrl;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++)
+      rotated[e] = 512'({window_high[e], window_low[e]} >> {rotate_amount[e], 5'd0});
+  end
+
+  always_ff @(posedge clk) begin
+    for (int dw = 0; dw < 16; dw++)
+      assembled[32*dw +: 32] <= ({32{rotate_span[0][dw]}} & rotated[0][32*dw +: 32])
+                              | ({32{rotate_span[1][dw]}} & rotated[1][32*dw +: 32]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      assemble_ctrl <= '0;
+    else
+      assemble_ctrl <= rotate_ctrl;
+  end
+
+  // ----------------------------------------------------------------
+  // Lane split and wire stage
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    lane0_data <= assembled[255:0];
+    lane1_data <= assembled[511:256];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_ctrl <= '0;
+    else
+      lane_ctrl <= assemble_ctrl;
+  end
+
+endmodule
