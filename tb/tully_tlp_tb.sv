@@ -1,0 +1,1555 @@
+`timescale 1ns/1ps
+// ----------------------------------------------------------------
+// tully_tlp_tb.sv: self-checking top-level testbench of tully_tlp
+// ----------------------------------------------------------------
+module tully_tlp_tb;
+  import tully_tlp_pkg::*;
+  import tully_tlp_model_pkg::*;
+
+  // ================================================================
+  // Ports and models
+  // ================================================================
+
+  logic         lclk      = 0;
+  logic         lrst_n    = 0;
+  logic         req_valid = 0;
+  logic         req_ready;
+  logic [1:0]   req_kind  = '0;
+  logic [63:0]  req_addr  = '0;
+  logic [511:0] req_data  = '0;
+  logic [63:0]  req_be    = '0;
+  logic [15:0]  req_id    = '0;
+  logic [6:0]   req_len   = '0;
+  logic         req_last  = 0;
+  logic         rsp_valid;
+  logic [511:0] rsp_data;
+  logic [15:0]  rsp_id;
+  logic [11:0]  rsp_offset;
+  logic         rsp_last;
+  logic         rsp_error;
+  logic         cpl_hdr_valid;
+  logic         cpl_hdr_ready;
+  logic [127:0] cpl_hdr;
+  logic         cpl_grant_valid;
+  logic [7:0]   cpl_grant_handle;
+  logic         cpl_data_valid;
+  logic [511:0] cpl_data;
+  logic [255:0] tx0_data;
+  logic [7:0]   tx0_ctrl;
+  logic         tx_ck0;
+  logic [255:0] tx1_data;
+  logic [7:0]   tx1_ctrl;
+  logic         tx_ck1;
+  logic [255:0] rx0_data;
+  logic [7:0]   rx0_ctrl;
+  logic         rx_ck0;
+  logic         rx_rst0_n;
+  logic [255:0] rx1_data;
+  logic [7:0]   rx1_ctrl;
+  logic         rx_ck1;
+  logic         rx_rst1_n;
+  logic         test_mode = 0;
+  logic         scan_en   = 0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+  logic         scan_ck   = 0;
+
+  longint       cycle     = 0;
+  real          period_ns = 1.0;
+  tully_ref     model     = null;
+
+  tully_tlp dut (
+    .lclk             (lclk),
+    .lrst_n           (lrst_n),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_kind         (req_kind),
+    .req_addr         (req_addr),
+    .req_data         (req_data),
+    .req_be           (req_be),
+    .req_id           (req_id),
+    .req_len          (req_len),
+    .req_last         (req_last),
+    .rsp_valid        (rsp_valid),
+    .rsp_data         (rsp_data),
+    .rsp_id           (rsp_id),
+    .rsp_offset       (rsp_offset),
+    .rsp_last         (rsp_last),
+    .rsp_error        (rsp_error),
+    .cpl_hdr_valid    (cpl_hdr_valid),
+    .cpl_hdr_ready    (cpl_hdr_ready),
+    .cpl_hdr          (cpl_hdr),
+    .cpl_grant_valid  (cpl_grant_valid),
+    .cpl_grant_handle (cpl_grant_handle),
+    .cpl_data_valid   (cpl_data_valid),
+    .cpl_data         (cpl_data),
+    .tx0_data         (tx0_data),
+    .tx0_ctrl         (tx0_ctrl),
+    .tx_ck0           (tx_ck0),
+    .tx1_data         (tx1_data),
+    .tx1_ctrl         (tx1_ctrl),
+    .tx_ck1           (tx_ck1),
+    .rx0_data         (rx0_data),
+    .rx0_ctrl         (rx0_ctrl),
+    .rx_ck0           (rx_ck0),
+    .rx_rst0_n        (rx_rst0_n),
+    .rx1_data         (rx1_data),
+    .rx1_ctrl         (rx1_ctrl),
+    .rx_ck1           (rx_ck1),
+    .rx_rst1_n        (rx_rst1_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .scan_ck          (scan_ck)
+  );
+
+  link_model link (
+    .lclk      (lclk),
+    .lrst_n    (lrst_n),
+    .cycle     (cycle),
+    .tx0_data  (tx0_data),
+    .tx0_ctrl  (tx0_ctrl),
+    .tx_ck0    (tx_ck0),
+    .tx1_data  (tx1_data),
+    .tx1_ctrl  (tx1_ctrl),
+    .tx_ck1    (tx_ck1),
+    .rx_ck0    (rx_ck0),
+    .rx_rst0_n (rx_rst0_n),
+    .rx0_data  (rx0_data),
+    .rx0_ctrl  (rx0_ctrl),
+    .rx_ck1    (rx_ck1),
+    .rx_rst1_n (rx_rst1_n),
+    .rx1_data  (rx1_data),
+    .rx1_ctrl  (rx1_ctrl)
+  );
+
+  completer_model completer (
+    .lclk             (lclk),
+    .lrst_n           (lrst_n),
+    .cycle            (cycle),
+    .cpl_hdr_valid    (cpl_hdr_valid),
+    .cpl_hdr_ready    (cpl_hdr_ready),
+    .cpl_hdr          (cpl_hdr),
+    .cpl_grant_valid  (cpl_grant_valid),
+    .cpl_grant_handle (cpl_grant_handle),
+    .cpl_data_valid   (cpl_data_valid),
+    .cpl_data         (cpl_data)
+  );
+
+  // ================================================================
+  // Clocks
+  // ================================================================
+
+  // cycle counts lclk rising edges, and a sample taken at edge n sees cycle n-1
+  initial begin : link_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    model = new();
+    link.model = model;
+    completer.model = model;
+    link.clock_start = 1;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      model.cycle = cycle;
+      lclk = 1;
+      #(period_ns / 2.0);
+      lclk = 0;
+    end
+  end
+
+  initial begin : scan_clock
+    forever begin
+      #(5.0 * period_ns);
+      scan_ck = ~scan_ck;
+    end
+  end
+
+  // ================================================================
+  // Run control
+  // ================================================================
+
+  string  test_name     = "workload";
+  longint watchdog      = 10000;
+  bit     ending        = 0;
+  int     fail_wait     = 0;
+  bit     monitors_on   = 0;
+  int     low_edges     = 0;
+  longint release_cycle = -100;
+  longint handshake_cycle = -1;
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  task automatic finish_run();
+    if (ending)
+      return;
+    ending = 1;
+    if (!model.failed)
+      model.final_check();
+    if (model.failed)
+      $display("BENCH FAIL %s: %s", test_name, model.fail_message);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  always @(posedge lclk) begin
+    if (model != null && !ending) begin
+      if (cycle > watchdog)
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+      if (model.failed)
+        fail_wait++;
+      if (fail_wait > 4)
+        finish_run();
+    end
+  end
+
+  // ================================================================
+  // Fabric request driver
+  // ================================================================
+
+  typedef struct {
+    bit [1:0]   kind;
+    bit [63:0]  addr;
+    bit [511:0] data;
+    bit [63:0]  be;
+    bit [15:0]  id;
+    bit [6:0]   len;
+    bit         last;
+    int         delay;
+  } request_beat_t;
+
+  request_beat_t fabric_q[$];
+  bit            fabric_taken = 0;
+  bit            fabric_flush = 0;
+  int            fabric_wait  = -1;
+  bit            fabric_noise = 0;
+
+  function automatic bit [511:0] random_bits();
+    bit [511:0] value;
+    for (int i = 0; i < 16; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  always @(negedge lclk) begin
+    if (fabric_taken) begin
+      if (fabric_q.size() > 0)
+        void'(fabric_q.pop_front());
+      fabric_taken = 0;
+      fabric_wait = -1;
+    end
+    if (fabric_flush) begin
+      fabric_q.delete();
+      fabric_flush = 0;
+      fabric_wait = -1;
+    end
+    if (fabric_q.size() > 0 && fabric_wait < 0)
+      fabric_wait = fabric_q[0].delay;
+    if (fabric_q.size() > 0 && fabric_wait == 0) begin
+      req_valid = 1;
+      req_kind = fabric_q[0].kind;
+      req_addr = fabric_q[0].addr;
+      req_data = fabric_q[0].data;
+      req_be = fabric_q[0].be;
+      req_id = fabric_q[0].id;
+      req_len = fabric_q[0].len;
+      req_last = fabric_q[0].last;
+    end else begin
+      req_valid = 0;
+      if (fabric_wait > 0)
+        fabric_wait--;
+      if (fabric_noise) begin
+        req_kind = 2'($urandom);
+        req_addr = {$urandom, $urandom};
+        req_data = random_bits();
+        req_be = {$urandom, $urandom};
+        req_id = 16'($urandom);
+        req_len = 7'($urandom);
+        req_last = 1'($urandom);
+      end
+    end
+  end
+
+  // ================================================================
+  // Port monitors
+  // ================================================================
+
+  always @(posedge lclk) begin
+    bit in_reset;
+    if (!lrst_n)
+      low_edges++;
+    else
+      low_edges = 0;
+    in_reset = (!lrst_n && low_edges >= 3) || (lrst_n && cycle <= release_cycle + 2);
+    if (monitors_on && !ending) begin
+      if (in_reset && (req_ready || cpl_hdr_ready || rsp_valid || cpl_grant_valid))
+        fail($sformatf("in reset: req_ready %0d, cpl_hdr_ready %0d, rsp_valid %0d, cpl_grant_valid %0d",
+                       req_ready, cpl_hdr_ready, rsp_valid, cpl_grant_valid));
+      if (req_valid && req_ready && fabric_q.size() > 0 && !fabric_taken) begin
+        void'(model.accept_beat(fabric_q[0].kind, fabric_q[0].addr, fabric_q[0].data, fabric_q[0].be,
+                                fabric_q[0].id, fabric_q[0].len, fabric_q[0].last));
+        fabric_taken = 1;
+        handshake_cycle = cycle;
+      end
+      if (rsp_valid && !in_reset)
+        model.response(rsp_data, rsp_id, rsp_offset, rsp_last, rsp_error, $realtime);
+    end
+  end
+
+  // ================================================================
+  // Requests
+  // ================================================================
+
+  bit [15:0] next_id = 16'h0000;
+
+  function automatic bit [15:0] new_id();
+    next_id = next_id + 16'd1;
+    return next_id;
+  endfunction
+
+  function automatic void push_beat(bit [1:0] kind, bit [63:0] addr, bit [511:0] data, bit [63:0] be,
+                                    bit [15:0] id, int len, bit last, int delay);
+    request_beat_t beat;
+    beat.kind = kind;
+    beat.addr = addr;
+    beat.data = data;
+    beat.be = be;
+    beat.id = id;
+    beat.len = 7'(len);
+    beat.last = last;
+    beat.delay = delay;
+    fabric_q.push_back(beat);
+  endfunction
+
+  function automatic void cfg_write(bit [11:0] offset, bit [63:0] value, bit [7:0] be = 8'hFF);
+    push_beat(KIND_CFG_WRITE, {52'd0, offset}, {448'd0, value}, {56'd0, be}, new_id(), 0, 1, 0);
+  endfunction
+
+  function automatic bit [15:0] cfg_read(bit [11:0] offset);
+    bit [15:0] id;
+    id = new_id();
+    push_beat(KIND_CFG_READ, {52'd0, offset}, '0, '0, id, 0, 1, 0);
+    return id;
+  endfunction
+
+  function automatic bit [15:0] read_request(bit [63:0] addr, int len, int delay = 0);
+    bit [15:0] id;
+    id = new_id();
+    push_beat(KIND_READ, addr, fabric_noise ? random_bits() : '0, '0, id, len, 1, delay);
+    return id;
+  endfunction
+
+  // One write packet, beat k with byte enables be[k]
+  function automatic void write_packet(bit [63:0] addr, bit [63:0] be[$], int delay = 0);
+    bit [15:0] id;
+    id = 16'($urandom);
+    foreach (be[k])
+      push_beat(KIND_WRITE, addr, random_bits(), be[k], id, 0, k == be.size() - 1, (k == 0) ? delay : 0);
+  endfunction
+
+  function automatic void write_full(bit [63:0] addr, int beats, int delay = 0);
+    bit [63:0] be[$];
+    for (int k = 0; k < beats; k++)
+      be.push_back('1);
+    write_packet(addr, be, delay);
+  endfunction
+
+  // Scattered enables split a beat into up to 16 TLPs, which a small credit scale cannot carry
+  bit scattered_enables = 1;
+
+  function automatic bit [63:0] random_enables();
+    int first;
+    int last;
+    case ($urandom_range(5))
+      0, 1: return '1;
+      2: return scattered_enables ? {$urandom, $urandom} : '1;
+      3: begin
+        first = $urandom_range(63);
+        last = $urandom_range(63, first);
+        return ((64'd1 << last) << 1) - (64'd1 << first);
+      end
+      4: return '0;
+      default: return ~(64'hFF << (8 * $urandom_range(7)));
+    endcase
+  endfunction
+
+  function automatic void write_random(bit [63:0] addr, int beats, int delay = 0);
+    bit [63:0] be[$];
+    for (int k = 0; k < beats; k++)
+      be.push_back(random_enables());
+    write_packet(addr, be, delay);
+  endfunction
+
+  // ================================================================
+  // Windows and registers
+  // ================================================================
+
+  function automatic bit [63:0] window_attr(bit [15:0] rid, int tc, bit ro, bit ido, bit enable = 1);
+    return {32'd0, enable, 9'd0, ido, ro, 1'b0, 3'(tc), rid};
+  endfunction
+
+  function automatic void program_window(int w, bit [63:0] fabric_base, bit [63:0] size, bit [63:0] pcie_base,
+                                         bit [63:0] attr);
+    cfg_write(12'(32 * w), fabric_base);
+    cfg_write(12'(32 * w + 8), size);
+    cfg_write(12'(32 * w + 16), pcie_base);
+    cfg_write(12'(32 * w + 24), attr);
+  endfunction
+
+  // STATUS only when no request is in flight, since its counters move with traffic
+  function automatic void read_registers(bit with_status);
+    for (int offset = 0; offset < 12'h118; offset += 8)
+      if (offset != REG_STATUS || with_status)
+        void'(cfg_read(12'(offset)));
+    void'(cfg_read(12'h118));
+    void'(cfg_read(12'hFF8));
+  endfunction
+
+  // ================================================================
+  // Waiting
+  // ================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge lclk);
+  endtask
+
+  task automatic wait_fabric(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (fabric_q.size() > 0 && !model.failed) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d fabric beats not accepted within %0d cycles", fabric_q.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(string what, int limit = 30000);
+    longint start;
+    start = cycle;
+    while ((fabric_q.size() > 0 || model.busy() || completer.busy() || !link.idle()) && !model.failed) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not done after %0d cycles (%0d beats, %0d reads open, %0d posted, %0d neighbor)",
+                       what, limit, fabric_q.size(), model.reads_open, model.posted_q.size(),
+                       model.ncpl_open.size()));
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic get_read(input bit [15:0] id, output read_c read);
+    longint start;
+    start = cycle;
+    read = null;
+    while (!model.by_id.exists(int'(id))) begin
+      @(posedge lclk);
+      if (model.failed)
+        return;
+      if (cycle - start > 20000) begin
+        fail($sformatf("read %04x never accepted", id));
+        return;
+      end
+    end
+    read = model.by_id[int'(id)];
+  endtask
+
+  task automatic wait_issued(read_c read, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!read.issued && !model.failed) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: read %04x not sent within %0d cycles", what, read.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(read_c read, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!read.done && !model.failed) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: read %04x got no final response within %0d cycles", what, read.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  // A read that the link partner holds until the test answers it
+  task automatic held_read(bit [63:0] addr, int len, output read_c read);
+    bit [15:0] id;
+    id = read_request(addr, len);
+    link.hold_id[int'(id)] = 1;
+    get_read(id, read);
+  endtask
+
+  task automatic wait_held(read_c read, int limit);
+    longint start;
+    start = cycle;
+    while (link.held_by_id(read.id) == null && !model.failed) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("read %04x was not sent within %0d cycles", read.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_status(string what);
+    wait_quiet(what);
+    void'(cfg_read(REG_STATUS));
+    wait_quiet(what);
+  endtask
+
+  // ================================================================
+  // Resets
+  // ================================================================
+
+  localparam int ACCESS_NONE   = 0;
+  localparam int ACCESS_READ   = 1;
+  localparam int ACCESS_CONFIG = 2;
+
+  // Bring the block up from power-on: every reset asserted together
+  task automatic power_on();
+    lrst_n = 0;
+    repeat (12) @(posedge lclk);
+    @(negedge lclk);
+    lrst_n = 1;
+    link.release_lanes();
+    release_cycle = cycle;
+    monitors_on = 1;
+    completer.active = 1;
+    wait_cycles(4);
+  endtask
+
+  // lrst_n alone, with one request and one neighbor header held from the reset on
+  task automatic pulse_lrst(int hold, int access, bit [63:0] address, bit [63:0] value);
+    ncpl_c  held_header;
+    longint accepted;
+    @(negedge lclk);
+    lrst_n = 0;
+    fabric_flush = 1;
+    @(posedge lclk);
+    @(posedge lclk);
+    @(negedge lclk);
+    model.clear_all();
+    completer.flush();
+    while (fabric_flush)
+      @(negedge lclk);
+    if (access == ACCESS_READ)
+      void'(read_request(address, 1));
+    else if (access == ACCESS_CONFIG)
+      cfg_write(address[11:0], value);
+    held_header = completer.create(64, 1'b1, 1'b0, 16'h0BAD, 14'h0123, 16'h0777);
+    repeat (hold) @(negedge lclk);
+    lrst_n = 1;
+    release_cycle = cycle;
+    if (access != ACCESS_NONE) begin
+      wait_fabric(64);
+      if (handshake_cycle - release_cycle < 3 || handshake_cycle - release_cycle > 4)
+        fail($sformatf("request held through lrst_n accepted %0d edges after the release, expected 3 or 4",
+                       handshake_cycle - release_cycle));
+    end
+    while (completer.accept_cycle < release_cycle && cycle - release_cycle < 64 && !model.failed)
+      @(posedge lclk);
+    accepted = completer.accept_cycle - release_cycle;
+    if (accepted < 3 || accepted > 4)
+      fail($sformatf("neighbor header held through lrst_n accepted %0d edges after the release, expected 3 or 4",
+                     accepted));
+  endtask
+
+  // ================================================================
+  // Common setup
+  // ================================================================
+
+  longint timeout_cycle = 0;
+
+  task automatic set_timeout();
+    cfg_write(REG_TIMEOUT, 64'd8192);
+    wait_fabric();
+    timeout_cycle = cycle;
+  endtask
+
+  // Standard windows: eight 1 MB windows, window w at fabric 0x1000_0000 + w MB
+  function automatic bit [63:0] window_base(int w);
+    return 64'h1000_0000 + 64'(w) * 64'h10_0000;
+  endfunction
+
+  function automatic void standard_windows();
+    program_window(0, window_base(0), 64'h10_0000, 64'h0000_0010_0000_0000, window_attr(16'h0100, 0, 0, 0));
+    program_window(1, window_base(1), 64'h10_0000, 64'h0000_0011_0000_0000, window_attr(16'h0100, 1, 0, 1));
+    program_window(2, window_base(2), 64'h10_0000, 64'h0000_0012_0000_0000, window_attr(16'h0200, 2, 1, 1));
+    program_window(3, window_base(3), 64'h10_0000, 64'h0000_0013_0000_0000, window_attr(16'h0300, 3, 1, 0));
+    program_window(4, window_base(4), 64'h10_0000, 64'h0000_0014_0000_0000, window_attr(16'h0400, 4, 0, 1));
+    program_window(5, window_base(5), 64'h10_0000, 64'h0000_0015_0000_0000, window_attr(16'h0500, 5, 0, 0));
+    program_window(6, window_base(6), 64'h10_0000, 64'h0000_0016_0000_0000, window_attr(16'h0600, 6, 0, 1));
+    program_window(7, window_base(7), 64'h10_0000, 64'h0000_0017_0000_0000, window_attr(16'h0700, 7, 1, 1));
+  endfunction
+
+  // ================================================================
+  // Random traffic
+  // ================================================================
+
+  bit [63:0] traffic_base[$];
+  bit [63:0] traffic_size[$];
+  int        read_slot = 0;
+  bit [63:0] recent_address[$];
+  bit [15:0] recent_id[$];
+
+  // A read may not share its address with an accepted read not yet sent
+  function automatic bit address_busy(bit [63:0] addr);
+    for (int i = recent_id.size() - 1; i >= 0; i--) begin
+      if (model.by_id.exists(int'(recent_id[i])) &&
+          (model.by_id[int'(recent_id[i])].issued || model.by_id[int'(recent_id[i])].done ||
+           model.by_id[int'(recent_id[i])].kind != READ_MEMORY)) begin
+        recent_id.delete(i);
+        recent_address.delete(i);
+      end else if (recent_address[i] == addr) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void random_read(int w, int max_len);
+    bit [63:0] addr;
+    bit [15:0] id;
+    int        len;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_slot++;
+      addr = traffic_base[w] + ((64'(read_slot) * 64'd4160) % traffic_size[w]);
+      addr[5:0] = 6'd0;
+      if (!address_busy(addr))
+        break;
+    end
+    len = $urandom_range(max_len, 1);
+    if ($urandom_range(9) == 0)
+      len = $urandom_range(9, 0);
+    id = read_request(addr, len, $urandom_range(3) == 0 ? $urandom_range(4) : 0);
+    recent_id.push_back(id);
+    recent_address.push_back(addr);
+  endfunction
+
+  function automatic void random_write(int w);
+    bit [63:0] addr;
+    addr = traffic_base[w] + ((64'($urandom) * 64) % traffic_size[w]);
+    if ($urandom_range(7) == 0)
+      addr = traffic_base[w] + traffic_size[w] - 64 * $urandom_range(3, 1);
+    write_random(addr, $urandom_range(4, 1), $urandom_range(3) == 0 ? $urandom_range(4) : 0);
+  endfunction
+
+  function automatic void random_neighbor();
+    int        bytes;
+    bit [15:0] completer_id;
+    bytes = ($urandom_range(4) == 0) ? 0 : 4 * $urandom_range(64, 1);
+    completer_id = ($urandom_range(1) == 0) ? 16'h0100 * 16'($urandom_range(7)) : 16'($urandom);
+    void'(completer.create(bytes, 1'($urandom), 1'($urandom), 16'($urandom), 14'($urandom), completer_id,
+                           ($urandom_range(1) == 0) ? STATUS_UR : STATUS_CA, $urandom_range(7)));
+  endfunction
+
+  function automatic void random_traffic(int count, int write_percent, int read_percent, int max_len = 8);
+    int w;
+    int pick;
+    for (int n = 0; n < count; n++) begin
+      w = $urandom_range(traffic_base.size() - 1);
+      pick = $urandom_range(99);
+      if (pick < write_percent)
+        random_write(w);
+      else if (pick < write_percent + read_percent)
+        random_read(w, max_len);
+      else
+        random_neighbor();
+    end
+  endfunction
+
+  function automatic void standard_traffic_windows();
+    traffic_base.delete();
+    traffic_size.delete();
+    for (int w = 0; w < 8; w++) begin
+      traffic_base.push_back(window_base(w));
+      traffic_size.push_back(64'h10_0000);
+    end
+  endfunction
+
+  // ================================================================
+  // Measurements
+  // ================================================================
+
+  task automatic posted_probe(bit [63:0] addr, int beats, output int latency);
+    wait_quiet("posted latency");
+    wait_cycles(20);
+    write_full(addr, beats);
+    wait_quiet("posted latency");
+    latency = int'(model.last_posted.tx_cycle - model.last_posted.accept_cycle);
+  endtask
+
+  // First RX beat captured to the lclk edge that loads rsp_valid with the first data
+  task automatic completion_probe(bit [63:0] addr, output int latency);
+    bit [15:0] id;
+    read_c     read;
+    rx_tlp_c   item;
+    real       capture;
+    real       load;
+    int        gaps;
+    latency = 0;
+    gaps = link.gap_percent;
+    id = read_request(addr, 1);
+    link.hold_id[int'(id)] = 1;
+    get_read(id, read);
+    if (read == null)
+      return;
+    wait_held(read, 2000);
+    wait_quiet_rx();
+    link.gap_percent = 0;
+    link.drop_held(read);
+    item = link.completion(read, 0, 64, STATUS_SC, 1);
+    item.flit_start = 1;
+    item.mark = 1;
+    link.queue_tlp(item);
+    wait_done(read, 200, "completion latency");
+    link.gap_percent = gaps;
+    link.hold_id.delete(int'(id));
+    capture = link.mark_capture[0];
+    if (link.mark_capture[1] >= 0.0 && (capture < 0.0 || link.mark_capture[1] < capture))
+      capture = link.mark_capture[1];
+    load = read.first_rsp_time - period_ns;
+    if (capture < 0.0) begin
+      fail("completion latency: first RX beat not captured");
+      return;
+    end
+    latency = int'($floor((load - capture) / period_ns - 0.001)) + 2;
+  endtask
+
+  task automatic wait_quiet_rx();
+    longint start;
+    start = cycle;
+    while ((link.stream.size() > 0 || link.current != null || link.jobs.size() > 0) && !model.failed) begin
+      @(posedge lclk);
+      if (cycle - start > 5000)
+        break;
+    end
+    wait_cycles(40);
+  endtask
+
+  // TLPs from first on leave with no idle DW between them until the last write
+  function automatic void check_back_to_back(int first, string what);
+    int last_write;
+    int switches;
+    last_write = -1;
+    switches = 0;
+    for (int i = first; i < link.tx_log.size(); i++)
+      if (link.tx_log[i].ttype == TYPE_MWR)
+        last_write = i;
+    for (int i = first + 1; i <= last_write; i++) begin
+      if (link.tx_log[i].gap != 0) begin
+        fail($sformatf("%s: %0d idle DWs before TLP %0d (type %02x), expected 0", what, link.tx_log[i].gap,
+                       i - first, link.tx_log[i].ttype));
+        return;
+      end
+      if (link.tx_log[i].ttype != link.tx_log[i - 1].ttype)
+        switches++;
+    end
+    if (switches < 4)
+      fail($sformatf("%s: only %0d changes of TLP type in the burst, expected at least 4", what, switches));
+  endfunction
+
+  // ================================================================
+  // Test: workload
+  // ================================================================
+
+  task automatic test_workload();
+    int     writes;
+    int     first;
+    longint starts[$];
+    real    per_four;
+    watchdog = 8000;
+    power_on();
+    program_window(0, window_base(0), 64'h10_0000, 64'h0000_0010_0000_0000, window_attr(16'h0100, 0, 0, 0));
+    wait_quiet("window setup");
+    wait_cycles(40);
+
+    writes = 400;
+    first = link.tx_log.size();
+    for (int k = 0; k < writes; k++)
+      write_full(window_base(0) + 64'(256 * (k % 4096)), 4);
+    wait_quiet("workload", 6000);
+
+    for (int i = first; i < link.tx_log.size(); i++)
+      if (link.tx_log[i].ttype == TYPE_MWR)
+        starts.push_back(link.tx_log[i].first_cycle);
+    if (starts.size() != writes) begin
+      fail($sformatf("workload: %0d writes seen, expected %0d", starts.size(), writes));
+      return;
+    end
+    per_four = 4.0 * real'(starts[writes - 1] - starts[40]) / real'(writes - 1 - 40);
+    $display("FIGURE cycles_per_four_writes %0.2f", per_four);
+    if (per_four > 19.0)
+      fail($sformatf("workload: %0.2f cycles for four 256-byte writes, limit 19", per_four));
+    check_status("workload");
+  endtask
+
+  // ================================================================
+  // Test: latency and one-cycle issue
+  // ================================================================
+
+  task automatic test_latency();
+    int latency;
+    int worst;
+    int first;
+    watchdog = 8000;
+    link.auto_init = 0;
+    power_on();
+    set_timeout();
+    standard_windows();
+    wait_quiet("window setup");
+
+    // Writes and IDO reads of another requester ID queue up before InitFC
+    first = link.tx_log.size();
+    for (int k = 0; k < 8; k++) begin
+      write_full(window_base(0) + 64'(512 * k), 4);
+      write_full(window_base(0) + 64'(512 * k + 256), 4);
+      void'(read_request(window_base(2) + 64'(64 * k), 1));
+    end
+    wait_fabric();
+    wait_cycles(100);
+    if (link.tx_log.size() != first)
+      fail("latency: a TLP left before InitFC");
+    link.send_initfc(FC_P, DLLP_INITFC1, 0, 0, 0, 0);
+    link.send_initfc(FC_NP, DLLP_INITFC1, 0, 0, 0, 0);
+    link.send_initfc(FC_CPL, DLLP_INITFC1, 0, 0, 0, 0);
+    wait_quiet("alternating burst");
+    check_back_to_back(first, "one-cycle issue");
+
+    // Posted write latency
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      posted_probe(window_base(0) + 64'('h4000 + 256 * trial), (trial % 2 == 0) ? 4 : 1, latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE posted_latency_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("posted write latency %0d cycles, limit 12", worst));
+
+    // Completion latency at four RX phases
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      completion_probe(window_base(0) + 64'('h8000 + 64 * trial), latency);
+      if (latency > worst)
+        worst = latency;
+      link.shift_phase(0, 0.25);
+      link.shift_phase(1, 0.25);
+    end
+    $display("FIGURE completion_latency_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("completion latency %0d cycles, limit 12", worst));
+    check_status("latency");
+  endtask
+
+  // ================================================================
+  // Test: ordering
+  // ================================================================
+
+  task automatic expect_sent(bit sent, bit expected, string what);
+    if (sent != expected)
+      fail($sformatf("ordering: %s %s while posted writes wait for credits", what,
+                     expected ? "was not sent" : "was sent"));
+  endtask
+
+  task automatic test_ordering();
+    read_c read_plain;
+    read_c read_shared;
+    read_c read_other;
+    read_c read_relaxed;
+    read_c read_before;
+    read_c read_after;
+    ncpl_c cpl_relaxed;
+    ncpl_c cpl_plain;
+    ncpl_c cpl_ido_same;
+    ncpl_c cpl_ido_other;
+    ncpl_c cpl_first;
+    ncpl_c cpl_second;
+    ncpl_c cpl_other_tag;
+    ncpl_c cpl_floor;
+    longint posted_sent;
+    watchdog = 12000;
+    link.init_hdr[FC_P] = 2;
+    link.init_data[FC_P] = 32;
+    link.hdr_scale[FC_P] = 0;
+    link.data_scale[FC_P] = 0;
+    fabric_noise = 1;
+    completer.noise = 1;
+    link.noise = 1;
+    power_on();
+    set_timeout();
+    standard_windows();
+    wait_quiet("window setup");
+
+    // Two writes use the posted credits, the third waits
+    write_full(window_base(0), 4);
+    write_full(window_base(0) + 256, 4);
+    wait_quiet("ordering credits");
+    write_full(window_base(0) + 64'h800, 1);
+    wait_cycles(20);
+    posted_sent = link.tx_count[FC_P];
+
+    // Reads: plain and shared-ID IDO wait, another ID with IDO passes
+    get_read(read_request(window_base(0) + 64'h1000, 1), read_plain);
+    get_read(read_request(window_base(1) + 64'h1000, 2), read_shared);
+    get_read(read_request(window_base(2) + 64'h1000, 1), read_other);
+    get_read(read_request(window_base(3) + 64'h1000, 1), read_relaxed);
+    wait_cycles(20);
+
+    // Neighbor completions
+    cpl_relaxed   = completer.create(64, 1'b1, 1'b0, 16'h0777, 14'd1, 16'h0100);
+    cpl_plain     = completer.create(0,  1'b0, 1'b0, 16'h0777, 14'd2, 16'h0100, STATUS_UR);
+    cpl_ido_same  = completer.create(0,  1'b0, 1'b1, 16'h0777, 14'd3, 16'h0100, STATUS_CA);
+    cpl_ido_other = completer.create(64, 1'b0, 1'b1, 16'h0777, 14'd4, 16'h0700);
+    cpl_first     = completer.create(64, 1'b0, 1'b0, 16'h0555, 14'd9, 16'h0100);
+    cpl_second    = completer.create(64, 1'b1, 1'b0, 16'h0555, 14'd9, 16'h0100);
+    cpl_other_tag = completer.create(64, 1'b1, 1'b0, 16'h0555, 14'd10, 16'h0100);
+    wait_cycles(200);
+    if (link.tx_count[FC_P] != posted_sent || posted_sent != 2)
+      fail($sformatf("ordering: %0d posted TLPs sent with credits for 2", link.tx_count[FC_P]));
+    expect_sent(read_plain.issued, 0, "a read without IDO");
+    expect_sent(read_shared.issued, 0, "an IDO read sharing the write's requester ID through another window");
+    expect_sent(read_other.issued, 1, "an IDO read of another requester ID");
+    expect_sent(read_relaxed.issued, 0, "a read with RO and without IDO");
+    expect_sent(cpl_relaxed.issued, 1, "a completion with RO");
+    expect_sent(cpl_plain.issued, 0, "a completion without RO or IDO");
+    expect_sent(cpl_ido_same.issued, 0, "an IDO completion whose Completer ID equals the write's requester ID");
+    expect_sent(cpl_ido_other.issued, 1, "an IDO completion of another Completer ID");
+    expect_sent(cpl_first.issued, 0, "a completion without RO");
+    expect_sent(cpl_second.issued, 0, "an RO completion behind one of the same transaction ID");
+    expect_sent(cpl_other_tag.issued, 1, "an RO completion of another tag");
+
+    // Credits for exactly the waiting write
+    link.send_updatefc(FC_P, 3, 36);
+    wait_quiet("ordering release");
+
+    // Floor: a requester ID change orders later IDO requests behind queued writes
+    write_full(window_base(2) + 64'h2000, 1);
+    wait_cycles(20);
+    get_read(read_request(window_base(4) + 64'h2000, 1), read_before);
+    wait_cycles(20);
+    cfg_write(12'h098, window_attr(16'h0401, 4, 0, 1));
+    get_read(read_request(window_base(4) + 64'h2040, 1), read_after);
+    wait_cycles(24);
+    cpl_floor = completer.create(64, 1'b0, 1'b1, 16'h0777, 14'd20, 16'h0999);
+    wait_cycles(200);
+    expect_sent(read_before.issued, 1, "an IDO read accepted before the requester ID change");
+    expect_sent(read_after.issued, 0, "an IDO read accepted after the requester ID change");
+    expect_sent(cpl_floor.issued, 0, "an IDO completion accepted after the requester ID change");
+    link.send_updatefc(FC_P, 4, 40);
+    wait_quiet("floor release");
+
+    // Random mix under tight posted credits returned by the partner
+    link.auto_return[FC_P] = 1;
+    link.return_delay = 30;
+    link.send_updatefc(FC_P, 8, 100);
+    link.error_percent = 5;
+    scattered_enables = 0;
+    standard_traffic_windows();
+    random_traffic(100, 30, 45, 4);
+    wait_quiet("ordering mix", 20000);
+    check_status("ordering");
+  endtask
+
+  // ================================================================
+  // Test: credits
+  // ================================================================
+
+  task automatic expect_counts(longint posted, longint non_posted, longint completions, string what);
+    if (link.tx_count[FC_P] != posted || link.tx_count[FC_NP] != non_posted || link.tx_count[FC_CPL] != completions)
+      fail($sformatf("credits, %s: %0d/%0d/%0d posted/read/completion TLPs sent, expected %0d/%0d/%0d", what,
+                     link.tx_count[FC_P], link.tx_count[FC_NP], link.tx_count[FC_CPL], posted, non_posted,
+                     completions));
+  endtask
+
+  task automatic test_credits();
+    watchdog = 14000;
+    link.auto_init = 0;
+    fabric_noise = 1;
+    completer.noise = 1;
+    link.noise = 1;
+    power_on();
+    set_timeout();
+    standard_windows();
+    wait_quiet("window setup");
+
+    // Nothing leaves before InitFC
+    for (int k = 0; k < 8; k++)
+      write_full(window_base(0) + 64'(256 * k), 4);
+    for (int k = 0; k < 4; k++)
+      void'(read_request(window_base(2) + 64'(64 * k), 1));
+    for (int k = 0; k < 20; k++)
+      void'(completer.create(64, 1'b1, 1'b0, 16'h0777, 14'(k), 16'h0100));
+    wait_fabric();
+    wait_cycles(200);
+    expect_counts(0, 0, 0, "before InitFC");
+    if (completer.accepted != 16)
+      fail($sformatf("credits: %0d neighbor headers accepted with no completion credits, expected 16",
+                     completer.accepted));
+
+    // UpdateFC before InitFC is ignored
+    link.send_updatefc(FC_P, 8, 128);
+    wait_cycles(100);
+    expect_counts(0, 0, 0, "UpdateFC before InitFC");
+
+    // InitFC2 for three posted writes, then an InitFC that is ignored
+    link.send_initfc(FC_P, DLLP_INITFC2, 3, 48, 0, 0);
+    wait_cycles(150);
+    expect_counts(3, 0, 0, "InitFC of 3 posted headers");
+    link.send_initfc(FC_P, DLLP_INITFC1, 50, 800, 0, 0);
+    wait_cycles(100);
+    expect_counts(3, 0, 0, "second InitFC");
+
+    // Header limit, then data limit
+    link.send_updatefc(FC_P, 5, 256);
+    wait_cycles(100);
+    expect_counts(5, 0, 0, "header limit 5");
+    link.send_updatefc(FC_P, 50, 96);
+    wait_cycles(100);
+    expect_counts(6, 0, 0, "data limit 96");
+
+    // Reads, with infinite NPD
+    link.send_initfc(FC_NP, DLLP_INITFC1, 2, 0, 0, 0);
+    wait_cycles(100);
+    expect_counts(6, 2, 0, "InitFC of 2 read headers");
+
+    // Infinite completion credits: no UpdateFC follows
+    link.send_initfc(FC_CPL, DLLP_INITFC1, 0, 0, 0, 0);
+    wait_cycles(300);
+    expect_counts(6, 2, 20, "infinite completion credits");
+
+    link.send_updatefc(FC_NP, 4, 0);
+    link.send_updatefc(FC_P, 60, 2000);
+    wait_quiet("credit return");
+    expect_counts(8, 4, 20, "credits returned");
+
+    // Link reset, then finite completion and read credits under random traffic
+    link.init_hdr = '{0, 2, 4};
+    link.init_data = '{0, 0, 32};
+    link.hdr_scale = '{0, 0, 0};
+    link.data_scale = '{0, 0, 0};
+    link.auto_return = '{0, 1, 1};
+    link.return_delay = 40;
+    link.auto_init = 1;
+    pulse_lrst(6, ACCESS_NONE, 0, 0);
+    set_timeout();
+    standard_windows();
+    standard_traffic_windows();
+    wait_quiet("setup after lrst_n");
+    random_traffic(120, 30, 30, 4);
+    wait_quiet("finite credits", 20000);
+    check_status("credits");
+  endtask
+
+  // ================================================================
+  // Test: 2,048 reads outstanding
+  // ================================================================
+
+  task automatic test_reads2048();
+    read_c     first;
+    read_c     extra;
+    read_c     later;
+    read_c     reads[$];
+    read_c     swap;
+    rx_tlp_c   late;
+    bit [15:0] ids[$];
+    bit [15:0] id;
+    int        pick;
+    longint    start;
+    watchdog = 40000;
+    link.init_hdr[FC_NP] = 64;
+    link.init_data[FC_NP] = 0;
+    link.auto_return[FC_NP] = 1;
+    link.split_max = 64;
+    link.respond_mode = RESPOND_HOLD;
+    power_on();
+    set_timeout();
+    program_window(0, window_base(0), 64'h100_0000, 64'h0000_0020_0000_0000, window_attr(16'h0A00, 0, 0, 0));
+    wait_quiet("window setup");
+
+    // 2,048 reads, tags handed out fresh in order
+    for (int k = 0; k < 2048; k++)
+      ids.push_back(read_request(window_base(0) + 64'(64 * k), ((k % 16) == 5) ? 4 : 1));
+    id = read_request(window_base(0) + 64'h10_0000, 1);
+    start = cycle;
+    while (link.held.size() < 2048 && !model.failed && cycle - start < 12000)
+      @(posedge lclk);
+    wait_cycles(200);
+    get_read(id, extra);
+    if (link.held.size() != 2048 || extra.issued)
+      fail($sformatf("reads2048: %0d reads outstanding, the 2049th sent %0d", link.held.size(), extra.issued));
+    get_read(ids[0], first);
+
+    // Answer all but the first, out of order
+    link.respond_mode = RESPOND_AUTO;
+    link.drop_held(first);
+    reads = link.held;
+    for (int i = reads.size() - 1; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = reads[i];
+      reads[i] = reads[pick];
+      reads[pick] = swap;
+    end
+    foreach (reads[i])
+      link.answer_now(reads[i]);
+    start = cycle;
+    while (model.reads_open > 1 && !model.failed && cycle - start < 12000)
+      @(posedge lclk);
+    if (model.reads_open != 1)
+      fail($sformatf("reads2048: %0d reads open after the answers, expected 1", model.reads_open));
+
+    // A second full set in the next timeout epoch takes every free tag
+    while (cycle < timeout_cycle + 8192 + 500)
+      @(posedge lclk);
+    link.respond_mode = RESPOND_HOLD;
+    ids.delete();
+    for (int k = 0; k < 2047; k++)
+      ids.push_back(read_request(window_base(0) + 64'h20_0000 + 64'(64 * k), 1));
+    id = read_request(window_base(0) + 64'h40_0000, 1);
+    start = cycle;
+    while (link.held.size() < 2047 && !model.failed && cycle - start < 12000)
+      @(posedge lclk);
+    get_read(id, later);
+
+    // The first read times out and its index returns with the next generation
+    wait_done(first, 16000, "reads2048 timeout");
+    if (!first.done_error)
+      fail("reads2048: the unanswered read ended without rsp_error");
+    wait_held(later, 2000);
+    if (later.tag != {3'd1, first.tag[10:0]})
+      fail($sformatf("reads2048: read after the timeout took tag %04x, expected %04x", later.tag,
+                     {3'd1, first.tag[10:0]}));
+
+    // A late completion of the timed-out read is dropped by its generation
+    late = link.stale_completion(first.rid, first.tag, 64, 64);
+    link.queue_tlp(late);
+    wait_cycles(100);
+    if (later.done)
+      fail("reads2048: the late completion of the timed-out read answered the read that reused its tag");
+    link.answer_now(later);
+    wait_done(later, 500, "reads2048 reused tag");
+    link.respond_mode = RESPOND_AUTO;
+    reads = link.held;
+    foreach (reads[i])
+      link.answer_now(reads[i]);
+    check_status("reads2048");
+  endtask
+
+  // ================================================================
+  // Test: windows
+  // ================================================================
+
+  task automatic test_windows();
+    watchdog = 14000;
+    fabric_noise = 1;
+    completer.noise = 1;
+    link.noise = 1;
+    link.gap_percent = 10;
+    link.error_percent = 5;
+    link.init_hdr = '{32, 32, 32};
+    link.init_data = '{1024, 0, 1024};
+    link.auto_return = '{1, 1, 1};
+    power_on();
+    set_timeout();
+
+    // Overlaps, a 4 KB window, high addresses and a disabled window
+    program_window(0, 64'h1000_0000, 64'h10_0000, 64'h0000_0001_0000_0000, window_attr(16'h0100, 0, 0, 0));
+    program_window(1, 64'h1010_0000, 64'h1_0000, 64'h0000_0002_0000_0000, window_attr(16'h0101, 1, 1, 0));
+    program_window(2, 64'h2000_0000, 64'h4_0000, 64'h0000_0003_0000_0000, window_attr(16'h0102, 2, 0, 1));
+    program_window(3, 64'h3000_0000, 64'h1000, 64'h0000_0004_0000_0000, window_attr(16'h0103, 3, 1, 1));
+    program_window(4, 64'h1008_0000, 64'h10_0000, 64'h0000_0005_0000_0000, window_attr(16'h0104, 4, 0, 0));
+    program_window(5, 64'hFFFF_FFFF_FF00_0000, 64'h10_0000, 64'h0000_0006_0000_0000, window_attr(16'h0105, 5, 0, 0));
+    program_window(6, 64'h4000_0000, 64'h2_0000, 64'hFFFF_FFFF_FFFE_0000, window_attr(16'h0106, 6, 1, 0));
+    program_window(7, 64'h5000_0000, 64'h2_0000, 64'h0000_0007_0000_0000, window_attr(16'h0107, 7, 0, 1, 0));
+    cfg_write(12'h0F8, 64'hFFFF_FFFF_FFFF_FFFF, 8'h0C);
+    cfg_write(REG_STATUS, 64'hFFFF_FFFF_FFFF_FFFF);
+    cfg_write(12'h200, 64'h1234);
+    read_registers(1);
+    wait_quiet("window setup");
+
+    traffic_base = '{64'h1000_0000, 64'h1010_0000, 64'h2000_0000, 64'h3000_0000, 64'h1008_0000,
+                     64'hFFFF_FFFF_FF00_0000, 64'h4000_0000, 64'h5000_0000, 64'h6000_0000};
+    traffic_size = '{64'h10_0000, 64'h1_0000, 64'h4_0000, 64'h1000, 64'h10_0000, 64'h10_0000, 64'h1_0000,
+                     64'h2_0000, 64'h1_0000};
+    random_traffic(250, 40, 45);
+    wait_cycles(600);
+
+    // Reprogram while requests are in flight
+    cfg_write(12'h050, 64'h0000_0003_8000_0000);
+    cfg_write(12'h078, window_attr(16'h0203, 5, 0, 1));
+    cfg_write(12'h018, window_attr(16'h0100, 0, 0, 0, 0));
+    cfg_write(12'h028, 64'h8000);
+    cfg_write(12'h0F8, window_attr(16'h0107, 7, 1, 1), 8'h0F);
+    cfg_write(12'h0FB, 64'h8000_0000, 8'hF0);
+    cfg_write(REG_CONTROL, 64'd1);
+    read_registers(0);
+    random_traffic(250, 40, 45);
+    wait_cycles(400);
+    cfg_write(REG_CONTROL, 64'd4);
+    cfg_write(12'h000, 64'h1000_0000);
+    cfg_write(12'h018, window_attr(16'h0110, 2, 1, 1));
+    random_traffic(150, 40, 45, 32);
+    wait_quiet("windows traffic", 20000);
+    read_registers(1);
+    check_status("windows");
+  endtask
+
+  // ================================================================
+  // Test: resets
+  // ================================================================
+
+  task automatic lane_reset_with_probe(int lane, int hold, bit [63:0] addr);
+    read_c read;
+    held_read(addr, 2, read);
+    if (read == null)
+      return;
+    wait_held(read, 3000);
+
+    // The first flit after the reset carries this read's completion
+    read.policy = POLICY_SUSPECT_DATA;
+    read.expect_mask = read.all_beats();
+    link.drop_held(read);
+    link.resume_queue.push_back(link.completion(read, 0, read.len, STATUS_SC, 1));
+    link.lane_reset(lane, hold);
+    wait_done(read, 3000, $sformatf("RX lane %0d reset", lane));
+  endtask
+
+  task automatic test_resets();
+    watchdog = 40000;
+    fabric_noise = 1;
+    completer.noise = 1;
+    link.noise = 1;
+    link.error_percent = 3;
+    link.init_hdr = '{32, 32, 32};
+    link.init_data = '{1024, 0, 1024};
+    link.auto_return = '{1, 1, 1};
+    power_on();
+    set_timeout();
+    standard_windows();
+    standard_traffic_windows();
+    wait_quiet("window setup");
+
+    // lrst_n in mid-traffic, a read held into the first cycle
+    random_traffic(150, 40, 40);
+    wait_cycles(400);
+    pulse_lrst(6, ACCESS_READ, window_base(0), 0);
+    set_timeout();
+    standard_windows();
+    wait_quiet("after the first lrst_n");
+
+    // lrst_n again, a configuration write held into the first cycle
+    random_traffic(150, 40, 40);
+    wait_cycles(300);
+    pulse_lrst(9, ACCESS_CONFIG, 64'h0000_0000_0000_0108, 64'd8192);
+    timeout_cycle = cycle;
+    void'(cfg_read(REG_TIMEOUT));
+    standard_windows();
+    wait_quiet("after the second lrst_n");
+
+    // Each RX lane alone in mid-traffic
+    random_traffic(200, 30, 50);
+    wait_cycles(300);
+    lane_reset_with_probe(0, 8, window_base(5) + 64'h4_0000);
+    wait_cycles(200);
+    random_traffic(200, 30, 50);
+    wait_cycles(300);
+    lane_reset_with_probe(1, 3, window_base(6) + 64'h4_0000);
+    random_traffic(100, 30, 50);
+    wait_quiet("lane resets", 30000);
+    check_status("resets");
+  endtask
+
+  // ================================================================
+  // Test: RX phases
+  // ================================================================
+
+  task automatic test_rxphase();
+    real step0[8] = '{0.00, 0.30, 0.00, 0.45, 0.20, 0.70, 0.00, 0.37};
+    real step1[8] = '{0.00, 0.00, 0.60, 0.10, 0.20, 0.00, 0.85, 0.13};
+    int  latency;
+    int  worst;
+    watchdog = 16000;
+    fabric_noise = 1;
+    completer.noise = 1;
+    link.noise = 1;
+    link.gap_percent = 15;
+    link.error_percent = 3;
+    power_on();
+    set_timeout();
+    standard_windows();
+    standard_traffic_windows();
+    wait_quiet("window setup");
+    worst = 0;
+    for (int step = 0; step < 8; step++) begin
+      link.shift_phase(0, step0[step]);
+      link.shift_phase(1, step1[step]);
+      wait_cycles(4);
+      random_traffic(40, 20, 70);
+      wait_quiet($sformatf("RX phase %0.2f/%0.2f", link.phase[0], link.phase[1]), 8000);
+      completion_probe(window_base(0) + 64'(64 * step), latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency > 12)
+        fail($sformatf("completion latency %0d cycles at RX phases %0.2f/%0.2f, limit 12", latency,
+                       link.phase[0], link.phase[1]));
+    end
+    $display("FIGURE completion_latency_cycles %0d", worst);
+    check_status("rxphase");
+  endtask
+
+  // ================================================================
+  // Test: design review cases
+  // ================================================================
+
+  task automatic review_ordering();
+    read_c read_shared;
+    read_c read_own;
+    read_c read_other;
+    read_c read_floor;
+    write_full(window_base(0), 4);
+    wait_quiet("R2 credits");
+    write_full(window_base(1) + 64'h400, 1);
+    write_full(window_base(2) + 64'h400, 1);
+    wait_cycles(20);
+    get_read(read_request(window_base(0) + 64'h400, 1), read_shared);
+    get_read(read_request(window_base(2) + 64'h800, 1), read_own);
+    get_read(read_request(window_base(4) + 64'h800, 1), read_other);
+    wait_cycles(20);
+    cfg_write(12'h0B8, window_attr(16'h0501, 5, 0, 1));
+    get_read(read_request(window_base(5) + 64'h400, 1), read_floor);
+    wait_cycles(200);
+    if (read_shared.issued)
+      fail("R2: an IDO read passed a write of the same requester ID from another window");
+    if (read_floor.issued)
+      fail("R2: an IDO read passed a write queued before the requester ID change");
+    if (read_own.issued)
+      fail("R2: an IDO read passed a write of its own requester ID");
+    if (!read_other.issued)
+      fail("R2: an IDO read of another requester ID did not pass the waiting writes");
+    link.send_updatefc(FC_P, 250, 4000);
+    wait_quiet("R2 release");
+  endtask
+
+  task automatic review_boundaries();
+    read_c read;
+    bit [63:0] be[$];
+
+    // R3: 4 KB crossings and Max_Read_Request_Size
+    void'(read_request(window_base(0) + 64'h1FC0, 2));
+    void'(read_request(window_base(0) + 64'h2000, 9));
+    void'(read_request(window_base(0) + 64'h2000, 0));
+    void'(read_request(window_base(0) + 64'h2E00, 8));
+    write_full(window_base(0) + 64'h3F40, 4);
+    cfg_write(REG_CONTROL, 64'd5);
+    get_read(read_request(window_base(0) + 64'h5000, 64), read);
+    void'(read_request(window_base(0) + 64'h6040, 64));
+    wait_quiet("R3");
+    cfg_write(REG_CONTROL, 64'd2);
+
+    // Byte-enable gaps
+    be = '{64'h0000_0000_0000_F00F};
+    write_packet(window_base(0) + 64'h7000, be);
+    be = '{64'h0000_0000_0000_0006};
+    write_packet(window_base(0) + 64'h7040, be);
+    be = '{64'h0000_0000_0000_03FC};
+    write_packet(window_base(0) + 64'h7080, be);
+    be = '{'1, '1, '0, 64'hFFFF_FFFF_0000_0000};
+    write_packet(window_base(0) + 64'h7100, be);
+    be = '{'0, '0};
+    write_packet(window_base(0) + 64'h7200, be);
+    for (int k = 0; k < 12; k++)
+      write_random(window_base(0) + 64'h8000 + 64'(256 * k), $urandom_range(4, 1));
+    wait_quiet("byte enables");
+  endtask
+
+  task automatic review_tags();
+    read_c   done_read;
+    read_c   waiting;
+
+    // R5: a repeated tag, an unknown tag and another generation are dropped
+    get_read(read_request(window_base(0) + 64'h9000, 1), done_read);
+    wait_done(done_read, 2000, "R5");
+    link.queue_tlp(link.stale_completion(done_read.rid, done_read.tag, 64, 64));
+    link.queue_tlp(link.stale_completion(16'h0100, 14'h07FF, 64, 64));
+    held_read(window_base(0) + 64'h9040, 1, waiting);
+    wait_held(waiting, 2000);
+    link.queue_tlp(link.stale_completion(waiting.rid, waiting.tag ^ 14'h0800, 64, 64));
+    link.queue_tlp(link.stale_completion(waiting.rid, waiting.tag ^ 14'h3800, 0, 64));
+    wait_quiet_rx();
+    if (waiting.done)
+      fail("R5: a completion of another generation answered an outstanding read");
+    link.answer_now(waiting);
+    wait_quiet("R5");
+  endtask
+
+  task automatic review_neighbor();
+    // R1 and R7: neighbor completions among back-to-back writes, infinite completion credits
+    for (int k = 0; k < 32; k++) begin
+      write_full(window_base(3) + 64'(256 * k), 4);
+      void'(completer.create(4 * $urandom_range(64, 1), 1'($urandom), 1'b0, 16'h0777, 14'(100 + k), 16'h0100,
+                             STATUS_SC, $urandom_range(7)));
+      if (k % 4 == 0)
+        void'(read_request(window_base(2) + 64'h1_0000 + 64'(64 * k), 2));
+    end
+    wait_quiet("R1", 6000);
+  endtask
+
+  // R6: an RX lane reset drops the flit that starts a 268-byte completion
+  task automatic review_lane_reset();
+    read_c   read_a;
+    read_c   read_b;
+    read_c   read_c_;
+    rx_tlp_c first_part;
+    held_read(window_base(2) + 64'h2_0000, 4, read_a);
+    held_read(window_base(2) + 64'h2_1000, 8, read_b);
+    held_read(window_base(2) + 64'h2_2000, 1, read_c_);
+    wait_held(read_a, 2000);
+    wait_held(read_b, 2000);
+    wait_held(read_c_, 2000);
+    wait_quiet_rx();
+    link.gap_percent = 0;
+    read_a.policy = POLICY_SUSPECT_DATA;
+    read_a.expect_mask = read_a.all_beats();
+    read_b.policy = POLICY_SUSPECT_DATA;
+    read_b.expect_mask = 64'hF0;
+    read_c_.policy = POLICY_SUSPECT_DATA;
+    read_c_.expect_mask = read_c_.all_beats();
+    link.drop_held(read_a);
+    link.drop_held(read_b);
+    link.drop_held(read_c_);
+    first_part = link.completion(read_b, 0, 256, STATUS_SC, 0);
+    first_part.flit_start = 1;
+    first_part.reset_lane = 0;
+    first_part.reset_hold = 0;
+    link.queue_tlp(first_part);
+    link.queue_tlp(link.completion(read_a, 0, 256, STATUS_SC, 1));
+    link.queue_tlp(link.completion(read_b, 256, 256, STATUS_SC, 1));
+    link.queue_tlp(link.completion(read_c_, 0, 64, STATUS_SC, 1));
+    wait_done(read_a, 400, "R6 268-byte completion after the skip");
+    wait_done(read_b, 400, "R6 512-byte read");
+    wait_done(read_c_, 400, "R6 64-byte read");
+    wait_quiet("R6", 4000);
+  endtask
+
+  // Twelve-byte completions packed at DW phases 0, 1 and 2
+  task automatic review_error_phases();
+    read_c   reads[$];
+    read_c   read;
+    rx_tlp_c item;
+    int      status;
+    for (int phase = 0; phase < 3; phase++) begin
+      reads.delete();
+      for (int k = 0; k < 19; k++) begin
+        held_read(window_base(3) + 64'h2_0000 + 64'(4096 * phase + 64 * k), 1, read);
+        reads.push_back(read);
+      end
+      foreach (reads[k])
+        wait_held(reads[k], 2000);
+      wait_quiet_rx();
+      if (phase > 0) begin
+        item = link.nop_dwords(phase);
+        item.flit_start = 1;
+        link.queue_tlp(item);
+      end
+      foreach (reads[k]) begin
+        reads[k].policy = POLICY_PROMPT;
+        link.drop_held(reads[k]);
+        status = (k % 3 == 0) ? STATUS_UR : (k % 3 == 1) ? STATUS_CA : STATUS_CRS;
+        item = link.completion(reads[k], 0, 0, status, 1);
+        item.flit_start = (phase == 0 && k == 0);
+        link.queue_tlp(item);
+      end
+      foreach (reads[k])
+        wait_done(reads[k], 300, $sformatf("12-byte completions at DW phase %0d", phase));
+    end
+  endtask
+
+  // R4: a flood of dataless completions, those the error queue drops end by timeout
+  task automatic review_flood();
+    read_c reads[$];
+    read_c read;
+    for (int k = 0; k < 220; k++) begin
+      held_read(window_base(4) + 64'h3_0000 + 64'(64 * k), 1, read);
+      reads.push_back(read);
+    end
+    foreach (reads[k])
+      wait_held(reads[k], 3000);
+    wait_quiet_rx();
+    foreach (reads[k]) begin
+      link.drop_held(reads[k]);
+      link.queue_tlp(link.completion(reads[k], 0, 0, (k % 2 == 0) ? STATUS_UR : STATUS_CA, 1));
+    end
+    wait_quiet_rx();
+
+    // Meanwhile the free list stays consistent for new reads
+    for (int k = 0; k < 64; k++)
+      void'(read_request(window_base(4) + 64'h4_0000 + 64'(128 * k), 2));
+    wait_quiet("R4 flood", 26000);
+  endtask
+
+  task automatic test_review();
+    watchdog = 36000;
+    fabric_noise = 1;
+    completer.noise = 1;
+    link.noise = 1;
+    link.init_hdr = '{1, 0, 0};
+    link.init_data = '{16, 0, 0};
+    link.hdr_scale = '{0, 0, 0};
+    link.data_scale = '{0, 0, 0};
+    power_on();
+    set_timeout();
+    standard_windows();
+    cfg_write(12'h018, window_attr(16'h0100, 0, 0, 1));
+    cfg_write(12'h038, window_attr(16'h0100, 1, 0, 0));
+    wait_quiet("window setup");
+    review_ordering();
+    review_boundaries();
+    review_tags();
+    review_neighbor();
+    review_lane_reset();
+    review_error_phases();
+    review_flood();
+    check_status("review");
+  endtask
+
+  // ================================================================
+  // Run
+  // ================================================================
+
+  initial begin : run
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    wait (model != null);
+    case (test_name)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "ordering":  test_ordering();
+      "credits":   test_credits();
+      "reads2048": test_reads2048();
+      "windows":   test_windows();
+      "resets":    test_resets();
+      "rxphase":   test_rxphase();
+      "review":    test_review();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    finish_run();
+  end
+
+endmodule
