@@ -20,7 +20,7 @@ const
   PICK_READ:     2;
   PICK_CPL:      9;
 
-  -- Design rules under check. The scratch variants flip one of these.
+  -- Design rules under check. Setting one to false shows its failure.
   IDO_ALL_WINDOWS: true;
   ID_FLOOR:        true;
   RETIRE_CLEAR:    true;
