@@ -259,14 +259,42 @@ is counted in ``STATUS[47:32]``.
 
 A read sent in epoch e reaches age 2 between one and two periods after it
 was sent, and stays at age 2 or 3 for two periods. The sweep must visit it
-in that time. A full pass takes 2,048 idle port cycles, and ``TIMEOUT`` is at least
-8,192 cycles, so a pass fits in one period while the port is at most 75%
-busy. The read then ends between one and three periods after it was sent
-(1.05 ms to 3.15 ms at the reset value of 2^20 cycles). A sustained stream
-of 64-byte reads at the full rate of section 3.4 uses every port cycle and
-stalls the sweep. A lost read is then ended in the first pass after the
-stream stops in which its age is 2 or 3, which can be later than three
-periods.
+in that time. One pass starts at index 0 at each epoch step, and a full pass
+takes 2,048 port cycles. ``TIMEOUT`` is at least 8,192 cycles. When a pass has
+not finished by the middle of its period, the sweep takes the TAG port ahead
+of state writes, so read issue waits, until the pass completes. Lookups keep
+their priority, and they are bounded by the reads outstanding. The read then
+ends between one and three periods after it was sent (1.05 ms to 3.15 ms at
+the reset value of 2^20 cycles).
+
+4.4.1 Hazards between lookup, allocation and sweep
+---------------------------------------------------
+
+The tag pipeline model (section 11) found three hazards, each closed by a
+rule below.
+
+* The outstanding bit and the write-buffer bypass are read in the TAG
+  data-register cycle (cycle 9), not in the address cycle. A lookup that
+  reads TAG in the cycle in which a new read takes the same index would
+  otherwise see the outstanding bit of the new read together with the old
+  state word.
+* The sweep uses the same data-stage bypass and outstanding check, so it
+  never times out a read granted in the cycle of its TAG access.
+* A write-buffer entry leaves only at the end of the cycle in which it is
+  written to TAG, and the newest matching entry wins.
+* Allocating an index cancels a lookup or sweep read of the same index made
+  in the same cycle. The lookup is then dropped and counted as not
+  outstanding, and the sweep skips the index for that pass.
+* The epoch advances only when ``TIMEOUT`` has elapsed and the sweep has
+  finished a whole pass since the last advance, so the 2-bit age cannot wrap
+  past a read that the sweep has not yet visited.
+
+Further rules of the pipeline are these. A release in the cycle in which
+the RX lanes resume clears the suspect bit, and the suspect copy leaves out
+a read granted in that cycle. A lookup for a completion with data goes
+before one from the error queue. The FREE port reads before it writes.
+Released tags in a partly filled FREE word are not handed out until the word
+is written, so up to seven released tags can sit idle.
 
 4.5 RX lane reset and suspect reads
 -----------------------------------
@@ -680,3 +708,22 @@ Core                           Section 9.1                                      
 PDAT block width               2 x 16.72 + 14 against 27% of the core           47.44 of 47.50 um
 TAG and NPH stack              166.6 + 2 x 21.6                                 209.8 of 228.7 um
 ============================== ================================================ ================
+
+11. Protocol Models
+===================
+
+The ordering and credit rules and the tag pipeline were model-checked in
+Murphi before the issue arbiter, credit tracker, tag allocator and
+completion receiver were written. The models, their sizes, their run times
+and what they leave out are described in the Tully-TLP Protocol Models
+document. The rules that they added to this specification are listed below.
+
+* The tag rules of section 4.4.1.
+* Stored posted sequence numbers count as passed once their TLP has left,
+  so numbers held by a waiting candidate cannot alias after many writes.
+* A completion that arrives after seven timeouts of its index is taken for
+  the current owner, because the generation has three bits.
+* An advertised credit count must not exceed half the range of its counter
+  (2,048 header credits, 32,768 data credits), which PCIe limits already
+  guarantee.
+
