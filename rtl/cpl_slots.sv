@@ -24,6 +24,8 @@ module cpl_slots #(
   input  logic [7:0][15:0]  requester_ids,
   input  logic [7:0][8:0]   window_posted_delta,
   input  logic [8:0]        floor_posted_delta,
+  input  logic [1:0]        write_packets_pending,
+  input  logic              write_packet_numbered,
 
   // Slots seen by the issue arbiter
   output logic [15:0]       slot_valid,
@@ -43,6 +45,10 @@ module cpl_slots #(
 );
 
   localparam logic [8:0] DELTA_SATURATED = 9'h1ff;
+
+  // Posted distance of a waiting completion: a window, the floor or none
+  localparam logic [3:0] SOURCE_FLOOR = 4'd8;
+  localparam logic [3:0] SOURCE_NONE  = 4'd9;
 
   // ----------------------------------------------------------------
   // Header input register
@@ -117,14 +123,18 @@ module cpl_slots #(
   // newest one of the windows with the Completer ID
   logic [7:0] id_match;
   logic [8:0] id_delta;
+  logic [3:0] id_source;
   logic [8:0] arrival_delta;
+  logic [3:0] arrival_source;
 
   always_comb begin
-    id_delta = floor_posted_delta;
+    id_delta  = floor_posted_delta;
+    id_source = SOURCE_FLOOR;
     for (int w = 7; w >= 0; w--) begin
       id_match[w] = requester_ids[w] == arrival_completer;
       if (id_match[w]) begin
-        id_delta = window_posted_delta[w];
+        id_delta  = window_posted_delta[w];
+        id_source = 4'(w);
       end
     end
   end
@@ -138,6 +148,8 @@ module cpl_slots #(
       arrival_delta = '0;
     end
   end
+
+  assign arrival_source = arrival_ido ? id_source : SOURCE_NONE;
 
   // ----------------------------------------------------------------
   // Slot allocation
@@ -157,6 +169,89 @@ module cpl_slots #(
     end
   end
 
+  // ----------------------------------------------------------------
+  // Posted number and announcement to the issue arbiter
+  // ----------------------------------------------------------------
+  // The posted count includes a TLP only once the intake has split it off,
+  // which can be many cycles after its packet was accepted. A completion
+  // without RO that arrives while accepted write packets are still pending
+  // therefore waits, in arrival order, until they are numbered, and takes
+  // its posted number then. A completion with RO waits for no posted TLP
+  // and is announced at arrival, ahead of a waiting one.
+
+  logic [15:0][3:0] waiting_slot;
+  logic [15:0][3:0] waiting_source;
+  logic [15:0][1:0] waiting_ahead;
+  logic [3:0]       waiting_read;
+  logic [3:0]       waiting_write;
+  logic [4:0]       waiting_count;
+  logic             waiting_push;
+  logic             waiting_pop;
+  logic             announce_direct;
+  logic [3:0]       head_slot;
+  logic [3:0]       head_source;
+  logic [8:0]       head_delta;
+  logic [15:0]      announce_slot;
+  logic [8:0]       announce_delta;
+
+  assign head_slot   = waiting_slot[waiting_read];
+  assign head_source = waiting_source[waiting_read];
+
+  assign announce_direct = arrival_valid
+                           && (arrival_ro || (waiting_count == '0 && write_packets_pending == '0));
+  assign waiting_push    = arrival_valid && !announce_direct;
+  assign waiting_pop     = waiting_count != '0 && waiting_ahead[waiting_read] == '0 && !announce_direct;
+
+  always_comb begin
+    case (head_source)
+      SOURCE_FLOOR: head_delta = floor_posted_delta;
+      SOURCE_NONE:  head_delta = '0;
+      default:      head_delta = window_posted_delta[head_source[2:0]];
+    endcase
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      announce_slot[i] = announce_direct ? arrival_slot[i] : waiting_pop && head_slot == i[3:0];
+    end
+  end
+
+  assign announce_delta = announce_direct ? arrival_delta : head_delta;
+
+  always_ff @(posedge clk) begin
+    if (waiting_push) begin
+      waiting_slot[waiting_write]   <= free_index;
+      waiting_source[waiting_write] <= arrival_source;
+    end
+  end
+
+  // Packets still to be numbered ahead of each waiting completion
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (waiting_push && waiting_write == e[3:0]) begin
+        waiting_ahead[e] <= write_packets_pending;
+      end else if (write_packet_numbered && waiting_ahead[e] != '0) begin
+        waiting_ahead[e] <= waiting_ahead[e] - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_read  <= '0;
+      waiting_write <= '0;
+      waiting_count <= '0;
+    end else begin
+      waiting_count <= waiting_count + {4'd0, waiting_push} - {4'd0, waiting_pop};
+      if (waiting_push) begin
+        waiting_write <= waiting_write + 4'd1;
+      end
+      if (waiting_pop) begin
+        waiting_read <= waiting_read + 4'd1;
+      end
+    end
+  end
+
   // Slot state
   logic [15:0]       slot_data;
   logic [15:0]       slot_held;
@@ -171,18 +266,26 @@ module cpl_slots #(
       slot_new   <= '0;
     end else begin
       slot_valid <= (slot_valid & ~slot_release) | arrival_slot;
-      slot_new   <= arrival_slot;
+      slot_new   <= announce_slot;
     end
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_slot
     logic slot_clock;
+    logic order_clock;
 
     clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (arrival_slot[i]),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
+    );
+
+    clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (announce_slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (order_clock)
     );
 
     logic [95:0] header;
@@ -197,8 +300,11 @@ module cpl_slots #(
       handle <= arrival[103:96];
       data   <= arrival_data;
       beats  <= arrival_beats;
-      count  <= posted_count;
-      delta  <= arrival_delta;
+    end
+
+    always_ff @(posedge order_clock) begin
+      count <= posted_count;
+      delta <= announce_delta;
     end
 
     assign slot_header[i]       = header;

@@ -48,25 +48,7 @@ module credit_tracker (
   assign dllp_init   = dllp_valid && dllp_type[3:0] == 4'd0 && dllp_type[5:4] != 2'd3 && dllp_type[6];
   assign dllp_update = dllp_valid && dllp_type[3:0] == 4'd0 && dllp_type[5:4] != 2'd3 && dllp_type[7:6] == 2'b10;
 
-  // Scale 0 and 1 multiply by 1, 2 by 4 and 3 by 16. A limit is sent as
-  // the upper 8 (header) or 12 (data) bits of a counter that is 2 or 4
-  // bits wider when scaled, so limits are compared modulo that width.
-  logic [11:0] header_width_mask;
-  logic [15:0] data_width_mask;
-
-  always_comb begin
-    case (dllp_bytes[15:14])
-      2'd2:    header_width_mask = 12'h3ff;
-      2'd3:    header_width_mask = 12'hfff;
-      default: header_width_mask = 12'h0ff;
-    endcase
-    case (dllp_bytes[21:20])
-      2'd2:    data_width_mask = 16'h3fff;
-      2'd3:    data_width_mask = 16'hffff;
-      default: data_width_mask = 16'h0fff;
-    endcase
-  end
-
+  // Scale 0 and 1 multiply by 1, 2 by 4 and 3 by 16
   always_comb begin
     case (dllp_bytes[15:14])
       2'd2:    header_scaled = {2'd0, header_field, 2'd0};
@@ -104,8 +86,9 @@ module credit_tracker (
     assign header_update = dllp_update && this_type && initialized[k] && !header_infinite;
     assign consume       = grant_valid && grant_kind == k;
 
-    // An UpdateFC raises the available count by the change of its limit,
-    // one cycle later, together with the consumption of that cycle
+    // An UpdateFC moves the available count by the change of its limit,
+    // one cycle later, together with the consumption of that cycle. The
+    // change wraps at the counter width, so a lower limit takes credits away.
     assign header_next = header_available + header_increase - {11'd0, consume};
 
     always_ff @(posedge clk) begin
@@ -122,7 +105,7 @@ module credit_tracker (
         end else begin
           header_available <= header_next;
         end
-        header_increase <= header_update ? (header_scaled - header_limit) & header_width_mask : 12'd0;
+        header_increase <= header_update ? header_scaled - header_limit : 12'd0;
       end
     end
 
@@ -170,7 +153,7 @@ module credit_tracker (
           end else begin
             data_available <= data_next;
           end
-          data_increase <= data_update ? (data_scaled - data_limit) & data_width_mask : 16'd0;
+          data_increase <= data_update ? data_scaled - data_limit : 16'd0;
         end
       end
 

@@ -78,7 +78,9 @@ module fabric_intake (
   // Posted order for wait-for numbers
   output logic [9:0]       posted_count,
   output logic [7:0][8:0]  window_posted_delta,
-  output logic [8:0]       floor_posted_delta
+  output logic [8:0]       floor_posted_delta,
+  output logic [1:0]       write_packets_pending,
+  output logic             write_packet_numbered
 );
 
   localparam logic [1:0] KIND_WRITE      = 2'd0;
@@ -780,10 +782,8 @@ module fabric_intake (
   // ----------------------------------------------------------------
   // Posted count and distance per window
   // ----------------------------------------------------------------
-
-  logic header_handshake;
-
-  assign header_handshake = pq_hdr_valid && pq_hdr_ready;
+  // A TLP is numbered when it is split off, so that the last TLP of a
+  // packet and the end of the packet are counted at the same edge.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -793,10 +793,10 @@ module fabric_intake (
     end else if (config_execute && cfg_requester_id_change) begin
       window_posted_delta <= '0;
       floor_posted_delta  <= '0;
-    end else if (header_handshake) begin
+    end else if (split_go) begin
       posted_count <= posted_count + 10'd1;
       for (int w = 0; w < 8; w++) begin
-        if (requester_ids[w] == pq_hdr_requester_id) begin
+        if (requester_ids[w] == window_requester_id) begin
           window_posted_delta[w] <= '0;
         end else if (window_posted_delta[w] != DELTA_SATURATED) begin
           window_posted_delta[w] <= window_posted_delta[w] + 9'd1;
@@ -805,6 +805,29 @@ module fabric_intake (
       if (floor_posted_delta != DELTA_SATURATED) begin
         floor_posted_delta <= floor_posted_delta + 9'd1;
       end
+    end
+  end
+
+  // Write packets accepted at the port and not yet numbered. A completion
+  // without RO waits for them before it takes its posted number, because
+  // splitting a packet can take far longer than the completion path. The
+  // port handshake is registered first to keep the count off the input path.
+  logic write_packet_accept;
+  logic write_packet_accepted;
+  logic write_packet_finish;
+
+  assign write_packet_accept = accept && incoming_kind == KIND_WRITE && incoming_last;
+  assign write_packet_finish = packet_done && !context_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_packet_accepted <= 1'b0;
+      write_packets_pending <= '0;
+      write_packet_numbered <= 1'b0;
+    end else begin
+      write_packet_accepted <= write_packet_accept;
+      write_packets_pending <= write_packets_pending + {1'b0, write_packet_accepted} - {1'b0, write_packet_finish};
+      write_packet_numbered <= write_packet_finish;
     end
   end
 
@@ -899,17 +922,34 @@ module fabric_intake (
     end
   end
 
-  // Refused reads and unmatched write packets
-  logic refuse;
+  // Refused reads and unmatched write packets. A read can be refused in
+  // the cycle in which the next write packet misses every window, so both
+  // are counted. The window miss arrives late, so it only selects between
+  // sums formed in parallel.
+  logic        refuse_read;
+  logic        refuse_write;
+  logic [16:0] refused_one;
+  logic [16:0] refused_two;
+  logic [15:0] refused_next;
 
-  assign refuse = (read_commit && read_error)
-                  || (request_to_forward && request_first && request_kind == KIND_WRITE && !lookup_hit);
+  assign refuse_read  = read_commit && read_error;
+  assign refuse_write = request_to_forward && request_first && request_kind == KIND_WRITE && !lookup_hit;
+  assign refused_one  = {1'b0, refused_count} + 17'd1;
+  assign refused_two  = {1'b0, refused_count} + 17'd2;
+
+  always_comb begin
+    if (refuse_read && refuse_write) begin
+      refused_next = refused_two[16] ? 16'hffff : refused_two[15:0];
+    end else begin
+      refused_next = refused_one[16] ? 16'hffff : refused_one[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refused_count <= '0;
-    end else if (refuse && refused_count != 16'hffff) begin
-      refused_count <= refused_count + 16'd1;
+    end else if (refuse_read || refuse_write) begin
+      refused_count <= refused_next;
     end
   end
 

@@ -157,6 +157,8 @@ module tully_tlp #(
   logic [9:0]              posted_count;
   logic [7:0][8:0]         window_posted_delta;
   logic [8:0]              floor_posted_delta;
+  logic [1:0]              write_packets_pending;
+  logic                    write_packet_numbered;
 
   fabric_intake u_fabric_intake (
     .clk                     (clk),
@@ -219,7 +221,9 @@ module tully_tlp #(
     .stat_timeout            (stat_timeout),
     .posted_count            (posted_count),
     .window_posted_delta     (window_posted_delta),
-    .floor_posted_delta      (floor_posted_delta)
+    .floor_posted_delta      (floor_posted_delta),
+    .write_packets_pending   (write_packets_pending),
+    .write_packet_numbered   (write_packet_numbered)
   );
 
   window_map u_window_map (
@@ -360,6 +364,8 @@ module tully_tlp #(
     .requester_ids            (requester_ids),
     .window_posted_delta      (window_posted_delta),
     .floor_posted_delta       (floor_posted_delta),
+    .write_packets_pending    (write_packets_pending),
+    .write_packet_numbered    (write_packet_numbered),
     .slot_valid               (),
     .slot_ready               (slot_ready),
     .slot_new                 (slot_new),
