@@ -379,7 +379,11 @@ Byte     Field
 ======== ==================================================================
 
 A scale of 0 or 1 multiplies by 1, 2 by 4 and 3 by 16. A header credit is
-one TLP and a data credit is 16 bytes. After ``lrst_n`` no TLP type issues
+one TLP and a data credit is 16 bytes. Limits and consumed credits are
+counted modulo the field width of the scale that the InitFC fixed: 8, 10 or
+12 bits for headers and 12, 14 or 16 bits for data. A TLP that needs ``N``
+credits may be sent when ``(limit - (consumed + N))`` modulo that width is at
+most half of its range. After ``lrst_n`` no TLP type issues
 until the first InitFC1 or InitFC2 of its type, which sets both limits. An
 advertised 0 in that InitFC makes the field infinite. Later InitFCs are
 ignored. UpdateFC sets the limit of an initialized, finite field.

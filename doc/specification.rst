@@ -389,7 +389,11 @@ when the last beat is held.
 
 The credit tracker keeps a limit and a consumed count for PH, PD, NPH, NPD,
 CplH and CplD. Header counters are 12 bits and data counters 16 bits, which
-covers the largest advertised value at a scale of 16. A TLP takes one header
+covers the largest advertised value at a scale of 16. The tracker keeps the
+available credits (limit minus consumed) and wraps them at the field width
+of the scale that the InitFC fixed (8, 10 or 12 bits for headers, 12, 14 or
+16 bits for data), so a limit that wraps in the link partner's field after
+4,096 data credits at a scale of 1 is followed exactly. A TLP takes one header
 credit and one data credit per 16 bytes of payload. A read takes one NPH
 credit, and NPD is never consumed.
 

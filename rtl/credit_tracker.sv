@@ -80,6 +80,7 @@ module credit_tracker (
     logic [11:0] header_available;
     logic [11:0] header_increase;
     logic [11:0] header_next;
+    logic [11:0] header_mask;
 
     assign this_type     = dllp_credit_type == k;
     assign first_init    = dllp_init && this_type && !initialized[k];
@@ -87,9 +88,10 @@ module credit_tracker (
     assign consume       = grant_valid && grant_kind == k;
 
     // An UpdateFC moves the available count by the change of its limit,
-    // one cycle later, together with the consumption of that cycle. The
-    // change wraps at the counter width, so a lower limit takes credits away.
-    assign header_next = header_available + header_increase - {11'd0, consume};
+    // one cycle later, together with the consumption of that cycle. The count
+    // wraps at the field width of the scale fixed by the InitFC (8, 10 or 12
+    // bits), as the link partner's limit does.
+    assign header_next = (header_available + header_increase - {11'd0, consume}) & header_mask;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -97,11 +99,13 @@ module credit_tracker (
         header_infinite  <= 1'b0;
         header_available <= '0;
         header_increase  <= '0;
+        header_mask      <= 12'h0ff;
       end else begin
         if (first_init) begin
           initialized[k]   <= 1'b1;
           header_infinite  <= header_field == '0;
           header_available <= header_scaled;
+          header_mask      <= dllp_bytes[15] ? {{2{dllp_bytes[14]}}, 10'h3ff} : 12'h0ff;
         end else begin
           header_available <= header_next;
         end
@@ -120,7 +124,7 @@ module credit_tracker (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         header_room[k] <= '0;
-      end else if (!initialized[k] || (!header_infinite && header_available > 12'h800)) begin
+      end else if (!initialized[k] || (!header_infinite && header_available > (header_mask >> 1))) begin
         header_room[k] <= '0;
       end else if (header_infinite || header_available > 12'd7) begin
         header_room[k] <= 3'd7;
@@ -137,19 +141,22 @@ module credit_tracker (
       logic [15:0] data_available;
       logic [15:0] data_increase;
       logic [15:0] data_next;
+      logic [15:0] data_mask;
 
       assign data_update = dllp_update && this_type && initialized[k] && !data_infinite;
-      assign data_next   = data_available + data_increase - (consume ? {11'd0, grant_data_credits} : 16'd0);
+      assign data_next   = (data_available + data_increase - (consume ? {11'd0, grant_data_credits} : 16'd0)) & data_mask;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           data_infinite  <= 1'b0;
           data_available <= '0;
           data_increase  <= '0;
+          data_mask      <= 16'h0fff;
         end else begin
           if (first_init) begin
             data_infinite  <= data_field == '0;
             data_available <= data_scaled;
+            data_mask      <= dllp_bytes[21] ? {{2{dllp_bytes[20]}}, 14'h3fff} : 16'h0fff;
           end else begin
             data_available <= data_next;
           end
@@ -166,7 +173,7 @@ module credit_tracker (
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           data_room[k] <= '0;
-        end else if (!initialized[k] || (!data_infinite && data_available > 16'h8000)) begin
+        end else if (!initialized[k] || (!data_infinite && data_available > (data_mask >> 1))) begin
           data_room[k] <= '0;
         end else if (data_infinite || data_available > 16'd127) begin
           data_room[k] <= 7'd127;
