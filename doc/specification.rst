@@ -727,7 +727,7 @@ document. The rules that they added to this specification are listed below.
   so numbers held by a waiting candidate cannot alias after many writes.
 * A completion that arrives after seven timeouts of its index is taken for
   the current owner, because the generation has three bits.
-* An advertised credit count must not exceed half the range of its counter
-  (2,048 header credits, 32,768 data credits), which PCIe limits already
-  guarantee.
+* The credits that a link partner advertises beyond those consumed must not
+  exceed half the range of the field at its scale (127 headers and 2,047
+  data credits at a scale of 1), as PCIe requires of a receiver.
 

@@ -58,6 +58,7 @@ module tlp_packer (
   typedef struct packed {
     logic         posted;
     logic         completion;
+    logic         header_only;
     logic [6:0]   total_dw;
     logic [3:0]   first_dw;
     logic [4:0]   line_start;
@@ -102,6 +103,7 @@ module tlp_packer (
   assign incoming = '{
     posted:        posted_grant,
     completion:    grant_kind == KindCompletion,
+    header_only:   ~posted_grant & (grant_payload_dw == 7'd0),
     total_dw:      {4'd0, incoming_header_dw} + incoming_payload_dw,
     first_dw:      incoming_first_dw,
     line_start:    {1'b0, incoming_first_dw} - {2'b00, incoming_header_dw},
@@ -115,19 +117,44 @@ module tlp_packer (
   // Granted TLPs waiting to start
   // ----------------------------------------------------------------
 
+  localparam int Options = 3;
+
   tlp_t       queue [QueueDepth];
   logic [1:0] queue_count;
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
+  logic [1:0] queue_slot [Options + 1];
   logic       queue_push;
-  logic       queue_pop;
+  logic [1:0] queue_pop;
   logic [1:0] queue_count_next;
-  tlp_t       candidate;
-  logic       candidate_valid;
+  logic [1:0] taken;
+  tlp_t       option           [Options];
+  logic       option_valid     [Options];
+  logic [2:0] option_short_dw  [Options];
+  logic [1:0] short_start;
+  logic [1:0] pick;
   logic       start;
 
-  assign candidate_valid = (queue_count != 2'd0) | grant_valid;
-  assign candidate       = (queue_count != 2'd0) ? queue[queue_head] : incoming;
+  // Option i is the i-th oldest granted TLP not yet started, from the queue
+  // or straight from the grant register. A header-only option is as long as
+  // its header.
+  always_comb begin
+    for (int i = 0; i <= Options; i++)
+      queue_slot[i] = 2'((32'(queue_head) + i) % QueueDepth);
+    for (int i = 0; i < Options; i++) begin
+      option[i]          = (queue_count > 2'(i)) ? queue[queue_slot[i]] : incoming;
+      option_valid[i]    = (queue_count > 2'(i)) | ((queue_count == 2'(i)) & grant_valid);
+      option_short_dw[i] = (queue_count > 2'(i)) ? queue[queue_slot[i]].total_dw[2:0] : grant_header_dw;
+    end
+  end
+
+  // The engine start takes the oldest option left after the short path
+  /* verilator lint_off UNUSEDSIGNAL */
+  tlp_t       candidate;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pick      = {short_start[1], short_start[0] & ~short_start[1]};
+  assign candidate = option[pick];
 
   // Posted header from the raw fields: address 61:0, requester ID 77:62,
   // TC 80:78, RO 81, IDO 82, length 89:83, first BE 93:90, last BE 97:94,
@@ -146,9 +173,10 @@ module tlp_packer (
   };
 
   // A grant that starts in its own cycle skips the queue
-  assign queue_pop        = (queue_count != 2'd0) & start;
-  assign queue_push       = grant_valid & ~((queue_count == 2'd0) & start);
-  assign queue_count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+  assign taken            = {1'b0, short_start[0]} + {1'b0, short_start[1]} + {1'b0, start};
+  assign queue_pop        = (taken > queue_count) ? queue_count : taken;
+  assign queue_push       = grant_valid & (taken <= queue_count);
+  assign queue_count_next = queue_count + {1'b0, grant_valid} - taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,8 +186,7 @@ module tlp_packer (
       packer_ready <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      if (queue_pop)
-        queue_head <= (queue_head == 2'(QueueDepth - 1)) ? 2'd0 : queue_head + 2'd1;
+      queue_head <= queue_slot[queue_pop];
       if (queue_push)
         queue_tail <= (queue_tail == 2'(QueueDepth - 1)) ? 2'd0 : queue_tail + 2'd1;
       // Room for a grant in flight from this cycle's pick and one more
@@ -179,8 +206,10 @@ module tlp_packer (
   // ----------------------------------------------------------------
 
   // Two engines take turns, so the TLP that ends in a beat and the TLP that
-  // starts in it each have their own window and rotator. At most one TLP
-  // starts in a beat, which matches the one-grant-a-cycle issue rate.
+  // starts in it each have their own window and rotator. Up to two reads or
+  // Cpls that fit wholly in the rest of the beat go by the short path, which
+  // carries only their headers, and the next TLP may start on the free
+  // engine right after them.
   logic               busy          [2];
   logic               engine_posted [2];
   logic               engine_cpl    [2];
@@ -213,10 +242,11 @@ module tlp_packer (
     return mask;
   endfunction
 
-  function automatic logic [15:0] span_mask(logic [4:0] from, logic [4:0] count);
-    logic [31:0] ones;
-    ones = (32'd1 << count) - 32'd1;
-    return 16'(ones << from);
+  function automatic logic [15:0] ones_from(logic [5:0] from);
+    logic [15:0] mask;
+    for (int dw = 0; dw < 16; dw++)
+      mask[dw] = 6'(dw) >= from;
+    return mask;
   endfunction
 
   logic [4:0]        beat_width;
@@ -231,7 +261,6 @@ module tlp_packer (
   logic              x_read;
   logic [2:0]        x_fetched_next;
   logic              start_room;
-  logic [4:0]        y_offset;
   logic signed [7:0] y_line;
   logic signed [3:0] y_line_beat;
   logic signed [3:0] y_high_beat;
@@ -239,18 +268,18 @@ module tlp_packer (
   logic              y_high_read;
   logic              y_ends;
   logic [4:0]        y_count;
+  logic [15:0]       y_span;
   logic [2:0]        y_fetched;
   logic [2:0]        x_read_index;
   logic [2:0]        y_high_index;
   logic              x_header;
-  logic              bank_clash;
-  logic              conflict;
   logic              emit;
   logic [5:0]        flit_offset;
   logic [2:0]        x_release;
   logic [2:0]        y_release;
+  logic [2:0]        y_release_seq;
+  logic [3:0]        y_release_total;
   logic [2:0]        x_release_room;
-  logic [2:0]        y_release_room;
 
   assign beat_width = (flit_beat == 2'd3) ? 5'd11 : 5'd16;
   assign x_busy     = busy[0] | busy[1];
@@ -266,54 +295,126 @@ module tlp_packer (
   assign x_read         = x_slide & ~x_load_beat[3] & (x_load_beat[2:0] < payload_beats[x]);
   assign x_fetched_next = fetched[x] + {2'b00, x_read};
 
-  // Starting TLP
-  assign start_room  = ~x_busy | (x_ends & (x_count != beat_width));
-  assign y_offset    = x_busy ? x_count : 5'd0;
-  assign y_line      = {{3{candidate.line_start[4]}}, candidate.line_start} - {3'b000, y_offset};
-  assign y_line_beat = y_line[7:4];
-  assign y_high_beat = y_line_beat + 4'sd1;
-  assign y_low_read  = (y_line_beat == 4'sd0) & (candidate.payload_beats != 3'd0);
-  assign y_high_read = ~y_high_beat[3] & (y_high_beat[2:0] < candidate.payload_beats);
-  assign y_ends      = candidate.total_dw <= {2'b00, beat_width - y_offset};
-  assign y_count     = y_ends ? candidate.total_dw[4:0] : beat_width - y_offset;
-  assign y_fetched   = {2'b00, y_low_read} + {2'b00, y_high_read};
+  // Short path, one or two header-only TLPs
+  logic [4:0] option_offset [Options];
+  logic [3:0] option_prefix [Options];
+  logic [5:0] short_end     [Options - 1];
+  logic       short_fits    [Options - 1];
 
-  // Source beat indices, in the posted head ring or the completion buffer
+  assign start_room = ~x_busy | (x_ends & (x_count != beat_width));
+
+  // Each end adds the header lengths first, so one adder follows x_count
+  always_comb begin
+    option_prefix[0] = '0;
+    option_offset[0] = x_busy ? x_count : 5'd0;
+    for (int i = 0; i < Options - 1; i++) begin
+      option_prefix[i + 1] = option_prefix[i] + {1'b0, option_short_dw[i]};
+      short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_prefix[i + 1]};
+      short_fits[i]        = option_valid[i] & option[i].header_only
+                           & ({1'b0, option_offset[0]} <= {1'b0, beat_width} - {2'b00, option_prefix[i + 1]});
+      option_offset[i + 1] = short_end[i][4:0];
+    end
+    short_start[0] = start_room & short_fits[0];
+    short_start[1] = short_start[0] & short_fits[1];
+  end
+
+  // Starting TLP, planned for every option and picked late so the short
+  // path decision stays off the start logic
+  logic signed [7:0] plan_line          [Options];
+  logic signed [3:0] plan_high_beat     [Options];
+  logic              plan_low_read      [Options];
+  logic              plan_high_read     [Options];
+  logic              plan_ends          [Options];
+  logic [4:0]        plan_count         [Options];
+  logic [2:0]        plan_fetched       [Options];
+  logic [2:0]        plan_high_index    [Options];
+  logic              plan_start         [Options];
+  logic [2:0]        plan_release       [Options];
+  logic [2:0]        plan_release_seq   [Options];
+  logic [3:0]        plan_release_total [Options];
+  logic [15:0]       plan_span          [Options];
+
   assign x_read_index = source_beat[x] + x_load_beat[2:0];
-  assign y_high_index = candidate.source_beat + y_high_beat[2:0];
 
   // One header register serves both engines. It still holds the continuing
   // TLP's header when that TLP began too late in a beat to reach its payload.
   assign x_header = x_slide & (x_load_beat[3] | ((x_load_beat == 4'sd0)
                   & ((first_dw[x] != 4'd0) | (payload_beats[x] == 3'd0))));
 
-  // Posted head ports read one bank of four slots each, by slot parity
-  assign bank_clash = x_read & engine_posted[x] & y_high_read & candidate.posted
-                    & (x_read_index != y_high_index) & (x_read_index[0] == y_high_index[0]);
+  always_comb begin
+    for (int o = 0; o < Options; o++) begin
+      logic [4:0] room;
+      logic       bank_clash;
+      logic       conflict;
+      logic [2:0] release_room;
 
-  // The low window half of a starting TLP reads through the other engine's
-  // posted port, and both engines share the one completion port
-  assign conflict = (y_low_read & x_read & engine_posted[x])
-                  | (y_high_read & candidate.completion & x_read & engine_cpl[x])
-                  | x_header
-                  | bank_clash;
-  assign start    = candidate_valid & start_room & ~conflict;
-  assign emit     = flit_open | x_busy | start;
+      plan_line[o]       = {{3{option[o].line_start[4]}}, option[o].line_start} - {4'd0, option_prefix[o]}
+                         - {3'b000, option_offset[0]};
+      plan_high_beat[o]  = plan_line[o][7:4] + 4'sd1;
+      plan_low_read[o]   = (plan_line[o][7:4] == 4'sd0) & (option[o].payload_beats != 3'd0);
+      plan_high_read[o]  = ~plan_high_beat[o][3] & (plan_high_beat[o][2:0] < option[o].payload_beats);
+      room               = beat_width - option_offset[o];
+      plan_ends[o]       = option[o].total_dw <= {2'b00, room};
+      plan_count[o]      = plan_ends[o] ? option[o].total_dw[4:0] : room;
+      plan_fetched[o]    = {2'b00, plan_low_read[o]} + {2'b00, plan_high_read[o]};
+      plan_span[o]       = ones_from({1'b0, option_offset[o]})
+                         & ~ones_from(plan_ends[o] ? {1'b0, option_offset[0]}
+                                                     + ({2'b00, option_prefix[o]} + {1'b0, option[o].total_dw[4:0]})
+                                                   : {1'b0, beat_width});
+
+      // Source beat index, in the posted head ring or the completion buffer
+      plan_high_index[o] = option[o].source_beat + plan_high_beat[o][2:0];
+
+      // Posted head ports read one bank of four slots each, by slot parity
+      bank_clash = x_read & engine_posted[x] & plan_high_read[o] & option[o].posted
+                 & (x_read_index != plan_high_index[o]) & (x_read_index[0] == plan_high_index[o][0]);
+
+      // The low window half of a starting TLP reads through the other
+      // engine's posted port, and both engines share the one completion port
+      conflict = (plan_low_read[o] & x_read & engine_posted[x])
+               | (plan_high_read[o] & option[o].completion & x_read & engine_cpl[x])
+               | x_header
+               | bank_clash;
+
+      plan_start[o] = option_valid[o] & start_room & (option_offset[o] != beat_width) & ~conflict;
+
+      // Posted beats are released as they are fetched, within each TLP's count
+      release_room    = option[o].source_beat + plan_fetched[o] - release_seq - x_release;
+      plan_release[o] = ~option[o].posted                        ? 3'd0
+                      : (option[o].release_beats < release_room) ? option[o].release_beats
+                      :                                            release_room;
+
+      // Release sums ahead of the start decision
+      plan_release_seq[o]   = release_seq + x_release + plan_release[o];
+      plan_release_total[o] = {1'b0, x_release} + {1'b0, plan_release[o]};
+    end
+  end
+
+  assign y_line          = plan_line[pick];
+  assign y_line_beat     = y_line[7:4];
+  assign y_high_beat     = plan_high_beat[pick];
+  assign y_low_read      = plan_low_read[pick];
+  assign y_high_read     = plan_high_read[pick];
+  assign y_ends          = plan_ends[pick];
+  assign y_count         = plan_count[pick];
+  assign y_fetched       = plan_fetched[pick];
+  assign y_high_index    = plan_high_index[pick];
+  assign y_release       = plan_release[pick];
+  assign y_release_seq   = start ? plan_release_seq[pick] : release_seq + x_release;
+  assign y_release_total = start ? plan_release_total[pick] : {1'b0, x_release};
+  assign y_span          = plan_span[pick];
+  assign start           = plan_start[pick];
+  assign emit            = flit_open | x_busy | short_start[0] | start;
 
   // First TLP or NOP start in a flit, 63 when the flit holds none
   assign flit_offset = ~x_busy                      ? 6'd0
                      : (remaining[x] >= 7'd59)       ? 6'd63
                      :                                 remaining[x][5:0];
 
-  // Posted beats are released as they are fetched, within each TLP's count
   assign x_release_room = source_beat[x] + x_fetched_next - release_seq;
   assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
                         : (release_left[x] < x_release_room) ? release_left[x]
                         :                                      x_release_room;
-  assign y_release_room = candidate.source_beat + y_fetched - release_seq - x_release;
-  assign y_release      = (~start | ~candidate.posted)                ? 3'd0
-                        : (candidate.release_beats < y_release_room) ? candidate.release_beats
-                        :                                              y_release_room;
 
   // Engine state
   always_ff @(posedge clk) begin
@@ -332,7 +433,7 @@ module tlp_packer (
         flit_beat <= flit_beat + 2'd1;
         flit_open <= flit_beat != 2'd3;
       end
-      release_seq <= release_seq + x_release + y_release;
+      release_seq <= y_release_seq;
     end
   end
 
@@ -363,6 +464,28 @@ module tlp_packer (
     if (start) begin
       header        <= candidate_header;
       header_rotate <= candidate.line_start[3:0];
+    end
+  end
+
+  // Short path headers, packed back to back
+  logic [255:0] short_header;
+  logic [3:0]   short_rotate;
+  logic [15:0]  short_span;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      short_span <= '0;
+    else
+      short_span <= short_start[0] ? ones_from({1'b0, option_offset[0]})
+                                     & ~ones_from(short_start[1] ? short_end[1] : short_end[0])
+                                   : 16'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (short_start[0]) begin
+      short_header <= (option_short_dw[0] == 3'd4) ? {option[1].fields, option[0].fields}
+                                                   : {32'd0, option[1].fields, option[0].fields[95:0]};
+      short_rotate <= option_offset[0][3:0];
     end
   end
 
@@ -420,12 +543,12 @@ module tlp_packer (
           fetch_high_load[e] <= x_slide;
           fetch_low_slide[e] <= x_slide;
           fetch_low_load[e]  <= 1'b0;
-          fetch_span[e]      <= span_mask(5'd0, x_count);
+          fetch_span[e]      <= ~ones_from({1'b0, x_count});
         end else if (start && y == 1'(e)) begin
           fetch_high_load[e] <= 1'b1;
           fetch_low_slide[e] <= 1'b0;
           fetch_low_load[e]  <= 1'b1;
-          fetch_span[e]      <= span_mask(y_offset, y_count);
+          fetch_span[e]      <= y_span;
         end else begin
           fetch_high_load[e] <= 1'b0;
           fetch_low_slide[e] <= 1'b0;
@@ -435,7 +558,7 @@ module tlp_packer (
       end
       fetch_ctrl               <= emit ? {(flit_beat == 2'd0) ? flit_offset : 6'd0, flit_beat == 2'd0, 1'b1}
                                        : 8'd0;
-      pq_release_beats         <= {1'b0, x_release} + {1'b0, y_release};
+      pq_release_beats         <= y_release_total;
       cpl_buffer_release       <= x_cpl_done | y_cpl_done;
       cpl_buffer_release_beats <= x_cpl_done ? payload_beats[x] : candidate.payload_beats;
     end
@@ -466,6 +589,8 @@ module tlp_packer (
 
   logic [511:0] window_low    [2];
   logic [511:0] window_high   [2];
+  logic [255:0] short_window;
+  logic [7:0]   short_place   [16];
   logic [511:0] header_beat;
   logic [3:0]   rotate_amount [2];
   logic [15:0]  rotate_span   [2];
@@ -520,6 +645,22 @@ module tlp_packer (
     end
   end
 
+  // Short path header DW select, one-hot per beat DW
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int dw = 0; dw < 16; dw++)
+        short_place[dw] <= '0;
+    end else begin
+      for (int dw = 0; dw < 16; dw++)
+        for (int h = 0; h < 8; h++)
+          short_place[dw][h] <= short_span[dw] & (4'(dw - h) == short_rotate);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    short_window <= short_header;
+  end
+
   // ----------------------------------------------------------------
   // DW rotate and flit assembly
   // ----------------------------------------------------------------
@@ -534,9 +675,15 @@ module tlp_packer (
   end
 
   always_ff @(posedge clk) begin
-    for (int dw = 0; dw < 16; dw++)
+    for (int dw = 0; dw < 16; dw++) begin
+      logic [31:0] short_dw;
+      short_dw = '0;
+      for (int h = 0; h < 8; h++)
+        short_dw = short_dw | ({32{short_place[dw][h]}} & short_window[32*h +: 32]);
       assembled[32*dw +: 32] <= ({32{rotate_span[0][dw]}} & rotated[0][32*dw +: 32])
-                              | ({32{rotate_span[1][dw]}} & rotated[1][32*dw +: 32]);
+                              | ({32{rotate_span[1][dw]}} & rotated[1][32*dw +: 32])
+                              | short_dw;
+    end
   end
 
   always_ff @(posedge clk) begin
