@@ -63,7 +63,6 @@ module flit_receiver (
   logic       resume_pending_q;
   logic [1:0] beat_index_q;
   logic [1:0] wait_count_q;
-  logic [2:0] guard_count_q;
 
   logic lane_in_reset;
   logic either_in_reset;
@@ -79,11 +78,13 @@ module flit_receiver (
   logic parse_load;
   logic load_short;
 
-  // Beats captured by one lane while the other was in reset can still
-  // surface a few cycles after the reset ends, so both lanes are
-  // flushed for five more cycles
+  // Beats that one lane captured while the other was in reset can still
+  // surface after the reset ends. Outside a flit they are popped, and a
+  // lone flit start is flushed after two cycles. No extra flush is added,
+  // because it would also drop the first flit start that both lanes
+  // present.
   assign lane_in_reset   = lane0_in_reset | lane1_in_reset;
-  assign either_in_reset = lane_in_reset | (guard_count_q != 3'd0);
+  assign either_in_reset = lane_in_reset;
   assign start0          = lane0_valid & lane0_ctrl[1];
   assign start1          = lane1_valid & lane1_ctrl[1];
   assign pair_valid      = lane0_valid & lane1_valid;
@@ -125,14 +126,7 @@ module flit_receiver (
       resume_pending_q <= 1'b0;
       beat_index_q     <= 2'd0;
       wait_count_q     <= 2'd0;
-      guard_count_q    <= 3'd0;
     end else begin
-      if (lane_in_reset) begin
-        guard_count_q <= 3'd5;
-      end else if (guard_count_q != 3'd0) begin
-        guard_count_q <= guard_count_q - 3'd1;
-      end
-
       if (lose_framing) begin
         framed_q <= 1'b0;
       end else if (frame_found) begin

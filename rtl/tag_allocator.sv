@@ -64,20 +64,21 @@ module tag_allocator (
   logic        period_end;
   logic        epoch_advance;
 
-  // The period counter runs down to zero and reloads
-  assign period_end    = (period_count_q == 32'd0);
+  // The period counter counts up to TIMEOUT, so a TIMEOUT write takes
+  // effect in the running period
+  assign period_end    = (period_count_q >= cfg_timeout_period);
   assign epoch_advance = tick_due_q & pass_done_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      period_count_q <= cfg_timeout_period - 32'd1;
+      period_count_q <= 32'd1;
       tick_due_q     <= 1'b0;
       pass_done_q    <= 1'b0;
       late_q         <= 1'b0;
       epoch_q        <= 2'd0;
       sweep_index_q  <= 11'd0;
     end else begin
-      period_count_q <= period_end ? cfg_timeout_period - 32'd1 : period_count_q - 32'd1;
+      period_count_q <= period_end ? 32'd1 : period_count_q + 32'd1;
 
       if (epoch_advance) begin
         tick_due_q <= 1'b0;
@@ -91,7 +92,7 @@ module tag_allocator (
         pass_done_q <= 1'b1;
       end
 
-      late_q <= ~pass_done_q & (tick_due_q | (period_count_q < {1'b0, cfg_timeout_period[31:1]}));
+      late_q <= ~pass_done_q & (tick_due_q | (period_count_q > {1'b0, cfg_timeout_period[31:1]}));
 
       if (epoch_advance) begin
         epoch_q <= epoch_q + 2'd1;
