@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------
+# pdn.tcl: rails, macro straps and the M8/M9 mesh
+# ----------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_corners ss
+set_parasitics
+connect_supplies
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------
+# M1 and M2 rails, M5 straps across the whole core and over the macros,
+# and the mesh on M8 and M9, whose M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 16.0 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# pdngen's default via arrays above M6 break the spacing rules, so the
+# cut pitch is given for the stack from M5 and between the mesh layers
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------
+# The SRAM supply pins are M4 bars across the macro, joined from the core
+# M5 straps above them
+define_pdn_grid -name sram -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
+  -voltage_domains CORE -cells {fakeram_256x128 fakeram7_2048x39 fakeram7_128x64}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 3_pdn

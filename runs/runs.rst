@@ -1,0 +1,30 @@
+..
+   ----------------------------------------------------------------
+   runs.rst: table of implementation runs
+   ----------------------------------------------------------------
+
+=====================
+Tully-TLP Run Table
+=====================
+
+Each run below was made from the commit named, with the flow of that
+commit. Slack is in ps at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty, on ideal clocks, and hold is the worst at FF. Timing after
+placement uses wire estimates from placement. Figures that involve the SRAM
+macros rest on their typical-only timing views and are estimates. A dash
+means the stage was not reached.
+
+=== ======= ================ ====== ========= ====== ======== ===== ============= =========
+Run Commit  Stage            WNS    TNS (ns)  Hold   Overflow DRC   Area           Cells
+=== ======= ================ ====== ========= ====== ======== ===== ============= =========
+S1  5930f0d synthesis, x3    -      -         -      -        -     24,746 um2     178,388
+P1  5930f0d placed (P-1)     -186.4 -534.8    -18.0  -        -     235 x 307 um   183,678
+S2  ba2e900 synthesis        -211.7 -131.9    -      -        -     25,663 um2     185,748
+=== ======= ================ ====== ========= ====== ======== ===== ============= =========
+
+Records:
+
+* S1, first synthesis and the choice of ``ISSUE_ENTRIES``: 01_first_synthesis.rst
+* P1, first placement of the full block: 02_first_placement.rst
+* S2, synthesis after the bench fixes, with timing on ideal wires:
+  03_packer_depth.rst
