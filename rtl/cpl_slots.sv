@@ -255,7 +255,6 @@ module cpl_slots #(
   // Slot state
   logic [15:0]       slot_data;
   logic [15:0]       slot_held;
-  logic [15:0][2:0]  slot_beats;
   logic [15:0][7:0]  slot_handle;
   logic [15:0]       slot_blocked_by [16];
   logic [15:0]       slot_visible;
@@ -291,7 +290,6 @@ module cpl_slots #(
     logic [95:0] header;
     logic [7:0]  handle;
     logic        data;
-    logic [2:0]  beats;
     logic [9:0]  count;
     logic [8:0]  delta;
 
@@ -299,7 +297,6 @@ module cpl_slots #(
       header <= arrival[95:0];
       handle <= arrival[103:96];
       data   <= arrival_data;
-      beats  <= arrival_beats;
     end
 
     always_ff @(posedge order_clock) begin
@@ -310,7 +307,6 @@ module cpl_slots #(
     assign slot_header[i]       = header;
     assign slot_handle[i]       = handle;
     assign slot_data[i]         = data;
-    assign slot_beats[i]        = beats;
     assign slot_posted_count[i] = count;
     assign slot_posted_delta[i] = delta;
   end
@@ -393,7 +389,9 @@ module cpl_slots #(
   // Grant of the oldest ungranted completion with data
   // ----------------------------------------------------------------
 
-  logic [15:0][3:0] grant_order;
+  logic [15:0][6:0] grant_order;
+  logic [6:0]       order_entry;
+  logic [6:0]       order_head;
   logic [3:0]       order_read;
   logic [3:0]       order_write;
   logic [4:0]       order_count;
@@ -403,12 +401,24 @@ module cpl_slots #(
   logic [2:0]       grant_beats;
 
   assign order_push  = arrival_valid && arrival_data;
-  assign grant_slot  = grant_order[order_read];
-  assign grant_beats = slot_beats[grant_slot];
+  assign order_entry = {arrival_beats, free_index};
+  assign grant_slot  = order_head[3:0];
+  assign grant_beats = order_head[6:4];
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      grant_order[order_write] <= free_index;
+      grant_order[order_write] <= order_entry;
+    end
+  end
+
+  // The head entry is kept in a register, so that the grant starts from
+  // flops. It loads the next entry on a grant and the arriving entry
+  // while the order is empty or about to be.
+  always_ff @(posedge clk) begin
+    if (order_pop) begin
+      order_head <= order_count == 5'd1 ? order_entry : grant_order[4'(order_read + 4'd1)];
+    end else if (order_count == '0) begin
+      order_head <= order_entry;
     end
   end
 

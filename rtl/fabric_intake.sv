@@ -209,8 +209,11 @@ module fabric_intake (
     end
   end
 
+  // The skid register loads whenever it is empty, which matches loading
+  // on accept without the request register, because its contents matter
+  // only once skid_valid is set. This keeps request_load off its enable.
   always_ff @(posedge clk) begin
-    if (accept && !request_load) begin
+    if (!skid_valid) begin
       skid_kind  <= incoming_kind;
       skid_first <= incoming_first;
       skid_last  <= incoming_last;
@@ -361,7 +364,7 @@ module fabric_intake (
   assign push_free     = !np_push_valid || np_push_ready;
   assign read_error    = !window_hit || !forward_length_ok;
   assign read_commit   = forward_valid && forward_read && forward_commit && !pq_hdr_valid
-                         && (read_error ? response_free : push_free);
+                         && (read_error ? response_free : push_free && translation_valid);
 
   assign forward_done  = forward_read ? read_commit : !pq_beat_valid || pq_beat_ready;
   assign forward_free  = !forward_valid || forward_done;
@@ -440,6 +443,7 @@ module fabric_intake (
   logic [5:0]  context_length;
   logic        packet_complete;
   logic        translation_ready;
+  logic        translation_valid;
   logic        beats_sent;
   logic        split_ready;
   logic        split_done_ready;
@@ -464,7 +468,7 @@ module fabric_intake (
   assign split_go    = split_ready && beats_sent && header_free;
 
   // Terms of registered state first, the ready inputs last
-  assign split_ready      = context_busy && translation_ready && window_hit && start_found;
+  assign split_ready      = context_busy && translation_valid && window_hit && start_found;
   assign split_done_ready = split_ready && split_last;
   assign no_tlp_ready     = context_busy && packet_complete && (!start_found || !packet_hit);
 
@@ -529,12 +533,30 @@ module fabric_intake (
     context_length <= request_len[5:0];
   end
 
-  // PCIe page of the packet and of the page after it
+  // PCIe page of the packet and of the page after it. Both are registered
+  // the cycle after the window select, which delays the split and the
+  // read hand-off by one cycle to keep the two adds off the header path.
+  // The next page subtracts the inverted delta, so that the increment is
+  // the carry-in of a single adder.
   logic [51:0] page_translated;
   logic [51:0] page_translated_next;
 
-  assign page_translated      = context_page + window_delta;
-  assign page_translated_next = context_page + window_delta + 52'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      translation_valid <= 1'b0;
+    end else if (new_context) begin
+      translation_valid <= 1'b0;
+    end else if (translation_ready) begin
+      translation_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (translation_ready && !translation_valid) begin
+      page_translated      <= context_page + window_delta;
+      page_translated_next <= context_page - ~window_delta;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Write packet collection
@@ -874,12 +896,17 @@ module fabric_intake (
   logic [15:0] refused_count;
   logic [63:0] register_data;
   logic        register_unused;
+  logic [63:0] register_data_q;
+  logic        register_unused_q;
+  logic        config_settled;
+  logic        refuse_read_q;
+  logic        refuse_write_q;
 
   assign register_index  = request_addr[11:3];
   assign window_register = register_index[8:5] == 4'd0;
   assign drained         = !forward_valid && !context_busy && !pq_hdr_valid;
   assign config_execute  = request_valid && request_kind[1] && drained
-                           && (request_kind == KIND_CFG_WRITE || response_free);
+                           && (request_kind == KIND_CFG_WRITE || (response_free && config_settled));
 
   assign cfg_write = config_execute && request_kind == KIND_CFG_WRITE && window_register;
   assign cfg_index = register_index[4:0];
@@ -922,10 +949,27 @@ module fabric_intake (
     end
   end
 
+  // A configuration read returns the read mux registered in the cycle
+  // before. It waits for a cycle in which the request register held,
+  // the intake was drained and no refusal was still being counted, so
+  // that the registered value is the current one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_settled <= 1'b0;
+    end else begin
+      config_settled <= !request_load && drained && !refuse_read_q && !refuse_write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    register_data_q   <= register_data;
+    register_unused_q <= register_unused;
+  end
+
   // Refused reads and unmatched write packets. A read can be refused in
   // the cycle in which the next write packet misses every window, so both
-  // are counted. The window miss arrives late, so it only selects between
-  // sums formed in parallel.
+  // are counted. The window miss arrives late, so both events are
+  // registered and counted a cycle later.
   logic        refuse_read;
   logic        refuse_write;
   logic [16:0] refused_one;
@@ -937,8 +981,18 @@ module fabric_intake (
   assign refused_one  = {1'b0, refused_count} + 17'd1;
   assign refused_two  = {1'b0, refused_count} + 17'd2;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse_read_q  <= 1'b0;
+      refuse_write_q <= 1'b0;
+    end else begin
+      refuse_read_q  <= refuse_read;
+      refuse_write_q <= refuse_write;
+    end
+  end
+
   always_comb begin
-    if (refuse_read && refuse_write) begin
+    if (refuse_read_q && refuse_write_q) begin
       refused_next = refused_two[16] ? 16'hffff : refused_two[15:0];
     end else begin
       refused_next = refused_one[16] ? 16'hffff : refused_one[15:0];
@@ -948,7 +1002,7 @@ module fabric_intake (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refused_count <= '0;
-    end else if (refuse_read || refuse_write) begin
+    end else if (refuse_read_q || refuse_write_q) begin
       refused_count <= refused_next;
     end
   end
@@ -974,8 +1028,8 @@ module fabric_intake (
   always_ff @(posedge clk) begin
     if (config_read) begin
       intake_rsp_id    <= request_id;
-      intake_rsp_error <= register_unused;
-      intake_rsp_data  <= register_data;
+      intake_rsp_error <= register_unused_q;
+      intake_rsp_data  <= register_data_q;
     end else if (read_commit && read_error) begin
       intake_rsp_id    <= forward_id;
       intake_rsp_error <= 1'b1;

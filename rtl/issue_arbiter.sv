@@ -147,13 +147,24 @@ module issue_arbiter #(
     end
   end
 
+  // Posted TLPs queued, registered from the posted count of the cycle
+  // before. A tested number was recorded at least two cycles earlier, so
+  // the posted count one cycle old always covers it.
+  logic [9:0] queued_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_count <= '0;
+    end else begin
+      queued_count <= posted_count - retire_count - {9'd0, pick_posted};
+    end
+  end
+
   // A number in the queued range (retire_count, posted_count] has not
   // passed, and its distance from retire_count is the count
-  function automatic logic [8:0] waiting(input logic [9:0] number, input logic [9:0] retired, input logic [9:0] newest);
+  function automatic logic [8:0] waiting(input logic [9:0] number, input logic [9:0] retired, input logic [9:0] queued);
     logic [9:0] ahead;
-    logic [9:0] queued;
     ahead   = number - retired;
-    queued  = newest - retired;
     waiting = ahead != '0 && ahead <= queued ? ahead[8:0] : 9'd0;
   endfunction
 
@@ -232,10 +243,10 @@ module issue_arbiter #(
   logic [8:0] cpl_init_order;
   logic [8:0] cpl_init_age;
 
-  assign np_init_order  = waiting(np_start_order, retire_count, posted_count);
-  assign np_init_age    = waiting(np_start_age, retire_count, posted_count);
-  assign cpl_init_order = waiting(cpl_start_order, retire_count, posted_count);
-  assign cpl_init_age   = waiting(cpl_start_age, retire_count, posted_count);
+  assign np_init_order  = waiting(np_start_order, retire_count, queued_count);
+  assign np_init_age    = waiting(np_start_age, retire_count, queued_count);
+  assign cpl_init_order = waiting(cpl_start_order, retire_count, queued_count);
+  assign cpl_init_age   = waiting(cpl_start_age, retire_count, queued_count);
 
   // A posted pick in the test cycle is taken off one cycle later, which
   // is free of posted picks, and the candidate waits for that cycle
@@ -441,53 +452,66 @@ module issue_arbiter #(
   // Pick: oldest eligible candidate
   // ----------------------------------------------------------------
 
-  logic          select_posted;
-  logic [NW-1:0] select_read;
+  logic select_posted;
 
   assign select_posted = posted_select && ph_valid;
-  assign select_read   = tag_available ? read_select : '0;
+
+  // The oldest read and the oldest completion, and what may block them,
+  // are found from registered state alone. The late inputs tag_available,
+  // packer_ready and ph_valid only gate the result, and the grant
+  // contents are selected by the registered-state winners.
+  logic [NW-1:0] read_first;
+  logic [NW-1:0] read_clear;
+  logic [15:0]   completion_first;
+  logic [15:0]   completion_read_block;
+  logic          posted_read_block;
+  logic          posted_completion_block;
 
   always_comb begin
-    pick_posted = select_posted && packer_ready;
+    posted_read_block       = 1'b0;
+    posted_completion_block = 1'b0;
     for (int i = 0; i < NW; i++) begin
-      if (select_read[i] && read_older_than_posted[i]) begin
-        pick_posted = 1'b0;
-      end
-    end
-    for (int j = 0; j < 16; j++) begin
-      if (completion_select[j] && completion_older_than_posted[j]) begin
-        pick_posted = 1'b0;
-      end
-    end
-
-    for (int i = 0; i < NW; i++) begin
-      pick_read[i] = select_read[i] && packer_ready && (!select_posted || read_older_than_posted[i]);
+      read_first[i] = read_select[i];
+      read_clear[i] = 1'b1;
       for (int k = 0; k < NW; k++) begin
-        if (k != i && select_read[k] && !read_older[i][k]) begin
-          pick_read[i] = 1'b0;
+        if (k != i && read_select[k] && !read_older[i][k]) begin
+          read_first[i] = 1'b0;
         end
       end
       for (int j = 0; j < 16; j++) begin
         if (completion_select[j] && !read_before_completion[i][j]) begin
-          pick_read[i] = 1'b0;
+          read_clear[i] = 1'b0;
         end
       end
+      posted_read_block = posted_read_block || (read_select[i] && read_older_than_posted[i]);
     end
-
     for (int j = 0; j < 16; j++) begin
-      pick_completion[j] = completion_select[j] && packer_ready && (!select_posted || completion_older_than_posted[j]);
+      completion_first[j]      = completion_select[j];
+      completion_read_block[j] = 1'b0;
       for (int l = 0; l < 16; l++) begin
         if (l != j && completion_select[l] && !completion_older[j][l]) begin
-          pick_completion[j] = 1'b0;
+          completion_first[j] = 1'b0;
         end
       end
       for (int i = 0; i < NW; i++) begin
-        if (select_read[i] && read_before_completion[i][j]) begin
-          pick_completion[j] = 1'b0;
+        if (read_select[i] && read_before_completion[i][j]) begin
+          completion_read_block[j] = 1'b1;
         end
       end
+      posted_completion_block = posted_completion_block || (completion_select[j] && completion_older_than_posted[j]);
     end
+  end
 
+  always_comb begin
+    pick_posted = select_posted && packer_ready && !(tag_available && posted_read_block) && !posted_completion_block;
+    for (int i = 0; i < NW; i++) begin
+      pick_read[i] = read_first[i] && read_clear[i] && tag_available && packer_ready
+                     && (!select_posted || read_older_than_posted[i]);
+    end
+    for (int j = 0; j < 16; j++) begin
+      pick_completion[j] = completion_first[j] && packer_ready && !(tag_available && completion_read_block[j])
+                           && (!select_posted || completion_older_than_posted[j]);
+    end
     pick_read_any       = pick_read != '0;
     pick_completion_any = pick_completion != '0;
     pick_any            = pick_posted || pick_read_any || pick_completion_any;
@@ -532,15 +556,15 @@ module issue_arbiter #(
     completion_beat    = '0;
     completion_credits = '0;
     for (int i = 0; i < NW; i++) begin
-      read_header = read_header | ({128{pick_read[i]}} & memory_read(85'(np_entry[i])));
-      read_id     = read_id | ({16{pick_read[i]}} & 16'(np_entry[i] >> 85));
-      read_length = read_length | ({6{pick_read[i]}} & 6'(np_entry[i] >> 58));
+      read_header = read_header | ({128{read_first[i]}} & memory_read(85'(np_entry[i])));
+      read_id     = read_id | ({16{read_first[i]}} & 16'(np_entry[i] >> 85));
+      read_length = read_length | ({6{read_first[i]}} & 6'(np_entry[i] >> 58));
     end
     for (int j = 0; j < 16; j++) begin
-      completion_header  = completion_header | ({96{pick_completion[j]}} & slot_header[j]);
-      completion_dw      = completion_dw | ({7{pick_completion[j]}} & completion_payload[j]);
-      completion_beat    = completion_beat | ({3{pick_completion[j]}} & slot_buffer_beat[j]);
-      completion_credits = completion_credits | ({5{pick_completion[j]}} & completion_need[j]);
+      completion_header  = completion_header | ({96{completion_first[j]}} & slot_header[j]);
+      completion_dw      = completion_dw | ({7{completion_first[j]}} & completion_payload[j]);
+      completion_beat    = completion_beat | ({3{completion_first[j]}} & slot_buffer_beat[j]);
+      completion_credits = completion_credits | ({5{completion_first[j]}} & completion_need[j]);
     end
   end
 
@@ -560,12 +584,18 @@ module issue_arbiter #(
       grant_kind      <= KIND_POSTED;
       grant_header_dw <= 3'd4;
     end
-    grant_header       <= read_header | (pick_read != '0 ? read_tag : 128'd0) | {32'd0, completion_header};
-    grant_payload_dw   <= completion_dw;
-    grant_buffer_beat  <= completion_beat;
-    grant_data_credits <= pick_posted ? posted_need : completion_credits;
-    tag_take_id        <= read_id;
-    tag_take_bytes     <= {read_length, 6'd0};
+    if (pick_read_any) begin
+      grant_header <= read_header | read_tag;
+    end else if (pick_completion_any) begin
+      grant_header <= {32'd0, completion_header};
+    end else begin
+      grant_header <= '0;
+    end
+    grant_payload_dw   <= pick_completion_any ? completion_dw : 7'd0;
+    grant_buffer_beat  <= pick_completion_any ? completion_beat : 3'd0;
+    grant_data_credits <= pick_posted ? posted_need : pick_completion_any ? completion_credits : 5'd0;
+    tag_take_id        <= pick_read_any ? read_id : 16'd0;
+    tag_take_bytes     <= pick_read_any ? {read_length, 6'd0} : 12'd0;
     tag_take_tag       <= tag_next;
   end
 
