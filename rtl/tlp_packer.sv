@@ -49,7 +49,8 @@ module tlp_packer (
 
   localparam logic [1:0] KindPosted     = 2'd0;
   localparam logic [1:0] KindCompletion = 2'd2;
-  localparam int         QueueDepth     = 3;
+  localparam int         QueueDepth     = 4;
+  localparam int         Options        = 3;
 
   // A TLP as the scheduler sees it. Header and payload sit on one DW line:
   // payload DW i at line position first_dw + i, header DW h at
@@ -63,7 +64,10 @@ module tlp_packer (
     logic [3:0]   first_dw;
     logic [4:0]   line_start;
     logic [2:0]   payload_beats;
+    logic         payload_one;
     logic [2:0]   source_beat;
+    logic [2:0]   source_next;
+    logic [2:0]   source_previous;
     logic [2:0]   release_beats;
     logic [127:0] fields;
   } tlp_t;
@@ -72,14 +76,16 @@ module tlp_packer (
   // Grant decode and posted header build
   // ----------------------------------------------------------------
 
+  tlp_t         posted_entry;
+  tlp_t         posted_preview;
+  tlp_t         request_entry;
   tlp_t         incoming;
   logic         posted_grant;
   logic         posted_ohc;
-  logic [127:0] posted_fields;
-  logic [2:0]   incoming_header_dw;
-  logic [6:0]   incoming_payload_dw;
-  logic [3:0]   incoming_first_dw;
-  logic [2:0]   incoming_last_beat;
+  logic [2:0]   posted_header_dw;
+  logic [2:0]   posted_last_beat;
+  logic [3:0]   request_first_dw;
+  logic [2:0]   request_last_beat;
 
   assign posted_grant = grant_kind == KindPosted;
   assign ph_pop       = grant_valid & posted_grant;
@@ -88,63 +94,99 @@ module tlp_packer (
   assign posted_ohc = ~((ph_first_be == 4'hF)
                      & ((ph_last_be == 4'hF) | ((ph_length == 7'd1) & (ph_last_be == 4'h0))));
 
+  assign posted_header_dw = posted_ohc ? 3'd5 : 3'd4;
+  assign posted_last_beat = 3'(({3'b000, ph_start_dw} + ph_length - 7'd1) >> 4);
+
   // A posted TLP waits with its raw descriptor fields, built into a header
   // only when it starts
-  assign posted_fields = {29'd0, posted_ohc, ph_last_be, ph_first_be, ph_length, ph_ido, ph_ro, ph_tc,
-                          ph_requester_id, ph_addr};
-
-  assign incoming_header_dw   = posted_grant ? (posted_ohc ? 3'd5 : 3'd4) : grant_header_dw;
-  assign incoming_payload_dw  = posted_grant ? ph_length : grant_payload_dw;
-  assign incoming_first_dw    = posted_grant             ? ph_start_dw
-                              : (grant_payload_dw == 0)  ? {1'b0, grant_header_dw}
-                              :                            4'd0;
-  assign incoming_last_beat   = 3'(({3'b000, incoming_first_dw} + incoming_payload_dw - 7'd1) >> 4);
-
-  assign incoming = '{
-    posted:        posted_grant,
-    completion:    grant_kind == KindCompletion,
-    header_only:   ~posted_grant & (grant_payload_dw == 7'd0),
-    total_dw:      {4'd0, incoming_header_dw} + incoming_payload_dw,
-    first_dw:      incoming_first_dw,
-    line_start:    {1'b0, incoming_first_dw} - {2'b00, incoming_header_dw},
-    payload_beats: (incoming_payload_dw == 0) ? 3'd0 : incoming_last_beat + 3'd1,
-    source_beat:   posted_grant ? ph_first_beat : grant_buffer_beat,
-    release_beats: ph_release_beats,
-    fields:        posted_grant ? posted_fields : grant_header
+  assign posted_entry = '{
+    posted:          1'b1,
+    completion:      1'b0,
+    header_only:     1'b0,
+    total_dw:        {4'd0, posted_header_dw} + ph_length,
+    first_dw:        ph_start_dw,
+    line_start:      {1'b0, ph_start_dw} - {2'b00, posted_header_dw},
+    payload_beats:   posted_last_beat + 3'd1,
+    payload_one:     posted_last_beat == 3'd0,
+    source_beat:     ph_first_beat,
+    source_next:     ph_first_beat + 3'd1,
+    source_previous: ph_first_beat - 3'd1,
+    release_beats:   ph_release_beats,
+    fields:          {29'd0, posted_ohc, ph_last_be, ph_first_be, ph_length, ph_ido, ph_ro, ph_tc,
+                      ph_requester_id, ph_addr}
   };
+
+  // The posted head is decoded in the pick cycle, ahead of its grant. It
+  // cannot change in between, because it is popped only by that grant.
+  always_ff @(posedge clk) begin
+    posted_preview <= posted_entry;
+  end
+
+  // Reads and completions
+  assign request_first_dw  = (grant_payload_dw == 0) ? {1'b0, grant_header_dw} : 4'd0;
+  assign request_last_beat = 3'(({3'b000, request_first_dw} + grant_payload_dw - 7'd1) >> 4);
+
+  assign request_entry = '{
+    posted:          1'b0,
+    completion:      grant_kind == KindCompletion,
+    header_only:     grant_payload_dw == 7'd0,
+    total_dw:        {4'd0, grant_header_dw} + grant_payload_dw,
+    first_dw:        request_first_dw,
+    line_start:      {1'b0, request_first_dw} - {2'b00, grant_header_dw},
+    payload_beats:   (grant_payload_dw == 0) ? 3'd0 : request_last_beat + 3'd1,
+    payload_one:     (grant_payload_dw != 0) & (request_last_beat == 3'd0),
+    source_beat:     grant_buffer_beat,
+    source_next:     grant_buffer_beat + 3'd1,
+    source_previous: grant_buffer_beat - 3'd1,
+    release_beats:   3'd0,
+    fields:          grant_header
+  };
+
+  assign incoming = posted_grant ? posted_preview : request_entry;
 
   // ----------------------------------------------------------------
   // Granted TLPs waiting to start
   // ----------------------------------------------------------------
 
-  localparam int Options = 3;
+  // The start decision sees only registered entries. Head, tail and fill
+  // level are one-hot or thermometer coded to keep the option select to
+  // one AND-OR.
+  tlp_t                  queue [QueueDepth];
+  logic [QueueDepth-1:0] queue_head;
+  logic [QueueDepth-1:0] queue_tail;
+  logic [QueueDepth-1:0] queue_filled;
+  logic [QueueDepth-1:0] queue_granted;
+  logic [QueueDepth-1:0] queue_filled_next;
+  logic [1:0]            taken;
+  tlp_t                  option        [Options];
+  logic                  option_valid  [Options];
+  logic [2:0]            option_short_dw [Options];
+  logic                  option_queued   [Options];
+  logic [1:0]            short_start;
+  logic [1:0]            pick;
+  logic                  start;
 
-  tlp_t       queue [QueueDepth];
-  logic [1:0] queue_count;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [1:0] queue_slot [Options + 1];
-  logic       queue_push;
-  logic [1:0] queue_pop;
-  logic [1:0] queue_count_next;
-  logic [1:0] taken;
-  tlp_t       option           [Options];
-  logic       option_valid     [Options];
-  logic [2:0] option_short_dw  [Options];
-  logic [1:0] short_start;
-  logic [1:0] pick;
-  logic       start;
+  function automatic logic [QueueDepth-1:0] rotate_up(logic [QueueDepth-1:0] value, int amount);
+    return QueueDepth'({value, value} >> (QueueDepth - amount));
+  endfunction
 
-  // Option i is the i-th oldest granted TLP not yet started, from the queue
-  // or straight from the grant register. A header-only option is as long as
-  // its header.
+  // Option i is the i-th oldest granted TLP not yet started. A posted grant
+  // may start in its own cycle from the preview register, while reads and
+  // completions wait one cycle in the queue.
   always_comb begin
-    for (int i = 0; i <= Options; i++)
-      queue_slot[i] = 2'((32'(queue_head) + i) % QueueDepth);
     for (int i = 0; i < Options; i++) begin
-      option[i]          = (queue_count > 2'(i)) ? queue[queue_slot[i]] : incoming;
-      option_valid[i]    = (queue_count > 2'(i)) | ((queue_count == 2'(i)) & grant_valid);
-      option_short_dw[i] = (queue_count > 2'(i)) ? queue[queue_slot[i]].total_dw[2:0] : grant_header_dw;
+      logic [QueueDepth-1:0] slot;
+      logic                  queued;
+      logic                  tail_next;
+      slot      = rotate_up(queue_head, i);
+      queued    = queue_filled[i];
+      tail_next = (i == 0) | queue_filled[(i == 0) ? 0 : i - 1];
+      option[i] = queued ? '0 : posted_preview;
+      for (int entry = 0; entry < QueueDepth; entry++)
+        option[i] = option[i] | ({$bits(tlp_t){queued & slot[entry]}} & queue[entry]);
+      option_valid[i]    = queued | (~queued & tail_next & ph_pop);
+      option_queued[i]   = queued;
+      option_short_dw[i] = option[i].total_dw[2:0];
     end
   end
 
@@ -172,31 +214,38 @@ module tlp_packer (
     {candidate.fields[80:78], 4'b0000, candidate.fields[98]}, 8'h60
   };
 
-  // A grant that starts in its own cycle skips the queue
-  assign taken            = {1'b0, short_start[0]} + {1'b0, short_start[1]} + {1'b0, start};
-  assign queue_pop        = (taken > queue_count) ? queue_count : taken;
-  assign queue_push       = grant_valid & (taken <= queue_count);
-  assign queue_count_next = queue_count + {1'b0, grant_valid} - taken;
+  // Every grant is written at the tail. One that starts at once is passed
+  // by the head in the same cycle.
+  assign taken = pick + {1'b0, start};
+
+  always_comb begin
+    for (int i = 0; i < QueueDepth; i++)
+      queue_granted[i] = queue_filled[i] | (grant_valid & ((i == 0) | queue_filled[(i == 0) ? 0 : i - 1]));
+    queue_filled_next = queue_granted >> taken;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count  <= '0;
-      queue_head   <= '0;
-      queue_tail   <= '0;
+      queue_filled <= '0;
+      queue_head   <= QueueDepth'(1);
+      queue_tail   <= QueueDepth'(1);
       packer_ready <= 1'b0;
     end else begin
-      queue_count <= queue_count_next;
-      queue_head <= queue_slot[queue_pop];
-      if (queue_push)
-        queue_tail <= (queue_tail == 2'(QueueDepth - 1)) ? 2'd0 : queue_tail + 2'd1;
+      queue_filled <= queue_filled_next;
+      queue_head   <= rotate_up(queue_head, 0) & {QueueDepth{taken == 2'd0}}
+                    | rotate_up(queue_head, 1) & {QueueDepth{taken == 2'd1}}
+                    | rotate_up(queue_head, 2) & {QueueDepth{taken == 2'd2}}
+                    | rotate_up(queue_head, 3) & {QueueDepth{taken == 2'd3}};
+      if (grant_valid)
+        queue_tail <= rotate_up(queue_tail, 1);
       // Room for a grant in flight from this cycle's pick and one more
-      packer_ready <= ({1'b0, queue_count_next} + {2'b00, packer_ready} + 3'd1) <= 3'(QueueDepth);
+      packer_ready <= packer_ready ? ~queue_filled_next[QueueDepth - 2] : ~queue_filled_next[QueueDepth - 1];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QueueDepth; entry++) begin
-      if (queue_push && queue_tail == 2'(entry))
+      if (grant_valid && queue_tail[entry])
         queue[entry] <= incoming;
     end
   end
@@ -220,13 +269,11 @@ module tlp_packer (
   logic        [2:0]  payload_beats [2];
   logic        [3:0]  first_dw      [2];
   logic        [2:0]  source_beat   [2];
-  logic        [2:0]  release_left  [2];
   logic       [159:0] header;
   logic       [3:0]   header_rotate;
 
   logic [1:0] flit_beat;
   logic       flit_open;
-  logic [2:0] release_seq;
 
   function automatic logic [15:0] header_mask(logic signed [3:0] line_beat,
                                               logic [2:0] beats, logic [3:0] first);
@@ -268,18 +315,13 @@ module tlp_packer (
   logic              y_high_read;
   logic              y_ends;
   logic [4:0]        y_count;
-  logic [15:0]       y_span;
+  logic [4:0]        y_offset;
   logic [2:0]        y_fetched;
   logic [2:0]        x_read_index;
   logic [2:0]        y_high_index;
   logic              x_header;
   logic              emit;
   logic [5:0]        flit_offset;
-  logic [2:0]        x_release;
-  logic [2:0]        y_release;
-  logic [2:0]        y_release_seq;
-  logic [3:0]        y_release_total;
-  logic [2:0]        x_release_room;
 
   assign beat_width = (flit_beat == 2'd3) ? 5'd11 : 5'd16;
   assign x_busy     = busy[0] | busy[1];
@@ -303,14 +345,15 @@ module tlp_packer (
 
   assign start_room = ~x_busy | (x_ends & (x_count != beat_width));
 
-  // Each end adds the header lengths first, so one adder follows x_count
+  // Header lengths and the limits they leave come from the queue alone, so
+  // only one compare or adder follows x_count
   always_comb begin
     option_prefix[0] = '0;
     option_offset[0] = x_busy ? x_count : 5'd0;
     for (int i = 0; i < Options - 1; i++) begin
       option_prefix[i + 1] = option_prefix[i] + {1'b0, option_short_dw[i]};
       short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_prefix[i + 1]};
-      short_fits[i]        = option_valid[i] & option[i].header_only
+      short_fits[i]        = option_queued[i] & option[i].header_only
                            & ({1'b0, option_offset[0]} <= {1'b0, beat_width} - {2'b00, option_prefix[i + 1]});
       option_offset[i + 1] = short_end[i][4:0];
     end
@@ -319,7 +362,9 @@ module tlp_packer (
   end
 
   // Starting TLP, planned for every option and picked late so the short
-  // path decision stays off the start logic
+  // path decision stays off the start logic. Where the start lands in the
+  // line is found by comparing x_count against limits taken from the
+  // queue, not by subtracting it first.
   logic signed [7:0] plan_line          [Options];
   logic signed [3:0] plan_high_beat     [Options];
   logic              plan_low_read      [Options];
@@ -329,10 +374,7 @@ module tlp_packer (
   logic [2:0]        plan_fetched       [Options];
   logic [2:0]        plan_high_index    [Options];
   logic              plan_start         [Options];
-  logic [2:0]        plan_release       [Options];
-  logic [2:0]        plan_release_seq   [Options];
-  logic [3:0]        plan_release_total [Options];
-  logic [15:0]       plan_span          [Options];
+  logic              plan_cpl_done      [Options];
 
   assign x_read_index = source_beat[x] + x_load_beat[2:0];
 
@@ -343,31 +385,51 @@ module tlp_packer (
 
   always_comb begin
     for (int o = 0; o < Options; o++) begin
-      logic [4:0] room;
-      logic       bank_clash;
-      logic       conflict;
-      logic [2:0] release_room;
+      logic signed [6:0] line_limit;
+      logic signed [6:0] header_limit;
+      logic signed [7:0] end_limit;
+      logic signed [6:0] room_limit;
+      logic signed [6:0] offset;
+      logic signed [7:0] offset_wide;
+      logic              line_payload;
+      logic              line_header;
+      logic [4:0]        room;
+      logic              clash_same;
+      logic              clash_next;
+      logic              bank_clash;
+      logic              conflict;
 
-      plan_line[o]       = {{3{option[o].line_start[4]}}, option[o].line_start} - {4'd0, option_prefix[o]}
-                         - {3'b000, option_offset[0]};
-      plan_high_beat[o]  = plan_line[o][7:4] + 4'sd1;
-      plan_low_read[o]   = (plan_line[o][7:4] == 4'sd0) & (option[o].payload_beats != 3'd0);
-      plan_high_read[o]  = ~plan_high_beat[o][3] & (plan_high_beat[o][2:0] < option[o].payload_beats);
-      room               = beat_width - option_offset[o];
-      plan_ends[o]       = option[o].total_dw <= {2'b00, room};
-      plan_count[o]      = plan_ends[o] ? option[o].total_dw[4:0] : room;
-      plan_fetched[o]    = {2'b00, plan_low_read[o]} + {2'b00, plan_high_read[o]};
-      plan_span[o]       = ones_from({1'b0, option_offset[o]})
-                         & ~ones_from(plan_ends[o] ? {1'b0, option_offset[0]}
-                                                     + ({2'b00, option_prefix[o]} + {1'b0, option[o].total_dw[4:0]})
-                                                   : {1'b0, beat_width});
+      // Limits from the queue entry and the beat width
+      line_limit   = {{2{option[o].line_start[4]}}, option[o].line_start} - {3'b000, option_prefix[o]};
+      header_limit = line_limit + 7'sd16;
+      end_limit    = {3'b000, beat_width} - {4'b0000, option_prefix[o]} - {1'b0, option[o].total_dw};
+      room_limit   = {2'b00, beat_width} - {3'b000, option_prefix[o]} - 7'd1;
+      offset       = {2'b00, option_offset[0]};
+      offset_wide  = {3'b000, option_offset[0]};
+
+      // Line beat at the start: 0 (payload), -1 (header) or -2
+      line_payload = offset <= line_limit;
+      line_header  = offset <= header_limit;
+
+      plan_line[o]      = {line_limit[6], line_limit} - {1'b0, offset};
+      plan_high_beat[o] = line_payload ? 4'sd1 : line_header ? 4'sd0 : -4'sd1;
+      plan_low_read[o]  = line_payload & (option[o].payload_beats != 3'd0);
+      plan_high_read[o] = line_header & (option[o].payload_beats != 3'd0) & ~(line_payload & option[o].payload_one);
+      plan_ends[o]      = offset_wide <= end_limit;
+      room              = beat_width - option_offset[o];
+      plan_count[o]     = plan_ends[o] ? option[o].total_dw[4:0] : room;
+      plan_fetched[o]   = {2'b00, plan_low_read[o]} + {2'b00, plan_high_read[o]};
 
       // Source beat index, in the posted head ring or the completion buffer
-      plan_high_index[o] = option[o].source_beat + plan_high_beat[o][2:0];
+      plan_high_index[o] = line_payload ? option[o].source_next
+                         : line_header  ? option[o].source_beat
+                         :                option[o].source_previous;
 
       // Posted head ports read one bank of four slots each, by slot parity
+      clash_same = (x_read_index != option[o].source_beat) & (x_read_index[0] == option[o].source_beat[0]);
+      clash_next = (x_read_index != option[o].source_next) & (x_read_index[0] == option[o].source_next[0]);
       bank_clash = x_read & engine_posted[x] & plan_high_read[o] & option[o].posted
-                 & (x_read_index != plan_high_index[o]) & (x_read_index[0] == plan_high_index[o][0]);
+                 & (line_payload ? clash_next : clash_same);
 
       // The low window half of a starting TLP reads through the other
       // engine's posted port, and both engines share the one completion port
@@ -376,17 +438,8 @@ module tlp_packer (
                | x_header
                | bank_clash;
 
-      plan_start[o] = option_valid[o] & start_room & (option_offset[o] != beat_width) & ~conflict;
-
-      // Posted beats are released as they are fetched, within each TLP's count
-      release_room    = option[o].source_beat + plan_fetched[o] - release_seq - x_release;
-      plan_release[o] = ~option[o].posted                        ? 3'd0
-                      : (option[o].release_beats < release_room) ? option[o].release_beats
-                      :                                            release_room;
-
-      // Release sums ahead of the start decision
-      plan_release_seq[o]   = release_seq + x_release + plan_release[o];
-      plan_release_total[o] = {1'b0, x_release} + {1'b0, plan_release[o]};
+      plan_start[o]    = option_valid[o] & start_room & (offset <= room_limit) & ~conflict;
+      plan_cpl_done[o] = option[o].completion & plan_high_read[o] & (plan_fetched[o] == option[o].payload_beats);
     end
   end
 
@@ -399,10 +452,7 @@ module tlp_packer (
   assign y_count         = plan_count[pick];
   assign y_fetched       = plan_fetched[pick];
   assign y_high_index    = plan_high_index[pick];
-  assign y_release       = plan_release[pick];
-  assign y_release_seq   = start ? plan_release_seq[pick] : release_seq + x_release;
-  assign y_release_total = start ? plan_release_total[pick] : {1'b0, x_release};
-  assign y_span          = plan_span[pick];
+  assign y_offset        = option_offset[pick];
   assign start           = plan_start[pick];
   assign emit            = flit_open | x_busy | short_start[0] | start;
 
@@ -411,11 +461,6 @@ module tlp_packer (
                      : (remaining[x] >= 7'd59)       ? 6'd63
                      :                                 remaining[x][5:0];
 
-  assign x_release_room = source_beat[x] + x_fetched_next - release_seq;
-  assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
-                        : (release_left[x] < x_release_room) ? release_left[x]
-                        :                                      x_release_room;
-
   // Engine state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,7 +468,6 @@ module tlp_packer (
       busy[1]     <= 1'b0;
       flit_beat   <= '0;
       flit_open   <= 1'b0;
-      release_seq <= '0;
     end else begin
       if (x_busy)
         busy[x] <= ~x_ends;
@@ -433,7 +477,6 @@ module tlp_packer (
         flit_beat <= flit_beat + 2'd1;
         flit_open <= flit_beat != 2'd3;
       end
-      release_seq <= y_release_seq;
     end
   end
 
@@ -442,7 +485,6 @@ module tlp_packer (
       line[x]         <= line[x] + {3'b000, x_count};
       remaining[x]    <= remaining[x] - {2'b00, x_count};
       fetched[x]      <= x_fetched_next;
-      release_left[x] <= release_left[x] - x_release;
       if (x_slide)
         loaded[x] <= x_load_beat;
     end
@@ -456,8 +498,74 @@ module tlp_packer (
       payload_beats[y] <= candidate.payload_beats;
       first_dw[y]      <= candidate.first_dw;
       source_beat[y]   <= candidate.source_beat;
-      release_left[y]  <= candidate.release_beats - y_release;
     end
+  end
+
+  // ----------------------------------------------------------------
+  // Posted beat release
+  // ----------------------------------------------------------------
+
+  // Posted beats are released as they are fetched, within each TLP's count.
+  // A TLP starts only as the continuing one ends, which has then fetched
+  // every beat and frees its whole remaining count. So the release of a
+  // starting TLP is planned from registered state for each option and
+  // fetch count, and only picked by the start decision.
+  logic [2:0] release_seq;
+  logic [2:0] release_left [2];
+  logic [2:0] x_release_room;
+  logic [2:0] x_release;
+  logic [2:0] x_release_end;
+  logic [2:0] start_seq;
+  logic [2:0] plan_release [Options];
+  logic [2:0] plan_seq     [Options];
+  logic [3:0] plan_total   [Options];
+
+  assign x_release_room = source_beat[x] + x_fetched_next - release_seq;
+  assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
+                        : (release_left[x] < x_release_room) ? release_left[x]
+                        :                                      x_release_room;
+  assign x_release_end  = (x_busy & engine_posted[x]) ? release_left[x] : 3'd0;
+  assign start_seq      = release_seq + x_release_end;
+
+  always_comb begin
+    for (int o = 0; o < Options; o++) begin
+      logic [2:0] release_count [3];
+      for (int k = 0; k < 3; k++) begin
+        logic [2:0] room;
+        room             = option[o].source_beat + 3'(k) - start_seq;
+        release_count[k] = ~option[o].posted                    ? 3'd0
+                         : (option[o].release_beats < room)     ? option[o].release_beats
+                         :                                        room;
+      end
+      plan_release[o] = (plan_low_read[o] & plan_high_read[o])   ? release_count[2]
+                      : (plan_low_read[o] | plan_high_read[o])   ? release_count[1]
+                      :                                            release_count[0];
+      plan_seq[o]     = start_seq + plan_release[o];
+      plan_total[o]   = {1'b0, x_release_end} + {1'b0, plan_release[o]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_seq      <= '0;
+      pq_release_beats <= '0;
+    end else begin
+      release_seq      <= start ? plan_seq[pick] : release_seq + x_release;
+      pq_release_beats <= start ? plan_total[pick] : {1'b0, x_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_busy)
+      release_left[x] <= release_left[x] - x_release;
+    if (start)
+      release_left[y] <= candidate.release_beats - plan_release[pick];
+  end
+
+  // The start plan relies on the continuing TLP freeing its whole count
+  always_ff @(posedge clk) begin
+    if (rst_n && start && x_busy && engine_posted[x])
+      assert (x_release == release_left[x]);
   end
 
   always_ff @(posedge clk) begin
@@ -499,7 +607,8 @@ module tlp_packer (
   logic        fetch_low_load   [2];
   logic [15:0] fetch_low_mask   [2];
   logic [3:0]  fetch_rotate     [2];
-  logic [15:0] fetch_span       [2];
+  logic [4:0]  fetch_from       [2];
+  logic [4:0]  fetch_count      [2];
   logic [7:0]  fetch_ctrl;
 
   logic        x_cpl_done;
@@ -523,7 +632,7 @@ module tlp_packer (
                       : (x_busy && x)               ? x_read_index
                       :                               y_high_index;
   assign x_cpl_done   = x_read & engine_cpl[x] & (x_fetched_next == payload_beats[x]);
-  assign y_cpl_done   = start & candidate.completion & y_high_read & (y_fetched == candidate.payload_beats);
+  assign y_cpl_done   = start & plan_cpl_done[pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -531,10 +640,10 @@ module tlp_packer (
         fetch_high_load[e] <= 1'b0;
         fetch_low_slide[e] <= 1'b0;
         fetch_low_load[e]  <= 1'b0;
-        fetch_span[e]      <= '0;
+        fetch_from[e]      <= '0;
+        fetch_count[e]     <= '0;
       end
       fetch_ctrl               <= '0;
-      pq_release_beats         <= '0;
       cpl_buffer_release       <= 1'b0;
       cpl_buffer_release_beats <= '0;
     end else begin
@@ -543,22 +652,24 @@ module tlp_packer (
           fetch_high_load[e] <= x_slide;
           fetch_low_slide[e] <= x_slide;
           fetch_low_load[e]  <= 1'b0;
-          fetch_span[e]      <= ~ones_from({1'b0, x_count});
+          fetch_from[e]      <= '0;
+          fetch_count[e]     <= x_count;
         end else if (start && y == 1'(e)) begin
           fetch_high_load[e] <= 1'b1;
           fetch_low_slide[e] <= 1'b0;
           fetch_low_load[e]  <= 1'b1;
-          fetch_span[e]      <= y_span;
+          fetch_from[e]      <= y_offset;
+          fetch_count[e]     <= y_count;
         end else begin
           fetch_high_load[e] <= 1'b0;
           fetch_low_slide[e] <= 1'b0;
           fetch_low_load[e]  <= 1'b0;
-          fetch_span[e]      <= '0;
+          fetch_from[e]      <= '0;
+          fetch_count[e]     <= '0;
         end
       end
       fetch_ctrl               <= emit ? {(flit_beat == 2'd0) ? flit_offset : 6'd0, flit_beat == 2'd0, 1'b1}
                                        : 8'd0;
-      pq_release_beats         <= y_release_total;
       cpl_buffer_release       <= x_cpl_done | y_cpl_done;
       cpl_buffer_release_beats <= x_cpl_done ? payload_beats[x] : candidate.payload_beats;
     end
@@ -639,8 +750,8 @@ module tlp_packer (
       rotate_span[1] <= '0;
       rotate_ctrl    <= '0;
     end else begin
-      rotate_span[0] <= fetch_span[0];
-      rotate_span[1] <= fetch_span[1];
+      for (int e = 0; e < 2; e++)
+        rotate_span[e] <= ones_from({1'b0, fetch_from[e]}) & ~ones_from({1'b0, fetch_from[e]} + {1'b0, fetch_count[e]});
       rotate_ctrl    <= fetch_ctrl;
     end
   end
