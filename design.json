@@ -85,7 +85,10 @@
       "+test=windows",
       "+test=resets",
       "+test=rxphase",
-      "+test=review"
+      "+test=review",
+      "+test=tagrace",
+      "+test=timeout",
+      "+test=ordercredit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,18 +105,23 @@ Cycle Stage                               Unit
 ===== =================================== ==================
 1     Intake register                     ``fabric_intake``
 2     Window match                        ``window_map``
-3     Header build into the flop head     ``posted_queue``
-4     Issue pick, grant register          ``issue_arbiter``
-5     Header build and payload fetch      ``tlp_packer``
-6     DW rotate                           ``tlp_packer``
-7     Flit assembly and lane split        ``tlp_packer``
-8     West-to-east wire stage             ``tlp_packer``
-9     TX output register                  ``tx_lane``
+3     Translated page register            ``fabric_intake``
+4     Header build into the flop head     ``posted_queue``
+5     Issue pick, grant register          ``issue_arbiter``
+6     Start decision, header decode       ``tlp_packer``
+7     Payload fetch                       ``tlp_packer``
+8     DW rotate and merge                 ``tlp_packer``
+9     Flit assembly and lane split        ``tlp_packer``
+10    West-to-east wire stage             ``tlp_packer``
+11    TX output register                  ``tx_lane``
 ===== =================================== ==================
 
-The header leaves the pins after the ninth edge, against a limit of 12
-cycles. Completer data is fetched into the ``cpl_slots`` buffer before its
-completion can be picked, so a completion also joins the packer in cycle 5.
+The header leaves the pins after the eleventh edge, against a limit of 12
+cycles. The translated page register and the start decision were added to
+the plan's nine stages to meet the 1.0 GHz clock. The bench's latency run
+measures the same 11 cycles. Completer data is fetched into the
+``cpl_slots`` buffer before its completion can be picked, so a completion
+joins the packer like posted payload.
 
 3.2 Completion latency
 ----------------------

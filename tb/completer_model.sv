@@ -98,7 +98,19 @@ module completer_model
   endfunction
 
   function automatic bit busy();
-    return pending.size() > 0 || offered != null || due_beat.num() > 0;
+    if ((offered != null && !offered.waived) || due_beat.num() > 0)
+      return 1;
+    foreach (pending[i])
+      if (!pending[i].waived)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void waive();
+    if (offered != null)
+      offered.waived = 1;
+    foreach (pending[i])
+      pending[i].waived = 1;
   endfunction
 
   function automatic void flush();

@@ -441,8 +441,12 @@ module link_model
   endfunction
 
   function automatic bit idle();
-    return stream.size() == 0 && current == null && jobs.size() == 0 && held.size() == 0 &&
-           resume_queue.size() == 0;
+    if (stream.size() > 0 || current != null || jobs.size() > 0 || resume_queue.size() > 0)
+      return 0;
+    foreach (held[i])
+      if (!held[i].waived && !held[i].done)
+        return 0;
+    return 1;
   endfunction
 
   // Next completion of a due job, in a random order across reads when asked
@@ -658,6 +662,13 @@ module link_model
   longint     close_at          = 0;
   int         lane_resets       = 0;
 
+  // Idle beats after a flit, and the lane reset that waits for them
+  int         pause_beats       = 0;
+  int         pause_count       = 0;
+  bit         pause_reset       = 0;
+  int         pause_lane        = -1;
+  int         pause_hold        = 0;
+
   // Capture time of a marked flit's first beat
   longint     mark_index        = -1;
   real        mark_capture[2]   = '{-1.0, -1.0};
@@ -771,6 +782,22 @@ module link_model
       return;
     end
 
+    // Idle beats after a flit. A lane reset is asserted in their middle, or
+    // requested at their end for the next flit.
+    if (flit_pos < 0 && pause_beats > 0) begin
+      pause_beats--;
+      pause_count++;
+      if (pause_lane >= 0 && (pause_reset ? pause_count == 8 : pause_beats == 0)) begin
+        reset_request[pause_lane] = 1;
+        reset_hold[pause_lane] = pause_hold;
+        if (pause_reset && !release_pending[pause_lane])
+          assert_lane_reset(pause_lane, index);
+        pause_lane = -1;
+      end
+      ring[index % RING] = beat;
+      return;
+    end
+
     // Flit start: planned lane release, resume flit, or content
     if (flit_pos < 0) begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -794,16 +821,9 @@ module link_model
           close_pending = 1;
           close_at = resume_cycle + 48;
         end
-        for (int lane = 0; lane < 2; lane++) begin
-          if (reset_request[lane] && !release_pending[lane]) begin
-            reset_request[lane] = 0;
-            release_pending[lane] = 1;
-            assert_index[lane] = index + 1;
-            lane_resets++;
-            if (model != null)
-              model.rx_reset_open();
-          end
-        end
+        for (int lane = 0; lane < 2; lane++)
+          if (reset_request[lane] && !release_pending[lane])
+            assert_lane_reset(lane, index);
         flit_pos = 0;
       end
     end
@@ -827,6 +847,15 @@ module link_model
         flit_pos = -1;
     end
     ring[index % RING] = beat;
+  endfunction
+
+  function automatic void assert_lane_reset(int lane, longint index);
+    reset_request[lane] = 0;
+    release_pending[lane] = 1;
+    assert_index[lane] = index + 1;
+    lane_resets++;
+    if (model != null)
+      model.rx_reset_open();
   endfunction
 
   function automatic void build_flit(bit resumed);
@@ -854,7 +883,13 @@ module link_model
         current_pos = 0;
         if (current.mark && dw == 0)
           flit_marked = 1;
-        if (current.reset_lane >= 0) begin
+        if (current.pause_after > 0) begin
+          pause_beats = current.pause_after;
+          pause_count = 0;
+          pause_reset = current.reset_in_pause;
+          pause_lane = current.reset_lane;
+          pause_hold = current.reset_hold;
+        end else if (current.reset_lane >= 0) begin
           reset_request[current.reset_lane] = 1;
           reset_hold[current.reset_lane] = current.reset_hold;
         end

@@ -19,6 +19,9 @@ package tully_tlp_model_pkg;
   localparam int POLICY_NONE         = 0;
   localparam int POLICY_PROMPT       = 1;
   localparam int POLICY_SUSPECT_DATA = 2;
+  localparam int POLICY_LOST_PAYLOAD = 3;
+
+  localparam int FAILURES_SHOWN      = 20;
 
   // One expected response beat of a memory read
   typedef struct packed {
@@ -88,6 +91,8 @@ package tully_tlp_model_pkg;
     bit        done_error;
     longint    done_cycle;
     bit        voided;
+    bit        waived;
+    longint    deadline;
     longint    first_rsp_cycle;
     real       first_rsp_time;
 
@@ -118,6 +123,8 @@ package tully_tlp_model_pkg;
       done_error = 0;
       done_cycle = -1;
       voided = 0;
+      waived = 0;
+      deadline = -1;
       first_rsp_cycle = -1;
       first_rsp_time = 0.0;
       cfg_check = 0;
@@ -151,12 +158,14 @@ package tully_tlp_model_pkg;
     longint    wait_ordinal;
     bit        granted;
     bit        issued;
+    bit        waived;
     bit [7:0]  hdr[$];
     bit [7:0]  payload[$];
 
     function new();
       granted = 0;
       issued = 0;
+      waived = 0;
       tx_cycle = -1;
       grant_cycle = -1;
     endfunction
@@ -175,6 +184,8 @@ package tully_tlp_model_pkg;
     bit        mark;
     int        reset_lane;
     int        reset_hold;
+    int        pause_after;
+    bit        reset_in_pause;
 
     function new();
       read = null;
@@ -187,6 +198,8 @@ package tully_tlp_model_pkg;
       mark = 0;
       reset_lane = -1;
       reset_hold = 0;
+      pause_after = 0;
+      reset_in_pause = 0;
     endfunction
   endclass
 
@@ -267,6 +280,7 @@ package tully_tlp_model_pkg;
     int         order_slack;
     int         rx_window_margin;
     bit         failed;
+    int         fail_count;
     string      fail_message;
     longint     tlp_count[3];
 
@@ -300,6 +314,7 @@ package tully_tlp_model_pkg;
     posted_c    last_posted;
     longint     posted_accepted;
     longint     posted_retired;
+    longint     waived_posted;
     longint     floor_ordinal;
     longint     last_by_rid[int];
     history_c   rid_history[int];
@@ -331,6 +346,7 @@ package tully_tlp_model_pkg;
       order_slack = 16;
       rx_window_margin = 32;
       failed = 0;
+      fail_count = 0;
       fail_message = "";
       cycle = 0;
       read_serial = 0;
@@ -341,12 +357,17 @@ package tully_tlp_model_pkg;
       clear_all();
     endfunction
 
+    // Every failure is kept and the run goes on, so later checks and figures still report
     function void fail(string message);
+      fail_count++;
       if (!failed) begin
         failed = 1;
         fail_message = message;
-        $display("BENCH FAIL cycle %0d: %s", cycle, message);
       end
+      if (fail_count <= FAILURES_SHOWN)
+        $display("BENCH FAIL cycle %0d: %s", cycle, message);
+      else if (fail_count == FAILURES_SHOWN + 1)
+        $display("BENCH FAIL cycle %0d: further failures are counted but not shown", cycle);
     endfunction
 
     // State after lrst_n
@@ -373,6 +394,7 @@ package tully_tlp_model_pkg;
       last_posted = null;
       posted_accepted = 0;
       posted_retired = 0;
+      waived_posted = 0;
       floor_ordinal = 0;
       last_by_rid.delete();
       rid_history.delete();
@@ -1084,7 +1106,9 @@ package tully_tlp_model_pkg;
           finish(read, 1);
         end
         default: begin
-          if (read.lenient)
+          if (read.policy == POLICY_LOST_PAYLOAD)
+            lost_payload_response(read, data, int'(offset), last, error);
+          else if (read.lenient)
             lenient_response(read, data, int'(offset), last, error);
           else
             strict_response(read, data, int'(offset), last, error);
@@ -1202,6 +1226,32 @@ package tully_tlp_model_pkg;
       end
     endfunction
 
+    // The payload of the last completion was lost: the beats before it, then one final error
+    function void lost_payload_response(read_c read, bit [511:0] data, int offset, bit last, bit error);
+      int beat;
+      beat = offset / 64;
+      if (last) begin
+        if (!error)
+          fail($sformatf("read %04x (tag %04x) lost the payload of its last completion but ended without rsp_error",
+                         read.id, read.tag));
+        else if (read.beats_delivered != read.expect_mask)
+          fail($sformatf("read %04x ended with beats %016x delivered, expected %016x before the error", read.id,
+                         read.beats_delivered, read.expect_mask));
+        finish(read, error);
+        return;
+      end
+      if (offset % 64 != 0 || offset >= read.len || !read.expect_mask[beat] || read.beats_delivered[beat]) begin
+        fail($sformatf("read %04x (tag %04x): beat at offset %0d of a lost payload, or repeated", read.id, read.tag,
+                       offset));
+        return;
+      end
+      if (!data_matches(read, data, offset)) begin
+        fail($sformatf("read %04x (tag %04x): data at offset %0d differs", read.id, read.tag, offset));
+        return;
+      end
+      read.beats_delivered[beat] = 1'b1;
+    endfunction
+
     function void finish(read_c read, bit error);
       int     index;
       longint age;
@@ -1209,7 +1259,8 @@ package tully_tlp_model_pkg;
       read.done = 1;
       read.done_error = error;
       read.done_cycle = cycle;
-      reads_open--;
+      if (!read.waived)
+        reads_open--;
       if (read.kind != READ_MEMORY)
         return;
       if (!read.issued) begin
@@ -1229,8 +1280,11 @@ package tully_tlp_model_pkg;
                          read.id, read.tag));
         age = cycle - read.issue_cycle;
         period = timeout_period();
-        if (age < period - 64 || age > 3 * period + 4096)
+        if (age < period - 64 || (read.deadline < 0 && age > 3 * period + 4096))
           fail($sformatf("read %04x timed out %0d cycles after it was sent, period %0d", read.id, age, period));
+        if (read.deadline >= 0 && cycle > read.deadline)
+          fail($sformatf("read %04x timed out in cycle %0d, %0d cycles after its deadline", read.id, cycle,
+                         cycle - read.deadline));
         if (!read.gen_advanced) begin
           if (live[index] == read)
             generation[index] = (generation[index] + 1) % 8;
@@ -1248,8 +1302,33 @@ package tully_tlp_model_pkg;
     // End of run
     // ==============================================================
 
+    // A failed wait waives what it waited for, so later waits do not wait for it again
     function bit busy();
-      return reads_open > 0 || posted_q.size() > 0 || ncpl_open.size() > 0 || in_packet;
+      if (reads_open > 0 || in_packet)
+        return 1;
+      if (posted_q.size() > 0 && posted_q[posted_q.size() - 1].ordinal > waived_posted)
+        return 1;
+      foreach (ncpl_open[i])
+        if (!ncpl_open[i].waived)
+          return 1;
+      return 0;
+    endfunction
+
+    function void waive_read(read_c read);
+      if (read.waived)
+        return;
+      read.waived = 1;
+      if (!read.done)
+        reads_open--;
+    endfunction
+
+    function void waive_all();
+      foreach (by_id[id])
+        if (!by_id[id].done)
+          waive_read(by_id[id]);
+      waived_posted = posted_accepted;
+      foreach (ncpl_open[i])
+        ncpl_open[i].waived = 1;
     endfunction
 
     function void final_check();

@@ -173,7 +173,6 @@ module tully_tlp_tb;
   string  test_name     = "workload";
   longint watchdog      = 10000;
   bit     ending        = 0;
-  int     fail_wait     = 0;
   bit     monitors_on   = 0;
   int     low_edges     = 0;
   longint release_cycle = -100;
@@ -187,23 +186,20 @@ module tully_tlp_tb;
     if (ending)
       return;
     ending = 1;
-    if (!model.failed)
-      model.final_check();
+    model.final_check();
     if (model.failed)
-      $display("BENCH FAIL %s: %s", test_name, model.fail_message);
+      $display("BENCH FAIL %s: %0d failed checks, the first: %s", test_name, model.fail_count, model.fail_message);
     else
       $display("BENCH PASS");
     $finish;
   endtask
 
+  // A failed check lets the run go on, and only the watchdog cuts it short
   always @(posedge lclk) begin
-    if (model != null && !ending) begin
-      if (cycle > watchdog)
-        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
-      if (model.failed)
-        fail_wait++;
-      if (fail_wait > 4)
-        finish_run();
+    if (model != null && !ending && cycle > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles (%0d beats, %0d reads open, %0d posted)",
+                     test_name, watchdog, fabric_q.size(), model.reads_open, model.posted_q.size()));
+      finish_run();
     end
   end
 
@@ -420,40 +416,48 @@ module tully_tlp_tb;
   task automatic wait_fabric(int limit = 20000);
     longint start;
     start = cycle;
-    while (fabric_q.size() > 0 && !model.failed) begin
+    while (fabric_q.size() > 0) begin
       @(posedge lclk);
       if (cycle - start > limit) begin
         fail($sformatf("%0d fabric beats not accepted within %0d cycles", fabric_q.size(), limit));
+        fabric_flush = 1;
         return;
       end
     end
   endtask
 
+  // On a timeout everything still open is waived, so the steps after it are judged on their own
   task automatic wait_quiet(string what, int limit = 30000);
     longint start;
     start = cycle;
-    while ((fabric_q.size() > 0 || model.busy() || completer.busy() || !link.idle()) && !model.failed) begin
+    while (fabric_q.size() > 0 || model.busy() || completer.busy() || !link.idle()) begin
       @(posedge lclk);
       if (cycle - start > limit) begin
         fail($sformatf("%s: not done after %0d cycles (%0d beats, %0d reads open, %0d posted, %0d neighbor)",
                        what, limit, fabric_q.size(), model.reads_open, model.posted_q.size(),
                        model.ncpl_open.size()));
-        return;
+        fabric_flush = 1;
+        model.waive_all();
+        completer.waive();
+        break;
       end
     end
     wait_cycles(8);
   endtask
 
+  // A read that never arrives is replaced by a waived one, so the test can go on
   task automatic get_read(input bit [15:0] id, output read_c read);
     longint start;
     start = cycle;
     read = null;
     while (!model.by_id.exists(int'(id))) begin
       @(posedge lclk);
-      if (model.failed)
-        return;
       if (cycle - start > 20000) begin
         fail($sformatf("read %04x never accepted", id));
+        read = new();
+        read.id = int'(id);
+        read.done = 1;
+        read.waived = 1;
         return;
       end
     end
@@ -463,10 +467,11 @@ module tully_tlp_tb;
   task automatic wait_issued(read_c read, int limit, string what);
     longint start;
     start = cycle;
-    while (!read.issued && !model.failed) begin
+    while (!read.issued && !read.waived) begin
       @(posedge lclk);
       if (cycle - start > limit) begin
         fail($sformatf("%s: read %04x not sent within %0d cycles", what, read.id, limit));
+        model.waive_read(read);
         return;
       end
     end
@@ -475,10 +480,11 @@ module tully_tlp_tb;
   task automatic wait_done(read_c read, int limit, string what);
     longint start;
     start = cycle;
-    while (!read.done && !model.failed) begin
+    while (!read.done && !read.waived) begin
       @(posedge lclk);
       if (cycle - start > limit) begin
         fail($sformatf("%s: read %04x got no final response within %0d cycles", what, read.id, limit));
+        model.waive_read(read);
         return;
       end
     end
@@ -495,10 +501,11 @@ module tully_tlp_tb;
   task automatic wait_held(read_c read, int limit);
     longint start;
     start = cycle;
-    while (link.held_by_id(read.id) == null && !model.failed) begin
+    while (link.held_by_id(read.id) == null && !read.waived) begin
       @(posedge lclk);
       if (cycle - start > limit) begin
         fail($sformatf("read %04x was not sent within %0d cycles", read.id, limit));
+        model.waive_read(read);
         return;
       end
     end
@@ -559,7 +566,7 @@ module tully_tlp_tb;
         fail($sformatf("request held through lrst_n accepted %0d edges after the release, expected 3 or 4",
                        handshake_cycle - release_cycle));
     end
-    while (completer.accept_cycle < release_cycle && cycle - release_cycle < 64 && !model.failed)
+    while (completer.accept_cycle < release_cycle && cycle - release_cycle < 64)
       @(posedge lclk);
     accepted = completer.accept_cycle - release_cycle;
     if (accepted < 3 || accepted > 4)
@@ -685,10 +692,17 @@ module tully_tlp_tb;
   // ================================================================
 
   task automatic posted_probe(bit [63:0] addr, int beats, output int latency);
+    longint ordinal;
+    latency = 0;
     wait_quiet("posted latency");
     wait_cycles(20);
+    ordinal = model.posted_accepted + 1;
     write_full(addr, beats);
     wait_quiet("posted latency");
+    if (model.last_posted == null || model.last_posted.ordinal != ordinal) begin
+      fail("posted latency: the probe write was not sent");
+      return;
+    end
     latency = int'(model.last_posted.tx_cycle - model.last_posted.accept_cycle);
   endtask
 
@@ -705,9 +719,9 @@ module tully_tlp_tb;
     id = read_request(addr, 1);
     link.hold_id[int'(id)] = 1;
     get_read(id, read);
-    if (read == null)
-      return;
     wait_held(read, 2000);
+    if (read.waived)
+      return;
     wait_quiet_rx();
     link.gap_percent = 0;
     link.drop_held(read);
@@ -732,7 +746,7 @@ module tully_tlp_tb;
   task automatic wait_quiet_rx();
     longint start;
     start = cycle;
-    while ((link.stream.size() > 0 || link.current != null || link.jobs.size() > 0) && !model.failed) begin
+    while (link.stream.size() > 0 || link.current != null || link.jobs.size() > 0) begin
       @(posedge lclk);
       if (cycle - start > 5000)
         break;
@@ -786,14 +800,14 @@ module tully_tlp_tb;
     for (int i = first; i < link.tx_log.size(); i++)
       if (link.tx_log[i].ttype == TYPE_MWR)
         starts.push_back(link.tx_log[i].first_cycle);
-    if (starts.size() != writes) begin
+    if (starts.size() != writes)
       fail($sformatf("workload: %0d writes seen, expected %0d", starts.size(), writes));
-      return;
+    if (starts.size() > 80) begin
+      per_four = 4.0 * real'(starts[starts.size() - 1] - starts[40]) / real'(starts.size() - 1 - 40);
+      $display("FIGURE cycles_per_four_writes %0.2f", per_four);
+      if (per_four > 19.0)
+        fail($sformatf("workload: %0.2f cycles for four 256-byte writes, limit 19", per_four));
     end
-    per_four = 4.0 * real'(starts[writes - 1] - starts[40]) / real'(writes - 1 - 40);
-    $display("FIGURE cycles_per_four_writes %0.2f", per_four);
-    if (per_four > 19.0)
-      fail($sformatf("workload: %0.2f cycles for four 256-byte writes, limit 19", per_four));
     check_status("workload");
   endtask
 
@@ -1085,7 +1099,7 @@ module tully_tlp_tb;
       ids.push_back(read_request(window_base(0) + 64'(64 * k), ((k % 16) == 5) ? 4 : 1));
     id = read_request(window_base(0) + 64'h10_0000, 1);
     start = cycle;
-    while (link.held.size() < 2048 && !model.failed && cycle - start < 12000)
+    while (link.held.size() < 2048 && cycle - start < 12000)
       @(posedge lclk);
     wait_cycles(200);
     get_read(id, extra);
@@ -1106,7 +1120,7 @@ module tully_tlp_tb;
     foreach (reads[i])
       link.answer_now(reads[i]);
     start = cycle;
-    while (model.reads_open > 1 && !model.failed && cycle - start < 12000)
+    while (model.reads_open > 1 && cycle - start < 12000)
       @(posedge lclk);
     if (model.reads_open != 1)
       fail($sformatf("reads2048: %0d reads open after the answers, expected 1", model.reads_open));
@@ -1120,14 +1134,19 @@ module tully_tlp_tb;
       ids.push_back(read_request(window_base(0) + 64'h20_0000 + 64'(64 * k), 1));
     id = read_request(window_base(0) + 64'h40_0000, 1);
     start = cycle;
-    while (link.held.size() < 2047 && !model.failed && cycle - start < 12000)
+    while (link.held.size() < 2047 && cycle - start < 12000)
       @(posedge lclk);
     get_read(id, later);
 
-    // The first read times out and its index returns with the next generation
+    // The first read times out and its index returns with the next generation.
+    // Seven more releases fill the free-list word that holds it, since tags in
+    // a partly filled word are not handed out.
     wait_done(first, 16000, "reads2048 timeout");
     if (!first.done_error)
       fail("reads2048: the unanswered read ended without rsp_error");
+    reads = link.held;
+    for (int i = 0; i < 7 && i < reads.size(); i++)
+      link.answer_now(reads[i]);
     wait_held(later, 2000);
     if (later.tag != {3'd1, first.tag[10:0]})
       fail($sformatf("reads2048: read after the timeout took tag %04x, expected %04x", later.tag,
@@ -1214,9 +1233,9 @@ module tully_tlp_tb;
   task automatic lane_reset_with_probe(int lane, int hold, bit [63:0] addr);
     read_c read;
     held_read(addr, 2, read);
-    if (read == null)
-      return;
     wait_held(read, 3000);
+    if (read.waived)
+      return;
 
     // The first flit after the reset carries this read's completion
     read.policy = POLICY_SUSPECT_DATA;
@@ -1314,6 +1333,25 @@ module tully_tlp_tb;
   // Test: design review cases
   // ================================================================
 
+  // The partner returns posted credits in steps of at most half the DLLP
+  // field (8 header and 12 data bits at scale 1), up to the field's largest value
+  bit posted_top_up = 0;
+
+  always @(posedge lclk) begin
+    longint hdr;
+    longint data;
+    if (posted_top_up && cycle % 64 == 0) begin
+      hdr = model.fc[FC_P].hdr_used + 127;
+      data = model.fc[FC_P].data_used + 2047;
+      if (hdr > 255)
+        hdr = 255;
+      if (data > 4095)
+        data = 4095;
+      if (hdr != link.advertised_hdr[FC_P] || data != link.advertised_data[FC_P])
+        link.send_updatefc(FC_P, hdr, data);
+    end
+  end
+
   task automatic review_ordering();
     read_c read_shared;
     read_c read_own;
@@ -1339,7 +1377,7 @@ module tully_tlp_tb;
       fail("R2: an IDO read passed a write of its own requester ID");
     if (!read_other.issued)
       fail("R2: an IDO read of another requester ID did not pass the waiting writes");
-    link.send_updatefc(FC_P, 250, 4000);
+    posted_top_up = 1;
     wait_quiet("R2 release");
   endtask
 
@@ -1526,6 +1564,575 @@ module tully_tlp_tb;
   endtask
 
   // ================================================================
+  // Helpers of the tag, timeout and credit tests
+  // ================================================================
+
+  task automatic wait_until(longint when);
+    while (cycle < when)
+      @(posedge lclk);
+  endtask
+
+  task automatic wait_reads(read_c reads[$], int limit, string what);
+    longint start;
+    start = cycle;
+    foreach (reads[k]) begin
+      while (!reads[k].done && !reads[k].waived && cycle - start <= limit)
+        @(posedge lclk);
+      if (!reads[k].done && !reads[k].waived) begin
+        fail($sformatf("%s: read %04x got no final response within %0d cycles", what, reads[k].id, limit));
+        model.waive_read(reads[k]);
+      end
+    end
+  endtask
+
+  task automatic wait_cpl_issued(ncpl_c completion, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!completion.issued) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: neighbor completion of tag %0d not sent within %0d cycles", what, completion.tag, limit));
+        completion.waived = 1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_issue(bit sent, bit expected, string what);
+    string outcome;
+    outcome = expected ? "was not sent" : "was sent";
+    if (sent != expected)
+      fail($sformatf("%s %s", what, outcome));
+  endfunction
+
+  task automatic wait_posted_sent(int limit, string what);
+    longint start;
+    start = cycle;
+    while (fabric_q.size() > 0 || model.in_packet || model.posted_q.size() > 0) begin
+      @(posedge lclk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d posted TLPs not sent within %0d cycles", what, model.posted_q.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Dataless completions of a tag, one header in every RX beat
+  function automatic void cpl_per_beat(bit [15:0] rid, bit [13:0] tag, int count);
+    rx_tlp_c item;
+    for (int n = 0; n < count; n++) begin
+      item = link.stale_completion(rid, tag, 0, 4);
+      for (int i = 0; i < ((n % 4 == 3) ? 32 : 52); i++)
+        item.bytes.push_back(8'h00);
+      item.flit_start = (n % 4 == 0);
+      link.queue_tlp(item);
+    end
+  endfunction
+
+  function automatic void cpld_back_to_back(bit [15:0] rid, bit [13:0] tag, int count);
+    for (int n = 0; n < count; n++)
+      link.queue_tlp(link.stale_completion(rid, tag, 64, 64));
+  endfunction
+
+  // ================================================================
+  // Test: tag races
+  // ================================================================
+
+  // Grant a read on an index in the cycle in which the sweep reads it, then
+  // grant one on a timed-out index while its late completions are looked up
+  task automatic test_tagrace();
+    bit [15:0] ids[$];
+    read_c     by_index[2048];
+    read_c     read;
+    read_c     targets[$];
+    read_c     expired[$];
+    read_c     late;
+    read_c     fresh;
+    read_c     swap;
+    read_c     first;
+    read_c     last;
+    real       slope;
+    real       rate;
+    int        target_index[$];
+    int        count;
+    longint    period;
+    longint    start;
+    longint    newest;
+    longint    pass_base;
+    longint    when;
+    bit [13:0] reuse_tag;
+    watchdog = 60000;
+    link.split_max = 64;
+    link.reorder = 0;
+    link.respond_mode = RESPOND_HOLD;
+    power_on();
+    set_timeout();
+    program_window(0, window_base(0), 64'h100_0000, 64'h0000_0030_0000_0000, window_attr(16'h0C00, 0, 0, 0));
+    wait_quiet("window setup");
+    period = model.timeout_period();
+
+    // Every fresh tag held
+    for (int k = 0; k < 2048; k++)
+      ids.push_back(read_request(window_base(0) + 64'(64 * k), 1));
+    start = cycle;
+    while (link.held.size() < 2048 && cycle - start < 12000)
+      @(posedge lclk);
+    foreach (ids[k]) begin
+      get_read(ids[k], read);
+      if (read.issued)
+        by_index[int'(read.tag[10:0])] = read;
+    end
+    for (int i = 0; i < 2048; i++)
+      if (by_index[i] == null) begin
+        fail($sformatf("tagrace: no read holds index %0d after 2,048 reads", i));
+        break;
+      end
+
+    // Release the sweep targets first, so the free list hands them out next
+    for (int k = 0; k < 64; k++)
+      target_index.push_back(40 + 30 * k);
+    foreach (target_index[k])
+      if (by_index[target_index[k]] != null)
+        link.answer_now(by_index[target_index[k]]);
+    for (int i = 0; i < 2048; i++)
+      if (by_index[i] != null && !(i >= 40 && (i - 40) % 30 == 0 && (i - 40) / 30 < 64))
+        expired.push_back(by_index[i]);
+
+    // The rest time out, and the last pass gives the sweep timing
+    start = cycle;
+    count = 0;
+    while (count < expired.size() && cycle - start < 3 * period + 8192) begin
+      wait_cycles(64);
+      count = 0;
+      foreach (expired[k])
+        if (expired[k].done)
+          count++;
+    end
+    if (count < expired.size())
+      fail($sformatf("tagrace: %0d of %0d unanswered reads timed out", count, expired.size()));
+    for (int k = 0; k < expired.size(); k++)
+      if (!expired[k].done)
+        model.waive_read(expired[k]);
+    for (int i = 1; i < expired.size(); i++)
+      for (int k = i; k > 0 && (expired[k].done_cycle < expired[k - 1].done_cycle ||
+                                 (expired[k].done_cycle == expired[k - 1].done_cycle &&
+                                  expired[k].tag[10:0] < expired[k - 1].tag[10:0])); k--) begin
+        swap = expired[k];
+        expired[k] = expired[k - 1];
+        expired[k - 1] = swap;
+      end
+    newest = 0;
+    foreach (expired[k])
+      if (expired[k].done && expired[k].done_cycle > newest)
+        newest = expired[k].done_cycle;
+    first = null;
+    last = null;
+    foreach (expired[k])
+      if (expired[k].done && expired[k].done_cycle > newest - 2 * period) begin
+        if (first == null || expired[k].tag[10:0] < first.tag[10:0])
+          first = expired[k];
+        if (last == null || expired[k].tag[10:0] > last.tag[10:0])
+          last = expired[k];
+      end
+
+    // Pass start plus response latency, from the lowest index of the last pass and the pass rate
+    slope = 1.0;
+    pass_base = newest;
+    if (first != null && last != null && last.tag[10:0] > first.tag[10:0])
+      slope = real'(last.done_cycle - first.done_cycle) / real'(last.tag[10:0] - first.tag[10:0]);
+    if (slope < 1.0)
+      slope = 1.0;
+    if (first != null)
+      pass_base = first.done_cycle - longint'($rtoi(slope * real'(first.tag[10:0]) + 0.5));
+
+    // Sweep race: target k is presented so that its grant meets the sweep on
+    // its index at one of 32 consecutive offsets, which covers the unknown
+    // grant and response latencies. The first half assumes a sweep of one
+    // index a cycle, the second half the rate seen in the timeout pass.
+    foreach (target_index[k]) begin
+      rate = (k < 32) ? 1.0 : slope;
+      when = pass_base + period + longint'($rtoi(rate * real'(target_index[k]))) + k - 12 + (k % 32 - 16);
+      wait_until(when - 1);
+      get_read(read_request(window_base(0) + 64'h40_0000 + 64'(64 * k), 1), read);
+      targets.push_back(read);
+    end
+    foreach (targets[k]) begin
+      wait_held(targets[k], 500);
+      if (targets[k].issued && targets[k].tag != 14'(target_index[k]))
+        fail($sformatf("tagrace: sweep race read %0d took tag %04x, expected %04x", k, targets[k].tag,
+                       target_index[k]));
+    end
+    wait_cycles(2400);
+    foreach (targets[k]) begin
+      if (targets[k].done)
+        fail($sformatf("tagrace: read %04x on index %0d ended before its completion was sent", targets[k].id,
+                       target_index[k]));
+      link.answer_now(targets[k]);
+    end
+    wait_reads(targets, 2000, "tagrace sweep race");
+
+    // Late completions of a timed-out read while a new read takes its index
+    for (int k = 0; k < 8 && k < expired.size(); k++) begin
+      late = expired[k];
+      reuse_tag = {late.tag[13:11] + 3'd1, late.tag[10:0]};
+      count = (k % 2 == 0) ? 96 : 32;
+      if (k % 2 == 0)
+        cpl_per_beat(late.rid, late.tag, count);
+      else
+        cpld_back_to_back(late.rid, late.tag, count);
+      start = cycle;
+      while (link.stream.size() > count - 8 && cycle - start < 400)
+        @(posedge lclk);
+      wait_cycles((k % 2 == 0) ? 24 : 8);
+      get_read(read_request(window_base(0) + 64'h80_0000 + 64'(64 * k), 1), fresh);
+      wait_held(fresh, 500);
+      if (fresh.issued && fresh.tag != reuse_tag)
+        fail($sformatf("tagrace: read %0d after the timeouts took tag %04x, expected %04x", k, fresh.tag,
+                       reuse_tag));
+      wait_quiet_rx();
+      if (fresh.done)
+        fail($sformatf("tagrace: a late completion of tag %04x ended read %04x on tag %04x", late.tag, fresh.id,
+                       fresh.tag));
+      link.answer_now(fresh);
+      wait_done(fresh, 1000, "tagrace late completion");
+    end
+    link.respond_mode = RESPOND_AUTO;
+    check_status("tagrace");
+  endtask
+
+  // ================================================================
+  // Test: timeout under a busy TAG port
+  // ================================================================
+
+  // The header of the read's last completion ends a flit, and the link pauses
+  // until that flit has passed the elastic buffers. The lane reset then comes
+  // in the pause, so the resumed flit skips the payload, or on the next flit,
+  // which it drops with the payload.
+  task automatic lost_payload_read(int lane, int beats, bit in_pause, bit [63:0] addr, output read_c read);
+    rx_tlp_c item;
+    int      used;
+    held_read(addr, beats, read);
+    wait_held(read, 2000);
+    if (read.waived)
+      return;
+    wait_quiet_rx();
+    read.policy = POLICY_LOST_PAYLOAD;
+    read.expect_mask = '0;
+    link.drop_held(read);
+    used = 0;
+    if (beats > 1) begin
+      item = link.completion(read, 0, 64 * (beats - 1), STATUS_SC, 0);
+      item.flit_start = 1;
+      link.queue_tlp(item);
+      used = 3 + 16 * (beats - 1);
+      read.expect_mask = (64'd1 << (beats - 1)) - 64'd1;
+    end
+    item = link.nop_dwords(FLIT_TLP_DWS - 3 - used);
+    item.flit_start = (used == 0);
+    link.queue_tlp(item);
+    item = link.completion(read, 64 * (beats - 1), 64, STATUS_SC, 1);
+    item.reset_lane = lane;
+    item.reset_hold = 4;
+    item.pause_after = in_pause ? 16 : 12;
+    item.reset_in_pause = in_pause;
+    link.queue_tlp(item);
+    wait_quiet_rx();
+    while (link.release_pending[0] || link.release_pending[1] || link.close_pending)
+      @(posedge lclk);
+
+    // NOP flits give the receiver further flit starts to resume at
+    for (int k = 0; k < 3; k++) begin
+      item = link.nop_dwords(FLIT_TLP_DWS);
+      item.flit_start = 1;
+      link.queue_tlp(item);
+    end
+    wait_quiet_rx();
+  endtask
+
+  task automatic test_timeout();
+    read_c     lost[$];
+    read_c     warm[$];
+    read_c     read;
+    read_c     probe;
+    read_c     high;
+    read_c     low;
+    read_c     dropped[$];
+    read_c     starved;
+    read_c     slow[$];
+    bit [15:0] ids[$];
+    bit [15:0] id;
+    bit [13:0] stale_tag;
+    longint    period;
+    longint    sent;
+    longint    phase_end;
+    longint    flood_end;
+    longint    deadline;
+    longint    drops;
+    int        count;
+    bit [63:0] status;
+    watchdog = 100000;
+    link.split_max = 64;
+    link.reorder = 0;
+    power_on();
+    set_timeout();
+    program_window(0, window_base(0), 64'h100_0000, 64'h0000_0031_0000_0000, window_attr(16'h0B00, 0, 0, 0));
+    wait_quiet("window setup");
+    period = model.timeout_period();
+
+    // Lane reset between the header and the payload of a last completion
+    lost_payload_read(0, 2, 1, window_base(0) + 64'h1000, read);
+    lost.push_back(read);
+    lost_payload_read(1, 1, 0, window_base(0) + 64'h2000, read);
+    lost.push_back(read);
+    lost_payload_read(1, 2, 0, window_base(0) + 64'h2800, read);
+    lost.push_back(read);
+    lost_payload_read(0, 1, 1, window_base(0) + 64'h2C00, read);
+    lost.push_back(read);
+    get_read(read_request(window_base(0) + 64'h3000, 2), probe);
+    wait_done(probe, 2000, "timeout probe after the lane resets");
+
+    // Push the fresh-tag counter to index 2040, beyond what a slowed sweep reaches in one period
+    for (longint k = link.mrd_since_reset; k < 2040; k++)
+      ids.push_back(read_request(window_base(0) + 64'h10_0000 + 64'(64 * k), 1));
+    foreach (ids[k]) begin
+      get_read(ids[k], read);
+      warm.push_back(read);
+    end
+    wait_reads(warm, 12000, "timeout warm-up reads");
+
+    // Seven reads whose error completions are spread over six flits of
+    // dataless completions, so the error queue drops at least one of them.
+    // Then a read on the last fresh index and one on the first free index,
+    // both with their completions lost.
+    for (int k = 0; k < 7; k++) begin
+      held_read(window_base(0) + 64'h30_0040 + 64'(64 * k), 1, read);
+      dropped.push_back(read);
+    end
+    held_read(window_base(0) + 64'h30_0000, 1, high);
+    held_read(window_base(0) + 64'h30_1000, 1, low);
+    wait_held(high, 2000);
+    wait_held(low, 2000);
+    link.drop_held(high);
+    link.drop_held(low);
+    foreach (dropped[k]) begin
+      wait_held(dropped[k], 2000);
+      link.drop_held(dropped[k]);
+    end
+    stale_tag = {3'd5, 11'd7};
+    for (int n = 0; n < 118; n++) begin
+      link.queue_tlp(link.stale_completion(16'h0B00, stale_tag, 0, 4));
+      if (n >= 40 && n % 12 == 4 && (n - 40) / 12 < dropped.size())
+        link.queue_tlp(link.completion(dropped[(n - 40) / 12], 0, 0, STATUS_UR, 1));
+    end
+    wait_quiet_rx();
+    slow = lost;
+    slow.push_back(high);
+    slow.push_back(low);
+    foreach (dropped[k])
+      slow.push_back(dropped[k]);
+    foreach (slow[k])
+      slow[k].deadline = 64'h0FFF_FFFF_FFFF;
+    sent = high.issue_cycle;
+
+    // Data completions take most TAG port cycles, so a pass outlasts a period.
+    // They go on until both reads would have wrapped to age 0 had the epoch
+    // advanced without a finished pass.
+    wait_until(sent + period * 9 / 10);
+    phase_end = sent + period * 41 / 10;
+    while (cycle < phase_end) begin
+      if (link.stream.size() < 16)
+        cpld_back_to_back(16'h0B00, stale_tag, 16);
+      @(posedge lclk);
+    end
+
+    // One lookup in every cycle leaves the sweep no port cycle
+    phase_end = cycle + period * 3 / 2;
+    while (cycle < phase_end) begin
+      if (link.stream.size() < 16)
+        cpl_per_beat(16'h0B00, stale_tag, 16);
+      if (starved == null && cycle > phase_end - period * 3 / 4) begin
+        id = read_request(window_base(0) + 64'h30_0080, 1);
+        link.hold_id[int'(id)] = 1;
+        get_read(id, starved);
+      end
+      @(posedge lclk);
+    end
+    wait_quiet_rx();
+    flood_end = cycle;
+    wait_held(starved, 4096);
+    link.answer_now(starved);
+    wait_done(starved, 1000, "read sent while the TAG port was busy");
+
+    // The reads left over end by the timeout, or for the lane resets perhaps at once
+    deadline = flood_end + 3 * period + 2048;
+    foreach (slow[k])
+      slow[k].deadline = deadline;
+    wait_reads(slow, int'(deadline - cycle) + 256, "timeout after the flood");
+    foreach (slow[k]) begin
+      if (slow[k].done && !slow[k].done_error)
+        fail($sformatf("timeout: read %04x ended without rsp_error", slow[k].id));
+      if (slow[k].done && slow[k].done_cycle > deadline)
+        fail($sformatf("timeout: read %04x ended in cycle %0d, after cycle %0d", slow[k].id, slow[k].done_cycle,
+                       deadline));
+    end
+
+    // Sent together, the two reads reach age 2 at one epoch step and end in
+    // one pass. A pass takes at most 12,800 cycles while data lookups use up
+    // to 84% of the TAG port.
+    if (high.done && low.done && (high.done_cycle - low.done_cycle > 12800 || low.done_cycle - high.done_cycle > 12800))
+      fail($sformatf("timeout: reads on indices %0d and %0d, sent together, ended %0d cycles apart, longer than a pass",
+                     high.tag[10:0], low.tag[10:0], high.done_cycle - low.done_cycle));
+    count = 0;
+    foreach (dropped[k])
+      if (dropped[k].timed_out || !dropped[k].done)
+        count++;
+    if (count == 0)
+      fail("timeout: the error queue took every error completion of the burst, none was dropped");
+
+    // STATUS[15:0] and [31:16] share the stale burst between them. The
+    // model counts a dropped error completion only once its read times out.
+    model.status_mask = 64'hFFFF_FFFF_0000_0000;
+    wait_quiet("timeout");
+    id = cfg_read(REG_STATUS);
+    wait_quiet("timeout STATUS");
+    get_read(id, read);
+    status = read.cfg_got;
+    drops = model.count_drop_tag + model.count_drop_full;
+    foreach (dropped[k])
+      if (!dropped[k].done)
+        drops++;
+    if (longint'(status[15:0]) + longint'(status[31:16]) != drops || status[31:16] == 16'd0)
+      fail($sformatf("timeout: STATUS %016x, drops %0d + %0d, expected %0d, at least one for a full queue",
+                     status, status[15:0], status[31:16], drops));
+  endtask
+
+  // ================================================================
+  // Test: ordering and credits from the models
+  // ================================================================
+
+  task automatic test_ordercredit();
+    read_c  read_first;
+    read_c  read_waiting;
+    read_c  read_late;
+    read_c  read_control;
+    read_c  read_old_id;
+    read_c  read_new_id;
+    ncpl_c  cpl_first;
+    ncpl_c  cpl_waiting;
+    ncpl_c  cpl_late;
+    ncpl_c  cpl_old_id;
+    ncpl_c  cpl_fit[$];
+    ncpl_c  cpl_over;
+    longint hdr_room;
+    longint data_room;
+    longint writes;
+    watchdog = 30000;
+    link.init_hdr = '{64, 1, 1};
+    link.init_data = '{2048, 0, 64};
+    link.hdr_scale = '{3, 0, 0};
+    link.data_scale = '{3, 0, 0};
+    link.auto_return = '{1, 0, 0};
+    link.return_delay = 8;
+    power_on();
+    set_timeout();
+    standard_windows();
+    cfg_write(12'h0B8, window_attr(16'h0100, 5, 0, 1));
+    wait_quiet("window setup");
+
+    // Stale posted numbers: a write of 0x0600 long ago, then a read and a completion wait for credits
+    write_full(window_base(6), 1);
+    wait_quiet("ordercredit first write");
+    get_read(read_request(window_base(0) + 64'h1000, 1), read_first);
+    cpl_first = completer.create(64, 1'b1, 1'b0, 16'h0777, 14'd1, 16'h0100);
+    wait_issued(read_first, 200, "ordercredit first read");
+    wait_cpl_issued(cpl_first, 200, "ordercredit first completion");
+    get_read(read_request(window_base(6) + 64'h1000, 1), read_waiting);
+    cpl_waiting = completer.create(64, 1'b0, 1'b1, 16'h0777, 14'd2, 16'h0600);
+
+    // Enough posted TLPs of another requester ID to wrap a 9-, 10- or 11-bit number
+    writes = 1850;
+    for (int k = 0; k < writes; k++)
+      write_full(window_base(0) + 64'h4_0000 + 64'(64 * (k % 4096)), 1);
+    wait_posted_sent(8000, "ordercredit posted stream");
+    wait_cycles(100);
+    if (read_waiting.issued || cpl_waiting.issued)
+      fail("ordercredit: an IDO request was sent without credits");
+    link.send_updatefc(FC_NP, 2, 0);
+    link.send_updatefc(FC_CPL, 2, 64);
+    wait_issued(read_waiting, 300, "ordercredit IDO read that waited through the posted stream");
+    wait_cpl_issued(cpl_waiting, 300, "ordercredit IDO completion that waited through the posted stream");
+
+    // Stale posted numbers with nothing to wait for: the window's newest number is long retired
+    link.send_updatefc(FC_NP, 40, 0);
+    link.send_updatefc(FC_CPL, 10, 200);
+    wait_cycles(60);
+    get_read(read_request(window_base(6) + 64'h2000, 1), read_late);
+    cpl_late = completer.create(64, 1'b0, 1'b1, 16'h0777, 14'd3, 16'h0600);
+    wait_issued(read_late, 300, "ordercredit IDO read after the posted stream");
+    wait_cpl_issued(cpl_late, 300, "ordercredit IDO completion after the posted stream");
+    wait_quiet("ordercredit posted numbers");
+
+    // Requester ID change: use up the posted credits exactly, so the next write waits
+    link.auto_return[FC_P] = 0;
+    wait_cycles(200);
+    hdr_room = model.fc[FC_P].hdr_limit - model.fc[FC_P].hdr_used;
+    data_room = (model.fc[FC_P].data_limit - model.fc[FC_P].data_used) / 4;
+    for (longint k = 0; k < hdr_room && k < data_room; k++)
+      write_full(window_base(0) + 64'h8_0000 + 64'(64 * k), 1);
+    wait_posted_sent(4000, "ordercredit credit use");
+    wait_cycles(40);
+
+    // A write through window 1 waits, then window 1 takes a new requester ID
+    write_full(window_base(1) + 64'h1000, 1);
+    wait_cycles(20);
+    get_read(read_request(window_base(6) + 64'h3000, 1), read_control);
+    wait_cycles(20);
+    cfg_write(12'h038, window_attr(16'h0111, 1, 0, 1));
+    wait_fabric();
+    get_read(read_request(window_base(5) + 64'h1000, 1), read_old_id);
+    get_read(read_request(window_base(1) + 64'h2000, 1), read_new_id);
+    wait_cycles(24);
+    cpl_old_id = completer.create(64, 1'b0, 1'b1, 16'h0777, 14'd4, 16'h0100);
+    wait_cycles(200);
+    if (model.posted_q.size() != 1)
+      fail($sformatf("ordercredit: %0d posted TLPs queued with the credits used up, expected 1",
+                     model.posted_q.size()));
+    expect_issue(read_control.issued, 1, "ordercredit: an IDO read of 0x0600 accepted before the requester ID change");
+    expect_issue(read_old_id.issued, 0, "ordercredit: an IDO read with the old requester ID of window 1");
+    expect_issue(read_new_id.issued, 0, "ordercredit: an IDO read with the new requester ID of window 1");
+    expect_issue(cpl_old_id.issued, 0, "ordercredit: an IDO completion with the old requester ID of window 1");
+    link.send_updatefc(FC_P, model.fc[FC_P].hdr_limit + 16, model.fc[FC_P].data_limit + 64);
+    wait_quiet("ordercredit release");
+
+    // Completion data credits used up exactly by two 256-byte completions
+    link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_used + 10, model.fc[FC_CPL].data_used + 32);
+    wait_cycles(60);
+    cpl_fit.push_back(completer.create(256, 1'b1, 1'b0, 16'h0777, 14'd5, 16'h0300));
+    cpl_fit.push_back(completer.create(256, 1'b1, 1'b0, 16'h0777, 14'd6, 16'h0300));
+    foreach (cpl_fit[k])
+      wait_cpl_issued(cpl_fit[k], 300, "ordercredit completion that fits the data credits");
+    cpl_over = completer.create(256, 1'b1, 1'b0, 16'h0777, 14'd7, 16'h0300);
+    wait_cycles(200);
+    expect_issue(cpl_over.issued, 0, "ordercredit: a 256-byte completion with no completion data credits left");
+    link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_limit, model.fc[FC_CPL].data_used + 15);
+    wait_cycles(200);
+    expect_issue(cpl_over.issued, 0, "ordercredit: a 256-byte completion with 15 completion data credits");
+    link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_limit, model.fc[FC_CPL].data_used + 16);
+    wait_cpl_issued(cpl_over, 300, "ordercredit completion after UpdateFC");
+
+    // Random mix with the partner returning every credit
+    link.auto_return = '{1, 1, 1};
+    link.send_updatefc(FC_P, model.fc[FC_P].hdr_limit + 64, model.fc[FC_P].data_limit + 1024);
+    link.send_updatefc(FC_NP, model.fc[FC_NP].hdr_used + 16, 0);
+    link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_used + 16, model.fc[FC_CPL].data_used + 256);
+    scattered_enables = 0;
+    standard_traffic_windows();
+    random_traffic(80, 30, 40, 4);
+    wait_quiet("ordercredit mix", 20000);
+    check_status("ordercredit");
+  endtask
+
+  // ================================================================
   // Run
   // ================================================================
 
@@ -1546,6 +2153,9 @@ module tully_tlp_tb;
       "resets":    test_resets();
       "rxphase":   test_rxphase();
       "review":    test_review();
+      "tagrace":   test_tagrace();
+      "timeout":   test_timeout();
+      "ordercredit": test_ordercredit();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
