@@ -71,29 +71,59 @@ module cpl_receiver (
   // n mod 8, so each bank takes at most one tag a beat.
   logic [13:0] queue_tag_q [QUEUE_DEPTH];
   logic [4:0]  queue_write_q;
-  logic [4:0]  queue_read_q;
+  logic [31:0] queue_read_hot_q;
+  logic [31:0] queue_read_hot_next;
   logic [5:0]  queue_count_q;
   logic [5:0]  queue_room_q;
   logic        queue_pop;
   logic [2:0]  slot_rank [6];
-  logic [2:0]  slot_total;
   logic [5:0]  slot_accept;
   logic [2:0]  accept_total;
   logic [2:0]  drop_total;
+  logic [3:0]  low_hot;
+  logic [3:0]  high_hot;
+  logic [6:0]  total_hot;
+  logic [5:0]  room_left;
+  logic [5:0]  room_left_popped;
 
+  // Ranks are counted in parallel, and the queue takes the first tags up
+  // to its room. The tag count is formed one-hot from the two halves of
+  // the slots, and it selects the accepted count and the room left from
+  // values prepared from the room register.
   always_comb begin
-    slot_rank[0] = 3'd0;
-    for (int slot = 1; slot < 6; slot++) begin
-      slot_rank[slot] = slot_rank[slot - 1] + {2'd0, rx_error_valid[slot - 1]};
-    end
-    slot_total = slot_rank[5] + {2'd0, rx_error_valid[5]};
-
-    accept_total = 3'd0;
     for (int slot = 0; slot < 6; slot++) begin
+      slot_rank[slot] = 3'd0;
+      for (int lower = 0; lower < slot; lower++) begin
+        slot_rank[slot] = slot_rank[slot] + {2'd0, rx_error_valid[lower]};
+      end
       slot_accept[slot] = rx_error_valid[slot] & ({3'd0, slot_rank[slot]} < queue_room_q);
-      accept_total      = accept_total + {2'd0, slot_accept[slot]};
     end
-    drop_total = slot_total - accept_total;
+
+    for (int count = 0; count < 4; count++) begin
+      low_hot[count]  = ({1'b0, rx_error_valid[0]} + {1'b0, rx_error_valid[1]} + {1'b0, rx_error_valid[2]}) == 2'(count);
+      high_hot[count] = ({1'b0, rx_error_valid[3]} + {1'b0, rx_error_valid[4]} + {1'b0, rx_error_valid[5]}) == 2'(count);
+    end
+    total_hot = 7'd0;
+    for (int low = 0; low < 4; low++) begin
+      for (int high = 0; high < 4; high++) begin
+        total_hot[low + high] = total_hot[low + high] | (low_hot[low] & high_hot[high]);
+      end
+    end
+
+    accept_total     = 3'd0;
+    drop_total       = 3'd0;
+    room_left        = 6'd0;
+    room_left_popped = 6'd0;
+    for (int count = 0; count < 7; count++) begin
+      logic       fits;
+      logic [5:0] left;
+      fits             = queue_room_q > 6'(count);
+      left             = fits ? queue_room_q - 6'(count) : 6'd0;
+      accept_total     = accept_total | ({3{total_hot[count]}} & (fits ? 3'(count) : queue_room_q[2:0]));
+      drop_total       = drop_total | ({3{total_hot[count]}} & (fits ? 3'd0 : 3'(6'(count) - queue_room_q)));
+      room_left        = room_left | ({6{total_hot[count]}} & left);
+      room_left_popped = room_left_popped | ({6{total_hot[count]}} & (left + 6'd1));
+    end
   end
 
   // Ranked tags
@@ -136,7 +166,10 @@ module cpl_receiver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [13:0] queue_tag_next [QUEUE_DEPTH];
+
+  always_comb begin
+    queue_tag_next = queue_tag_q;
     for (int bank = 0; bank < 8; bank++) begin
       logic        bank_write;
       logic [13:0] bank_tag;
@@ -149,23 +182,29 @@ module cpl_receiver (
         end
       end
       if (bank_write) begin
-        queue_tag_q[{bank_row_q[bank], 3'(bank)}] <= bank_tag;
+        queue_tag_next[{bank_row_q[bank], 3'(bank)}] = bank_tag;
       end
     end
   end
 
-  // The room seen by the next ranking leaves out the tags ranked now
+  always_ff @(posedge clk) begin
+    queue_tag_q <= queue_tag_next;
+  end
+
+  // The room seen by the next ranking leaves out the tags ranked now.
+  // It equals the depth minus the stored and the ranked tags, so it
+  // follows from its own value without the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_q <= 5'd0;
-      queue_read_q  <= 5'd0;
-      queue_count_q <= 6'd0;
-      queue_room_q  <= 6'(QUEUE_DEPTH);
+      queue_write_q    <= 5'd0;
+      queue_read_hot_q <= 32'd1;
+      queue_count_q    <= 6'd0;
+      queue_room_q     <= 6'(QUEUE_DEPTH);
     end else begin
-      queue_write_q <= queue_write_next;
-      queue_read_q  <= queue_read_q + {4'd0, queue_pop};
-      queue_count_q <= queue_count_next;
-      queue_room_q  <= 6'(QUEUE_DEPTH) - queue_count_next - {3'd0, accept_total};
+      queue_write_q    <= queue_write_next;
+      queue_read_hot_q <= queue_read_hot_next;
+      queue_count_q    <= queue_count_next;
+      queue_room_q     <= queue_pop ? room_left_popped : room_left;
     end
   end
 
@@ -175,15 +214,53 @@ module cpl_receiver (
   // A completion with data takes the TAG port at once. The error queue
   // uses the other cycles while its results leave five entries of the
   // link error queue free for the completions with data.
-  logic [3:0] link_count_q;
-  logic [3:0] link_count_plus;
-  logic       stage_valid_q;
-  logic       stage_main_q;
+  logic [3:0]  link_count_q;
+  logic [3:0]  link_base;
+  logic        link_push;
+  logic        link_push_q;
+  logic [15:0] link_push_id_q;
+  logic        link_pop;
+  logic        stage_valid_q;
+  logic        stage_main_q;
+  logic        pop_ready_q;
+  logic        pop_ready;
+  logic [13:0] queue_head;
 
-  assign link_count_plus = link_count_q + {3'd0, stage_valid_q & ~stage_main_q};
-  assign queue_pop       = ~rx_hdr_valid & (queue_count_q != 6'd0) & (link_count_plus < 4'd3);
-  assign lookup_valid    = rx_hdr_valid | queue_pop;
-  assign lookup_tag      = rx_hdr_valid ? rx_hdr_tag : queue_tag_q[queue_read_q];
+  // The pop condition is registered a cycle ahead, so the lookup valid
+  // and tag leave through one gate and one select. A queue lookup in
+  // flight counts against the link error queue as if already pushed,
+  // and so does a result on its way into that queue.
+  assign link_base = link_count_q + {3'd0, link_push_q} - {3'd0, link_pop} + {3'd0, queue_pop};
+  assign pop_ready = (queue_count_next != 6'd0) & (link_push ? (link_base < 4'd2) : (link_base < 4'd3));
+  assign queue_pop = ~rx_hdr_valid & pop_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_ready_q <= 1'b0;
+    end else begin
+      pop_ready_q <= pop_ready;
+    end
+  end
+
+  // The head tag is registered from the next state of the queue, so a
+  // tag written in this cycle reaches the head at once
+  logic [13:0] queue_head_next;
+
+  assign queue_read_hot_next = queue_pop ? {queue_read_hot_q[30:0], queue_read_hot_q[31]} : queue_read_hot_q;
+
+  always_comb begin
+    queue_head_next = 14'd0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_head_next = queue_head_next | ({14{queue_read_hot_next[entry]}} & queue_tag_next[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_head <= queue_head_next;
+  end
+
+  assign lookup_valid = rx_hdr_valid | queue_pop;
+  assign lookup_tag   = rx_hdr_valid ? rx_hdr_tag : queue_head;
 
   // Completion facts needed when the tag state is read
   logic        stage_failed_q;
@@ -230,7 +307,6 @@ module cpl_receiver (
   logic        record_ends_q;
   logic        record_suspect_q;
   logic        main_result;
-  logic        link_push;
 
   assign main_result = stage_valid_q & stage_main_q;
   assign link_push   = stage_valid_q & lookup_hit & (~stage_main_q | stage_failed_q);
@@ -449,26 +525,30 @@ module cpl_receiver (
   logic [15:0] link_id_q [LINK_DEPTH];
   logic [2:0]  link_read_q;
   logic [2:0]  link_write_q;
-  logic        link_pop;
   logic        link_valid;
 
   assign link_valid = (link_count_q != 4'd0);
 
+  // A lookup result enters the queue one cycle after the lookup, which
+  // keeps the TAG data stage off the queue write enables
   always_ff @(posedge clk) begin
-    if (link_push) begin
-      link_id_q[link_write_q] <= lookup_id;
+    link_push_id_q <= lookup_id;
+    if (link_push_q) begin
+      link_id_q[link_write_q] <= link_push_id_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      link_push_q  <= 1'b0;
       link_read_q  <= 3'd0;
       link_write_q <= 3'd0;
       link_count_q <= 4'd0;
     end else begin
+      link_push_q  <= link_push;
       link_read_q  <= link_read_q + {2'd0, link_pop};
-      link_write_q <= link_write_q + {2'd0, link_push};
-      link_count_q <= link_count_q + {3'd0, link_push} - {3'd0, link_pop};
+      link_write_q <= link_write_q + {2'd0, link_push_q};
+      link_count_q <= link_count_q + {3'd0, link_push_q} - {3'd0, link_pop};
     end
   end
 
@@ -524,17 +604,25 @@ module cpl_receiver (
   // ----------------------------------------------------------------
   // Status counters
   // ----------------------------------------------------------------
+  // Events are registered before they are counted, so the counters lag
+  // their events by one cycle
+  logic [2:0]  drop_total_q;
+  logic        unknown_tag_q;
   logic [16:0] overflow_sum;
 
-  assign overflow_sum = {1'b0, stat_overflow} + {14'd0, drop_total};
+  assign overflow_sum = {1'b0, stat_overflow} + {14'd0, drop_total_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drop_total_q     <= 3'd0;
+      unknown_tag_q    <= 1'b0;
       stat_unknown_tag <= 16'd0;
       stat_overflow    <= 16'd0;
       stat_timeout     <= 16'd0;
     end else begin
-      if (stage_valid_q & ~lookup_hit & (stat_unknown_tag != 16'hFFFF)) begin
+      drop_total_q  <= drop_total;
+      unknown_tag_q <= stage_valid_q & ~lookup_hit;
+      if (unknown_tag_q & (stat_unknown_tag != 16'hFFFF)) begin
         stat_unknown_tag <= stat_unknown_tag + 16'd1;
       end
       stat_overflow <= overflow_sum[16] ? 16'hFFFF : overflow_sum[15:0];

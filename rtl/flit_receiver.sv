@@ -104,7 +104,10 @@ module flit_receiver (
   assign framed_beat = (framed_q & pair_valid & ~either_in_reset & ~framing_error) | frame_found;
   assign resume_now  = framed_beat & ~synced_q & lane0_ctrl[1] & (lane0_ctrl[7:2] != 6'd63);
   assign parse_load  = framed_beat & (synced_q | resume_now);
-  assign load_short  = framed_q & ~lane0_ctrl[1] & (beat_index_q == 2'd2);
+
+  // The fourth beat of a flit is short. A flit start in its place is a
+  // framing error, and that beat is not loaded, so ctrl[1] is left out.
+  assign load_short  = framed_q & (beat_index_q == 2'd2);
 
   always_comb begin
     if (framed_q) begin
@@ -186,24 +189,31 @@ module flit_receiver (
   // then per half beat; the parse stage then only selects by entry.
   logic [511:0] load_data;
   logic [95:0]  load_size;
-  logic [4:0]   load_limit;
 
   assign load_data  = {lane1_data, lane0_data};
   assign load_size  = {lane1_size, lane0_size};
-  assign load_limit = load_short ? 5'd11 : 5'd16;
 
-  logic [6:0]  target      [16];
+  // Landing positions are kept one-hot and limited to the valid DWs of
+  // the beat. A size is compared with constant distances, so no adder
+  // sits in the chain.
+  logic [15:0] valid_load;
+  logic [15:0] target_hot  [16];
   logic [15:0] local_last  [16];
   logic [15:0] local_visit [16];
-  logic [6:0]  local_exit  [16];
+  logic [15:0] local_exit  [16];
   logic [15:0] half_last   [16];
   logic [15:0] half_visit  [16];
-  logic [6:0]  half_exit   [16];
+  logic [15:0] half_exit   [16];
   logic [15:0] half_land   [8];
+
+  assign valid_load = load_short ? 16'h07FF : 16'hFFFF;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      target[i] = 7'(i) + {1'b0, load_size[6*i +: 6]};
+      target_hot[i] = 16'd0;
+      for (int p = i + 1; p < 16; p++) begin
+        target_hot[i][p] = valid_load[p] & (load_size[6*i +: 6] == 6'(p - i));
+      end
     end
 
     // Walk inside each block of four
@@ -213,9 +223,9 @@ module flit_receiver (
         i = 4 * block + j;
         local_last[i]  = 16'(1) << i;
         local_visit[i] = 16'(1) << i;
-        local_exit[i]  = target[i];
+        local_exit[i]  = target_hot[i];
         for (int k = j + 1; k < 4; k++) begin
-          if ((target[i] == 7'(4 * block + k)) && ((4 * block + k) < 32'(load_limit))) begin
+          if (target_hot[i][4 * block + k]) begin
             local_last[i]  = local_last[4 * block + k];
             local_visit[i] = (16'(1) << i) | local_visit[4 * block + k];
             local_exit[i]  = local_exit[4 * block + k];
@@ -224,32 +234,61 @@ module flit_receiver (
       end
     end
 
-    // Join the blocks of each half
+    // Join the blocks of each half; at most one landing matches
     for (int i = 0; i < 16; i++) begin
       half_last[i]  = local_last[i];
       half_visit[i] = local_visit[i];
       half_exit[i]  = local_exit[i];
       if ((i % 8) < 4) begin
-        for (int k = 4; k < 8; k++) begin
-          int landing;
-          landing = (i / 8) * 8 + k;
-          if ((local_exit[i] == 7'(landing)) && (landing < 32'(load_limit))) begin
-            half_last[i]  = local_last[landing];
-            half_visit[i] = local_visit[i] | local_visit[landing];
-            half_exit[i]  = local_exit[landing];
-          end
+        logic        landed;
+        logic [15:0] landed_last;
+        logic [15:0] landed_visit;
+        logic [15:0] landed_exit;
+        landed       = 1'b0;
+        landed_last  = 16'd0;
+        landed_visit = 16'd0;
+        landed_exit  = 16'd0;
+        for (int landing = (i / 8) * 8 + 4; landing < (i / 8) * 8 + 8; landing++) begin
+          landed       = landed | local_exit[i][landing];
+          landed_last  = landed_last | ({16{local_exit[i][landing]}} & local_last[landing]);
+          landed_visit = landed_visit | ({16{local_exit[i][landing]}} & local_visit[landing]);
+          landed_exit  = landed_exit | ({16{local_exit[i][landing]}} & local_exit[landing]);
+        end
+        if (landed) begin
+          half_last[i]  = landed_last;
+          half_visit[i] = local_visit[i] | landed_visit;
+          half_exit[i]  = landed_exit;
         end
       end
     end
 
     // Landing of the first half's chain in the second half
     for (int i = 0; i < 8; i++) begin
-      half_land[i] = 16'd0;
-      for (int k = 8; k < 16; k++) begin
-        if ((half_exit[i] == 7'(k)) && (k < 32'(load_limit))) begin
-          half_land[i][k] = 1'b1;
-        end
+      half_land[i] = {half_exit[i][15:8], 8'd0};
+    end
+  end
+
+  // Header DWs of a TLP at each DW plus its position, less the beat
+  // limit (from -15 to 13). The payload length is added in the parse
+  // stage, where that add runs beside the start chain.
+  logic [5:0] load_near [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic [7:0] dw_type;
+      logic [4:0] dw_ohc;
+      logic [3:0] dw_header;
+
+      dw_type   = load_data[32*i +: 8];
+      dw_ohc    = load_data[32*i+8 +: 5];
+      dw_header = 4'd3 + {3'd0, dw_type[5]}
+                + {3'd0, dw_ohc[0]} + {3'd0, dw_ohc[1]} + {3'd0, dw_ohc[2]}
+                + {3'd0, dw_ohc[3]} + {3'd0, dw_ohc[4]};
+      if (dw_type == 8'd0) begin
+        dw_header = 4'd1;
       end
+
+      load_near[i] = 6'(i) + {2'd0, dw_header} - (load_short ? 6'd11 : 6'd16);
     end
   end
 
@@ -266,14 +305,21 @@ module flit_receiver (
   logic [15:8]  parse_land_q      [8];
   logic [7:0]   parse_visit_low_q [8];
   logic [15:8]  parse_visit_high_q[8];
+  logic [5:0]   parse_near_q      [16];
+  logic [5:0]   parse_offset_q;
+  logic [15:0]  parse_offset_hot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parse_valid_q <= 1'b0;
-      parse_abort_q <= 1'b0;
+      parse_valid_q      <= 1'b0;
+      parse_abort_q      <= 1'b0;
+      parse_offset_q     <= 6'd0;
+      parse_offset_hot_q <= 16'd0;
     end else begin
-      parse_valid_q <= parse_load;
-      parse_abort_q <= lose_framing & synced_q;
+      parse_valid_q      <= parse_load;
+      parse_abort_q      <= lose_framing & synced_q;
+      parse_offset_q     <= resume_now ? lane0_ctrl[7:2] : 6'd0;
+      parse_offset_hot_q <= (resume_now & (lane0_ctrl[7:6] == 2'd0)) ? (16'(1) << lane0_ctrl[5:2]) : 16'd0;
     end
   end
 
@@ -282,6 +328,7 @@ module flit_receiver (
     parse_short_q  <= load_short;
     parse_data_q   <= load_data;
     parse_size_q   <= load_size;
+    parse_near_q   <= load_near;
     for (int i = 0; i < 8; i++) begin
       parse_last_low_q[i]   <= half_last[i][7:0];
       parse_land_q[i]       <= half_land[i][15:8];
@@ -309,6 +356,14 @@ module flit_receiver (
 
   logic [4:0]  limit;
   logic [15:0] valid_positions;
+  logic [10:0] remain;
+  logic [15:0] remain_hot;
+
+  // A resumed flit starts its first TLP at the offset in ctrl[7:2]. The
+  // offset comes with the beat and is merged here, because the running
+  // state is held at zero until the resume.
+  assign remain     = remain_q | {5'd0, parse_offset_q};
+  assign remain_hot = remain_hot_q | parse_offset_hot_q;
 
   assign limit           = parse_short_q ? 5'd11 : 5'd16;
   assign valid_positions = parse_short_q ? 16'h07FF : 16'hFFFF;
@@ -331,7 +386,7 @@ module flit_receiver (
       logic [7:0]  dw_type;
       logic [4:0]  dw_ohc;
       logic [9:0]  dw_length;
-      logic [10:0] total_dw;
+      logic [10:0] payload_dw;
       logic [6:0]  reach;
 
       dword[i]  = parse_data_q[32*i +: 32];
@@ -343,17 +398,14 @@ module flit_receiver (
                    + {3'd0, dw_ohc[0]} + {3'd0, dw_ohc[1]} + {3'd0, dw_ohc[2]}
                    + {3'd0, dw_ohc[3]} + {3'd0, dw_ohc[4]};
 
-      if (dw_type == 8'd0) begin
-        total_dw = 11'd1;
-      end else if (!dw_type[6]) begin
-        total_dw = {7'd0, header_dw[i]};
+      if ((dw_type == 8'd0) || !dw_type[6]) begin
+        payload_dw = 11'd0;
       end else if (dw_length == 10'd0) begin
-        total_dw = 11'd1024 + {7'd0, header_dw[i]};
+        payload_dw = 11'd1024;
       end else begin
-        total_dw = {1'b0, dw_length} + {7'd0, header_dw[i]};
+        payload_dw = {1'b0, dw_length};
       end
-
-      carry[i] = 11'(i) + total_dw - {6'd0, limit};
+      carry[i] = payload_dw + {{5{parse_near_q[i][5]}}, parse_near_q[i]};
 
       reach        = 7'(i) + {1'b0, parse_size_q[6*i +: 6]} - {2'd0, limit};
       carry_hot[i] = 16'd0;
@@ -398,7 +450,7 @@ module flit_receiver (
   logic        has_start;
 
   always_comb begin
-    entry     = remain_hot_q & valid_positions;
+    entry     = remain_hot & valid_positions;
     entry_low = |entry[7:0];
     has_start = |entry;
 
@@ -473,7 +525,7 @@ module flit_receiver (
   logic [15:0] skip_remain_hot;
 
   always_comb begin
-    skip_remain     = remain_q - {6'd0, limit};
+    skip_remain     = remain - {6'd0, limit};
     skip_remain_hot = (skip_remain < 11'd16) ? (16'(1) << skip_remain[3:0]) : 16'd0;
   end
 
@@ -486,10 +538,10 @@ module flit_receiver (
   logic        header_here;
   logic        header_late;
 
-  assign continuing        = current_data_q & (remain_q != 11'd0) & (~payload_start_q | (payload_position_q == 4'd0));
+  assign continuing        = current_data_q & (remain != 11'd0) & (~payload_start_q | (payload_position_q == 4'd0));
   assign new_from_running  = current_data_q & payload_start_q & (payload_position_q != 4'd0);
   assign new_from_last     = has_start & last_data & ({1'b0, last_payload_at} < {1'b0, limit});
-  assign payload_last_here = remain_q <= {6'd0, limit};
+  assign payload_last_here = remain <= {6'd0, limit};
   assign payload_next_position = 4'(last_payload_at - limit);
 
   // The running payload of this beat is known from the state before
@@ -499,7 +551,7 @@ module flit_receiver (
   assign rx_cont_valid  = parse_valid_q & continuing;
   assign rx_cont_first  = payload_start_q;
   assign rx_cont_end    = payload_last_here;
-  assign rx_cont_count  = payload_last_here ? remain_q[4:0] : limit;
+  assign rx_cont_count  = payload_last_here ? remain[4:0] : limit;
   assign rx_cont_rotate = fill_q;
 
   // A header that runs into the next beat is completed from it when
@@ -517,14 +569,10 @@ module flit_receiver (
   logic [15:0] stream_completion_q;
   logic        stream_tag_first_q;
 
-  // A resumed flit starts its first TLP at the offset in ctrl[7:2]
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !synced_q) begin
       remain_q     <= 11'd0;
-      remain_hot_q <= 16'd1;
-    end else if (parse_load & resume_now) begin
-      remain_q     <= {5'd0, lane0_ctrl[7:2]};
-      remain_hot_q <= (lane0_ctrl[7:6] == 2'd0) ? (16'(1) << lane0_ctrl[5:2]) : 16'd0;
+      remain_hot_q <= 16'd0;
     end else if (parse_valid_q) begin
       remain_q     <= has_start ? next_remain : skip_remain;
       remain_hot_q <= has_start ? next_remain_hot : skip_remain_hot;
@@ -607,7 +655,9 @@ module flit_receiver (
       rx_hdr_status     <= last_status;
     end
 
-    if (parse_valid_q & header_late) begin
+    // Loaded for every header at the end of the beat and used only when
+    // it waits for the next beat
+    if (parse_valid_q & has_start & last_data & (last_at_end | last_before_end)) begin
       header_split_q   <= last_at_end;
       pending_tag_q    <= last_tag;
       pending_length_q <= last_length;

@@ -75,16 +75,18 @@ module rx_lane (
   // Size in DW of a TLP that would start at this DW, saturated at 32:
   // a zero type byte is a one-DW NOP, the header is 3 DW plus the
   // 64-bit address DW (type bit 5) plus one DW per OHC bit, and types
-  // with bit 6 set carry Length DW of payload (0 means 1024).
+  // with bit 6 set carry Length DW of payload (0 means 1024). Only the
+  // low five Length bits are added, because any higher bit saturates.
   logic [SIZE_BITS-1:0] size_code;
 
   always_comb begin
     for (int dw = 0; dw < 8; dw++) begin
-      logic [7:0]  dw_type;
-      logic [4:0]  dw_ohc;
-      logic [9:0]  dw_length;
-      logic [3:0]  header_dw;
-      logic [10:0] total_dw;
+      logic [7:0] dw_type;
+      logic [4:0] dw_ohc;
+      logic [9:0] dw_length;
+      logic [3:0] header_dw;
+      logic [5:0] low_sum;
+      logic       saturated;
 
       dw_type   = capture_data_q[32*dw +: 8];
       dw_ohc    = capture_data_q[32*dw+8 +: 5];
@@ -93,21 +95,17 @@ module rx_lane (
       header_dw = 4'd3 + {3'd0, dw_type[5]}
                 + {3'd0, dw_ohc[0]} + {3'd0, dw_ohc[1]} + {3'd0, dw_ohc[2]}
                 + {3'd0, dw_ohc[3]} + {3'd0, dw_ohc[4]};
-
-      if (!dw_type[6]) begin
-        total_dw = {7'd0, header_dw};
-      end else if (dw_length == 10'd0) begin
-        total_dw = 11'd1024 + {7'd0, header_dw};
-      end else begin
-        total_dw = {1'b0, dw_length} + {7'd0, header_dw};
-      end
+      low_sum   = {1'b0, dw_length[4:0]} + {2'd0, header_dw};
+      saturated = (dw_length == 10'd0) | (dw_length[9:5] != 5'd0) | low_sum[5];
 
       if (dw_type == 8'd0) begin
         size_code[6*dw +: 6] = 6'd1;
-      end else if (total_dw >= 11'd32) begin
+      end else if (!dw_type[6]) begin
+        size_code[6*dw +: 6] = {2'd0, header_dw};
+      end else if (saturated) begin
         size_code[6*dw +: 6] = 6'd32;
       end else begin
-        size_code[6*dw +: 6] = total_dw[5:0];
+        size_code[6*dw +: 6] = low_sum;
       end
     end
   end

@@ -65,8 +65,19 @@ module tag_allocator (
   logic        epoch_advance;
 
   // The period counter counts up to TIMEOUT, so a TIMEOUT write takes
-  // effect in the running period
-  assign period_end    = (period_count_q >= cfg_timeout_period);
+  // effect in the running period. TIMEOUT is registered here first to
+  // keep the 32-bit compares off the configuration register's wires.
+  logic [31:0] timeout_period_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_period_q <= '1;
+    end else begin
+      timeout_period_q <= cfg_timeout_period;
+    end
+  end
+
+  assign period_end    = (period_count_q >= timeout_period_q);
   assign epoch_advance = tick_due_q & pass_done_q;
 
   always_ff @(posedge clk) begin
@@ -92,7 +103,7 @@ module tag_allocator (
         pass_done_q <= 1'b1;
       end
 
-      late_q <= ~pass_done_q & (tick_due_q | (period_count_q > {1'b0, cfg_timeout_period[31:1]}));
+      late_q <= ~pass_done_q & (tick_due_q | (period_count_q > {1'b0, timeout_period_q[31:1]}));
 
       if (epoch_advance) begin
         epoch_q <= epoch_q + 2'd1;
@@ -172,18 +183,24 @@ module tag_allocator (
     .read_data  (tag_read_data)
   );
 
-  // A state word still in the buffer is newer than the macro's
+  // A state word still in the buffer is newer than the macro's. The
+  // compares are made for the lookup and the sweep index alike and
+  // selected last, because the lookup valid arrives late.
   logic                  buffer_hit;
   logic [STATE_BITS-1:0] buffer_hit_word;
+  logic [1:0]            buffer_lookup_match;
+  logic [1:0]            buffer_sweep_match;
 
   always_comb begin
-    buffer_hit      = 1'b0;
-    buffer_hit_word = buffer_word_q[0];
     for (int entry = 0; entry < 2; entry++) begin
-      if (buffer_valid_q[entry] && (buffer_index_q[entry] == port_index)) begin
-        buffer_hit      = 1'b1;
-        buffer_hit_word = buffer_word_q[entry];
-      end
+      buffer_lookup_match[entry] = buffer_valid_q[entry] & (buffer_index_q[entry] == lookup_tag[10:0]);
+      buffer_sweep_match[entry]  = buffer_valid_q[entry] & (buffer_index_q[entry] == sweep_index_q);
+    end
+    buffer_hit = lookup_valid ? |buffer_lookup_match : |buffer_sweep_match;
+    if (lookup_valid) begin
+      buffer_hit_word = buffer_lookup_match[1] ? buffer_word_q[1] : buffer_word_q[0];
+    end else begin
+      buffer_hit_word = buffer_sweep_match[1] ? buffer_word_q[1] : buffer_word_q[0];
     end
   end
 
@@ -211,12 +228,13 @@ module tag_allocator (
   always_ff @(posedge clk) begin
     stage_sweep_q       <= ~lookup_valid;
     stage_index_q       <= port_index;
-    stage_group_q       <= 64'(1) << port_index[10:5];
-    stage_bit_q         <= 32'(1) << port_index[4:0];
+    stage_group_q       <= lookup_valid ? (64'(1) << lookup_tag[10:5]) : (64'(1) << sweep_index_q[10:5]);
+    stage_bit_q         <= lookup_valid ? (32'(1) << lookup_tag[4:0]) : (32'(1) << sweep_index_q[4:0]);
     stage_gen_q         <= lookup_tag[13:11];
     stage_buffered_q    <= buffer_hit;
     stage_buffer_word_q <= buffer_hit_word;
-    stage_killed_q      <= tag_take & (tag_take_tag[10:0] == port_index);
+    stage_killed_q      <= tag_take & (lookup_valid ? (tag_take_tag[10:0] == lookup_tag[10:0])
+                                                    : (tag_take_tag[10:0] == sweep_index_q));
   end
 
   logic [TAGS-1:0]       outstanding_q;
@@ -446,19 +464,22 @@ module tag_allocator (
   // ----------------------------------------------------------------
   // Offer to the arbiter
   // ----------------------------------------------------------------
-  // The pop register hands out its word from slot 0 upwards
+  // The pop register hands out its word from slot 0 upwards. Both
+  // candidates are prepared from registers and a take selects late.
   logic [11:0] fresh_next;
   logic [3:0]  pop_count_next;
   logic [13:0] pop_next;
   logic [1:0]  buffer_count_next;
 
   always_comb begin
-    fresh_next     = fresh_q + {11'd0, tag_take & fresh_left};
+    fresh_next     = (tag_take & fresh_left) ? fresh_q + 12'd1 : fresh_q;
     pop_count_next = free_read_q ? 4'(WORD_TAGS) : pop_count_q - {3'd0, pop_take};
     if (free_read_q) begin
       pop_next = free_read_data[13:0];
+    end else if (pop_take) begin
+      pop_next = pop_q[3'(4'(WORD_TAGS) - pop_count_q + 4'd1)];
     end else begin
-      pop_next = pop_q[3'(4'(WORD_TAGS) - pop_count_next)];
+      pop_next = pop_q[3'(4'(WORD_TAGS) - pop_count_q)];
     end
     buffer_count_next = {1'b0, buffer_valid_q[0]} + {1'b0, buffer_valid_q[1]}
                       + {1'b0, tag_take} - {1'b0, buffer_write};
