@@ -44,7 +44,7 @@ $(GLOBAL_ODB): $(FLOW_BUILD)/3_pdn.odb $(FLOW_DIR)/place.tcl $(FUNC_SDC)
 ci: ci-bench ci-check ci-early
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench
 
 ci-check: $(GLOBAL_ODB)
 	PLACED_ODB=$(GLOBAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl

@@ -229,8 +229,21 @@ foreach lane {0 1} {
 set density $::env(PLACE_DENSITY)
 global_placement -routability_driven -density $density
 
-# Continuous integration stops here, with the same checks as the full stage
+# Continuous integration stops here, legalized without repair so that the
+# floorplan check sees cells in rows, with the same checks as the full stage
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  foreach chain $chains {
+    foreach inst [lindex $chain 1] {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach chain $chains {
+    foreach inst [lindex $chain 1] {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  check_placement -verbose
   connect_supplies
   check_supplies
   check_macros
