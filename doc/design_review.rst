@@ -17,7 +17,9 @@ kept only with a failing case.
 
 Each finding is listed below with its failing case, its severity, the fix
 now in the specification and the run that covers it. Findings R12 to R16
-are further faults found in the plan and fixed the same way.
+are further faults found in the plan and fixed the same way. R17 to R19 were
+found by the protocol models, R20 by the testbench, R21 by reading the
+credit tracker against the PCIe rule, and R22 by the latency run.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +190,62 @@ are further faults found in the plan and fixed the same way.
        is dropped and counted.
      - review run with a late completion after a timeout, and the tag
        pipeline model
+
+   * - R17
+     - A read takes index i in the same cycle in which TAG is read for i by
+       a late completion or by the timeout sweep. The next cycle sees the
+       new outstanding bit with the old state word, so the late completion
+       is delivered to the old requester, or the sweep ends the new read at
+       once.
+     - serious
+     - Allocating an index cancels a lookup or sweep read of the same index
+       made in that cycle, and the outstanding bit and write-buffer bypass
+       are read in the TAG data-register cycle.
+     - tag pipeline model, tagrace run
+   * - R18
+     - The 2-bit epoch advances every ``TIMEOUT`` period even when the sweep
+       has not visited every index, so a lost read's age wraps from 3 to 0
+       and it is never timed out.
+     - serious
+     - The epoch advances only when the period has elapsed and a full pass
+       has finished, and a late pass takes the TAG port ahead of state
+       writes.
+     - tag pipeline model, timeout run
+   * - R19
+     - A candidate stores the posted sequence number it waits for. After
+       more than half the number range of writes retire, the stored number
+       aliases and an IDO read or completion waits forever.
+     - serious
+     - A stored number counts as passed once it lies outside the range of
+       posted TLPs still queued.
+     - ordering model, ordercredit run
+   * - R20
+     - A write packet splits into many TLPs while the posted SRAMs are
+       spilling, and its TLPs are numbered only as they enter the posted
+       queue. A completion accepted after the packet takes an older number
+       and passes those TLPs.
+     - serious
+     - TLPs are numbered when they are split off, and a completion without
+       RO waits to take its number until every earlier write packet is
+       numbered.
+     - windows and resets runs
+   * - R21
+     - Available credits were wrapped at 16 bits. At a scale of 1 the link
+       partner's 12-bit data limit wraps after 4,096 credits, which then
+       reads as a lower limit, and posted issue stops for good.
+     - serious
+     - The available count wraps at the field width of the scale that the
+       InitFC fixed.
+     - credits run (a limit lowered and raised within the field); a run
+       past the field's wrap is not in the bench yet
+   * - R22
+     - The packer started at most one TLP a beat, so a 4-DW read that began
+       and ended inside a beat left the rest of the beat as NOPs while the
+       next TLP waited.
+     - minor
+     - Reads and Cpls that fit wholly in a beat go by a header-only path,
+       up to two a beat.
+     - latency run, which checks that no DW idles while a TLP is granted
 
 2. Checked and Found Right
 ==========================

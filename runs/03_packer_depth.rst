@@ -43,4 +43,10 @@ the window map are furthest from closure. Posted latency rose from 10 to 11
 cycles (bench latency run), within the limit of 12, and throughput stayed at
 18.46 cycles per four writes.
 
-Not run on these commits: placement.
+Run S3 synthesized commit ea65d3a, which holds all these changes, and timed
+it the same way: 186,036 cells, a worst slack of -27.5 ps and a total of
+-9.3 ns on ideal wires. Apart from the TX ports, which wait for the clock
+tree, only 27 endpoints fail, all in the packer (``remaining`` and ``line``
+registers, -27.5 to -20 ps).
+
+Not run on these commits: placement with repair, which is the next run.

@@ -20,11 +20,17 @@ Run Commit  Stage            WNS    TNS (ns)  Hold   Overflow DRC   Area        
 S1  5930f0d synthesis, x3    -      -         -      -        -     24,746 um2     178,388
 P1  5930f0d placed (P-1)     -186.4 -534.8    -18.0  -        -     235 x 307 um   183,678
 S2  ba2e900 synthesis        -211.7 -131.9    -      -        -     25,663 um2     185,748
+S3  ea65d3a synthesis        -27.5  -9.3      -      -        -     25,838 um2     186,036
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
 
 * S1, first synthesis and the choice of ``ISSUE_ENTRIES``: 01_first_synthesis.rst
 * P1, first placement of the full block: 02_first_placement.rst
-* S2, synthesis after the bench fixes, with timing on ideal wires:
+* S2 and S3, timing on ideal wires before and after pipelining the units:
   03_packer_depth.rst
+
+The synthesis rows give timing on ideal wires, without placement. In S3
+the 512 TX data and 16 control ports fail by up to 35 ps on ideal clocks
+(the forwarded clock's own delay is left out until the tree is built), and
+27 packer endpoints fail by up to 27.5 ps.

@@ -11,24 +11,27 @@ each) to the link controller.
 ![Placement of run P1, coloured by unit](runs/p1_placement.png)
 
 The block is not signed off. The RTL is complete at full size and passes
-seven of its nine bench runs; placement misses the 1.0 GHz clock by 186 ps,
-and no clock tree, routing or GDS exists yet.
+all twelve bench runs; the last placement (run P1, on older RTL) missed the
+1.0 GHz clock by 186 ps, the RTL has since been pipelined to -27.5 ps on
+ideal wires (run S3), and no clock tree, routing or GDS exists yet.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure, with the run and commit that made it. Figures that rest on the SRAM
-macros' typical-only timing views are estimates.
+figure, with the run and commit that made it. Bench figures come from
+`signoff run signoff/tully_tlp.toml --only lock,design,bench,mutants`.
+Figures that rest on the SRAM macros' typical-only timing views are
+estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, ba2e900 | met |
-| Posted write latency | at most 12 cycles | 10 cycles | bench latency, ba2e900 | met |
-| Completion latency | at most 12 cycles | 10 cycles | bench latency and rxphase, ba2e900 | met |
-| Issue decision | one cycle | one cycle from registered state; back-to-back check passes | bench latency, ba2e900 | met in simulation |
-| Setup at SS, `func` | slack at least 0 | -186.4 ps after placement (ideal clocks) | P1, 5930f0d | open |
+| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, ea65d3a | met |
+| Posted write latency | at most 12 cycles | 11 cycles | bench latency, ea65d3a | met |
+| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, ea65d3a | met |
+| Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, ea65d3a | met in simulation |
+| Setup at SS, `func` | slack at least 0 | -186.4 ps after placement; -27.5 ps on ideal wires | P1, 5930f0d; S3, ea65d3a | open |
 | Hold at SS and FF | slack at least 0 | -18.0 ps at FF after placement | P1, 5930f0d | open |
-| Cells | about 50,000 | 178,388 at synthesis | S1, 5930f0d | 3.6 times the estimate |
+| Cells | about 50,000 | 186,036 at synthesis | S3, ea65d3a | 3.7 times the estimate |
 | Outline | 1.3:1 at 56% | core 235.1 x 306.7 um, 55.8% at floorplan | P1, 5930f0d | met at floorplan |
 | SLVT share | at most 32% | 0.8% after placement | P1, 5930f0d | met so far |
 | TX lane skew | within 100 ps | not measured | none | open: needs the clock tree |
@@ -36,6 +39,8 @@ macros' typical-only timing views are estimates.
 | `lclk` insertion and skew | 350 ps, 80 ps | not measured | none | open: needs the clock tree |
 | Signal layers | M1 to M7 | M2 to M7 set for signals | flow settings | set, not yet routed |
 | Static IR drop | at most 2.5% per rail | not measured | none | open |
+| Mutants | 85% of 30, 70% of 20 | 24 of 30 (80%) | CI trial, 68d9302 | open, in `tb/pending` |
+| Coverage | 90% lines and branches | passed | signoff coverage, 1f9199c | met |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | not run | none | open |
 
 ## What is closed and open
@@ -48,19 +53,22 @@ Closed:
 - The full RTL, one module per file, with every SRAM, clock gate, clock mux,
   clock inverter and synchronizer behind a wrapper.
 - The self-checking testbench with its reference model, written from the
-  specification; seven of nine runs pass.
+  specification: twelve runs, 9.9 s together, all passing, including one run
+  for each counterexample of the protocol models.
 - Constraints for both modes, and the flow through placement with a
-  database after each stage.
+  database after each stage. The early sign-off run passes its sdc,
+  constrained, exceptions and tap checks on the placed database of run P1.
 
 Open:
 
-- Bench runs `reads2048` and `review` fail, each on an expectation that
-  contradicts the specification (listed in `tb/pending`). The model
-  counterexamples are being added as bench runs. Mutants have not been run.
-- Timing after placement (-186.4 ps at SS in run P1). The misses lie in the
-  logic depth of most units, and the RTL is being pipelined.
-- The cell count is 3.6 times the estimate of 50,000; the sign-off size check
-  will fail until it falls (see `runs/01_first_synthesis.rst`).
+- Mutants: 24 of 30 caught, under the bar of 85%. Six survivors need better
+  tests (listed in `tb/pending`).
+- Timing: the placed design of run P1 missed by 186.4 ps at SS. After the
+  units were pipelined, synthesis on ideal wires misses by 27.5 ps in the
+  packer (run S3). Placement of the pipelined RTL has not been run to the
+  end yet. `window_map` has not been restructured.
+- The cell count is 3.7 times the estimate of 50,000, so the sign-off size
+  check will fail until it falls (see `runs/01_first_synthesis.rst`).
 - Scan stitching, clock trees, routing, GDS, the lane report, and sign-off in
   both modes.
 
@@ -89,8 +97,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the bench through `signoff run signoff/tully_tlp.toml --only
-lock,design,bench`, the flow through global placement with its checks for
+It runs the bench and the mutants through `signoff run
+signoff/tully_tlp.toml --only lock,design,bench,mutants`, the flow through global placement with its checks for
 unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, the floorplan check, and `signoff run --early` on the
 placed database.
