@@ -669,6 +669,11 @@ module link_model
   int         pause_lane        = -1;
   int         pause_hold        = 0;
 
+  // Idle beats between a lane release and the resumed flit
+  int         resume_gap        = 0;
+  int         resume_idle       = 0;
+  bit         resume_late       = 0;
+
   // Capture time of a marked flit's first beat
   longint     mark_index        = -1;
   real        mark_capture[2]   = '{-1.0, -1.0};
@@ -704,6 +709,8 @@ module link_model
     return_queue.delete();
     current = null;
     flit_pos = -1;
+    resume_idle = 0;
+    resume_late = 0;
     link_up = 0;
     link_wait = 0;
     for (int c = 0; c < 3; c++) begin
@@ -761,6 +768,7 @@ module link_model
     lane_beat_t beat;
     bit         start;
     bit         resumed;
+    bit         released;
     beat.ctrl = 8'h00;
     beat.data = noise ? random_bits() : '0;
     start = 0;
@@ -798,17 +806,37 @@ module link_model
       return;
     end
 
+    if (flit_pos < 0 && resume_idle > 0) begin
+      resume_idle--;
+      resume_late = (resume_idle == 0);
+      ring[index % RING] = beat;
+      return;
+    end
+
     // Flit start: planned lane release, resume flit, or content
     if (flit_pos < 0) begin
+      resumed = resume_late;
+      start = resume_late;
+      resume_late = 0;
+      released = 0;
       for (int lane = 0; lane < 2; lane++) begin
         if (release_pending[lane] && index - 2 > assert_index[lane] + reset_hold[lane]) begin
           release_index[lane] = index - 2;
           release_pending[lane] = 0;
+          released = 1;
           resumed = 1;
           start = 1;
         end
         if (reset_request[lane] && !release_pending[lane])
           start = 1;
+      end
+
+      // Hold both lanes idle after the release, so the resumed flit comes
+      // after the receiver's flush has ended
+      if (released && resume_gap > 0) begin
+        resume_idle = resume_gap;
+        ring[index % RING] = beat;
+        return;
       end
       if (current == null && stream.size() == 0)
         feed_stream();

@@ -867,6 +867,43 @@ module tully_tlp_tb;
     if (worst > 12)
       fail($sformatf("completion latency %0d cycles, limit 12", worst));
     check_status("latency");
+    packing_bursts();
+  endtask
+
+  // Writes of every payload offset mixed with reads and dataless
+  // completions, all queued before InitFC, so short headers and payload
+  // starts share beats at many flit positions
+  task automatic packing_bursts();
+    bit [63:0] be[$];
+    int        first_byte;
+    scattered_enables = 0;
+    for (int round = 0; round < 6; round++) begin
+      link.auto_init = 0;
+      pulse_lrst(6, ACCESS_NONE, 0, 0);
+      set_timeout();
+      standard_windows();
+      wait_fabric();
+      wait_cycles(40);
+      for (int k = 0; k < 16; k++) begin
+        be.delete();
+        first_byte = 4 * ((k + 5 * round) % 16) + ((k % 3 == 0) ? $urandom_range(3) : 0);
+        be.push_back('1 << first_byte);
+        for (int n = 0; n < (k + round) % 4; n++)
+          be.push_back((n == (k + round) % 4 - 1) ? ~(64'hFFFF_FFFF_FFFF_FFF0 << (4 * ((3 * k + round) % 16)))
+                                                  : '1);
+        write_packet(window_base(0) + 64'h1_0000 + 64'(1024 * k + 16384 * round), be);
+        if ((k + round) % 3 != 2)
+          void'(read_request(window_base(2) + 64'h1_0000 + 64'(64 * k + 4096 * round), 1));
+        if ((k + round) % 3 == 1)
+          void'(completer.create(0, 1'b1, 1'b0, 16'h0777, 14'(200 + k), 16'h0100,
+                                 (k % 8 == 1) ? STATUS_UR : STATUS_CA));
+      end
+      wait_cycles(150);
+      link.send_initfc(FC_P, DLLP_INITFC1, 0, 0, 0, 0);
+      link.send_initfc(FC_NP, DLLP_INITFC1, 0, 0, 0, 0);
+      link.send_initfc(FC_CPL, DLLP_INITFC1, 0, 0, 0, 0);
+      wait_quiet("packing burst");
+    end
   endtask
 
   // ================================================================
@@ -1187,7 +1224,7 @@ module tully_tlp_tb;
     // Overlaps, a 4 KB window, high addresses and a disabled window
     program_window(0, 64'h1000_0000, 64'h10_0000, 64'h0000_0001_0000_0000, window_attr(16'h0100, 0, 0, 0));
     program_window(1, 64'h1010_0000, 64'h1_0000, 64'h0000_0002_0000_0000, window_attr(16'h0101, 1, 1, 0));
-    program_window(2, 64'h2000_0000, 64'h4_0000, 64'h0000_0003_0000_0000, window_attr(16'h0102, 2, 0, 1));
+    program_window(2, 64'h2000_0000, 64'h4_0000, 64'h0000_0003_0000_0000, window_attr(16'h0102, 7, 0, 1));
     program_window(3, 64'h3000_0000, 64'h1000, 64'h0000_0004_0000_0000, window_attr(16'h0103, 3, 1, 1));
     program_window(4, 64'h1008_0000, 64'h10_0000, 64'h0000_0005_0000_0000, window_attr(16'h0104, 4, 0, 0));
     program_window(5, 64'hFFFF_FFFF_FF00_0000, 64'h10_0000, 64'h0000_0006_0000_0000, window_attr(16'h0105, 5, 0, 0));
@@ -1286,6 +1323,14 @@ module tully_tlp_tb;
     random_traffic(200, 30, 50);
     wait_cycles(300);
     lane_reset_with_probe(1, 3, window_base(6) + 64'h4_0000);
+
+    // Lane 1 alone, with both lanes idle after its release
+    for (int k = 0; k < 4; k++) begin
+      wait_quiet("lane 1 reset with idle lanes");
+      link.resume_gap = 6 + 2 * k;
+      lane_reset_with_probe(1, 3 + k, window_base(6) + 64'h5_0000 + 64'(4096 * k));
+      link.resume_gap = 0;
+    end
     random_traffic(100, 30, 50);
     wait_quiet("lane resets", 30000);
     check_status("resets");
@@ -2023,6 +2068,9 @@ module tully_tlp_tb;
     ncpl_c  cpl_old_id;
     ncpl_c  cpl_fit[$];
     ncpl_c  cpl_over;
+    ncpl_c  cpl_fill[$];
+    ncpl_c  cpl_pair[2];
+    int     first;
     longint hdr_room;
     longint data_room;
     longint writes;
@@ -2119,6 +2167,29 @@ module tully_tlp_tb;
     expect_issue(cpl_over.issued, 0, "ordercredit: a 256-byte completion with 15 completion data credits");
     link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_limit, model.fc[FC_CPL].data_used + 16);
     wait_cpl_issued(cpl_over, 300, "ordercredit completion after UpdateFC");
+
+    // Use up the completion headers, then free exactly two for two waiting
+    // completions, which leave back to back when data credits are ample
+    hdr_room = model.fc[FC_CPL].hdr_limit - model.fc[FC_CPL].hdr_used;
+    for (longint k = 0; k < hdr_room; k++)
+      cpl_fill.push_back(completer.create(0, 1'b1, 1'b0, 16'h0777, 14'(16 + k), 16'h0300, STATUS_UR));
+    foreach (cpl_fill[k])
+      wait_cpl_issued(cpl_fill[k], 300, "ordercredit dataless completion");
+    wait_cycles(40);
+    cpl_pair[0] = completer.create(0, 1'b1, 1'b0, 16'h0777, 14'd60, 16'h0300, STATUS_UR);
+    cpl_pair[1] = completer.create(0, 1'b1, 1'b0, 16'h0777, 14'd61, 16'h0300, STATUS_CA);
+    wait_cycles(100);
+    expect_issue(cpl_pair[0].issued, 0, "ordercredit: a completion with no completion header credits left");
+    first = link.tx_log.size();
+    link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_used + 2, model.fc[FC_CPL].data_used + 64);
+    wait_cpl_issued(cpl_pair[0], 300, "ordercredit first of two completions");
+    wait_cpl_issued(cpl_pair[1], 300, "ordercredit second of two completions");
+    wait_cycles(20);
+    if (link.tx_log.size() != first + 2)
+      fail($sformatf("ordercredit: %0d TLPs sent for two completions", link.tx_log.size() - first));
+    else if (link.tx_log[first + 1].first_cycle - link.tx_log[first].first_cycle != 1)
+      fail($sformatf("ordercredit: two completions with two header credits left sent %0d cycles apart, expected 1",
+                     link.tx_log[first + 1].first_cycle - link.tx_log[first].first_cycle));
 
     // Random mix with the partner returning every credit
     link.auto_return = '{1, 1, 1};
