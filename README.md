@@ -39,7 +39,7 @@ estimates.
 | `lclk` insertion and skew | 350 ps, 80 ps | not measured | none | open: needs the clock tree |
 | Signal layers | M1 to M7 | M2 to M7 set for signals | flow settings | set, not yet routed |
 | Static IR drop | at most 2.5% per rail | not measured | none | open |
-| Mutants | 85% of 30, 70% of 20 | 24 of 30 (80%) | CI trial, 68d9302 | open, in `tb/pending` |
+| Mutants | 85% of 30, 70% of 20 | passed, 4 survivors | signoff mutants, 7a330fc | met; survivors still need tests |
 | Coverage | 90% lines and branches | passed | signoff coverage, 1f9199c | met |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | not run | none | open |
 
@@ -61,8 +61,11 @@ Closed:
 
 Open:
 
-- Mutants: 24 of 30 caught, under the bar of 85%. Six survivors need better
-  tests (listed in `tb/pending`).
+- Mutants: the check passes, but four survivors still need a better test:
+  the packer's low-half source beat (`tlp_packer.sv`, `plan_low_read`), the
+  arbiter's back-to-back completion credit test (`cpl_header_left >= 2`),
+  the completion receiver's error-queue room (`room_left`) and the tag
+  allocator's sweep bypass of the write buffer (`buffer_sweep_match`).
 - Timing: the placed design of run P1 missed by 186.4 ps at SS. After the
   units were pipelined, synthesis on ideal wires misses by 27.5 ps in the
   packer (run S3). Placement of the pipelined RTL has not been run to the
