@@ -21,6 +21,7 @@ S1  5930f0d synthesis, x3    -      -         -      -        -     24,746 um2  
 P1  5930f0d placed (P-1)     -186.4 -534.8    -18.0  -        -     235 x 307 um   183,678
 S2  ba2e900 synthesis        -211.7 -131.9    -      -        -     25,663 um2     185,748
 S3  ea65d3a synthesis        -27.5  -9.3      -      -        -     25,838 um2     186,036
+G1  ea65d3a global, legal    -      -         -      -        -     235 x 307 um   188,925
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -29,6 +30,13 @@ Records:
 * P1, first placement of the full block: 02_first_placement.rst
 * S2 and S3, timing on ideal wires before and after pipelining the units:
   03_packer_depth.rst
+
+Run G1 is the continuous-integration flow on a clean clone (synthesis
+414 s, floorplan 60 s, grid 318 s, global placement with legalization
+837 s, 44 minutes in all with the bench and mutants on a loaded machine).
+Its floorplan check passed, and the early sign-off passed lock, taps, sdc
+(25 items), constrained (19) and exceptions (3). It does not repair timing,
+so it gives no slack.
 
 The synthesis rows give timing on ideal wires, without placement. In S3
 the 512 TX data and 16 control ports fail by up to 35 ps on ideal clocks
