@@ -7,7 +7,7 @@ DESIGN  := tully_tlp
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check signoff clean
+.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture signoff clean
 
 all: place
 
@@ -54,6 +54,11 @@ ci-early: $(GLOBAL_ODB)
 
 check: $(FLOW_BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Placement picture coloured by unit, as committed under runs/
+picture: $(FLOW_BUILD)/4_place.odb
+	PICTURE_ODB=$(FLOW_BUILD)/4_place.odb PICTURE_BOXES=$(FLOW_BUILD)/reports/cells.txt $(OPENROAD) scripts/dump_cells.tcl
+	python3 scripts/layout_picture.py $(FLOW_BUILD)/reports/cells.txt $(FLOW_BUILD)/reports/placement.png 600
 
 # ----------------------------------------------------------------
 # Sign-off

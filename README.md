@@ -107,7 +107,8 @@ unconnected supplies, the floorplan check, and `signoff run --early` on the
 placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing
-repair), `make model` (the Murphi models, outside CI), and `make signoff`.
+repair), `make picture` (the placement picture by unit), `make model` (the
+Murphi models, outside CI), and `make signoff`.
 
 Figures in this file come from the runs named in the table; the run records
 are in `runs/`.
