@@ -22,12 +22,14 @@ P1  5930f0d placed (P-1)     -186.4 -534.8    -18.0  -        -     235 x 307 um
 S2  ba2e900 synthesis        -211.7 -131.9    -      -        -     25,663 um2     185,748
 S3  ea65d3a synthesis        -27.5  -9.3      -      -        -     25,838 um2     186,036
 G1  ea65d3a global, legal    -      -         -      -        -     235 x 307 um   188,925
+P2  ea65d3a placed (P-2)     -72.5  -29.9     -18.0  -        -     235 x 307 um   191,102
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
 
 * S1, first synthesis and the choice of ``ISSUE_ENTRIES``: 01_first_synthesis.rst
 * P1, first placement of the full block: 02_first_placement.rst
+* P2, placement of the pipelined RTL: 04_second_placement.rst
 * S2 and S3, timing on ideal wires before and after pipelining the units:
   03_packer_depth.rst
 

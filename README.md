@@ -8,12 +8,12 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Placement of run P1, coloured by unit](runs/p1_placement.png)
+![Placement of run P2, coloured by unit](runs/p2_placement.png)
 
 The block is not signed off. The RTL is complete at full size and passes
-all twelve bench runs; the last placement (run P1, on older RTL) missed the
-1.0 GHz clock by 186 ps, the RTL has since been pipelined to -27.5 ps on
-ideal wires (run S3), and no clock tree, routing or GDS exists yet.
+all twelve bench runs. After the units were pipelined, placement misses the
+1.0 GHz clock by 72.5 ps at SS (run P2), against a trial target of 50 ps,
+and no clock tree, routing or GDS exists yet.
 
 ## Targets and results
 
@@ -29,11 +29,11 @@ estimates.
 | Posted write latency | at most 12 cycles | 11 cycles | bench latency, ea65d3a | met |
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, ea65d3a | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, ea65d3a | met in simulation |
-| Setup at SS, `func` | slack at least 0 | -186.4 ps after placement; -27.5 ps on ideal wires | P1, 5930f0d; S3, ea65d3a | open |
-| Hold at SS and FF | slack at least 0 | -18.0 ps at FF after placement | P1, 5930f0d | open |
+| Setup at SS, `func` | slack at least 0 | -72.5 ps after placement (ideal clocks), TNS -29.9 ns | P2, ea65d3a | open |
+| Hold at SS and FF | slack at least 0 | -18.0 ps at FF after placement, before hold repair | P2, ea65d3a | open |
 | Cells | about 50,000 | 186,036 at synthesis | S3, ea65d3a | 3.7 times the estimate |
-| Outline | 1.3:1 at 56% | core 235.1 x 306.7 um, 55.8% at floorplan | P1, 5930f0d | met at floorplan |
-| SLVT share | at most 32% | 0.8% after placement | P1, 5930f0d | met so far |
+| Outline | 1.3:1 at 56% | core 235.1 x 306.7 um, 55.8% at floorplan | G1, ea65d3a | met at floorplan |
+| SLVT share | at most 32% | 0.4% after placement | P2, ea65d3a | met so far |
 | TX lane skew | within 100 ps | not measured | none | open: needs the clock tree |
 | RX capture insertion and skew | 200 ps, 50 ps | not measured | none | open: needs the clock tree |
 | `lclk` insertion and skew | 350 ps, 80 ps | not measured | none | open: needs the clock tree |
@@ -66,10 +66,10 @@ Open:
   arbiter's back-to-back completion credit test (`cpl_header_left >= 2`),
   the completion receiver's error-queue room (`room_left`) and the tag
   allocator's sweep bypass of the write buffer (`buffer_sweep_match`).
-- Timing: the placed design of run P1 missed by 186.4 ps at SS. After the
-  units were pipelined, synthesis on ideal wires misses by 27.5 ps in the
-  packer (run S3). Placement of the pipelined RTL has not been run to the
-  end yet. `window_map` has not been restructured.
+- Timing: run P2 misses by 72.5 ps at SS (run P1 before pipelining: 186.4
+  ps). The worst path is the synchronized `lrst_n` fanning out across the
+  die, then the RX capture into the elastic buffers. `window_map` has not
+  been restructured.
 - The cell count is 3.7 times the estimate of 50,000, so the sign-off size
   check will fail until it falls (see `runs/01_first_synthesis.rst`).
 - Scan stitching, clock trees, routing, GDS, the lane report, and sign-off in
