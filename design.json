@@ -6,6 +6,7 @@
     "rtl/tx_clock_forward.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_2048x39.sv",
     "rtl/sram_128x64.sv",

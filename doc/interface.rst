@@ -472,7 +472,9 @@ stored one.
 =========
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously to its own clock two edges after the pin rises.
+synchronously to its own clock. The RX lane domains leave reset two edges
+after their pin rises, and the ``lclk`` domain three edges after
+``lrst_n`` rises. Each reset ends on one edge for the whole of its domain.
 
 ========================= ====================================================
 Reset                     Effect

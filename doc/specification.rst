@@ -460,7 +460,13 @@ other free tag has been used.
 Each domain has its own reset pin, asserted asynchronously and released
 through a synchronizer two edges of its own clock after the pin rises. All
 other flops use synchronous reset, because no ASAP7 scan flop has an
-asynchronous reset. The effects at the ports are given in the Tully-TLP
+asynchronous reset. In the ``lclk`` domain every unit takes its reset from
+a registered copy of the synchronizer output placed beside the unit, since
+one net to about 40,000 flops does not settle within a cycle across the
+die. All copies release on the same edge, three edges after ``lrst_n``
+rises. ``req_ready`` and ``cpl_hdr_ready`` also follow the synchronizer
+output directly, so they fall without waiting for the copies when the pin
+is asserted. The effects at the ports are given in the Tully-TLP
 Interface Specification, section 6. A reset of each domain alone behaves as
 follows.
 

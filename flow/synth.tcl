@@ -65,8 +65,11 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Each TX pin keeps its own output register. Equal bits of the two lanes
-# would otherwise share one register, which can sit by only one pin.
+# would otherwise share one register, which can sit by only one pin. The
+# reset copies are equal by design and must stay one per unit.
+yosys proc
 setattr -set keep 1 {tx_lane*/t:$*dff*}
+setattr -set keep 1 {reset_copy*/t:$*dff*}
 
 # ----------------------------------------------------------------
 # Generic synthesis

@@ -8,6 +8,7 @@ module cpl_slots #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
 
   // Completer neighbor
@@ -87,7 +88,9 @@ module cpl_slots #(
   // port is ready in the first cycle after reset
   logic ready_q;
 
-  assign cpl_hdr_ready = ready_q && rst_n;
+  // The port also follows the synchronized reset, which asserts a cycle
+  // ahead of this unit's registered copy
+  assign cpl_hdr_ready = ready_q && rst_n && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@
 module fabric_intake (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   // Fabric request port
@@ -164,7 +165,9 @@ module fabric_intake (
   // port is ready in the first cycle after reset
   logic ready_q;
 
-  assign req_ready = ready_q && rst_n;
+  // The port also follows the synchronized reset, which asserts a cycle
+  // ahead of this unit's registered copy
+  assign req_ready = ready_q && rst_n && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -101,6 +101,115 @@ module tully_tlp #(
     .sync_rst_n  (rst_n)
   );
 
+  // Each unit takes its reset from a registered copy placed beside it,
+  // because the synchronized reset alone fans out to every flop of the
+  // die. All copies release on the same edge.
+  logic fabric_intake_rst_n;
+  logic window_map_rst_n;
+  logic posted_queue_rst_n;
+  logic np_queue_rst_n;
+  logic cpl_slots_rst_n;
+  logic issue_arbiter_rst_n;
+  logic credit_tracker_rst_n;
+  logic tlp_packer_rst_n;
+  logic tx_lane0_rst_n;
+  logic tx_lane1_rst_n;
+  logic rx_lane0_rst_n;
+  logic rx_lane1_rst_n;
+  logic flit_receiver_rst_n;
+  logic tag_allocator_rst_n;
+  logic cpl_receiver_rst_n;
+
+  reset_copy u_fabric_intake_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (fabric_intake_rst_n)
+  );
+
+  reset_copy u_window_map_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (window_map_rst_n)
+  );
+
+  reset_copy u_posted_queue_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (posted_queue_rst_n)
+  );
+
+  reset_copy u_np_queue_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (np_queue_rst_n)
+  );
+
+  reset_copy u_cpl_slots_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (cpl_slots_rst_n)
+  );
+
+  reset_copy u_issue_arbiter_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (issue_arbiter_rst_n)
+  );
+
+  reset_copy u_credit_tracker_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (credit_tracker_rst_n)
+  );
+
+  reset_copy u_tlp_packer_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (tlp_packer_rst_n)
+  );
+
+  reset_copy u_tx_lane0_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (tx_lane0_rst_n)
+  );
+
+  reset_copy u_tx_lane1_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (tx_lane1_rst_n)
+  );
+
+  reset_copy u_rx_lane0_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rx_lane0_rst_n)
+  );
+
+  reset_copy u_rx_lane1_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (rx_lane1_rst_n)
+  );
+
+  reset_copy u_flit_receiver_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (flit_receiver_rst_n)
+  );
+
+  reset_copy u_tag_allocator_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (tag_allocator_rst_n)
+  );
+
+  reset_copy u_cpl_receiver_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (cpl_receiver_rst_n)
+  );
+
   // Chains are stitched in the layout
   assign scan_out = '0;
 
@@ -162,7 +271,8 @@ module tully_tlp #(
 
   fabric_intake u_fabric_intake (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (fabric_intake_rst_n),
+    .port_rst_n              (rst_n),
     .scan_en                 (scan_en),
     .req_valid               (req_valid),
     .req_ready               (req_ready),
@@ -228,7 +338,7 @@ module tully_tlp #(
 
   window_map u_window_map (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (window_map_rst_n),
     .scan_en                 (scan_en),
     .lookup_load             (lookup_load),
     .lookup_page             (lookup_page),
@@ -292,7 +402,7 @@ module tully_tlp #(
 
   posted_queue u_posted_queue (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (posted_queue_rst_n),
     .scan_en              (scan_en),
     .pq_beat_valid        (pq_beat_valid),
     .pq_beat_ready        (pq_beat_ready),
@@ -335,7 +445,7 @@ module tully_tlp #(
     .ISSUE_ENTRIES (ISSUE_ENTRIES)
   ) u_np_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (np_queue_rst_n),
     .scan_en       (scan_en),
     .np_push_valid (np_push_valid),
     .np_push_ready (np_push_ready),
@@ -351,7 +461,8 @@ module tully_tlp #(
     .ISSUE_ENTRIES (ISSUE_ENTRIES)
   ) u_cpl_slots (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (cpl_slots_rst_n),
+    .port_rst_n               (rst_n),
     .scan_en                  (scan_en),
     .cpl_hdr_valid            (cpl_hdr_valid),
     .cpl_hdr_ready            (cpl_hdr_ready),
@@ -408,7 +519,7 @@ module tully_tlp #(
     .ISSUE_ENTRIES (ISSUE_ENTRIES)
   ) u_issue_arbiter (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (issue_arbiter_rst_n),
     .ph_valid           (ph_valid),
     .ph_length          (ph_length),
     .posted_count       (posted_count),
@@ -447,7 +558,7 @@ module tully_tlp #(
 
   credit_tracker u_credit_tracker (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (credit_tracker_rst_n),
     .dllp_valid         (dllp_valid),
     .dllp_bytes         (dllp_bytes),
     .grant_valid        (grant_valid),
@@ -470,7 +581,7 @@ module tully_tlp #(
 
   tlp_packer u_tlp_packer (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (tlp_packer_rst_n),
     .grant_valid              (grant_valid),
     .grant_kind               (grant_kind),
     .grant_header             (grant_header),
@@ -506,7 +617,7 @@ module tully_tlp #(
 
   tx_lane u_tx_lane0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (tx_lane0_rst_n),
     .beat_data (lane0_data),
     .beat_ctrl (lane_ctrl),
     .tx_data   (tx0_data),
@@ -516,7 +627,7 @@ module tully_tlp #(
 
   tx_lane u_tx_lane1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (tx_lane1_rst_n),
     .beat_data (lane1_data),
     .beat_ctrl (lane_ctrl),
     .tx_data   (tx1_data),
@@ -569,7 +680,7 @@ module tully_tlp #(
     .rx_data       (rx0_data),
     .rx_ctrl       (rx0_ctrl),
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rx_lane0_rst_n),
     .test_mode     (test_mode),
     .beat_valid    (lane0_valid),
     .beat_data     (lane0_beat),
@@ -586,7 +697,7 @@ module tully_tlp #(
     .rx_data       (rx1_data),
     .rx_ctrl       (rx1_ctrl),
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rx_lane1_rst_n),
     .test_mode     (test_mode),
     .beat_valid    (lane1_valid),
     .beat_data     (lane1_beat),
@@ -599,7 +710,7 @@ module tully_tlp #(
 
   flit_receiver u_flit_receiver (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (flit_receiver_rst_n),
     .lane0_valid       (lane0_valid),
     .lane0_data        (lane0_beat),
     .lane0_ctrl        (lane0_ctrl),
@@ -653,7 +764,7 @@ module tully_tlp #(
 
   tag_allocator u_tag_allocator (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (tag_allocator_rst_n),
     .tag_available      (tag_available),
     .tag_next           (tag_next),
     .tag_take           (tag_take),
@@ -676,7 +787,7 @@ module tully_tlp #(
 
   cpl_receiver u_cpl_receiver (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (cpl_receiver_rst_n),
     .rx_beat_data      (rx_beat_data),
     .rx_cont_valid     (rx_cont_valid),
     .rx_cont_first     (rx_cont_first),
