@@ -328,9 +328,29 @@ module tlp_packer (
   assign x          = busy[1];
   assign y          = x_busy & ~x;
 
+  // Whether the continuing TLP ends in this beat, and the DWs it places,
+  // come from registers set a beat ahead, so that the short path and the
+  // start plan begin at a flop. A TLP continues into the next beat only
+  // when a beat is emitted now, so that beat's width is known from
+  // flit_beat alone.
+  logic       cont_ends_q;
+  logic [4:0] cont_count_q;
+  logic       cont_partial_q;
+  logic [4:0] next_width;
+  logic [6:0] x_rest;
+  logic       x_rest_ends;
+  logic       x_rest_partial;
+  logic [4:0] x_rest_count;
+
+  assign next_width     = (flit_beat == 2'd2) ? 5'd11 : 5'd16;
+  assign x_rest         = remaining[x] - {2'b00, beat_width};
+  assign x_rest_ends    = x_rest <= {2'b00, next_width};
+  assign x_rest_partial = x_rest < {2'b00, next_width};
+  assign x_rest_count   = x_rest_ends ? x_rest[4:0] : next_width;
+
   // Continuing TLP
-  assign x_ends         = remaining[x] <= {2'b00, beat_width};
-  assign x_count        = x_ends ? remaining[x][4:0] : beat_width;
+  assign x_ends         = cont_ends_q;
+  assign x_count        = cont_count_q;
   assign x_line_beat    = line[x][7:4];
   assign x_load_beat    = x_line_beat + 4'sd1;
   assign x_slide        = x_busy & (x_load_beat > loaded[x]);
@@ -343,7 +363,7 @@ module tlp_packer (
   logic [5:0] short_end     [Options - 1];
   logic       short_fits    [Options - 1];
 
-  assign start_room = ~x_busy | (x_ends & (x_count != beat_width));
+  assign start_room = ~x_busy | cont_partial_q;
 
   // Header lengths and the limits they leave come from the queue alone, so
   // only one compare or adder follows x_count
@@ -375,6 +395,9 @@ module tlp_packer (
   logic [2:0]        plan_high_index    [Options];
   logic              plan_start         [Options];
   logic              plan_cpl_done      [Options];
+  logic              plan_rest_ends     [Options];
+  logic              plan_rest_partial  [Options];
+  logic [4:0]        plan_rest_count    [Options];
 
   assign x_read_index = source_beat[x] + x_load_beat[2:0];
 
@@ -394,6 +417,7 @@ module tlp_packer (
       logic              line_payload;
       logic              line_header;
       logic [4:0]        room;
+      logic [6:0]        rest;
       logic              clash_same;
       logic              clash_next;
       logic              bank_clash;
@@ -418,6 +442,14 @@ module tlp_packer (
       plan_ends[o]      = offset_wide <= end_limit;
       room              = beat_width - option_offset[o];
       plan_count[o]     = plan_ends[o] ? option[o].total_dw[4:0] : room;
+      // DWs left after this beat when the TLP does not end in it, summed
+      // from the queue entry and the continuing TLP's registered count, so
+      // that the start plan is not in its path
+      rest              = option[o].total_dw + {3'b000, option_prefix[o]} - {2'b00, beat_width}
+                        + {2'b00, option_offset[0]};
+      plan_rest_ends[o]    = rest <= {2'b00, next_width};
+      plan_rest_partial[o] = rest < {2'b00, next_width};
+      plan_rest_count[o]   = plan_rest_ends[o] ? rest[4:0] : next_width;
       plan_fetched[o]   = {2'b00, plan_low_read[o]} + {2'b00, plan_high_read[o]};
 
       // Source beat index, in the posted head ring or the completion buffer
@@ -462,6 +494,22 @@ module tlp_packer (
                      :                                 remaining[x][5:0];
 
   // Engine state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cont_ends_q    <= 1'b0;
+      cont_partial_q <= 1'b0;
+      cont_count_q   <= '0;
+    end else if (x_busy && !x_ends) begin
+      cont_ends_q    <= x_rest_ends;
+      cont_partial_q <= x_rest_partial;
+      cont_count_q   <= x_rest_count;
+    end else begin
+      cont_ends_q    <= plan_rest_ends[pick];
+      cont_partial_q <= plan_rest_partial[pick];
+      cont_count_q   <= plan_rest_count[pick];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy[0]     <= 1'b0;
@@ -560,6 +608,14 @@ module tlp_packer (
       release_left[x] <= release_left[x] - x_release;
     if (start)
       release_left[y] <= candidate.release_beats - plan_release[pick];
+  end
+
+  // The registered continuation must match the engine it describes
+  always_ff @(posedge clk) begin
+    if (rst_n && x_busy)
+      assert (cont_ends_q == (remaining[x] <= {2'b00, beat_width})
+              && cont_partial_q == (remaining[x] < {2'b00, beat_width})
+              && cont_count_q == (cont_ends_q ? remaining[x][4:0] : beat_width));
   end
 
   // The start plan relies on the continuing TLP freeing its whole count
