@@ -185,28 +185,34 @@ module np_queue #(
   // Ready and pending count
   // ----------------------------------------------------------------
 
-  logic [7:0]        spill_next;
-  logic [WINDOW-1:0]  valid_next;
-  logic [WINDOW-1:0]  reserved_next;
-  logic              refill_next;
+  logic [7:0] spill_next;
+  logic       free_next_any;
+  logic       refill_next;
 
   assign spill_next = spill_count + {7'd0, push_spill} - {7'd0, refill};
 
-  always_comb begin
-    valid_next    = np_valid & ~np_release;
-    reserved_next = '0;
-    for (int i = 0; i < WINDOW; i++) begin
-      if ((push_direct && free_index == i[INDEX_WIDTH-1:0]) || (landing && landing_slot == i[INDEX_WIDTH-1:0])) begin
-        valid_next[i] = 1'b1;
-      end
-      if (refill && free_index == i[INDEX_WIDTH-1:0]) begin
-        reserved_next[i] = 1'b1;
-      end
+  // A slot is free in the next cycle when one is released now, or when
+  // more slots are free now than the one that a direct push or a refill
+  // takes. The landing slot is already reserved, so it never counts.
+  assign free_next_any = |(np_release & np_valid)
+                       | |(free_slots & ~free_lowest)
+                       | (free_any & !push_direct & !refill);
+
+  // The shortcut must agree with the slots that the next cycle holds
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      logic [WINDOW-1:0] taken_next;
+      taken_next = np_valid & ~np_release;
+      if (landing)
+        taken_next[landing_slot] = 1'b1;
+      if (push_direct || refill)
+        taken_next[free_index] = 1'b1;
+      assert (free_next_any == (taken_next != '1));
     end
   end
 
   // A refill takes the SRAM port ahead of a new request
-  assign refill_next = spill_next != '0 && (~valid_next & ~reserved_next) != '0;
+  assign refill_next = spill_next != '0 && free_next_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
