@@ -464,9 +464,9 @@ asynchronous reset. In the ``lclk`` domain every unit takes its reset from
 a registered copy of the synchronizer output placed beside the unit, since
 one net to about 40,000 flops does not settle within a cycle across the
 die. All copies release on the same edge, three edges after ``lrst_n``
-rises. ``req_ready`` and ``cpl_hdr_ready`` also follow the synchronizer
-output directly, so they fall without waiting for the copies when the pin
-is asserted. The effects at the ports are given in the Tully-TLP
+rises. ``req_ready`` and ``cpl_hdr_ready`` also follow reset synchronizers of
+their own, placed by their ports, so they fall as soon as the pin is
+asserted without waiting for the copies. The effects at the ports are given in the Tully-TLP
 Interface Specification, section 6. A reset of each domain alone behaves as
 follows.
 

@@ -88,8 +88,8 @@ module cpl_slots #(
   // port is ready in the first cycle after reset
   logic ready_q;
 
-  // The port also follows the synchronized reset, which asserts a cycle
-  // ahead of this unit's registered copy
+  // The port also follows a reset synchronizer of its own, which
+  // asserts a cycle ahead of this unit's registered copy
   assign cpl_hdr_ready = ready_q && rst_n && port_rst_n;
 
   always_ff @(posedge clk) begin

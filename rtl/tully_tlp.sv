@@ -101,6 +101,27 @@ module tully_tlp #(
     .sync_rst_n  (rst_n)
   );
 
+  // The two ready ports fall as soon as lrst_n is asserted. Each follows
+  // a synchronizer of its own placed by its port, because the domain's
+  // synchronizer sits by the east pin. Both release no later than the
+  // units' copies below.
+  logic req_port_rst_n;
+  logic cpl_port_rst_n;
+
+  reset_sync u_req_port_sync (
+    .clk         (clk),
+    .async_rst_n (lrst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (req_port_rst_n)
+  );
+
+  reset_sync u_cpl_port_sync (
+    .clk         (clk),
+    .async_rst_n (lrst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (cpl_port_rst_n)
+  );
+
   // Each unit takes its reset from a registered copy placed beside it,
   // because the synchronized reset alone fans out to every flop of the
   // die. All copies release on the same edge.
@@ -272,7 +293,7 @@ module tully_tlp #(
   fabric_intake u_fabric_intake (
     .clk                     (clk),
     .rst_n                   (fabric_intake_rst_n),
-    .port_rst_n              (rst_n),
+    .port_rst_n              (req_port_rst_n),
     .scan_en                 (scan_en),
     .req_valid               (req_valid),
     .req_ready               (req_ready),
@@ -462,7 +483,7 @@ module tully_tlp #(
   ) u_cpl_slots (
     .clk                      (clk),
     .rst_n                    (cpl_slots_rst_n),
-    .port_rst_n               (rst_n),
+    .port_rst_n               (cpl_port_rst_n),
     .scan_en                  (scan_en),
     .cpl_hdr_valid            (cpl_hdr_valid),
     .cpl_hdr_ready            (cpl_hdr_ready),
