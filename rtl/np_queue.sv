@@ -198,9 +198,20 @@ module np_queue #(
                        | |(free_slots & ~free_lowest)
                        | (free_any & !push_direct & !refill);
 
-  // The shortcut must agree with the slots that the next cycle holds
+  // The shortcut must agree with the slots that the next cycle holds.
+  // The check starts after the first reset, since flops power up at
+  // random in simulation.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       logic [WINDOW-1:0] taken_next;
       taken_next = np_valid & ~np_release;
       if (landing)

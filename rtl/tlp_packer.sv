@@ -610,9 +610,20 @@ module tlp_packer (
       release_left[y] <= candidate.release_beats - plan_release[pick];
   end
 
-  // The registered continuation must match the engine it describes
+  // The registered continuation must match the engine it describes.
+  // The check starts after the first reset, since flops power up at
+  // random in simulation.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && x_busy)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && x_busy)
       assert (cont_ends_q == (remaining[x] <= {2'b00, beat_width})
               && cont_partial_q == (remaining[x] < {2'b00, beat_width})
               && cont_count_q == (cont_ends_q ? remaining[x][4:0] : beat_width));
