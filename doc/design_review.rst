@@ -236,8 +236,8 @@ credit tracker against the PCIe rule, and R22 by the latency run.
      - serious
      - The available count wraps at the field width of the scale that the
        InitFC fixed.
-     - credits run (a limit lowered and raised within the field); a run
-       past the field's wrap is not in the bench yet
+     - credits run: posted limits stepped across the wrap at scale 1, and
+       traffic that carries every credit field past its wrap
    * - R22
      - The packer started at most one TLP a beat, so a 4-DW read that began
        and ended inside a beat left the rest of the beat as NOPs while the

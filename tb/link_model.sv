@@ -569,19 +569,26 @@ module link_model
     end
   endfunction
 
-  // Field values wrap with the block's 12- and 16-bit counters only at scale 16
+  // Limits are kept whole here and wrap only in the DLLP fields. A partner
+  // never advertises more than half a field beyond the credits consumed.
   function automatic bit [31:0] place_dllp(dllp_t dllp);
     longint hscale;
     longint dscale;
     longint hdr;
     longint data;
+    bit     counted;
     hscale = fc_scale(2'(dllp.hdr_scale));
     dscale = fc_scale(2'(dllp.data_scale));
     hdr = (dllp.hdr / hscale) * hscale;
     data = (dllp.data / dscale) * dscale;
-    if ((hscale < 16 && dllp.hdr / hscale > 255) || (dscale < 16 && dllp.data / dscale > 4095))
-      fail($sformatf("testbench: credit limit %0d/%0d does not fit the DLLP at scales %0d/%0d",
-                     dllp.hdr, dllp.data, hscale, dscale));
+    if (model != null) begin
+      counted = model.fc[dllp.fc_class].init || dllp.kind != DLLP_UPDATEFC;
+      if (counted && ((dllp.hdr != 0 && hdr - model.fc[dllp.fc_class].hdr_used > 127 * hscale) ||
+                      (dllp.data != 0 && data - model.fc[dllp.fc_class].data_used > 2047 * dscale)))
+        fail($sformatf("testbench: credit limit %0d/%0d lies more than half the field at scales %0d/%0d beyond %0d/%0d used",
+                       hdr, data, hscale, dscale, model.fc[dllp.fc_class].hdr_used,
+                       model.fc[dllp.fc_class].data_used));
+    end
     if (model != null) begin
       if (dllp.kind == DLLP_UPDATEFC)
         model.fc_update(dllp.fc_class, hdr, data);

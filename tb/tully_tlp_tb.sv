@@ -819,7 +819,7 @@ module tully_tlp_tb;
     int latency;
     int worst;
     int first;
-    watchdog = 8000;
+    watchdog = 10000;
     link.auto_init = 0;
     power_on();
     set_timeout();
@@ -868,6 +868,7 @@ module tully_tlp_tb;
       fail($sformatf("completion latency %0d cycles, limit 12", worst));
     check_status("latency");
     packing_bursts();
+    shorts_before_write();
   endtask
 
   // Writes of every payload offset mixed with reads and dataless
@@ -887,7 +888,7 @@ module tully_tlp_tb;
       for (int k = 0; k < 16; k++) begin
         be.delete();
         first_byte = 4 * ((k + 5 * round) % 16) + ((k % 3 == 0) ? $urandom_range(3) : 0);
-        be.push_back('1 << first_byte);
+        be.push_back(~64'd0 << first_byte);
         for (int n = 0; n < (k + round) % 4; n++)
           be.push_back((n == (k + round) % 4 - 1) ? ~(64'hFFFF_FFFF_FFFF_FFF0 << (4 * ((3 * k + round) % 16)))
                                                   : '1);
@@ -903,6 +904,52 @@ module tully_tlp_tb;
       link.send_initfc(FC_NP, DLLP_INITFC1, 0, 0, 0, 0);
       link.send_initfc(FC_CPL, DLLP_INITFC1, 0, 0, 0, 0);
       wait_quiet("packing burst");
+    end
+  endtask
+
+  // Two short TLPs and a write start in one beat behind the tail of a
+  // longer write. Both writes wait for posted header credits, and the read
+  // and the completion wait for the first write, so all four are granted
+  // back to back once the credits come. The first write's length moves the
+  // tail over the start of the next flit. The second write's payload begins
+  // late in its source beat, so that its first payload DWs in the flit come
+  // from the window's low half.
+  task automatic shorts_before_write();
+    bit [63:0] be[$];
+    int        rest;
+    int        tag;
+    link.auto_init = 0;
+    pulse_lrst(6, ACCESS_NONE, 0, 0);
+    set_timeout();
+    standard_windows();
+    wait_fabric();
+    link.send_initfc(FC_P, DLLP_INITFC1, 1, 1000, 0, 0);
+    link.send_initfc(FC_NP, DLLP_INITFC1, 0, 0, 0, 0);
+    link.send_initfc(FC_CPL, DLLP_INITFC1, 0, 0, 0, 0);
+    write_full(window_base(0) + 64'h1_0000, 1);
+    wait_quiet("short TLPs, setup");
+    tag = 300;
+    for (int length = 54; length <= 61; length++) begin
+      for (int first_dw = 12; first_dw < 16; first_dw += 3) begin
+        be.delete();
+        rest = length;
+        while (rest > 0) begin
+          be.push_back((rest >= 16) ? '1 : (64'd1 << (4 * rest)) - 64'd1);
+          rest -= 16;
+        end
+        write_packet(window_base(0) + 64'h2_0000 + 64'(1024 * (tag - 300)), be);
+        void'(read_request(window_base(5) + 64'h2_0000 + 64'(64 * (tag - 300)), 1));
+        be.delete();
+        be.push_back(~64'd0 << (4 * first_dw));
+        write_packet(window_base(0) + 64'h3_0000 + 64'(1024 * (tag - 300)), be, 4);
+        while (fabric_q.size() > 2)
+          @(posedge lclk);
+        void'(completer.create(0, 1'b0, 1'b0, 16'h0777, 14'(tag), 16'h0100, STATUS_UR));
+        wait_cycles(60);
+        link.send_updatefc(FC_P, model.fc[FC_P].hdr_used + 2, model.fc[FC_P].data_used + 128);
+        wait_quiet("short TLPs before a write");
+        tag++;
+      end
     end
   endtask
 
@@ -1027,7 +1074,7 @@ module tully_tlp_tb;
   endtask
 
   task automatic test_credits();
-    watchdog = 14000;
+    watchdog = 24000;
     link.auto_init = 0;
     fabric_noise = 1;
     completer.noise = 1;
@@ -1103,6 +1150,80 @@ module tully_tlp_tb;
     random_traffic(120, 30, 30, 4);
     wait_quiet("finite credits", 20000);
     check_status("credits");
+    credit_wrap();
+  endtask
+
+  // Posted TLPs sent since lrst_n reach total and stay there
+  task automatic expect_posted_total(longint total, string what);
+    longint start;
+    start = cycle;
+    while (model.fc[FC_P].hdr_used < total && cycle - start < 2000)
+      @(posedge lclk);
+    wait_cycles(200);
+    if (model.fc[FC_P].hdr_used != total)
+      fail($sformatf("credit wrap, %s: %0d posted TLPs sent, expected %0d", what, model.fc[FC_P].hdr_used, total));
+  endtask
+
+  // Limits and consumed counts pass the wrap of the DLLP fields: posted at
+  // scale 1 (8 and 12 bits), read headers at scale 4 (10 bits), completion
+  // headers at scale 1 and completion data at scale 4 (8 and 14 bits)
+  task automatic credit_wrap();
+    int made;
+    int reads;
+    link.init_hdr = '{100, 200, 100};
+    link.init_data = '{1600, 0, 3000};
+    link.hdr_scale = '{1, 2, 0};
+    link.data_scale = '{1, 0, 2};
+    link.auto_return = '{0, 1, 1};
+    link.return_delay = 40;
+    link.auto_init = 1;
+    pulse_lrst(6, ACCESS_NONE, 0, 0);
+    set_timeout();
+    standard_windows();
+    wait_quiet("setup before the credit wrap");
+
+    // Posted limits step up to 256 headers and 4,096 data credits, where both fields read 0, and past it
+    for (int k = 0; k < 260; k++)
+      write_full(window_base(0) + 64'(256 * k), 4);
+    expect_posted_total(100, "InitFC of 100/1600");
+    link.send_updatefc(FC_P, 200, 3200);
+    expect_posted_total(200, "limit 200/3200");
+    link.send_updatefc(FC_P, 256, 4096);
+    expect_posted_total(256, "limit 256/4096, both fields 0");
+    link.send_updatefc(FC_P, 258, 4128);
+    expect_posted_total(258, "limit 258/4128");
+    link.send_updatefc(FC_P, 259, 4136);
+    expect_posted_total(258, "limit 259/4136, eight data credits short");
+    link.send_updatefc(FC_P, 259, 4144);
+    expect_posted_total(259, "limit 259/4144");
+    link.send_updatefc(FC_P, 359, 5744);
+    expect_posted_total(260, "limit 359/5744");
+
+    // Every type wraps under load with the partner returning credits. The
+    // read headers and completion data keep more than half of a narrower field available.
+    link.auto_return[FC_P] = 1;
+    made = 0;
+    reads = 0;
+    while (made < 1100 || reads < 1100) begin
+      if (made < 1100 && completer.pending.size() < 4) begin
+        void'(completer.create(256, 1'($urandom), 1'b0, 16'h0777, 14'(made), 16'h0100));
+        made++;
+      end
+      if (reads < 1100 && fabric_q.size() < 8) begin
+        void'(read_request(window_base(5) + 64'(64 * reads), 1));
+        if (reads % 4 == 0)
+          write_full(window_base(0) + 64'h8_0000 + 64'(256 * reads), 4);
+        reads++;
+      end
+      @(posedge lclk);
+    end
+    wait_quiet("credit wrap", 20000);
+    if (model.fc[FC_P].hdr_used < 512 || model.fc[FC_P].data_used < 8192 || model.fc[FC_NP].hdr_used < 1024 ||
+        model.fc[FC_CPL].hdr_used < 1024 || model.fc[FC_CPL].data_used < 16384)
+      fail($sformatf("testbench: credit wrap stopped short at %0d/%0d posted, %0d read, %0d/%0d completion credits",
+                     model.fc[FC_P].hdr_used, model.fc[FC_P].data_used, model.fc[FC_NP].hdr_used,
+                     model.fc[FC_CPL].hdr_used, model.fc[FC_CPL].data_used));
+    check_status("credit wrap");
   endtask
 
   // ================================================================
@@ -1563,17 +1684,51 @@ module tully_tlp_tb;
   // R4: a flood of dataless completions, those the error queue drops end by timeout
   task automatic review_flood();
     read_c reads[$];
+    read_c errors[$];
+    read_c data[$];
     read_c read;
+    int    used;
     for (int k = 0; k < 220; k++) begin
       held_read(window_base(4) + 64'h3_0000 + 64'(64 * k), 1, read);
       reads.push_back(read);
     end
+    for (int k = 0; k < 200; k++) begin
+      held_read(window_base(4) + 64'h5_0000 + 64'(64 * k), 1, read);
+      errors.push_back(read);
+    end
+    for (int k = 0; k < 48; k++) begin
+      held_read(window_base(4) + 64'h6_0000 + 64'(64 * k), 1, read);
+      data.push_back(read);
+    end
     foreach (reads[k])
       wait_held(reads[k], 3000);
+    foreach (errors[k])
+      wait_held(errors[k], 3000);
+    foreach (data[k])
+      wait_held(data[k], 3000);
     wait_quiet_rx();
     foreach (reads[k]) begin
       link.drop_held(reads[k]);
       link.queue_tlp(link.completion(reads[k], 0, 0, (k % 2 == 0) ? STATUS_UR : STATUS_CA, 1));
+    end
+    wait_quiet_rx();
+
+    // One to six dataless completions between 64-byte ones, whose lookups
+    // hold the full error queue, and whose payload beats carry few or no
+    // dataless completions
+    used = 0;
+    foreach (data[k]) begin
+      for (int n = $urandom_range(6, 1); n > 0 && used < errors.size(); n--) begin
+        link.drop_held(errors[used]);
+        link.queue_tlp(link.completion(errors[used], 0, 0, (used % 2 == 0) ? STATUS_CA : STATUS_UR, 1));
+        used++;
+      end
+      link.drop_held(data[k]);
+      link.queue_tlp(link.completion(data[k], 0, 64, STATUS_SC, 1));
+    end
+    for (; used < errors.size(); used++) begin
+      link.drop_held(errors[used]);
+      link.queue_tlp(link.completion(errors[used], 0, 0, STATUS_UR, 1));
     end
     wait_quiet_rx();
 
@@ -1706,7 +1861,7 @@ module tully_tlp_tb;
     longint    pass_base;
     longint    when;
     bit [13:0] reuse_tag;
-    watchdog = 60000;
+    watchdog = 80000;
     link.split_max = 64;
     link.reorder = 0;
     link.respond_mode = RESPOND_HOLD;
@@ -1843,6 +1998,91 @@ module tully_tlp_tb;
     end
     link.respond_mode = RESPOND_AUTO;
     check_status("tagrace");
+    late_pass_bypass();
+  endtask
+
+  // A read granted while lookups hold the TAG port keeps its state word in
+  // the write buffer. Once the pass is late it goes ahead of that write and
+  // reaches the read's index first, where TAG still holds the word of a
+  // read two epochs older.
+  task automatic late_pass_bypass();
+    bit [15:0] ids[$];
+    bit [15:0] id;
+    read_c     reads[$];
+    read_c     probes[$];
+    read_c     read;
+    longint    period;
+    longint    flood_end;
+    longint    start;
+    bit [63:0] status;
+    link.respond_mode = RESPOND_HOLD;
+    pulse_lrst(6, ACCESS_NONE, 0, 0);
+    set_timeout();
+    program_window(0, window_base(0), 64'h100_0000, 64'h0000_0030_0000_0000, window_attr(16'h0C00, 0, 0, 0));
+    wait_quiet("late pass setup");
+    period = model.timeout_period();
+
+    // Every fresh tag in epoch 0, indices 2040 to 2047 released first so that they head the free list
+    for (int k = 0; k < 2048; k++)
+      ids.push_back(read_request(window_base(0) + 64'(64 * k), 1));
+    start = cycle;
+    while (link.held.size() < 2048 && cycle - start < 12000)
+      @(posedge lclk);
+    foreach (ids[k]) begin
+      get_read(ids[k], read);
+      reads.push_back(read);
+    end
+    foreach (reads[k])
+      if (reads[k].issued && reads[k].tag[10:0] >= 11'd2040)
+        link.answer_now(reads[k]);
+    wait_cycles(200);
+    foreach (reads[k])
+      if (reads[k].issued && reads[k].tag[10:0] < 11'd2040)
+        link.answer_now(reads[k]);
+    wait_reads(reads, 8000, "late pass warm-up reads");
+
+    // One lookup a cycle from before the second epoch step until past the
+    // middle of the period after it. One read is granted in epoch 2 before
+    // the middle and one after it.
+    wait_until(timeout_cycle + period * 3 / 2);
+    flood_end = timeout_cycle + period * 3 + 400;
+    while (cycle < flood_end) begin
+      if (link.stream.size() < 16)
+        cpl_per_beat(16'h0C00, {3'd5, 11'd100}, 16);
+      if ((probes.size() == 0 && cycle >= timeout_cycle + period * 11 / 5) ||
+          (probes.size() == 1 && cycle >= flood_end - 300)) begin
+        id = read_request(window_base(0) + 64'h20_0000 + 64'(64 * probes.size()), 1);
+        link.hold_id[int'(id)] = 1;
+        get_read(id, read);
+        probes.push_back(read);
+      end
+      @(posedge lclk);
+    end
+    wait_quiet_rx();
+
+    // The pass ends within 2,048 free port cycles, and neither read may time out in it
+    foreach (probes[k])
+      wait_held(probes[k], 6000);
+    wait_cycles(2400);
+    foreach (probes[k]) begin
+      if (probes[k].done)
+        fail($sformatf("late pass: read %04x on tag %04x ended before its completion was sent", probes[k].id,
+                       probes[k].tag));
+      link.answer_now(probes[k]);
+      link.hold_id.delete(probes[k].id);
+    end
+    wait_reads(probes, 2000, "late pass reads");
+
+    // The flood is dropped by tag or, when the error queue is full, for room
+    model.status_mask = 64'hFFFF_FFFF_0000_0000;
+    wait_quiet("late pass");
+    id = cfg_read(REG_STATUS);
+    wait_quiet("late pass STATUS");
+    get_read(id, read);
+    status = read.cfg_got;
+    if (longint'(status[15:0]) + longint'(status[31:16]) != model.count_drop_tag + model.count_drop_full)
+      fail($sformatf("late pass: STATUS %016x, drops %0d + %0d, expected %0d", status, status[15:0], status[31:16],
+                     model.count_drop_tag + model.count_drop_full));
   endtask
 
   // ================================================================
@@ -2055,6 +2295,39 @@ module tully_tlp_tb;
   // Test: ordering and credits from the models
   // ================================================================
 
+  // Sixteen dataless completions wait in the slots with no header credit
+  // left and leave two at a time. With lone set the oldest leaves alone
+  // and a new one takes its slot, so that the pairs fall on the other slots.
+  task automatic completion_pairs(bit lone);
+    ncpl_c waiting[$];
+    int    first;
+    for (int k = 0; k < 16; k++)
+      waiting.push_back(completer.create(0, 1'b1, 1'b0, 16'h0777, 14'(100 + k), 16'h0300, STATUS_UR));
+    wait_cycles(60);
+    if (lone) begin
+      link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_used + 1, model.fc[FC_CPL].data_used + 64);
+      wait_cpl_issued(waiting.pop_front(), 300, "ordercredit lone completion");
+      waiting.push_back(completer.create(0, 1'b1, 1'b0, 16'h0777, 14'd116, 16'h0300, STATUS_CA));
+      wait_cycles(40);
+    end
+    while (waiting.size() >= 2) begin
+      first = link.tx_log.size();
+      link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_used + 2, model.fc[FC_CPL].data_used + 64);
+      wait_cpl_issued(waiting.pop_front(), 300, "ordercredit first completion of a pair");
+      wait_cpl_issued(waiting.pop_front(), 300, "ordercredit second completion of a pair");
+      wait_cycles(20);
+      if (link.tx_log.size() != first + 2)
+        fail($sformatf("ordercredit: %0d TLPs sent for a pair of completions", link.tx_log.size() - first));
+      else if (link.tx_log[first + 1].first_cycle - link.tx_log[first].first_cycle != 1)
+        fail($sformatf("ordercredit: a pair of completions with two header credits left sent %0d cycles apart, expected 1",
+                       link.tx_log[first + 1].first_cycle - link.tx_log[first].first_cycle));
+    end
+    if (waiting.size() > 0) begin
+      link.send_updatefc(FC_CPL, model.fc[FC_CPL].hdr_used + 1, model.fc[FC_CPL].data_used + 64);
+      wait_cpl_issued(waiting.pop_front(), 300, "ordercredit last completion");
+    end
+  endtask
+
   task automatic test_ordercredit();
     read_c  read_first;
     read_c  read_waiting;
@@ -2190,6 +2463,10 @@ module tully_tlp_tb;
     else if (link.tx_log[first + 1].first_cycle - link.tx_log[first].first_cycle != 1)
       fail($sformatf("ordercredit: two completions with two header credits left sent %0d cycles apart, expected 1",
                      link.tx_log[first + 1].first_cycle - link.tx_log[first].first_cycle));
+
+    // The same with every slot holding the later completion of a pair
+    completion_pairs(0);
+    completion_pairs(1);
 
     // Random mix with the partner returning every credit
     link.auto_return = '{1, 1, 1};
