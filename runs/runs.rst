@@ -23,6 +23,10 @@ S2  ba2e900 synthesis        -211.7 -131.9    -      -        -     25,663 um2  
 S3  ea65d3a synthesis        -27.5  -9.3      -      -        -     25,838 um2     186,036
 G1  ea65d3a global, legal    -      -         -      -        -     235 x 307 um   188,925
 P2  ea65d3a placed (P-2)     -72.5  -29.9     -18.0  -        -     235 x 307 um   191,102
+S4  847569a synthesis        -46.5  -9.3      -      -        -     25,719 um2     184,110
+P3  847569a placed (P-3)     -45.9  -18.8     -18.1  -        -     235 x 307 um   188,634
+S5  e2b9f03 synthesis        +13.0  -         -      -        -     25,761 um2     184,618
+P4  e2b9f03 placed (P-4)     -41.7  -20.1     -17.9  -        -     235 x 307 um   189,056
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -32,6 +36,8 @@ Records:
 * P2, placement of the pipelined RTL: 04_second_placement.rst
 * S2 and S3, timing on ideal wires before and after pipelining the units:
   03_packer_depth.rst
+* S4, P3, S5 and P4, registered reset copies and the packer's start path:
+  05_reset_copies_and_packer.rst
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis
 414 s, floorplan 60 s, grid 318 s, global placement with legalization
@@ -44,3 +50,7 @@ The synthesis rows give timing on ideal wires, without placement. In S3
 the 512 TX data and 16 control ports fail by up to 35 ps on ideal clocks
 (the forwarded clock's own delay is left out until the tree is built), and
 27 packer endpoints fail by up to 27.5 ps.
+
+In S5 the ideal-wire slack is that of the lclk paths (+13.0 ps); the TX
+ports fail by 17.1 ps there for want of the forwarded clock's own delay,
+and its TNS was not recorded.
