@@ -7,7 +7,7 @@ DESIGN  := tully_tlp
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture signoff clean
+.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture reports scan-sim xcheck signoff clean
 
 all: place
 
@@ -34,7 +34,7 @@ GLOBAL_ODB := $(FLOW_BUILD)/4_global.odb
 
 global: $(GLOBAL_ODB)
 
-$(GLOBAL_ODB): $(FLOW_BUILD)/3_pdn.odb $(FLOW_DIR)/place.tcl $(FUNC_SDC)
+$(GLOBAL_ODB): $(FLOW_BUILD)/3_pdn.odb $(STAMPS)/place.md5
 	$(call timed,4_global,env PLACE_STOP=global $(OPENROAD) $(FLOW_DIR)/place.tcl)
 
 # ----------------------------------------------------------------
@@ -64,8 +64,29 @@ picture: $(FLOW_BUILD)/4_place.odb
 # Sign-off
 # ----------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG)
+# The project's own checks of what sign-off does not measure. Each
+# writes its report under reports/ and fails on a miss.
+REPORTS := $(FLOW_BUILD)/reports
+
+reports: $(FLOW_BUILD)/6_final.odb
+	CLOCK_ODB=$< CLOCK_CORNER=ss CLOCK_REPORT=$(REPORTS)/clock_ss.txt $(OPENROAD) scripts/clock_report.tcl
+	CLOCK_ODB=$< CLOCK_CORNER=ff CLOCK_REPORT=$(REPORTS)/clock_ff.txt $(OPENROAD) scripts/clock_report.tcl
+	DESIGN_ODB=$< DESIGN_REPORT=$(REPORTS)/design.txt $(OPENROAD) scripts/design_report.tcl
+
+scan-sim: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --odb $< --chains $(REPORTS)/scan_chains.txt --work $(FLOW_BUILD)/scan_sim
+
+xcheck: $(FLOW_BUILD)/6_final.odb
+	SCAN_ODB=$< SCAN_NETLIST=$(FLOW_BUILD)/objects/xcheck.v $(OPENROAD) scripts/scan_shift.tcl
+	python3 scripts/xcheck.py --netlist $(FLOW_BUILD)/objects/xcheck.v --work $(FLOW_BUILD)/xcheck
+
+# Everything from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. A miss of one does not stop the others.
+signoff: $(FLOW_BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k reports scan-sim xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff

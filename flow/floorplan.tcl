@@ -14,6 +14,26 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
+# ----------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------
+# ABC buffers every high fanout net without knowing where its loads will
+# sit, so its buffers are removed here and repair rebuilds the trees from
+# the placement. The forwarded clock chains are kept as written.
+set forward_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_tx_lane*.u_clock_forward.* [$inst getName]]} {
+    lappend forward_cells $inst
+    $inst setDoNotTouch 1
+  }
+}
+remove_buffers
+
+# Supplies skip cells marked so, and placement marks them again
+foreach inst $forward_cells {
+  $inst setDoNotTouch 0
+}
+
 proc um {value} {
   global dbu
   return [expr {round($value * $dbu)}]

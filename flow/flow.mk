@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# flow.mk: synthesis, floorplan, grid and placement targets
+# flow.mk: flow stages from synthesis to GDS
 # ----------------------------------------------------------------
 FLOW_DIR        := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD      ?= build/tully_tlp
@@ -29,29 +29,99 @@ define timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan pdn place early
+# A stage reruns when the content of its own inputs changes, not their
+# dates. Each stage depends on a stamp that holds its inputs' checksums and
+# is rewritten only when they change.
+STAMPS := $(FLOW_BUILD)/stamps
+
+define stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(DESIGN_JSON) $(RTL)))
+$(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/setup.tcl))
+$(eval $(call stamp,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,report,$(FLOW_DIR)/report.tcl $(FLOW_DIR)/image.py $(FLOW_DIR)/setup.tcl))
+$(eval $(call stamp,tree,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/setup.tcl))
+
+.PHONY: synth floorplan pdn place cts grt route final gds early FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/3_pdn.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/place_timing.txt
+cts: $(FLOW_BUILD)/5_hold.odb
+grt: $(FLOW_BUILD)/5_grt.odb
+route: $(FLOW_BUILD)/6_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_DIR)/synth.tcl $(DESIGN_JSON) $(RTL)
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	$(call timed,1_synth,yosys -q -c $(FLOW_DIR)/synth.tcl -l $(LOGS)/1_synth.yosys.log)
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(STAMPS)/floorplan.md5
 	$(call timed,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 
-$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(STAMPS)/pdn.md5
 	$(call timed,3_pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_DIR)/place.tcl $(FUNC_SDC)
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(STAMPS)/place.md5
 	$(call timed,4_place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
 
-$(FLOW_BUILD)/reports/place_timing.txt: $(FLOW_BUILD)/4_place.odb $(FLOW_DIR)/report.tcl
+$(FLOW_BUILD)/reports/place_timing.txt: $(FLOW_BUILD)/4_place.odb $(STAMPS)/report.md5
 	$(call timed,4_report,$(OPENROAD) $(FLOW_DIR)/report.tcl)
 	$(call timed,4_image,klayout -zz -r $(FLOW_DIR)/image.py)
 
 # Constraints and taps in every mode and corner, before routing
 early: $(FLOW_BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.odb
+
+$(FLOW_BUILD)/5_tree.odb: $(FLOW_BUILD)/4_place.odb $(STAMPS)/tree.md5
+	$(call timed,5_tree,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_tree.odb $(STAMPS)/cts.md5
+	$(call timed,5_cts,$(OPENROAD) $(FLOW_DIR)/cts_repair.tcl)
+
+$(FLOW_BUILD)/5_hold_func.odb: $(FLOW_BUILD)/5_cts.odb $(STAMPS)/hold.md5
+	$(call timed,5_hold_func,env HOLD_MODE=func $(OPENROAD) $(FLOW_DIR)/hold.tcl)
+
+$(FLOW_BUILD)/5_hold.odb: $(FLOW_BUILD)/5_hold_func.odb
+	$(call timed,5_hold,env HOLD_MODE=shift $(OPENROAD) $(FLOW_DIR)/hold.tcl)
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_hold.odb $(STAMPS)/route.md5
+	$(call timed,5_grt,env ROUTE_STAGE=global $(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb
+	$(call timed,6_route,env ROUTE_STAGE=detailed $(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/final.md5
+	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+
+# ----------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------
+# KLayout streams the DEF with the cell layouts. The SRAM abstracts have
+# no layout in the kit, so their cells stay empty.
+KLAYOUT_LYT := $(FLOW_BUILD)/objects/klayout.lyt
+CELL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram_256x128 fakeram7_2048x39 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_LYT) \
+	  --lef-files $(CELL_LEFS) --reference-dir $(FLOW_BUILD)/objects
+	$(call timed,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tully_tlp \
+	  -rd in_def=$(FLOW_BUILD)/objects/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)

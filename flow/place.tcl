@@ -229,6 +229,12 @@ foreach lane {0 1} {
 set density $::env(PLACE_DENSITY)
 global_placement -routability_driven -density $density
 
+# ----------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------
+# Stitched by location now that every flop has its place
+source [file dirname [info script]]/scan_chains.tcl
+
 # Continuous integration stops here, legalized without repair so that the
 # floorplan check sees cells in rows, with the same checks as the full stage
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {

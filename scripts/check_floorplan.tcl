@@ -246,6 +246,152 @@ if {$scan == 0 || [llength $plain]} {
   pass "$scan scan flops, no plain flops"
 }
 
+# Chains: scan_in[i] to scan_out[i] through SI and QN, across buffers
+# only, 12 on lclk and 2 on each RX lane clock, each in one domain and
+# none ending on a flop that samples another domain
+proc single_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
+}
+
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [single_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {[regexp {^u_(lclk|rx_ck[01])_mux\.} [$source getName] -> domain]} {
+      return $domain
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc data_source_domain {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [single_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [clock_domain $source]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return ""
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# The scan loads of a net, passing through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chain_domains {}
+set chained 0
+for {set index 0} {$index < 16} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fault "scan_in\[$index\] is not connected"
+    continue
+  }
+  set net     [$bterm getNet]
+  set domains {}
+  set length  0
+  set last    ""
+  set broken  ""
+  while {![reaches_port $net "scan_out\[$index\]"]} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set broken "[llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set last [lindex $loads 0]
+    dict set domains [clock_domain $last] 1
+    incr length
+    if {$length > 10000} {
+      set broken "no end after 10,000 flops"
+      break
+    }
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$broken ne ""} {
+    fault "chain $index: $broken"
+    continue
+  }
+  set domain [dict keys $domains]
+  if {[llength $domain] != 1 || $domain eq ""} {
+    fault "chain $index spans the clock domains {$domain}"
+    continue
+  }
+  if {[string match *first_stage* [$last getName]] || [data_source_domain $last] ni [list $domain ""]} {
+    fault "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  dict lappend chain_domains $domain $length
+  incr chained $length
+}
+set expected {lclk 12 rx_ck0 2 rx_ck1 2}
+set counts {}
+foreach domain {lclk rx_ck0 rx_ck1} {
+  dict set counts $domain [expr {[dict exists $chain_domains $domain] ? [llength [dict get $chain_domains $domain]] : 0}]
+}
+if {$counts ne $expected || $chained != $scan} {
+  fault "chains per domain {$counts}, expected {$expected}; $chained of $scan scan flops on chains"
+} else {
+  set lengths {}
+  dict for {domain list} $chain_domains {
+    lappend lengths "$domain [tcl::mathfunc::min {*}$list]-[tcl::mathfunc::max {*}$list]"
+  }
+  pass "16 chains, every scan flop on one, lengths [join $lengths {, }]"
+}
+
 # ----------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------
+# hold.tcl: hold repair at FF, in one mode a session
+# ----------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+
+set mode $::env(HOLD_MODE)
+set stages {func {5_cts 5_hold_func} shift {5_hold_func 5_hold}}
+lassign [dict get $stages $mode] from to
+
+read_db $build_dir/$from.odb
+read_corners ff
+restrict_cells
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# The functional constraints hold scan_en at 0, so the chains' QN-to-SI
+# hops are timed only in shift mode, in the second session. Their hold
+# buffers sit on the SI branch alone, so functional paths keep their
+# timing. The 10 ps margin is for the extraction at sign-off, which can
+# take it from a path that the placement estimate sees as met.
+set ::clock_tree_built 1
+read_constraints [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+check_supplies
+check_constrained $to
+save_stage $to

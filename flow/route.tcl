@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------
+# route.tcl: global route with repair, then detailed route
+# ----------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+
+set stage $::env(ROUTE_STAGE)
+
+# One corner a session, as in the tree's repair: setup at SS here, and
+# hold is left to the repair at FF before global routing
+set ::clock_tree_built 1
+read_corners ss
+restrict_cells
+set_parasitics
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------
+# Signals on M2 to M7 (M1 only inside cells), clocks on M4 to M7; M8
+# and M9 carry the supply mesh alone. A quarter of every layer is held
+# back for the detailed router, and more of M2 and M3, which the cell
+# pins crowd.
+if {$stage eq "global"} {
+  read_db $build_dir/5_hold.odb
+  read_constraints $func_sdc
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.25
+  global_route \
+    -guide_file $build_dir/objects/route.guide \
+    -congestion_report_file $build_dir/reports/5_congestion.rpt \
+    -congestion_iterations 50
+
+  estimate_parasitics -global_routing
+
+  # Repair against the routed estimate, then route the changes
+  allow_slvt
+  repair_design
+  repair_timing -setup -repair_tns 100
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+  global_route -start_incremental
+  global_route -end_incremental \
+    -guide_file $build_dir/objects/route.guide \
+    -congestion_report_file $build_dir/reports/5_congestion.rpt
+
+  check_supplies
+  check_constrained 5_grt
+  save_stage 5_grt
+  exit
+}
+
+# ----------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------
+if {$stage eq "detailed"} {
+  read_db $build_dir/5_grt.odb
+  read_constraints $func_sdc
+  read_guides $build_dir/objects/route.guide
+  detailed_route \
+    -output_drc $build_dir/reports/6_route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64 \
+    -verbose 1
+  check_antennas -report_file $build_dir/reports/6_antennas.rpt
+  save_stage 6_route
+  exit
+}
+
+error "unknown ROUTE_STAGE '$stage'"

@@ -1,0 +1,341 @@
+# ----------------------------------------------------------------
+# clock_report.tcl: TX pin window, RX capture and lclk tree
+# ----------------------------------------------------------------
+source [file dirname [info script]]/../flow/setup.tcl
+package require json
+
+set corner      $::env(CLOCK_CORNER)
+set odb_file    [file normalize $::env(CLOCK_ODB)]
+set report_file $::env(CLOCK_REPORT)
+if {$corner ni {ss ff}} {
+  error "CLOCK_CORNER is '$corner', expected ss or ff"
+}
+
+# Targets (ps)
+set tx_lag_limit         70
+set tx_lead_limit        90
+set rx_insertion_limit   200
+set rx_skew_limit        50
+set lclk_insertion_limit 350
+set lclk_skew_limit      80
+set listed_sinks         5
+
+set lines    {}
+set failures 0
+set targets  0
+
+proc line {text} {
+  global lines
+  lappend lines $text
+}
+
+proc row {name value {limit ""} {result ""} {note ""}} {
+  line [string trimright [format "  %-28s %14s  %-15s %-4s  %s" $name $value $limit $result $note]]
+}
+
+proc figure {name value {note ""}} {
+  row $name [format "%.1f ps" $value] "" "" $note
+}
+
+proc verdict {name value limit pass {note ""}} {
+  global failures targets
+  incr targets
+  if {!$pass} {
+    incr failures
+  }
+  row $name [format "%.1f ps" $value] "at most $limit ps" [expr {$pass ? "PASS" : "FAIL"}] $note
+}
+
+# ----------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------
+# Each corner runs in its own session, because with both loaded the
+# latencies of the generated tx_ck clocks mix the corners
+read_db $odb_file
+read_corners $corner
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+set block [ord::get_db_block]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  error "$unplaced instances in $odb_file are not placed"
+}
+
+# ----------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------
+proc has_routing {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  set spef_file [file normalize $::env(CLOCK_SPEF)]
+  read_spef $spef_file
+  set parasitics "read from $spef_file"
+} elseif {[has_routing $block]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef_file $build_dir/objects/$corner.spef
+  file mkdir [file dirname $spef_file]
+  file delete $spef_file
+  write_spef $spef_file
+  if {![file exists $spef_file]} {
+    error "extraction of $odb_file wrote no SPEF"
+  }
+  read_spef $spef_file
+  set parasitics "extracted to $spef_file"
+} else {
+  # Without routing there is nothing to extract. Clock wires are then
+  # estimated on M5, as the clock tree stage does.
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate, the database has no routing"
+}
+
+# ----------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------
+# A pin that no clock or data reaches has no arrival, and stops the
+# report
+proc arrival {pin key} {
+  set value [get_property $pin arrival_$key]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no $key arrival at [get_full_name $pin] ('$value')"
+  }
+  return $value
+}
+
+proc port_pin {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    error "port $name not found"
+  }
+  return [sta::get_port_pin $port]
+}
+
+proc clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  error "[get_full_name $cell] has no register clock pin"
+}
+
+# Insertion of each sink after the clock edge at the port, latest first
+proc insertions {sinks port} {
+  set start [arrival [port_pin $port] max_rise]
+  set found {}
+  foreach pin $sinks {
+    lappend found [list [expr {[arrival $pin max_rise] - $start}] [get_full_name $pin]]
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+# Clock reconvergence credit of the worst path to each port, in ps
+proc path_credits {ports delay clock} {
+  sta::redirect_string_begin
+  set failed [catch {
+    report_checks -to $ports -path_delay $delay -format json \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint
+  } message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "timing report to the $clock ports: $message"
+  }
+  set credits {}
+  foreach check [dict get [json::json2dict $text] checks] {
+    if {![dict exists $check endpoint] || ![dict exists $check crpr] ||
+        ![string is double -strict [dict get $check crpr]]} {
+      error "unreadable $delay check in the timing report: $check"
+    }
+    if {[dict get $check target_clock] ne $clock} {
+      error "[dict get $check endpoint] is checked against [dict get $check target_clock], not $clock"
+    }
+    dict set credits [dict get $check endpoint] [expr {abs([dict get $check crpr]) * 1e12}]
+  }
+  if {[dict size $credits] != [llength $ports]} {
+    error "[dict size $credits] $delay checks for [llength $ports] $clock ports"
+  }
+  return $credits
+}
+
+set lclk_pin  [port_pin lclk]
+set lclk_rise [arrival $lclk_pin max_rise]
+set lclk_fall [arrival $lclk_pin max_fall]
+
+line "tully_tlp clock report, func mode, corner $corner"
+line "  Database    $odb_file"
+line "  Parasitics  $parasitics"
+line "  Times are in ps after the clock edge at the source port, and tx_ckN"
+line "  times after the falling lclk edge. Lag and lead take the late and early"
+line "  arrivals with the reconvergence credit, as the setup and hold checks do."
+line ""
+
+# ----------------------------------------------------------------
+# TX lanes
+# ----------------------------------------------------------------
+# Data launched on the rising lclk edge is checked against the tx_ck
+# rising edge, which the falling lclk edge makes. Lag is data after the
+# clock (setup side), lead is data before it (hold side).
+foreach lane {0 1} {
+  set clock  tx_ck$lane
+  set ports  [get_ports -quiet [list tx${lane}_data\[*\] tx${lane}_ctrl\[*\]]]
+  if {[llength $ports] == 0} {
+    error "no tx${lane} data or control ports"
+  }
+  set clock_pin   [port_pin $clock]
+  set clock_early [expr {[arrival $clock_pin min_rise] - $lclk_fall}]
+  set clock_late  [expr {[arrival $clock_pin max_rise] - $lclk_fall}]
+  set setup_credits [path_credits $ports max $clock]
+  set hold_credits  [path_credits $ports min $clock]
+
+  set earliest ""
+  set latest   ""
+  set lag      ""
+  set lead     ""
+  foreach port $ports {
+    set name  [get_full_name $port]
+    set pin   [sta::get_port_pin $port]
+    set early [expr {min([arrival $pin min_rise], [arrival $pin min_fall]) - $lclk_rise}]
+    set late  [expr {max([arrival $pin max_rise], [arrival $pin max_fall]) - $lclk_rise}]
+    set bit_lag  [expr {$late - $clock_early - [dict get $setup_credits $name]}]
+    set bit_lead [expr {$clock_late - [dict get $hold_credits $name] - $early}]
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+      set earliest_port $name
+    }
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+      set latest_port $name
+    }
+    if {$lag eq "" || $bit_lag > $lag} {
+      set lag $bit_lag
+      set lag_port $name
+    }
+    if {$lead eq "" || $bit_lead > $lead} {
+      set lead $bit_lead
+      set lead_port $name
+    }
+  }
+  set credits [concat [dict values $setup_credits] [dict values $hold_credits]]
+  set spread  [expr {max($lag, 0) + max($lead, 0)}]
+
+  line "TX lane $lane: [llength $ports] data and control pins against $clock"
+  figure "Data arrival, earliest" $earliest $earliest_port
+  figure "Data arrival, latest" $latest $latest_port
+  figure "$clock arrival, early" $clock_early
+  figure "$clock arrival, late" $clock_late
+  figure "Reconvergence credit, least" [tcl::mathfunc::min {*}$credits]
+  figure "Reconvergence credit, most" [tcl::mathfunc::max {*}$credits]
+  verdict "Lag of data after $clock" $lag $tx_lag_limit [expr {$lag <= $tx_lag_limit}] $lag_port
+  verdict "Lead of data before $clock" $lead $tx_lead_limit [expr {$lead <= $tx_lead_limit}] $lead_port
+  figure "Spread of data and clock" $spread
+  line ""
+}
+
+# ----------------------------------------------------------------
+# RX capture registers
+# ----------------------------------------------------------------
+# The capture register of a lane is every register that its data and
+# control pins reach, one for each pin
+foreach lane {0 1} {
+  set clock rx_ck$lane
+  set ports [get_ports -quiet [list rx${lane}_data\[*\] rx${lane}_ctrl\[*\]]]
+  if {[llength $ports] == 0} {
+    error "no rx${lane} data or control ports"
+  }
+  set captures {}
+  foreach path_end [find_timing_paths -from $ports -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -of_objects [$path_end pin]]
+    dict set captures [get_full_name $cell] $cell
+  }
+  if {[dict size $captures] != [llength $ports]} {
+    error "[dict size $captures] capture registers for [llength $ports] $clock lane pins"
+  }
+  set sinks {}
+  foreach cell [dict values $captures] {
+    set pin [clock_pin $cell]
+    set clocks {}
+    foreach pin_clock [get_property $pin clocks] {
+      lappend clocks [get_full_name $pin_clock]
+    }
+    if {$clocks ne [list $clock]} {
+      error "[get_full_name $pin] is clocked by '$clocks', not $clock"
+    }
+    lappend sinks $pin
+  }
+  set found [insertions $sinks $clock]
+  lassign [lindex $found 0] latest latest_pin
+  lassign [lindex $found end] earliest earliest_pin
+  set skew [expr {$latest - $earliest}]
+
+  line "RX lane $lane: $clock to [llength $sinks] capture registers, late arrivals"
+  verdict "Insertion, latest" $latest $rx_insertion_limit [expr {$latest <= $rx_insertion_limit}] $latest_pin
+  figure "Insertion, earliest" $earliest $earliest_pin
+  verdict "Skew" $skew $rx_skew_limit [expr {$skew <= $rx_skew_limit}]
+  line ""
+}
+
+# ----------------------------------------------------------------
+# lclk tree
+# ----------------------------------------------------------------
+set sinks  [all_registers -clock lclk -clock_pins]
+set macros [llength [find_macros]]
+set sram_sinks 0
+foreach pin $sinks {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} {
+    incr sram_sinks
+  }
+}
+if {[llength $sinks] == 0 || $sram_sinks != $macros} {
+  error "lclk reaches [llength $sinks] register clock pins, $sram_sinks of $macros SRAM clock pins"
+}
+set found [insertions $sinks lclk]
+lassign [lindex $found 0] latest latest_pin
+lassign [lindex $found end] earliest earliest_pin
+set skew [expr {$latest - $earliest}]
+
+line "lclk: [expr {[llength $sinks] - $sram_sinks}] flop and $sram_sinks SRAM clock pins, late arrivals"
+verdict "Insertion, latest" $latest $lclk_insertion_limit [expr {$latest <= $lclk_insertion_limit}] $latest_pin
+figure "Insertion, earliest" $earliest $earliest_pin
+verdict "Skew" $skew $lclk_skew_limit [expr {$skew <= $lclk_skew_limit}]
+line "  Latest sinks"
+foreach sink [lrange $found 0 [expr {$listed_sinks - 1}]] {
+  line [format "    %8.1f ps  %s" {*}$sink]
+}
+line "  Earliest sinks"
+foreach sink [lreverse [lrange $found end-[expr {$listed_sinks - 1}] end]] {
+  line [format "    %8.1f ps  %s" {*}$sink]
+}
+line ""
+
+# ----------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------
+if {$failures} {
+  line "clock_report: $failures of $targets targets missed at $corner"
+} else {
+  line "clock_report: pass, $targets targets at $corner"
+}
+set handle [open $report_file w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+if {$failures} {
+  exit 1
+}
