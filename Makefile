@@ -7,7 +7,7 @@ DESIGN  := tully_tlp
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture reports scan-sim xcheck signoff clean
+.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture reports report-design $(CLOCK_REPORTS) scan-sim xcheck signoff clean
 
 all: place
 
@@ -68,9 +68,18 @@ picture: $(FLOW_BUILD)/4_place.odb
 # writes its report under reports/ and fails on a miss.
 REPORTS := $(FLOW_BUILD)/reports
 
-reports: $(FLOW_BUILD)/6_final.odb
-	CLOCK_ODB=$< CLOCK_CORNER=ss CLOCK_REPORT=$(REPORTS)/clock_ss.txt $(OPENROAD) scripts/clock_report.tcl
-	CLOCK_ODB=$< CLOCK_CORNER=ff CLOCK_REPORT=$(REPORTS)/clock_ff.txt $(OPENROAD) scripts/clock_report.tcl
+# Each corner in a session of its own; REPORT_ODB names an earlier stage
+REPORT_ODB     ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_REPORTS  := report-clock-ss report-clock-ff
+
+reports: $(CLOCK_REPORTS) report-design
+
+$(CLOCK_REPORTS): report-clock-%: $(REPORT_ODB)
+	@mkdir -p $(REPORTS)
+	CLOCK_ODB=$< CLOCK_CORNER=$* CLOCK_REPORT=$(REPORTS)/clock_$*.txt $(OPENROAD) scripts/clock_report.tcl
+
+report-design: $(REPORT_ODB)
+	@mkdir -p $(REPORTS)
 	DESIGN_ODB=$< DESIGN_REPORT=$(REPORTS)/design.txt $(OPENROAD) scripts/design_report.tcl
 
 scan-sim: $(FLOW_BUILD)/6_final.odb
