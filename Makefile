@@ -7,7 +7,7 @@ DESIGN  := tully_tlp
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture reports report-design $(CLOCK_REPORTS) scan-sim xcheck signoff clean
+.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture reports report-design scan-sim xcheck signoff clean
 
 all: place
 
@@ -71,6 +71,8 @@ REPORTS := $(FLOW_BUILD)/reports
 # Each corner in a session of its own; REPORT_ODB names an earlier stage
 REPORT_ODB     ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_REPORTS  := report-clock-ss report-clock-ff
+
+.PHONY: $(CLOCK_REPORTS)
 
 reports: $(CLOCK_REPORTS) report-design
 
