@@ -27,6 +27,7 @@ S4  847569a synthesis        -46.5  -9.3      -      -        -     25,719 um2  
 P3  847569a placed (P-3)     -45.9  -18.8     -18.1  -        -     235 x 307 um   188,634
 S5  e2b9f03 synthesis        +13.0  -         -      -        -     25,761 um2     184,618
 P4  e2b9f03 placed (P-4)     -41.7  -20.1     -17.9  -        -     235 x 307 um   189,056
+T1  847569a clock tree on P3 -      -         -      -        -     235 x 307 um   -
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -38,6 +39,8 @@ Records:
   03_packer_depth.rst
 * S4, P3, S5 and P4, registered reset copies and the packer's start path:
   05_reset_copies_and_packer.rst
+* T1, first clock trees on the P3 placement, and the settings tried:
+  06_first_clock_tree.rst (lclk reaches its registers at 415 ps to 702 ps)
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis
 414 s, floorplan 60 s, grid 318 s, global placement with legalization
