@@ -259,27 +259,38 @@ proc single_driver {net} {
   return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
 }
 
-proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [single_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
+# The domain of each clock net is kept, since the root net alone has tens
+# of thousands of loads
+set net_domains {}
+
+proc net_domain {net} {
+  global net_domains
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {[dict exists $net_domains $name]} {
+    return [dict get $net_domains $name]
+  }
+  set domain ""
+  set driver [single_driver $net]
+  if {$driver ne ""} {
     set source [$driver getInst]
-    if {[regexp {^u_(lclk|rx_ck[01])_mux\.} [$source getName] -> domain]} {
-      return $domain
-    }
     set master [[$source getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$source findITerm CLK] getNet]
+    if {[regexp {^u_(lclk|rx_ck[01])_mux\.} [$source getName] -> found]} {
+      set domain $found
+    } elseif {[string match ICG* $master]} {
+      set domain [net_domain [[$source findITerm CLK] getNet]]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      set net [[$source findITerm A] getNet]
-    } else {
-      return ""
+      set domain [net_domain [[$source findITerm A] getNet]]
     }
   }
-  return ""
+  dict set net_domains $name $domain
+  return $domain
+}
+
+proc clock_domain {inst} {
+  return [net_domain [[$inst findITerm CLK] getNet]]
 }
 
 proc data_source_domain {inst} {
