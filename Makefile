@@ -7,7 +7,7 @@ DESIGN  := tully_tlp
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-check ci-early global bench mutants model check picture reports report-design scan-sim xcheck signoff clean
+.PHONY: all ci ci-bench ci-check ci-early ci-scan ci-xcheck global bench mutants model check picture reports report-design scan-sim xcheck signoff clean
 
 all: place
 
@@ -41,7 +41,7 @@ $(GLOBAL_ODB): $(FLOW_BUILD)/3_pdn.odb $(STAMPS)/place.md5
 # Continuous integration
 # ----------------------------------------------------------------
 
-ci: ci-bench ci-check ci-early
+ci: ci-bench ci-check ci-early ci-scan ci-xcheck
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench
@@ -51,6 +51,12 @@ ci-check: $(GLOBAL_ODB)
 
 ci-early: $(GLOBAL_ODB)
 	signoff run $(CONFIG) --early $(GLOBAL_ODB) --out build/signoff/ci-early
+
+ci-scan: $(GLOBAL_ODB)
+	$(MAKE) scan-sim SCAN_ODB=$(GLOBAL_ODB)
+
+ci-xcheck: $(FLOW_BUILD)/1_synth.v
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_BUILD)/1_synth.v
 
 check: $(FLOW_BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -84,12 +90,17 @@ report-design: $(REPORT_ODB)
 	@mkdir -p $(REPORTS)
 	DESIGN_ODB=$< DESIGN_REPORT=$(REPORTS)/design.txt $(OPENROAD) scripts/design_report.tcl
 
-scan-sim: $(FLOW_BUILD)/6_final.odb
-	python3 scripts/scan_shift.py --odb $< --chains $(REPORTS)/scan_chains.txt --work $(FLOW_BUILD)/scan_sim
+# Scan shift through every chain, and the four-state reset check. Both
+# run in Icarus on a gate-level netlist; CI gives them the placed database
+# and the synthesized netlist.
+SCAN_ODB       ?= $(FLOW_BUILD)/6_final.odb
+XCHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
 
-xcheck: $(FLOW_BUILD)/6_final.odb
-	SCAN_ODB=$< SCAN_NETLIST=$(FLOW_BUILD)/objects/xcheck.v $(OPENROAD) scripts/scan_shift.tcl
-	python3 scripts/xcheck.py --netlist $(FLOW_BUILD)/objects/xcheck.v --work $(FLOW_BUILD)/xcheck
+scan-sim: $(SCAN_ODB)
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(REPORTS)/scan_chains.txt
+
+xcheck: $(XCHECK_NETLIST)
+	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST)
 
 # Everything from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. A miss of one does not stop the others.

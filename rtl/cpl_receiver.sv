@@ -597,7 +597,8 @@ module cpl_receiver (
       rsp_id     <= intake_rsp_id;
       rsp_offset <= 12'd0;
       rsp_last   <= 1'b1;
-      rsp_error  <= intake_rsp_error;
+      // Known when idle: the intake's error flag has no reset
+      rsp_error  <= intake_rsp_valid & intake_rsp_error;
     end
   end
 
