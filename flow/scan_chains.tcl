@@ -333,6 +333,11 @@ proc connect_scan_output {index chain_net} {
   } else {
     $bterm disconnect
     $bterm connect $chain_net
+    # The tie net may carry the port's name, which a written netlist would
+    # then give to both the port and the constant
+    if {[string map {\\ {}} [$tie_net getName]] eq [$bterm getName]} {
+      $tie_net rename "scan_out_${index}_constant"
+    }
   }
   foreach inst [lrange $buffers 1 end] {
     set output [[$inst findITerm Y] getNet]
