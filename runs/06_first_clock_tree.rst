@@ -97,3 +97,29 @@ flops.
 Not run: routing and any check after the tree. The RX insertion and skew
 to the capture flops and the TX pin windows are measured by
 ``scripts/clock_report.tcl`` on later runs.
+
+Run T2: lane branches on the P5 placement
+=========================================
+
+After run T1 the tree stage (commit eb79e26) moves each clock mux beside
+its pin, and gives each lane's registers a branch of their own: a BUFx16f
+in the middle of the lane's pin group drives its 264 TX output flops with
+the forwarded clock's inverter, or its 264 RX capture flops, and the rest
+of each RX clock hangs on a second buffer, with no tree on the RX mux
+nets. On the P5 placement (commit e625222, tree stage 188 s at 8 threads),
+``scripts/clock_report.tcl`` gave, on placement wire estimates:
+
+========================== ============== ============== ============
+Figure                     SS             FF             Target
+========================== ============== ============== ============
+TX0 lag / lead             44.5 / 43.2 ps 5.2 / 46.8 ps  70 / 90 ps
+TX1 lag / lead             37.6 / 48.4 ps 2.9 / 48.3 ps  70 / 90 ps
+RX0 insertion / skew       208.7 / 6.3 ps 115.9 / 5.6 ps 200 / 50 ps
+RX1 insertion / skew       196.5 / 7.8 ps 111.6 / 6.7 ps 200 / 50 ps
+lclk insertion (max)       596.2 ps       376.0 ps       350 ps
+lclk skew                  186.9 ps       135.4 ps       80 ps
+========================== ============== ============== ============
+
+The TX windows now hold at both corners, and RX lane 0's capture clock is
+8.7 ps over at SS: its mux, branch buffer and three tree levels take
+208.7 ps. The ``lclk`` figures remain the open item of run T1.

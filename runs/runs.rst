@@ -28,6 +28,9 @@ P3  847569a placed (P-3)     -45.9  -18.8     -18.1  -        -     235 x 307 um
 S5  e2b9f03 synthesis        +13.0  -         -      -        -     25,761 um2     184,618
 P4  e2b9f03 placed (P-4)     -41.7  -20.1     -17.9  -        -     235 x 307 um   189,056
 T1  847569a clock tree on P3 -      -         -      -        -     235 x 307 um   -
+P5  e625222 placed, chains   -46.8  -27.3     -14.8  -        -     235 x 305 um   186,029
+G2  d3bdf29 CI, global       -      -         -      -        -     235 x 305 um   -
+T2  eb79e26 clock tree on P5 -      -         -      -        -     235 x 305 um   -
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -39,8 +42,10 @@ Records:
   03_packer_depth.rst
 * S4, P3, S5 and P4, registered reset copies and the packer's start path:
   05_reset_copies_and_packer.rst
-* T1, first clock trees on the P3 placement, and the settings tried:
-  06_first_clock_tree.rst (lclk reaches its registers at 415 ps to 702 ps)
+* T1 and T2, first clock trees on the P3 and P5 placements, the settings
+  tried and the lane branches: 06_first_clock_tree.rst
+* P5 and G2, scan chains and fanout trees built from the placement:
+  07_scan_and_buffer_removal.rst
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis
 414 s, floorplan 60 s, grid 318 s, global placement with legalization

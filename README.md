@@ -8,39 +8,43 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Placement of run P2, coloured by unit](runs/p2_placement.png)
+![Placement of run P5, coloured by unit](runs/p5_placement.png)
 
 The block is not signed off. The RTL is complete at full size and passes
-all twelve bench runs. After the units were pipelined, placement misses the
-1.0 GHz clock by 72.5 ps at SS (run P2), against a trial target of 50 ps,
-and no clock tree, routing or GDS exists yet.
+all twelve bench runs, and the bench catches all 30 drawn mutants. The
+flow runs from synthesis through placement with 16 scan chains, clock
+trees and hold repair; placement meets the trial target of 50 ps at SS
+(run P5: -46.8 ps), but the `lclk` tree misses its insertion and skew
+targets by a wide margin (run T1), and no routing, GDS or full sign-off
+run exists yet.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
 figure, with the run and commit that made it. Bench figures come from
 `signoff run signoff/tully_tlp.toml --only lock,design,bench,mutants`.
-Figures that rest on the SRAM macros' typical-only timing views are
-estimates.
+Timing before routing uses placement wire estimates. Figures that rest on
+the SRAM macros' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, ea65d3a | met |
-| Posted write latency | at most 12 cycles | 11 cycles | bench latency, ea65d3a | met |
-| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, ea65d3a | met |
-| Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, ea65d3a | met in simulation |
-| Setup at SS, `func` | slack at least 0 | -72.5 ps after placement (ideal clocks), TNS -29.9 ns | P2, ea65d3a | open |
-| Hold at SS and FF | slack at least 0 | -18.0 ps at FF after placement, before hold repair | P2, ea65d3a | open |
-| Cells | about 50,000 | 186,036 at synthesis | S3, ea65d3a | 3.7 times the estimate |
-| Outline | 1.3:1 at 56% | core 235.1 x 306.7 um, 55.8% at floorplan | G1, ea65d3a | met at floorplan |
-| SLVT share | at most 32% | 0.4% after placement | P2, ea65d3a | met so far |
-| TX lane skew | within 100 ps | not measured | none | open: needs the clock tree |
-| RX capture insertion and skew | 200 ps, 50 ps | not measured | none | open: needs the clock tree |
-| `lclk` insertion and skew | 350 ps, 80 ps | not measured | none | open: needs the clock tree |
-| Signal layers | M1 to M7 | M2 to M7 set for signals | flow settings | set, not yet routed |
+| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, d3bdf29 | met |
+| Posted write latency | at most 12 cycles | 11 cycles | bench latency, d3bdf29 | met |
+| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, d3bdf29 | met |
+| Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
+| Setup at SS, `func` | slack at least 0 | -46.8 ps after placement (ideal clocks), TNS -27.3 ns | P5, e625222 | open |
+| Hold at SS and FF | slack at least 0 | -14.8 ps at FF after placement, before hold repair | P5, e625222 | open |
+| Cells | about 50,000; sign-off ceiling 150,000 | 166,750 without buffers and ties (184,392 at synthesis) | signoff size on P5's netlist, e625222 | 3.3 times the estimate; size check fails |
+| Outline | 1.3:1 at 56% | core 234.5 x 304.6 um, 1.299, 56.1% at floorplan | P5, e625222 | met at floorplan |
+| SLVT share | at most 32% | 1.3% after placement | P5, e625222 | met so far |
+| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 44.5 ps, lead at most 48.4 ps, at SS and FF, estimate | T2 (tree on P5), eb79e26 | met on estimates |
+| RX capture insertion and skew | 200 ps, 50 ps | 208.7 and 196.5 ps, skew 6.3 and 7.8 ps at SS (115.9, 111.6 ps at FF), estimate | T2, eb79e26 | lane 0 misses by 8.7 ps at SS |
+| `lclk` insertion and skew | 350 ps, 80 ps | 596.2 ps, skew 186.9 ps at SS (376.0 ps, 135.4 ps at FF), estimate | T2, eb79e26 | open |
+| Signal layers | M1 to M7 | M2 to M7 set for signals, M8 and M9 for the grid | flow settings | set, not yet routed |
 | Static IR drop | at most 2.5% per rail | not measured | none | open |
-| Mutants | 85% of 30, 70% of 20 | passed, 4 survivors | signoff mutants, 7a330fc | met; survivors still need tests |
-| Coverage | 90% lines and branches | passed | signoff coverage, 1f9199c | met |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 killed | signoff mutants, b7145b7 | met |
+| Coverage | 90% lines and branches | passed | signoff coverage, 1f9199c | met; not yet in CI |
+| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock | 16 chains traced; shift simulation passes | P5 and G2 | met before routing |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | not run | none | open |
 
 ## What is closed and open
@@ -51,29 +55,35 @@ Closed:
   `doc/specification.rst`), the design review table (`doc/design_review.rst`)
   and the protocol models (`doc/models.rst`, `make model`).
 - The full RTL, one module per file, with every SRAM, clock gate, clock mux,
-  clock inverter and synchronizer behind a wrapper.
+  clock inverter and synchronizer behind a wrapper, and a registered reset
+  copy beside each unit.
 - The self-checking testbench with its reference model, written from the
-  specification: twelve runs, 9.9 s together, all passing, including one run
-  for each counterexample of the protocol models.
+  specification: twelve runs, about 15 s together, all passing, including
+  one run for each counterexample of the protocol models and tests for
+  every mutant that once survived.
 - Constraints for both modes, and the flow through placement with a
-  database after each stage. The early sign-off run passes its sdc,
-  constrained, exceptions and tap checks on the placed database of run P1.
+  database after each stage, within the trial target of 50 ps at SS.
+- Scan: 16 chains stitched by location after global placement, traced by
+  the floorplan check, and shifted through in `make scan-sim`.
+- The four-state reset check (`make xcheck`), which found `rsp_error`
+  unknown after reset; fixed in dc381c5.
 
 Open:
 
-- Mutants: the check passes, but four survivors still need a better test:
-  the packer's low-half source beat (`tlp_packer.sv`, `plan_low_read`), the
-  arbiter's back-to-back completion credit test (`cpl_header_left >= 2`),
-  the completion receiver's error-queue room (`room_left`) and the tag
-  allocator's sweep bypass of the write buffer (`buffer_sweep_match`).
-- Timing: run P2 misses by 72.5 ps at SS (run P1 before pipelining: 186.4
-  ps). The worst path is the synchronized `lrst_n` fanning out across the
-  die, then the RX capture into the elastic buffers. `window_map` has not
-  been restructured.
-- The cell count is 3.7 times the estimate of 50,000, so the sign-off size
-  check will fail until it falls (see `runs/01_first_synthesis.rst`).
-- Scan stitching, clock trees, routing, GDS, the lane report, and sign-off in
-  both modes.
+- The `lclk` clock tree: the 59 fine-grained clock gates of the RTL make
+  the tree builder balance branches of 19 to 4,096 sinks, and `lclk`
+  reaches its registers between 409 ps and 596 ps at SS (run T2). The plan
+  asks for a few coarse gates near the root; that RTL change is next.
+- RX lane 0's capture clock is 8.7 ps over 200 ps at SS on the placement
+  estimate (run T2).
+- Routing, fill, GDS, the lane report from extracted parasitics, and
+  sign-off in both modes. The stages and targets exist (`make route`,
+  `make gds`, `make reports`, `make signoff`) but have not been run to the
+  end.
+- The cell count is 3.3 times the estimate of 50,000 and over the
+  sign-off ceiling of 150,000, so the size check fails (see
+  `runs/01_first_synthesis.rst`); nothing was padded or cut.
+- Coverage joins CI at RTL freeze, which is not declared.
 
 ## Layout of the repository
 
@@ -84,7 +94,7 @@ Open:
 | `model/` | Murphi models of ordering and of the tag pipeline |
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/` | Tcl flow library, one file a stage, and `flow.mk` |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | floorplan check, scan shift and reset simulations, clock and design reports, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specifications, review, models |
 | `runs/` | run table, run records and pictures |
@@ -101,14 +111,23 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the bench and the mutants through `signoff run
-signoff/tully_tlp.toml --only lock,design,bench,mutants`, the flow through global placement with its checks for
-unconstrained endpoints, constraints that match nothing, illegal macros and
-unconnected supplies, the floorplan check, and `signoff run --early` on the
-placed database.
+signoff/tully_tlp.toml --only lock,design,bench,mutants`, the flow through
+global placement with the scan chains, with its checks for unconstrained
+endpoints, constraints that match nothing, illegal macros and unconnected
+supplies, the floorplan and scan check, `signoff run --early` on the
+placed database, the scan shift simulation on that database, and the
+four-state reset check on the synthesized netlist. Icarus Verilog is
+needed for the last two.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing
-repair), `make picture` (the placement picture by unit), `make model` (the
-Murphi models, outside CI), and `make signoff`.
+repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
+both modes), `make grt`, `make route`, `make final`, `make gds`,
+`make reports` (TX pin windows, RX capture clocks, `lclk` tree, SLVT share
+and outline, at SS and FF), `make picture` (the placement picture by
+unit), `make model` (the Murphi models, outside CI), and `make signoff`,
+which builds everything to GDS and runs the sign-off command and the
+project's own checks. Each stage reruns when the content of its inputs
+changes.
 
 Figures in this file come from the runs named in the table; the run records
 are in `runs/`.
