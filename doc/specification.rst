@@ -528,9 +528,11 @@ Clock       Source                            Period  Tree target
 ``scan_ck`` South edge, shift mode only       10 ns   None
 =========== ================================= ======= ===========================
 
-``lclk`` passes a clock mux, where ``test_mode`` selects ``scan_ck``, and
-then a balanced tree with a few coarse clock gates (ICG with the test pin on
-``scan_en``). The SRAM clock pins are added to the register tree after clock
+``lclk`` passes a clock mux beside its pin, where ``test_mode`` selects
+``scan_ck``, and then a balanced tree with clock gates (ICG with the test
+pin on ``scan_en``): one each for the posted head and the window registers,
+and one for each entry of the completion slots, the NP window and the
+intake collectors, 59 in all. The SRAM clock pins are added to the register tree after clock
 tree synthesis. Each SRAM input needs about 50 ps of hold (estimate), so the
 pin channels keep room for delay cells, and a small useful skew on the SRAM
 clocks may replace them. ``rx_ck0`` and ``rx_ck1`` share the source of
@@ -539,9 +541,11 @@ clocks may replace them. ``rx_ck0`` and ``rx_ck1`` share the source of
 8.2 TX clock forwarding
 -----------------------
 
-``tx_ckN`` is made by a wrapped clock inverter on the same leaf branch as
-the lane's output flops, beside the ``tx_ckN`` pin at the center of its lane
-group. A delay matched to the output flop's clock-to-output follows the
+``tx_ckN`` is made by a wrapped clock inverter on the same branch as the
+lane's output flops, beside the ``tx_ckN`` pin at the center of its lane
+group. The branch is a clock buffer of its own in the middle of the lane's
+pin group, under which the tree balances the 264 output flops and the
+inverter. A delay matched to the output flop's clock-to-output follows the
 inverter. Data changes after the rising edge of ``lclk``, so the rising edge
 of ``tx_ckN`` comes half a period later, in the middle of the bit.
 
@@ -557,9 +561,10 @@ delay an SDFH clock-to-output of about 70 ps against an inverter of about
 8.3 RX capture
 --------------
 
-``rx_ckN`` passes its own clock mux and a short tree that serves the lane's
-capture register, placed in a fence beside the lane's pins. The elastic
-buffer storage is on a second branch. Data is center aligned and stable
+``rx_ckN`` passes its own clock mux beside its pin, which drives two
+clock buffers: one with a short tree to the lane's capture register beside
+the lane's pins, and one for the elastic buffer's entry gates and
+pointers. Data is center aligned and stable
 300 ps either side of the ``rx_ckN`` edge at the pins. With capture
 insertion between 150 and 200 ps (skew 50 ps), the hold side is the tight
 one. It keeps 300 - 200 - 10 = 90 ps, less 10 ps of OCV on the clock path,
