@@ -44,7 +44,7 @@ $(GLOBAL_ODB): $(FLOW_BUILD)/3_pdn.odb $(STAMPS)/place.md5
 ci: ci-bench ci-check ci-early ci-scan ci-xcheck
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
 ci-check: $(GLOBAL_ODB)
 	PLACED_ODB=$(GLOBAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl

@@ -43,7 +43,7 @@ the SRAM macros' typical-only timing views are estimates.
 | Signal layers | M1 to M7 | M2 to M7 set for signals, M8 and M9 for the grid | flow settings | set, not yet routed |
 | Static IR drop | at most 2.5% per rail | not measured | none | open |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 killed | signoff mutants, b7145b7 | met |
-| Coverage | 90% lines and branches | passed | signoff coverage, 1f9199c | met; not yet in CI |
+| Coverage | 90% lines and branches | 99.87% of lines, 99.01% of branches | signoff coverage, decb395 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock | 16 chains traced; shift simulation passes | P5 and G2 | met before routing |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | not run | none | open |
 
@@ -83,7 +83,7 @@ Open:
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
   `runs/01_first_synthesis.rst`); nothing was padded or cut.
-- Coverage joins CI at RTL freeze, which is not declared.
+- RTL freeze is not declared: the clock gates are still to change.
 
 ## Layout of the repository
 
@@ -110,8 +110,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the bench and the mutants through `signoff run
-signoff/tully_tlp.toml --only lock,design,bench,mutants`, the flow through
+It runs the bench, the mutants and coverage through `signoff run
+signoff/tully_tlp.toml --only lock,design,bench,mutants,coverage`, the flow through
 global placement with the scan chains, with its checks for unconstrained
 endpoints, constraints that match nothing, illegal macros and unconnected
 supplies, the floorplan and scan check, `signoff run --early` on the
