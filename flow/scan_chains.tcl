@@ -170,6 +170,34 @@ proc serpentine {points} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
+# Flops behind one clock gate stay together in the chain. Their gated
+# branch can reach them 100 ps to 200 ps later than its neighbours, and a
+# hop across branches is a hold miss in shift. Each clock net's flops keep
+# their serpentine order, and the nets follow each other by the mean
+# position of their flops along the serpentine.
+proc cluster_by_clock {flops} {
+  set positions {}
+  set index 0
+  foreach inst $flops {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    dict lappend positions $clock $index
+    incr index
+  }
+  set means {}
+  dict for {clock list} $positions {
+    dict set means $clock [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]
+  }
+  set keyed {}
+  set index 0
+  foreach inst $flops {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    lappend keyed [list [dict get $means $clock] $index $inst]
+    incr index
+  }
+  set ordered [lsort -real -index 0 [lsort -integer -index 1 $keyed]]
+  return [lmap item $ordered {lindex $item 2}]
+}
+
 # A flop with synchronous reset to a constant, which Yosys names
 # *$_SDFF_PN* or *$_SDFFE_PN*, is known after reset. Ending each chain on
 # one keeps scan_out known in func.
@@ -250,7 +278,7 @@ foreach {domain count} $scan_plan {
   if {[llength $flops] < $count} {
     error "scan: [llength $flops] scan flops on $domain for $count chains"
   }
-  set groups [lmap group [split_points [flop_points $flops] $count] {serpentine $group}]
+  set groups [lmap group [split_points [flop_points $flops] $count] {cluster_by_clock [serpentine $group]}]
   foreach group [lend_reset_flops $groups] {
     lappend scan_chain_list [list $domain [settle_end $group]]
   }
