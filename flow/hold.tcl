@@ -21,6 +21,13 @@ set_wire_rc -clock -layer M5
 # take it from a path that the placement estimate sees as met.
 set ::clock_tree_built 1
 read_constraints [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
+
+# With its SE pin held at 1 a clock gate passes no edge in the timer, which
+# would leave every register behind a gate untimed in shift. The flow lets
+# scan_en go free here; sign-off holds it at 1.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
