@@ -31,6 +31,8 @@ T1  847569a clock tree on P3 -      -         -      -        -     235 x 307 um
 P5  e625222 placed, chains   -46.8  -27.3     -14.8  -        -     235 x 305 um   186,029
 G2  d3bdf29 CI, global       -      -         -      -        -     235 x 305 um   -
 T2  eb79e26 clock tree on P5 -      -         -      -        -     235 x 305 um   -
+H1  eb79e26 repair, hold, P5 -37.1  -26.4     -106.5 -        -     235 x 305 um   -
+G3  031dd8e CI, global       -      -         -      -        -     235 x 305 um   -
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -46,6 +48,14 @@ Records:
   tried and the lane branches: 06_first_clock_tree.rst
 * P5 and G2, scan chains and fanout trees built from the placement:
   07_scan_and_buffer_removal.rst
+* H1, setup repair after the tree and hold in both modes:
+  08_tree_repair_and_hold.rst
+
+Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
+shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
+four-state reset check (passed, 11 outputs known over 50 cycles): 2,277 s
+in all, passed. In H1 the setup figures are after the tree's repair at SS
+and the hold figure is the functional repair's end at FF.
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis
 414 s, floorplan 60 s, grid 318 s, global placement with legalization

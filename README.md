@@ -32,8 +32,8 @@ the SRAM macros' typical-only timing views are estimates.
 | Posted write latency | at most 12 cycles | 11 cycles | bench latency, d3bdf29 | met |
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, d3bdf29 | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
-| Setup at SS, `func` | slack at least 0 | -46.8 ps after placement (ideal clocks), TNS -27.3 ns | P5, e625222 | open |
-| Hold at SS and FF | slack at least 0 | -14.8 ps at FF after placement, before hold repair | P5, e625222 | open |
+| Setup at SS, `func` | slack at least 0 | -37.1 ps after the tree and its repair, 4 endpoints, estimate (-46.8 ps placed) | H1 on P5, eb79e26 | open |
+| Hold at SS and FF | slack at least 0 | -106.5 ps at FF after 25,184 hold buffers, all at SI pins of chains that crossed gated branches | H1 on P5, eb79e26 | open; stitch changed in 0121323 |
 | Cells | about 50,000; sign-off ceiling 150,000 | 166,750 without buffers and ties (184,392 at synthesis) | signoff size on P5's netlist, e625222 | 3.3 times the estimate; size check fails |
 | Outline | 1.3:1 at 56% | core 234.5 x 304.6 um, 1.299, 56.1% at floorplan | P5, e625222 | met at floorplan |
 | SLVT share | at most 32% | 1.3% after placement | P5, e625222 | met so far |
