@@ -14,9 +14,10 @@ The block is not signed off. The RTL is complete at full size and passes
 all twelve bench runs, and the bench catches all 30 drawn mutants. The
 flow runs from synthesis through placement with 16 scan chains, clock
 trees and hold repair; placement meets the trial target of 50 ps at SS
-(run P5: -46.8 ps), but the `lclk` tree misses its insertion and skew
-targets by a wide margin (run T1), and no routing, GDS or full sign-off
-run exists yet.
+(run P5: -46.8 ps), and the TX lane windows hold on estimates, but the
+`lclk` tree misses its insertion and skew targets by a wide margin (run
+T2), hold at the chains' SI pins is open (run H1), and no routing, GDS or
+full sign-off run exists yet.
 
 ## Targets and results
 
@@ -63,8 +64,12 @@ Closed:
   every mutant that once survived.
 - Constraints for both modes, and the flow through placement with a
   database after each stage, within the trial target of 50 ps at SS.
-- Scan: 16 chains stitched by location after global placement, traced by
-  the floorplan check, and shifted through in `make scan-sim`.
+- Scan: 16 chains stitched by location after global placement, each
+  clock gate's flops kept together, traced by the floorplan check, and
+  shifted through in `make scan-sim`.
+- Clock structure at the lanes: the clock muxes at their pins, and a
+  branch of its own for each lane's TX output flops with the forwarded
+  clock, and for each lane's RX capture register (run T2).
 - The four-state reset check (`make xcheck`), which found `rsp_error`
   unknown after reset; fixed in dc381c5.
 
@@ -76,6 +81,10 @@ Open:
   asks for a few coarse gates near the root; that RTL change is next.
 - RX lane 0's capture clock is 8.7 ps over 200 ps at SS on the placement
   estimate (run T2).
+- Hold at FF: chains stitched by location alone crossed gated branches
+  that the tree reaches up to 190 ps apart, and functional hold repair
+  left -106.5 ps after 25,184 buffers (run H1). The stitch now keeps each
+  clock gate's flops together; it has not been through the tree yet.
 - Routing, fill, GDS, the lane report from extracted parasitics, and
   sign-off in both modes. The stages and targets exist (`make route`,
   `make gds`, `make reports`, `make signoff`) but have not been run to the
