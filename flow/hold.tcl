@@ -24,9 +24,14 @@ read_constraints [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
 
 # With its SE pin held at 1 a clock gate passes no edge in the timer, which
 # would leave every register behind a gate untimed in shift. The flow lets
-# scan_en go free here; sign-off holds it at 1.
+# scan_en go free here, as a tester input like the others; sign-off holds
+# it at 1. The functional D pins are then timed on scan_ck too, across the
+# domains that scan_ck joins, so their hold is left out of this session
+# and only the chain hops are repaired.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock scan_ck [get_ports scan_en]
+  set_false_path -hold -to [get_pins -hierarchical */D]
 }
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
