@@ -63,3 +63,43 @@ With ``scan_en`` held at 1, every clock gate's SE pin is 1, and the timer
 then passes no clock edge through the gate, so the 24,102 registers behind
 the gates were untimed. The flow now lets ``scan_en`` go free in that
 session; sign-off holds it at 1 and times gated registers itself.
+
+With ``scan_en`` free, the next session also timed the functional D pins
+on ``scan_ck`` across the domains, and stopped on the SE pins, which had
+no input delay. The session now gives ``scan_en`` a tester input delay and
+leaves hold at the D pins to the functional session (commit 02102b5).
+Its repair then closed every chain hop it saw:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6892 endpoints with hold violations.
+   final | 0 | 18073 | 0 | +2.9% | 10.001 | 0.000 | u_tag_allocator.outstanding_q[1183]/SI
+   [INFO RSZ-0032] Inserted 18073 hold buffers.
+
+but its own check still stopped the stage:
+
+.. code-block:: text
+
+   Error: hold.tcl, 44 unconstrained endpoints or unclocked registers
+   Warning: There are 4976 unconstrained endpoints.
+     u_rx_lane0.capture_data_q[0]$_DFF_P_/SI ...
+
+All 4,976 are SI pins of the RX lane domains. Their clock pins do carry
+``scan_ck`` in that session, but the timer reports no path into their SI
+pins; the cause was not found in this run. The stage is left failing, so
+global routing of P5 was not run.
+
+Figures
+=======
+
+=============================== ================= ==================
+Figure                          Value             Stage
+=============================== ================= ==================
+Setup WNS at SS (estimate)      -37.1 ps, 4 ends  cts_repair, 1,470 s
+Hold WNS at FF, functional      -106.5 ps         hold, 618 s
+Hold buffers, functional        25,184 (+4.1%)    hold
+Hold WNS at FF, shift hops      +10.0 ps          hold (shift), 558 s
+Hold buffers, shift             18,073 (+2.9%)    hold (shift)
+=============================== ================= ==================
+
+Not run: global and detailed routing, and every check after them.
