@@ -12,6 +12,7 @@ module rx_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   output logic         beat_valid,
   output logic [255:0] beat_data,
   output logic [7:0]   beat_ctrl,
@@ -147,7 +148,7 @@ module rx_lane (
     clock_gate u_entry_gate (
       .clk         (rx_clk),
       .enable      (entry_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
