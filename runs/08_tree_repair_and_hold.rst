@@ -84,10 +84,13 @@ but its own check still stopped the stage:
    Warning: There are 4976 unconstrained endpoints.
      u_rx_lane0.capture_data_q[0]$_DFF_P_/SI ...
 
-All 4,976 are SI pins of the RX lane domains. Their clock pins do carry
-``scan_ck`` in that session, but the timer reports no path into their SI
-pins; the cause was not found in this run. The stage is left failing, so
-global routing of P5 was not run.
+All 4,976 are SI pins of the RX lane domains. The chain into
+``u_rx_lane0.capture_data_q[0]`` comes straight from the QN of an elastic
+buffer entry, and the entry gates had ``test_mode`` on their SE pin, which
+shift mode holds at 1, so the timer passed no clock to the entries. Every
+other gate takes ``scan_en``, as the plan gives; the entry gates now do
+too (commit 8a938fe). The stage was left failing on P5, so global routing
+of P5 was not run.
 
 Figures
 =======

@@ -33,6 +33,7 @@ G2  d3bdf29 CI, global       -      -         -      -        -     235 x 305 um
 T2  eb79e26 clock tree on P5 -      -         -      -        -     235 x 305 um   -
 H1  eb79e26 repair, hold, P5 -37.1  -26.4     -106.5 -        -     235 x 305 um   -
 G3  031dd8e CI, global       -      -         -      -        -     235 x 305 um   -
+G4  393b569 CI, global       -      -         -      -        -     235 x 305 um   -
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -54,7 +55,9 @@ Records:
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
 four-state reset check (passed, 11 outputs known over 50 cycles): 2,277 s
-in all, passed. In H1 the setup figures are after the tree's repair at SS
+in all, passed. Run G4, on commit 393b569, added coverage to the bench
+and the stitch that keeps each clock gate's flops together: 2,403 s,
+passed. In H1 the setup figures are after the tree's repair at SS
 and the hold figure is the functional repair's end at FF.
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis

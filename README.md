@@ -84,9 +84,10 @@ Open:
 - Hold at FF: chains stitched by location alone crossed gated branches
   that the tree reaches up to 190 ps apart, and functional hold repair
   left -106.5 ps after 25,184 buffers (run H1). The stitch now keeps each
-  clock gate's flops together; it has not been through the tree yet. In
-  the shift-mode hold session the SI pins of the RX lane domains (4,976)
-  come out untimed, and the stage stops on it; the cause is not found.
+  clock gate's flops together; it has not been through the tree yet. The
+  shift-mode hold session also found the RX lane domains' 4,976 SI pins
+  untimed, because the elastic buffer's gates took `test_mode` as their
+  test enable; they take `scan_en` since 8a938fe, not yet placed.
 - Routing, fill, GDS, the lane report from extracted parasitics, and
   sign-off in both modes. The stages and targets exist (`make route`,
   `make gds`, `make reports`, `make signoff`) but have not been run to the
