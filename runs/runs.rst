@@ -34,6 +34,7 @@ T2  eb79e26 clock tree on P5 -      -         -      -        -     235 x 305 um
 H1  eb79e26 repair, hold, P5 -37.1  -26.4     -106.5 -        -     235 x 305 um   -
 G3  031dd8e CI, global       -      -         -      -        -     235 x 305 um   -
 G4  393b569 CI, global       -      -         -      -        -     235 x 305 um   -
+G5  8a938fe CI, global       -      -         -      -        -     235 x 305 um   -
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -57,7 +58,10 @@ shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
 four-state reset check (passed, 11 outputs known over 50 cycles): 2,277 s
 in all, passed. Run G4, on commit 393b569, added coverage to the bench
 and the stitch that keeps each clock gate's flops together: 2,403 s,
-passed. In H1 the setup figures are after the tree's repair at SS
+passed. Run G5, on commit 8a938fe with the RX entry gates on ``scan_en``,
+passed in 2,566 s (bench 106 s, coverage 122 s, mutants 307 s, early
+sign-off, scan shift of 16 chains and the reset check). In H1 the setup
+figures are after the tree's repair at SS
 and the hold figure is the functional repair's end at FF.
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis
