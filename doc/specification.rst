@@ -532,7 +532,12 @@ Clock       Source                            Period  Tree target
 ``scan_ck``, and then a balanced tree with clock gates (ICG with the test
 pin on ``scan_en``): one each for the posted head and the window registers,
 and one for each entry of the completion slots, the NP window and the
-intake collectors, 59 in all. The SRAM clock pins are added to the register tree after clock
+intake collectors, 59 in all. The mux drives one root buffer beside it.
+In the layout each clock gate is cloned, one copy for each cluster of at
+most 20 of its registers, placed in the middle of its cluster; every copy
+has the gate's own enable and test enable, so each register is gated as in
+the RTL, and the copies sit at the leaves of the tree beside the leaf
+buffers of the free registers. The SRAM clock pins are added to the register tree after clock
 tree synthesis. Each SRAM input needs about 50 ps of hold (estimate), so the
 pin channels keep room for delay cells, and a small useful skew on the SRAM
 clocks may replace them. ``rx_ck0`` and ``rx_ck1`` share the source of
@@ -544,8 +549,8 @@ clocks may replace them. ``rx_ck0`` and ``rx_ck1`` share the source of
 ``tx_ckN`` is made by a wrapped clock inverter on the same branch as the
 lane's output flops, beside the ``tx_ckN`` pin at the center of its lane
 group. The branch is a clock buffer of its own in the middle of the lane's
-pin group, under which the tree balances the 264 output flops and the
-inverter. A delay matched to the output flop's clock-to-output follows the
+pin group, which drives one leaf buffer for each cluster of at most 24 of
+the 264 output flops and the inverter. A delay matched to the output flop's clock-to-output follows the
 inverter. Data changes after the rising edge of ``lclk``, so the rising edge
 of ``tx_ckN`` comes half a period later, in the middle of the bit.
 
@@ -562,7 +567,8 @@ delay an SDFH clock-to-output of about 70 ps against an inverter of about
 --------------
 
 ``rx_ckN`` passes its own clock mux beside its pin, which drives two
-clock buffers: one with a short tree to the lane's capture register beside
+clock buffers: one with a tree of two levels (a leaf buffer for each
+cluster of at most 24 flops) to the lane's capture register beside
 the lane's pins, and one for the elastic buffer's entry gates and
 pointers. Data is center aligned and stable
 300 ps either side of the ``rx_ckN`` edge at the pins. With capture
@@ -586,7 +592,10 @@ margin.
 Scan has 16 chains, each within one clock domain: 12 on ``lclk`` and 2 on
 each RX lane. No chain ends on the first stage of a synchronizer. Scan
 flops are SDFH, swapped in after the floorplan and stitched by location
-after global placement. Two modes are timed.
+after global placement. ``scan_en`` and ``test_mode``, which are constant
+in each mode, are given buffer trees in the clock tree stage (at most 24
+and 8 loads a buffer), since timing repair leaves constant nets alone.
+Two modes are timed.
 
 ========= ============= =========== =====================================
 Mode      ``test_mode`` ``scan_en`` Clocks

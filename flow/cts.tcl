@@ -72,6 +72,42 @@ proc at_east_edge {inst y} {
   $inst setPlacementStatus PLACED
 }
 
+# Splits a list of {x y item} in two at the median of its longer side
+# until no part holds more than max
+proc bisect {points max} {
+  if {[llength $points] <= $max} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max] \
+                 [bisect [lrange $sorted $half end] $max]]
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Places inst at x y on the nearest row, left to the legalizer
+proc place_near {inst x y} {
+  global core row_height
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min($x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {[$core yMin] + $row_height * round(double($y - [$core yMin] - $row_height / 2) / $row_height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 foreach {mux port} {u_lclk_mux lclk u_rx_ck0_mux rx_ck0 u_rx_ck1_mux rx_ck1} {
   foreach cell {u_mux u_select_inv} {
     at_east_edge [$block findInst $mux.$cell] [pin_y $port]
@@ -124,6 +160,55 @@ proc capture_registers {lane} {
   return [dict keys $found]
 }
 
+# The registers at each lane's pins get a tree of two levels by hand: the
+# lane's branch buffer drives one leaf buffer for each cluster of at most
+# 24 clock pins, placed in the middle of the cluster. A tree from the
+# builder took three levels below the branch (run T2: 208.7 ps at SS to
+# the RX capture register).
+proc branch_leaves {branch_name} {
+  global block db
+  set branch [$block findNet $branch_name]
+  set prefix [string map {_clock_branch _leaf} $branch_name]
+  set points {}
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [concat [iterm_center $iterm] $iterm]
+    }
+  }
+  set index 0
+  foreach cluster [bisect $points 24] {
+    set name $prefix$index
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach point $cluster {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+      set sink [lindex $point 2]
+      $sink disconnect
+      $sink connect $net
+    }
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    place_near $buffer [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    incr index
+  }
+  puts "$branch_name drives $index leaf buffers"
+}
+
+# lclk: the clock mux drives one root buffer beside it, which drives the
+# tree. Without it, the mux drove the wire to the tree's first buffer in
+# the middle of the die, and its output arrived 150 ps after the port.
+set clocks {}
+foreach iterm [[[[$block findInst u_lclk_mux.u_mux] findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clocks $iterm
+  }
+}
+add_branch lclk_clock_branch $clocks [pin_y lclk]
+
 foreach lane {0 1} {
   set clocks {}
   foreach inst [$block getInsts] {
@@ -137,6 +222,7 @@ foreach lane {0 1} {
   }
   lappend clocks [[$block findInst u_tx_lane${lane}.u_clock_forward.u_invert] findITerm A]
   add_branch tx${lane}_clock_branch $clocks [pin_y tx_ck$lane]
+  branch_leaves tx${lane}_clock_branch
 
   set clocks {}
   foreach inst [capture_registers $lane] {
@@ -146,6 +232,7 @@ foreach lane {0 1} {
     error "RX lane $lane: [llength $clocks] capture flops found, 264 expected"
   }
   add_branch rx${lane}_clock_branch $clocks [pin_y rx_ck$lane]
+  branch_leaves rx${lane}_clock_branch
 
   # The rest of the lane clock, the elastic buffer's gates and pointers,
   # hangs on a second branch, so that the weak mux drives two buffers
@@ -159,25 +246,177 @@ foreach lane {0 1} {
   add_branch rx${lane}_storage_clock_branch $clocks [pin_y rx_ck$lane]
 }
 
+# ----------------------------------------------------------------
+# Clock gates at the leaves
+# ----------------------------------------------------------------
+# Each gate of lclk drives registers spread over much of the die (up to
+# 4,096 behind one gate), and a tree below each gate cannot be balanced
+# against the free registers (run T1: 287 ps of skew). Each gate is
+# therefore cloned, one copy for each cluster of at most gate_cluster of
+# its registers, and the copy is placed in the middle of its cluster.
+# Every copy has the gate's own enable and test enable, so each register
+# is gated exactly as before; the gates are then leaves of the lclk tree,
+# alongside the leaf buffers of the free registers, and drive their
+# registers without a tree of their own.
+set gate_cluster 20
+
+# Gate strength by the number of registers it drives
+proc gate_master {count} {
+  global db
+  foreach {limit name} {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L} {
+    if {$count <= $limit} {
+      return [$db findMaster $name]
+    }
+  }
+  return [$db findMaster ICGx5_ASAP7_75t_L]
+}
+
+set lclk_root [$block findNet lclk_clock_branch]
+set gate_groups {}
+set gate_count 0
+foreach iterm [$lclk_root getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} continue
+    lappend points [concat [iterm_center $sink] $sink]
+  }
+  set clusters [bisect $points $gate_cluster]
+  set nets [list $gated]
+  set index 0
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach point $cluster {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    if {$index == 0} {
+      set copy $gate
+      $copy swapMaster [gate_master [llength $cluster]]
+    } else {
+      set name "[$gate getName]_leaf$index"
+      set copy [odb::dbInst_create $block [gate_master [llength $cluster]] $name]
+      set net  [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach point $cluster {
+        set sink [lindex $point 2]
+        $sink disconnect
+        $sink connect $net
+      }
+      lappend nets $net
+    }
+    place_near $copy $x $y
+    incr index
+    incr gate_count
+  }
+  dict set gate_groups [$gated getName] $nets
+}
+puts "lclk clock gates: [dict size $gate_groups] cloned into $gate_count leaf gates"
+set leaf_gate_nets {}
+foreach net [concat {*}[dict values $gate_groups]] {
+  dict set leaf_gate_nets [$net getName] 1
+}
+
+# ----------------------------------------------------------------
+# Scan enable and test mode trees
+# ----------------------------------------------------------------
+# scan_en reaches every scan flop and clock gate (42,031 pins). The
+# constraints hold it constant in each mode, so timing repair leaves the
+# net alone, and the global router stalled on it. It gets a buffer tree
+# here, built bottom up: each cluster of at most 24 pins gets a buffer in
+# its middle, and so on up to one buffer beside the port.
+proc fanout_tree {port_name max} {
+  global block db
+  set bterm [$block findBTerm $port_name]
+  set net   [$bterm getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [concat [iterm_center $iterm] $iterm]
+    }
+  }
+  set sinks [llength $points]
+  set level 0
+  set count 0
+  while {1} {
+    set clusters [bisect $points $max]
+    set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+    if {[llength $clusters] == 1} {
+      set master [$db findMaster BUFx8_ASAP7_75t_L]
+    }
+    set next {}
+    set index 0
+    foreach cluster $clusters {
+      set name ${port_name}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach point $cluster {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+        set sink [lindex $point 2]
+        $sink disconnect
+        $sink connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      set x [expr {$x / [llength $cluster]}]
+      set y [expr {$y / [llength $cluster]}]
+      if {[llength $clusters] == 1} {
+        # The last buffer stands beside the port
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      place_near $buffer $x $y
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+      incr count
+    }
+    if {[llength $clusters] == 1} break
+    set points $next
+    incr level
+  }
+  puts "$port_name: $sinks pins behind $count buffers in [expr {$level + 1}] levels"
+}
+fanout_tree scan_en 24
+# test_mode, also held constant in each mode, reaches the clock muxes and
+# the reset bypasses across the die; its slew at the clock muxes was
+# 1.26 ns unbuffered
+fanout_tree test_mode 8
+
 detailed_placement
 
 # ----------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------
-# lclk enters at the east edge center and spans the die; rx_ck0 and
-# rx_ck1 each serve a capture register by its pins, and the elastic
-# buffer entries behind their clock gates. Sinks are clustered by 20
-# within 40 um, and long trunks are buffered every 60 um.
-# The RX clock muxes drive their lane's capture branch and the eight
-# entry gates of its elastic buffer directly, so those nets get no tree
-# of their own and the capture clock passes two fewer buffers. Every other
-# clock net is listed, the gated ones included.
+# lclk enters at the east edge center and spans the die from its root
+# buffer; its sinks are the free registers, the leaf clock gates and the
+# two TX lane branches. The RX clock muxes drive their capture branch and
+# the storage branch; the storage branch gets a tree for the elastic
+# buffer's gates and pointers, and each entry gate's registers get one.
+# The lane branches below their buffers and the leaf gates' nets are built
+# above and get no tree. Sinks are clustered by 20 within 40 um, and long
+# trunks are buffered every 60 um.
 set tree_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {$name in {rx_clk0 rx_clk1}} continue
+  if {[dict exists $leaf_gate_nets $name]} continue
+  if {[regexp {^[rt]x[01]_(clock_branch|leaf[0-9]+)$} $name]} continue
   set tree 0
-  if {$name eq "clk" || [string match *_clock_branch $name]} {
+  if {[string match *_clock_branch $name]} {
     set tree 1
   }
   foreach iterm [$net getITerms] {
@@ -202,6 +441,13 @@ clock_tree_synthesis \
   -distance_between_buffers 60 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# The tree builder moves the lclk root buffer to the middle of the tree,
+# and the clock mux then drove the wire there (150 ps at SS from the port
+# to the buffer, with 170 ps of slew). The buffer goes back beside the
+# mux and drives that wire itself.
+set root_buffer [$block findInst lclk_clock_branch]
+at_east_edge $root_buffer [pin_y lclk]
 
 # ----------------------------------------------------------------
 # SRAM clocks on the register tree
@@ -229,7 +475,11 @@ proc leaf_nets {net} {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        set next [[$inst findITerm Y] getNet]
+        # The lane branches serve their pins alone
+        if {![regexp {^[rt]x[01]_} [$next getName]]} {
+          lappend pending $next
+        }
       } elseif {[regexp {^(SDF|DFF)} $master]} {
         set drives_register 1
       }
@@ -256,7 +506,11 @@ dict for {name net} $sram_clocks {
   set iterm [$macro findITerm clk]
   lassign [pin_center $iterm] x y
   set best ""
-  foreach leaf [leaf_nets $net] {
+  set leaves [leaf_nets $net]
+  if {[dict exists $gate_groups [$net getName]]} {
+    set leaves [dict get $gate_groups [$net getName]]
+  }
+  foreach leaf $leaves {
     set driver [net_driver $leaf]
     if {$driver eq ""} continue
     lassign [pin_center $driver] dx dy

@@ -8,6 +8,8 @@ FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 THREADS         ?= 8
+# Detailed routing takes most of the run and has the machine to itself
+ROUTE_THREADS   ?= 14
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
@@ -100,7 +102,8 @@ $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_hold.odb $(STAMPS)/route.md5
 	$(call timed,5_grt,env ROUTE_STAGE=global $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb
-	$(call timed,6_route,env ROUTE_STAGE=detailed $(OPENROAD) $(FLOW_DIR)/route.tcl)
+	$(call timed,6_route,env ROUTE_STAGE=detailed THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

@@ -32,6 +32,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock scan_ck [get_ports scan_en]
   set_false_path -hold -to [get_pins -hierarchical */D]
+  # scan_en itself is constant through a shift, as sign-off holds it: its
+  # own hold at the SE and clock gate pins is no check of the chains
+  set_false_path -hold -from [get_ports scan_en]
 }
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10

@@ -4,6 +4,10 @@
 source [file dirname [info script]]/setup.tcl
 
 set stage $::env(ROUTE_STAGE)
+if {$stage ni {global detailed}} {
+  error "unknown ROUTE_STAGE '$stage'"
+}
+read_db $build_dir/[dict get {global 5_hold detailed 5_grt} $stage].odb
 
 # One corner a session, as in the tree's repair: setup at SS here, and
 # hold is left to the repair at FF before global routing
@@ -21,7 +25,6 @@ set_wire_rc -clock -layer M5
 # back for the detailed router, and more of M2 and M3, which the cell
 # pins crowd.
 if {$stage eq "global"} {
-  read_db $build_dir/5_hold.odb
   read_constraints $func_sdc
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.45
@@ -46,6 +49,8 @@ if {$stage eq "global"} {
     -guide_file $build_dir/objects/route.guide \
     -congestion_report_file $build_dir/reports/5_congestion.rpt
 
+  report_design_area
+
   check_supplies
   check_constrained 5_grt
   save_stage 5_grt
@@ -56,7 +61,6 @@ if {$stage eq "global"} {
 # Detailed route
 # ----------------------------------------------------------------
 if {$stage eq "detailed"} {
-  read_db $build_dir/5_grt.odb
   read_constraints $func_sdc
   read_guides $build_dir/objects/route.guide
   detailed_route \
@@ -69,5 +73,3 @@ if {$stage eq "detailed"} {
   save_stage 6_route
   exit
 }
-
-error "unknown ROUTE_STAGE '$stage'"
