@@ -35,6 +35,10 @@ H1  eb79e26 repair, hold, P5 -37.1  -26.4     -106.5 -        -     235 x 305 um
 G3  031dd8e CI, global       -      -         -      -        -     235 x 305 um   -
 G4  393b569 CI, global       -      -         -      -        -     235 x 305 um   -
 G5  8a938fe CI, global       -      -         -      -        -     235 x 305 um   -
+T3  66f2b0f clock trees, P5  -      -         -      -        -     235 x 305 um   -
+S6  8a938fe synthesis        -      -         -      -        -     25,726 um2     184,122
+P6  8a938fe placed, chains   -74.3  -42.4     -14.7  -        -     235 x 305 um   185,597
+T4  66f2b0f clock tree on P6 -      -         -      -        -     235 x 305 um   -
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -52,6 +56,9 @@ Records:
   07_scan_and_buffer_removal.rst
 * H1, setup repair after the tree and hold in both modes:
   08_tree_repair_and_hold.rst
+* T3 and T4, leaf clock gates, lane leaf buffers and the fanout trees of
+  the constant test inputs, on the P5 and P6 placements:
+  09_leaf_gates_and_lane_leaves.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
