@@ -61,9 +61,11 @@ ci-xcheck: $(FLOW_BUILD)/1_synth.v
 check: $(FLOW_BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Placement picture coloured by unit, as committed under runs/
-picture: $(FLOW_BUILD)/4_place.odb
-	PICTURE_ODB=$(FLOW_BUILD)/4_place.odb PICTURE_BOXES=$(FLOW_BUILD)/reports/cells.txt $(OPENROAD) scripts/dump_cells.tcl
+# Layout picture coloured by unit, as committed under runs/; PICTURE_ODB
+# names a later stage
+PICTURE_ODB ?= $(FLOW_BUILD)/4_place.odb
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(FLOW_BUILD)/reports/cells.txt $(OPENROAD) scripts/dump_cells.tcl
 	python3 scripts/layout_picture.py $(FLOW_BUILD)/reports/cells.txt $(FLOW_BUILD)/reports/placement.png 600
 
 # ----------------------------------------------------------------

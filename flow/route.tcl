@@ -30,10 +30,15 @@ if {$stage eq "global"} {
   set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-M7 0.25
+  # Not timing driven: the router's slack updates took the whole design's
+  # delays again in each maze routing pass (over 15 minutes without one
+  # pass reported at 200,000 cells); timing is repaired below instead
   global_route \
     -guide_file $build_dir/objects/route.guide \
     -congestion_report_file $build_dir/reports/5_congestion.rpt \
-    -congestion_iterations 50
+    -congestion_iterations 50 \
+    -critical_nets_percentage 0 \
+    -verbose
 
   estimate_parasitics -global_routing
 
@@ -63,10 +68,9 @@ if {$stage eq "global"} {
 if {$stage eq "detailed"} {
   read_constraints $func_sdc
   read_guides $build_dir/objects/route.guide
+  set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route \
     -output_drc $build_dir/reports/6_route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -verbose 1
   check_antennas -report_file $build_dir/reports/6_antennas.rpt

@@ -39,6 +39,7 @@ T3  66f2b0f clock trees, P5  -      -         -      -        -     235 x 305 um
 S6  8a938fe synthesis        -      -         -      -        -     25,726 um2     184,122
 P6  8a938fe placed, chains   -74.3  -42.4     -14.7  -        -     235 x 305 um   185,597
 T4  66f2b0f clock tree on P6 -      -         -      -        -     235 x 305 um   -
+R6  66f2b0f P6 to global     -39.4  -1.5      -78.8  0        -     235 x 305 um   209,541
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
@@ -56,6 +57,8 @@ Records:
   07_scan_and_buffer_removal.rst
 * H1, setup repair after the tree and hold in both modes:
   08_tree_repair_and_hold.rst
+* P6 and R6, the first pass from synthesis to global route:
+  10_full_pass_p6.rst
 * T3 and T4, leaf clock gates, lane leaf buffers and the fanout trees of
   the constant test inputs, on the P5 and P6 placements:
   09_leaf_gates_and_lane_leaves.rst
