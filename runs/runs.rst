@@ -39,7 +39,7 @@ T3  66f2b0f clock trees, P5  -      -         -      -        -     235 x 305 um
 S6  8a938fe synthesis        -      -         -      -        -     25,726 um2     184,122
 P6  8a938fe placed, chains   -74.3  -42.4     -14.7  -        -     235 x 305 um   185,597
 T4  66f2b0f clock tree on P6 -      -         -      -        -     235 x 305 um   -
-R6  66f2b0f P6 to global     -39.4  -1.5      -78.8  0        -     235 x 305 um   209,541
+R6  66f2b0f P6 to global     -39.4  -24.4     -78.8  0        -     235 x 305 um   209,541
 === ======= ================ ====== ========= ====== ======== ===== ============= =========
 
 Records:
