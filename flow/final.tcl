@@ -22,6 +22,27 @@ check_supplies
 check_macros
 
 # ----------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------
+# In Verilog a wire and an instance share one namespace. The buffers that
+# the tree stage adds (lane branches and leaves, leaf clock gates, the
+# fanout trees of scan_en and test_mode) have their output net's name,
+# which a netlist reader rejects, so each such net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $net rename $new
+  incr renamed
+}
+puts "nets renamed apart from an instance of the same name: $renamed"
+
+# ----------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------
 write_def     $build_dir/objects/6_final.def

@@ -8,8 +8,9 @@ FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 THREADS         ?= 8
-# Detailed routing takes most of the run and has the machine to itself
-ROUTE_THREADS   ?= 14
+# Detailed routing takes most of the run. At 14 threads it reached 49 GB
+# and was stopped by the kernel on a 47 GB machine (run R6)
+ROUTE_THREADS   ?= 10
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
