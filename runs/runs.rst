@@ -59,6 +59,8 @@ Records:
   08_tree_repair_and_hold.rst
 * P6 and R6, the first pass from synthesis to global route:
   10_full_pass_p6.rst
+* R6 detailed route stopped for memory, and the logic checks on its
+  netlist: 11_route_memory_and_logic_checks.rst
 * T3 and T4, leaf clock gates, lane leaf buffers and the fanout trees of
   the constant test inputs, on the P5 and P6 placements:
   09_leaf_gates_and_lane_leaves.rst
