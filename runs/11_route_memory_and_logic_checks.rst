@@ -85,7 +85,11 @@ The review run's failure from a random start is:
    got no final response within 400 cycles
 
 The RTL bench with random register starts (Verilator, random reset values)
-fails the same way for seeds 3, 6 and 11 of twelve, and passes from all
-zeros and all ones, so a register without a reset reaches the RX
-completion path after an RX lane reset. The register has not been found
-yet; the miss is listed in ``signoff/pending``.
+fails the same way for seeds 3, 6 and 11 of twelve, and passes for 16
+seeds from all zeros. Traces of seed 3 from zeros and from random starts,
+compared signal by signal after the reset, first part where the bench's
+link model sends its first flow control update (at 178 ns in the random
+start, later from zeros), and the RX traffic differs from there on. The
+cause may therefore be in the bench or in a register without a reset that
+the bench reads at the ports; it has not been found, and the miss is
+listed in ``signoff/pending``.

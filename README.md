@@ -104,8 +104,9 @@ Open:
   R6). The stages and targets exist (`make route`, `make gds`,
   `make reports`, `make signoff`).
 - The gate-level bench's review run fails from random register starts
-  (RTL: seeds 3, 6 and 11 of twelve; R6's RX lane reset in mid-flit): a
-  register without a reset reaches the RX completion path. Not yet found.
+  (RTL: seeds 3, 6 and 11 of twelve; R6's RX lane reset in mid-flit). The
+  traces first part at the bench's link model, so the cause may be in the
+  bench or in a register without a reset that it reads. Not yet found.
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
   `runs/01_first_synthesis.rst`); nothing was padded or cut.
