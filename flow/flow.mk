@@ -52,7 +52,8 @@ $(eval $(call stamp,report,$(FLOW_DIR)/report.tcl $(FLOW_DIR)/image.py $(FLOW_DI
 $(eval $(call stamp,tree,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call stamp,route,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/setup.tcl))
 
 .PHONY: synth floorplan pdn place cts grt route final gds early FORCE
@@ -99,12 +100,12 @@ $(FLOW_BUILD)/5_hold_func.odb: $(FLOW_BUILD)/5_cts.odb $(STAMPS)/hold.md5
 $(FLOW_BUILD)/5_hold.odb: $(FLOW_BUILD)/5_hold_func.odb
 	$(call timed,5_hold,env HOLD_MODE=shift $(OPENROAD) $(FLOW_DIR)/hold.tcl)
 
-$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_hold.odb $(STAMPS)/route.md5
-	$(call timed,5_grt,env ROUTE_STAGE=global $(OPENROAD) $(FLOW_DIR)/route.tcl)
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_hold.odb $(STAMPS)/grt.md5
+	$(call timed,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
-$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb
-	$(call timed,6_route,env ROUTE_STAGE=detailed THREADS=$(ROUTE_THREADS) \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route.tcl)
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
+	$(call timed,6_route,env THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------
+# detailed_route.tcl: detailed route of the global route's guides
+# ----------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_grt.odb
+
+# One corner a session, as in the tree's repair: setup at SS here, and
+# hold is left to the repair at FF before global routing
+set ::clock_tree_built 1
+read_corners ss
+restrict_cells
+set_parasitics
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------
+read_constraints $func_sdc
+read_guides $build_dir/objects/route.guide
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -output_drc $build_dir/reports/6_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas -report_file $build_dir/reports/6_antennas.rpt
+save_stage 6_route

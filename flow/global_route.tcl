@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------
+# global_route.tcl: global route, with repair on the routed estimate
+# ----------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_hold.odb
+
+# One corner a session, as in the tree's repair: setup at SS here, and
+# hold is left to the repair at FF before global routing
+set ::clock_tree_built 1
+read_corners ss
+restrict_cells
+set_parasitics
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------
+# Signals on M2 to M7 (M1 only inside cells), clocks on M4 to M7; M8
+# and M9 carry the supply mesh alone. A quarter of every layer is held
+# back for the detailed router, and more of M2 and M3, which the cell
+# pins crowd.
+read_constraints $func_sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+# Not timing driven: the router's slack updates took the whole design's
+# delays again in each maze routing pass (over 15 minutes without one
+# pass reported at 200,000 cells); timing is repaired below instead
+global_route \
+  -guide_file $build_dir/objects/route.guide \
+  -congestion_report_file $build_dir/reports/5_congestion.rpt \
+  -congestion_iterations 50 \
+  -critical_nets_percentage 0 \
+  -verbose
+
+estimate_parasitics -global_routing
+
+# Repair against the routed estimate, then route the changes
+allow_slvt
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+connect_supplies
+global_route -start_incremental
+global_route -end_incremental \
+  -guide_file $build_dir/objects/route.guide \
+  -congestion_report_file $build_dir/reports/5_congestion.rpt
+
+report_design_area
+
+check_supplies
+check_constrained 5_grt
+save_stage 5_grt
