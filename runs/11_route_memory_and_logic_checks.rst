@@ -32,8 +32,22 @@ stopped it, 2,545 s after the start:
 The machine has 47 GB and no swap; a sign-off process of 6 GB was running
 beside the router at the time and was stopped. The route stage now runs at
 10 threads (``ROUTE_THREADS`` in ``flow/flow.mk``), and the machine was
-given 32 GB of swap for the rerun. The rerun had not finished when this
-record was written.
+given 32 GB of swap for the rerun, and 40 GB more during it. At 10
+threads the first pass grew the same way, so the memory follows the design
+more than the thread count:
+
+.. code-block:: text
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:01, memory = 22448.18 (MB).
+       Completing 30% with 16057 violations.
+       elapsed time = 00:14:13, memory = 38808.38 (MB).
+       Completing 90% with 44949 violations.
+       elapsed time = 00:51:26, memory = 46584.88 (MB).
+
+with 16 GB of swap in use at that point. The rerun had not finished its
+first pass when this record was written; its 44,949 violations are those
+of a first pass, which the later passes repair.
 
 Logic checks on the global route netlist
 ========================================
