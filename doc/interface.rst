@@ -204,15 +204,15 @@ Offset     Register             Reset Description
 
 The window attribute register holds the TLP attributes of the window.
 
-======== =============== ====================================================
-Bits     Field           Description
-======== =============== ====================================================
+======== ================ ===================================================
+Bits     Field            Description
+======== ================ ===================================================
 15:0     ``REQUESTER_ID`` Requester ID of the window's TLPs
-18:16    ``TC``          Traffic class
-20       ``RO``          Relaxed ordering attribute
-21       ``IDO``         ID-based ordering attribute
-31       ``ENABLE``      Window enabled
-======== =============== ====================================================
+18:16    ``TC``           Traffic class
+20       ``RO``           Relaxed ordering attribute
+21       ``IDO``          ID-based ordering attribute
+31       ``ENABLE``       Window enabled
+======== ================ ===================================================
 
 The ``CONTROL`` field Max_Read_Request_Size is coded as in PCIe:
 0 is 128 bytes, 1 is 256, 2 is 512, 3 is 1024, 4 is 2048, and 5, 6 and 7
