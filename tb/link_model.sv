@@ -17,11 +17,11 @@ module link_model
   input  logic [7:0]   tx1_ctrl,
   input  logic         tx_ck1,
 
-  output logic         rx_ck0,
+  output logic         rx_ck0 = 1'b0,
   output logic         rx_rst0_n,
   output logic [255:0] rx0_data,
   output logic [7:0]   rx0_ctrl,
-  output logic         rx_ck1,
+  output logic         rx_ck1 = 1'b0,
   output logic         rx_rst1_n,
   output logic [255:0] rx1_data,
   output logic [7:0]   rx1_ctrl
@@ -99,9 +99,11 @@ module link_model
 
   // Each lane starts phase[n] of a period after an lclk rising edge. A
   // stretch of its low time moves that phase later without a short pulse.
+  // Both clocks start low where they are declared. Driving them low at time
+  // 0 instead makes a falling edge on a clock whose random start value is 1,
+  // which counts a beat on that lane alone and puts the lanes a beat apart.
   initial begin : rx_clock_0
     real extra;
-    rx_ck0 = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     wait (clock_start);
@@ -118,7 +120,6 @@ module link_model
 
   initial begin : rx_clock_1
     real extra;
-    rx_ck1 = 0;
     wait (clock_start);
     #(period_ns / 2.0 + phase[1] * period_ns);
     forever begin
