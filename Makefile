@@ -104,12 +104,13 @@ scan-sim: $(SCAN_ODB)
 xcheck: $(XCHECK_NETLIST)
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST)
 
-# Everything from a clean checkout to GDS, then the sign-off command and
-# the project's own checks. A miss of one does not stop the others.
+# Everything from a clean checkout to GDS, then the sign-off command, the
+# project's own checks and the hand-off views. A miss of one does not stop
+# the others.
 signoff: $(FLOW_BUILD)/6_final.gds
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
-	$(MAKE) -k reports scan-sim xcheck || status=1; \
+	$(MAKE) -k reports scan-sim xcheck views || status=1; \
 	exit $$status
 
 clean:

@@ -54,9 +54,10 @@ $(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/setup.tcl $(FUNC_
 $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/setup.tcl))
 
-.PHONY: synth floorplan pdn place cts grt route final gds early FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds early FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/3_pdn.odb
@@ -65,6 +66,7 @@ place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/place_timing.txt
 cts: $(FLOW_BUILD)/5_hold.odb
 grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -107,6 +109,19 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 	$(call timed,6_route,env THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
+# Timing repair on the routed database, one step a session; each step
+# routes the nets of the cells it changed
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
+$(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
+	$(call timed,6_eco_setup,env ECO_STEP=setup THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_BUILD)/6_eco_hold.odb: $(FLOW_BUILD)/6_eco_setup.odb
+	$(call timed,6_eco_hold,env ECO_STEP=hold_func THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_hold.odb
+	$(call timed,6_eco,env ECO_STEP=hold_shift THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 
@@ -130,3 +145,20 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+# SPEF, a timing model at each corner, netlist, abstract, constraints and
+# the pin list, beside a copy of the GDS
+VIEWS := $(FLOW_BUILD)/views
+
+.PHONY: views
+views: $(VIEWS)/tully_tlp_ff.lib
+
+$(VIEWS)/tully_tlp_ss.lib: $(FLOW_BUILD)/6_final.gds $(FLOW_DIR)/views.tcl
+	$(call timed,7_views_ss,env VIEW_CORNER=ss $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/tully_tlp.gds
+
+$(VIEWS)/tully_tlp_ff.lib: $(VIEWS)/tully_tlp_ss.lib
+	$(call timed,7_views_ff,env VIEW_CORNER=ff $(OPENROAD) $(FLOW_DIR)/views.tcl)
