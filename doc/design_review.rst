@@ -19,7 +19,9 @@ Each finding is listed below with its failing case, its severity, the fix
 now in the specification and the run that covers it. Findings R12 to R16
 are further faults found in the plan and fixed the same way. R17 to R19 were
 found by the protocol models, R20 by the testbench, R21 by reading the
-credit tracker against the PCIe rule, and R22 by the latency run.
+credit tracker against the PCIe rule, R22 by the latency run, and R23 by
+the testbench's random starts, which first put the RX lanes a cycle apart
+at the flit receiver.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +248,19 @@ credit tracker against the PCIe rule, and R22 by the latency run.
      - Reads and Cpls that fit wholly in a beat go by a header-only path,
        up to two a beat.
      - latency run, which checks that no DW idles while a TLP is granted
+   * - R23
+     - After a reset of one RX lane, the other lane still held the lone
+       flit start of the lost flit. When that lane reached the flit
+       receiver one ``lclk`` cycle after the reset lane (about 100 ps
+       between the RX clocks, across an ``lclk`` edge), the two-cycle
+       pairing timeout flushed both lanes and dropped the next flit's
+       start from the leading lane. This repeated for every flit sent back
+       to back, and the completions in them were lost until the completion
+       timeout answered their reads.
+     - serious
+     - Only the lane that holds the lone start is flushed.
+     - resets run: a reset of each leading lane alone with the other lane
+       100 ps behind, at phases 0.95/1.05 and 2.05/1.95
 
 2. Checked and Found Right
 ==========================

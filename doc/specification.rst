@@ -489,8 +489,10 @@ follows.
    flit in progress on both lanes and discards both lanes while either is in
    reset. It resumes both at the first flit start that they present
    together, pairing flit-start beats that reach it within two ``lclk``
-   cycles of each other, and skips the leading DWs that ``ctrl[7:2]`` marks
-   as the continuation of a lost TLP. A beat in the first ``rx_ck0`` cycle
+   cycles of each other. A flit start that waits longer for its partner is
+   dropped from its own lane alone, because the other lane may already hold
+   the start of the next flit. The receiver skips the leading DWs that
+   ``ctrl[7:2]`` marks as the continuation of a lost TLP. A beat in the first ``rx_ck0`` cycle
    after the reset ends is captured. It starts the resumed stream if it is
    the first beat of a flit and lane 1 presents the same flit start,
    otherwise it is discarded. Reads outstanding at the resume become

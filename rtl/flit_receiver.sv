@@ -97,8 +97,10 @@ module flit_receiver (
   assign frame_found   = ~framed_q & ~either_in_reset & start0 & start1;
 
   // Flit starts of the two lanes arrive within two cycles of each
-  // other. A start that waited longer has lost its partner, and both
-  // lanes are then flushed, because the wait left the lanes skewed.
+  // other. A start that waited longer has lost its partner, and only its
+  // own lane is flushed, which also ends the skew of the wait. The other
+  // lane is kept because, when it leads by a cycle, it already holds the
+  // start of the next flit.
   assign start_timeout = ~framed_q & ~either_in_reset & (start0 ^ start1) & (wait_count_q == 2'd2);
 
   assign framed_beat = (framed_q & pair_valid & ~either_in_reset & ~framing_error) | frame_found;
@@ -119,8 +121,8 @@ module flit_receiver (
     end
   end
 
-  assign lane0_flush = (~framed_q & either_in_reset) | start_timeout;
-  assign lane1_flush = (~framed_q & either_in_reset) | start_timeout;
+  assign lane0_flush = (~framed_q & either_in_reset) | (start_timeout & start0);
+  assign lane1_flush = (~framed_q & either_in_reset) | (start_timeout & start1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1404,6 +1404,47 @@ module tully_tlp_tb;
     wait_done(read, 3000, $sformatf("RX lane %0d reset", lane));
   endtask
 
+  // The RX lanes are placed at phase0 and phase1, with an lclk edge between
+  // their elastic buffer writes, so the lane that is not reset reaches the
+  // receiver a cycle after the other. Its start of the lost flit is then
+  // still alone when the reset lane presents the start of the resumed flit.
+  task automatic skewed_lane_reset(int lane, real phase0, real phase1, bit [63:0] addr);
+    read_c reads[$];
+    read_c read;
+    string what;
+    what = $sformatf("RX lane %0d reset at phases %0.2f/%0.2f", lane, phase0, phase1);
+    wait_quiet(what);
+    link.shift_phase(0, phase0 - link.phase[0]);
+    link.shift_phase(1, phase1 - link.phase[1]);
+    wait_cycles(8);
+
+    // Reads answered only after the resume
+    for (int k = 0; k < 12; k++) begin
+      held_read(addr + 64'(4096 * k), 1 + k % 4, read);
+      reads.push_back(read);
+    end
+    foreach (reads[k])
+      wait_held(reads[k], 3000);
+
+    // Writes and neighbor completions keep the lanes busy with UpdateFC
+    // flits. Reads are left out, because one lost in the reset would hold
+    // the run until its completion timeout.
+    random_traffic(100, 60, 0);
+    wait_cycles(150);
+
+    // Completions of the held reads fill the resumed flit and the flits behind it
+    foreach (reads[k]) begin
+      reads[k].policy = POLICY_SUSPECT_DATA;
+      reads[k].expect_mask = reads[k].all_beats();
+      link.drop_held(reads[k]);
+      link.resume_queue.push_back(link.completion(reads[k], 0, reads[k].len, STATUS_SC, 1));
+    end
+    link.lane_reset(lane, 4);
+
+    // The limit lies far below the completion timeout, so a lost completion fails here
+    wait_reads(reads, 2000, what);
+  endtask
+
   task automatic test_resets();
     watchdog = 40000;
     fabric_noise = 1;
@@ -1452,6 +1493,10 @@ module tully_tlp_tb;
       lane_reset_with_probe(1, 3 + k, window_base(6) + 64'h5_0000 + 64'(4096 * k));
       link.resume_gap = 0;
     end
+
+    // Each leading lane alone, the other one lclk cycle behind
+    skewed_lane_reset(0, 0.95, 1.05, window_base(7) + 64'h4_0000);
+    skewed_lane_reset(1, 2.05, 1.95, window_base(7) + 64'h6_0000);
     random_traffic(100, 30, 50);
     wait_quiet("lane resets", 30000);
     check_status("resets");
