@@ -247,18 +247,146 @@ foreach lane {0 1} {
 }
 
 # ----------------------------------------------------------------
+# Clustering
+# ----------------------------------------------------------------
+# The lclk leaves and trunk split their sinks where the sinks leave a
+# gap, such as beside an SRAM, rather than at the median alone: a median
+# cut put the sinks of one leaf on both sides of the tag SRAM, 80 um apart
+proc mean_center {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc box_center {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
+               [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+}
+
+# Width plus height of the points' box
+proc span {points} {
+  lassign [lindex $points 0] x1 y1
+  set x2 $x1
+  set y2 $y1
+  foreach point $points {
+    lassign $point x y
+    set x1 [expr {min($x1, $x)}]
+    set x2 [expr {max($x2, $x)}]
+    set y1 [expr {min($y1, $y)}]
+    set y2 [expr {max($y2, $y)}]
+  }
+  return [expr {$x2 - $x1 + $y2 - $y1}]
+}
+
+# Splits points in two across x or y, with 35 to 65 percent of them on
+# each side, where the two parts' spans add up least. A small charge for
+# the distance from the median keeps even spreads split at the median.
+proc split_compact {points} {
+  set count [llength $points]
+  set first [expr {max(1, int(0.35 * $count))}]
+  set last  [expr {min($count - 1, int(ceil(0.65 * $count)))}]
+  set charge [expr {0.1 * [span $points] / $count}]
+  set best ""
+  foreach index {0 1} {
+    set sorted [lsort -integer -index $index $points]
+    set other  [expr {1 - $index}]
+    set low_spans {}
+    set value [lindex $sorted 0 $other]
+    set low  $value
+    set high $value
+    foreach point $sorted {
+      set value [lindex $point $other]
+      set low  [expr {min($low, $value)}]
+      set high [expr {max($high, $value)}]
+      lappend low_spans [expr {$high - $low}]
+    }
+    set high_spans {}
+    set value [lindex $sorted end $other]
+    set low  $value
+    set high $value
+    foreach point [lreverse $sorted] {
+      set value [lindex $point $other]
+      set low  [expr {min($low, $value)}]
+      set high [expr {max($high, $value)}]
+      lappend high_spans [expr {$high - $low}]
+    }
+    set high_spans [lreverse $high_spans]
+    for {set cut $first} {$cut <= $last} {incr cut} {
+      set size [expr {[lindex $sorted [expr {$cut - 1}] $index] - [lindex $sorted 0 $index] +
+                      [lindex $low_spans [expr {$cut - 1}]] +
+                      [lindex $sorted end $index] - [lindex $sorted $cut $index] +
+                      [lindex $high_spans $cut] +
+                      $charge * abs(2 * $cut - $count)}]
+      if {$best eq "" || $size < $best} {
+        set best  $size
+        set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+      }
+    }
+  }
+  return $parts
+}
+
+# Splits points until each part holds at most max and spans at most
+# max_span
+proc cluster {points max max_span} {
+  if {[llength $points] <= 1 ||
+      ([llength $points] <= $max && [span $points] <= $max_span)} {
+    return [list $points]
+  }
+  lassign [split_compact $points] low high
+  return [concat [cluster $low $max $max_span] [cluster $high $max $max_span]]
+}
+
+proc halve {points depth} {
+  if {$depth == 0 || [llength $points] < 2} {
+    return [list $points]
+  }
+  lassign [split_compact $points] low high
+  incr depth -1
+  return [concat [halve $low $depth] [halve $high $depth]]
+}
+
+proc nearest {points x y} {
+  set best ""
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best   $distance
+      set center [lrange $point 0 1]
+    }
+  }
+  return $center
+}
+
+# ----------------------------------------------------------------
 # Clock gates at the leaves
 # ----------------------------------------------------------------
 # Each gate of lclk drives registers spread over much of the die (up to
 # 4,096 behind one gate), and a tree below each gate cannot be balanced
 # against the free registers (run T1: 287 ps of skew). Each gate is
 # therefore cloned, one copy for each cluster of at most gate_cluster of
-# its registers, and the copy is placed in the middle of its cluster.
+# its registers within leaf_span (width plus height), and the copy is
+# placed in the middle of its cluster. Without the span limit, some
+# copies drove registers 60 um apart, and their last register was 19 ps
+# behind the gate.
 # Every copy has the gate's own enable and test enable, so each register
 # is gated exactly as before; the gates are then leaves of the lclk tree,
 # alongside the leaf buffers of the free registers, and drive their
 # registers without a tree of their own.
 set gate_cluster 20
+set leaf_span    [expr {round(24 * $dbu)}]
 
 # Gate strength by the number of registers it drives
 proc gate_master {count} {
@@ -284,7 +412,7 @@ foreach iterm [$lclk_root getITerms] {
     if {![$sink isInputSignal]} continue
     lappend points [concat [iterm_center $sink] $sink]
   }
-  set clusters [bisect $points $gate_cluster]
+  set clusters [cluster $points $gate_cluster $leaf_span]
   set nets [list $gated]
   set index 0
   foreach cluster $clusters {
@@ -325,6 +453,145 @@ puts "lclk clock gates: [dict size $gate_groups] cloned into $gate_count leaf ga
 set leaf_gate_nets {}
 foreach net [concat {*}[dict values $gate_groups]] {
   dict set leaf_gate_nets [$net getName] 1
+}
+
+# ----------------------------------------------------------------
+# lclk leaves and trunk
+# ----------------------------------------------------------------
+# Every lclk register is driven by a leaf: a leaf gate, a leaf buffer of
+# the free registers, or a TX lane's leaf buffer. The trunk from the root
+# buffer to the leaves is built here rather than by the tree builder,
+# which gave the leaf gates a shallower tree than the free registers and
+# took seven levels (run T4: 128.6 ps of skew, 485.2 ps at SS).
+# Halving gives each leaf buffer between half of leaf_cluster and all of
+# it, about 25 free registers here
+set leaf_cluster 40
+
+set leaf_drivers {}
+set registers {}
+set lane_branches {}
+foreach iterm [$lclk_root getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend registers [concat [iterm_center $iterm] $iterm]
+  } elseif {[regexp {^tx[01]_clock_branch$} [$inst getName]]} {
+    lappend lane_branches $iterm
+  } else {
+    lappend leaf_drivers [concat [iterm_center $iterm] $iterm]
+  }
+}
+
+# Free register leaves
+set index 0
+foreach cluster [cluster $registers $leaf_cluster $leaf_span] {
+  set name   lclk_leaf$index
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net    [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach point $cluster {
+    set sink [lindex $point 2]
+    $sink disconnect
+    $sink connect $net
+  }
+  [$buffer findITerm A] connect $lclk_root
+  [$buffer findITerm Y] connect $net
+  lassign [mean_center $cluster] x y
+  place_near $buffer $x $y
+  lappend leaf_drivers [list $x $y [$buffer findITerm A]]
+  incr index
+}
+puts "lclk: [llength $registers] free registers behind $index leaf buffers,\
+  [llength $leaf_drivers] leaves in all"
+
+# The trunk is planned top down: each node halves its leaves a given
+# number of times, and stands at the middle of its children's box, moved
+# to the nearest of its own leaves to keep it off the SRAMs
+proc plan_trunk {points halvings} {
+  if {![llength $halvings]} {
+    return [dict create center [nearest $points {*}[box_center $points]] sinks $points]
+  }
+  set children {}
+  set centers {}
+  foreach part [halve $points [lindex $halvings 0]] {
+    if {![llength $part]} continue
+    set child [plan_trunk $part [lrange $halvings 1 end]]
+    lappend children $child
+    lappend centers [dict get $child center]
+  }
+  return [dict create center [nearest $points {*}[box_center $centers]] children $children]
+}
+
+# A buffer at "parent" stands at its parent's node and drives one wire to
+# its own node; at "own" it stands at its own node and its parent's wire
+# branches to it
+proc build_trunk {node level driver_net parent_center name} {
+  global block db trunk_levels lowest_buffers
+  lassign [lindex $trunk_levels $level] master place
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net    [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  set center [dict get $node center]
+  if {$place eq "parent"} {
+    place_near $buffer {*}$parent_center
+  } else {
+    place_near $buffer {*}$center
+  }
+  if {[dict exists $node sinks]} {
+    foreach point [dict get $node sinks] {
+      set sink [lindex $point 2]
+      $sink disconnect
+      $sink connect $net
+    }
+    lappend lowest_buffers $buffer
+    return
+  }
+  set index 0
+  foreach child [dict get $node children] {
+    build_trunk $child [expr {$level + 1}] $net $center ${name}_$index
+    incr index
+  }
+}
+
+# Trunk levels from the top: buffer, where it stands, and the halvings
+# below it. The first stands at the middle of the die, at the end of the
+# root buffer's wire.
+set trunk_levels {
+  {BUFx12f_ASAP7_75t_L own    2}
+  {BUFx12f_ASAP7_75t_L parent 2}
+  {BUFx12f_ASAP7_75t_L parent 2}
+  {BUFx12f_ASAP7_75t_L parent 2}
+  {BUFx12f_ASAP7_75t_L own    -}
+}
+set halvings {}
+foreach level [lrange $trunk_levels 0 end-1] {
+  lappend halvings [lindex $level 2]
+}
+set lowest_buffers {}
+set plan [plan_trunk $leaf_drivers $halvings]
+build_trunk $plan 0 $lclk_root {} lclk_trunk
+puts "lclk trunk: [llength $trunk_levels] levels, [llength $lowest_buffers] lowest buffers"
+
+# Each TX lane branch has a leaf level of its own, so it takes the place
+# of a lowest trunk buffer: it joins the net that drives the lowest
+# buffer nearest to it
+foreach iterm $lane_branches {
+  lassign [iterm_center $iterm] x y
+  set best ""
+  foreach buffer $lowest_buffers {
+    lassign [iterm_center [$buffer findITerm A]] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set net [[$best findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $net
+  puts "[[$iterm getInst] getName] joins [$net getName]"
 }
 
 # ----------------------------------------------------------------
@@ -401,20 +668,19 @@ detailed_placement
 # ----------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------
-# lclk enters at the east edge center and spans the die from its root
-# buffer; its sinks are the free registers, the leaf clock gates and the
-# two TX lane branches. The RX clock muxes drive their capture branch and
-# the storage branch; the storage branch gets a tree for the elastic
-# buffer's gates and pointers, and each entry gate's registers get one.
-# The lane branches below their buffers and the leaf gates' nets are built
-# above and get no tree. Sinks are clustered by 20 within 40 um, and long
-# trunks are buffered every 60 um.
+# Only the RX clocks are left to the tree builder, lclk being built
+# above. The RX clock muxes drive their capture branch and the storage
+# branch; the storage branch gets a tree for the elastic buffer's gates
+# and pointers, and each entry gate's registers get one. The lane
+# branches below their buffers get no tree. Sinks are clustered by 20
+# within 40 um, and long trunks are buffered every 60 um.
 set tree_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {$name in {rx_clk0 rx_clk1}} continue
   if {[dict exists $leaf_gate_nets $name]} continue
   if {[regexp {^[rt]x[01]_(clock_branch|leaf[0-9]+)$} $name]} continue
+  if {[string match lclk_* $name]} continue
   set tree 0
   if {[string match *_clock_branch $name]} {
     set tree 1
@@ -430,6 +696,9 @@ foreach net [$block getNets] {
 }
 puts "clock nets given trees: [llength $tree_nets]"
 
+# The builder's repair of long clock wires is left off. It found none on
+# the RX trees, and it put a repeater into one branch of the lclk trunk,
+# whose nets it cannot be kept from (dont_touch stops it with RSZ-3006).
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -439,15 +708,7 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -distance_between_buffers 60 \
-  -dont_use_dummy_load \
-  -repair_clock_nets
-
-# The tree builder moves the lclk root buffer to the middle of the tree,
-# and the clock mux then drove the wire there (150 ps at SS from the port
-# to the buffer, with 170 ps of slew). The buffer goes back beside the
-# mux and drives that wire itself.
-set root_buffer [$block findInst lclk_clock_branch]
-at_east_edge $root_buffer [pin_y lclk]
+  -dont_use_dummy_load
 
 # ----------------------------------------------------------------
 # SRAM clocks on the register tree
@@ -501,6 +762,7 @@ proc net_driver {net} {
 }
 
 set sram_report {}
+set sram_leaves {}
 dict for {name net} $sram_clocks {
   set macro [$block findInst $name]
   set iterm [$macro findITerm clk]
@@ -511,6 +773,7 @@ dict for {name net} $sram_clocks {
     set leaves [dict get $gate_groups [$net getName]]
   }
   foreach leaf $leaves {
+    if {[dict exists $sram_leaves [$leaf getName]]} continue
     set driver [net_driver $leaf]
     if {$driver eq ""} continue
     lassign [pin_center $driver] dx dy
@@ -524,6 +787,16 @@ dict for {name net} $sram_clocks {
     error "no register leaf of [$net getName] found for $name"
   }
   $iterm connect $best
+  dict set sram_leaves [$best getName] 1
+
+  # The SRAM clock pin (25 fF) loads its leaf like fifty flops, so each
+  # SRAM takes a leaf of its own, upsized
+  set leaf_driver [[net_driver $best] getInst]
+  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+    $leaf_driver swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
+  } else {
+    $leaf_driver swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+  }
   lappend sram_report [format "%-40s %-30s %6.1f um" $name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
