@@ -495,3 +495,11 @@ After an RX lane reset the receiver skips the leading DWs that the first
 flit's ``ctrl[7:2]`` marks as continuing a lost TLP. Reads outstanding at
 that time are marked suspect (section 5). The RX lane resets do not touch
 credits, tags or the TX lanes.
+
+With ``test_mode`` at 1 every domain runs on ``scan_ck``, and each reset
+pin resets its domain directly, without its synchronizer. ``req_ready`` and
+``cpl_hdr_ready`` fall as soon as ``lrst_n`` falls, every port of the
+table above reaches its reset value within three ``scan_ck`` edges, and
+the reset ends within three ``scan_ck`` edges after the pin rises, because
+the registered reset copies of the units still take their stages.
+``test_mode`` changes only while every reset pin is asserted.

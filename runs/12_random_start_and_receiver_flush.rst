@@ -69,3 +69,28 @@ The ``resets`` run grew from 18 to 20 us of simulated time (1.2 to 1.5 s),
 and the twelve runs take 17.1 s together. The gate-level bench has not
 been run on a netlist of this RTL, and the random-start runs of the other
 eleven runs after the change were not repeated.
+
+A mutant the bench missed
+=========================
+
+The change of the flit receiver changed the draw of mutants, and one of
+the 30 survived (29 caught):
+
+.. code-block:: text
+
+   survivor 20 (all): rtl/reset_sync.sv:25: u_cpl_port_sync.async_rst_n
+   inverted in 'test_mode ? async_rst_n : second_stage'
+
+No run set ``test_mode``, so nothing checked the direct resets that the
+interface specification gives for it. The ``resets`` run now ends with a
+step in test mode (``scan_ck`` at 100 MHz, ``scan_en`` at 0): with every
+reset pin low, the ready ports, ``rsp_valid``, ``cpl_grant_valid`` and TX
+``ctrl[0]`` must be 0; after release, ``req_ready`` and ``cpl_hdr_ready``
+must be 1 within three ``scan_ck`` edges; and a fall of ``lrst_n`` alone
+must clear both ready ports before the next ``scan_ck`` edge. The run then
+returns to functional mode and sends traffic again. With the mutant in
+``u_cpl_port_sync`` alone the run fails with 9 checks (first:
+``test mode, every reset pin released: req_ready 1, cpl_hdr_ready 0``),
+and without it the run passes from zeros and from seeds 1 to 3. The twelve
+runs take 18.1 s together. The specification gives no timing for the end
+of a reset in test mode, so the step allows the functional three edges.

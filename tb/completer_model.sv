@@ -21,6 +21,7 @@ module completer_model
 
   tully_ref   model        = null;
   bit         active       = 0;
+  bit         reset_watch  = 1;
   bit         noise        = 0;
   int         gap_percent  = 0;
   ncpl_c      pending[$];
@@ -153,7 +154,7 @@ module completer_model
     if (!lrst_n) begin
       if (reset_edges < 3)
         reset_edges++;
-      else if (cpl_hdr_ready || cpl_grant_valid)
+      else if (reset_watch && (cpl_hdr_ready || cpl_grant_valid))
         fail($sformatf("cpl_hdr_ready %0d, cpl_grant_valid %0d while lrst_n is asserted", cpl_hdr_ready,
                        cpl_grant_valid));
     end else begin

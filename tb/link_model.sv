@@ -156,6 +156,7 @@ module link_model
   logic [263:0] tx_sample[2];
   int           tx_edges[2]    = '{0, 0};
   bit           tx_active      = 0;
+  bit           tx_watch       = 1;
   int           tx_reset_edges = 0;
   int           tx_flit_pos    = -1;
   tlp_c         tx_tlp         = null;
@@ -177,9 +178,10 @@ module link_model
     tx_edges[1] = tx_edges[1] + 1;
   end
 
-  // The beat sampled by tx_ckN belongs to the lclk cycle before this edge
+  // The beat sampled by tx_ckN belongs to the lclk cycle before this edge.
+  // In test mode tx_ckN follows scan_ck, so the TX lanes are not decoded.
   always @(posedge lclk) begin
-    if (!lrst_n) begin
+    if (!lrst_n || !tx_watch) begin
       tx_active = 0;
       tx_flit_pos = -1;
       tx_tlp = null;
@@ -187,7 +189,7 @@ module link_model
       mrd_since_reset = 0;
       if (tx_reset_edges < 3)
         tx_reset_edges++;
-      else if (tx_sample[0][256] || tx_sample[1][256])
+      else if (tx_watch && (tx_sample[0][256] || tx_sample[1][256]))
         fail("TX ctrl[0] is 1 while lrst_n is asserted");
     end else begin
       tx_reset_edges = 0;
@@ -696,6 +698,11 @@ module link_model
     rx0_data = '0;
     rx1_data = '0;
   end
+
+  function automatic void hold_lanes();
+    rx_rst0_n = 0;
+    rx_rst1_n = 0;
+  endfunction
 
   function automatic void release_lanes();
     rx_rst0_n = 1;

@@ -1445,6 +1445,91 @@ module tully_tlp_tb;
     wait_reads(reads, 2000, what);
   endtask
 
+  // Both clocks of the lclk mux are low a quarter period after a scan_ck fall
+  task automatic scan_low();
+    @(negedge scan_ck);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic void expect_held(string what);
+    if (req_ready || cpl_hdr_ready || rsp_valid || cpl_grant_valid || tx0_ctrl[0] || tx1_ctrl[0])
+      fail($sformatf("test mode, %s: req_ready %0d, cpl_hdr_ready %0d, rsp_valid %0d, cpl_grant_valid %0d, TX ctrl[0] %0d/%0d",
+                     what, req_ready, cpl_hdr_ready, rsp_valid, cpl_grant_valid, tx0_ctrl[0], tx1_ctrl[0]));
+  endfunction
+
+  // The release edge in test mode is not given, so the functional three edges are the limit
+  task automatic expect_released(string what);
+    int edges;
+    edges = 0;
+    while (!(req_ready && cpl_hdr_ready) && edges < 3) begin
+      scan_low();
+      edges++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!req_ready || !cpl_hdr_ready || rsp_valid || cpl_grant_valid)
+        fail($sformatf("test mode, %s: req_ready %0d, cpl_hdr_ready %0d, rsp_valid %0d, cpl_grant_valid %0d at scan_ck edge %0d",
+                       what, req_ready, cpl_hdr_ready, rsp_valid, cpl_grant_valid, edges));
+      scan_low();
+      edges++;
+    end
+  endtask
+
+  // test_mode with scan_en at 0: scan_ck clocks every domain and the reset
+  // pins act directly. The models run on lclk, so they are idle meanwhile.
+  task automatic test_mode_resets();
+    monitors_on = 0;
+    completer.active = 0;
+    link.auto_init = 0;
+    @(negedge lclk);
+    lrst_n = 0;
+    link.hold_lanes();
+    fabric_flush = 1;
+    wait_cycles(4);
+    model.clear_all();
+    completer.flush();
+
+    // Into test mode inside the reset
+    scan_low();
+    link.tx_watch = 0;
+    completer.reset_watch = 0;
+    scan_en = 0;
+    test_mode = 1;
+    repeat (3)
+      scan_low();
+    expect_held("every reset pin low");
+
+    // Pins released together
+    lrst_n = 1;
+    link.release_lanes();
+    expect_released("every reset pin released");
+
+    // lrst_n alone, away from the scan_ck edges
+    lrst_n = 0;
+    #(period_ns / 10.0);
+    if (req_ready || cpl_hdr_ready)
+      fail($sformatf("test mode: req_ready %0d, cpl_hdr_ready %0d just after lrst_n fell", req_ready, cpl_hdr_ready));
+    for (int k = 0; k < 4; k++) begin
+      scan_low();
+      if (k >= 2)
+        expect_held("lrst_n low");
+      else if (req_ready || cpl_hdr_ready)
+        fail($sformatf("test mode: req_ready %0d, cpl_hdr_ready %0d while lrst_n is low", req_ready, cpl_hdr_ready));
+    end
+    lrst_n = 1;
+    expect_released("lrst_n released");
+
+    // Back to lclk through a full reset
+    lrst_n = 0;
+    link.hold_lanes();
+    scan_low();
+    test_mode = 0;
+    wait_cycles(4);
+    link.tx_watch = 1;
+    completer.reset_watch = 1;
+    link.auto_init = 1;
+    power_on();
+  endtask
+
   task automatic test_resets();
     watchdog = 40000;
     fabric_noise = 1;
@@ -1500,6 +1585,14 @@ module tully_tlp_tb;
     random_traffic(100, 30, 50);
     wait_quiet("lane resets", 30000);
     check_status("resets");
+
+    // Test mode, then functional traffic again
+    test_mode_resets();
+    set_timeout();
+    standard_windows();
+    random_traffic(60, 40, 40);
+    wait_quiet("after test mode");
+    check_status("after test mode");
   endtask
 
   // ================================================================
