@@ -14,33 +14,39 @@ placement uses wire estimates from placement. Figures that involve the SRAM
 macros rest on their typical-only timing views and are estimates. A dash
 means the stage was not reached.
 
-=== ======= ================ ====== ========= ====== ======== ===== ============= =========
-Run Commit  Stage            WNS    TNS (ns)  Hold   Overflow DRC   Area           Cells
-=== ======= ================ ====== ========= ====== ======== ===== ============= =========
-S1  5930f0d synthesis, x3    -      -         -      -        -     24,746 um2     178,388
-P1  5930f0d placed (P-1)     -186.4 -534.8    -18.0  -        -     235 x 307 um   183,678
-S2  ba2e900 synthesis        -211.7 -131.9    -      -        -     25,663 um2     185,748
-S3  ea65d3a synthesis        -27.5  -9.3      -      -        -     25,838 um2     186,036
-G1  ea65d3a global, legal    -      -         -      -        -     235 x 307 um   188,925
-P2  ea65d3a placed (P-2)     -72.5  -29.9     -18.0  -        -     235 x 307 um   191,102
-S4  847569a synthesis        -46.5  -9.3      -      -        -     25,719 um2     184,110
-P3  847569a placed (P-3)     -45.9  -18.8     -18.1  -        -     235 x 307 um   188,634
-S5  e2b9f03 synthesis        +13.0  -         -      -        -     25,761 um2     184,618
-P4  e2b9f03 placed (P-4)     -41.7  -20.1     -17.9  -        -     235 x 307 um   189,056
-T1  847569a clock tree on P3 -      -         -      -        -     235 x 307 um   -
-P5  e625222 placed, chains   -46.8  -27.3     -14.8  -        -     235 x 305 um   186,029
-G2  d3bdf29 CI, global       -      -         -      -        -     235 x 305 um   -
-T2  eb79e26 clock tree on P5 -      -         -      -        -     235 x 305 um   -
-H1  eb79e26 repair, hold, P5 -37.1  -26.4     -106.5 -        -     235 x 305 um   -
-G3  031dd8e CI, global       -      -         -      -        -     235 x 305 um   -
-G4  393b569 CI, global       -      -         -      -        -     235 x 305 um   -
-G5  8a938fe CI, global       -      -         -      -        -     235 x 305 um   -
-T3  66f2b0f clock trees, P5  -      -         -      -        -     235 x 305 um   -
-S6  8a938fe synthesis        -      -         -      -        -     25,726 um2     184,122
-P6  8a938fe placed, chains   -74.3  -42.4     -14.7  -        -     235 x 305 um   185,597
-T4  66f2b0f clock tree on P6 -      -         -      -        -     235 x 305 um   -
-R6  66f2b0f P6 to global     -39.4  -24.4     -78.8  0        -     235 x 305 um   209,541
-=== ======= ================ ====== ========= ====== ======== ===== ============= =========
+=== ======= ================ ====== ========= ====== ======== ====== ============= =========
+Run Commit  Stage            WNS    TNS (ns)  Hold   Overflow DRC    Area          Cells
+=== ======= ================ ====== ========= ====== ======== ====== ============= =========
+S1  5930f0d synthesis, x3    -      -         -      -        -      24,746 um2    178,388
+P1  5930f0d placed (P-1)     -186.4 -534.8    -18.0  -        -      235 x 307 um  183,678
+S2  ba2e900 synthesis        -211.7 -131.9    -      -        -      25,663 um2    185,748
+S3  ea65d3a synthesis        -27.5  -9.3      -      -        -      25,838 um2    186,036
+G1  ea65d3a global, legal    -      -         -      -        -      235 x 307 um  188,925
+P2  ea65d3a placed (P-2)     -72.5  -29.9     -18.0  -        -      235 x 307 um  191,102
+S4  847569a synthesis        -46.5  -9.3      -      -        -      25,719 um2    184,110
+P3  847569a placed (P-3)     -45.9  -18.8     -18.1  -        -      235 x 307 um  188,634
+S5  e2b9f03 synthesis        +13.0  -         -      -        -      25,761 um2    184,618
+P4  e2b9f03 placed (P-4)     -41.7  -20.1     -17.9  -        -      235 x 307 um  189,056
+T1  847569a clock tree on P3 -      -         -      -        -      235 x 307 um  -
+P5  e625222 placed, chains   -46.8  -27.3     -14.8  -        -      235 x 305 um  186,029
+G2  d3bdf29 CI, global       -      -         -      -        -      235 x 305 um  -
+T2  eb79e26 clock tree on P5 -      -         -      -        -      235 x 305 um  -
+H1  eb79e26 repair, hold, P5 -37.1  -26.4     -106.5 -        -      235 x 305 um  -
+G3  031dd8e CI, global       -      -         -      -        -      235 x 305 um  -
+G4  393b569 CI, global       -      -         -      -        -      235 x 305 um  -
+G5  8a938fe CI, global       -      -         -      -        -      235 x 305 um  -
+T3  66f2b0f clock trees, P5  -      -         -      -        -      235 x 305 um  -
+S6  8a938fe synthesis        -      -         -      -        -      25,726 um2    184,122
+P6  8a938fe placed, chains   -74.3  -42.4     -14.7  -        -      235 x 305 um  185,597
+T4  66f2b0f clock tree on P6 -      -         -      -        -      235 x 305 um  -
+R6  66f2b0f P6 to global     -39.4  -24.4     -78.8  0        -      235 x 305 um  209,541
+P7  cbb598c P6 again, global -39.4  -24.4     -78.8  0        -      235 x 305 um  209,541
+R7  cbb598c route of P7, 1st -      -         -      -        80,724 235 x 305 um  -
+T5  861ef0d clock tree on P7 -      -         -      -        -      235 x 305 um  -
+S7  9bd619b synthesis        -      -         -      -        -      25,745 um2    184,347
+P8  861ef0d placed, chains   -131.5 -51.1     -      -        -      235 x 305 um  -
+H2  861ef0d repair, hold, P8 -84.6  -30.3     -52.6  -        -      235 x 305 um  -
+=== ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
 
@@ -64,6 +70,13 @@ Records:
 * T3 and T4, leaf clock gates, lane leaf buffers and the fanout trees of
   the constant test inputs, on the P5 and P6 placements:
   09_leaf_gates_and_lane_leaves.rst
+* B1 and B2, the bench's random starts and the flit receiver's flush:
+  12_random_start_and_receiver_flush.rst
+* F1, the floorplan check and the design report on planted faults:
+  13_checks_on_damaged_layouts.rst
+* T5, an lclk trunk built by script: 14_lclk_trunk.rst
+* P7, R7, S7, P8 and H2, the pass repeated on a new machine, its detailed
+  route, and the pass of the current RTL: 15_pass_p7_and_p8.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
@@ -91,3 +104,7 @@ the 512 TX data and 16 control ports fail by up to 35 ps on ideal clocks
 In S5 the ideal-wire slack is that of the lclk paths (+13.0 ps); the TX
 ports fail by 17.1 ps there for want of the forwarded clock's own delay,
 and its TNS was not recorded.
+
+The DRC figure of R7 is the router's count after its first pass, not a
+check of a finished route. The P8 and H2 figures are the repair's own
+last lines, and H2's hold is the functional session's end at FF.
