@@ -93,5 +93,7 @@ Hold repair needed fewer buffers with the trunk: 11,568 in ``func`` (P7:
 15,175) and 3,113 in ``shift`` (P7: 5,077). The functional session still
 stopped short (RSZ-0064), at -52.6 ps on a scan input
 (``u_tag_allocator.suspect_q[1716]/SI``) where P7 stopped at -78.8 ps on
-the NPH1 write data; the shift session reached +10.0 ps. Global routing of
-P8 had not finished when this record was written.
+the NPH1 write data; the shift session reached +10.0 ps. The global route
+of P8 cleared its overflow with no overflow left on any layer, at
+2,252,319 um of wire (P7: 2,291,199 um); its repair on the routed
+estimate had not finished when this record was written.

@@ -46,6 +46,7 @@ T5  861ef0d clock tree on P7 -      -         -      -        -      235 x 305 u
 S7  9bd619b synthesis        -      -         -      -        -      25,745 um2    184,347
 P8  861ef0d placed, chains   -131.5 -51.1     -      -        -      235 x 305 um  -
 H2  861ef0d repair, hold, P8 -84.6  -30.3     -52.6  -        -      235 x 305 um  -
+R8  861ef0d P8 global route   -      -         -      0        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -75,8 +76,8 @@ Records:
 * F1, the floorplan check and the design report on planted faults:
   13_checks_on_damaged_layouts.rst
 * T5, an lclk trunk built by script: 14_lclk_trunk.rst
-* P7, R7, S7, P8 and H2, the pass repeated on a new machine, its detailed
-  route, and the pass of the current RTL: 15_pass_p7_and_p8.rst
+* P7, R7, S7, P8, H2 and R8, the pass repeated on a new machine, its
+  detailed route, and the pass of the current RTL: 15_pass_p7_and_p8.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
