@@ -2,19 +2,20 @@
 # cts.tcl: clock trees and SRAM clocks
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
 
 read_db $build_dir/4_place.odb
 read_corners {ss ff}
 restrict_cells
 set_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 read_constraints $func_sdc
 
 set block [ord::get_db_block]
 
-# Clock wires are estimated on M5, where the trees are routed, in place
-# of the platform's average of all layers
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on their own layers, in place of the
+# platform's average of all layers
+set_wire_rc -clock -layer $clock_leaf_layer
 
 # ----------------------------------------------------------------
 # SRAM clocks off the tree
@@ -208,6 +209,7 @@ foreach iterm [[[[$block findInst u_lclk_mux.u_mux] findITerm Y] getNet] getITer
   }
 }
 add_branch lclk_clock_branch $clocks [pin_y lclk]
+[$block findInst lclk_clock_branch] swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
 
 foreach lane {0 1} {
   set clocks {}
@@ -524,20 +526,26 @@ proc plan_trunk {points halvings} {
 
 # A buffer at "parent" stands at its parent's node and drives one wire to
 # its own node; at "own" it stands at its own node and its parent's wire
-# branches to it
+# branches to it. A level without a buffer ("-") hands its driver's net
+# to its children.
 proc build_trunk {node level driver_net parent_center name} {
-  global block db trunk_levels lowest_buffers
+  global block db trunk_levels lowest_buffers trunk_buffers
   lassign [lindex $trunk_levels $level] master place
-  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net    [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
   set center [dict get $node center]
-  if {$place eq "parent"} {
-    place_near $buffer {*}$parent_center
+  if {$master eq "-"} {
+    set net $driver_net
   } else {
-    place_near $buffer {*}$center
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    dict lappend trunk_buffers $level $buffer
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    if {$place eq "parent"} {
+      place_near $buffer {*}$parent_center
+    } else {
+      place_near $buffer {*}$center
+    }
   }
   if {[dict exists $node sinks]} {
     foreach point [dict get $node sinks] {
@@ -556,20 +564,23 @@ proc build_trunk {node level driver_net parent_center name} {
 }
 
 # Trunk levels from the top: buffer, where it stands, and the halvings
-# below it. The first stands at the middle of the die, at the end of the
-# root buffer's wire.
+# below it. The first level has no buffer of its own, so the root
+# buffer's wire ends at the four buffers of the second in the middle of
+# the die. The trunk is SLVT because, balanced in LVT on M6 and M7, its
+# latest register still came to about 380 ps at SS.
 set trunk_levels {
-  {BUFx12f_ASAP7_75t_L own    2}
-  {BUFx12f_ASAP7_75t_L parent 2}
-  {BUFx12f_ASAP7_75t_L parent 2}
-  {BUFx12f_ASAP7_75t_L parent 2}
-  {BUFx12f_ASAP7_75t_L own    -}
+  {-                    own    2}
+  {BUFx12f_ASAP7_75t_SL parent 2}
+  {BUFx12f_ASAP7_75t_SL parent 2}
+  {BUFx12f_ASAP7_75t_SL parent 2}
+  {BUFx12f_ASAP7_75t_SL own    -}
 }
 set halvings {}
 foreach level [lrange $trunk_levels 0 end-1] {
   lappend halvings [lindex $level 2]
 }
 set lowest_buffers {}
+set trunk_buffers {}
 set plan [plan_trunk $leaf_drivers $halvings]
 build_trunk $plan 0 $lclk_root {} lclk_trunk
 puts "lclk trunk: [llength $trunk_levels] levels, [llength $lowest_buffers] lowest buffers"
@@ -804,6 +815,125 @@ puts "SRAM clock pins on the register tree:\n[join $sram_report \n]"
 
 foreach inst $forward_cells {
   $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------
+# lclk trunk balance
+# ----------------------------------------------------------------
+set_propagated_clock [get_clocks lclk]
+estimate_clock_wires
+
+proc register_pins {net} {
+  set pins    {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc arrival_window {pins} {
+  set early ""
+  set late  ""
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$early eq "" || $value < $early} {
+      set early $value
+    }
+    if {$late eq "" || $value > $late} {
+      set late $value
+    }
+  }
+  return [list $early $late]
+}
+
+proc tree_window {} {
+  global lclk_register_pins
+  return [format "%.1f to %.1f ps" {*}[arrival_window $lclk_register_pins]]
+}
+
+# The nodes stand at uneven distances around the SRAMs, so the branches
+# of one level arrive up to 70 ps apart. Every buffer of the two lowest
+# levels is timed at each size, and then takes the slowest size at which
+# its registers arrive no later than the latest branch of its level at
+# its fastest.
+set balance_masters {
+  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL
+}
+
+proc balance_level {buffers} {
+  global db balance_masters
+  set sinks {}
+  foreach buffer $buffers {
+    dict set sinks $buffer [register_pins [[$buffer findITerm Y] getNet]]
+  }
+  set windows {}
+  foreach name $balance_masters {
+    set master [$db findMaster $name]
+    foreach buffer $buffers {
+      $buffer swapMaster $master
+    }
+    estimate_trunk
+    foreach buffer $buffers {
+      dict set windows $buffer $name [arrival_window [dict get $sinks $buffer]]
+    }
+  }
+
+  set limit ""
+  foreach buffer $buffers {
+    set fastest ""
+    foreach window [dict values [dict get $windows $buffer]] {
+      set late [lindex $window 1]
+      if {$fastest eq "" || $late < $fastest} {
+        set fastest $late
+      }
+    }
+    if {$limit eq "" || $fastest > $limit} {
+      set limit $fastest
+    }
+  }
+
+  set counts {}
+  foreach buffer $buffers {
+    set best ""
+    dict for {name window} [dict get $windows $buffer] {
+      lassign $window early late
+      if {$late > $limit + 0.01} continue
+      if {$best eq "" || $early > $best_early} {
+        set best $name
+        set best_early $early
+      }
+    }
+    $buffer swapMaster [$db findMaster $best]
+    dict incr counts [string map {_ASAP7_75t_SL ""} $best]
+  }
+  estimate_trunk
+  return $counts
+}
+
+set lclk_register_pins [register_pins [$block findNet lclk_clock_branch]]
+puts "lclk trunk balance: [llength $lclk_register_pins] register clock pins, [tree_window] at SS before"
+foreach level {3 4} {
+  set start [clock seconds]
+  set counts [balance_level [dict get $trunk_buffers $level]]
+  puts "lclk trunk level $level sized: $counts, [tree_window] at SS\
+    ([expr {[clock seconds] - $start}] s)"
 }
 
 # New tree buffers need rows

@@ -2,6 +2,7 @@
 # cts_repair.tcl: setup repair at SS with the tree in place
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
 
 read_db $build_dir/5_tree.odb
 
@@ -11,14 +12,13 @@ read_db $build_dir/5_tree.odb
 read_corners ss
 restrict_cells
 set_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+set_flow_routing_layers
 
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints measure when they are read with the tree built
 set ::clock_tree_built 1
 read_constraints $func_sdc
-estimate_parasitics -placement
+estimate_clock_wires
 
 # ----------------------------------------------------------------
 # Repair

@@ -2,6 +2,7 @@
 # detailed_route.tcl: detailed route of the global route's guides
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
 
 read_db $build_dir/5_grt.odb
 
@@ -11,14 +12,14 @@ set ::clock_tree_built 1
 read_corners ss
 restrict_cells
 set_parasitics
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_leaf_layer
 
 # ----------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------
 read_constraints $func_sdc
 read_guides $build_dir/objects/route.guide
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 detailed_route \
   -output_drc $build_dir/reports/6_route_drc.rpt \
   -droute_end_iter 64 \

@@ -2,6 +2,7 @@
 # eco.tcl: timing repair on the routed block, one step a session
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
 
 # Setup at SS in func, then hold at FF in func and in shift. Each step
 # repairs against extracted parasitics, moves only the cells it adds or
@@ -21,7 +22,7 @@ read_db $build_dir/$from.odb
 read_corners $corner
 restrict_cells
 set_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

@@ -2,6 +2,7 @@
 # global_route.tcl: global route, with repair on the routed estimate
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
 
 read_db $build_dir/5_hold.odb
 
@@ -11,17 +12,17 @@ set ::clock_tree_built 1
 read_corners ss
 restrict_cells
 set_parasitics
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_leaf_layer
 
 # ----------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------
-# Signals on M2 to M7 (M1 only inside cells), clocks on M4 to M7; M8
-# and M9 carry the supply mesh alone. A quarter of every layer is held
-# back for the detailed router, and more of M2 and M3, which the cell
-# pins crowd.
+# Signals on M2 to M7 (M1 only inside cells), clock trunks on M6 and
+# M7. M8 and M9 carry the supply mesh alone. A quarter of every layer is
+# held back for the detailed router, and more of M2 and M3, which the
+# cell pins crowd.
 read_constraints $func_sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25

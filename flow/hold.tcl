@@ -2,6 +2,7 @@
 # hold.tcl: hold repair at FF, in one mode a session
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
 
 set mode $::env(HOLD_MODE)
 set stages {func {5_cts 5_hold_func} shift {5_hold_func 5_hold}}
@@ -11,8 +12,7 @@ read_db $build_dir/$from.odb
 read_corners ff
 restrict_cells
 set_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+set_flow_routing_layers
 
 # The functional constraints hold scan_en at 0, so the chains' QN-to-SI
 # hops are timed only in shift mode, in the second session. Their hold
@@ -36,7 +36,7 @@ if {$mode eq "shift"} {
   # own hold at the SE and clock gate pins is no check of the chains
   set_false_path -hold -from [get_ports scan_en]
 }
-estimate_parasitics -placement
+estimate_clock_wires
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 # clock_report.tcl: TX pin window, RX capture and lclk tree
 # ----------------------------------------------------------------
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/../flow/clock_wires.tcl
 package require json
 
 set corner      $::env(CLOCK_CORNER)
@@ -54,7 +55,7 @@ proc verdict {name value limit pass {note ""}} {
 read_db $odb_file
 read_corners $corner
 set_parasitics
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
@@ -99,10 +100,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "extracted to $spef_file"
 } else {
   # Without routing there is nothing to extract. Clock wires are then
-  # estimated on M5, as the clock tree stage does.
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate, the database has no routing"
+  # estimated on their layers, as the clock tree stage does.
+  estimate_clock_wires
+  set parasitics "placement estimate, trunk on M6 and M7, the database has no routing"
 }
 
 # ----------------------------------------------------------------
