@@ -21,7 +21,8 @@ are further faults found in the plan and fixed the same way. R17 to R19 were
 found by the protocol models, R20 by the testbench, R21 by reading the
 credit tracker against the PCIe rule, R22 by the latency run, and R23 by
 the testbench's random starts, which first put the RX lanes a cycle apart
-at the flit receiver.
+at the flit receiver. R24 was found by a unit probe of the completion
+receiver while its pop condition was timed, and is open.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +262,20 @@ at the flit receiver.
      - Only the lane that holds the lone start is flushed.
      - resets run: a reset of each leading lane alone with the other lane
        100 ps behind, at phases 0.95/1.05 and 2.05/1.95
+   * - R24
+     - Section 4.6 of the specification drains the error queue at one
+       lookup a cycle, so that 32 entries absorb the 40 dataless
+       completions of two full flits. The completion receiver's pop
+       condition keeps room for lookup results on their way into the
+       link error queue and lets only three pops through in four cycles
+       when every lookup hits. A burst of 40 error tags into the
+       completion receiver alone dropped three or four of them.
+     - minor
+     - None yet. A dropped completion is counted and its read still ends
+       with ``rsp_error`` by the timeout, so no tag is lost. Either the
+       drain rate in the specification or the pop condition must change.
+     - a unit probe of ``cpl_receiver`` outside the bench; the bench has
+       no test of this burst
 
 2. Checked and Found Right
 ==========================
