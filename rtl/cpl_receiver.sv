@@ -217,6 +217,7 @@ module cpl_receiver (
   logic [3:0]  link_count_q;
   logic [3:0]  link_base;
   logic        link_push;
+  logic        link_candidate;
   logic        link_push_q;
   logic [15:0] link_push_id_q;
   logic        link_pop;
@@ -229,9 +230,11 @@ module cpl_receiver (
   // The pop condition is registered a cycle ahead, so the lookup valid
   // and tag leave through one gate and one select. A queue lookup in
   // flight counts against the link error queue as if already pushed,
-  // and so does a result on its way into that queue.
+  // and so does a result on its way into that queue. Such a result is
+  // counted whether its tag hits or not, which keeps the tag lookup off
+  // this register. A miss can then hold back the next pop by a cycle.
   assign link_base = link_count_q + {3'd0, link_push_q} - {3'd0, link_pop} + {3'd0, queue_pop};
-  assign pop_ready = (queue_count_next != 6'd0) & (link_push ? (link_base < 4'd2) : (link_base < 4'd3));
+  assign pop_ready = (queue_count_next != 6'd0) & (link_candidate ? (link_base < 4'd2) : (link_base < 4'd3));
   assign queue_pop = ~rx_hdr_valid & pop_ready_q;
 
   always_ff @(posedge clk) begin
@@ -308,8 +311,9 @@ module cpl_receiver (
   logic        record_suspect_q;
   logic        main_result;
 
-  assign main_result = stage_valid_q & stage_main_q;
-  assign link_push   = stage_valid_q & lookup_hit & (~stage_main_q | stage_failed_q);
+  assign main_result    = stage_valid_q & stage_main_q;
+  assign link_candidate = stage_valid_q & (~stage_main_q | stage_failed_q);
+  assign link_push      = link_candidate & lookup_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
