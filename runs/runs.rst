@@ -47,6 +47,12 @@ S7  9bd619b synthesis        -      -         -      -        -      25,745 um2 
 P8  861ef0d placed, chains   -131.5 -51.1     -      -        -      235 x 305 um  -
 H2  861ef0d repair, hold, P8 -84.6  -30.3     -52.6  -        -      235 x 305 um  -
 R8  861ef0d P8 global route   -      -         -      0        -      235 x 305 um  -
+S8  319a16e synthesis        -      -         -      -        -      25,745 um2    184,347
+P9  319a16e placed, chains   -131.5 -51.1     -      -        -      235 x 305 um  185,883
+T6  aa83bb8 clock tree on P9 -      -         -      -        -      235 x 305 um  -
+H3  657afb7 repair, hold, P9 -99.2  -28.6     -28.1  -        -      235 x 305 um  201,054
+S9  89d08d7 synthesis, x4    -      -         -      -        -      -             184,360
+P10 89d08d7 placed, x4       -89.7  -38.4     -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -107,5 +113,7 @@ ports fail by 17.1 ps there for want of the forwarded clock's own delay,
 and its TNS was not recorded.
 
 The DRC figure of R7 is the router's count after its first pass, not a
-check of a finished route. The P8 and H2 figures are the repair's own
+check of a finished route. Runs marked x4 ran at 4 threads, the others
+at 8. S9 and P10 were made from a branch whose RTL and flow equal
+those of commit 89d08d7. The P8 and H2 figures are the repair's own
 last lines, and H2's hold is the functional session's end at FF.

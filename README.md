@@ -12,16 +12,14 @@ each) to the link controller.
 
 The block is not signed off, and no full sign-off run of a routed design
 has been made. The RTL is complete at full size and passes all twelve
-bench runs, and the bench catches all 30 drawn mutants. Run P7 repeated
-the pass of run P6 from synthesis to global routing on a fresh machine,
-with the same figures at every stage (setup -39.4 ps at SS on the global
-route estimate, no overflow). Its detailed route (run R7) took 75 minutes
-and a peak of 46.5 GB for the first pass, which ended with 80,724
-violations, and was stopped in its second pass. Run P7 holds the RTL of
-the freeze, before the flit receiver fix below. The gate-level bench's
-failure from random starts was a fault of the bench, and behind it the
-bench found a fault in the flit receiver (finding R23), fixed in the RTL
-since.
+bench runs, on RTL and on the synthesized netlist from random starts, and
+the bench catches all 30 drawn mutants. The `lclk` tree is now built by
+script with an SLVT trunk on M6 and M7, balanced by size, and with it all
+ten clock and lane targets pass at SS and FF on the flow's estimate
+(run H3). The pass of the current RTL has reached global routing; no
+design of it has been detail-routed yet. The last detailed route (run R7,
+of an older RTL and tree) needed about two hours and 46.5 GB for its
+first pass, so a route must run alone from the start of a session.
 
 ## RTL freeze
 
@@ -30,12 +28,15 @@ times the width, its synthesized netlist (run S6: 27,507 um2 of cells after
 scan replacement, and 12,536 um2 of SRAM macros) gives a core of
 234.52 x 304.56 um and a die of 238.84 x 313.20 um (run P6). Later RTL
 changes need a reason from a report, a review finding or a failing test.
-One has been made since: commit 9bd619b flushes a lone flit start from its
-own RX lane only, for the failing resets case of finding R23 (see
-`runs/12_random_start_and_receiver_flush.rst`). Synthesized, the changed
-RTL has 184,347 cells (225 more) and 27,523 um2 after scan replacement, so
-the floorplan stage now gives a core of 234.58 x 304.56 um and a die of
-238.90 x 313.20 um (run P8, one placement site wider).
+Two have been made since. Commit 9bd619b flushes a lone flit start from
+its own RX lane only, for the failing resets case of finding R23 (see
+`runs/12_random_start_and_receiver_flush.rst`); the changed RTL has
+184,347 cells and 27,523 um2 after scan replacement, so the core is one
+placement site wider (234.58 x 304.56 um, run P8). Commit 89d08d7 takes
+the tag lookup off the completion receiver's pop condition, which was
+the worst path after placement (-131.5 ps, run P9) and after the tree's
+repair (-99.2 ps, run H3); it adds 13 cells (run S9, see
+`runs/16_trunk_on_m6_m7.rst`).
 
 ## Targets and results
 
