@@ -38,14 +38,130 @@ global_route \
 
 estimate_parasitics -global_routing
 
+# ----------------------------------------------------------------
+# lclk trunk balance on the global route
+# ----------------------------------------------------------------
+# The tree stage sizes the two lowest trunk levels on placement
+# estimates. Routed, some of their nets carry twice the load that was
+# estimated (run R9: a BUFx4f driving 31.8 fF at a 92 ps slew, and 409.5
+# ps of insertion at SS), so each buffer of those levels is sized again
+# on the global route, as in the tree stage but up to BUFx16f, and
+# each level twice, since a level's sizes change the loads of the one
+# above it.
+proc trunk_register_pins {net} {
+  set pins    {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc trunk_window {pins} {
+  set early ""
+  set late  ""
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$early eq "" || $value < $early} {
+      set early $value
+    }
+    if {$late eq "" || $value > $late} {
+      set late $value
+    }
+  }
+  return [list $early $late]
+}
+
+proc size_trunk_level {buffers masters} {
+  set db [ord::get_db]
+  set sinks {}
+  foreach buffer $buffers {
+    dict set sinks $buffer [trunk_register_pins [[$buffer findITerm Y] getNet]]
+  }
+  set windows {}
+  foreach name $masters {
+    set master [$db findMaster $name]
+    foreach buffer $buffers {
+      $buffer swapMaster $master
+    }
+    foreach buffer $buffers {
+      dict set windows $buffer $name [trunk_window [dict get $sinks $buffer]]
+    }
+  }
+
+  # Each buffer takes the slowest size whose registers arrive no later
+  # than the latest branch of the level at its fastest size
+  set limit ""
+  foreach buffer $buffers {
+    set fastest ""
+    foreach window [dict values [dict get $windows $buffer]] {
+      set late [lindex $window 1]
+      if {$fastest eq "" || $late < $fastest} {
+        set fastest $late
+      }
+    }
+    if {$limit eq "" || $fastest > $limit} {
+      set limit $fastest
+    }
+  }
+  set counts {}
+  foreach buffer $buffers {
+    set best ""
+    dict for {name window} [dict get $windows $buffer] {
+      lassign $window early late
+      if {$late > $limit + 0.01} continue
+      if {$best eq "" || $early > $best_early} {
+        set best $name
+        set best_early $early
+      }
+    }
+    $buffer swapMaster [$db findMaster $best]
+    dict incr counts [string map {_ASAP7_75t_SL ""} $best]
+  }
+  return $counts
+}
+
+set_propagated_clock [get_clocks lclk]
+set trunk_masters {
+  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+set trunk_levels {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^lclk_trunk((?:_[0-9]+)+)$} [$inst getName] -> path]} {
+    dict lappend trunk_levels [llength [split [string trimleft $path _] _]] $inst
+  }
+}
+set lclk_pins [trunk_register_pins [[ord::get_db_block] findNet lclk_clock_branch]]
+puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[trunk_window $lclk_pins]]
+foreach level {3 4 3 4} {
+  set counts [size_trunk_level [dict get $trunk_levels $level] $trunk_masters]
+  puts [format "lclk trunk level %d sized: %s, %.1f to %.1f ps at SS" $level $counts {*}[trunk_window $lclk_pins]]
+}
+
 # Repair against the routed estimate, then route the changes
 allow_slvt
 repair_design
 repair_timing -setup -repair_tns 100
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 connect_supplies
-global_route -start_incremental
 global_route -end_incremental \
   -guide_file $build_dir/objects/route.guide \
   -congestion_report_file $build_dir/reports/5_congestion.rpt

@@ -98,6 +98,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   }
   read_spef $spef_file
   set parasitics "extracted to $spef_file"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate, the database has no detailed routing"
 } else {
   # Without routing there is nothing to extract. Clock wires are then
   # estimated on their layers, as the clock tree stage does.

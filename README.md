@@ -52,23 +52,23 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Posted write latency | at most 12 cycles | 11 cycles | bench latency, ac20738 | met |
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, ac20738 | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
-| Setup at SS, `func` | slack at least 0 | -39.4 ps on the global route estimate, 80 endpoints, estimate | R6, 8f4c91b; P7, cbb598c | open |
-| Hold at FF | slack at least 0 | -78.8 ps at the NPH1 SRAM write data after 15,175 buffers in `func`; chain hops +10.0 ps after 5,077 in `shift`; placement estimate | R6, 8f4c91b; P7, cbb598c | open |
-| Cells | about 50,000; sign-off ceiling 150,000 | 166,570 without buffers and ties (184,122 at synthesis) | signoff size on S6, 8a938fe | 3.3 times the estimate; size check fails |
+| Setup at SS, `func` | slack at least 0 | -99.2 ps after the tree's repair, 114 endpoints, placement estimate (the pop condition, since cut off the tag lookup by 89d08d7) | H3, 657afb7 | open |
+| Hold at FF | slack at least 0 | -28.1 ps at a scan input after 10,281 buffers in `func`; chain hops +10.0 ps after 1,955 in `shift`; placement estimate | H3, 657afb7 | open |
+| Cells | about 50,000; sign-off ceiling 150,000 | 166,760 without buffers and ties (184,347 at synthesis) | signoff size on S8, 319a16e | 3.3 times the estimate; size check fails |
 | Outline | 1.3:1 at 56% | core 234.5 x 304.6 um, die 1.311, 56.06% at floorplan | design report on P6, 8a938fe | met |
 | SLVT share | at most 32% | 1.59% after hold repair | design report on R6, 66f2b0f | met so far |
-| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 40.1 ps, lead at most 41.2 ps, SS and FF, estimate | T5, 861ef0d | met on estimates |
-| RX capture insertion and skew | 200 ps, 50 ps | 171.1 and 157.7 ps, skew 10.8 and 9.6 ps at SS (94.9, 89.7 ps at FF), estimate | T4 and T5, 861ef0d | met on estimates |
-| `lclk` insertion and skew | 350 ps, 80 ps | 426.0 ps, skew 100.7 ps at SS (297.2 ps, 84.0 ps at FF), tree stage estimate | T5, 861ef0d | open |
+| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 39.6 ps, lead at most 38.7 ps, SS and FF, estimate | H3, 657afb7 | met on estimates |
+| RX capture insertion and skew | 200 ps, 50 ps | 173.7 and 153.8 ps, skew 9.0 and 8.9 ps at SS (95.4, 87.6 ps at FF), estimate | H3, 657afb7 | met on estimates |
+| `lclk` insertion and skew | 350 ps, 80 ps | 341.8 ps, skew 54.1 ps at SS (240.8 ps, 46.9 ps at FF) on the flow's estimate; 354.7 ps at SS by a global route of the clock nets alone | H3, 657afb7; T6 | met on the flow's estimate; open until extracted |
 | Global route | no overflow | 0 on every layer | R6, 8f4c91b; P7, cbb598c | met |
 | Detailed route | no violation | 80,724 after the first pass; stopped in the second | R7, cbb598c | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid | R6 | set |
 | Static IR drop | at most 2.5% per rail | not measured | none | open |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught | signoff mutants, ac20738 | met |
-| Coverage | 90% lines and branches | 99.87% of lines, 99.01% of branches | signoff coverage, ac20738 | met; in CI |
+| Coverage | 90% lines and branches | 99.87% of lines, 99.12% of branches | signoff coverage, 89d08d7 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock | 16 chains traced; shift simulation passes | P5 and G2 | met before routing |
 | Equivalence, structure, crossings | pass | pass: 6 of 6, 7 of 7 and 10 of 10 items, on the global route netlist | R6, 994e0de | met before detailed route |
-| Gate-level bench | pass from random starts | not run since the bench fix (02c31af); the RTL bench passes the review run from random starts 1 to 12 | B1, 02c31af | open |
+| Gate-level bench | pass from random starts | every run passes on the synthesized netlist from three random starts and all ones; the final netlist waits for a route | B2, 319a16e | open |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | not run on a routed design | none | open |
 
 ## What is closed and open
@@ -97,8 +97,12 @@ Closed:
   for each lane's TX output flops with the forwarded clock and for each
   lane's RX capture register, each with a leaf buffer for every 24 flops;
   the TX windows and RX capture clocks meet their targets on estimates
-  (runs T4 and T5).
-- Global routing with no overflow (runs R6 and P7).
+  (runs T4 to H3).
+- The `lclk` tree by script: leaf gates and leaf buffers of about 25
+  registers under an SLVT trunk on M6 and M7, whose two lowest levels are
+  balanced by size; 287.7 to 341.8 ps at SS and 193.9 to 240.8 ps at FF
+  on the flow's estimate (run H3).
+- Global routing with no overflow (runs R6, P7 and R8).
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
@@ -107,25 +111,26 @@ Closed:
 
 Open:
 
-- The `lclk` clock tree: 426 ps of insertion and 101 ps of skew at SS, and
-  84 ps of skew at FF, on the tree stage's estimates (run T5, a trunk built
-  by script). On M5 wires the far corner costs about 340 ps at SS before
-  any branching, so the trunk must move to M6 and M7 and its lowest level
-  be balanced; setup, hold and routing with this tree have not been run.
-- Setup at SS (-39.4 ps, 80 endpoints, on the global route estimate) and
-  functional hold at FF at the SRAM write data pins (-78.8 ps), both to be
-  closed by the repair stage on the routed database (`make eco`, written
-  but not yet run).
+- The `lclk` insertion at SS: 341.8 ps on the flow's estimate, but 354.7
+  ps by a global route of the clock nets alone (run T6), so the figure
+  from extracted parasitics decides it.
+- Setup at SS: -99.2 ps and 114 endpoints after the tree's repair of the
+  RTL before 89d08d7 (run H3). With that commit the placement ends at
+  -89.7 ps, now at the packer's header (run P10). The remaining misses go
+  to the repair stage on the routed database (`make eco`, written but not
+  yet run) and to further RTL work on the packer.
+- Functional hold at FF: -28.1 ps after 10,281 buffers (run H3).
 - Detailed routing, fill, GDS, the hand-off views from a routed design,
   the lane report from extracted parasitics, and sign-off in both modes.
   The detailed route needs about two hours for its first pass on a
   machine of 47 GB with swap (run R7), so it must run alone from the start
   of a session.
-- The pass of the current RTL with the new trunk (run P8) ends its setup
-  repair 45 ps worse than P7's (-84.6 ps, 505 endpoints), from a placement
-  that was 61 ps worse (-131.5 ps at `u_cpl_receiver.pop_ready_q`); not
-  yet read.
-- The gate-level bench on netlists of the current RTL and bench.
+- Finding R24 of the design review: the completion receiver drains its
+  error queue at three lookups in four cycles when every lookup hits,
+  where the specification counts one a cycle, so a burst of two full
+  flits of dataless completions can lose a few of them (each still ends
+  by the timeout). The bench has no test of this burst yet.
+- The gate-level bench on the netlist of a routed design.
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
   `runs/01_first_synthesis.rst`); nothing was padded or cut.
