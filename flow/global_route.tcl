@@ -149,10 +149,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set lclk_pins [trunk_register_pins [[ord::get_db_block] findNet lclk_clock_branch]]
 puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[trunk_window $lclk_pins]]
+
+# The sizes are changed behind the parasitics estimator, which then
+# stops the repair (EST-0104) until the changed nets are routed and
+# estimated again
+global_route -start_incremental
 foreach level {3 4 3 4} {
   set counts [size_trunk_level [dict get $trunk_levels $level] $trunk_masters]
   puts [format "lclk trunk level %d sized: %s, %.1f to %.1f ps at SS" $level $counts {*}[trunk_window $lclk_pins]]
 }
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Repair against the routed estimate, then route the changes
 allow_slvt
