@@ -151,14 +151,15 @@ set lclk_pins [trunk_register_pins [[ord::get_db_block] findNet lclk_clock_branc
 puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[trunk_window $lclk_pins]]
 
 # The sizes are changed behind the parasitics estimator, which then
-# stops the repair (EST-0104) until the changed nets are routed and
-# estimated again
+# stops the repair (EST-0104). The changed nets are routed again, and the
+# estimator is reset by a placement estimate before the routed one.
 global_route -start_incremental
 foreach level {3 4 3 4} {
   set counts [size_trunk_level [dict get $trunk_levels $level] $trunk_masters]
   puts [format "lclk trunk level %d sized: %s, %.1f to %.1f ps at SS" $level $counts {*}[trunk_window $lclk_pins]]
 }
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # Repair against the routed estimate, then route the changes
