@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------
-   16_trunk_on_m6_m7.rst: runs S8, B2, P9, T6 and H3
+   16_trunk_on_m6_m7.rst: runs S8 to P11
    ----------------------------------------------------------------
 
 =====================================================
-Runs S8 to H3: A Balanced lclk Trunk on M6 and M7
+Runs S8 to P11: A Balanced lclk Trunk on M6 and M7
 =====================================================
 
 The build folder of runs P7 and P8 was lost with the machine, so the pass
@@ -39,7 +39,7 @@ then wait a cycle more whenever the link error queue holds two entries. This is
 recorded as the first candidate for an RTL change after the route, and
 was not made here.
 
-Run B2: gate-level bench on the synthesized netlist
+Run B3: gate-level bench on the synthesized netlist
 ===================================================
 
 ``signoff run --only gatesim`` on the netlist of S8 passed all twelve
@@ -177,3 +177,119 @@ found that the pop condition drains the error queue at three lookups in
 four cycles when every lookup hits, before and after the change, where
 section 4.6 of the specification counts one a cycle. This is finding
 R24 of the design review, open.
+
+Run R9: global route of H3
+==========================
+
+The global route of the H3 database had no overflow on any layer, with
+2,248,209 um of wire, M6 at 22.2% and M7 at 8.5% of their capacity. Its
+repair on the routed estimate took the setup from -189.6 ps to -92.4 ps
+with 33 failing endpoints, the worst again at the pop condition; the
+stage took 2,737 s.
+
+On the global route the lclk tree is slower and wider than the
+placement estimate had it:
+
+================ =================== =================== =======
+Estimate         SS                  FF                  Target
+================ =================== =================== =======
+Placement (H3)   287.7-341.8, 54.1   193.9-240.8, 46.9   350, 80
+Global route     300.2-409.5, 109.3  207.2-296.4, 89.2   350, 80
+================ =================== =================== =======
+
+The latest register, ``u_window_map.fabric_size[5][9]``, hangs below two
+trunk buffers that the tree stage had sized down to BUFx4f. Routed,
+the upper one drives 31.8 fF at a 92 ps output slew, and the lower one
+takes 97 ps. The balance of the tree stage had chosen those sizes on the
+placement estimate with no margin, so any extra load on a routed trunk
+net goes straight into the insertion.
+
+The global route stage therefore sizes the two lowest trunk levels again
+on its own parasitics (commit 372ea57), up to BUFx16f and each level
+twice. Run on R9's database as a probe, this took 275 s and gave:
+
+================================ ===================
+Step                             lclk at SS
+================================ ===================
+Global route, as built           300.2-409.5, 109.3
+Level 3 sized                    289.1-389.7, 100.6
+Level 4 sized                    270.3-348.4, 78.1
+Level 3 sized again              273.4-346.9, 73.5
+Level 4 sized again              279.7-344.8, 65.1
+================================ ===================
+
+The TX windows and RX capture clocks on the global route of R9 meet
+their targets at both corners: TX lag at most 36.0 ps and lead at most
+43.6 ps, RX insertion at most 171.7 ps with 6.7 ps of skew.
+
+Runs T7 and H4: the tree and repair of P10
+==========================================
+
+The tree stage on P10 (451 s at 4 threads) sized the trunk to 284.4 to
+335.1 ps at SS on the placement estimate. The setup repair (2,401 s)
+ended at -99.1 ps with 215 failing endpoints, the worst now at the
+packer's ``header[22]``. There, a select computed after an add and
+compare drives its loads through a line of twelve BUFx12f slew buffers
+in series, about 205 ps of the path. Hold repair at FF took 10,656
+buffers in ``func`` and ended at -33.0 ps at a scan input
+(``u_cpl_receiver.hold_q[12]``), and 2,128 in ``shift``, ending at its
+margin of +10.0 ps. The functional misses are scan inputs, which the
+functional constraints still time although ``scan_en`` is held at 0.
+
+The trunk sizing in the global route stage
+==========================================
+
+The first run of the new global route stage on P10's database sized the
+trunk from 325.6-416.1 ps to 295.1-352.1 ps at SS, and then stopped in
+the repair:
+
+.. code-block:: text
+
+   lclk trunk on the global route: 325.6 to 416.1 ps at SS
+   lclk trunk level 4 sized: BUFx4f 177 BUFx6f 35 BUFx8 33 BUFx10 8 BUFx12f 2 BUFx16f 1, 295.1 to 352.1 ps at SS
+   [ERROR EST-0104] inconsistent parasitics state
+
+The probe on R9 had not run the repair after the sizing. Probes on R9's
+database showed that neither an incremental route of the changed nets
+nor a new routed estimate clears the state, and that a placement
+estimate taken before the routed one does (commit e9876f9). A probe
+session that reads a saved global route database cannot repair it at
+all (RSZ-0074, a net whose saved route reaches one of its pins), so the
+sizing stays in the global route session rather than in a stage of its
+own.
+
+Run P11: the packer's header load enable (not kept)
+===================================================
+
+After the tree of P10 the worst endpoint was the packer's ``header[22]``.
+Its path decides which option starts: an option is assembled from the
+queue or the posted preview, its offset is compared with the room left
+in the beat, and the pick then gives ``start``, which enables 265 flops,
+164 of them header bits. Placement buffered that net as a line of 13
+buffers, 226 ps of the path. The header is read only in the cycle after
+a start and in the cycles in which the continuing TLP fetches header DWs
+(``x_header``), and ``x_header`` blocks every start. A trial change on a
+branch loaded the header in every cycle without ``x_header``, which takes
+``start`` off those enables and leaves every cycle as it was (18.46
+cycles for four writes, 11 cycles of posted latency). The bench, the
+mutants (30 of 30, 20 of 20) and coverage (99.87%, 99.12%) passed.
+
+Placed at 4 threads (2,856 s), the header endpoints improved from -97.4
+to -60.6 ps, but the block did not:
+
+================================ =================== ===================
+Repair's end                     P10                 P11
+================================ =================== ===================
+Worst slack                      -89.7 ps            -95.7 ps
+Total                            -38.4 ns            -40.5 ns
+Failing endpoints                1,515               2,044
+Worst endpoint                   packer header[22]   intake refuse_write_q
+================================ =================== ===================
+
+The packer's window registers (a read of the posted queue's head data
+selected by ``pq_read_index``) and units the change does not touch got
+worse in the new placement, so one placement cannot separate the change
+from the spread between placements. The change was not merged. It
+should go in together with a fix of the window read path, and be judged
+on more than one placement. Clock trees, the four-state check and the
+gate-level bench were not run on it.

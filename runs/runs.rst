@@ -52,7 +52,11 @@ P9  319a16e placed, chains   -131.5 -51.1     -      -        -      235 x 305 u
 T6  aa83bb8 clock tree on P9 -      -         -      -        -      235 x 305 um  -
 H3  657afb7 repair, hold, P9 -99.2  -28.6     -28.1  -        -      235 x 305 um  201,054
 S9  89d08d7 synthesis, x4    -      -         -      -        -      -             184,360
+R9  657afb7 H3 global route   -92.4  -28.8     -      0        -      235 x 305 um  -
 P10 89d08d7 placed, x4       -89.7  -38.4     -      -        -      235 x 305 um  -
+T7  89d08d7 clock tree, P10  -      -         -      -        -      235 x 305 um  -
+H4  89d08d7 repair, hold, x4 -99.1  -23.6     -33.0  -        -      235 x 305 um  -
+P11 89d08d7 branch, x4       -95.7  -40.5     -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -84,6 +88,9 @@ Records:
 * T5, an lclk trunk built by script: 14_lclk_trunk.rst
 * P7, R7, S7, P8, H2 and R8, the pass repeated on a new machine, its
   detailed route, and the pass of the current RTL: 15_pass_p7_and_p8.rst
+* S8, B3, P9, T6, H3, R9, S9, P10, T7, H4, R10 and P11, the lclk trunk on
+  M6 and M7 and its sizing on the global route, the pop condition off the
+  tag lookup, and a packer trial: 16_trunk_on_m6_m7.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
@@ -115,5 +122,6 @@ and its TNS was not recorded.
 The DRC figure of R7 is the router's count after its first pass, not a
 check of a finished route. Runs marked x4 ran at 4 threads, the others
 at 8. S9 and P10 were made from a branch whose RTL and flow equal
-those of commit 89d08d7. The P8 and H2 figures are the repair's own
+those of commit 89d08d7. P11 is a trial change of the packer on a branch,
+not merged (see its record). The P8 and H2 figures are the repair's own
 last lines, and H2's hold is the functional session's end at FF.

@@ -68,7 +68,7 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Coverage | 90% lines and branches | 99.87% of lines, 99.12% of branches | signoff coverage, 89d08d7 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock | 16 chains traced; shift simulation passes | P5 and G2 | met before routing |
 | Equivalence, structure, crossings | pass | pass: 6 of 6, 7 of 7 and 10 of 10 items, on the global route netlist | R6, 994e0de | met before detailed route |
-| Gate-level bench | pass from random starts | every run passes on the synthesized netlist from three random starts and all ones; the final netlist waits for a route | B2, 319a16e | open |
+| Gate-level bench | pass from random starts | every run passes on the synthesized netlist from three random starts and all ones; the final netlist waits for a route | B3, 319a16e | open |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | not run on a routed design | none | open |
 
 ## What is closed and open
