@@ -293,3 +293,25 @@ from the spread between placements. The change was not merged. It
 should go in together with a fix of the window read path, and be judged
 on more than one placement. Clock trees, the four-state check and the
 gate-level bench were not run on it.
+
+Run R10: global route of H4
+===========================
+
+The global route of H4, with the commit that resets the estimator, had
+no overflow (2,248,456 um). The trunk sizing took the lclk tree from
+325.6-416.1 ps to 295.1-352.1 ps at SS, 2.1 ps over the insertion
+target, with 57.0 ps of skew:
+
+.. code-block:: text
+
+   lclk trunk on the global route: 325.6 to 416.1 ps at SS
+   lclk trunk level 3 sized: BUFx4f 23 BUFx12f 1 BUFx10 3 BUFx8 35 BUFx6f 2, 312.8 to 369.6 ps at SS
+   lclk trunk level 4 sized: BUFx4f 158 BUFx6f 40 BUFx8 41 BUFx16f 11 BUFx12f 2 BUFx10 4, 295.2 to 352.8 ps at SS
+   lclk trunk level 3 sized: BUFx8 51 BUFx16f 9 BUFx4f 3 BUFx12f 1, 295.1 to 354.9 ps at SS
+   lclk trunk level 4 sized: BUFx4f 177 BUFx6f 35 BUFx8 33 BUFx10 8 BUFx12f 2 BUFx16f 1, 295.1 to 352.1 ps at SS
+
+Its setup repair on the routed estimate starts from -154.2 ps (2,741
+endpoints, the worst at ``u_tag_allocator.release_q``). The earliest
+register sits at 295 ps whatever the lowest levels do, so the last
+picoseconds must come from the upper levels or the root, which the
+sizing leaves alone.

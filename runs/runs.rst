@@ -56,6 +56,7 @@ R9  657afb7 H3 global route   -92.4  -28.8     -      0        -      235 x 305 
 P10 89d08d7 placed, x4       -89.7  -38.4     -      -        -      235 x 305 um  -
 T7  89d08d7 clock tree, P10  -      -         -      -        -      235 x 305 um  -
 H4  89d08d7 repair, hold, x4 -99.1  -23.6     -33.0  -        -      235 x 305 um  -
+R10 e9876f9 H4 global route   -      -         -      0        -      235 x 305 um  -
 P11 89d08d7 branch, x4       -95.7  -40.5     -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 

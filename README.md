@@ -13,12 +13,14 @@ each) to the link controller.
 The block is not signed off, and no full sign-off run of a routed design
 has been made. The RTL is complete at full size and passes all twelve
 bench runs, on RTL and on the synthesized netlist from random starts, and
-the bench catches all 30 drawn mutants. The `lclk` tree is now built by
-script with an SLVT trunk on M6 and M7, balanced by size, and with it all
-ten clock and lane targets pass at SS and FF on the flow's estimate
-(run H3). The pass of the current RTL has reached global routing; no
-design of it has been detail-routed yet. The last detailed route (run R7,
-of an older RTL and tree) needed about two hours and 46.5 GB for its
+the bench catches all 30 drawn mutants. The `lclk` tree is built by
+script with an SLVT trunk on M6 and M7, sized on the placement estimate
+in the tree stage and again on the global route; the lane and RX targets
+pass at SS and FF on the estimates (runs H3 and R9). The pass of the
+current RTL (commit 89d08d7) has reached the end of hold repair (run H4)
+and its global route was running when these figures were written; no
+design of it has been detail-routed yet. The last detailed route (run
+R7, of an older RTL and tree) needed about two hours and 46.5 GB for its
 first pass, so a route must run alone from the start of a session.
 
 ## RTL freeze
@@ -59,8 +61,8 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | SLVT share | at most 32% | 1.59% after hold repair | design report on R6, 66f2b0f | met so far |
 | TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 39.6 ps, lead at most 38.7 ps, SS and FF, estimate | H3, 657afb7 | met on estimates |
 | RX capture insertion and skew | 200 ps, 50 ps | 173.7 and 153.8 ps, skew 9.0 and 8.9 ps at SS (95.4, 87.6 ps at FF), estimate | H3, 657afb7 | met on estimates |
-| `lclk` insertion and skew | 350 ps, 80 ps | 341.8 ps, skew 54.1 ps at SS (240.8 ps, 46.9 ps at FF) on the flow's estimate; 354.7 ps at SS by a global route of the clock nets alone | H3, 657afb7; T6 | met on the flow's estimate; open until extracted |
-| Global route | no overflow | 0 on every layer | R6, 8f4c91b; P7, cbb598c | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 352.1 ps, skew 57.0 ps at SS on the global route after the trunk sizing (341.8 ps, skew 54.1 ps on the placement estimate of H3; 240.8 ps, 46.9 ps at FF) | R10, e9876f9; H3, 657afb7 | insertion 2.1 ps over at SS; open until extracted |
+| Global route | no overflow | 0 on every layer, 2,248,209 um | R9, 657afb7; R10, e9876f9 | met |
 | Detailed route | no violation | 80,724 after the first pass; stopped in the second | R7, cbb598c | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid | R6 | set |
 | Static IR drop | at most 2.5% per rail | not measured | none | open |
@@ -111,9 +113,11 @@ Closed:
 
 Open:
 
-- The `lclk` insertion at SS: 341.8 ps on the flow's estimate, but 354.7
-  ps by a global route of the clock nets alone (run T6), so the figure
-  from extracted parasitics decides it.
+- The `lclk` insertion at SS: 341.8 ps on the placement estimate (run
+  H3), but 409.5 ps on the global route of run R9, where trunk buffers
+  that the tree stage had sized down drove twice their estimated load.
+  The global route stage now sizes the trunk again on its own
+  parasitics: 295.1 to 352.1 ps at SS on run R10, still 2.1 ps over.
 - Setup at SS: -99.2 ps and 114 endpoints after the tree's repair of the
   RTL before 89d08d7 (run H3). With that commit the placement ends at
   -89.7 ps, now at the packer's header (run P10). The remaining misses go
