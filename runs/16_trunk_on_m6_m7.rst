@@ -315,3 +315,10 @@ endpoints, the worst at ``u_tag_allocator.release_q``). The earliest
 register sits at 295 ps whatever the lowest levels do, so the last
 picoseconds must come from the upper levels or the root, which the
 sizing leaves alone.
+
+A probe of the same stage on H4 without the trunk sizing (the global
+route script of commit 657afb7) ended its repair at -45.5 ps with 159
+failing endpoints, the worst at the packer's ``header[28]``, against
+-92.4 ps and 33 endpoints on R9 with the pop condition still on the tag
+lookup. The repair of R10 itself had not ended when this record was
+written, so its setup figures are not given here.

@@ -120,7 +120,9 @@ Open:
   parasitics: 295.1 to 352.1 ps at SS on run R10, still 2.1 ps over.
 - Setup at SS: -99.2 ps and 114 endpoints after the tree's repair of the
   RTL before 89d08d7 (run H3). With that commit the placement ends at
-  -89.7 ps, now at the packer's header (run P10). The remaining misses go
+  -89.7 ps, now at the packer's header (run P10), and a probe of its
+  global route stage without the trunk sizing ended its repair at -45.5
+  ps with 159 endpoints (run R10's record). The remaining misses go
   to the repair stage on the routed database (`make eco`, written but not
   yet run) and to further RTL work on the packer.
 - Functional hold at FF: -28.1 ps after 10,281 buffers (run H3).
