@@ -104,7 +104,7 @@ Closed:
   registers under an SLVT trunk on M6 and M7, whose two lowest levels are
   balanced by size; 287.7 to 341.8 ps at SS and 193.9 to 240.8 ps at FF
   on the flow's estimate (run H3).
-- Global routing with no overflow (runs R6, P7 and R8).
+- Global routing with no overflow (runs R6, P7, R8, R9 and R10).
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
@@ -125,7 +125,9 @@ Open:
   ps with 159 endpoints (run R10's record). The remaining misses go
   to the repair stage on the routed database (`make eco`, written but not
   yet run) and to further RTL work on the packer.
-- Functional hold at FF: -28.1 ps after 10,281 buffers (run H3).
+- Functional hold at FF: -33.0 ps after 10,656 buffers on the current RTL
+  (run H4), at scan inputs, which the functional constraints still time
+  with `scan_en` held at 0.
 - Detailed routing, fill, GDS, the hand-off views from a routed design,
   the lane report from extracted parasitics, and sign-off in both modes.
   The detailed route needs about two hours for its first pass on a
