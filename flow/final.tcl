@@ -10,12 +10,16 @@ set_parasitics
 # ----------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------
-# Decap first where it fits, then plain fillers in what is left
-filler_placement {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Decap first where it fits, then plain fillers in what is left. The
+# placer fills a gap beside an SLVT cell with cells of its implant only,
+# so both flavours are listed.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
+filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
 check_supplies
