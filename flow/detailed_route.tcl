@@ -20,9 +20,10 @@ set_wire_rc -clock -layer $clock_leaf_layer
 read_constraints $func_sdc
 read_guides $build_dir/objects/route.guide
 set_flow_routing_layers
+set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $build_dir/reports/6_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -verbose 1
 check_antennas -report_file $build_dir/reports/6_antennas.rpt
 save_stage 6_route

@@ -11,6 +11,8 @@ THREADS         ?= 8
 # Detailed routing takes most of the run. At 14 threads it reached 49 GB
 # and was stopped by the kernel on a 47 GB machine (run R6)
 ROUTE_THREADS   ?= 10
+# Passes of the detailed route; fewer leave violations in the layout
+ROUTE_END_ITER  ?= 64
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
@@ -40,7 +42,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 define stamp
 $(STAMPS)/$(1).md5: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(2) > $$@.new
+	@{ md5sum $(2); $(if $(3),echo '$(3)';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -53,7 +55,7 @@ $(eval $(call stamp,tree,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_
 $(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
-$(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/setup.tcl))
 
@@ -106,7 +108,7 @@ $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_hold.odb $(STAMPS)/grt.md5
 	$(call timed,5_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
-	$(call timed,6_route,env THREADS=$(ROUTE_THREADS) \
+	$(call timed,6_route,env THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
 # Timing repair on the routed database, one step a session; each step

@@ -117,10 +117,11 @@ from = ["rx_lane0_rst_n", "rx_lane1_rst_n"]
 reason = "the lclk domain's reset copy for each RX lane, which also resets the lane's write side through the lane's rx_ckN reset synchronizer"
 
 # Scan outputs: in the functional mode the last flop of each RX chain
-# drives its scan_out port, which no functional logic reads
+# drives its scan_out port, which no functional logic reads. Which flop
+# ends a chain follows the stitch by location, so each lane is named whole.
 
 [[crossing]]
 scheme = "other"
-from = ["u_rx_lane0.capture_ctrl_q[7]", "u_rx_lane0.write_pointer_q[0]", "u_rx_lane1.capture_ctrl_q[7]", "u_rx_lane1.write_pointer_q[1]"]
+from = ["u_rx_lane0.*", "u_rx_lane1.*"]
 to = ["scan_out"]
 reason = "scan chain tails of the RX domains; scan_out is read by the tester in shift mode only, where scan_ck clocks every chain"
