@@ -11,7 +11,8 @@ THREADS         ?= 8
 # Detailed routing takes most of the run. At 14 threads it reached 49 GB
 # and was stopped by the kernel on a 47 GB machine (run R6)
 ROUTE_THREADS   ?= 10
-# Passes of the detailed route; fewer leave violations in the layout
+# Last pass of the detailed route, counted from 0 (1 makes two passes).
+# Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60

@@ -58,6 +58,12 @@ T7  89d08d7 clock tree, P10  -      -         -      -        -      235 x 305 u
 H4  89d08d7 repair, hold, x4 -99.1  -23.6     -33.0  -        -      235 x 305 um  -
 R10 e9876f9 H4 global route   -      -         -      0        -      235 x 305 um  -
 P11 89d08d7 branch, x4       -95.7  -40.5     -      -        -      235 x 305 um  -
+S10 4d8121e synthesis        -      -         -      -        -      25,752 um2    184,360
+P12 4d8121e placed           -89.7  -38.4     -      -        -      235 x 305 um  -
+T8  4d8121e clock tree, P12  -      -         -      -        -      235 x 305 um  -
+H5  4d8121e repair, hold     -99.1  -23.6     -33.0  -        -      235 x 305 um  -
+R11 4d8121e H5 global route   -96.3  -25.5     -      0        -      235 x 305 um  202,370
+R12 ad71240 route, 2 passes  -      -         -      -        10,325 235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -92,6 +98,8 @@ Records:
 * S8, B3, P9, T6, H3, R9, S9, P10, T7, H4, R10 and P11, the lclk trunk on
   M6 and M7 and its sizing on the global route, the pop condition off the
   tag lookup, and a packer trial: 16_trunk_on_m6_m7.rst
+* S10, P12, T8, H5, R11, R12 and V1, the first routed pass and its full
+  sign-off run: 17_first_routed_pass.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
