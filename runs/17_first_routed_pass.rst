@@ -190,6 +190,10 @@ R11 (352.1 ps), and its latest sinks are the completion receiver's
 an SLVT share of 2.27% of 205,034 cells and the floorplan's 56.08% and
 1.311.
 
+The four-state reset check on the final netlist passed (11 outputs
+sampled 100 times over 50 cycles, none unknown). The scan shift simulation passed through all 16 chains
+of the final database (1,378 to 3,038 flops, 284 s in Icarus).
+
 Not run in this pass: the repair stage on the routed database
 (``make eco``), the rest of the detailed route, and a second sign-off
 run with the pending rows in place.

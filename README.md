@@ -8,20 +8,19 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Run P7 after global routing, coloured by unit](runs/p7_global_route.png)
+![Run R12 after detailed routing, cells coloured by unit](runs/r12_route.png)
 
-The block is not signed off, and no full sign-off run of a routed design
-has been made. The RTL is complete at full size and passes all twelve
-bench runs, on RTL and on the synthesized netlist from random starts, and
-the bench catches all 30 drawn mutants. The `lclk` tree is built by
-script with an SLVT trunk on M6 and M7, sized on the placement estimate
-in the tree stage and again on the global route; the lane and RX targets
-pass at SS and FF on the estimates (runs H3 and R9). The pass of the
-current RTL (commit 89d08d7) has reached the end of hold repair (run H4)
-and its global route was running when these figures were written; no
-design of it has been detail-routed yet. The last detailed route (run
-R7, of an older RTL and tree) needed about two hours and 46.5 GB for its
-first pass, so a route must run alone from the start of a session.
+The block is not signed off. A sign-off run of a routed layout in both
+modes (run V1, of the RTL at 89d08d7 with the flow of commit ad71240)
+judged 21 checks before it was stopped for time, without a verdict;
+each miss it printed is listed under "What is closed and open" and in
+`signoff/pending`. Its detailed route (run R12) was stopped
+after two passes with 10,325 violations left, so the layout still has
+shorts and spacing errors. The RTL passes all twelve bench runs, on RTL
+and on the synthesized and final netlists from random starts, and the
+bench catches all 30 drawn mutants. The TX pin windows and the RX capture
+clocks meet their targets on extracted parasitics at SS and FF; the
+`lclk` tree does not (420.6 ps of insertion and 106.2 ps of skew at SS).
 
 ## RTL freeze
 
@@ -34,7 +33,8 @@ Two have been made since. Commit 9bd619b flushes a lone flit start from
 its own RX lane only, for the failing resets case of finding R23 (see
 `runs/12_random_start_and_receiver_flush.rst`); the changed RTL has
 184,347 cells and 27,523 um2 after scan replacement, so the core is one
-placement site wider (234.58 x 304.56 um, run P8). Commit 89d08d7 takes
+placement site wider (core 234.58 x 304.56 um, run P8; die 238.90 x
+313.20 um in the design report on run R12). Commit 89d08d7 takes
 the tag lookup off the completion receiver's pop condition, which was
 the worst path after placement (-131.5 ps, run P9) and after the tree's
 repair (-99.2 ps, run H3); it adds 13 cells (run S9, see
@@ -54,24 +54,24 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Posted write latency | at most 12 cycles | 11 cycles | bench latency, ac20738 | met |
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, ac20738 | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
-| Setup at SS, `func` | slack at least 0 | -99.2 ps after the tree's repair, 114 endpoints, placement estimate (the pop condition, since cut off the tag lookup by 89d08d7) | H3, 657afb7 | open |
-| Hold at FF | slack at least 0 | -28.1 ps at a scan input after 10,281 buffers in `func`; chain hops +10.0 ps after 1,955 in `shift`; placement estimate | H3, 657afb7 | open |
-| Cells | about 50,000; sign-off ceiling 150,000 | 166,760 without buffers and ties (184,347 at synthesis) | signoff size on S8, 319a16e | 3.3 times the estimate; size check fails |
-| Outline | 1.3:1 at 56% | core 234.5 x 304.6 um, die 1.311, 56.06% at floorplan | design report on P6, 8a938fe | met |
-| SLVT share | at most 32% | 1.59% after hold repair | design report on R6, 66f2b0f | met so far |
-| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 39.6 ps, lead at most 38.7 ps, SS and FF, estimate | H3, 657afb7 | met on estimates |
-| RX capture insertion and skew | 200 ps, 50 ps | 173.7 and 153.8 ps, skew 9.0 and 8.9 ps at SS (95.4, 87.6 ps at FF), estimate | H3, 657afb7 | met on estimates |
-| `lclk` insertion and skew | 350 ps, 80 ps | 352.1 ps, skew 57.0 ps at SS on the global route after the trunk sizing (341.8 ps, skew 54.1 ps on the placement estimate of H3; 240.8 ps, 46.9 ps at FF) | R10, e9876f9; H3, 657afb7 | insertion 2.1 ps over at SS; open until extracted |
-| Global route | no overflow | 0 on every layer, 2,248,209 um | R9, 657afb7; R10, e9876f9 | met |
-| Detailed route | no violation | 80,724 after the first pass; stopped in the second | R7, cbb598c | open |
+| Setup at SS, `func` | slack at least 0 | -96.0 ps, 1,201 endpoints (packer header), extracted; -96.3 ps on the global route estimate (R11) | V1, ad71240 | open |
+| Hold at FF | slack at least 0 | `func` -28.7 ps at FF, 870 endpoints at scan inputs; `shift` -164.1 ps at FF, -169.8 ps at SS, from the RX Gray pointers into their synchronizers' first stages; extracted | V1, ad71240 | open |
+| Cells | about 50,000; sign-off ceiling 150,000 | 1.6679e5 without buffers and ties (184,360 at synthesis) | signoff size in V1 on S10, 89d08d7 | 3.3 times the estimate; size check fails |
+| Outline | 1.3:1 at 56% | core 234.58 x 304.56 um, die 238.90 x 313.20 um, 1.311, 56.08% at floorplan | design report on R12, ad71240 | met |
+| SLVT share | at most 32% | 2.27% of 205,034 cells | design report on R12, ad71240 | met |
+| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 20.5 ps, lead at most 51.9 ps at SS (1.1 and 46.9 ps at FF), extracted | clock report on R12, ad71240 | met |
+| RX capture insertion and skew | 200 ps, 50 ps | 160.0 and 147.7 ps, skew 6.6 and 5.8 ps at SS (88.0 and 83.2 ps, skew 6.8 and 6.3 ps at FF), extracted | clock report on R12, ad71240 | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 420.6 ps, skew 106.2 ps at SS; 309.0 ps, skew 81.6 ps at FF; extracted (352.1 ps at SS on the global route estimate of R11) | clock report on R12, ad71240 | open |
+| Global route | no overflow | 0 on every layer, 2,248,456 um | R11, 4d8121e | met |
+| Detailed route | no violation | 10,325 after two passes, stopped by setting (69,844 after the first) | R12, ad71240 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid | R6 | set |
-| Static IR drop | at most 2.5% per rail | not measured | none | open |
+| Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught | signoff mutants, ac20738 | met |
 | Coverage | 90% lines and branches | 99.87% of lines, 99.12% of branches | signoff coverage, 89d08d7 | met; in CI |
-| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock | 16 chains traced; shift simulation passes | P5 and G2 | met before routing |
-| Equivalence, structure, crossings | pass | pass: 6 of 6, 7 of 7 and 10 of 10 items, on the global route netlist | R6, 994e0de | met before detailed route |
-| Gate-level bench | pass from random starts | every run passes on the synthesized netlist from three random starts and all ones; the final netlist waits for a route | B3, 319a16e | open |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | not run on a routed design | none | open |
+| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock | 16 chains of 1,378 to 3,038 flops; shift simulation passes on the final database; one RX chain ends on a flop that feeds a synchronizer | scan shift on R12, ad71240 | open (crossings) |
+| Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 pass; crossings 9 of 10 (a chain ends on an RX Gray pointer flop); rtl 3 of 6 | V1, ad71240 | open |
+| Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones | V1, ad71240 | met |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | run V1 stopped before its verdict: 21 checks judged, 8 of them failing; sdc, constrained, exceptions, clocks, routing, levels, goals and faults not judged | V1, ad71240 | open |
 
 ## What is closed and open
 
@@ -104,59 +104,60 @@ Closed:
   registers under an SLVT trunk on M6 and M7, whose two lowest levels are
   balanced by size; 287.7 to 341.8 ps at SS and 193.9 to 240.8 ps at FF
   on the flow's estimate (run H3).
-- Global routing with no overflow (runs R6, P7, R8, R9 and R10).
+- Global routing with no overflow (runs R6, P7, R8, R9, R10 and R11).
+- A first routed pass to GDS (run R12), and a sign-off run of it in both
+  modes at SS, TT and FF (run V1, see `runs/17_first_routed_pass.rst`)
+  that passed lock, design, bench, coverage, mutants, gate-level
+  simulation on the final netlist, structure, equiv, placement, grid,
+  macros, power, IR drop, parasitics and corners before it was stopped.
+- The TX pin windows and the RX capture clocks on extracted parasitics at
+  SS and FF (clock report on R12).
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
   check on `rsp_error` (fixed in dc381c5) and the clock report on the
-  `lclk` tree.
+  `lclk` tree. All of them run in `make signoff`.
 
-Open:
+Open (each sign-off miss has its row in `signoff/pending`):
 
-- The `lclk` insertion at SS: 341.8 ps on the placement estimate (run
-  H3), but 409.5 ps on the global route of run R9, where trunk buffers
-  that the tree stage had sized down drove twice their estimated load.
-  The global route stage now sizes the trunk again on its own
-  parasitics: 295.1 to 352.1 ps at SS on run R10, still 2.1 ps over.
-- Setup at SS: -99.2 ps and 114 endpoints after the tree's repair of the
-  RTL before 89d08d7 (run H3). With that commit the placement ends at
-  -89.7 ps, now at the packer's header (run P10), and a probe of its
-  global route stage without the trunk sizing ended its repair at -45.5
-  ps with 159 endpoints (run R10's record). The remaining misses go
-  to the repair stage on the routed database (`make eco`, written but not
-  yet run) and to further RTL work on the packer.
-- Functional hold at FF: -33.0 ps after 10,656 buffers on the current RTL
-  (run H4), at scan inputs, which the functional constraints still time
-  with `scan_en` held at 0.
-- Detailed routing, fill, GDS, the hand-off views from a routed design,
-  the lane report from extracted parasitics, and sign-off in both modes.
-  The detailed route needs about two hours for its first pass on a
-  machine of 47 GB with swap (run R7), so it must run alone from the start
-  of a session.
+- A complete sign-off run. Run V1 was stopped for time after 5,298 s,
+  in the constraint audit of `shift` at SS, which went through the
+  ports one at a time; sdc, constrained, exceptions, clocks, routing,
+  levels, goals and faults were not judged and no verdict was printed.
+  A whole run must start early in a session.
+
+- Detailed route: stopped by setting after two passes with 10,325
+  violations (run R12), so the layout has shorts (321 found by LVS,
+  among them supply to signal) and spacing errors (drc). The two passes
+  took 95 minutes at 10 threads and a peak of 47.8 GB; the full route has
+  not been run.
+- The `lclk` tree on extracted parasitics: 420.6 ps of insertion and
+  106.2 ps of skew at SS, against 350 and 80 ps, where the global route
+  estimate gave 352.1 ps. The latest sinks are in the completion
+  receiver.
+- Setup at SS: -96.0 ps with 1,201 endpoints at the packer's header
+  (run V1). The repair stage on the routed database (`make eco`) is
+  written but has not been run.
+- Hold: -28.7 ps at FF in `func` at scan inputs; in `shift`, -169.8 ps
+  from each RX lane's Gray pointer into its `lclk` synchronizer's first
+  stage, a flop outside the chains that `scan_ck` clocks through both
+  trees. Slew: 650 pins over 320 ps at SS. Neither has been repaired on
+  the routed database.
+- Crossings: the stitch ends RX chain 14 on `u_rx_lane1`'s Gray write
+  pointer flop, which feeds its synchronizer and in `func` also drives
+  `scan_out[14]`. The stitch keeps synchronizer first stages off the
+  chain ends but not the flops that feed them.
+- The rtl check: 4,739 of 41,872 registers differ from the RTL with 550
+  RTL registers unmatched, while equiv against the synthesized netlist
+  and the gate-level bench on both netlists pass. Not yet diagnosed.
 - Finding R24 of the design review: the completion receiver drains its
   error queue at three lookups in four cycles when every lookup hits,
   where the specification counts one a cycle, so a burst of two full
   flits of dataless completions can lose a few of them (each still ends
   by the timeout). The bench has no test of this burst yet.
-- The gate-level bench on the netlist of a routed design.
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
   `runs/01_first_synthesis.rst`); nothing was padded or cut.
-- Static IR drop has not been measured.
-
-## Layout of the repository
-
-| Path | Contents |
-|---|---|
-| `rtl/` | SystemVerilog RTL, top `tully_tlp` |
-| `tb/` | testbench, reference model and SRAM models |
-| `model/` | Murphi models of ordering and of the tag pipeline |
-| `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
-| `flow/` | Tcl flow library, one file a stage, and `flow.mk` |
-| `scripts/` | floorplan check, scan shift and reset simulations, clock and design reports, layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specifications, review, models |
-| `runs/` | run table, run records and pictures |
 
 ## Building and testing
 
@@ -186,7 +187,10 @@ on the routed database, one step a session), `make final`, `make gds`,
 clocks, `lclk` tree, SLVT share and outline, at SS and FF), `make picture`
 (the placement picture by unit), `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything to GDS and runs the
-sign-off command, the project's own checks and the views. Each stage
+sign-off command, the project's own checks and the views
+(`SIGNOFF_FLAGS="--record"` writes the run's figures to
+`runs/signoff.csv`). `ROUTE_END_ITER` sets the last pass of the detailed
+route, counted from 0 (64 by default; run R12 used 1). Each stage
 reruns when the content of its inputs changes, so a change of the RTL
 rebuilds every stage after synthesis.
 
