@@ -4,7 +4,9 @@
 
 include = "signoff/tully_tlp.limits.toml"
 design  = "design.json"
-patience = 4
+# The full run traces each of the 2,962 ports alone in the constraint audit
+# (about 2 s a port at 184,000 cells): every tool time-out is 8 times the default.
+patience = 8
 
 [files]
 synth = "build/tully_tlp/1_synth.v"
