@@ -60,7 +60,8 @@ module cpl_receiver (
 );
 
   localparam int QUEUE_DEPTH = 32;
-  localparam int LINK_DEPTH  = 8;
+  localparam int LINK_DEPTH  = 9;
+  localparam int LINK_SPARE  = 5;
 
   // ----------------------------------------------------------------
   // Error queue
@@ -233,8 +234,14 @@ module cpl_receiver (
   // and so does a result on its way into that queue. Such a result is
   // counted whether its tag hits or not, which keeps the tag lookup off
   // this register. A miss can then hold back the next pop by a cycle.
+  //
+  // A pop every cycle keeps four results counted at once, from the pop
+  // itself to the entry that the link error queue is sending. The queue
+  // has nine entries so that those four still leave five free.
   assign link_base = link_count_q + {3'd0, link_push_q} - {3'd0, link_pop} + {3'd0, queue_pop};
-  assign pop_ready = (queue_count_next != 6'd0) & (link_candidate ? (link_base < 4'd2) : (link_base < 4'd3));
+  assign pop_ready = (queue_count_next != 6'd0)
+                   & (link_candidate ? (link_base < 4'(LINK_DEPTH - LINK_SPARE - 1))
+                                     : (link_base < 4'(LINK_DEPTH - LINK_SPARE)));
   assign queue_pop = ~rx_hdr_valid & pop_ready_q;
 
   always_ff @(posedge clk) begin
@@ -527,9 +534,13 @@ module cpl_receiver (
   // Link error responses
   // ----------------------------------------------------------------
   logic [15:0] link_id_q [LINK_DEPTH];
-  logic [2:0]  link_read_q;
-  logic [2:0]  link_write_q;
+  logic [3:0]  link_read_q;
+  logic [3:0]  link_write_q;
   logic        link_valid;
+
+  function automatic logic [3:0] link_advance(logic [3:0] pointer);
+    return (pointer == 4'(LINK_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
+  endfunction
 
   assign link_valid = (link_count_q != 4'd0);
 
@@ -545,13 +556,13 @@ module cpl_receiver (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_push_q  <= 1'b0;
-      link_read_q  <= 3'd0;
-      link_write_q <= 3'd0;
+      link_read_q  <= 4'd0;
+      link_write_q <= 4'd0;
       link_count_q <= 4'd0;
     end else begin
       link_push_q  <= link_push;
-      link_read_q  <= link_read_q + {2'd0, link_pop};
-      link_write_q <= link_write_q + {2'd0, link_push_q};
+      link_read_q  <= link_pop ? link_advance(link_read_q) : link_read_q;
+      link_write_q <= link_push_q ? link_advance(link_write_q) : link_write_q;
       link_count_q <= link_count_q + {3'd0, link_push_q} - {3'd0, link_pop};
     end
   end
