@@ -274,8 +274,9 @@ receiver while its pop condition was timed, and is open.
      - None yet. A dropped completion is counted and its read still ends
        with ``rsp_error`` by the timeout, so no tag is lost. Either the
        drain rate in the specification or the pop condition must change.
-     - a unit probe of ``cpl_receiver`` outside the bench; the bench has
-       no test of this burst
+     - a unit probe of ``cpl_receiver``, and the review run with 40
+       dataless completions ending in two full flits, which fails on the
+       current RTL
 
 2. Checked and Found Right
 ==========================

@@ -1819,6 +1819,42 @@ module tully_tlp_tb;
     end
   endtask
 
+  // R24: two full flits of dataless completions, each for its own outstanding read
+  task automatic review_error_burst();
+    read_c   reads[$];
+    read_c   read;
+    read_c   status_read;
+    rx_tlp_c item;
+    for (int k = 0; k < 40; k++) begin
+      held_read(window_base(3) + 64'h3_0000 + 64'(64 * k), 1, read);
+      reads.push_back(read);
+    end
+    foreach (reads[k])
+      wait_held(reads[k], 2000);
+    wait_quiet_rx();
+
+    // The first completion starts two DWs before the end of a NOP flit, so
+    // all 40 end in the eight beats of the two flits after it
+    item = link.nop_dwords(FLIT_TLP_DWS - 2);
+    item.flit_start = 1;
+    link.queue_tlp(item);
+    foreach (reads[k]) begin
+      reads[k].policy = POLICY_PROMPT;
+      link.drop_held(reads[k]);
+      link.queue_tlp(link.completion(reads[k], 0, 0, (k % 2 == 0) ? STATUS_UR : STATUS_CA, 1));
+    end
+    wait_reads(reads, 300, "R24 error burst");
+
+    // Error queue drop count
+    model.status_mask = ~64'hFFFF_0000;
+    get_read(cfg_read(REG_STATUS), status_read);
+    wait_done(status_read, 200, "R24 STATUS read");
+    model.status_mask = '1;
+    if (status_read.done && status_read.cfg_got[31:16] != 16'd0)
+      fail($sformatf("R24: STATUS[31:16] is %0d after two flits of dataless completions, expected 0",
+                     status_read.cfg_got[31:16]));
+  endtask
+
   // R4: a flood of dataless completions, those the error queue drops end by timeout
   task automatic review_flood();
     read_c reads[$];
@@ -1897,6 +1933,7 @@ module tully_tlp_tb;
     review_neighbor();
     review_lane_reset();
     review_error_phases();
+    review_error_burst();
     review_flood();
     check_status("review");
   endtask

@@ -137,7 +137,8 @@ Open:
   error queue at three lookups in four cycles when every lookup hits,
   where the specification counts one a cycle, so a burst of two full
   flits of dataless completions can lose a few of them (each still ends
-  by the timeout). The bench has no test of this burst yet.
+  by the timeout). The review run of the bench sends such a burst and
+  fails on the current RTL, with three of the 40 completions dropped.
 - The gate-level bench on the netlist of a routed design.
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
