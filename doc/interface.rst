@@ -468,6 +468,10 @@ Completions are checked in this order, and dropped and counted when a
 check fails: the tag's entry is outstanding, and its generation equals the
 stored one.
 
+Up to two full flits of completions without data in a row are taken
+without loss. In a longer flood some are dropped and counted in
+``STATUS[31:16]``, and their reads end by the completion timeout.
+
 6. Resets
 =========
 

@@ -316,18 +316,34 @@ its tag returns to the free list.
 ---------------
 
 Completions without data carry an error status and cannot be stalled, so
-they enter an error queue of at least 32 entries, which takes up to six a
-beat. A 12-byte completion is 3 DW and a beat is 16 DW, so six can start in
-one beat (at DW 0, 3, 6, 9, 12 and 15). Six can also end in one beat, when
-the first began two DWs before it. A flit holds 19.7 of them in its 236 TLP
-bytes, so over whole flits they arrive at up to 4.92 a cycle.
+they enter an error queue of 40 entries, which takes up to six a beat. A
+12-byte completion is 3 DW and a beat is 16 DW, so six can start in one beat
+(at DW 0, 3, 6, 9, 12 and 15). Six can also end in one beat, when the first
+began two DWs before it. A flit holds 19.7 of them in its 236 TLP bytes, so
+over whole flits they arrive at up to 4.92 a cycle.
 
-The queue drains through one tag lookup a cycle. At most 40 dataless
-completions end in the 8 beats of two flits (118 TLP DW at 3 DW each, and
-one begun earlier), and 8 drain in the same 8 cycles, so 32 entries absorb
-two full flits of them without loss. A longer flood overflows. A completion that finds the queue full is dropped and counted in
+The queue drains through one tag lookup a cycle, in the cycles that no
+completion with data needs. At most 40 dataless completions end in the 8
+beats of two flits (118 TLP DW at 3 DW each, and one begun earlier). The
+first lookup is made two cycles after the beat that brought the first of
+them, and the entry that a lookup frees takes completions from the next
+beat on, so only 5 lookups make room before the last beat arrives and such
+a burst needs 35 entries. Entry n of the queue is placed in bank n mod 8,
+so that the completions of one beat go to different banks, and the depth
+is a multiple of 8. The 40 entries hold two full flits of dataless
+completions without counting on the drain. A longer flood overflows. A
+completion that finds the queue full is dropped and counted in
 ``STATUS[31:16]``, and its read is ended by the timeout with ``rsp_error``.
 Every read thus gets exactly one final response and no tag is lost.
+
+A lookup that ends a read with an error places the read's return ID in a
+link error queue of 9 entries, which sends one error response a cycle while
+no completion data is returned (Tully-TLP Interface Specification, section
+4.2). The error queue looks up its next tag only while its own results,
+counted from the lookup until their responses are sent, leave 5 entries
+free for completions with data, which cannot wait. When every lookup hits,
+4 such results are counted at once, so the error queue still drains one a
+cycle.
 
 5. Issue and Ordering
 =====================
@@ -722,7 +738,8 @@ Completion data buffer         8 beats of 64 bytes, two 256-byte payloads       
 Tags                           2,048 indices x 8 generations                    14 bits
 Free list                      256 words x 8 tags x 14 bits (112 of 128)        2,048 tags
 Tag vectors                    Outstanding and suspect, 2 x 2,048 flops         4,096 flops
-Error queue                    Two flits of dataless completions, less drain    32, 6 a beat
+Error queue                    Two flits of dataless completions, banks of 8    40, 6 a beat
+Link error queue               4 results in flight, 5 kept for data completions 9
 Timeout period minimum         4 x one sweep pass of 2,048 cycles               8,192 cycles
 Posted numbers queued          PHDR plus the flop head                          at most 260
 Four 256-byte writes           Section 3.3, with and without OHC-A1             18.44, 18.71 / 19

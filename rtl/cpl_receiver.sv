@@ -59,7 +59,8 @@ module cpl_receiver (
   output logic         rsp_error
 );
 
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 40;
+  localparam int QUEUE_ROWS  = QUEUE_DEPTH / 8;
   localparam int LINK_DEPTH  = 9;
   localparam int LINK_SPARE  = 5;
 
@@ -70,22 +71,23 @@ module cpl_receiver (
   // one cycle after they are ranked. Tags that find no room are dropped
   // and counted; the timeout ends their reads. Entry n sits in bank
   // n mod 8, so each bank takes at most one tag a beat.
-  logic [13:0] queue_tag_q [QUEUE_DEPTH];
-  logic [4:0]  queue_write_q;
-  logic [31:0] queue_read_hot_q;
-  logic [31:0] queue_read_hot_next;
-  logic [5:0]  queue_count_q;
-  logic [5:0]  queue_room_q;
-  logic        queue_pop;
-  logic [2:0]  slot_rank [6];
-  logic [5:0]  slot_accept;
-  logic [2:0]  accept_total;
-  logic [2:0]  drop_total;
-  logic [3:0]  low_hot;
-  logic [3:0]  high_hot;
-  logic [6:0]  total_hot;
-  logic [5:0]  room_left;
-  logic [5:0]  room_left_popped;
+  logic [13:0]            queue_tag_q [QUEUE_DEPTH];
+  logic [2:0]             queue_write_bank_q;
+  logic [2:0]             queue_write_row_q;
+  logic [QUEUE_DEPTH-1:0] queue_read_hot_q;
+  logic [QUEUE_DEPTH-1:0] queue_read_hot_next;
+  logic [5:0]             queue_count_q;
+  logic [5:0]             queue_room_q;
+  logic                   queue_pop;
+  logic [2:0]             slot_rank [6];
+  logic [5:0]             slot_accept;
+  logic [2:0]             accept_total;
+  logic [2:0]             drop_total;
+  logic [3:0]             low_hot;
+  logic [3:0]             high_hot;
+  logic [6:0]             total_hot;
+  logic [5:0]             room_left;
+  logic [5:0]             room_left_popped;
 
   // Ranks are counted in parallel, and the queue takes the first tags up
   // to its room. The tag count is formed one-hot from the two halves of
@@ -151,19 +153,30 @@ module cpl_receiver (
   end
 
   // Each bank's distance from the write pointer and its row are kept in
-  // registers, so a tag reaches its bank through one compare of ranks
-  logic [4:0] queue_write_next;
+  // registers, so a tag reaches its bank through one compare of ranks.
+  // Five rows are not a power of two, so the write pointer is held as a
+  // bank and a row that wraps on its own.
+  logic [3:0] write_bank_sum;
+  logic [2:0] queue_write_bank_next;
+  logic [2:0] queue_write_row_next;
   logic [5:0] queue_count_next;
   logic [2:0] bank_offset_q [8];
-  logic [1:0] bank_row_q    [8];
+  logic [2:0] bank_row_q    [8];
 
-  assign queue_write_next = queue_write_q + {2'd0, write_total_q};
-  assign queue_count_next = queue_count_q + {3'd0, write_total_q} - {5'd0, queue_pop};
+  function automatic logic [2:0] row_advance(logic [2:0] row);
+    return (row == 3'(QUEUE_ROWS - 1)) ? 3'd0 : row + 3'd1;
+  endfunction
+
+  assign write_bank_sum        = {1'b0, queue_write_bank_q} + {1'b0, write_total_q};
+  assign queue_write_bank_next = write_bank_sum[2:0];
+  assign queue_write_row_next  = write_bank_sum[3] ? row_advance(queue_write_row_q) : queue_write_row_q;
+  assign queue_count_next      = queue_count_q + {3'd0, write_total_q} - {5'd0, queue_pop};
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_offset_q[bank] <= 3'(bank) - queue_write_next[2:0];
-      bank_row_q[bank]    <= queue_write_next[4:3] + {1'b0, (3'(bank) < queue_write_next[2:0])};
+      bank_offset_q[bank] <= 3'(bank) - queue_write_bank_next;
+      bank_row_q[bank]    <= (3'(bank) < queue_write_bank_next) ? row_advance(queue_write_row_next)
+                                                                : queue_write_row_next;
     end
   end
 
@@ -182,8 +195,10 @@ module cpl_receiver (
           bank_tag   = bank_tag | write_tag_q[slot];
         end
       end
-      if (bank_write) begin
-        queue_tag_next[{bank_row_q[bank], 3'(bank)}] = bank_tag;
+      for (int row = 0; row < QUEUE_ROWS; row++) begin
+        if (bank_write && (bank_row_q[bank] == 3'(row))) begin
+          queue_tag_next[8*row + bank] = bank_tag;
+        end
       end
     end
   end
@@ -197,15 +212,17 @@ module cpl_receiver (
   // follows from its own value without the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_q    <= 5'd0;
-      queue_read_hot_q <= 32'd1;
-      queue_count_q    <= 6'd0;
-      queue_room_q     <= 6'(QUEUE_DEPTH);
+      queue_write_bank_q <= 3'd0;
+      queue_write_row_q  <= 3'd0;
+      queue_read_hot_q   <= QUEUE_DEPTH'(1);
+      queue_count_q      <= 6'd0;
+      queue_room_q       <= 6'(QUEUE_DEPTH);
     end else begin
-      queue_write_q    <= queue_write_next;
-      queue_read_hot_q <= queue_read_hot_next;
-      queue_count_q    <= queue_count_next;
-      queue_room_q     <= queue_pop ? room_left_popped : room_left;
+      queue_write_bank_q <= queue_write_bank_next;
+      queue_write_row_q  <= queue_write_row_next;
+      queue_read_hot_q   <= queue_read_hot_next;
+      queue_count_q      <= queue_count_next;
+      queue_room_q       <= queue_pop ? room_left_popped : room_left;
     end
   end
 
@@ -256,7 +273,8 @@ module cpl_receiver (
   // tag written in this cycle reaches the head at once
   logic [13:0] queue_head_next;
 
-  assign queue_read_hot_next = queue_pop ? {queue_read_hot_q[30:0], queue_read_hot_q[31]} : queue_read_hot_q;
+  assign queue_read_hot_next = queue_pop ? {queue_read_hot_q[QUEUE_DEPTH-2:0], queue_read_hot_q[QUEUE_DEPTH-1]}
+                                         : queue_read_hot_q;
 
   always_comb begin
     queue_head_next = 14'd0;
