@@ -22,7 +22,7 @@ found by the protocol models, R20 by the testbench, R21 by reading the
 credit tracker against the PCIe rule, R22 by the latency run, and R23 by
 the testbench's random starts, which first put the RX lanes a cycle apart
 at the flit receiver. R24 was found by a unit probe of the completion
-receiver while its pop condition was timed, and is open.
+receiver while its pop condition was timed.
 
 .. list-table::
    :header-rows: 1
@@ -269,14 +269,19 @@ receiver while its pop condition was timed, and is open.
        condition keeps room for lookup results on their way into the
        link error queue and lets only three pops through in four cycles
        when every lookup hits. A burst of 40 error tags into the
-       completion receiver alone dropped three or four of them.
+       completion receiver alone dropped three or four of them. At one
+       pop a cycle two were still dropped in the whole block, because the
+       first lookup is made two cycles after the first beat and the 32
+       entries were counted with a drain of eight.
      - minor
-     - None yet. A dropped completion is counted and its read still ends
-       with ``rsp_error`` by the timeout, so no tag is lost. Either the
-       drain rate in the specification or the pop condition must change.
-     - a unit probe of ``cpl_receiver``, and the review run with 40
-       dataless completions ending in two full flits, which fails on the
-       current RTL
+     - The link error queue has nine entries, so the error queue pops
+       every cycle while five stay free for completions with data. The
+       error queue has 40 entries, which hold the whole burst before any
+       lookup.
+     - review run, step ``review_error_burst``: 40 dataless UR and CA
+       completions ending in the two flits after a NOP flit, each read
+       ending with ``rsp_error`` within 300 cycles and ``STATUS[31:16]``
+       at 0
 
 2. Checked and Found Right
 ==========================

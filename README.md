@@ -110,6 +110,11 @@ Closed:
   scan shift simulation on a broken chain (run P5), the four-state reset
   check on `rsp_error` (fixed in dc381c5) and the clock report on the
   `lclk` tree.
+- Finding R24 of the design review: the completion receiver's error
+  queue pops one tag a cycle and holds 40 entries, so two full flits of
+  dataless completions are taken without a drop. The review run of the
+  bench sends such a burst of 40 and passes. The fix adds 147 flops,
+  and the changed RTL has not yet been synthesized or timed.
 
 Open:
 
@@ -133,12 +138,6 @@ Open:
   The detailed route needs about two hours for its first pass on a
   machine of 47 GB with swap (run R7), so it must run alone from the start
   of a session.
-- Finding R24 of the design review: the completion receiver drains its
-  error queue at three lookups in four cycles when every lookup hits,
-  where the specification counts one a cycle, so a burst of two full
-  flits of dataless completions can lose a few of them (each still ends
-  by the timeout). The review run of the bench sends such a burst and
-  fails on the current RTL, with three of the 40 completions dropped.
 - The gate-level bench on the netlist of a routed design.
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
