@@ -117,6 +117,11 @@ Closed:
   scan shift simulation on a broken chain (run P5), the four-state reset
   check on `rsp_error` (fixed in dc381c5) and the clock report on the
   `lclk` tree. All of them run in `make signoff`.
+- Finding R24 of the design review: the completion receiver's error
+  queue pops one tag a cycle and holds 40 entries, so two full flits of
+  dataless completions are taken without a drop. The review run of the
+  bench sends such a burst of 40 and passes. The fix adds 147 flops,
+  and the changed RTL has not yet been placed or timed.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
@@ -150,11 +155,6 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - The rtl check: 4,739 of 41,872 registers differ from the RTL with 550
   RTL registers unmatched, while equiv against the synthesized netlist
   and the gate-level bench on both netlists pass. Not yet diagnosed.
-- Finding R24 of the design review: the completion receiver drains its
-  error queue at three lookups in four cycles when every lookup hits,
-  where the specification counts one a cycle, so a burst of two full
-  flits of dataless completions can lose a few of them (each still ends
-  by the timeout). The bench has no test of this burst yet.
 - The cell count is 3.3 times the estimate of 50,000 and over the
   sign-off ceiling of 150,000, so the size check fails (see
   `runs/01_first_synthesis.rst`); nothing was padded or cut.
