@@ -71,6 +71,12 @@ yosys proc
 setattr -set keep 1 {tx_lane*/t:$*dff*}
 setattr -set keep 1 {reset_copy*/t:$*dff*}
 
+# Register arrays become flops word by word, each named after its own
+# index as in the RTL. Left to the synthesis script, memory_share widens
+# such an array: the limit of window 4 came out as bits 53 to 105 of
+# window 0's, and the comparison with the RTL could not pair such flops.
+yosys memory -nowiden
+
 # ----------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------
