@@ -91,7 +91,10 @@ if {[llength $clock_faults]} {
 # ----------------------------------------------------------------
 # A flop samples another domain if it is the first stage of a sync_bit
 # or reset_sync, or if its D comes from a flop of another domain through
-# buffers or inverters only. No chain may end on one.
+# buffers or inverters only. No chain may end on one, nor on the flop
+# that such a sampler reads, scan flop or not: a chain's last flop also
+# drives its scan_out port, and a crossing's source may reach nothing but
+# its synchronizer.
 proc source_flop {net} {
   while {$net ne "NULL"} {
     set driver [net_driver $net]
@@ -112,16 +115,19 @@ proc source_flop {net} {
 }
 
 set samplers {}
-dict for {domain flops} $scan_flops {
-  foreach inst $flops {
-    set source [source_flop [[$inst findITerm D] getNet]]
-    if {[string match *first_stage* [$inst getName]] ||
-        ($source ne "" && [dict get $flop_domain $source] ne $domain)} {
-      dict set samplers $inst 1
+set crossing_sources 0
+dict for {inst domain} $flop_domain {
+  set source [source_flop [[$inst findITerm D] getNet]]
+  set foreign [expr {$source ne "" && [dict get $flop_domain $source] ne $domain}]
+  if {[string match *first_stage* [$inst getName]] || $foreign} {
+    dict set samplers $inst 1
+    if {$source ne "" && ![dict exists $samplers $source]} {
+      dict set samplers $source 1
+      incr crossing_sources
     }
   }
 }
-puts "scan: [dict size $samplers] synchronizer first stages kept off the chain ends"
+puts "scan: [dict size $samplers] synchronizer first stages and their sources kept off the chain ends, $crossing_sources of them sources"
 
 # ----------------------------------------------------------------
 # Chain order
