@@ -58,6 +58,7 @@ set core [$block getCoreArea]
 set dbu  [$block getDbUnitsPerMicron]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [$row_height dy]
+source [file dirname [info script]]/buffer_trees.tcl
 
 proc pin_y {port} {
   global block
@@ -75,40 +76,6 @@ proc at_east_edge {inst y} {
 
 # Splits a list of {x y item} in two at the median of its longer side
 # until no part holds more than max
-proc bisect {points max} {
-  if {[llength $points] <= $max} {
-    return [list $points]
-  }
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index $index $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max] \
-                 [bisect [lrange $sorted $half end] $max]]
-}
-
-proc iterm_center {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Places inst at x y on the nearest row, left to the legalizer
-proc place_near {inst x y} {
-  global core row_height
-  set master [$inst getMaster]
-  set x [expr {max([$core xMin], min($x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
-  set y [expr {[$core yMin] + $row_height * round(double($y - [$core yMin] - $row_height / 2) / $row_height)}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 foreach {mux port} {u_lclk_mux lclk u_rx_ck0_mux rx_ck0 u_rx_ck1_mux rx_ck1} {
   foreach cell {u_mux u_select_inv} {
     at_east_edge [$block findInst $mux.$cell] [pin_y $port]
@@ -613,61 +580,6 @@ foreach iterm $lane_branches {
 # net alone, and the global router stalled on it. It gets a buffer tree
 # here, built bottom up: each cluster of at most 24 pins gets a buffer in
 # its middle, and so on up to one buffer beside the port.
-proc fanout_tree {port_name max} {
-  global block db
-  set bterm [$block findBTerm $port_name]
-  set net   [$bterm getNet]
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend points [concat [iterm_center $iterm] $iterm]
-    }
-  }
-  set sinks [llength $points]
-  set level 0
-  set count 0
-  while {1} {
-    set clusters [bisect $points $max]
-    set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
-    if {[llength $clusters] == 1} {
-      set master [$db findMaster BUFx8_ASAP7_75t_L]
-    }
-    set next {}
-    set index 0
-    foreach cluster $clusters {
-      set name ${port_name}_tree_${level}_$index
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
-      set x 0
-      set y 0
-      foreach point $cluster {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-        set sink [lindex $point 2]
-        $sink disconnect
-        $sink connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      set x [expr {$x / [llength $cluster]}]
-      set y [expr {$y / [llength $cluster]}]
-      if {[llength $clusters] == 1} {
-        # The last buffer stands beside the port
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      place_near $buffer $x $y
-      lappend next [list $x $y [$buffer findITerm A]]
-      incr index
-      incr count
-    }
-    if {[llength $clusters] == 1} break
-    set points $next
-    incr level
-  }
-  puts "$port_name: $sinks pins behind $count buffers in [expr {$level + 1}] levels"
-}
 fanout_tree scan_en 24
 # test_mode, also held constant in each mode, reaches the clock muxes and
 # the reset bypasses across the die; its slew at the clock muxes was

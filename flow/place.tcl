@@ -258,9 +258,17 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   exit
 }
 
+# The placement before repair, so that a change of repair can start here
+save_stage 4_place_global
+
 # ----------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------
+# Nets of many loads get buffer trees by location before the resizer's
+# repair, which would string their loads along one line of buffers
+source [file dirname [info script]]/buffer_trees.tcl
+high_fanout_trees 64 16
+
 estimate_parasitics -placement
 repair_design
 
