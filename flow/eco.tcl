@@ -28,12 +28,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
 
-# As in the hold stage: scan_en goes free in shift, and only the chain
-# hops are repaired
+# As in the hold stage: scan_en goes free in shift, and the chain hops
+# and the functional D pins are repaired
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock scan_ck [get_ports scan_en]
-  set_false_path -hold -to [get_pins -hierarchical */D]
   set_false_path -hold -from [get_ports scan_en]
 }
 

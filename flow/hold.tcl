@@ -25,13 +25,13 @@ read_constraints [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
 # With its SE pin held at 1 a clock gate passes no edge in the timer, which
 # would leave every register behind a gate untimed in shift. The flow lets
 # scan_en go free here, as a tester input like the others; sign-off holds
-# it at 1. The functional D pins are then timed on scan_ck too, across the
-# domains that scan_ck joins, so their hold is left out of this session
-# and only the chain hops are repaired.
+# it at 1. The functional D pins are then timed on scan_ck too, as
+# sign-off times them in shift: across the domains that scan_ck joins and
+# from the tester's inputs. Their hold is repaired here with the chain
+# hops; left out, 2,271 D pins missed hold at FF in shift (run V2).
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock scan_ck [get_ports scan_en]
-  set_false_path -hold -to [get_pins -hierarchical */D]
   # scan_en itself is constant through a shift, as sign-off holds it: its
   # own hold at the SE and clock gate pins is no check of the chains
   set_false_path -hold -from [get_ports scan_en]
