@@ -327,10 +327,26 @@ proc scan_input_net {index} {
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm Y] getNet]
+      return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  # A port that the RTL leaves unread got no input buffer, and the chain
+  # would start at the port itself (7 of the 16 in run V2): it gets one
+  # beside its pin, as the other inputs have
+  set buffer [odb::dbInst_create $scan_block \
+    [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer$index"]
+  set buffered [odb::dbNet_create $scan_block "scan_in_buffered\[$index\]"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([[$scan_block getCoreArea] xMin], [$box xMin])}] \
+    [expr {max([[$scan_block getCoreArea] yMin], min([$box yMin], [[$scan_block getCoreArea] yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  return $buffered
 }
 
 # The RTL ties scan_out to 0. The buffer next to the port, if any, is
