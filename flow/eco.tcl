@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$step eq "setup"} {
+  # Slew and capacitance on the extracted wires first: run V2 found 650
+  # pins over the slew limit at SS on the routed layout of run R12
+  repair_design
   allow_slvt
   repair_timing -setup -repair_tns 100
 } else {
