@@ -64,6 +64,17 @@ T8  4d8121e clock tree, P12  -      -         -      -        -      235 x 305 u
 H5  4d8121e repair, hold     -99.1  -23.6     -33.0  -        -      235 x 305 um  -
 R11 4d8121e H5 global route   -96.3  -25.5     -      0        -      235 x 305 um  202,370
 R12 ad71240 route, 2 passes  -      -         -      -        10,325 235 x 305 um  -
+S11 1fbe527 synthesis        -      -         -      -        -      25,825 um2    184,723
+P13 f001213 placed, x4       -222.1 -232.2    -      -        -      235 x 305 um  -
+P14 f001213 P13, fanout 16   -      -         -      -        -      235 x 305 um  -
+P15 f001213 P13, trees       -52.0  -21.6     -      -        -      235 x 305 um  -
+P16 827f7dc placed           -36.6  -20.3     -14.9  -        -      235 x 305 um  186,026
+T9  db3919e clock tree, P16  -      -         -      -        -      235 x 305 um  -
+H6  db3919e repair, hold     -56.2  -1.2      -      -        -      235 x 305 um  -
+R13 db3919e H6 global route   -60.3  -4.1      -      0        -      235 x 305 um  -
+G6  827f7dc CI, global       -      -         -      -        -      235 x 305 um  -
+V2  e542741 sign-off of R12  -96.0  -24.6     -164.1 -        9,386  235 x 305 um  -
+V3  827f7dc P16, two checks  -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -100,6 +111,9 @@ Records:
   tag lookup, and a packer trial: 16_trunk_on_m6_m7.rst
 * S10, P12, T8, H5, R11, R12 and V1, the first routed pass and its full
   sign-off run: 17_first_routed_pass.rst
+* V2, the complete sign-off run of R12's layout: 18_complete_signoff_run.rst
+* S11, P13 to P16, V3, T9, H6 and R13, buffer trees before repair and the
+  next pass to global route: 19_buffer_trees.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
@@ -111,6 +125,15 @@ passed in 2,566 s (bench 106 s, coverage 122 s, mutants 307 s, early
 sign-off, scan shift of 16 chains and the reset check). In H1 the setup
 figures are after the tree's repair at SS
 and the hold figure is the functional repair's end at FF.
+
+Run G6 is ``make ci THREADS=4`` on a clean clone of commit 827f7dc
+beside the locked limits, on a shared machine: lock, design, bench,
+coverage and mutants passed, the flow to global placement with its
+checks, the floorplan and scan check, the early sign-off run (lock,
+placement, exceptions, constrained and sdc), the scan shift simulation
+(16 chains of 1,378 to 3,050 flops) and the four-state reset check all
+passed. Run V2's hold figure is the worst of both modes at FF, and its
+DRC column counts the routing check's rule violations.
 
 Run G1 is the continuous-integration flow on a clean clone (synthesis
 414 s, floorplan 60 s, grid 318 s, global placement with legalization

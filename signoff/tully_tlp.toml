@@ -42,6 +42,20 @@ name  = "fakeram7_128x64"
 model = ["tb/macro_models/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------
+# Clock arrival at the RX pins
+# ----------------------------------------------------------------
+# Each RX lane's capture registers hang on a short branch of their own
+# beside the lane's pins, apart from the elastic buffer storage that the
+# same clock reaches through a second, later branch, as the
+# specification's RX clocking asks (capture insertion at most 200 ps and
+# skew at most 50 ps). The RX inputs are constrained at the pin against
+# their clock, not at its mean arrival.
+
+[[timing.offset]]
+name   = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*"]
+reason = "source-synchronous capture registers on their own early branch by the RX pins, balanced among themselves, while the rest of the RX clock domain hangs on a later branch"
+
+# ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
 
