@@ -80,6 +80,23 @@ came out the same. Checks that V1 had not reached:
 Both failures, and every open item, have their rows in
 ``signoff/pending`` now.
 
+The project's own checks
+========================
+
+``make signoff`` then ran the project's checks on the same database, a
+miss of one stopping none of the others, and exited with an error for
+the sign-off verdict:
+
+* the clock report at SS: 2 of 10 targets missed (``lclk`` insertion
+  420.6 ps and skew 106.2 ps; the TX windows and RX capture clocks pass);
+  at FF: 1 of 10 (``lclk`` skew 81.6 ps);
+* the design report: SLVT 2.27%, height over width 1.311, utilization
+  56.08%, pass;
+* the scan shift simulation: 16 chains of 1,378 to 3,038 flops, pass;
+* the four-state reset check on the final netlist: 11 outputs, none
+  unknown, pass;
+* the hand-off views at SS (317 s) and FF (175 s).
+
 What the misses come from
 =========================
 
