@@ -23,9 +23,11 @@ and have been taken through placement and global route (runs S11, P16,
 T9, H6 and R13, flow of commit db3919e), not yet through detailed
 routing or sign-off. Buffer trees before the resizer's repair brought
 the placed design to -36.6 ps at SS (worst at the TX ports on ideal
-clocks; -32.1 ps at a register), within 5% of the period. The RTL passes
-all twelve bench runs, on RTL and on the synthesized and final netlists
-from random starts, and the bench catches all 30 drawn mutants. The TX
+clocks; -32.1 ps at a register), within 5% of the period. The current
+RTL passes all twelve bench runs and the bench catches all 30 drawn
+mutants (run G6); the bench passed on the synthesized and final netlists
+of R12 from random starts (run V2), and has not yet been run on the
+current RTL's netlists. The TX
 pin windows and the RX capture clocks meet their targets on extracted
 parasitics at SS and FF; the `lclk` tree does not (420.6 ps of insertion
 and 106.2 ps of skew at SS).
