@@ -133,6 +133,11 @@ and 322 to 119 and 26. Some registers carry the same name on both sides
 and still have no partner (``u_tlp_packer.queue_head``,
 ``u_tlp_packer.busy``, ``option_queued``): this has not been diagnosed.
 
+Run V4 took the same probe configuration through three more checks
+on S11's synthesized netlist and P16's placed one: gatesim passed all 24
+runs (each bench run on both netlists from three random starts and all
+ones, 670 s), equiv 6 of 6 and structure 7 of 7.
+
 Runs T9 and H6: tree and repair
 ===============================
 

@@ -75,6 +75,7 @@ R13 db3919e H6 global route   -60.3  -4.1      -      0        -      235 x 305 
 G6  827f7dc CI, global       -      -         -      -        -      235 x 305 um  -
 V2  e542741 sign-off of R12  -96.0  -24.6     -164.1 -        9,386  235 x 305 um  -
 V3  827f7dc P16, two checks  -      -         -      -        -      235 x 305 um  -
+V4  f1be2be P16, 3 checks    -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:

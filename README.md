@@ -25,9 +25,9 @@ routing or sign-off. Buffer trees before the resizer's repair brought
 the placed design to -36.6 ps at SS (worst at the TX ports on ideal
 clocks; -32.1 ps at a register), within 5% of the period. The current
 RTL passes all twelve bench runs and the bench catches all 30 drawn
-mutants (run G6); the bench passed on the synthesized and final netlists
-of R12 from random starts (run V2), and has not yet been run on the
-current RTL's netlists. The TX
+mutants (run G6), and passes on its synthesized and placed netlists
+from random starts (run V4), as it did on the netlists of R12 (run
+V2). The TX
 pin windows and the RX capture clocks meet their targets on extracted
 parasitics at SS and FF; the `lclk` tree does not (420.6 ps of insertion
 and 106.2 ps of skew at SS).
@@ -83,7 +83,7 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Coverage | 90% lines and branches | 99.87% of lines, 99.13% of branches | G6, 827f7dc | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
 | Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 pass on R12; crossings 10 of 10 on P16; rtl 3 of 6 (5,135 registers differ on P16) | V2; V3, 827f7dc | open (rtl) |
-| Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones | V2, e542741 | met |
+| Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | `SIGNOFF FAIL`: 19 passed; failed routing and clocks; open size, rtl, crossings, drc, lvs, slack, electrical | V2, e542741 | open |
 
 ## What is closed and open
