@@ -9,6 +9,9 @@
 # at QN, and its D-side inverter is absorbed by the logic in front of it.
 # Along a chain of flops with no logic between them the two kinds
 # alternate, and then no inverter is needed at all.
+#
+# Reads the design's flops, ports and macros as Yosys JSON, and writes
+# the flops to invert as a Yosys selection file.
 
 import argparse
 import fnmatch
