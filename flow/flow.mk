@@ -47,7 +47,7 @@ $(STAMPS)/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/flop_polarity.py $(FLOW_DIR)/flop_polarity.v $(DESIGN_JSON) $(RTL)))
+$(eval $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(DESIGN_JSON) $(RTL)))
 $(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/setup.tcl))
 $(eval $(call stamp,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))

@@ -91,36 +91,6 @@ opt -purge
 yosys rename -wire t:*DFF*
 
 # ----------------------------------------------------------------
-# Flop polarity
-# ----------------------------------------------------------------
-# Flops with only a QN output need an inverter wherever their value is
-# read without logic in between. flop_polarity.py picks the flops that
-# store the inverted value instead, so that these inverters fall away or
-# move into the logic in front of the flop. Synchronizer and reset
-# stages keep their value as it is, so that nothing but a wire reaches a
-# first stage.
-dfflibmap -prepare -liberty $flop_lib {*}$dont_use_args
-design -save prepared
-delete t:* {t:$_DFF*} %d {t:fakeram*} %d
-set flops_json $build_dir/objects/flops.json
-set inverted_list $build_dir/objects/inverted_flops.sel
-write_json $flops_json
-design -load prepared
-
-set keep_patterns {*.u_sync.* *first_stage* *second_stage* *reset* *_rst_n*}
-set keep_args {}
-foreach pattern $keep_patterns {
-  lappend keep_args --keep $pattern
-}
-exec python3 [file dirname [info script]]/flop_polarity.py --json $flops_json \
-  --top $design --selection $inverted_list {*}$keep_args >@ stdout
-file delete $flops_json
-
-yosys select -set inverted -read $inverted_list
-chtype -set {$__DFF_INV_P_} @inverted
-techmap -map [file dirname [info script]]/flop_polarity.v {t:$__DFF_INV_P_}
-
-# ----------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------
 dfflibmap -liberty $flop_lib {*}$dont_use_args
@@ -137,11 +107,7 @@ set abc_libs {}
 foreach lib $mapping_libs {
   lappend abc_libs -liberty $lib
 }
-# The default script with constraints, less its fanout buffering: the
-# placement builds buffer trees from the cells' positions
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;"
-append abc_script "&nf,-D,$period_ps;&put;upsize,-D,$period_ps;dnsize,-D,$period_ps;stime,-p"
-abc {*}$abc_libs {*}$dont_use_args -constr $constraint_file -D $period_ps -script $abc_script
+abc {*}$abc_libs {*}$dont_use_args -constr $constraint_file -D $period_ps
 
 splitnets
 opt_clean -purge
