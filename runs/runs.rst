@@ -76,6 +76,10 @@ G6  827f7dc CI, global       -      -         -      -        -      235 x 305 u
 V2  e542741 sign-off of R12  -96.0  -24.6     -164.1 -        9,386  235 x 305 um  -
 V3  827f7dc P16, two checks  -      -         -      -        -      235 x 305 um  -
 V4  f1be2be P16, 3 checks    -      -         -      -        -      235 x 305 um  -
+S12 8d8e3c1 synth, polarity    -      -         -      -        -      24,400 um2    160,244
+P17 8d8e3c1 placed, S12      -180.8 -81.2     -18.8  -        -      234 x 305 um  179,506
+S13 8d8e3c1 S12 with buffers  -      -         -      -        -      25,500 um2    175,780
+P18 8d8e3c1 placed, S13      -266.3 -141.4    -18.1  -        -      234 x 305 um  179,304
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -115,6 +119,8 @@ Records:
 * V2, the complete sign-off run of R12's layout: 18_complete_signoff_run.rst
 * S11, P13 to P16, V3, T9, H6 and R13, buffer trees before repair and the
   next pass to global route: 19_buffer_trees.rst
+* S12, P17, S13 and P18, flops storing their inverted value, not kept:
+  20_flop_polarity.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
