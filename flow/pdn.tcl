@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default via arrays above M6 break the spacing rules, so the
-# cut pitch is given for the stack from M5 and between the mesh layers
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# cut pitch is given for the stack from M5 and between the mesh layers.
+# Across a whole M8 strap the stack's M6 pads stand 1.6 um tall, over
+# the deck's largest M6 width across its direction (0.64 um, M6.W.2: 421
+# markers in run V2), so each stack takes at most six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------
