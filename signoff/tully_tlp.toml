@@ -124,8 +124,10 @@ reason = "RX lane 1 reset, released on rx_ck1 for the write side and on lclk for
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n"]
-to = ["u_cpl_port_sync.first_stage", "u_cpl_port_sync.second_stage"]
-reason = "link reset to the completion port's own reset synchronizer, beside the north pins"
+to = ["u_lrst_sync.first_stage", "u_lrst_sync.second_stage",
+      "u_req_port_sync.first_stage", "u_req_port_sync.second_stage",
+      "u_cpl_port_sync.first_stage", "u_cpl_port_sync.second_stage"]
+reason = "link reset to the lclk domain's reset synchronizer by the east pins and to each ready port's own synchronizer beside that port"
 
 [[crossing]]
 scheme = "reset"
