@@ -77,6 +77,11 @@ setattr -set keep 1 {reset_copy*/t:$*dff*}
 # window 0's, and the comparison with the RTL could not pair such flops.
 yosys memory -nowiden
 
+# Every flop stays its own cell. opt_merge joined flops of equal D (the
+# per-port reset synchronizers, pointer MSBs beside their Gray bit), and
+# their RTL registers then had no partner in the rtl check.
+setattr -set keep 1 {t:$*dff*}
+
 # ----------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------
