@@ -1,16 +1,12 @@
 # ----------------------------------------------------------------
 # clock_report.tcl: TX pin window, RX capture and lclk tree
 # ----------------------------------------------------------------
-source [file dirname [info script]]/../flow/setup.tcl
-source [file dirname [info script]]/../flow/clock_wires.tcl
+source [file dirname [info script]]/lane_timing.tcl
 package require json
 
 set corner      $::env(CLOCK_CORNER)
 set odb_file    [file normalize $::env(CLOCK_ODB)]
 set report_file $::env(CLOCK_REPORT)
-if {$corner ni {ss ff}} {
-  error "CLOCK_CORNER is '$corner', expected ss or ff"
-}
 
 # Targets (ps)
 set tx_lag_limit         70
@@ -50,25 +46,8 @@ proc verdict {name value limit pass {note ""}} {
 # ----------------------------------------------------------------
 # Database and constraints
 # ----------------------------------------------------------------
-# Each corner runs in its own session, because with both loaded the
-# latencies of the generated tx_ck clocks mix the corners
-read_db $odb_file
-read_corners $corner
-set_parasitics
-set_flow_routing_layers
-set ::clock_tree_built 1
-read_constraints $func_sdc
-
+open_layout $odb_file $corner
 set block [ord::get_db_block]
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    incr unplaced
-  }
-}
-if {$unplaced} {
-  error "$unplaced instances in $odb_file are not placed"
-}
 
 # ----------------------------------------------------------------
 # Parasitics
@@ -111,43 +90,6 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # ----------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------
-# A pin that no clock or data reaches has no arrival, and stops the
-# report
-proc arrival {pin key} {
-  set value [get_property $pin arrival_$key]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    error "no $key arrival at [get_full_name $pin] ('$value')"
-  }
-  return $value
-}
-
-proc port_pin {name} {
-  set port [get_ports -quiet $name]
-  if {[llength $port] != 1} {
-    error "port $name not found"
-  }
-  return [sta::get_port_pin $port]
-}
-
-proc clock_pin {cell} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_register_clock]} {
-      return $pin
-    }
-  }
-  error "[get_full_name $cell] has no register clock pin"
-}
-
-# Insertion of each sink after the clock edge at the port, latest first
-proc insertions {sinks port} {
-  set start [arrival [port_pin $port] max_rise]
-  set found {}
-  foreach pin $sinks {
-    lappend found [list [expr {[arrival $pin max_rise] - $start}] [get_full_name $pin]]
-  }
-  return [lsort -real -decreasing -index 0 $found]
-}
-
 # Clock reconvergence credit of the worst path to each port, in ps
 proc path_credits {ports delay clock} {
   sta::redirect_string_begin
@@ -196,10 +138,7 @@ line ""
 # clock (setup side), lead is data before it (hold side).
 foreach lane {0 1} {
   set clock  tx_ck$lane
-  set ports  [get_ports -quiet [list tx${lane}_data\[*\] tx${lane}_ctrl\[*\]]]
-  if {[llength $ports] == 0} {
-    error "no tx${lane} data or control ports"
-  }
+  set ports  [lane_ports tx $lane]
   set clock_pin   [port_pin $clock]
   set clock_early [expr {[arrival $clock_pin min_rise] - $lclk_fall}]
   set clock_late  [expr {[arrival $clock_pin max_rise] - $lclk_fall}]
@@ -253,35 +192,9 @@ foreach lane {0 1} {
 # ----------------------------------------------------------------
 # RX capture registers
 # ----------------------------------------------------------------
-# The capture register of a lane is every register that its data and
-# control pins reach, one for each pin
 foreach lane {0 1} {
   set clock rx_ck$lane
-  set ports [get_ports -quiet [list rx${lane}_data\[*\] rx${lane}_ctrl\[*\]]]
-  if {[llength $ports] == 0} {
-    error "no rx${lane} data or control ports"
-  }
-  set captures {}
-  foreach path_end [find_timing_paths -from $ports -path_delay max \
-                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set cell [get_cells -of_objects [$path_end pin]]
-    dict set captures [get_full_name $cell] $cell
-  }
-  if {[dict size $captures] != [llength $ports]} {
-    error "[dict size $captures] capture registers for [llength $ports] $clock lane pins"
-  }
-  set sinks {}
-  foreach cell [dict values $captures] {
-    set pin [clock_pin $cell]
-    set clocks {}
-    foreach pin_clock [get_property $pin clocks] {
-      lappend clocks [get_full_name $pin_clock]
-    }
-    if {$clocks ne [list $clock]} {
-      error "[get_full_name $pin] is clocked by '$clocks', not $clock"
-    }
-    lappend sinks $pin
-  }
+  set sinks [capture_clock_pins $lane [lane_ports rx $lane]]
   set found [insertions $sinks $clock]
   lassign [lindex $found 0] latest latest_pin
   lassign [lindex $found end] earliest earliest_pin
