@@ -12,6 +12,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------
 # Function

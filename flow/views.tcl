@@ -3,95 +3,130 @@
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 
-# Each corner in a session of its own: with both loaded, the fast timing
-# model takes clock-to-output delays from the slow corner
-set corner $::env(VIEW_CORNER)
-if {$corner ni {ss ff}} {
-  error "VIEW_CORNER is '$corner', expected ss or ff"
-}
+set step      $::env(VIEW_STEP)
+set odb_file  $::env(VIEW_ODB)
 set views_dir $build_dir/views
+set spef      $views_dir/$design.spef
 file mkdir $views_dir
 
-read_db $build_dir/6_final.odb
-read_corners $corner
-set_parasitics
+if {$step ni {layout model}} {
+  error "VIEW_STEP is '$step', expected layout or model"
+}
+
+read_db $odb_file
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------
+# Parasitics, netlist and abstract
+# ----------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves every
+# corner
+if {$step eq "layout"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "extraction of $odb_file wrote no SPEF"
+  }
+
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {FILLER|DECAP|TAPCELL} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views_dir/$design.v
+
+  # The block routes signals up to M7 and its grid on M8 and M9, so
+  # every layer it uses is blocked whole over the outline
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  exit
+}
+
+# ----------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------
+# Each mode and corner in a session of its own: with two corners loaded
+# the fast model takes clock-to-output delays from the slow corner
+set mode   $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+if {$mode ni {func shift} || $corner ni {ss tt ff}} {
+  error "VIEW_MODE '$mode' and VIEW_CORNER '$corner', expected func or shift and ss, tt or ff"
+}
+
+# The kit's typical cells carry the same names as the slow ones with TT
+# for SS. The SRAMs have their typical view at every corner.
+set libs [corner_libs [expr {$corner eq "tt" ? "ss" : $corner}]]
+if {$corner eq "tt"} {
+  set libs [string map {_SS_ _TT_} $libs]
+}
+define_corners $corner
+foreach lib $libs {
+  if {![file exists $lib]} {
+    error "no Liberty file $lib for corner $corner"
+  }
+  read_liberty -corner $corner $lib
+}
+set_parasitics
 
 # ----------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------
-# The constraints' port drivers are the neighbours' and would be counted
-# into every arc of the model, so the integrating level sets its own
-set ::clock_tree_built 1
-read_constraints $func_sdc
-foreach port [all_inputs] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  # An input that drives nothing has no timing vertex to reset
-  if {$net ne "NULL" && [llength [$net getITerms]]} {
-    set_input_transition 0 $port
-  }
+# The port drivers of the constraints are the neighbours' and would
+# enter every arc of the model, so they are left out here and the
+# integrating level sets its own
+set project_sdc [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
+set model_sdc   $build_dir/objects/${mode}_model.sdc
+set handle [open $project_sdc]
+set lines  [split [read $handle] \n]
+close $handle
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] != [llength $lines] - 1} {
+  error "$project_sdc has [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines, expected one"
 }
+set handle [open $model_sdc w]
+puts -nonewline $handle [join $kept \n]
+close $handle
 
-# The kit has one set of extraction rules, so one SPEF serves both
-# corners; the slow session writes it
-set spef $views_dir/$design.spef
-if {$corner eq "ss"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+set ::clock_tree_built 1
+read_constraints $model_sdc
+
+if {![file exists $spef]} {
+  error "no SPEF at $spef"
 }
 read_spef $spef
 
 # ----------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+set library ${design}_${mode}_$corner
+set lib_file $views_dir/$library.lib
+write_timing_model -library_name $library $lib_file
 
-if {$corner ne "ss"} {
-  exit
+# The SRAMs are timed by their typical view at every corner, so arcs
+# through them are estimates. The model says so in its comment.
+set handle [open $lib_file]
+set text   [read $handle]
+close $handle
+set note "$design, mode $mode, corner $corner; SRAM macros by their typical view at every corner, so arcs through them are estimates"
+if {![regsub {comment\s*: "";} $text "comment : \"$note\";" text]} {
+  error "no comment line in $lib_file"
 }
+set handle [open $lib_file w]
+puts -nonewline $handle $text
+close $handle
 
-# ----------------------------------------------------------------
-# Netlist, abstract, constraints and pin list
-# ----------------------------------------------------------------
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {FILLER|DECAP|TAPCELL} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
+# Port budgets count from the mean arrival of the mode's clock at the
+# registers. The model holds that insertion inside its arcs, so the
+# integrator's constraints move the budgets by it.
+set main_clock [dict get {func lclk shift scan_ck} $mode]
+set mean [mean_clock_arrival $main_clock]
+if {![string is double -strict $mean]} {
+  error "no mean arrival of $main_clock ('$mean')"
 }
-write_verilog -remove_cells $physical $views_dir/$design.v
-write_abstract_lef $views_dir/$design.lef
-file copy -force $func_sdc $views_dir/func.sdc
-file copy -force $::env(SHIFT_SDC) $views_dir/shift.sdc
-
-# Pins by edge, as in the floorplan tables: east and west edges from the
-# north end, north and south edges from the west end
-set die  [$block getDieArea]
-set dbu  [$block getDbUnitsPerMicron]
-set pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
-    set edge [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
-                    [$box yMax] >= [$die yMax] ? "north" : "south"}]
-    set position [expr {$edge in {west east} ? $y : $x}]
-    lappend pins [list $edge $position [$bterm getName] $layer $x $y]
-  }
-}
-set handle [open $views_dir/${design}_pins.txt w]
-puts $handle [format "%-6s %-24s %-5s %10s %10s" edge port layer x_um y_um]
-foreach edge {north east south west} {
-  set order [expr {$edge in {east west} ? "-decreasing" : "-increasing"}]
-  foreach pin [lsort -integer -index 1 $order [lsearch -all -inline -index 0 $pins $edge]] {
-    lassign $pin edge position name layer x y
-    puts $handle [format "%-6s %-24s %-5s %10.3f %10.3f" $edge $name $layer \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
+set handle [open $views_dir/$library.mean w]
+puts $handle [format "%s %s %s %.1f" $mode $corner $main_clock $mean]
 close $handle
