@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------
 # Reads BAD_IN, plants one fault of kind BAD_KIND and writes BAD_OUT.
 # The floorplan check must fail on macro and chain, the design report
-# on slvt.
+# on slvt, make pin-order on pin_swap and make lane-report on
+# capture_clock.
 set kind $::env(BAD_KIND)
 read_db $::env(BAD_IN)
 set db    [ord::get_db]
@@ -52,8 +53,46 @@ switch -- $kind {
     }
     puts "$swapped cells swapped to SLVT"
   }
+  pin_swap {
+    # Two neighbouring TX0 data pins trade places and layers
+    set pins {}
+    foreach name {tx0_data[200] tx0_data[201]} {
+      set bpin  [lindex [[$block findBTerm $name] getBPins] 0]
+      set box   [lindex [$bpin getBoxes] 0]
+      set dbu   [$block getDbUnitsPerMicron]
+      set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set size  [list [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double([$box yMax] - [$box yMin]) / $dbu}]]
+      lappend pins [list $name [[$box getTechLayer] getName] $x $y $size]
+    }
+    lassign $pins first second
+    foreach pin [list $first $second] place [list $second $first] {
+      lassign $place -> layer x y size
+      place_pin -pin_name [lindex $pin 0] -layer $layer -location [list $x $y] -pin_size $size -placed_status
+      puts "[lindex $pin 0] moved to $layer at ($x, $y)"
+    }
+  }
+  capture_clock {
+    # One RX lane 0 capture register taken off its branch and put on the
+    # clock net of the lane's elastic buffer storage
+    set capture ""
+    set storage ""
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {$capture eq "" && [string match u_rx_lane0.capture_data* $name]} {
+        set capture $inst
+      } elseif {$storage eq "" && [string match u_rx_lane0.g_entry*word_q* $name]} {
+        set storage $inst
+      }
+    }
+    set net [[$storage findITerm CLK] getNet]
+    set clock [$capture findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    puts "[$capture getName]/CLK moved to [$net getName]"
+  }
   default {
-    error "BAD_KIND is '$kind', expected macro, chain or slvt"
+    error "BAD_KIND is '$kind', expected macro, chain, slvt, pin_swap or capture_clock"
   }
 }
 write_db $::env(BAD_OUT)
