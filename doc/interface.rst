@@ -172,6 +172,26 @@ Beats of one flit may be separated by cycles with ``ctrl[0]`` = 0.
 The RX lanes have no backpressure, and a beat that arrives while its lane
 is in reset is lost.
 
+1.7 East edge pin order
+-----------------------
+
+The east edge faces the link controller and carries 1,064 pins on M4 and
+M6, one layer after the other. They are spread evenly from the north end
+of the core to its south end, and each group below takes a share of the
+edge in proportion to its pins. Each lane's clock is placed at the middle
+of the lane's 264 data and control pins. Within a range the bits run from
+the higher index to the lower. The groups are listed from north to south.
+
+===== =========================================================================================
+Group Pins, north to south
+===== =========================================================================================
+TX0   ``tx0_ctrl[7:0]``, ``tx0_data[255:132]``, ``tx_ck0``, ``tx0_data[131:0]``
+TX1   ``tx1_ctrl[7:0]``, ``tx1_data[255:132]``, ``tx_ck1``, ``tx1_data[131:0]``
+Link  ``lclk``, ``lrst_n``
+RX0   ``rx0_ctrl[7:0]``, ``rx0_data[255:132]``, ``rx_ck0``, ``rx0_data[131:0]``, ``rx_rst0_n``
+RX1   ``rx1_ctrl[7:0]``, ``rx1_data[255:132]``, ``rx_ck1``, ``rx1_data[131:0]``, ``rx_rst1_n``
+===== =========================================================================================
+
 2. Configuration Registers
 ==========================
 
