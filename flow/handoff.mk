@@ -41,6 +41,9 @@ $(HANDOFF_DIR)/%: $(VIEWS)/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# The sign-off check of rebuilt views compares these with handoff/
+.SECONDARY: $(addprefix $(VIEWS)/,$(HANDOFF_FILES))
+
 # ----------------------------------------------------------------
 # Lane report
 # ----------------------------------------------------------------

@@ -106,8 +106,10 @@ Closed:
   protocol models, the lane resets with the lanes a cycle apart, the
   test-mode resets, and tests for every mutant that once survived.
 - Constraints for both modes, and the flow from synthesis to GDS with a
-  database after each stage; `make views` writes the hand-off views (SPEF,
-  timing models at SS and FF, netlist, abstract, constraints, pin list).
+  database after each stage; `make views` writes the hand-off views into
+  `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
+  integrator's constraints, and checksums of the netlist, SPEF and GDS,
+  which stay build outputs).
 - The trial netlist's placement target: -36.6 ps at SS after placement,
   with buffer trees by location on every net of more than 64 loads before
   the resizer's repair, which had strung such nets' loads along lines of
@@ -199,7 +201,11 @@ Other targets: `make synth`, `make floorplan`, `make place` (with timing
 repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (setup and hold repair
 on the routed database, one step a session), `make final`, `make gds`,
-`make views` (hand-off views), `make reports` (TX pin windows, RX capture
+`make views` (hand-off views), `make lane-report` (`doc/lane_report.rst`:
+TX and RX lane timing at SS and FF), `make pin-order`
+(`doc/east_pin_order.rst` and `.csv`, checked against the interface),
+`make integration-figures` (the figures of `doc/integration.rst`),
+`make reports` (TX pin windows, RX capture
 clocks, `lclk` tree, SLVT share and outline, at SS and FF), `make picture`
 (the placement picture by unit), `make model` (the Murphi models, outside
 CI), and `make signoff`, which builds everything to GDS and runs the
