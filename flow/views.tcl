@@ -40,9 +40,9 @@ if {$step eq "layout"} {
   }
   write_verilog -remove_cells $physical $views_dir/$design.v
 
-  # The block routes signals up to M7 and its grid on M8 and M9, so
-  # every layer it uses is blocked whole over the outline
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  # Obstructions follow the shapes, because a layer blocked whole would
+  # cover the pins on it as well
+  write_abstract_lef $views_dir/$design.lef
   exit
 }
 
@@ -111,12 +111,42 @@ write_timing_model -library_name $library $lib_file
 set handle [open $lib_file]
 set text   [read $handle]
 close $handle
-set note "$design, mode $mode, corner $corner; SRAM macros by their typical view at every corner, so arcs through them are estimates"
+set note "$design, mode $mode, corner $corner; SRAM macros by their typical view at every corner, so arcs through them are estimates; no arcs to tx_ck0 and tx_ck1"
 if {![regsub {comment\s*: "";} $text "comment : \"$note\";" text]} {
   error "no comment line in $lib_file"
 }
+
+# The model writer does not follow the clock inverters to tx_ck0 and
+# tx_ck1. It times them against themselves in func and from a zero
+# arrival in shift, with values that change from run to run, so their
+# arcs are left out and the TX windows stay with the lane report.
+set kept    {}
+set removed 0
+set inside  0
+set skip    0
+foreach line [split $text \n] {
+  if {[regexp {^    pin\("tx_ck[01]"\) \{$} $line]} {
+    set inside 1
+  } elseif {$inside && $line eq "    \}"} {
+    set inside 0
+  }
+  if {$inside && $line eq "      timing() \{"} {
+    set skip 1
+    incr removed
+  }
+  if {$skip} {
+    if {$line eq "      \}"} {
+      set skip 0
+    }
+    continue
+  }
+  lappend kept $line
+}
+if {$removed != 4} {
+  error "$removed arcs found on tx_ck0 and tx_ck1 in $lib_file, expected 4"
+}
 set handle [open $lib_file w]
-puts -nonewline $handle $text
+puts -nonewline $handle [join $kept \n]
 close $handle
 
 # Port budgets count from the mean arrival of the mode's clock at the

@@ -155,7 +155,7 @@ def main():
 
     out += heading("1. Groups")
     out += ["Each group's span and the place of its clock are given below. Positions",
-            "are pin centres in um from the south edge of the die.", ""]
+            "are pin centers in um from the south edge of the die.", ""]
     rows = []
     for group, names in groups:
         members = [pin for pin in east if group_of.get(pin["name"]) == group]
