@@ -20,7 +20,7 @@ The inputs of the run are listed below.
 Item     Source
 ======== ======================================================
 Run      W1
-Commit   c56e64c
+Commit   28037ef
 Layout   run R12
 Database ``build/tully_tlp/6_final.odb`` (SHA-256 c2ae49efd6fa)
 Order    Tully-TLP Interface Specification, section 1.7
@@ -30,7 +30,7 @@ Order    Tully-TLP Interface Specification, section 1.7
 =========
 
 Each group's span and the place of its clock are given below. Positions
-are pin centres in um from the south edge of the die.
+are pin centers in um from the south edge of the die.
 
 ===== ==== =============== =============== ================== ===================================
 Group Pins Northmost       Southmost       y (um)             Clock

@@ -18,7 +18,7 @@ The inputs of the run are listed below.
 Item        Source
 =========== ================================================================================
 Run         W1
-Commit      c56e64c
+Commit      28037ef
 Layout      run R12
 Database    ``build/tully_tlp/6_final.odb`` (SHA-256 c2ae49efd6fa)
 Constraints ``constraints/func.sdc``
@@ -34,7 +34,7 @@ but no lane path passes a macro.
 ==========
 
 Each lane's targets are given below with the figures of run W1
-(commit c56e64c) in ps.
+(commit 28037ef) in ps.
 
 ======================= ============== ===== ====== ===== ======
 Lane and figure         Target         SS    Result FF    Result

@@ -76,6 +76,7 @@ G6  827f7dc CI, global       -      -         -      -        -      235 x 305 u
 V2  e542741 sign-off of R12  -96.0  -24.6     -164.1 -        9,386  235 x 305 um  -
 V3  827f7dc P16, two checks  -      -         -      -        -      235 x 305 um  -
 V4  f1be2be P16, 3 checks    -      -         -      -        -      235 x 305 um  -
+W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -115,6 +116,10 @@ Records:
 * V2, the complete sign-off run of R12's layout: 18_complete_signoff_run.rst
 * S11, P13 to P16, V3, T9, H6 and R13, buffer trees before repair and the
   next pass to global route: 19_buffer_trees.rst
+* W1, the hand-off views, lane report, east pin order and integration
+  figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
+  Edge Pin Order and the Tully-TLP Integration Notes, with the faults
+  that each generator was seen to fail on in the commits that added them
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
