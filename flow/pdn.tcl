@@ -23,7 +23,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 16.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 16.0 -offset 4.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails lie on top of each other, and a full via array
+# put a V1 cut every 42 nm along each of them (6.3 million cuts). Every
+# detailed-route worker holds the grid's shapes in its window, and
+# these cuts alone took its first pass from 30 to 47 GB (run M2); one
+# cut every 0.54 um ties the rails as well.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default via arrays above M6 break the spacing rules, so the
