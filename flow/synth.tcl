@@ -112,7 +112,13 @@ set abc_libs {}
 foreach lib $mapping_libs {
   lappend abc_libs -liberty $lib
 }
-abc {*}$abc_libs {*}$dont_use_args -constr $constraint_file -D $period_ps
+# ABC's delay target leaves the flops' own delays and the wires out of
+# the period: clock to QN (75 ps), setup (55 ps), uncertainty (30 ps)
+# and about 190 ps of wires and placement buffers. Mapped to the full
+# period, the packer's deepest cones kept 50 to 85 ps without wires and
+# missed by 36 to 300 ps after placement, as placements varied.
+set abc_target [expr {$period_ps - 350}]
+abc {*}$abc_libs {*}$dont_use_args -constr $constraint_file -D $abc_target
 
 splitnets
 opt_clean -purge
