@@ -80,6 +80,9 @@ S12 8d8e3c1 synth, polarity    -      -         -      -        -      24,400 um
 P17 8d8e3c1 placed, S12      -180.8 -81.2     -18.8  -        -      234 x 305 um  179,506
 S13 8d8e3c1 S12 with buffers  -      -         -      -        -      25,500 um2    175,780
 P18 8d8e3c1 placed, S13      -266.3 -141.4    -18.1  -        -      234 x 305 um  179,304
+M0  8605082 R13 route, arenas  -      -         -      -        -      235 x 305 um  -
+M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 um  -
+M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
@@ -122,6 +125,8 @@ Records:
   next pass to global route: 19_buffer_trees.rst
 * S12, P17, S13 and P18, flops storing their inverted value, not kept:
   20_flop_polarity.rst
+* M0 to M2, the detailed router's memory and the grid's V1 cuts:
+  23_route_memory.rst
 * W1, the hand-off views, lane report, east pin order and integration
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults
