@@ -80,6 +80,10 @@ S12 8d8e3c1 synth, polarity    -      -         -      -        -      24,400 um
 P17 8d8e3c1 placed, S12      -180.8 -81.2     -18.8  -        -      234 x 305 um  179,506
 S13 8d8e3c1 S12 with buffers  -      -         -      -        -      25,500 um2    175,780
 P18 8d8e3c1 placed, S13      -266.3 -141.4    -18.1  -        -      234 x 305 um  179,304
+P19 de3ab62 placed, S11 again -36.6  -20.3     -14.9  -        -      235 x 305 um  186,041
+P20 82e15e7 placed, flop keep -300.1 -151.6    -14.5  -        -      235 x 305 um  186,014
+S14 0175c8f synth, ABC 650 ps -      -         -      -        -      25,900 um2    185,097
+P21 0175c8f placed, S14       -253.0 -106.8    -14.6  -        -      235 x 305 um  185,893
 M0  8605082 R13 route, arenas  -      -         -      -        -      235 x 305 um  -
 M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 um  -
 M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
@@ -127,6 +131,8 @@ Records:
   20_flop_polarity.rst
 * M0 to M2, the detailed router's memory and the grid's V1 cuts:
   23_route_memory.rst
+* P19 to P21 and S14, the spread between placements and the packer's
+  logic depth: 24_placement_spread.rst
 * W1, the hand-off views, lane report, east pin order and integration
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults

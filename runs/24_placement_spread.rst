@@ -1,0 +1,61 @@
+..
+   ----------------------------------------------------------------
+   24_placement_spread.rst: runs P19 to P21 and S14
+   ----------------------------------------------------------------
+
+=====================================================
+Runs P19 to P21 and S14: Placement Spread and Depth
+=====================================================
+
+Run P19 placed the netlist of run S11 again with the flow of commit
+de3ab62 at 8 threads, and gave exactly the figures of run P16: -36.6 ps
+and -20.3 ns of endpoint TNS at SS on ideal clocks. The placement
+repeats at a fixed thread count.
+
+Run P20 placed the netlist with every flop kept as its own cell (commit
+82e15e7), 374 cells more than S11, and came out at -300.1 ps with
+-151.6 ns of TNS. Its worst path runs from the packer's
+``option_queued[2]`` through 37 cells to ``cpl_buffer_release``, 17 of
+them buffers from placement (wire, load_slew and high-fanout trees),
+and ends on a 73.8 ps wire into the register's D pin.
+
+Logic depth without wires
+=========================
+
+A static timing run of each synthesized netlist at SS, with ideal
+clocks, no wires and the synthesis sizes, shows how little room the
+deepest cones leave. The table gives the worst register of each
+netlist.
+
+======= ============================== ============ ================================
+Run     Netlist                        Worst slack  Worst endpoint
+======= ============================== ============ ================================
+S11     frozen synthesis               52.7 ps      ``u_tlp_packer.remaining[0][6]``
+S14     flops kept, ABC at 650 ps      104.2 ps     ``packer_ready``
+======= ============================== ============ ================================
+
+The netlist of S11 with the flops kept gave 49.6 ps at ``packer_ready``.
+The worst cone of S14 runs from the packer's ``queue_head[2]`` through
+25 gates, two MAJ stages of a carry chain among them, for 887.3 ps. The
+scan flops add about 20 ps of clock to QN and 30 to 45 ps of setup over
+the DFFHQN of this run, and the constraints 30 ps of uncertainty, so
+the placement has less than 30 ps for the wires and buffers of a cone
+that spans the packer.
+
+Run S14 mapped with ABC's delay target at 650 ps in place of the period
+(commit 0175c8f): ABC's own figure for its worst cone fell from 883.7
+to 802.6 ps at the same cell count. Run P21 placed it at -253.0 ps
+(-106.8 ns), worst again at ``option_queued[1]`` to
+``cpl_buffer_release``.
+
+What follows
+============
+
+The figure after placement depends on whether the global placement
+happens to keep these cones together, so P16 and P19 were not typical.
+The cause is the depth of the packer's control cones, which no
+placement setting removes: they are being shortened in the RTL, with
+each change measured by the same wireless timing run. Global
+placement is not timing driven here (its virtual buffering took over
+15 minutes without a report at this size), and that was not tried
+again.
