@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 read_corners {ss ff}
 set_parasitics
 

@@ -125,7 +125,7 @@ $(FLOW_BUILD)/6_eco_hold.odb: $(FLOW_BUILD)/6_eco_setup.odb
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_hold.odb
 	$(call timed,6_eco,env ECO_STEP=hold_shift THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/final.md5
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 # ----------------------------------------------------------------
