@@ -327,18 +327,6 @@ proc halve {points depth} {
   return [concat [halve $low $depth] [halve $high $depth]]
 }
 
-proc nearest {points x y} {
-  set best ""
-  foreach point $points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best   $distance
-      set center [lrange $point 0 1]
-    }
-  }
-  return $center
-}
-
 # ----------------------------------------------------------------
 # Clock gates at the leaves
 # ----------------------------------------------------------------
@@ -357,15 +345,16 @@ proc nearest {points x y} {
 set gate_cluster 20
 set leaf_span    [expr {round(24 * $dbu)}]
 
-# Gate strength by the number of registers it drives
+# Gate strength by the number of registers it drives. The leaves are
+# SLVT, as is the trunk, for the insertion target at SS.
 proc gate_master {count} {
   global db
-  foreach {limit name} {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L} {
+  foreach {limit name} {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL} {
     if {$count <= $limit} {
       return [$db findMaster $name]
     }
   }
-  return [$db findMaster ICGx5_ASAP7_75t_L]
+  return [$db findMaster ICGx5_ASAP7_75t_SL]
 }
 
 set lclk_root [$block findNet lclk_clock_branch]
@@ -455,7 +444,7 @@ foreach iterm [$lclk_root getITerms] {
 set index 0
 foreach cluster [cluster $registers $leaf_cluster $leaf_span] {
   set name   lclk_leaf$index
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
   set net    [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach point $cluster {
@@ -473,12 +462,71 @@ foreach cluster [cluster $registers $leaf_cluster $leaf_span] {
 puts "lclk: [llength $registers] free registers behind $index leaf buffers,\
   [llength $leaf_drivers] leaves in all"
 
-# The trunk is planned top down: each node halves its leaves a given
-# number of times, and stands at the middle of its children's box, moved
-# to the nearest of its own leaves to keep it off the SRAMs
+# ----------------------------------------------------------------
+# lclk trunk plan
+# ----------------------------------------------------------------
+# Each node halves its leaves a given number of times and stands where
+# its longest wire to a child is shortest, the middle of its children's
+# box. A node that falls on an SRAM is moved out over the macro edge
+# that keeps its longest wire shortest, which is the side of most of its
+# sinks. Moving it to its nearest leaf instead put two level-3 nodes
+# west of the TAG SRAM with all their sinks east of it (run R13: 97 and
+# 117 um nets, 418 ps at SS on the global route).
+set macro_halo  [expr {round(2 * $dbu)}]
+set macro_boxes {}
+foreach macro [find_macros] {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+                            [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+}
+
+proc longest_wire {x y points} {
+  set longest 0
+  set total   0
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    set longest  [expr {max($longest, $distance)}]
+    set total    [expr {$total + $distance}]
+  }
+  return [expr {$longest + 0.01 * $total / [llength $points]}]
+}
+
+# With lead given, the wire from lead to the node counts as well
+proc off_macros {x y points {lead {}}} {
+  global macro_boxes core
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inside ""
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      break
+    }
+    lassign $inside x1 y1 x2 y2
+    set best ""
+    foreach candidate [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+      set cost [longest_wire $cx $cy $points]
+      if {$lead ne ""} {
+        set cost [expr {$cost + abs([lindex $lead 0] - $cx) + abs([lindex $lead 1] - $cy)}]
+      }
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        lassign $candidate x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 proc plan_trunk {points halvings} {
   if {![llength $halvings]} {
-    return [dict create center [nearest $points {*}[box_center $points]] sinks $points]
+    return [dict create center [off_macros {*}[box_center $points] $points] sinks $points]
   }
   set children {}
   set centers {}
@@ -488,7 +536,7 @@ proc plan_trunk {points halvings} {
     lappend children $child
     lappend centers [dict get $child center]
   }
-  return [dict create center [nearest $points {*}[box_center $centers]] children $children]
+  return [dict create center [off_macros {*}[box_center $centers] $centers] children $children]
 }
 
 # A buffer at "parent" stands at its parent's node and drives one wire to
@@ -549,6 +597,15 @@ foreach level [lrange $trunk_levels 0 end-1] {
 set lowest_buffers {}
 set trunk_buffers {}
 set plan [plan_trunk $leaf_drivers $halvings]
+
+# The root wire runs from the east edge pin to the middle of the core,
+# where the first level's buffers stand
+set centers {}
+foreach child [dict get $plan children] {
+  lappend centers [dict get $child center]
+}
+dict set plan center [off_macros [expr {([$core xMin] + [$core xMax]) / 2}] \
+  [expr {([$core yMin] + [$core yMax]) / 2}] $centers [iterm_center [[$block findInst lclk_clock_branch] findITerm Y]]]
 build_trunk $plan 0 $lclk_root {} lclk_trunk
 puts "lclk trunk: [llength $trunk_levels] levels, [llength $lowest_buffers] lowest buffers"
 
@@ -686,6 +743,7 @@ proc net_driver {net} {
 
 set sram_report {}
 set sram_leaves {}
+set sram_leaf_drivers {}
 dict for {name net} $sram_clocks {
   set macro [$block findInst $name]
   set iterm [$macro findITerm clk]
@@ -716,10 +774,11 @@ dict for {name net} $sram_clocks {
   # SRAM takes a leaf of its own, upsized
   set leaf_driver [[net_driver $best] getInst]
   if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
-    $leaf_driver swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
+    $leaf_driver swapMaster [$db findMaster BUFx24_ASAP7_75t_SL]
   } else {
-    $leaf_driver swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+    $leaf_driver swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   }
+  dict set sram_leaf_drivers $leaf_driver 1
   lappend sram_report [format "%-40s %-30s %6.1f um" $name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -779,18 +838,34 @@ proc tree_window {} {
   return [format "%.1f to %.1f ps" {*}[arrival_window $lclk_register_pins]]
 }
 
-# The nodes stand at uneven distances around the SRAMs, so the branches
-# of one level arrive up to 70 ps apart. Every buffer of the two lowest
-# levels is timed at each size, and then takes the slowest size at which
-# its registers arrive no later than the latest branch of its level at
-# its fastest.
+# The branches of one level still arrive apart, since the sinks are
+# spread unevenly around the SRAMs. Every buffer of a level is timed at
+# each size, and then takes the slowest size at which its registers
+# arrive no later than the latest branch of its level at its fastest.
+# Levels are sized from the top, so that each level evens out what the
+# level above left, and the two lowest levels twice, since each changes
+# the other's loads and slews. BUFx2 and BUFx3 give the early branches
+# room to wait, and a size is refused where it leaves a slew over
+# balance_slew_limit at the buffer's loads.
 set balance_masters {
-  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+}
+set balance_slew_limit 120
+
+proc load_slew {buffer} {
+  set worst 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin   [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 proc balance_level {buffers} {
-  global db balance_masters
+  global db balance_masters balance_slew_limit
   set sinks {}
   foreach buffer $buffers {
     dict set sinks $buffer [register_pins [[$buffer findITerm Y] getNet]]
@@ -803,6 +878,7 @@ proc balance_level {buffers} {
     }
     estimate_trunk
     foreach buffer $buffers {
+      if {$name ne [lindex $balance_masters end] && [load_slew $buffer] > $balance_slew_limit} continue
       dict set windows $buffer $name [arrival_window [dict get $sinks $buffer]]
     }
   }
@@ -821,7 +897,6 @@ proc balance_level {buffers} {
     }
   }
 
-  set counts {}
   foreach buffer $buffers {
     set best ""
     dict for {name window} [dict get $windows $buffer] {
@@ -833,23 +908,154 @@ proc balance_level {buffers} {
       }
     }
     $buffer swapMaster [$db findMaster $best]
+  }
+  estimate_trunk
+
+  # Each size was timed with the whole level at that size. The mix of
+  # sizes loads the level above otherwise, so a branch that now ends
+  # past the limit steps up a size, for at most three rounds.
+  for {set round 0} {$round < 3} {incr round} {
+    set raised 0
+    foreach buffer $buffers {
+      if {[lindex [arrival_window [dict get $sinks $buffer]] 1] <= $limit + 0.5} continue
+      set index [lsearch $balance_masters [[$buffer getMaster] getName]]
+      if {$index < [llength $balance_masters] - 1} {
+        $buffer swapMaster [$db findMaster [lindex $balance_masters [expr {$index + 1}]]]
+        incr raised
+      }
+    }
+    if {!$raised} break
+    estimate_trunk
+  }
+
+  set counts {}
+  foreach buffer $buffers {
+    dict incr counts [string map {_ASAP7_75t_SL ""} [[$buffer getMaster] getName]]
+  }
+  return $counts
+}
+
+# Leaf delays, from the leaf's input to its latest register, ranged from
+# 19 to 59 ps with the leaves sized by load alone, which was half of the
+# tree's skew. Each leaf is timed at each size and takes the slowest
+# size whose delay stays within the 90th percentile of the leaves'
+# fastest delays. The SRAM leaves keep their size.
+set leaf_sizes {
+  {BUFx4f_ASAP7_75t_SL ICGx2_ASAP7_75t_SL}
+  {BUFx6f_ASAP7_75t_SL ICGx3_ASAP7_75t_SL}
+  {BUFx8_ASAP7_75t_SL  ICGx4_ASAP7_75t_SL}
+  {BUFx10_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  {BUFx12f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+}
+
+proc leaf_delay {input sinks} {
+  set start [get_property $input arrival_max_rise]
+  return [expr {[lindex [arrival_window $sinks] 1] - $start}]
+}
+
+proc balance_leaves {leaves} {
+  global db leaf_sizes
+  set delays {}
+  foreach leaf $leaves {
+    set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+    dict set inputs $leaf [sta::find_pin [$leaf getName]/$input]
+    dict set sinks $leaf [register_pins [[$leaf findITerm [expr {$input eq "CLK" ? "GCLK" : "Y"}]] getNet]]
+    dict set kinds $leaf [expr {$input eq "CLK"}]
+  }
+  foreach size $leaf_sizes {
+    foreach leaf $leaves {
+      $leaf swapMaster [$db findMaster [lindex $size [dict get $kinds $leaf]]]
+    }
+    estimate_trunk
+    foreach leaf $leaves {
+      dict set delays $leaf [lindex $size [dict get $kinds $leaf]] \
+        [leaf_delay [dict get $inputs $leaf] [dict get $sinks $leaf]]
+    }
+  }
+
+  set fastest {}
+  foreach leaf $leaves {
+    lappend fastest [tcl::mathfunc::min {*}[dict values [dict get $delays $leaf]]]
+  }
+  set fastest [lsort -real $fastest]
+  set limit [lindex $fastest [expr {int(0.9 * ([llength $fastest] - 1))}]]
+
+  set counts {}
+  foreach leaf $leaves {
+    set best ""
+    dict for {name delay} [dict get $delays $leaf] {
+      if {$delay > $limit + 0.01} continue
+      if {$best eq "" || $delay > $best_delay} {
+        set best $name
+        set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      set best [lindex [lsort -real -stride 2 -index 1 [dict get $delays $leaf]] 0]
+    }
+    $leaf swapMaster [$db findMaster $best]
     dict incr counts [string map {_ASAP7_75t_SL ""} $best]
   }
   estimate_trunk
-  return $counts
+  return [list $limit $counts]
 }
 
 set lclk_register_pins [register_pins [$block findNet lclk_clock_branch]]
 puts "lclk trunk balance: [llength $lclk_register_pins] register clock pins, [tree_window] at SS before"
-foreach level {3 4} {
-  set start [clock seconds]
-  set counts [balance_level [dict get $trunk_buffers $level]]
+
+set leaves {}
+foreach buffer $lowest_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set leaf [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $sram_leaf_drivers $leaf]} continue
+    if {[string match lclk_leaf* [$leaf getName]] || [string match ICG* [[$leaf getMaster] getName]]} {
+      lappend leaves $leaf
+    }
+  }
+}
+set start [clock seconds]
+lassign [balance_leaves $leaves] limit counts
+puts [format "lclk leaves sized to %.1f ps: %s, %s at SS (%d s)" $limit $counts [tree_window] \
+  [expr {[clock seconds] - $start}]]
+
+# A level's sizes are kept only where they lower the latest arrival
+# plus the skew: the sizes were timed a level at a time, and the mix can
+# come out worse (run T12: level 3 took the skew from 43.7 to 67.8 ps)
+proc tree_cost {} {
+  global lclk_register_pins
+  lassign [arrival_window $lclk_register_pins] early late
+  return [expr {2 * $late - $early}]
+}
+
+foreach level {1 2 3 4 3 4} {
+  set start   [clock seconds]
+  set buffers [dict get $trunk_buffers $level]
+  set before  {}
+  foreach buffer $buffers {
+    lappend before [$buffer getMaster]
+  }
+  set cost   [tree_cost]
+  set counts [balance_level $buffers]
+  if {[tree_cost] > $cost + 0.5} {
+    foreach buffer $buffers master $before {
+      $buffer swapMaster $master
+    }
+    estimate_trunk
+    set counts "sizes not kept"
+  }
   puts "lclk trunk level $level sized: $counts, [tree_window] at SS\
     ([expr {[clock seconds] - $start}] s)"
 }
 
 # New tree buffers need rows
 detailed_placement
+
+# The balance above reads arrivals that ran about 30 ps early against a
+# new estimate of every net (run T13), evenly over the tree. This line
+# gives the stage's figure.
+estimate_clock_wires
+puts "lclk tree after legalization: [tree_window] at SS"
+
 check_placement -verbose
 connect_supplies
 check_supplies
