@@ -632,16 +632,103 @@ foreach iterm $lane_branches {
 # ----------------------------------------------------------------
 # Scan enable and test mode trees
 # ----------------------------------------------------------------
-# scan_en reaches every scan flop and clock gate (42,031 pins). The
-# constraints hold it constant in each mode, so timing repair leaves the
-# net alone, and the global router stalled on it. It gets a buffer tree
-# here, built bottom up: each cluster of at most 24 pins gets a buffer in
-# its middle, and so on up to one buffer beside the port.
-fanout_tree scan_en 24
-# test_mode, also held constant in each mode, reaches the clock muxes and
-# the reset bypasses across the die; its slew at the clock muxes was
-# 1.26 ns unbuffered
-fanout_tree test_mode 8
+# scan_en reaches every scan flop and clock gate (43,441 pins), and
+# test_mode the clock muxes and the reset bypasses across the die. The
+# constraints hold both constant in each mode, so timing repair leaves
+# them alone, and each gets a tree by location here. Leaf buffers take
+# at most leaf_max pins within leaf_span, and every level above takes at
+# most four buffers, its span limit doubling each level. A buffer more
+# than reach from its driver is fed through a repeater halfway, since
+# the top of the tree spans the die: its four branches of up to 150 um
+# gave 283 ps of slew at SS. The former tree, 24 loads a buffer at
+# every level, drove its upper nets over up to 380 um (1,328 ps of slew
+# at SS on the placement estimate, 633 ps routed).
+proc test_net_tree {port leaf_max leaf_span} {
+  global block db dbu
+  set bterm  [$block findBTerm $port]
+  set net    [$bterm getNet]
+  set points [sink_points $net]
+  set sinks  [llength $points]
+  set span   $leaf_span
+  set max    $leaf_max
+  set master BUFx6f_ASAP7_75t_L
+  set reach  [expr {100 * $dbu}]
+  set level  0
+  set count  0
+  while {1} {
+    set clusters [cluster $points $max $span]
+    set next {}
+    set index 0
+    foreach cluster $clusters {
+      set name   ${port}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      set branch [odb::dbNet_create $block $name]
+      if {$level == 0} {
+        lassign [mean_center $cluster] x y
+      } else {
+        lassign [off_macros {*}[box_center $cluster] $cluster] x y
+      }
+      set far 0
+      foreach point $cluster {
+        lassign $point sink_x sink_y sink
+        $sink disconnect
+        if {$level == 0 || abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
+          $sink connect $branch
+          continue
+        }
+        set repeater [odb::dbInst_create $block [$db findMaster $master] ${name}_far$far]
+        set hop_net  [odb::dbNet_create $block ${name}_far$far]
+        [$repeater findITerm A] connect $branch
+        [$repeater findITerm Y] connect $hop_net
+        $sink connect $hop_net
+        place_near $repeater {*}[off_macros [expr {($sink_x + $x) / 2}] [expr {($sink_y + $y) / 2}] \
+          [list [list $x $y] [list $sink_x $sink_y]]]
+        incr far
+        incr count
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      place_near $buffer $x $y
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    incr count [llength $clusters]
+    incr level
+    if {[llength $clusters] == 1} break
+    set points $next
+    set max    4
+    set span   [expr {2 * $span}]
+    set master BUFx12f_ASAP7_75t_L
+  }
+
+  # Repeaters from the port to the top buffer, at most hop apart
+  set hop  [expr {100 * $dbu}]
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set px   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [lindex $next 0] tx ty
+  set length  [expr {abs($tx - $px) + abs($ty - $py)}]
+  set repeats [expr {max(1, int(ceil(double($length) / $hop)))}]
+  set driven  [lindex $next 0 2]
+  for {set step [expr {$repeats - 1}]} {$step >= 0} {incr step -1} {
+    set fraction [expr {double($step) / $repeats}]
+    set name   ${port}_tree_${level}_$step
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set branch [odb::dbNet_create $block $name]
+    $driven disconnect
+    $driven connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    place_near $buffer {*}[off_macros [expr {round($px + $fraction * ($tx - $px))}] \
+      [expr {round($py + $fraction * ($ty - $py))}] [list [list $tx $ty]]]
+    set driven [$buffer findITerm A]
+  }
+  incr count $repeats
+  puts "$port: $sinks pins behind $count buffers, $level levels and $repeats from the port"
+}
+
+test_net_tree scan_en   24 [expr {round(40 * $dbu)}]
+test_net_tree test_mode 8  [expr {round(40 * $dbu)}]
 
 detailed_placement
 
