@@ -1143,6 +1143,116 @@ detailed_placement
 estimate_clock_wires
 puts "lclk tree after legalization: [tree_window] at SS"
 
+# ----------------------------------------------------------------
+# Scan clock legs
+# ----------------------------------------------------------------
+# In shift, scan_ck reaches every register through the three clock
+# muxes. The RX trees are shallower than lclk's, so the RX registers took
+# scan_ck 46 to 96 ps before the lclk registers on average (tree of
+# commit 54a4353 on the placement of run P16, SS and FF), and every
+# RX-to-lclk path needed hold buffers in shift. Each RX mux's scan input therefore gets a chain
+# of buffers beside the mux, which func mode never sees. The chain is
+# built long, timed as in shift (scan_en free, as the hold stage has
+# it), and cut at the stage where the RX domain's mean arrival comes
+# closest to lclk's at both corners: late arrivals give SS and early
+# ones FF.
+set leg_master [$db findMaster BUFx2_ASAP7_75t_L]
+set leg_cells  12
+
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_ck -period 10000 [get_ports scan_ck]
+set_propagated_clock [get_clocks scan_ck]
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock scan_ck [get_ports scan_en]
+
+proc mean_arrival {pins key} {
+  set total 0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_$key]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set domains {}
+foreach {domain mux} {lclk u_lclk_mux rx_ck0 u_rx_ck0_mux rx_ck1 u_rx_ck1_mux} {
+  dict set domains $domain [register_pins [[[$block findInst $mux.u_mux] findITerm Y] getNet]]
+}
+
+foreach lane {0 1} {
+  set input [[$block findInst u_rx_ck${lane}_mux.u_mux] findITerm B1]
+  lassign [iterm_center $input] x y
+  set stages [list [$input getNet]]
+  set starts {}
+  for {set index 0} {$index < $leg_cells} {incr index} {
+    set name   rx${lane}_scan_leg$index
+    set buffer [odb::dbInst_create $block $leg_master $name]
+    set net    [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [lindex $stages end]
+    [$buffer findITerm Y] connect $net
+    place_near $buffer [expr {$x - ($index + 1) * [$leg_master getWidth]}] $y
+    lappend stages $net
+    lappend starts [sta::find_pin $name/A]
+  }
+  $input disconnect
+  $input connect [lindex $stages end]
+  lappend starts [sta::find_pin u_rx_ck${lane}_mux.u_mux/B1]
+  dict set legs $lane [list $input $stages $starts]
+}
+
+# New nets have no parasitics, and the edited scan_ck net keeps its
+# former estimate until it is estimated again
+estimate_clock_wires
+
+set offsets {}
+foreach key {max_rise min_rise} {
+  dict set offsets lclk $key [mean_arrival [dict get $domains lclk] $key]
+}
+foreach lane {0 1} {
+  lassign [dict get $legs $lane] input stages starts
+  foreach key {max_rise min_rise} {
+    dict set offsets rx_ck$lane $key [mean_arrival [dict get $domains rx_ck$lane] $key]
+  }
+  set best ""
+  for {set cut 0} {$cut <= $leg_cells} {incr cut} {
+    set worst 0
+    foreach key {max_rise min_rise} {
+      set removed [expr {[get_property [lindex $starts end] arrival_$key] -
+                         [get_property [lindex $starts $cut] arrival_$key]}]
+      set offset  [expr {[dict get $offsets rx_ck$lane $key] - $removed - [dict get $offsets lclk $key]}]
+      set worst   [expr {max($worst, abs($offset))}]
+    }
+    if {$best eq "" || $worst < $best} {
+      set best $worst
+      set keep $cut
+    }
+  }
+  $input disconnect
+  $input connect [lindex $stages $keep]
+  for {set index $keep} {$index < $leg_cells} {incr index} {
+    odb::dbInst_destroy [$block findInst rx${lane}_scan_leg$index]
+    odb::dbNet_destroy [lindex $stages [expr {$index + 1}]]
+  }
+  dict set kept $lane $keep
+}
+
+# The global connection passes over cells marked dont_touch, so the leg
+# buffers are marked after it
+connect_supplies
+foreach lane {0 1} {
+  for {set index 0} {$index < [dict get $kept $lane]} {incr index} {
+    [$block findInst rx${lane}_scan_leg$index] setDoNotTouch 1
+  }
+}
+
+estimate_clock_wires
+foreach lane {0 1} {
+  set late  [expr {[mean_arrival [dict get $domains rx_ck$lane] max_rise] - [dict get $offsets lclk max_rise]}]
+  set early [expr {[mean_arrival [dict get $domains rx_ck$lane] min_rise] - [dict get $offsets lclk min_rise]}]
+  puts [format "rx_ck%d scan leg: %d buffers, mean arrival in shift %+.1f ps from lclk's at SS, %+.1f at FF" \
+    $lane [dict get $kept $lane] $late $early]
+}
+
+detailed_placement
 check_placement -verbose
 connect_supplies
 check_supplies
