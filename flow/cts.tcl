@@ -327,18 +327,6 @@ proc halve {points depth} {
   return [concat [halve $low $depth] [halve $high $depth]]
 }
 
-proc nearest {points x y} {
-  set best ""
-  foreach point $points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best   $distance
-      set center [lrange $point 0 1]
-    }
-  }
-  return $center
-}
-
 # ----------------------------------------------------------------
 # Clock gates at the leaves
 # ----------------------------------------------------------------
@@ -357,15 +345,16 @@ proc nearest {points x y} {
 set gate_cluster 20
 set leaf_span    [expr {round(24 * $dbu)}]
 
-# Gate strength by the number of registers it drives
+# Gate strength by the number of registers it drives. The leaves are
+# SLVT, as is the trunk, for the insertion target at SS.
 proc gate_master {count} {
   global db
-  foreach {limit name} {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L} {
+  foreach {limit name} {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL} {
     if {$count <= $limit} {
       return [$db findMaster $name]
     }
   }
-  return [$db findMaster ICGx5_ASAP7_75t_L]
+  return [$db findMaster ICGx5_ASAP7_75t_SL]
 }
 
 set lclk_root [$block findNet lclk_clock_branch]
@@ -455,7 +444,7 @@ foreach iterm [$lclk_root getITerms] {
 set index 0
 foreach cluster [cluster $registers $leaf_cluster $leaf_span] {
   set name   lclk_leaf$index
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
   set net    [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach point $cluster {
@@ -473,12 +462,71 @@ foreach cluster [cluster $registers $leaf_cluster $leaf_span] {
 puts "lclk: [llength $registers] free registers behind $index leaf buffers,\
   [llength $leaf_drivers] leaves in all"
 
-# The trunk is planned top down: each node halves its leaves a given
-# number of times, and stands at the middle of its children's box, moved
-# to the nearest of its own leaves to keep it off the SRAMs
+# ----------------------------------------------------------------
+# lclk trunk plan
+# ----------------------------------------------------------------
+# Each node halves its leaves a given number of times and stands where
+# its longest wire to a child is shortest, the middle of its children's
+# box. A node that falls on an SRAM is moved out over the macro edge
+# that keeps its longest wire shortest, which is the side of most of its
+# sinks. Moving it to its nearest leaf instead put two level-3 nodes
+# west of the TAG SRAM with all their sinks east of it (run R13: 97 and
+# 117 um nets, 418 ps at SS on the global route).
+set macro_halo  [expr {round(2 * $dbu)}]
+set macro_boxes {}
+foreach macro [find_macros] {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+                            [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+}
+
+proc longest_wire {x y points} {
+  set longest 0
+  set total   0
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    set longest  [expr {max($longest, $distance)}]
+    set total    [expr {$total + $distance}]
+  }
+  return [expr {$longest + 0.01 * $total / [llength $points]}]
+}
+
+# With lead given, the wire from lead to the node counts as well
+proc off_macros {x y points {lead {}}} {
+  global macro_boxes core
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inside ""
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      break
+    }
+    lassign $inside x1 y1 x2 y2
+    set best ""
+    foreach candidate [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+      lassign $candidate cx cy
+      if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+      set cost [longest_wire $cx $cy $points]
+      if {$lead ne ""} {
+        set cost [expr {$cost + abs([lindex $lead 0] - $cx) + abs([lindex $lead 1] - $cy)}]
+      }
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        lassign $candidate x y
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 proc plan_trunk {points halvings} {
   if {![llength $halvings]} {
-    return [dict create center [nearest $points {*}[box_center $points]] sinks $points]
+    return [dict create center [off_macros {*}[box_center $points] $points] sinks $points]
   }
   set children {}
   set centers {}
@@ -488,7 +536,7 @@ proc plan_trunk {points halvings} {
     lappend children $child
     lappend centers [dict get $child center]
   }
-  return [dict create center [nearest $points {*}[box_center $centers]] children $children]
+  return [dict create center [off_macros {*}[box_center $centers] $centers] children $children]
 }
 
 # A buffer at "parent" stands at its parent's node and drives one wire to
@@ -549,6 +597,15 @@ foreach level [lrange $trunk_levels 0 end-1] {
 set lowest_buffers {}
 set trunk_buffers {}
 set plan [plan_trunk $leaf_drivers $halvings]
+
+# The root wire runs from the east edge pin to the middle of the core,
+# where the first level's buffers stand
+set centers {}
+foreach child [dict get $plan children] {
+  lappend centers [dict get $child center]
+}
+dict set plan center [off_macros [expr {([$core xMin] + [$core xMax]) / 2}] \
+  [expr {([$core yMin] + [$core yMax]) / 2}] $centers [iterm_center [[$block findInst lclk_clock_branch] findITerm Y]]]
 build_trunk $plan 0 $lclk_root {} lclk_trunk
 puts "lclk trunk: [llength $trunk_levels] levels, [llength $lowest_buffers] lowest buffers"
 
@@ -575,16 +632,103 @@ foreach iterm $lane_branches {
 # ----------------------------------------------------------------
 # Scan enable and test mode trees
 # ----------------------------------------------------------------
-# scan_en reaches every scan flop and clock gate (42,031 pins). The
-# constraints hold it constant in each mode, so timing repair leaves the
-# net alone, and the global router stalled on it. It gets a buffer tree
-# here, built bottom up: each cluster of at most 24 pins gets a buffer in
-# its middle, and so on up to one buffer beside the port.
-fanout_tree scan_en 24
-# test_mode, also held constant in each mode, reaches the clock muxes and
-# the reset bypasses across the die; its slew at the clock muxes was
-# 1.26 ns unbuffered
-fanout_tree test_mode 8
+# scan_en reaches every scan flop and clock gate (43,441 pins), and
+# test_mode the clock muxes and the reset bypasses across the die. The
+# constraints hold both constant in each mode, so timing repair leaves
+# them alone, and each gets a tree by location here. Leaf buffers take
+# at most leaf_max pins within leaf_span, and every level above takes at
+# most four buffers, its span limit doubling each level. A buffer more
+# than reach from its driver is fed through a repeater halfway, since
+# the top of the tree spans the die: its four branches of up to 150 um
+# gave 283 ps of slew at SS. The former tree, 24 loads a buffer at
+# every level, drove its upper nets over up to 380 um (1,328 ps of slew
+# at SS on the placement estimate, 633 ps routed).
+proc test_net_tree {port leaf_max leaf_span} {
+  global block db dbu
+  set bterm  [$block findBTerm $port]
+  set net    [$bterm getNet]
+  set points [sink_points $net]
+  set sinks  [llength $points]
+  set span   $leaf_span
+  set max    $leaf_max
+  set master BUFx6f_ASAP7_75t_L
+  set reach  [expr {100 * $dbu}]
+  set level  0
+  set count  0
+  while {1} {
+    set clusters [cluster $points $max $span]
+    set next {}
+    set index 0
+    foreach cluster $clusters {
+      set name   ${port}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      set branch [odb::dbNet_create $block $name]
+      if {$level == 0} {
+        lassign [mean_center $cluster] x y
+      } else {
+        lassign [off_macros {*}[box_center $cluster] $cluster] x y
+      }
+      set far 0
+      foreach point $cluster {
+        lassign $point sink_x sink_y sink
+        $sink disconnect
+        if {$level == 0 || abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
+          $sink connect $branch
+          continue
+        }
+        set repeater [odb::dbInst_create $block [$db findMaster $master] ${name}_far$far]
+        set hop_net  [odb::dbNet_create $block ${name}_far$far]
+        [$repeater findITerm A] connect $branch
+        [$repeater findITerm Y] connect $hop_net
+        $sink connect $hop_net
+        place_near $repeater {*}[off_macros [expr {($sink_x + $x) / 2}] [expr {($sink_y + $y) / 2}] \
+          [list [list $x $y] [list $sink_x $sink_y]]]
+        incr far
+        incr count
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      place_near $buffer $x $y
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    incr count [llength $clusters]
+    incr level
+    if {[llength $clusters] == 1} break
+    set points $next
+    set max    4
+    set span   [expr {2 * $span}]
+    set master BUFx12f_ASAP7_75t_L
+  }
+
+  # Repeaters from the port to the top buffer, at most hop apart
+  set hop  [expr {100 * $dbu}]
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set px   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [lindex $next 0] tx ty
+  set length  [expr {abs($tx - $px) + abs($ty - $py)}]
+  set repeats [expr {max(1, int(ceil(double($length) / $hop)))}]
+  set driven  [lindex $next 0 2]
+  for {set step [expr {$repeats - 1}]} {$step >= 0} {incr step -1} {
+    set fraction [expr {double($step) / $repeats}]
+    set name   ${port}_tree_${level}_$step
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set branch [odb::dbNet_create $block $name]
+    $driven disconnect
+    $driven connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    place_near $buffer {*}[off_macros [expr {round($px + $fraction * ($tx - $px))}] \
+      [expr {round($py + $fraction * ($ty - $py))}] [list [list $tx $ty]]]
+    set driven [$buffer findITerm A]
+  }
+  incr count $repeats
+  puts "$port: $sinks pins behind $count buffers, $level levels and $repeats from the port"
+}
+
+test_net_tree scan_en   24 [expr {round(40 * $dbu)}]
+test_net_tree test_mode 8  [expr {round(40 * $dbu)}]
 
 detailed_placement
 
@@ -686,6 +830,7 @@ proc net_driver {net} {
 
 set sram_report {}
 set sram_leaves {}
+set sram_leaf_drivers {}
 dict for {name net} $sram_clocks {
   set macro [$block findInst $name]
   set iterm [$macro findITerm clk]
@@ -716,10 +861,11 @@ dict for {name net} $sram_clocks {
   # SRAM takes a leaf of its own, upsized
   set leaf_driver [[net_driver $best] getInst]
   if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
-    $leaf_driver swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
+    $leaf_driver swapMaster [$db findMaster BUFx24_ASAP7_75t_SL]
   } else {
-    $leaf_driver swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+    $leaf_driver swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   }
+  dict set sram_leaf_drivers $leaf_driver 1
   lappend sram_report [format "%-40s %-30s %6.1f um" $name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -779,18 +925,34 @@ proc tree_window {} {
   return [format "%.1f to %.1f ps" {*}[arrival_window $lclk_register_pins]]
 }
 
-# The nodes stand at uneven distances around the SRAMs, so the branches
-# of one level arrive up to 70 ps apart. Every buffer of the two lowest
-# levels is timed at each size, and then takes the slowest size at which
-# its registers arrive no later than the latest branch of its level at
-# its fastest.
+# The branches of one level still arrive apart, since the sinks are
+# spread unevenly around the SRAMs. Every buffer of a level is timed at
+# each size, and then takes the slowest size at which its registers
+# arrive no later than the latest branch of its level at its fastest.
+# Levels are sized from the top, so that each level evens out what the
+# level above left, and the two lowest levels twice, since each changes
+# the other's loads and slews. BUFx2 and BUFx3 give the early branches
+# room to wait, and a size is refused where it leaves a slew over
+# balance_slew_limit at the buffer's loads.
 set balance_masters {
-  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+}
+set balance_slew_limit 120
+
+proc load_slew {buffer} {
+  set worst 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin   [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 proc balance_level {buffers} {
-  global db balance_masters
+  global db balance_masters balance_slew_limit
   set sinks {}
   foreach buffer $buffers {
     dict set sinks $buffer [register_pins [[$buffer findITerm Y] getNet]]
@@ -803,6 +965,7 @@ proc balance_level {buffers} {
     }
     estimate_trunk
     foreach buffer $buffers {
+      if {$name ne [lindex $balance_masters end] && [load_slew $buffer] > $balance_slew_limit} continue
       dict set windows $buffer $name [arrival_window [dict get $sinks $buffer]]
     }
   }
@@ -821,7 +984,6 @@ proc balance_level {buffers} {
     }
   }
 
-  set counts {}
   foreach buffer $buffers {
     set best ""
     dict for {name window} [dict get $windows $buffer] {
@@ -833,22 +995,263 @@ proc balance_level {buffers} {
       }
     }
     $buffer swapMaster [$db findMaster $best]
+  }
+  estimate_trunk
+
+  # Each size was timed with the whole level at that size. The mix of
+  # sizes loads the level above otherwise, so a branch that now ends
+  # past the limit steps up a size, for at most three rounds.
+  for {set round 0} {$round < 3} {incr round} {
+    set raised 0
+    foreach buffer $buffers {
+      if {[lindex [arrival_window [dict get $sinks $buffer]] 1] <= $limit + 0.5} continue
+      set index [lsearch $balance_masters [[$buffer getMaster] getName]]
+      if {$index < [llength $balance_masters] - 1} {
+        $buffer swapMaster [$db findMaster [lindex $balance_masters [expr {$index + 1}]]]
+        incr raised
+      }
+    }
+    if {!$raised} break
+    estimate_trunk
+  }
+
+  set counts {}
+  foreach buffer $buffers {
+    dict incr counts [string map {_ASAP7_75t_SL ""} [[$buffer getMaster] getName]]
+  }
+  return $counts
+}
+
+# Leaf delays, from the leaf's input to its latest register, ranged from
+# 19 to 59 ps with the leaves sized by load alone, which was half of the
+# tree's skew. Each leaf is timed at each size and takes the slowest
+# size whose delay stays within the 90th percentile of the leaves'
+# fastest delays. The SRAM leaves keep their size.
+set leaf_sizes {
+  {BUFx4f_ASAP7_75t_SL ICGx2_ASAP7_75t_SL}
+  {BUFx6f_ASAP7_75t_SL ICGx3_ASAP7_75t_SL}
+  {BUFx8_ASAP7_75t_SL  ICGx4_ASAP7_75t_SL}
+  {BUFx10_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  {BUFx12f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+}
+
+proc leaf_delay {input sinks} {
+  set start [get_property $input arrival_max_rise]
+  return [expr {[lindex [arrival_window $sinks] 1] - $start}]
+}
+
+proc balance_leaves {leaves} {
+  global db leaf_sizes
+  set delays {}
+  foreach leaf $leaves {
+    set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+    dict set inputs $leaf [sta::find_pin [$leaf getName]/$input]
+    dict set sinks $leaf [register_pins [[$leaf findITerm [expr {$input eq "CLK" ? "GCLK" : "Y"}]] getNet]]
+    dict set kinds $leaf [expr {$input eq "CLK"}]
+  }
+  foreach size $leaf_sizes {
+    foreach leaf $leaves {
+      $leaf swapMaster [$db findMaster [lindex $size [dict get $kinds $leaf]]]
+    }
+    estimate_trunk
+    foreach leaf $leaves {
+      dict set delays $leaf [lindex $size [dict get $kinds $leaf]] \
+        [leaf_delay [dict get $inputs $leaf] [dict get $sinks $leaf]]
+    }
+  }
+
+  set fastest {}
+  foreach leaf $leaves {
+    lappend fastest [tcl::mathfunc::min {*}[dict values [dict get $delays $leaf]]]
+  }
+  set fastest [lsort -real $fastest]
+  set limit [lindex $fastest [expr {int(0.9 * ([llength $fastest] - 1))}]]
+
+  set counts {}
+  foreach leaf $leaves {
+    set best ""
+    dict for {name delay} [dict get $delays $leaf] {
+      if {$delay > $limit + 0.01} continue
+      if {$best eq "" || $delay > $best_delay} {
+        set best $name
+        set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      set best [lindex [lsort -real -stride 2 -index 1 [dict get $delays $leaf]] 0]
+    }
+    $leaf swapMaster [$db findMaster $best]
     dict incr counts [string map {_ASAP7_75t_SL ""} $best]
   }
   estimate_trunk
-  return $counts
+  return [list $limit $counts]
 }
 
 set lclk_register_pins [register_pins [$block findNet lclk_clock_branch]]
 puts "lclk trunk balance: [llength $lclk_register_pins] register clock pins, [tree_window] at SS before"
-foreach level {3 4} {
-  set start [clock seconds]
-  set counts [balance_level [dict get $trunk_buffers $level]]
+
+set leaves {}
+foreach buffer $lowest_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set leaf [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $sram_leaf_drivers $leaf]} continue
+    if {[string match lclk_leaf* [$leaf getName]] || [string match ICG* [[$leaf getMaster] getName]]} {
+      lappend leaves $leaf
+    }
+  }
+}
+set start [clock seconds]
+lassign [balance_leaves $leaves] limit counts
+puts [format "lclk leaves sized to %.1f ps: %s, %s at SS (%d s)" $limit $counts [tree_window] \
+  [expr {[clock seconds] - $start}]]
+
+# A level's sizes are kept only where they lower the latest arrival
+# plus the skew: the sizes were timed a level at a time, and the mix can
+# come out worse (run T12: level 3 took the skew from 43.7 to 67.8 ps)
+proc tree_cost {} {
+  global lclk_register_pins
+  lassign [arrival_window $lclk_register_pins] early late
+  return [expr {2 * $late - $early}]
+}
+
+foreach level {1 2 3 4 3 4} {
+  set start   [clock seconds]
+  set buffers [dict get $trunk_buffers $level]
+  set before  {}
+  foreach buffer $buffers {
+    lappend before [$buffer getMaster]
+  }
+  set cost   [tree_cost]
+  set counts [balance_level $buffers]
+  if {[tree_cost] > $cost + 0.5} {
+    foreach buffer $buffers master $before {
+      $buffer swapMaster $master
+    }
+    estimate_trunk
+    set counts "sizes not kept"
+  }
   puts "lclk trunk level $level sized: $counts, [tree_window] at SS\
     ([expr {[clock seconds] - $start}] s)"
 }
 
 # New tree buffers need rows
+detailed_placement
+
+# The balance above reads arrivals that ran about 30 ps early against a
+# new estimate of every net (run T13), evenly over the tree. This line
+# gives the stage's figure.
+estimate_clock_wires
+puts "lclk tree after legalization: [tree_window] at SS"
+
+# ----------------------------------------------------------------
+# Scan clock legs
+# ----------------------------------------------------------------
+# In shift, scan_ck reaches every register through the three clock
+# muxes. The RX trees are shallower than lclk's, so the RX registers took
+# scan_ck 46 to 96 ps before the lclk registers on average (tree of
+# commit 54a4353 on the placement of run P16, SS and FF), and every
+# RX-to-lclk path needed hold buffers in shift. Each RX mux's scan input therefore gets a chain
+# of buffers beside the mux, which func mode never sees. The chain is
+# built long, timed as in shift (scan_en free, as the hold stage has
+# it), and cut at the stage where the RX domain's mean arrival comes
+# closest to lclk's at both corners: late arrivals give SS and early
+# ones FF.
+set leg_master [$db findMaster BUFx2_ASAP7_75t_L]
+set leg_cells  12
+
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_ck -period 10000 [get_ports scan_ck]
+set_propagated_clock [get_clocks scan_ck]
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock scan_ck [get_ports scan_en]
+
+proc mean_arrival {pins key} {
+  set total 0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_$key]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set domains {}
+foreach {domain mux} {lclk u_lclk_mux rx_ck0 u_rx_ck0_mux rx_ck1 u_rx_ck1_mux} {
+  dict set domains $domain [register_pins [[[$block findInst $mux.u_mux] findITerm Y] getNet]]
+}
+
+foreach lane {0 1} {
+  set input [[$block findInst u_rx_ck${lane}_mux.u_mux] findITerm B1]
+  lassign [iterm_center $input] x y
+  set stages [list [$input getNet]]
+  set starts {}
+  for {set index 0} {$index < $leg_cells} {incr index} {
+    set name   rx${lane}_scan_leg$index
+    set buffer [odb::dbInst_create $block $leg_master $name]
+    set net    [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [lindex $stages end]
+    [$buffer findITerm Y] connect $net
+    place_near $buffer [expr {$x - ($index + 1) * [$leg_master getWidth]}] $y
+    lappend stages $net
+    lappend starts [sta::find_pin $name/A]
+  }
+  $input disconnect
+  $input connect [lindex $stages end]
+  lappend starts [sta::find_pin u_rx_ck${lane}_mux.u_mux/B1]
+  dict set legs $lane [list $input $stages $starts]
+}
+
+# New nets have no parasitics, and the edited scan_ck net keeps its
+# former estimate until it is estimated again
+estimate_clock_wires
+
+set offsets {}
+foreach key {max_rise min_rise} {
+  dict set offsets lclk $key [mean_arrival [dict get $domains lclk] $key]
+}
+foreach lane {0 1} {
+  lassign [dict get $legs $lane] input stages starts
+  foreach key {max_rise min_rise} {
+    dict set offsets rx_ck$lane $key [mean_arrival [dict get $domains rx_ck$lane] $key]
+  }
+  set best ""
+  for {set cut 0} {$cut <= $leg_cells} {incr cut} {
+    set worst 0
+    foreach key {max_rise min_rise} {
+      set removed [expr {[get_property [lindex $starts end] arrival_$key] -
+                         [get_property [lindex $starts $cut] arrival_$key]}]
+      set offset  [expr {[dict get $offsets rx_ck$lane $key] - $removed - [dict get $offsets lclk $key]}]
+      set worst   [expr {max($worst, abs($offset))}]
+    }
+    if {$best eq "" || $worst < $best} {
+      set best $worst
+      set keep $cut
+    }
+  }
+  $input disconnect
+  $input connect [lindex $stages $keep]
+  for {set index $keep} {$index < $leg_cells} {incr index} {
+    odb::dbInst_destroy [$block findInst rx${lane}_scan_leg$index]
+    odb::dbNet_destroy [lindex $stages [expr {$index + 1}]]
+  }
+  dict set kept $lane $keep
+}
+
+# The global connection passes over cells marked dont_touch, so the leg
+# buffers are marked after it
+connect_supplies
+foreach lane {0 1} {
+  for {set index 0} {$index < [dict get $kept $lane]} {incr index} {
+    [$block findInst rx${lane}_scan_leg$index] setDoNotTouch 1
+  }
+}
+
+estimate_clock_wires
+foreach lane {0 1} {
+  set late  [expr {[mean_arrival [dict get $domains rx_ck$lane] max_rise] - [dict get $offsets lclk max_rise]}]
+  set early [expr {[mean_arrival [dict get $domains rx_ck$lane] min_rise] - [dict get $offsets lclk min_rise]}]
+  puts [format "rx_ck%d scan leg: %d buffers, mean arrival in shift %+.1f ps from lclk's at SS, %+.1f at FF" \
+    $lane [dict get $kept $lane] $late $early]
+}
+
 detailed_placement
 check_placement -verbose
 connect_supplies
