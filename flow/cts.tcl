@@ -20,10 +20,8 @@ set_wire_rc -clock -layer $clock_leaf_layer
 # ----------------------------------------------------------------
 # SRAM clocks off the tree
 # ----------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own,
-# clocked well before the flops around them. Each SRAM clock pin is
-# taken off, and joined after the tree to the leaf of its own clock net
-# nearest to it.
+# Each SRAM clock pin is taken off here and given a tap of its own on
+# the trunk once the trunk is built
 set sram_clocks {}
 foreach macro [find_macros] {
   set iterm [$macro findITerm clk]
@@ -589,141 +587,13 @@ fanout_tree test_mode 8
 detailed_placement
 
 # ----------------------------------------------------------------
-# Trees
+# RX storage trees
 # ----------------------------------------------------------------
-# Only the RX clocks are left to the tree builder, lclk being built
-# above. The RX clock muxes drive their capture branch and the storage
-# branch; the storage branch gets a tree for the elastic buffer's gates
-# and pointers, and each entry gate's registers get one. The lane
-# branches below their buffers get no tree. Sinks are clustered by 20
-# within 40 um, and long trunks are buffered every 60 um.
-set tree_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {$name in {rx_clk0 rx_clk1}} continue
-  if {[dict exists $leaf_gate_nets $name]} continue
-  if {[regexp {^[rt]x[01]_(clock_branch|leaf[0-9]+)$} $name]} continue
-  if {[string match lclk_* $name]} continue
-  set tree 0
-  if {[string match *_clock_branch $name]} {
-    set tree 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
-      set tree 1
-    }
-  }
-  if {$tree} {
-    lappend tree_nets $name
-  }
+source [file dirname [info script]]/clock_taps.tcl
+
+foreach lane {0 1} {
+  storage_tree $lane
 }
-puts "clock nets given trees: [llength $tree_nets]"
-
-# The builder's repair of long clock wires is left off. It found none on
-# the RX trees, and it put a repeater into one branch of the lclk trunk,
-# whose nets it cannot be kept from (dont_touch stops it with RSZ-3006).
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
-  -buf_list $tree_buffers \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 60 \
-  -dont_use_dummy_load
-
-# ----------------------------------------------------------------
-# SRAM clocks on the register tree
-# ----------------------------------------------------------------
-# From the SRAM's former net, the tree's buffers are followed down to
-# the nets that drive registers, and the pin joins the one whose driver
-# is nearest
-proc pin_center {iterm} {
-  set box [[$iterm getInst] getBBox]
-  if {![catch {$iterm getBBox} pin_box]} {
-    set box $pin_box
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc leaf_nets {net} {
-  set leaves  {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set next [[$inst findITerm Y] getNet]
-        # The lane branches serve their pins alone
-        if {![regexp {^[rt]x[01]_} [$next getName]]} {
-          lappend pending $next
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        set drives_register 1
-      }
-    }
-    if {$drives_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-set sram_report {}
-set sram_leaves {}
-dict for {name net} $sram_clocks {
-  set macro [$block findInst $name]
-  set iterm [$macro findITerm clk]
-  lassign [pin_center $iterm] x y
-  set best ""
-  set leaves [leaf_nets $net]
-  if {[dict exists $gate_groups [$net getName]]} {
-    set leaves [dict get $gate_groups [$net getName]]
-  }
-  foreach leaf $leaves {
-    if {[dict exists $sram_leaves [$leaf getName]]} continue
-    set driver [net_driver $leaf]
-    if {$driver eq ""} continue
-    lassign [pin_center $driver] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf of [$net getName] found for $name"
-  }
-  $iterm connect $best
-  dict set sram_leaves [$best getName] 1
-
-  # The SRAM clock pin (25 fF) loads its leaf like fifty flops, so each
-  # SRAM takes a leaf of its own, upsized
-  set leaf_driver [[net_driver $best] getInst]
-  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
-    $leaf_driver swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
-  } else {
-    $leaf_driver swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
-  }
-  lappend sram_report [format "%-40s %-30s %6.1f um" $name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
-puts "SRAM clock pins on the register tree:\n[join $sram_report \n]"
 
 foreach inst $forward_cells {
   $inst setDoNotTouch 1
@@ -846,6 +716,13 @@ foreach level {3 4} {
   set counts [balance_level [dict get $trunk_buffers $level]]
   puts "lclk trunk level $level sized: $counts, [tree_window] at SS\
     ([expr {[clock seconds] - $start}] s)"
+}
+
+# ----------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------
+dict for {name net} $sram_clocks {
+  tap_sram [$block findInst $name] $net
 }
 
 # New tree buffers need rows

@@ -52,7 +52,7 @@ $(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(
 $(eval $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/setup.tcl))
 $(eval $(call stamp,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,report,$(FLOW_DIR)/report.tcl $(FLOW_DIR)/image.py $(FLOW_DIR)/setup.tcl))
-$(eval $(call stamp,tree,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,tree,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_taps.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
