@@ -555,11 +555,14 @@ In the layout each clock gate is cloned, one copy for each cluster of at
 most 20 of its registers, placed in the middle of its cluster; every copy
 has the gate's own enable and test enable, so each register is gated as in
 the RTL, and the copies sit at the leaves of the tree beside the leaf
-buffers of the free registers. The SRAM clock pins are added to the register tree after clock
-tree synthesis. Each SRAM input needs about 50 ps of hold (estimate), so the
-pin channels keep room for delay cells, and a small useful skew on the SRAM
-clocks may replace them. ``rx_ck0`` and ``rx_ck1`` share the source of
-``lclk`` at an unknown phase and are treated as asynchronous to it.
+buffers of the free registers. Each SRAM input needs about 50 ps of hold
+(estimate), so each SRAM clock pin is driven by a tap buffer of its own on
+the trunk rather than by a leaf. The tap is taken at the lowest trunk level
+at which every input of the SRAM meets hold at FF with 15 ps to spare, and
+never where it would take the setup slack into or out of the SRAM at SS
+below zero. Where no level meets hold, the hold stage adds delay cells in
+the pin channels. ``rx_ck0`` and ``rx_ck1`` share the source of ``lclk`` at
+an unknown phase and are treated as asynchronous to it.
 
 8.2 TX clock forwarding
 -----------------------
@@ -588,7 +591,11 @@ delay an SDFH clock-to-output of about 70 ps against an inverter of about
 clock buffers: one with a tree of two levels (a leaf buffer for each
 cluster of at most 24 flops) to the lane's capture register beside
 the lane's pins, and one for the elastic buffer's entry gates and
-pointers. Data is center aligned and stable
+pointers. Each entry gate is cloned, one copy for each cluster of at most
+20 of its registers within 24 um, and the storage buffer drives a root
+buffer in the middle of the storage block, which drives one leaf buffer
+for each cluster of at most 24 copies and pointer registers. Data is
+center aligned and stable
 300 ps either side of the ``rx_ckN`` edge at the pins. With capture
 insertion between 150 and 200 ps (skew 50 ps), the hold side is the tight
 one. It keeps 300 - 200 - 10 = 90 ps, less 10 ps of OCV on the clock path,

@@ -81,6 +81,9 @@ P17 8d8e3c1 placed, S12      -180.8 -81.2     -18.8  -        -      234 x 305 u
 S13 8d8e3c1 S12 with buffers  -      -         -      -        -      25,500 um2    175,780
 P18 8d8e3c1 placed, S13      -266.3 -141.4    -18.1  -        -      234 x 305 um  179,304
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
+T10 5512cd4 tree, repair      -56.8  -1.2      -63.8  -        -      235 x 305 um  188,733
+T11 63281f0 T12 less 2 fixes -      -         -96.3  -        -      235 x 305 um  188,977
+T12 63281f0 tree, repair      -53.1  -1.5      -49.2  -        -      235 x 305 um  188,966
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -126,6 +129,9 @@ Records:
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults
   that each generator was seen to fail on in the commits that added them
+* T10 to T12, RX entry gates cloned under the storage branch and SRAM
+  clock taps on the lclk trunk, with hold at FF before repair:
+  21_hold_causes.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
@@ -136,7 +142,10 @@ passed. Run G5, on commit 8a938fe with the RX entry gates on ``scan_en``,
 passed in 2,566 s (bench 106 s, coverage 122 s, mutants 307 s, early
 sign-off, scan shift of 16 chains and the reset check). In H1 the setup
 figures are after the tree's repair at SS
-and the hold figure is the functional repair's end at FF.
+and the hold figure is the functional repair's end at FF. In T10 to T12
+the hold figure is before hold repair, and T11 ran the flow of 63281f0
+without its storage root buffer and with the SRAM taps measured from
+the macros' middles.
 
 Run G6 is ``make ci THREADS=4`` on a clean clone of commit 827f7dc
 beside the locked limits, on a shared machine: lock, design, bench,
