@@ -106,7 +106,7 @@ proc storage_tree {lane} {
   branch_leaves $branch_name
 
   # The branch buffer stands at the pins. Driving the leaves from there,
-  # a leaf took 76 ps with its input wire at FF (run T11), so one buffer
+  # a leaf took 76 ps with its input wire at FF (run T15), so one buffer
   # in the middle of the leaves takes the long wire.
   set branch [$block findNet $branch_name]
   set points [sink_points $branch]
@@ -244,7 +244,7 @@ proc tap_sram {macro root} {
 
   # Lowest level first, and at most one level above it: where no level
   # gave the margin, the best hold came from the root, 130 ps ahead of
-  # the registers (run T12), more than the clock's skew can take
+  # the registers (run T16), more than the clock's skew can take
   set trials {}
   foreach depth [lrange [lsort -integer -decreasing [dict keys $levels]] 0 1] {
     lassign [dict get $levels $depth] net near

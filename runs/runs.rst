@@ -88,9 +88,14 @@ M0  8605082 R13 route, arenas  -      -         -      -        -      235 x 305
 M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 um  -
 M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
-T10 5512cd4 tree, repair      -56.8  -1.2      -63.8  -        -      235 x 305 um  188,733
-T11 63281f0 T12 less 2 fixes -      -         -96.3  -        -      235 x 305 um  188,977
-T12 63281f0 tree, repair      -53.1  -1.5      -49.2  -        -      235 x 305 um  188,966
+T10 0be2515 tree, node rule   -      -         -      -        -      235 x 305 um  -
+T11 0be2515 tree, SLVT leaves -      -         -      -        -      235 x 305 um  -
+T12 0be2515 tree, level sizes -      -         -      -        -      235 x 305 um  -
+T13 585af0f tree, repair      -54.6  -         -      -        -      235 x 305 um  -
+R14 585af0f T13 global route  -46.7  -         -      0        -      235 x 305 um  -
+T14 5512cd4 tree, repair      -56.8  -1.2      -63.8  -        -      235 x 305 um  188,733
+T15 63281f0 T16 less 2 fixes -      -         -96.3  -        -      235 x 305 um  188,977
+T16 63281f0 tree, repair      -53.1  -1.5      -49.2  -        -      235 x 305 um  188,966
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -140,9 +145,11 @@ Records:
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults
   that each generator was seen to fail on in the commits that added them
-* T10 to T12, RX entry gates cloned under the storage branch and SRAM
+* T10 to T13 and R14, the lclk trunk placed by its sinks, the scan_en
+  and test_mode trees and the scan clock legs: 25_lclk_trunk_by_sinks.rst
+* T14 to T16, RX entry gates cloned under the storage branch and SRAM
   clock taps on the lclk trunk, with hold at FF before repair:
-  21_hold_causes.rst
+  26_hold_causes.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
@@ -153,8 +160,8 @@ passed. Run G5, on commit 8a938fe with the RX entry gates on ``scan_en``,
 passed in 2,566 s (bench 106 s, coverage 122 s, mutants 307 s, early
 sign-off, scan shift of 16 chains and the reset check). In H1 the setup
 figures are after the tree's repair at SS
-and the hold figure is the functional repair's end at FF. In T10 to T12
-the hold figure is before hold repair, and T11 ran the flow of 63281f0
+and the hold figure is the functional repair's end at FF. In T14 to T16
+the hold figure is before hold repair, and T15 ran the flow of 63281f0
 without its storage root buffer and with the SRAM taps measured from
 the macros' middles.
 

@@ -1,23 +1,23 @@
 ..
    ----------------------------------------------------------------
-   21_hold_causes.rst: runs T10 to T12, hold at the RX storage and SRAMs
+   26_hold_causes.rst: runs T14 to T16, hold at the RX storage and SRAMs
    ----------------------------------------------------------------
 
 ==================================================
-Runs T10 to T12: Hold at the RX Storage and SRAMs
+Runs T14 to T16: Hold at the RX Storage and SRAMs
 ==================================================
 
 Each run took the same placed database of the current design through
 the tree stage and its setup repair (``flow/cts.tcl`` and
 ``flow/cts_repair.tcl``, 4 threads). Hold was then listed at FF in
 ``func`` on the placement estimate, before any hold repair, with every
-failing endpoint reported. Run T10 is the flow of commit 5512cd4, and
-runs T11 and T12 carry the changes below. Run T12 is commit 63281f0.
+failing endpoint reported. Run T14 is the flow of commit 5512cd4, and
+runs T15 and T16 carry the changes below. Run T16 is commit 63281f0.
 
 1. Causes
 =========
 
-In run T10 the elastic buffer words of ``rx_ck1`` were clocked 102 ps
+In run T14 the elastic buffer words of ``rx_ck1`` were clocked 102 ps
 after the capture register that feeds them through one inverter. The
 storage branch took two builder levels to each entry gate, and each
 gate drove its 311 registers through three more. Every SRAM clock pin
@@ -35,12 +35,12 @@ The tree builder is no longer used. The procedures are in
   of its registers within 24 um (192 copies for lane 0 and 236 for lane
   1). The storage branch drives one root buffer in the middle of the
   storage block, which drives one leaf buffer for every 24 copies and
-  pointer registers. Run T11 had no root buffer.
+  pointer registers. Run T15 had no root buffer.
 * SRAM clocks. Each SRAM gets a tap buffer (BUFx16f) beside a buffer
   of the trunk net nearest to its clock pin, at each trunk level in
   turn, timed after the trunk sizing. The lowest level where every input
   meets hold with 15 ps to spare is kept, unless setup into or out of
-  the SRAM at SS would then fall below zero. Run T11 measured the
+  the SRAM at SS would then fall below zero. Run T15 measured the
   distance from the macro's middle rather than from its clock pin, so
   its taps of the tall macros were far off.
 
@@ -51,7 +51,7 @@ The table gives the failing hold endpoints at FF before hold repair,
 with the worst slack in ps.
 
 ================================== ============== ============== ==============
-Group                              T10            T11            T12
+Group                              T14            T15            T16
 ================================== ============== ============== ==============
 ``rx_ck1`` storage words           2,253, -63.8   1,556, -36.4   1,353, -45.3
 ``rx_ck0`` storage words           1,241, -55.0   1,841, -40.9   838, -49.2
@@ -66,7 +66,7 @@ The next table gives setup after the repair, the clock report on the
 placement estimate and the stage times.
 
 ================================== ============== ==============
-Figure                             T10            T12
+Figure                             T14            T16
 ================================== ============== ==============
 Setup WNS at SS                    -56.8 ps       -53.1 ps
 Setup TNS at SS                    -1.25 ns       -1.55 ns
@@ -84,15 +84,15 @@ Tree stage                         209 s          399 s
 Repair                             418 s          484 s
 ================================== ============== ==============
 
-Run T11 took 408 s and 515 s. The tap trials take about 190 s of the
+Run T15 took 408 s and 515 s. The tap trials take about 190 s of the
 tree stage.
 
 4. SRAM taps
 ============
 
 Eight of the nine SRAMs now meet hold before repair or miss it by at
-most 16.8 ps (535 failing inputs in T10, 33 in T12). The TAG macro cannot move earlier: it is the only SRAM with
-a setup path into it near zero (6.3 ps at SS in T12, 4.1 ps in T10), so
+most 16.8 ps (535 failing inputs in T14, 33 in T16). The TAG macro cannot move earlier: it is the only SRAM with
+a setup path into it near zero (6.3 ps at SS in T16, 4.1 ps in T14), so
 it keeps the lowest tap and misses hold by 29.3 ps. The taps of PDAT2
 and PDAT3 went to the root net, because no lower level reached the
 margin. They arrive about 130 ps before the latest flop at SS, so the
@@ -118,7 +118,7 @@ that. The ``lclk`` insertion at SS rose by 6.4 ps to 353.8 ps, over
 =============
 
 The storage words still miss hold by up to 49.2 ps, because the new
-tree is slow rather than deep. Run T12's worst path:
+tree is slow rather than deep. Run T16's worst path:
 
 .. code-block:: text
 
@@ -132,10 +132,10 @@ tree is slow rather than deep. Run T12's worst path:
 The capture register is clocked at 66.5 ps. The root and leaf nets
 carry 72 and 35 fF, and most of that is wire: each leaf cluster spans
 copies over much of the storage block, and each ICG clock pin is
-2.5 fF. In run T11 the leaf took 76 ps with no root buffer. The storage
+2.5 fF. In run T15 the leaf took 76 ps with no root buffer. The storage
 tree needs leaf clusters bounded in span, as the copies are, and its
 total insertion should be checked against the capture branch while it
-is built. The capture insertion at SS fell by 17.7 and 31.3 ps in T12
+is built. The capture insertion at SS fell by 17.7 and 31.3 ps in T16
 with the capture branch unchanged. This has not been traced.
 
 Not checked in these runs: hold repair, global route, the shift mode,

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------
-   20_lclk_trunk_by_sinks.rst: runs T10 to R14
+   25_lclk_trunk_by_sinks.rst: runs T10 to R14
    ----------------------------------------------------------------
 
 =====================================================
