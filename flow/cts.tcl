@@ -962,7 +962,7 @@ set leaves {}
 foreach buffer $lowest_buffers {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     set leaf [$iterm getInst]
-    if {![$iterm isInputSignal] || [dict exists $sram_leaf_drivers $leaf]} continue
+    if {![$iterm isInputSignal]} continue
     if {[string match lclk_leaf* [$leaf getName]] || [string match ICG* [[$leaf getMaster] getName]]} {
       lappend leaves $leaf
     }
