@@ -557,11 +557,12 @@ has the gate's own enable and test enable, so each register is gated as in
 the RTL, and the copies sit at the leaves of the tree beside the leaf
 buffers of the free registers. Each SRAM input needs about 50 ps of hold
 (estimate), so each SRAM clock pin is driven by a tap buffer of its own on
-the trunk rather than by a leaf. The tap is taken at the lowest trunk level
-at which every input of the SRAM meets hold at FF with 15 ps to spare, and
-never where it would take the setup slack into or out of the SRAM at SS
-below zero. Where no level meets hold, the hold stage adds delay cells in
-the pin channels. ``rx_ck0`` and ``rx_ck1`` share the source of ``lclk`` at
+the trunk rather than by a leaf. The tap is taken at the lowest trunk level,
+or at the level above it where every input of the SRAM then meets hold at
+FF with 15 ps to spare, and never where it would take the setup slack into
+or out of the SRAM at SS below zero. A higher tap would put the SRAM clock
+ahead of the registers by more than the tree's skew allows. Where neither
+level meets hold, the hold stage adds delay cells in the pin channels. ``rx_ck0`` and ``rx_ck1`` share the source of ``lclk`` at
 an unknown phase and are treated as asynchronous to it.
 
 8.2 TX clock forwarding
