@@ -80,14 +80,20 @@ REPORTS := $(FLOW_BUILD)/reports
 # Each corner in a session of its own; REPORT_ODB names an earlier stage
 REPORT_ODB     ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_REPORTS  := report-clock-ss report-clock-ff
+SCAN_CLOCK_REPORTS := report-scan-clock-ss report-scan-clock-ff
 
-.PHONY: $(CLOCK_REPORTS)
+.PHONY: $(CLOCK_REPORTS) $(SCAN_CLOCK_REPORTS)
 
-reports: $(CLOCK_REPORTS) report-design
+reports: $(CLOCK_REPORTS) $(SCAN_CLOCK_REPORTS) report-design
 
 $(CLOCK_REPORTS): report-clock-%: $(REPORT_ODB)
 	@mkdir -p $(REPORTS)
 	CLOCK_ODB=$< CLOCK_CORNER=$* CLOCK_REPORT=$(REPORTS)/clock_$*.txt $(OPENROAD) scripts/clock_report.tcl
+
+# scan_ck arrival in shift, by domain, and the test nets' slews
+$(SCAN_CLOCK_REPORTS): report-scan-clock-%: $(REPORT_ODB)
+	@mkdir -p $(REPORTS)
+	CLOCK_ODB=$< CLOCK_CORNER=$* CLOCK_REPORT=$(REPORTS)/scan_clock_$*.txt $(OPENROAD) scripts/scan_clock_report.tcl
 
 report-design: $(REPORT_ODB)
 	@mkdir -p $(REPORTS)
