@@ -103,21 +103,6 @@ proc buffer_tree {net max prefix leaf_master upper_master {root {}}} {
   return $levels
 }
 
-# A tree for a constant input: its last buffer stands beside the port
-proc fanout_tree {port_name max} {
-  global block
-  set bterm [$block findBTerm $port_name]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set sinks [llength [sink_points [$bterm getNet]]]
-  set levels [buffer_tree [$bterm getNet] $max ${port_name}_tree BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L $root]
-  set count 0
-  foreach buffers $levels {
-    incr count [llength $buffers]
-  }
-  puts "$port_name: $sinks pins behind $count buffers in [llength $levels] levels"
-}
-
 # Every signal net that a cell drives to more than limit input pins, clock
 # nets aside, gets a tree of clusters of at most max pins. The resizer's
 # own repair strings such a net's loads along its Steiner tree, one buffer

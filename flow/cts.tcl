@@ -406,10 +406,6 @@ foreach iterm [$lclk_root getITerms] {
   dict set gate_groups [$gated getName] $nets
 }
 puts "lclk clock gates: [dict size $gate_groups] cloned into $gate_count leaf gates"
-set leaf_gate_nets {}
-foreach net [concat {*}[dict values $gate_groups]] {
-  dict set leaf_gate_nets [$net getName] 1
-}
 
 # ----------------------------------------------------------------
 # lclk leaves and trunk
