@@ -72,6 +72,33 @@ module tlp_packer (
     logic [127:0] fields;
   } tlp_t;
 
+  // Start limits of an option, from its entry, the header DWs of the
+  // options ahead of it (prefix) and the beat width
+  typedef struct packed {
+    logic [3:0] prefix;
+    logic [5:0] fit_limit;
+    logic [6:0] line_limit;
+    logic [6:0] header_limit;
+    logic [7:0] end_limit;
+    logic [6:0] room_limit;
+    logic [4:0] room_base;
+    logic [6:0] rest_base;
+  } limits_t;
+
+  function automatic limits_t start_limits(logic [3:0] prefix, logic [4:0] line_start,
+                                           logic [6:0] total_dw, logic [4:0] width);
+    limits_t limits;
+    limits.prefix       = prefix;
+    limits.fit_limit    = {1'b0, width} - {2'b00, prefix};
+    limits.line_limit   = {{2{line_start[4]}}, line_start} - {3'b000, prefix};
+    limits.header_limit = limits.line_limit + 7'd16;
+    limits.end_limit    = {3'b000, width} - {4'b0000, prefix} - {1'b0, total_dw};
+    limits.room_limit   = {2'b00, width} - {3'b000, prefix} - 7'd1;
+    limits.room_base    = width - {1'b0, prefix};
+    limits.rest_base    = total_dw + {3'b000, prefix} - {2'b00, width};
+    return limits;
+  endfunction
+
   // ----------------------------------------------------------------
   // Grant decode and posted header build
   // ----------------------------------------------------------------
@@ -162,6 +189,7 @@ module tlp_packer (
   logic                  option_valid  [Options];
   logic [2:0]            option_short_dw [Options];
   logic                  option_queued   [Options];
+  limits_t               option_limits   [Options];
   logic [1:0]            short_start;
   logic [1:0]            pick;
   logic                  start;
@@ -359,22 +387,19 @@ module tlp_packer (
 
   // Short path, one or two header-only TLPs
   logic [4:0] option_offset [Options];
-  logic [3:0] option_prefix [Options];
   logic [5:0] short_end     [Options - 1];
   logic       short_fits    [Options - 1];
 
   assign start_room = ~x_busy | cont_partial_q;
 
-  // Header lengths and the limits they leave come from the queue alone, so
-  // only one compare or adder follows x_count
+  // Header lengths and the limits they leave are registered a cycle
+  // ahead, so only one compare or adder follows x_count
   always_comb begin
-    option_prefix[0] = '0;
     option_offset[0] = x_busy ? x_count : 5'd0;
     for (int i = 0; i < Options - 1; i++) begin
-      option_prefix[i + 1] = option_prefix[i] + {1'b0, option_short_dw[i]};
-      short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_prefix[i + 1]};
+      short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_limits[i + 1].prefix};
       short_fits[i]        = option_queued[i] & option[i].header_only
-                           & ({1'b0, option_offset[0]} <= {1'b0, beat_width} - {2'b00, option_prefix[i + 1]});
+                           & ({1'b0, option_offset[0]} <= option_limits[i + 1].fit_limit);
       option_offset[i + 1] = short_end[i][4:0];
     end
     short_start[0] = start_room & short_fits[0];
@@ -424,10 +449,10 @@ module tlp_packer (
       logic              conflict;
 
       // Limits from the queue entry and the beat width
-      line_limit   = {{2{option[o].line_start[4]}}, option[o].line_start} - {3'b000, option_prefix[o]};
-      header_limit = line_limit + 7'sd16;
-      end_limit    = {3'b000, beat_width} - {4'b0000, option_prefix[o]} - {1'b0, option[o].total_dw};
-      room_limit   = {2'b00, beat_width} - {3'b000, option_prefix[o]} - 7'd1;
+      line_limit   = option_limits[o].line_limit;
+      header_limit = option_limits[o].header_limit;
+      end_limit    = option_limits[o].end_limit;
+      room_limit   = option_limits[o].room_limit;
       offset       = {2'b00, option_offset[0]};
       offset_wide  = {3'b000, option_offset[0]};
 
@@ -440,13 +465,12 @@ module tlp_packer (
       plan_low_read[o]  = line_payload & (option[o].payload_beats != 3'd0);
       plan_high_read[o] = line_header & (option[o].payload_beats != 3'd0) & ~(line_payload & option[o].payload_one);
       plan_ends[o]      = offset_wide <= end_limit;
-      room              = beat_width - option_offset[o];
+      room              = option_limits[o].room_base - option_offset[0];
       plan_count[o]     = plan_ends[o] ? option[o].total_dw[4:0] : room;
       // DWs left after this beat when the TLP does not end in it, summed
       // from the queue entry and the continuing TLP's registered count, so
       // that the start plan is not in its path
-      rest              = option[o].total_dw + {3'b000, option_prefix[o]} - {2'b00, beat_width}
-                        + {2'b00, option_offset[0]};
+      rest              = option_limits[o].rest_base + {2'b00, option_offset[0]};
       plan_rest_ends[o]    = rest <= {2'b00, next_width};
       plan_rest_partial[o] = rest < {2'b00, next_width};
       plan_rest_count[o]   = plan_rest_ends[o] ? rest[4:0] : next_width;
@@ -492,6 +516,69 @@ module tlp_packer (
   assign flit_offset = ~x_busy                      ? 6'd0
                      : (remaining[x] >= 7'd59)       ? 6'd63
                      :                                 remaining[x][5:0];
+
+  // ----------------------------------------------------------------
+  // Start limits a cycle ahead
+  // ----------------------------------------------------------------
+
+  // The limits are built for every count that this cycle may take and for
+  // both beat widths, then picked by the count taken and the next width.
+  // Position k lists the entry that is option k - taken next cycle, or the
+  // next posted preview when that option will not be queued.
+  localparam int Positions = QueueDepth + Options - 1;
+
+  logic [QueueDepth-1:0] last_slot;
+  tlp_t                  queue_last;
+  tlp_t                  listed       [QueueDepth];
+  logic [4:0]            position_line_start [Positions];
+  logic [6:0]            position_total_dw   [Positions];
+  limits_t               limits_plan  [QueueDepth][2][Options];
+  logic                  next_narrow;
+  logic [1:0]            limits_taken;
+
+  assign last_slot = rotate_up(queue_head, QueueDepth - 1);
+
+  always_comb begin
+    queue_last = '0;
+    for (int entry = 0; entry < QueueDepth; entry++)
+      queue_last = queue_last | ({$bits(tlp_t){last_slot[entry]}} & queue[entry]);
+
+    for (int k = 0; k < Options; k++)
+      listed[k] = queue_filled[k] ? option[k] : incoming;
+    listed[QueueDepth - 1] = queue_filled[QueueDepth - 1] ? queue_last : incoming;
+
+    for (int k = 0; k < Positions; k++) begin
+      position_line_start[k] = posted_entry.line_start;
+      position_total_dw[k]   = posted_entry.total_dw;
+    end
+    for (int k = 0; k < QueueDepth; k++) begin
+      if (rst_n && queue_granted[k]) begin
+        position_line_start[k] = listed[k].line_start;
+        position_total_dw[k]   = listed[k].total_dw;
+      end
+    end
+
+    for (int count = 0; count < QueueDepth; count++) begin
+      for (int narrow = 0; narrow < 2; narrow++) begin
+        logic [3:0] prefix;
+        prefix = '0;
+        for (int o = 0; o < Options; o++) begin
+          limits_plan[count][narrow][o] = start_limits(prefix, position_line_start[count + o],
+                                                       position_total_dw[count + o],
+                                                       (narrow == 1) ? 5'd11 : 5'd16);
+          prefix = prefix + {1'b0, position_total_dw[count + o][2:0]};
+        end
+      end
+    end
+  end
+
+  assign next_narrow  = rst_n & (emit ? flit_beat == 2'd2 : flit_beat == 2'd3);
+  assign limits_taken = rst_n ? taken : 2'd0;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < Options; o++)
+      option_limits[o] <= limits_plan[limits_taken][next_narrow][o];
+  end
 
   // Engine state
   always_ff @(posedge clk) begin
@@ -635,8 +722,38 @@ module tlp_packer (
       assert (x_release == release_left[x]);
   end
 
+  // The registered start limits must match the options they describe
+  logic [3:0] option_prefix [Options];
+
+  always_comb begin
+    option_prefix[0] = '0;
+    for (int i = 0; i < Options - 1; i++)
+      option_prefix[i + 1] = option_prefix[i] + {1'b0, option_short_dw[i]};
+  end
+
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (checks_armed && rst_n)
+      for (int o = 0; o < Options; o++)
+        assert (option_limits[o] == start_limits(option_prefix[o], option[o].line_start,
+                                                 option[o].total_dw, beat_width));
+  end
+
+  // The header register is read only in the cycle after a start or after
+  // the continuing TLP loads header DWs. It is held while that TLP may
+  // still load some, and rewritten in every other cycle, so that its
+  // enable stays off the start decision. A start needs the continuing TLP
+  // to end in the beat without loading a header, so it is never held.
+  logic header_keep;
+
+  assign header_keep = x_header | (x_busy & ~x_ends & (x_load_beat <= 4'sd0));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && start)
+      assert (!header_keep);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!header_keep) begin
       header        <= candidate_header;
       header_rotate <= candidate.line_start[3:0];
     end
@@ -656,12 +773,12 @@ module tlp_packer (
                                    : 16'd0;
   end
 
+  // Loaded in every cycle, since short_span clears the select of every
+  // cycle that did not start a short TLP
   always_ff @(posedge clk) begin
-    if (short_start[0]) begin
-      short_header <= (option_short_dw[0] == 3'd4) ? {option[1].fields, option[0].fields}
-                                                   : {32'd0, option[1].fields, option[0].fields[95:0]};
-      short_rotate <= option_offset[0][3:0];
-    end
+    short_header <= (option_short_dw[0] == 3'd4) ? {option[1].fields, option[0].fields}
+                                                 : {32'd0, option[1].fields, option[0].fields[95:0]};
+    short_rotate <= option_offset[0][3:0];
   end
 
   // ----------------------------------------------------------------
