@@ -330,7 +330,6 @@ module tlp_packer (
   logic              y;
   logic              x_ends;
   logic [4:0]        x_count;
-  logic signed [3:0] x_line_beat;
   logic signed [3:0] x_load_beat;
   logic              x_slide;
   logic              x_read;
@@ -376,13 +375,31 @@ module tlp_packer (
   assign x_rest_partial = x_rest < {2'b00, next_width};
   assign x_rest_count   = x_rest_ends ? x_rest[4:0] : next_width;
 
-  // Continuing TLP
+  // Continuing TLP. Its terms are found on both engines and selected by x
+  // last, so that the engine select stays off the start decision.
+  logic signed [3:0] engine_load_beat  [2];
+  logic              engine_slide      [2];
+  logic              engine_read       [2];
+  logic [2:0]        engine_read_index [2];
+  logic              engine_header     [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      engine_load_beat[e]  = line[e][7:4] + 4'sd1;
+      engine_slide[e]      = busy[e] & (engine_load_beat[e] > loaded[e]);
+      engine_read[e]       = engine_slide[e] & ~engine_load_beat[e][3]
+                           & (engine_load_beat[e][2:0] < payload_beats[e]);
+      engine_read_index[e] = source_beat[e] + engine_load_beat[e][2:0];
+      engine_header[e]     = engine_slide[e] & (engine_load_beat[e][3] | ((engine_load_beat[e] == 4'sd0)
+                           & ((first_dw[e] != 4'd0) | (payload_beats[e] == 3'd0))));
+    end
+  end
+
   assign x_ends         = cont_ends_q;
   assign x_count        = cont_count_q;
-  assign x_line_beat    = line[x][7:4];
-  assign x_load_beat    = x_line_beat + 4'sd1;
-  assign x_slide        = x_busy & (x_load_beat > loaded[x]);
-  assign x_read         = x_slide & ~x_load_beat[3] & (x_load_beat[2:0] < payload_beats[x]);
+  assign x_load_beat    = engine_load_beat[x];
+  assign x_slide        = engine_slide[x];
+  assign x_read         = engine_read[x];
   assign x_fetched_next = fetched[x] + {2'b00, x_read};
 
   // Short path, one or two header-only TLPs
@@ -424,12 +441,11 @@ module tlp_packer (
   logic              plan_rest_partial  [Options];
   logic [4:0]        plan_rest_count    [Options];
 
-  assign x_read_index = source_beat[x] + x_load_beat[2:0];
+  assign x_read_index = engine_read_index[x];
 
   // One header register serves both engines. It still holds the continuing
   // TLP's header when that TLP began too late in a beat to reach its payload.
-  assign x_header = x_slide & (x_load_beat[3] | ((x_load_beat == 4'sd0)
-                  & ((first_dw[x] != 4'd0) | (payload_beats[x] == 3'd0))));
+  assign x_header = engine_header[x];
 
   always_comb begin
     for (int o = 0; o < Options; o++) begin
@@ -445,6 +461,7 @@ module tlp_packer (
       logic [6:0]        rest;
       logic              clash_same;
       logic              clash_next;
+      logic              engine_clash [2];
       logic              bank_clash;
       logic              conflict;
 
@@ -482,10 +499,14 @@ module tlp_packer (
                          :                option[o].source_previous;
 
       // Posted head ports read one bank of four slots each, by slot parity
-      clash_same = (x_read_index != option[o].source_beat) & (x_read_index[0] == option[o].source_beat[0]);
-      clash_next = (x_read_index != option[o].source_next) & (x_read_index[0] == option[o].source_next[0]);
-      bank_clash = x_read & engine_posted[x] & plan_high_read[o] & option[o].posted
-                 & (line_payload ? clash_next : clash_same);
+      for (int e = 0; e < 2; e++) begin
+        clash_same      = (engine_read_index[e] != option[o].source_beat)
+                        & (engine_read_index[e][0] == option[o].source_beat[0]);
+        clash_next      = (engine_read_index[e] != option[o].source_next)
+                        & (engine_read_index[e][0] == option[o].source_next[0]);
+        engine_clash[e] = engine_read[e] & engine_posted[e] & (line_payload ? clash_next : clash_same);
+      end
+      bank_clash = engine_clash[x] & plan_high_read[o] & option[o].posted;
 
       // The low window half of a starting TLP reads through the other
       // engine's posted port, and both engines share the one completion port
@@ -522,7 +543,9 @@ module tlp_packer (
   // ----------------------------------------------------------------
 
   // The limits are built for every count that this cycle may take and for
-  // both beat widths, then picked by the count taken and the next width.
+  // both beat widths. A start takes one option more than the short path
+  // and always emits a beat, so the start selects last between two sets
+  // picked ahead of it.
   // Position k lists the entry that is option k - taken next cycle, or the
   // next posted preview when that option will not be queued.
   localparam int Positions = QueueDepth + Options - 1;
@@ -533,8 +556,9 @@ module tlp_packer (
   logic [4:0]            position_line_start [Positions];
   logic [6:0]            position_total_dw   [Positions];
   limits_t               limits_plan  [QueueDepth][2][Options];
-  logic                  next_narrow;
-  logic [1:0]            limits_taken;
+  logic                  idle_emit;
+  logic                  idle_narrow;
+  logic                  start_narrow;
 
   assign last_slot = rotate_up(queue_head, QueueDepth - 1);
 
@@ -572,12 +596,19 @@ module tlp_packer (
     end
   end
 
-  assign next_narrow  = rst_n & (emit ? flit_beat == 2'd2 : flit_beat == 2'd3);
-  assign limits_taken = rst_n ? taken : 2'd0;
+  assign idle_emit    = flit_open | x_busy | short_start[0];
+  assign idle_narrow  = idle_emit ? flit_beat == 2'd2 : flit_beat == 2'd3;
+  assign start_narrow = flit_beat == 2'd2;
 
   always_ff @(posedge clk) begin
-    for (int o = 0; o < Options; o++)
-      option_limits[o] <= limits_plan[limits_taken][next_narrow][o];
+    for (int o = 0; o < Options; o++) begin
+      if (!rst_n)
+        option_limits[o] <= limits_plan[0][0][o];
+      else if (start)
+        option_limits[o] <= limits_plan[pick + 2'd1][start_narrow][o];
+      else
+        option_limits[o] <= limits_plan[pick][idle_narrow][o];
+    end
   end
 
   // Engine state
@@ -649,8 +680,7 @@ module tlp_packer (
   logic [2:0] release_left [2];
   logic [2:0] x_release_room;
   logic [2:0] x_release;
-  logic [2:0] x_release_end;
-  logic [2:0] start_seq;
+  logic [2:0] engine_release_end [2];
   logic [2:0] plan_release [Options];
   logic [2:0] plan_seq     [Options];
   logic [3:0] plan_total   [Options];
@@ -659,24 +689,49 @@ module tlp_packer (
   assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
                         : (release_left[x] < x_release_room) ? release_left[x]
                         :                                      x_release_room;
-  assign x_release_end  = (x_busy & engine_posted[x]) ? release_left[x] : 3'd0;
-  assign start_seq      = release_seq + x_release_end;
 
+  // Counts, sequence and totals for each engine, option and fetch count,
+  // selected by x and by the plan's reads last
   always_comb begin
+    for (int e = 0; e < 2; e++)
+      engine_release_end[e] = (busy[e] & engine_posted[e]) ? release_left[e] : 3'd0;
+
     for (int o = 0; o < Options; o++) begin
       logic [2:0] release_count [3];
+      logic [2:0] release_seq_k [3];
+      logic [3:0] release_total [3];
       for (int k = 0; k < 3; k++) begin
-        logic [2:0] room;
-        room             = option[o].source_beat + 3'(k) - start_seq;
-        release_count[k] = ~option[o].posted                    ? 3'd0
-                         : (option[o].release_beats < room)     ? option[o].release_beats
-                         :                                        room;
+        logic [2:0] engine_count [2];
+        logic [2:0] engine_seq   [2];
+        logic [3:0] engine_total [2];
+        for (int e = 0; e < 2; e++) begin
+          logic [2:0] start_seq;
+          logic [2:0] room;
+          start_seq       = release_seq + engine_release_end[e];
+          room            = option[o].source_beat + 3'(k) - start_seq;
+          engine_count[e] = ~option[o].posted                ? 3'd0
+                          : (option[o].release_beats < room) ? option[o].release_beats
+                          :                                    room;
+          engine_seq[e]   = start_seq + engine_count[e];
+          engine_total[e] = {1'b0, engine_release_end[e]} + {1'b0, engine_count[e]};
+        end
+        release_count[k] = engine_count[x];
+        release_seq_k[k] = engine_seq[x];
+        release_total[k] = engine_total[x];
       end
-      plan_release[o] = (plan_low_read[o] & plan_high_read[o])   ? release_count[2]
-                      : (plan_low_read[o] | plan_high_read[o])   ? release_count[1]
-                      :                                            release_count[0];
-      plan_seq[o]     = start_seq + plan_release[o];
-      plan_total[o]   = {1'b0, x_release_end} + {1'b0, plan_release[o]};
+      if (plan_low_read[o] & plan_high_read[o]) begin
+        plan_release[o] = release_count[2];
+        plan_seq[o]     = release_seq_k[2];
+        plan_total[o]   = release_total[2];
+      end else if (plan_low_read[o] | plan_high_read[o]) begin
+        plan_release[o] = release_count[1];
+        plan_seq[o]     = release_seq_k[1];
+        plan_total[o]   = release_total[1];
+      end else begin
+        plan_release[o] = release_count[0];
+        plan_seq[o]     = release_seq_k[0];
+        plan_total[o]   = release_total[0];
+      end
     end
   end
 
