@@ -55,6 +55,7 @@ module tag_allocator (
   // running at mid-period takes the TAG port ahead of state writes, and
   // read issue waits meanwhile.
   logic [31:0] period_count_q;
+  logic        period_low_ones_q;
   logic        tick_due_q;
   logic        pass_done_q;
   logic        late_q;
@@ -80,17 +81,45 @@ module tag_allocator (
   assign period_end    = (period_count_q >= timeout_period_q);
   assign epoch_advance = tick_due_q & pass_done_q;
 
+  // The counter's carry into its high half is registered a cycle ahead.
+  // Left as one 32-bit increment, it was mapped to a chain of 18 OR gates.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      period_count_q <= 32'd1;
+      period_count_q    <= 32'd1;
+      period_low_ones_q <= 1'b0;
+    end else if (period_end) begin
+      period_count_q    <= 32'd1;
+      period_low_ones_q <= 1'b0;
+    end else begin
+      period_count_q    <= {period_count_q[31:16] + {15'd0, period_low_ones_q}, period_count_q[15:0] + 16'd1};
+      period_low_ones_q <= period_count_q[15:0] == 16'hFFFE;
+    end
+  end
+
+  // The registered carry must match the counter's low half. The check
+  // starts after the first reset, since flops power up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      assert (period_low_ones_q == (&period_count_q[15:0]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       tick_due_q     <= 1'b0;
       pass_done_q    <= 1'b0;
       late_q         <= 1'b0;
       epoch_q        <= 2'd0;
       sweep_index_q  <= 11'd0;
     end else begin
-      period_count_q <= period_end ? 32'd1 : period_count_q + 32'd1;
-
       if (epoch_advance) begin
         tick_due_q <= 1'b0;
       end else if (period_end) begin
