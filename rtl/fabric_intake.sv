@@ -625,8 +625,26 @@ module fabric_intake (
   assign start_found_before = !request_first && start_found;
   assign end_found_before   = !request_first && end_found;
 
-  assign next_start_lowest = remaining_starts & (~remaining_starts + 64'd1);
-  assign next_end_lowest   = remaining_ends & (~remaining_ends + 64'd1);
+  // Lowest set bit, searched within each group of 16 and gated by the
+  // registered flags of the groups below. Over all 64 bits the search
+  // was mapped to a chain of 17 AND levels, whatever form it was given.
+  logic [3:0] starts_group_q;
+  logic [3:0] ends_group_q;
+
+  function automatic logic [63:0] lowest_one(input logic [63:0] bits, input logic [3:0] groups);
+    logic [63:0] lowest;
+    for (int g = 0; g < 4; g++) begin
+      logic [15:0] below;
+      below = {bits[16*g +: 15], 1'b0};
+      for (int span = 1; span < 16; span = span * 2)
+        below = below | (below << span);
+      lowest[16*g +: 16] = ((groups & ((4'd1 << g) - 4'd1)) != '0) ? 16'd0 : bits[16*g +: 16] & ~below;
+    end
+    return lowest;
+  endfunction
+
+  assign next_start_lowest = lowest_one(remaining_starts, starts_group_q);
+  assign next_end_lowest   = lowest_one(remaining_ends, ends_group_q);
 
   always_comb begin
     next_start_index = '0;
@@ -701,6 +719,27 @@ module fabric_intake (
   always_ff @(posedge clk) begin
     remaining_starts <= starts_next;
     remaining_ends   <= ends_next;
+    for (int g = 0; g < 4; g++) begin
+      starts_group_q[g] <= starts_next[16*g +: 16] != '0;
+      ends_group_q[g]   <= ends_next[16*g +: 16] != '0;
+    end
+  end
+
+  // The group flags must match the masks they describe
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      for (int g = 0; g < 4; g++)
+        assert (starts_group_q[g] == (remaining_starts[16*g +: 16] != '0)
+                && ends_group_q[g] == (remaining_ends[16*g +: 16] != '0));
   end
 
   // The current TLP is the last one when no start remains after it. This
