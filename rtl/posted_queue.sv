@@ -318,10 +318,7 @@ module posted_queue (
   logic [2:0] packet_released;
   logic [3:0] packet_base_next;
   logic [2:0] packet_released_next;
-  logic [2:0] head_end_beat;
-  logic [3:0] head_last_seq;
-  logic       head_present_next;
-  logic       head_beats_present;
+  logic       head_ready    [2];
 
   // Beats of one packet are released by its own TLPs, so the next packet
   // starts where the sum of their release counts ends
@@ -342,10 +339,27 @@ module posted_queue (
   assign head_next = (desc_write && desc_fill_seq == desc_pop_next) ? desc_write_data
                                                                     : desc_ring[desc_pop_next[1:0]];
 
-  assign head_present_next  = desc_fill_next != desc_pop_next;
-  assign head_end_beat      = 3'(({1'b0, head_next.start_dw} + head_next.length - 7'd1) >> 4);
-  assign head_last_seq      = packet_base_next + {1'b0, head_end_beat};
-  assign head_beats_present = (head_last_seq - beat_release_next) < (beat_fill_next - beat_release_next);
+  // Readiness of the next head is found for a cycle without and with a
+  // pop, and ph_pop selects last. Through the pop, the ring select and
+  // two adds, it had been the deepest cone outside the packer.
+  always_comb begin
+    for (int pop = 0; pop < 2; pop++) begin
+      logic [2:0]  pop_seq;
+      descriptor_t head;
+      logic [3:0]  base;
+      logic [2:0]  end_beat;
+      logic [3:0]  last_seq;
+      pop_seq  = desc_pop_seq + 3'(pop);
+      head     = (desc_write && desc_fill_seq == pop_seq) ? desc_write_data : desc_ring[pop_seq[1:0]];
+      base     = (pop == 1 && head_q.packet_end) ? packet_base_seq + {1'b0, packet_released}
+                                                   + {1'b0, head_q.release_beats}
+                                                 : packet_base_seq;
+      end_beat = 3'(({1'b0, head.start_dw} + head.length - 7'd1) >> 4);
+      last_seq = base + {1'b0, end_beat};
+      head_ready[pop] = (desc_fill_next != pop_seq)
+                      & ((last_seq - beat_release_next) < (beat_fill_next - beat_release_next));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +369,7 @@ module posted_queue (
     end else begin
       packet_base_seq <= packet_base_next;
       packet_released <= packet_released_next;
-      ph_valid        <= head_present_next & head_beats_present;
+      ph_valid        <= ph_pop ? head_ready[1] : head_ready[0];
     end
   end
 
