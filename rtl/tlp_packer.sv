@@ -404,6 +404,7 @@ module tlp_packer (
 
   // Short path, one or two header-only TLPs
   logic [4:0] option_offset [Options];
+  logic [4:0] start_offset_q [Options + 1];
   logic [5:0] short_end     [Options - 1];
   logic       short_fits    [Options - 1];
 
@@ -412,7 +413,7 @@ module tlp_packer (
   // Header lengths and the limits they leave are registered a cycle
   // ahead, so only one compare or adder follows x_count
   always_comb begin
-    option_offset[0] = x_busy ? x_count : 5'd0;
+    option_offset[0] = start_offset_q[Options];
     for (int i = 0; i < Options - 1; i++) begin
       short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_limits[i + 1].prefix};
       short_fits[i]        = option_queued[i] & option[i].header_only
@@ -470,8 +471,8 @@ module tlp_packer (
       header_limit = option_limits[o].header_limit;
       end_limit    = option_limits[o].end_limit;
       room_limit   = option_limits[o].room_limit;
-      offset       = {2'b00, option_offset[0]};
-      offset_wide  = {3'b000, option_offset[0]};
+      offset       = {2'b00, start_offset_q[o]};
+      offset_wide  = {3'b000, start_offset_q[o]};
 
       // Line beat at the start: 0 (payload), -1 (header) or -2
       line_payload = offset <= line_limit;
@@ -482,12 +483,12 @@ module tlp_packer (
       plan_low_read[o]  = line_payload & (option[o].payload_beats != 3'd0);
       plan_high_read[o] = line_header & (option[o].payload_beats != 3'd0) & ~(line_payload & option[o].payload_one);
       plan_ends[o]      = offset_wide <= end_limit;
-      room              = option_limits[o].room_base - option_offset[0];
+      room              = option_limits[o].room_base - start_offset_q[o];
       plan_count[o]     = plan_ends[o] ? option[o].total_dw[4:0] : room;
       // DWs left after this beat when the TLP does not end in it, summed
       // from the queue entry and the continuing TLP's registered count, so
       // that the start plan is not in its path
-      rest              = option_limits[o].rest_base + {2'b00, option_offset[0]};
+      rest              = option_limits[o].rest_base + {2'b00, start_offset_q[o]};
       plan_rest_ends[o]    = rest <= {2'b00, next_width};
       plan_rest_partial[o] = rest < {2'b00, next_width};
       plan_rest_count[o]   = plan_rest_ends[o] ? rest[4:0] : next_width;
@@ -628,6 +629,24 @@ module tlp_packer (
     end
   end
 
+  // Where a start may land in the next beat: the continuing TLP's count,
+  // or 0 when no TLP continues. It is kept in one copy for each option and
+  // one for the short path, to keep its fanout off the start decision.
+  logic [4:0] start_offset_next;
+
+  assign start_offset_next = (x_busy && !x_ends)     ? x_rest_count
+                           : (start && !y_ends)      ? plan_rest_count[pick]
+                           :                           5'd0;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy <= Options; copy++) begin
+      if (!rst_n)
+        start_offset_q[copy] <= '0;
+      else
+        start_offset_q[copy] <= start_offset_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy[0]     <= 1'b0;
@@ -678,17 +697,31 @@ module tlp_packer (
   // fetch count, and only picked by the start decision.
   logic [2:0] release_seq;
   logic [2:0] release_left [2];
-  logic [2:0] x_release_room;
   logic [2:0] x_release;
   logic [2:0] engine_release_end [2];
   logic [2:0] plan_release [Options];
   logic [2:0] plan_seq     [Options];
   logic [3:0] plan_total   [Options];
 
-  assign x_release_room = source_beat[x] + x_fetched_next - release_seq;
-  assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
-                        : (release_left[x] < x_release_room) ? release_left[x]
-                        :                                      x_release_room;
+  // The continuing TLP's release is found for both outcomes of its fetch,
+  // which selects last
+  logic [2:0] engine_release [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [2:0] release_read [2];
+      for (int read = 0; read < 2; read++) begin
+        logic [2:0] room;
+        room               = source_beat[e] + fetched[e] + 3'(read) - release_seq;
+        release_read[read] = (~busy[e] | ~engine_posted[e]) ? 3'd0
+                           : (release_left[e] < room)        ? release_left[e]
+                           :                                   room;
+      end
+      engine_release[e] = engine_read[e] ? release_read[1] : release_read[0];
+    end
+  end
+
+  assign x_release = engine_release[x];
 
   // Counts, sequence and totals for each engine, option and fetch count,
   // selected by x and by the plan's reads last
@@ -775,6 +808,12 @@ module tlp_packer (
   always_ff @(posedge clk) begin
     if (rst_n && start && x_busy && engine_posted[x])
       assert (x_release == release_left[x]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      for (int copy = 0; copy <= Options; copy++)
+        assert (start_offset_q[copy] == (x_busy ? x_count : 5'd0));
   end
 
   // The registered start limits must match the options they describe
