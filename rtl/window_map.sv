@@ -79,14 +79,21 @@ module window_map (
   );
 
   // The written window's new base, size and PCIe base are captured in the
-  // write cycle, so that the cycle after it is a plain add between flops
+  // write cycle, so that the cycle after it is a plain add between flops.
+  // The low 26 bits of both sums are added in the write cycle already, so
+  // that each cycle holds a 26-bit add.
   logic [51:0] selected_base;
   logic [51:0] selected_size;
   logic [51:0] selected_pcie;
   logic [15:0] selected_requester_id;
-  logic [51:0] operand_base;
-  logic [51:0] operand_size;
-  logic [51:0] operand_pcie;
+  logic [51:0] written_base;
+  logic [51:0] written_size;
+  logic [51:0] written_pcie;
+  logic [51:26] operand_base;
+  logic [51:26] operand_size;
+  logic [51:26] operand_pcie;
+  logic [26:0] low_limit;
+  logic [26:0] low_translation;
   logic [52:0] update_limit;
   logic [51:0] update_translation;
 
@@ -95,19 +102,28 @@ module window_map (
   assign selected_pcie         = pcie_base[write_window];
   assign selected_requester_id = requester_id[write_window];
 
+  assign written_base = write_register == 2'd0 ? (selected_base & ~byte_mask) | (cfg_data[63:12] & byte_mask)
+                                              : selected_base;
+  assign written_size = write_register == 2'd1 ? (selected_size & ~byte_mask) | (cfg_data[63:12] & byte_mask)
+                                              : selected_size;
+  assign written_pcie = write_register == 2'd2 ? (selected_pcie & ~byte_mask) | (cfg_data[63:12] & byte_mask)
+                                              : selected_pcie;
+
+  // Bit 26 of each low sum is its carry, or its borrow
   always_ff @(posedge register_clock) begin
     if (!update_pending) begin
-      operand_base <= write_register == 2'd0 ? (selected_base & ~byte_mask) | (cfg_data[63:12] & byte_mask)
-                                             : selected_base;
-      operand_size <= write_register == 2'd1 ? (selected_size & ~byte_mask) | (cfg_data[63:12] & byte_mask)
-                                             : selected_size;
-      operand_pcie <= write_register == 2'd2 ? (selected_pcie & ~byte_mask) | (cfg_data[63:12] & byte_mask)
-                                             : selected_pcie;
+      operand_base    <= written_base[51:26];
+      operand_size    <= written_size[51:26];
+      operand_pcie    <= written_pcie[51:26];
+      low_limit       <= {1'b0, written_base[25:0]} + {1'b0, written_size[25:0]};
+      low_translation <= {1'b0, written_pcie[25:0]} - {1'b0, written_base[25:0]};
     end
   end
 
-  assign update_limit       = {1'b0, operand_base} + {1'b0, operand_size};
-  assign update_translation = operand_pcie - operand_base;
+  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {26'd0, low_limit[26]},
+                               low_limit[25:0]};
+  assign update_translation = {operand_pcie - operand_base - {25'd0, low_translation[26]},
+                               low_translation[25:0]};
 
   always_ff @(posedge register_clock) begin
     for (int w = 0; w < 8; w++) begin
