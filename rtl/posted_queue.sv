@@ -340,24 +340,32 @@ module posted_queue (
                                                                     : desc_ring[desc_pop_next[1:0]];
 
   // Readiness of the next head is found for a cycle without and with a
-  // pop, and ph_pop selects last. Through the pop, the ring select and
+  // pop, and for the ring slot and the descriptor written now, and the
+  // bypass and ph_pop select last. Through the pop, the ring select and
   // two adds, it had been the deepest cone outside the packer.
+  function automatic logic beats_present(descriptor_t head, logic [3:0] base,
+                                         logic [3:0] fill, logic [3:0] release_seq);
+    logic [2:0] end_beat;
+    logic [3:0] last_seq;
+    end_beat = 3'(({1'b0, head.start_dw} + head.length - 7'd1) >> 4);
+    last_seq = base + {1'b0, end_beat};
+    return (last_seq - release_seq) < (fill - release_seq);
+  endfunction
+
   always_comb begin
     for (int pop = 0; pop < 2; pop++) begin
-      logic [2:0]  pop_seq;
-      descriptor_t head;
-      logic [3:0]  base;
-      logic [2:0]  end_beat;
-      logic [3:0]  last_seq;
-      pop_seq  = desc_pop_seq + 3'(pop);
-      head     = (desc_write && desc_fill_seq == pop_seq) ? desc_write_data : desc_ring[pop_seq[1:0]];
-      base     = (pop == 1 && head_q.packet_end) ? packet_base_seq + {1'b0, packet_released}
-                                                   + {1'b0, head_q.release_beats}
-                                                 : packet_base_seq;
-      end_beat = 3'(({1'b0, head.start_dw} + head.length - 7'd1) >> 4);
-      last_seq = base + {1'b0, end_beat};
+      logic [2:0] pop_seq;
+      logic [3:0] base;
+      logic       ring_present;
+      logic       write_present;
+      pop_seq       = desc_pop_seq + 3'(pop);
+      base          = (pop == 1 && head_q.packet_end) ? packet_base_seq + {1'b0, packet_released}
+                                                        + {1'b0, head_q.release_beats}
+                                                      : packet_base_seq;
+      ring_present  = beats_present(desc_ring[pop_seq[1:0]], base, beat_fill_next, beat_release_next);
+      write_present = beats_present(desc_write_data, base, beat_fill_next, beat_release_next);
       head_ready[pop] = (desc_fill_next != pop_seq)
-                      & ((last_seq - beat_release_next) < (beat_fill_next - beat_release_next));
+                      & ((desc_write && desc_fill_seq == pop_seq) ? write_present : ring_present);
     end
   end
 
