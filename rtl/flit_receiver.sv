@@ -270,6 +270,33 @@ module flit_receiver (
     end
   end
 
+  // Last start and starts of the whole chain from each entry DW, joined
+  // here so that the parse stage selects once by its entry
+  logic [15:0] entry_last  [16];
+  logic [15:0] entry_visit [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      if (i < 8) begin
+        logic [15:8] high_last;
+        logic [15:8] high_visit;
+        high_last  = 8'd0;
+        high_visit = 8'd0;
+        for (int k = 8; k < 16; k++) begin
+          if (half_land[i][k]) begin
+            high_last  = high_last | half_last[k][15:8];
+            high_visit = high_visit | half_visit[k][15:8];
+          end
+        end
+        entry_last[i]  = (half_land[i] == 16'd0) ? {8'd0, half_last[i][7:0]} : {high_last, 8'd0};
+        entry_visit[i] = {high_visit, half_visit[i][7:0]};
+      end else begin
+        entry_last[i]  = {half_last[i][15:8], 8'd0};
+        entry_visit[i] = {half_visit[i][15:8], 8'd0};
+      end
+    end
+  end
+
   // Header DWs of a TLP at each DW plus its position, less the beat
   // limit (from -15 to 13). The payload length is added in the parse
   // stage, where that add runs beside the start chain.
@@ -302,11 +329,8 @@ module flit_receiver (
   logic         parse_short_q;
   logic [511:0] parse_data_q;
   logic [95:0]  parse_size_q;
-  logic [7:0]   parse_last_low_q  [8];
-  logic [15:8]  parse_last_high_q [8];
-  logic [15:8]  parse_land_q      [8];
-  logic [7:0]   parse_visit_low_q [8];
-  logic [15:8]  parse_visit_high_q[8];
+  logic [15:0]  parse_last_q      [16];
+  logic [15:0]  parse_visit_q     [16];
   logic [5:0]   parse_near_q      [16];
   logic [5:0]   parse_offset_q;
   logic [15:0]  parse_offset_hot_q;
@@ -331,13 +355,8 @@ module flit_receiver (
     parse_data_q   <= load_data;
     parse_size_q   <= load_size;
     parse_near_q   <= load_near;
-    for (int i = 0; i < 8; i++) begin
-      parse_last_low_q[i]   <= half_last[i][7:0];
-      parse_land_q[i]       <= half_land[i][15:8];
-      parse_visit_low_q[i]  <= half_visit[i][7:0];
-      parse_last_high_q[i]  <= half_last[i + 8][15:8];
-      parse_visit_high_q[i] <= half_visit[i + 8][15:8];
-    end
+    parse_last_q   <= entry_last;
+    parse_visit_q  <= entry_visit;
   end
 
   // ----------------------------------------------------------------
@@ -442,41 +461,36 @@ module flit_receiver (
 
   // Entry and last start of the beat
   logic [15:0] entry;
-  logic        entry_low;
-  logic [15:0] low_last;
-  logic [15:0] low_land;
-  logic [15:0] high_entry;
-  logic [15:0] high_last;
   logic [15:0] last_start;
   logic [15:0] starts;
   logic        has_start;
 
   always_comb begin
-    entry     = remain_hot & valid_positions;
-    entry_low = |entry[7:0];
-    has_start = |entry;
-
-    low_last = 16'd0;
-    low_land = 16'd0;
-    starts   = 16'd0;
-    for (int i = 0; i < 8; i++) begin
+    entry      = remain_hot & valid_positions;
+    has_start  = |entry;
+    last_start = 16'd0;
+    starts     = 16'd0;
+    for (int i = 0; i < 16; i++) begin
       if (entry[i]) begin
-        low_last[7:0]  = low_last[7:0] | parse_last_low_q[i];
-        low_land[15:8] = low_land[15:8] | parse_land_q[i];
-        starts[7:0]    = starts[7:0] | parse_visit_low_q[i];
+        last_start = last_start | parse_last_q[i];
+        starts     = starts | parse_visit_q[i];
       end
     end
+  end
 
-    high_entry = entry_low ? low_land : {entry[15:8], 8'd0};
-    high_last  = 16'd0;
-    for (int k = 0; k < 8; k++) begin
-      if (high_entry[k + 8]) begin
-        high_last[15:8] = high_last[15:8] | parse_last_high_q[k];
-        starts[15:8]    = starts[15:8] | parse_visit_high_q[k];
-      end
-    end
+  // The joined tables hold for a one-hot entry only
+  logic checks_armed;
 
-    last_start = (entry_low & ~|low_land) ? low_last : high_last;
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && parse_valid_q)
+      assert ($onehot0(entry));
   end
 
   // Fields of the last start, selected by its one-hot position
