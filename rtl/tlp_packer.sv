@@ -543,12 +543,12 @@ module tlp_packer (
   // Start limits a cycle ahead
   // ----------------------------------------------------------------
 
-  // The limits are built for every count that this cycle may take and for
-  // both beat widths. A start takes one option more than the short path
-  // and always emits a beat, so the start selects last between two sets
-  // picked ahead of it.
-  // Position k lists the entry that is option k - taken next cycle, or the
-  // next posted preview when that option will not be queued.
+  // Position k lists the entry that becomes option k - taken next cycle,
+  // or the next posted preview when that option will not be queued. The
+  // short path picks the entries of the next options, for a cycle without
+  // a start and for one with a start, which takes one option more and
+  // always emits a beat. Both sets of limits are built for both beat
+  // widths, and the start selects last.
   localparam int Positions = QueueDepth + Options - 1;
 
   logic [QueueDepth-1:0] last_slot;
@@ -556,7 +556,12 @@ module tlp_packer (
   tlp_t                  listed       [QueueDepth];
   logic [4:0]            position_line_start [Positions];
   logic [6:0]            position_total_dw   [Positions];
-  limits_t               limits_plan  [QueueDepth][2][Options];
+  logic [4:0]            idle_line_start  [Options];
+  logic [6:0]            idle_total_dw    [Options];
+  logic [4:0]            start_line_start [Options];
+  logic [6:0]            start_total_dw   [Options];
+  limits_t               limits_idle  [2][Options];
+  limits_t               limits_start [2][Options];
   logic                  idle_emit;
   logic                  idle_narrow;
   logic                  start_narrow;
@@ -583,16 +588,25 @@ module tlp_packer (
       end
     end
 
-    for (int count = 0; count < QueueDepth; count++) begin
-      for (int narrow = 0; narrow < 2; narrow++) begin
-        logic [3:0] prefix;
-        prefix = '0;
-        for (int o = 0; o < Options; o++) begin
-          limits_plan[count][narrow][o] = start_limits(prefix, position_line_start[count + o],
-                                                       position_total_dw[count + o],
-                                                       (narrow == 1) ? 5'd11 : 5'd16);
-          prefix = prefix + {1'b0, position_total_dw[count + o][2:0]};
-        end
+    for (int o = 0; o < Options; o++) begin
+      idle_line_start[o]  = position_line_start[int'(pick) + o];
+      idle_total_dw[o]    = position_total_dw[int'(pick) + o];
+      start_line_start[o] = position_line_start[int'(pick) + o + 1];
+      start_total_dw[o]   = position_total_dw[int'(pick) + o + 1];
+    end
+
+    for (int narrow = 0; narrow < 2; narrow++) begin
+      logic [3:0] idle_prefix;
+      logic [3:0] start_prefix;
+      idle_prefix  = '0;
+      start_prefix = '0;
+      for (int o = 0; o < Options; o++) begin
+        limits_idle[narrow][o]  = start_limits(idle_prefix, idle_line_start[o], idle_total_dw[o],
+                                               (narrow == 1) ? 5'd11 : 5'd16);
+        limits_start[narrow][o] = start_limits(start_prefix, start_line_start[o], start_total_dw[o],
+                                               (narrow == 1) ? 5'd11 : 5'd16);
+        idle_prefix  = idle_prefix + {1'b0, idle_total_dw[o][2:0]};
+        start_prefix = start_prefix + {1'b0, start_total_dw[o][2:0]};
       end
     end
   end
@@ -604,11 +618,11 @@ module tlp_packer (
   always_ff @(posedge clk) begin
     for (int o = 0; o < Options; o++) begin
       if (!rst_n)
-        option_limits[o] <= limits_plan[0][0][o];
+        option_limits[o] <= limits_idle[0][o];
       else if (start)
-        option_limits[o] <= limits_plan[pick + 2'd1][start_narrow][o];
+        option_limits[o] <= limits_start[start_narrow][o];
       else
-        option_limits[o] <= limits_plan[pick][idle_narrow][o];
+        option_limits[o] <= limits_idle[idle_narrow][o];
     end
   end
 
