@@ -248,6 +248,19 @@ module posted_queue (
 
   assign desc_spilled = descriptor_t'(phdr_read_data[DescriptorBits-1:0]);
 
+  // Last payload beat of a descriptor, relative to its packet
+  function automatic logic [2:0] last_beat(descriptor_t desc);
+    return 3'(({1'b0, desc.start_dw} + desc.length - 7'd1) >> 4);
+  endfunction
+
+  // The spill store keeps each descriptor's last beat above it, so that
+  // no add follows the macro's read on the way to ph_valid
+  logic [2:0] desc_incoming_last;
+  logic [2:0] desc_write_last;
+
+  assign desc_incoming_last = last_beat(desc_incoming);
+  assign desc_write_last    = desc_landing_q ? phdr_read_data[DescriptorBits +: 3] : desc_incoming_last;
+
   assign desc_accept     = pq_hdr_valid & pq_hdr_ready;
   assign desc_direct     = desc_accept & desc_route_head_q;
   assign desc_spill      = desc_accept & ~desc_route_head_q;
@@ -306,7 +319,7 @@ module posted_queue (
     .enable     (desc_refill_q | desc_spill),
     .write      (desc_spill),
     .address    (desc_refill_q ? desc_spill_read_address : desc_spill_write_address),
-    .write_data ({{(128-DescriptorBits){1'b0}}, desc_incoming}),
+    .write_data ({{(125-DescriptorBits){1'b0}}, desc_incoming_last, desc_incoming}),
     .read_data  (phdr_read_data)
   );
 
@@ -343,11 +356,9 @@ module posted_queue (
   // pop, and for the ring slot and the descriptor written now, and the
   // bypass and ph_pop select last. Through the pop, the ring select and
   // two adds, it had been the deepest cone outside the packer.
-  function automatic logic beats_present(descriptor_t head, logic [3:0] base,
+  function automatic logic beats_present(logic [2:0] end_beat, logic [3:0] base,
                                          logic [3:0] fill, logic [3:0] release_seq);
-    logic [2:0] end_beat;
     logic [3:0] last_seq;
-    end_beat = 3'(({1'b0, head.start_dw} + head.length - 7'd1) >> 4);
     last_seq = base + {1'b0, end_beat};
     return (last_seq - release_seq) < (fill - release_seq);
   endfunction
@@ -362,8 +373,9 @@ module posted_queue (
       base          = (pop == 1 && head_q.packet_end) ? packet_base_seq + {1'b0, packet_released}
                                                         + {1'b0, head_q.release_beats}
                                                       : packet_base_seq;
-      ring_present  = beats_present(desc_ring[pop_seq[1:0]], base, beat_fill_next, beat_release_next);
-      write_present = beats_present(desc_write_data, base, beat_fill_next, beat_release_next);
+      ring_present  = beats_present(last_beat(desc_ring[pop_seq[1:0]]), base, beat_fill_next,
+                                    beat_release_next);
+      write_present = beats_present(desc_write_last, base, beat_fill_next, beat_release_next);
       head_ready[pop] = (desc_fill_next != pop_seq)
                       & ((desc_write && desc_fill_seq == pop_seq) ? write_present : ring_present);
     end
