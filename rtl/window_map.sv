@@ -80,8 +80,8 @@ module window_map (
 
   // The written window's new base, size and PCIe base are captured in the
   // write cycle, so that the cycle after it is a plain add between flops.
-  // The low 26 bits of both sums are added in the write cycle already, so
-  // that each cycle holds a 26-bit add.
+  // The low 22 bits of both sums are added in the write cycle already, so
+  // that neither cycle holds the whole 52-bit add.
   logic [51:0] selected_base;
   logic [51:0] selected_size;
   logic [51:0] selected_pcie;
@@ -89,11 +89,11 @@ module window_map (
   logic [51:0] written_base;
   logic [51:0] written_size;
   logic [51:0] written_pcie;
-  logic [51:26] operand_base;
-  logic [51:26] operand_size;
-  logic [51:26] operand_pcie;
-  logic [26:0] low_limit;
-  logic [26:0] low_translation;
+  logic [51:22] operand_base;
+  logic [51:22] operand_size;
+  logic [51:22] operand_pcie;
+  logic [22:0]  low_limit;
+  logic [22:0]  low_translation;
   logic [52:0] update_limit;
   logic [51:0] update_translation;
 
@@ -109,21 +109,21 @@ module window_map (
   assign written_pcie = write_register == 2'd2 ? (selected_pcie & ~byte_mask) | (cfg_data[63:12] & byte_mask)
                                               : selected_pcie;
 
-  // Bit 26 of each low sum is its carry, or its borrow
+  // Bit 22 of each low sum is its carry, or its borrow
   always_ff @(posedge register_clock) begin
     if (!update_pending) begin
-      operand_base    <= written_base[51:26];
-      operand_size    <= written_size[51:26];
-      operand_pcie    <= written_pcie[51:26];
-      low_limit       <= {1'b0, written_base[25:0]} + {1'b0, written_size[25:0]};
-      low_translation <= {1'b0, written_pcie[25:0]} - {1'b0, written_base[25:0]};
+      operand_base    <= written_base[51:22];
+      operand_size    <= written_size[51:22];
+      operand_pcie    <= written_pcie[51:22];
+      low_limit       <= {1'b0, written_base[21:0]} + {1'b0, written_size[21:0]};
+      low_translation <= {1'b0, written_pcie[21:0]} - {1'b0, written_base[21:0]};
     end
   end
 
-  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {26'd0, low_limit[26]},
-                               low_limit[25:0]};
-  assign update_translation = {operand_pcie - operand_base - {25'd0, low_translation[26]},
-                               low_translation[25:0]};
+  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {30'd0, low_limit[22]},
+                               low_limit[21:0]};
+  assign update_translation = {operand_pcie - operand_base - {29'd0, low_translation[22]},
+                               low_translation[21:0]};
 
   always_ff @(posedge register_clock) begin
     for (int w = 0; w < 8; w++) begin
