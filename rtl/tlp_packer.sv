@@ -201,17 +201,30 @@ module tlp_packer (
   // Option i is the i-th oldest granted TLP not yet started. A posted grant
   // may start in its own cycle from the preview register, while reads and
   // completions wait one cycle in the queue.
+  // Each option's source is selected one-hot from registers set with the
+  // head and fill level. The fields that the start decision reads have
+  // their own copy of the select, apart from the header fields, to keep
+  // its fanout low.
+  localparam int SelectCopies = 2;
+
+  logic [QueueDepth-1:0] queue_head_next;
+  logic [QueueDepth-1:0] option_slot_q    [SelectCopies][Options];
+  logic                  option_preview_q [SelectCopies][Options];
+
   always_comb begin
     for (int i = 0; i < Options; i++) begin
-      logic [QueueDepth-1:0] slot;
       logic                  queued;
       logic                  tail_next;
-      slot      = rotate_up(queue_head, i);
+      tlp_t                  source [SelectCopies];
       queued    = queue_filled[i];
       tail_next = (i == 0) | queue_filled[(i == 0) ? 0 : i - 1];
-      option[i] = queued ? '0 : posted_preview;
-      for (int entry = 0; entry < QueueDepth; entry++)
-        option[i] = option[i] | ({$bits(tlp_t){queued & slot[entry]}} & queue[entry]);
+      for (int copy = 0; copy < SelectCopies; copy++) begin
+        source[copy] = {$bits(tlp_t){option_preview_q[copy][i]}} & posted_preview;
+        for (int entry = 0; entry < QueueDepth; entry++)
+          source[copy] = source[copy] | ({$bits(tlp_t){option_slot_q[copy][i][entry]}} & queue[entry]);
+      end
+      option[i]          = source[0];
+      option[i].fields   = source[1].fields;
       option_valid[i]    = queued | (~queued & tail_next & ph_pop);
       option_queued[i]   = queued;
       option_short_dw[i] = option[i].total_dw[2:0];
@@ -252,6 +265,25 @@ module tlp_packer (
     queue_filled_next = queue_granted >> taken;
   end
 
+  assign queue_head_next = rotate_up(queue_head, 0) & {QueueDepth{taken == 2'd0}}
+                         | rotate_up(queue_head, 1) & {QueueDepth{taken == 2'd1}}
+                         | rotate_up(queue_head, 2) & {QueueDepth{taken == 2'd2}}
+                         | rotate_up(queue_head, 3) & {QueueDepth{taken == 2'd3}};
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SelectCopies; copy++) begin
+      for (int i = 0; i < Options; i++) begin
+        if (!rst_n) begin
+          option_slot_q[copy][i]    <= '0;
+          option_preview_q[copy][i] <= 1'b1;
+        end else begin
+          option_slot_q[copy][i]    <= {QueueDepth{queue_filled_next[i]}} & rotate_up(queue_head_next, i);
+          option_preview_q[copy][i] <= ~queue_filled_next[i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_filled <= '0;
@@ -260,10 +292,7 @@ module tlp_packer (
       packer_ready <= 1'b0;
     end else begin
       queue_filled <= queue_filled_next;
-      queue_head   <= rotate_up(queue_head, 0) & {QueueDepth{taken == 2'd0}}
-                    | rotate_up(queue_head, 1) & {QueueDepth{taken == 2'd1}}
-                    | rotate_up(queue_head, 2) & {QueueDepth{taken == 2'd2}}
-                    | rotate_up(queue_head, 3) & {QueueDepth{taken == 2'd3}};
+      queue_head   <= queue_head_next;
       if (grant_valid)
         queue_tail <= rotate_up(queue_tail, 1);
       // Room for a grant in flight from this cycle's pick and one more
@@ -754,13 +783,20 @@ module tlp_packer (
         for (int e = 0; e < 2; e++) begin
           logic [2:0] start_seq;
           logic [2:0] room;
+          logic       whole;
           start_seq       = release_seq + engine_release_end[e];
           room            = option[o].source_beat + 3'(k) - start_seq;
-          engine_count[e] = ~option[o].posted                ? 3'd0
-                          : (option[o].release_beats < room) ? option[o].release_beats
-                          :                                    room;
-          engine_seq[e]   = start_seq + engine_count[e];
-          engine_total[e] = {1'b0, engine_release_end[e]} + {1'b0, engine_count[e]};
+          whole           = option[o].release_beats < room;
+          // Sums for both outcomes of the compare, which selects last
+          engine_count[e] = ~option[o].posted ? 3'd0
+                          : whole             ? option[o].release_beats
+                          :                     room;
+          engine_seq[e]   = ~option[o].posted ? start_seq
+                          : whole             ? start_seq + option[o].release_beats
+                          :                     option[o].source_beat + 3'(k);
+          engine_total[e] = ~option[o].posted ? {1'b0, engine_release_end[e]}
+                          : whole             ? {1'b0, engine_release_end[e]} + {1'b0, option[o].release_beats}
+                          :                     {1'b0, engine_release_end[e]} + {1'b0, room};
         end
         release_count[k] = engine_count[x];
         release_seq_k[k] = engine_seq[x];
@@ -828,6 +864,15 @@ module tlp_packer (
     if (checks_armed && rst_n)
       for (int copy = 0; copy <= Options; copy++)
         assert (start_offset_q[copy] == (x_busy ? x_count : 5'd0));
+  end
+
+  // The option selects must match the head and fill level
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      for (int copy = 0; copy < SelectCopies; copy++)
+        for (int o = 0; o < Options; o++)
+          assert (option_slot_q[copy][o] == ({QueueDepth{queue_filled[o]}} & rotate_up(queue_head, o))
+                  && option_preview_q[copy][o] == ~queue_filled[o]);
   end
 
   // The registered start limits must match the options they describe
