@@ -1737,6 +1737,28 @@ module tully_tlp_tb;
     wait_quiet("R5");
   endtask
 
+  // A NOP in the last DW of a beat is no completion, so the next beat's
+  // DW0 is never read as its error tag, even when it holds a live tag
+  task automatic review_nop_tag();
+    read_c   waiting;
+    rx_tlp_c item;
+    held_read(window_base(0) + 64'h9080, 1, waiting);
+    wait_held(waiting, 2000);
+    wait_quiet_rx();
+    item = link.nop_dwords(16);
+    item.flit_start = 1;
+    link.queue_tlp(item);
+    item = link.nop_dwords(1);
+    item.bytes[2] = {2'b00, waiting.tag[13:8]};
+    item.bytes[3] = waiting.tag[7:0];
+    link.queue_tlp(item);
+    wait_quiet_rx();
+    if (waiting.done)
+      fail("a NOP in the last DW of a beat made the next DW an error tag");
+    link.answer_now(waiting);
+    wait_quiet("NOP before a tag");
+  endtask
+
   task automatic review_neighbor();
     // R1 and R7: neighbor completions among back-to-back writes, infinite completion credits
     for (int k = 0; k < 32; k++) begin
@@ -1930,6 +1952,7 @@ module tully_tlp_tb;
     review_ordering();
     review_boundaries();
     review_tags();
+    review_nop_tag();
     review_neighbor();
     review_lane_reset();
     review_error_phases();
