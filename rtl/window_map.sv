@@ -80,22 +80,22 @@ module window_map (
 
   // The written window's new base, size and PCIe base are captured in the
   // write cycle, so that the cycle after it is a plain add between flops.
-  // The low 22 bits of both sums are added in the write cycle already, so
+  // The low 20 bits of both sums are added in the write cycle already, so
   // that neither cycle holds the whole 52-bit add.
-  logic [51:0] selected_base;
-  logic [51:0] selected_size;
-  logic [51:0] selected_pcie;
-  logic [15:0] selected_requester_id;
-  logic [51:0] written_base;
-  logic [51:0] written_size;
-  logic [51:0] written_pcie;
-  logic [51:22] operand_base;
-  logic [51:22] operand_size;
-  logic [51:22] operand_pcie;
-  logic [22:0]  low_limit;
-  logic [22:0]  low_translation;
-  logic [52:0] update_limit;
-  logic [51:0] update_translation;
+  logic [51:0]  selected_base;
+  logic [51:0]  selected_size;
+  logic [51:0]  selected_pcie;
+  logic [15:0]  selected_requester_id;
+  logic [51:0]  written_base;
+  logic [51:0]  written_size;
+  logic [51:0]  written_pcie;
+  logic [51:20] operand_base;
+  logic [51:20] operand_size;
+  logic [51:20] operand_pcie;
+  logic [20:0]  low_limit;
+  logic [20:0]  low_translation;
+  logic [52:0]  update_limit;
+  logic [51:0]  update_translation;
 
   assign selected_base         = fabric_base[write_window];
   assign selected_size         = fabric_size[write_window];
@@ -109,21 +109,21 @@ module window_map (
   assign written_pcie = write_register == 2'd2 ? (selected_pcie & ~byte_mask) | (cfg_data[63:12] & byte_mask)
                                               : selected_pcie;
 
-  // Bit 22 of each low sum is its carry, or its borrow
+  // Bit 20 of each low sum is its carry, or its borrow
   always_ff @(posedge register_clock) begin
     if (!update_pending) begin
-      operand_base    <= written_base[51:22];
-      operand_size    <= written_size[51:22];
-      operand_pcie    <= written_pcie[51:22];
-      low_limit       <= {1'b0, written_base[21:0]} + {1'b0, written_size[21:0]};
-      low_translation <= {1'b0, written_pcie[21:0]} - {1'b0, written_base[21:0]};
+      operand_base    <= written_base[51:20];
+      operand_size    <= written_size[51:20];
+      operand_pcie    <= written_pcie[51:20];
+      low_limit       <= {1'b0, written_base[19:0]} + {1'b0, written_size[19:0]};
+      low_translation <= {1'b0, written_pcie[19:0]} - {1'b0, written_base[19:0]};
     end
   end
 
-  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {30'd0, low_limit[22]},
-                               low_limit[21:0]};
-  assign update_translation = {operand_pcie - operand_base - {29'd0, low_translation[22]},
-                               low_translation[21:0]};
+  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {32'd0, low_limit[20]},
+                               low_limit[19:0]};
+  assign update_translation = {operand_pcie - operand_base - {31'd0, low_translation[20]},
+                               low_translation[19:0]};
 
   always_ff @(posedge register_clock) begin
     for (int w = 0; w < 8; w++) begin
