@@ -80,8 +80,8 @@ module window_map (
 
   // The written window's new base, size and PCIe base are captured in the
   // write cycle, so that the cycle after it is a plain add between flops.
-  // The low 20 bits of both sums are added in the write cycle already, so
-  // that neither cycle holds the whole 52-bit add.
+  // The write cycle already adds bits 15:0, and bits 31:16 for both
+  // carries, so that the update cycle adds only bits 51:32 and selects.
   logic [51:0]  selected_base;
   logic [51:0]  selected_size;
   logic [51:0]  selected_pcie;
@@ -89,11 +89,15 @@ module window_map (
   logic [51:0]  written_base;
   logic [51:0]  written_size;
   logic [51:0]  written_pcie;
-  logic [51:20] operand_base;
-  logic [51:20] operand_size;
-  logic [51:20] operand_pcie;
-  logic [20:0]  low_limit;
-  logic [20:0]  low_translation;
+  logic [51:32] operand_base;
+  logic [51:32] operand_size;
+  logic [51:32] operand_pcie;
+  logic [16:0]  low_limit;
+  logic [16:0]  low_translation;
+  logic [16:0]  middle_limit       [2];
+  logic [16:0]  middle_translation [2];
+  logic [16:0]  update_middle_limit;
+  logic [16:0]  update_middle_translation;
   logic [52:0]  update_limit;
   logic [51:0]  update_translation;
 
@@ -109,21 +113,29 @@ module window_map (
   assign written_pcie = write_register == 2'd2 ? (selected_pcie & ~byte_mask) | (cfg_data[63:12] & byte_mask)
                                               : selected_pcie;
 
-  // Bit 20 of each low sum is its carry, or its borrow
+  // Bit 16 of each partial sum is its carry, or its borrow. Index 1 of
+  // the middle sums takes a carry or borrow from bit 15.
   always_ff @(posedge register_clock) begin
     if (!update_pending) begin
-      operand_base    <= written_base[51:20];
-      operand_size    <= written_size[51:20];
-      operand_pcie    <= written_pcie[51:20];
-      low_limit       <= {1'b0, written_base[19:0]} + {1'b0, written_size[19:0]};
-      low_translation <= {1'b0, written_pcie[19:0]} - {1'b0, written_base[19:0]};
+      operand_base          <= written_base[51:32];
+      operand_size          <= written_size[51:32];
+      operand_pcie          <= written_pcie[51:32];
+      low_limit             <= {1'b0, written_base[15:0]} + {1'b0, written_size[15:0]};
+      low_translation       <= {1'b0, written_pcie[15:0]} - {1'b0, written_base[15:0]};
+      middle_limit[0]       <= {1'b0, written_base[31:16]} + {1'b0, written_size[31:16]};
+      middle_limit[1]       <= {1'b0, written_base[31:16]} + {1'b0, written_size[31:16]} + 17'd1;
+      middle_translation[0] <= {1'b0, written_pcie[31:16]} - {1'b0, written_base[31:16]};
+      middle_translation[1] <= {1'b0, written_pcie[31:16]} - {1'b0, written_base[31:16]} - 17'd1;
     end
   end
 
-  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {32'd0, low_limit[20]},
-                               low_limit[19:0]};
-  assign update_translation = {operand_pcie - operand_base - {31'd0, low_translation[20]},
-                               low_translation[19:0]};
+  assign update_middle_limit       = middle_limit[low_limit[16]];
+  assign update_middle_translation = middle_translation[low_translation[16]];
+
+  assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {20'd0, update_middle_limit[16]},
+                               update_middle_limit[15:0], low_limit[15:0]};
+  assign update_translation = {operand_pcie - operand_base - {19'd0, update_middle_translation[16]},
+                               update_middle_translation[15:0], low_translation[15:0]};
 
   always_ff @(posedge register_clock) begin
     for (int w = 0; w < 8; w++) begin
