@@ -643,16 +643,18 @@ module cpl_receiver (
   logic [2:0]  drop_total_q;
   logic        unknown_tag_q;
   logic [16:0] overflow_sum;
+  logic        timeout_low_ones_q;
 
   assign overflow_sum = {1'b0, stat_overflow} + {14'd0, drop_total_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_total_q     <= 3'd0;
-      unknown_tag_q    <= 1'b0;
-      stat_unknown_tag <= 16'd0;
-      stat_overflow    <= 16'd0;
-      stat_timeout     <= 16'd0;
+      drop_total_q       <= 3'd0;
+      unknown_tag_q      <= 1'b0;
+      stat_unknown_tag   <= 16'd0;
+      stat_overflow      <= 16'd0;
+      stat_timeout       <= 16'd0;
+      timeout_low_ones_q <= 1'b0;
     end else begin
       drop_total_q  <= drop_total;
       unknown_tag_q <= stage_valid_q & ~lookup_hit;
@@ -660,10 +662,29 @@ module cpl_receiver (
         stat_unknown_tag <= stat_unknown_tag + 16'd1;
       end
       stat_overflow <= overflow_sum[16] ? 16'hFFFF : overflow_sum[15:0];
+      // The timeout event comes late in the cycle, so the carry into the
+      // high byte is registered and no 16-bit chain follows the event
       if (timeout_valid & timeout_ready & (stat_timeout != 16'hFFFF)) begin
-        stat_timeout <= stat_timeout + 16'd1;
+        stat_timeout       <= {stat_timeout[15:8] + {7'd0, timeout_low_ones_q}, stat_timeout[7:0] + 8'd1};
+        timeout_low_ones_q <= stat_timeout[7:0] == 8'hFE;
       end
     end
+  end
+
+  // The registered carry must match the counter's low byte. The check
+  // starts after the first reset, since flops power up at random.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      assert (timeout_low_ones_q == (&stat_timeout[7:0]));
   end
 
 endmodule
