@@ -80,8 +80,8 @@ module window_map (
 
   // The written window's new base, size and PCIe base are captured in the
   // write cycle, so that the cycle after it is a plain add between flops.
-  // The write cycle already adds bits 15:0 and bits 31:16, so that the
-  // update cycle adds the carry into bits 31:16 and then bits 51:32.
+  // The write cycle already adds bits 15:0, and bits 31:16 for both
+  // carries, so that the update cycle adds only bits 51:32 and selects.
   logic [51:0]  selected_base;
   logic [51:0]  selected_size;
   logic [51:0]  selected_pcie;
@@ -94,8 +94,8 @@ module window_map (
   logic [51:32] operand_pcie;
   logic [16:0]  low_limit;
   logic [16:0]  low_translation;
-  logic [16:0]  middle_limit;
-  logic [16:0]  middle_translation;
+  logic [16:0]  middle_limit       [2];
+  logic [16:0]  middle_translation [2];
   logic [16:0]  update_middle_limit;
   logic [16:0]  update_middle_translation;
   logic [52:0]  update_limit;
@@ -113,23 +113,24 @@ module window_map (
   assign written_pcie = write_register == 2'd2 ? (selected_pcie & ~byte_mask) | (cfg_data[63:12] & byte_mask)
                                               : selected_pcie;
 
-  // Bit 16 of each partial sum is its carry, or its borrow
+  // Bit 16 of each partial sum is its carry, or its borrow. Index 1 of
+  // the middle sums takes a carry or borrow from bit 15.
   always_ff @(posedge register_clock) begin
     if (!update_pending) begin
-      operand_base       <= written_base[51:32];
-      operand_size       <= written_size[51:32];
-      operand_pcie       <= written_pcie[51:32];
-      low_limit          <= {1'b0, written_base[15:0]} + {1'b0, written_size[15:0]};
-      low_translation    <= {1'b0, written_pcie[15:0]} - {1'b0, written_base[15:0]};
-      middle_limit       <= {1'b0, written_base[31:16]} + {1'b0, written_size[31:16]};
-      middle_translation <= {1'b0, written_pcie[31:16]} - {1'b0, written_base[31:16]};
+      operand_base          <= written_base[51:32];
+      operand_size          <= written_size[51:32];
+      operand_pcie          <= written_pcie[51:32];
+      low_limit             <= {1'b0, written_base[15:0]} + {1'b0, written_size[15:0]};
+      low_translation       <= {1'b0, written_pcie[15:0]} - {1'b0, written_base[15:0]};
+      middle_limit[0]       <= {1'b0, written_base[31:16]} + {1'b0, written_size[31:16]};
+      middle_limit[1]       <= {1'b0, written_base[31:16]} + {1'b0, written_size[31:16]} + 17'd1;
+      middle_translation[0] <= {1'b0, written_pcie[31:16]} - {1'b0, written_base[31:16]};
+      middle_translation[1] <= {1'b0, written_pcie[31:16]} - {1'b0, written_base[31:16]} - 17'd1;
     end
   end
 
-  // The 17-bit middle sums have room for the carry or borrow from bit 15,
-  // so bit 16 of the adjusted sum is the carry or borrow into bit 32
-  assign update_middle_limit       = middle_limit + {16'd0, low_limit[16]};
-  assign update_middle_translation = middle_translation - {16'd0, low_translation[16]};
+  assign update_middle_limit       = middle_limit[low_limit[16]];
+  assign update_middle_translation = middle_translation[low_translation[16]];
 
   assign update_limit       = {{1'b0, operand_base} + {1'b0, operand_size} + {20'd0, update_middle_limit[16]},
                                update_middle_limit[15:0], low_limit[15:0]};
