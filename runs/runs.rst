@@ -81,6 +81,15 @@ P17 8d8e3c1 placed, S12      -180.8 -81.2     -18.8  -        -      234 x 305 u
 S13 8d8e3c1 S12 with buffers  -      -         -      -        -      25,500 um2    175,780
 P18 8d8e3c1 placed, S13      -266.3 -141.4    -18.1  -        -      234 x 305 um  179,304
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
+S15 7e3fc89 synth, cones 1   -      -         -      -        -      -             -
+S17 24f2ad1 synth, cones 2   -      -         -      -        -      26,139 um2    187,043
+S19 c3cc921 synth, cones 3   -      -         -      -        -      26,163 um2    187,360
+S20 9e48db0 synth, cones 4   -      -         -      -        -      26,159 um2    187,278
+S21 e800392 synth, cones 5   -      -         -      -        -      26,162 um2    187,301
+S22 ed484df synth, cones 6   -      -         -      -        -      26,174 um2    187,489
+S23 870d18c synth, cones 7   -      -         -      -        -      26,204 um2    187,792
+S24 d805dd2 synth, cones 8   -      -         -      -        -      26,194 um2    187,531
+S25 ca9d6b6 synth, reverted  -      -         -      -        -      26,155 um2    187,211
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -122,6 +131,8 @@ Records:
   next pass to global route: 19_buffer_trees.rst
 * S12, P17, S13 and P18, flops storing their inverted value, not kept:
   20_flop_polarity.rst
+* S15 to S25, the deepest cones shortened in the RTL and timed without
+  wires, ports unchanged: 22_packer_cones.rst
 * W1, the hand-off views, lane report, east pin order and integration
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults

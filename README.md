@@ -35,7 +35,7 @@ and 106.2 ps of skew at SS).
 ## RTL freeze
 
 The RTL was frozen at commit 8a938fe. Later RTL changes need a reason
-from a report, a review finding or a failing test. Three have been made
+from a report, a review finding or a failing test. Four have been made
 since. Commit 9bd619b flushes a lone flit start from its own RX lane
 only, for the failing resets case of finding R23 (see
 `runs/12_random_start_and_receiver_flush.rst`). Commit 89d08d7 takes the
@@ -47,7 +47,21 @@ receiver's error queue pops one tag a cycle and holds 40 entries, so
 that the review run's burst of two full flits of dataless completions,
 which lost completions before, passes.
 
-The frozen RTL with these changes synthesizes to 184,723 cells and
+Commits 7e3fc89 to d805dd2 shorten the deepest logic cones, for the
+report of run S14 (commit 0175c8f): at SS without wires the worst
+register, `packer_ready` after 25 gates of the packer's start decision,
+kept 104.2 ps and 670 registers kept less than the 250 ps that scan
+flops, uncertainty and placement need. The packer's start limits, start
+offset and option selects are registered a cycle ahead, the fabric
+intake searches its lowest start within registered 16-bit groups, two
+counters carry into their high half from a register, and the posted
+queue, window map and flit receiver move an add or a select off their
+worst cone. Behavior at the ports is unchanged. In run S24 (commit
+d805dd2) every register keeps at least 250 ps but the window map's
+`middle_limit[1][15]` (233.2 ps), and the netlist has 187,531 cells and
+26,194 um2 (see `runs/22_packer_cones.rst`).
+
+The frozen RTL with the first three changes synthesizes to 184,723 cells and
 25,825 um2 (run S11, commit 1fbe527). At 56% utilization and a height 1.3
 times the width, with 12,536 um2 of SRAM macros, it gives a core of
 234.85 x 304.56 um and a die of 239.17 x 313.20 um (run P16).
@@ -95,11 +109,10 @@ Closed:
   and the protocol models (`doc/models.rst`, `make model`).
 - The full RTL, one module per file, with every SRAM, clock gate, clock mux,
   clock inverter and synchronizer behind a wrapper, and a registered reset
-  copy beside each unit; frozen at 8a938fe, with three changes since, each
-  for a finding or a report (see "RTL freeze"), the last for finding R24:
-  the completion receiver's error queue pops one tag a cycle and holds 40
-  entries, so the review run's burst of two full flits of dataless
-  completions passes.
+  copy beside each unit; frozen at 8a938fe, with four changes since, each
+  for a finding or a report (see "RTL freeze"), the last for the depth of
+  the packer's start decision and of the other cones that kept less than
+  250 ps without wires (run S14).
 - The self-checking testbench with its reference model, written from the
   specification: twelve runs, about 18 s together, all passing from zeros
   and from random starts, including one run for each counterexample of the
