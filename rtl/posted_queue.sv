@@ -248,6 +248,19 @@ module posted_queue (
 
   assign desc_spilled = descriptor_t'(phdr_read_data[DescriptorBits-1:0]);
 
+  // Last payload beat of a descriptor, relative to its packet
+  function automatic logic [2:0] last_beat(descriptor_t desc);
+    return 3'(({1'b0, desc.start_dw} + desc.length - 7'd1) >> 4);
+  endfunction
+
+  // The spill store keeps each descriptor's last beat above it, so that
+  // no add follows the macro's read on the way to ph_valid
+  logic [2:0] desc_incoming_last;
+  logic [2:0] desc_write_last;
+
+  assign desc_incoming_last = last_beat(desc_incoming);
+  assign desc_write_last    = desc_landing_q ? phdr_read_data[DescriptorBits +: 3] : desc_incoming_last;
+
   assign desc_accept     = pq_hdr_valid & pq_hdr_ready;
   assign desc_direct     = desc_accept & desc_route_head_q;
   assign desc_spill      = desc_accept & ~desc_route_head_q;
@@ -306,7 +319,7 @@ module posted_queue (
     .enable     (desc_refill_q | desc_spill),
     .write      (desc_spill),
     .address    (desc_refill_q ? desc_spill_read_address : desc_spill_write_address),
-    .write_data ({{(128-DescriptorBits){1'b0}}, desc_incoming}),
+    .write_data ({{(125-DescriptorBits){1'b0}}, desc_incoming_last, desc_incoming}),
     .read_data  (phdr_read_data)
   );
 
@@ -318,10 +331,7 @@ module posted_queue (
   logic [2:0] packet_released;
   logic [3:0] packet_base_next;
   logic [2:0] packet_released_next;
-  logic [2:0] head_end_beat;
-  logic [3:0] head_last_seq;
-  logic       head_present_next;
-  logic       head_beats_present;
+  logic       head_ready    [2];
 
   // Beats of one packet are released by its own TLPs, so the next packet
   // starts where the sum of their release counts ends
@@ -342,10 +352,34 @@ module posted_queue (
   assign head_next = (desc_write && desc_fill_seq == desc_pop_next) ? desc_write_data
                                                                     : desc_ring[desc_pop_next[1:0]];
 
-  assign head_present_next  = desc_fill_next != desc_pop_next;
-  assign head_end_beat      = 3'(({1'b0, head_next.start_dw} + head_next.length - 7'd1) >> 4);
-  assign head_last_seq      = packet_base_next + {1'b0, head_end_beat};
-  assign head_beats_present = (head_last_seq - beat_release_next) < (beat_fill_next - beat_release_next);
+  // Readiness of the next head is found for a cycle without and with a
+  // pop, and for the ring slot and the descriptor written now, and the
+  // bypass and ph_pop select last. Through the pop, the ring select and
+  // two adds, it had been the deepest cone outside the packer.
+  function automatic logic beats_present(logic [2:0] end_beat, logic [3:0] base,
+                                         logic [3:0] fill, logic [3:0] release_seq);
+    logic [3:0] last_seq;
+    last_seq = base + {1'b0, end_beat};
+    return (last_seq - release_seq) < (fill - release_seq);
+  endfunction
+
+  always_comb begin
+    for (int pop = 0; pop < 2; pop++) begin
+      logic [2:0] pop_seq;
+      logic [3:0] base;
+      logic       ring_present;
+      logic       write_present;
+      pop_seq       = desc_pop_seq + 3'(pop);
+      base          = (pop == 1 && head_q.packet_end) ? packet_base_seq + {1'b0, packet_released}
+                                                        + {1'b0, head_q.release_beats}
+                                                      : packet_base_seq;
+      ring_present  = beats_present(last_beat(desc_ring[pop_seq[1:0]]), base, beat_fill_next,
+                                    beat_release_next);
+      write_present = beats_present(desc_write_last, base, beat_fill_next, beat_release_next);
+      head_ready[pop] = (desc_fill_next != pop_seq)
+                      & ((desc_write && desc_fill_seq == pop_seq) ? write_present : ring_present);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +389,7 @@ module posted_queue (
     end else begin
       packet_base_seq <= packet_base_next;
       packet_released <= packet_released_next;
-      ph_valid        <= head_present_next & head_beats_present;
+      ph_valid        <= ph_pop ? head_ready[1] : head_ready[0];
     end
   end
 

@@ -72,6 +72,33 @@ module tlp_packer (
     logic [127:0] fields;
   } tlp_t;
 
+  // Start limits of an option, from its entry, the header DWs of the
+  // options ahead of it (prefix) and the beat width
+  typedef struct packed {
+    logic [3:0] prefix;
+    logic [5:0] fit_limit;
+    logic [6:0] line_limit;
+    logic [6:0] header_limit;
+    logic [7:0] end_limit;
+    logic [6:0] room_limit;
+    logic [4:0] room_base;
+    logic [6:0] rest_base;
+  } limits_t;
+
+  function automatic limits_t start_limits(logic [3:0] prefix, logic [4:0] line_start,
+                                           logic [6:0] total_dw, logic [4:0] width);
+    limits_t limits;
+    limits.prefix       = prefix;
+    limits.fit_limit    = {1'b0, width} - {2'b00, prefix};
+    limits.line_limit   = {{2{line_start[4]}}, line_start} - {3'b000, prefix};
+    limits.header_limit = limits.line_limit + 7'd16;
+    limits.end_limit    = {3'b000, width} - {4'b0000, prefix} - {1'b0, total_dw};
+    limits.room_limit   = {2'b00, width} - {3'b000, prefix} - 7'd1;
+    limits.room_base    = width - {1'b0, prefix};
+    limits.rest_base    = total_dw + {3'b000, prefix} - {2'b00, width};
+    return limits;
+  endfunction
+
   // ----------------------------------------------------------------
   // Grant decode and posted header build
   // ----------------------------------------------------------------
@@ -162,6 +189,7 @@ module tlp_packer (
   logic                  option_valid  [Options];
   logic [2:0]            option_short_dw [Options];
   logic                  option_queued   [Options];
+  limits_t               option_limits   [Options];
   logic [1:0]            short_start;
   logic [1:0]            pick;
   logic                  start;
@@ -173,17 +201,30 @@ module tlp_packer (
   // Option i is the i-th oldest granted TLP not yet started. A posted grant
   // may start in its own cycle from the preview register, while reads and
   // completions wait one cycle in the queue.
+  // Each option's source is selected one-hot from registers set with the
+  // head and fill level. The fields that the start decision reads have
+  // their own copy of the select, apart from the header fields, to keep
+  // its fanout low.
+  localparam int SelectCopies = 2;
+
+  logic [QueueDepth-1:0] queue_head_next;
+  logic [QueueDepth-1:0] option_slot_q    [SelectCopies][Options];
+  logic                  option_preview_q [SelectCopies][Options];
+
   always_comb begin
     for (int i = 0; i < Options; i++) begin
-      logic [QueueDepth-1:0] slot;
       logic                  queued;
       logic                  tail_next;
-      slot      = rotate_up(queue_head, i);
+      tlp_t                  source [SelectCopies];
       queued    = queue_filled[i];
       tail_next = (i == 0) | queue_filled[(i == 0) ? 0 : i - 1];
-      option[i] = queued ? '0 : posted_preview;
-      for (int entry = 0; entry < QueueDepth; entry++)
-        option[i] = option[i] | ({$bits(tlp_t){queued & slot[entry]}} & queue[entry]);
+      for (int copy = 0; copy < SelectCopies; copy++) begin
+        source[copy] = {$bits(tlp_t){option_preview_q[copy][i]}} & posted_preview;
+        for (int entry = 0; entry < QueueDepth; entry++)
+          source[copy] = source[copy] | ({$bits(tlp_t){option_slot_q[copy][i][entry]}} & queue[entry]);
+      end
+      option[i]          = source[0];
+      option[i].fields   = source[1].fields;
       option_valid[i]    = queued | (~queued & tail_next & ph_pop);
       option_queued[i]   = queued;
       option_short_dw[i] = option[i].total_dw[2:0];
@@ -224,6 +265,25 @@ module tlp_packer (
     queue_filled_next = queue_granted >> taken;
   end
 
+  assign queue_head_next = rotate_up(queue_head, 0) & {QueueDepth{taken == 2'd0}}
+                         | rotate_up(queue_head, 1) & {QueueDepth{taken == 2'd1}}
+                         | rotate_up(queue_head, 2) & {QueueDepth{taken == 2'd2}}
+                         | rotate_up(queue_head, 3) & {QueueDepth{taken == 2'd3}};
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SelectCopies; copy++) begin
+      for (int i = 0; i < Options; i++) begin
+        if (!rst_n) begin
+          option_slot_q[copy][i]    <= '0;
+          option_preview_q[copy][i] <= 1'b1;
+        end else begin
+          option_slot_q[copy][i]    <= {QueueDepth{queue_filled_next[i]}} & rotate_up(queue_head_next, i);
+          option_preview_q[copy][i] <= ~queue_filled_next[i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_filled <= '0;
@@ -232,10 +292,7 @@ module tlp_packer (
       packer_ready <= 1'b0;
     end else begin
       queue_filled <= queue_filled_next;
-      queue_head   <= rotate_up(queue_head, 0) & {QueueDepth{taken == 2'd0}}
-                    | rotate_up(queue_head, 1) & {QueueDepth{taken == 2'd1}}
-                    | rotate_up(queue_head, 2) & {QueueDepth{taken == 2'd2}}
-                    | rotate_up(queue_head, 3) & {QueueDepth{taken == 2'd3}};
+      queue_head   <= queue_head_next;
       if (grant_valid)
         queue_tail <= rotate_up(queue_tail, 1);
       // Room for a grant in flight from this cycle's pick and one more
@@ -302,7 +359,6 @@ module tlp_packer (
   logic              y;
   logic              x_ends;
   logic [4:0]        x_count;
-  logic signed [3:0] x_line_beat;
   logic signed [3:0] x_load_beat;
   logic              x_slide;
   logic              x_read;
@@ -348,33 +404,49 @@ module tlp_packer (
   assign x_rest_partial = x_rest < {2'b00, next_width};
   assign x_rest_count   = x_rest_ends ? x_rest[4:0] : next_width;
 
-  // Continuing TLP
+  // Continuing TLP. Its terms are found on both engines and selected by x
+  // last, so that the engine select stays off the start decision.
+  logic signed [3:0] engine_load_beat  [2];
+  logic              engine_slide      [2];
+  logic              engine_read       [2];
+  logic [2:0]        engine_read_index [2];
+  logic              engine_header     [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      engine_load_beat[e]  = line[e][7:4] + 4'sd1;
+      engine_slide[e]      = busy[e] & (engine_load_beat[e] > loaded[e]);
+      engine_read[e]       = engine_slide[e] & ~engine_load_beat[e][3]
+                           & (engine_load_beat[e][2:0] < payload_beats[e]);
+      engine_read_index[e] = source_beat[e] + engine_load_beat[e][2:0];
+      engine_header[e]     = engine_slide[e] & (engine_load_beat[e][3] | ((engine_load_beat[e] == 4'sd0)
+                           & ((first_dw[e] != 4'd0) | (payload_beats[e] == 3'd0))));
+    end
+  end
+
   assign x_ends         = cont_ends_q;
   assign x_count        = cont_count_q;
-  assign x_line_beat    = line[x][7:4];
-  assign x_load_beat    = x_line_beat + 4'sd1;
-  assign x_slide        = x_busy & (x_load_beat > loaded[x]);
-  assign x_read         = x_slide & ~x_load_beat[3] & (x_load_beat[2:0] < payload_beats[x]);
+  assign x_load_beat    = engine_load_beat[x];
+  assign x_slide        = engine_slide[x];
+  assign x_read         = engine_read[x];
   assign x_fetched_next = fetched[x] + {2'b00, x_read};
 
   // Short path, one or two header-only TLPs
   logic [4:0] option_offset [Options];
-  logic [3:0] option_prefix [Options];
+  logic [4:0] start_offset_q [Options + 1];
   logic [5:0] short_end     [Options - 1];
   logic       short_fits    [Options - 1];
 
   assign start_room = ~x_busy | cont_partial_q;
 
-  // Header lengths and the limits they leave come from the queue alone, so
-  // only one compare or adder follows x_count
+  // Header lengths and the limits they leave are registered a cycle
+  // ahead, so only one compare or adder follows x_count
   always_comb begin
-    option_prefix[0] = '0;
-    option_offset[0] = x_busy ? x_count : 5'd0;
+    option_offset[0] = start_offset_q[Options];
     for (int i = 0; i < Options - 1; i++) begin
-      option_prefix[i + 1] = option_prefix[i] + {1'b0, option_short_dw[i]};
-      short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_prefix[i + 1]};
+      short_end[i]         = {1'b0, option_offset[0]} + {2'b00, option_limits[i + 1].prefix};
       short_fits[i]        = option_queued[i] & option[i].header_only
-                           & ({1'b0, option_offset[0]} <= {1'b0, beat_width} - {2'b00, option_prefix[i + 1]});
+                           & ({1'b0, option_offset[0]} <= option_limits[i + 1].fit_limit);
       option_offset[i + 1] = short_end[i][4:0];
     end
     short_start[0] = start_room & short_fits[0];
@@ -399,12 +471,11 @@ module tlp_packer (
   logic              plan_rest_partial  [Options];
   logic [4:0]        plan_rest_count    [Options];
 
-  assign x_read_index = source_beat[x] + x_load_beat[2:0];
+  assign x_read_index = engine_read_index[x];
 
   // One header register serves both engines. It still holds the continuing
   // TLP's header when that TLP began too late in a beat to reach its payload.
-  assign x_header = x_slide & (x_load_beat[3] | ((x_load_beat == 4'sd0)
-                  & ((first_dw[x] != 4'd0) | (payload_beats[x] == 3'd0))));
+  assign x_header = engine_header[x];
 
   always_comb begin
     for (int o = 0; o < Options; o++) begin
@@ -420,16 +491,17 @@ module tlp_packer (
       logic [6:0]        rest;
       logic              clash_same;
       logic              clash_next;
+      logic              engine_clash [2];
       logic              bank_clash;
       logic              conflict;
 
       // Limits from the queue entry and the beat width
-      line_limit   = {{2{option[o].line_start[4]}}, option[o].line_start} - {3'b000, option_prefix[o]};
-      header_limit = line_limit + 7'sd16;
-      end_limit    = {3'b000, beat_width} - {4'b0000, option_prefix[o]} - {1'b0, option[o].total_dw};
-      room_limit   = {2'b00, beat_width} - {3'b000, option_prefix[o]} - 7'd1;
-      offset       = {2'b00, option_offset[0]};
-      offset_wide  = {3'b000, option_offset[0]};
+      line_limit   = option_limits[o].line_limit;
+      header_limit = option_limits[o].header_limit;
+      end_limit    = option_limits[o].end_limit;
+      room_limit   = option_limits[o].room_limit;
+      offset       = {2'b00, start_offset_q[o]};
+      offset_wide  = {3'b000, start_offset_q[o]};
 
       // Line beat at the start: 0 (payload), -1 (header) or -2
       line_payload = offset <= line_limit;
@@ -440,13 +512,12 @@ module tlp_packer (
       plan_low_read[o]  = line_payload & (option[o].payload_beats != 3'd0);
       plan_high_read[o] = line_header & (option[o].payload_beats != 3'd0) & ~(line_payload & option[o].payload_one);
       plan_ends[o]      = offset_wide <= end_limit;
-      room              = beat_width - option_offset[o];
+      room              = option_limits[o].room_base - start_offset_q[o];
       plan_count[o]     = plan_ends[o] ? option[o].total_dw[4:0] : room;
       // DWs left after this beat when the TLP does not end in it, summed
       // from the queue entry and the continuing TLP's registered count, so
       // that the start plan is not in its path
-      rest              = option[o].total_dw + {3'b000, option_prefix[o]} - {2'b00, beat_width}
-                        + {2'b00, option_offset[0]};
+      rest              = option_limits[o].rest_base + {2'b00, start_offset_q[o]};
       plan_rest_ends[o]    = rest <= {2'b00, next_width};
       plan_rest_partial[o] = rest < {2'b00, next_width};
       plan_rest_count[o]   = plan_rest_ends[o] ? rest[4:0] : next_width;
@@ -458,10 +529,14 @@ module tlp_packer (
                          :                option[o].source_previous;
 
       // Posted head ports read one bank of four slots each, by slot parity
-      clash_same = (x_read_index != option[o].source_beat) & (x_read_index[0] == option[o].source_beat[0]);
-      clash_next = (x_read_index != option[o].source_next) & (x_read_index[0] == option[o].source_next[0]);
-      bank_clash = x_read & engine_posted[x] & plan_high_read[o] & option[o].posted
-                 & (line_payload ? clash_next : clash_same);
+      for (int e = 0; e < 2; e++) begin
+        clash_same      = (engine_read_index[e] != option[o].source_beat)
+                        & (engine_read_index[e][0] == option[o].source_beat[0]);
+        clash_next      = (engine_read_index[e] != option[o].source_next)
+                        & (engine_read_index[e][0] == option[o].source_next[0]);
+        engine_clash[e] = engine_read[e] & engine_posted[e] & (line_payload ? clash_next : clash_same);
+      end
+      bank_clash = engine_clash[x] & plan_high_read[o] & option[o].posted;
 
       // The low window half of a starting TLP reads through the other
       // engine's posted port, and both engines share the one completion port
@@ -493,6 +568,93 @@ module tlp_packer (
                      : (remaining[x] >= 7'd59)       ? 6'd63
                      :                                 remaining[x][5:0];
 
+  // ----------------------------------------------------------------
+  // Start limits a cycle ahead
+  // ----------------------------------------------------------------
+
+  // Position k lists the entry that becomes option k - taken next cycle,
+  // or the next posted preview when that option will not be queued. The
+  // short path picks the entries of the next options, for a cycle without
+  // a start and for one with a start, which takes one option more and
+  // always emits a beat. Both sets of limits are built for both beat
+  // widths, and the start selects last.
+  localparam int Positions = QueueDepth + Options - 1;
+
+  logic [QueueDepth-1:0] last_slot;
+  tlp_t                  queue_last;
+  tlp_t                  listed       [QueueDepth];
+  logic [4:0]            position_line_start [Positions];
+  logic [6:0]            position_total_dw   [Positions];
+  logic [4:0]            idle_line_start  [Options];
+  logic [6:0]            idle_total_dw    [Options];
+  logic [4:0]            start_line_start [Options];
+  logic [6:0]            start_total_dw   [Options];
+  limits_t               limits_idle  [2][Options];
+  limits_t               limits_start [2][Options];
+  logic                  idle_emit;
+  logic                  idle_narrow;
+  logic                  start_narrow;
+
+  assign last_slot = rotate_up(queue_head, QueueDepth - 1);
+
+  always_comb begin
+    queue_last = '0;
+    for (int entry = 0; entry < QueueDepth; entry++)
+      queue_last = queue_last | ({$bits(tlp_t){last_slot[entry]}} & queue[entry]);
+
+    for (int k = 0; k < Options; k++)
+      listed[k] = queue_filled[k] ? option[k] : incoming;
+    listed[QueueDepth - 1] = queue_filled[QueueDepth - 1] ? queue_last : incoming;
+
+    for (int k = 0; k < Positions; k++) begin
+      position_line_start[k] = posted_entry.line_start;
+      position_total_dw[k]   = posted_entry.total_dw;
+    end
+    for (int k = 0; k < QueueDepth; k++) begin
+      if (rst_n && queue_granted[k]) begin
+        position_line_start[k] = listed[k].line_start;
+        position_total_dw[k]   = listed[k].total_dw;
+      end
+    end
+
+    for (int o = 0; o < Options; o++) begin
+      idle_line_start[o]  = position_line_start[int'(pick) + o];
+      idle_total_dw[o]    = position_total_dw[int'(pick) + o];
+      start_line_start[o] = position_line_start[int'(pick) + o + 1];
+      start_total_dw[o]   = position_total_dw[int'(pick) + o + 1];
+    end
+
+    for (int narrow = 0; narrow < 2; narrow++) begin
+      logic [3:0] idle_prefix;
+      logic [3:0] start_prefix;
+      idle_prefix  = '0;
+      start_prefix = '0;
+      for (int o = 0; o < Options; o++) begin
+        limits_idle[narrow][o]  = start_limits(idle_prefix, idle_line_start[o], idle_total_dw[o],
+                                               (narrow == 1) ? 5'd11 : 5'd16);
+        limits_start[narrow][o] = start_limits(start_prefix, start_line_start[o], start_total_dw[o],
+                                               (narrow == 1) ? 5'd11 : 5'd16);
+        idle_prefix  = idle_prefix + {1'b0, idle_total_dw[o][2:0]};
+        start_prefix = start_prefix + {1'b0, start_total_dw[o][2:0]};
+      end
+    end
+  end
+
+  assign idle_emit    = flit_open | x_busy | short_start[0];
+  assign idle_narrow  = idle_emit ? flit_beat == 2'd2 : flit_beat == 2'd3;
+  assign start_narrow = flit_beat == 2'd2;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < Options; o++) begin
+      if (!rst_n)
+        option_limits[o] <= limits_idle[0][o];
+      else if (start)
+        option_limits[o] <= limits_start[start_narrow][o];
+      else
+        option_limits[o] <= limits_idle[idle_narrow][o];
+    end
+  end
+
   // Engine state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,6 +669,24 @@ module tlp_packer (
       cont_ends_q    <= plan_rest_ends[pick];
       cont_partial_q <= plan_rest_partial[pick];
       cont_count_q   <= plan_rest_count[pick];
+    end
+  end
+
+  // Where a start may land in the next beat: the continuing TLP's count,
+  // or 0 when no TLP continues. It is kept in one copy for each option and
+  // one for the short path, to keep its fanout off the start decision.
+  logic [4:0] start_offset_next;
+
+  assign start_offset_next = (x_busy && !x_ends)     ? x_rest_count
+                           : (start && !y_ends)      ? plan_rest_count[pick]
+                           :                           5'd0;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy <= Options; copy++) begin
+      if (!rst_n)
+        start_offset_q[copy] <= '0;
+      else
+        start_offset_q[copy] <= start_offset_next;
     end
   end
 
@@ -560,36 +740,81 @@ module tlp_packer (
   // fetch count, and only picked by the start decision.
   logic [2:0] release_seq;
   logic [2:0] release_left [2];
-  logic [2:0] x_release_room;
   logic [2:0] x_release;
-  logic [2:0] x_release_end;
-  logic [2:0] start_seq;
+  logic [2:0] engine_release_end [2];
   logic [2:0] plan_release [Options];
   logic [2:0] plan_seq     [Options];
   logic [3:0] plan_total   [Options];
 
-  assign x_release_room = source_beat[x] + x_fetched_next - release_seq;
-  assign x_release      = (~x_busy | ~engine_posted[x])      ? 3'd0
-                        : (release_left[x] < x_release_room) ? release_left[x]
-                        :                                      x_release_room;
-  assign x_release_end  = (x_busy & engine_posted[x]) ? release_left[x] : 3'd0;
-  assign start_seq      = release_seq + x_release_end;
+  // The continuing TLP's release is found for both outcomes of its fetch,
+  // which selects last
+  logic [2:0] engine_release [2];
 
   always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [2:0] release_read [2];
+      for (int read = 0; read < 2; read++) begin
+        logic [2:0] room;
+        room               = source_beat[e] + fetched[e] + 3'(read) - release_seq;
+        release_read[read] = (~busy[e] | ~engine_posted[e]) ? 3'd0
+                           : (release_left[e] < room)        ? release_left[e]
+                           :                                   room;
+      end
+      engine_release[e] = engine_read[e] ? release_read[1] : release_read[0];
+    end
+  end
+
+  assign x_release = engine_release[x];
+
+  // Counts, sequence and totals for each engine, option and fetch count,
+  // selected by x and by the plan's reads last
+  always_comb begin
+    for (int e = 0; e < 2; e++)
+      engine_release_end[e] = (busy[e] & engine_posted[e]) ? release_left[e] : 3'd0;
+
     for (int o = 0; o < Options; o++) begin
       logic [2:0] release_count [3];
+      logic [2:0] release_seq_k [3];
+      logic [3:0] release_total [3];
       for (int k = 0; k < 3; k++) begin
-        logic [2:0] room;
-        room             = option[o].source_beat + 3'(k) - start_seq;
-        release_count[k] = ~option[o].posted                    ? 3'd0
-                         : (option[o].release_beats < room)     ? option[o].release_beats
-                         :                                        room;
+        logic [2:0] engine_count [2];
+        logic [2:0] engine_seq   [2];
+        logic [3:0] engine_total [2];
+        for (int e = 0; e < 2; e++) begin
+          logic [2:0] start_seq;
+          logic [2:0] room;
+          logic       whole;
+          start_seq       = release_seq + engine_release_end[e];
+          room            = option[o].source_beat + 3'(k) - start_seq;
+          whole           = option[o].release_beats < room;
+          // Sums for both outcomes of the compare, which selects last
+          engine_count[e] = ~option[o].posted ? 3'd0
+                          : whole             ? option[o].release_beats
+                          :                     room;
+          engine_seq[e]   = ~option[o].posted ? start_seq
+                          : whole             ? start_seq + option[o].release_beats
+                          :                     option[o].source_beat + 3'(k);
+          engine_total[e] = ~option[o].posted ? {1'b0, engine_release_end[e]}
+                          : whole             ? {1'b0, engine_release_end[e]} + {1'b0, option[o].release_beats}
+                          :                     {1'b0, engine_release_end[e]} + {1'b0, room};
+        end
+        release_count[k] = engine_count[x];
+        release_seq_k[k] = engine_seq[x];
+        release_total[k] = engine_total[x];
       end
-      plan_release[o] = (plan_low_read[o] & plan_high_read[o])   ? release_count[2]
-                      : (plan_low_read[o] | plan_high_read[o])   ? release_count[1]
-                      :                                            release_count[0];
-      plan_seq[o]     = start_seq + plan_release[o];
-      plan_total[o]   = {1'b0, x_release_end} + {1'b0, plan_release[o]};
+      if (plan_low_read[o] & plan_high_read[o]) begin
+        plan_release[o] = release_count[2];
+        plan_seq[o]     = release_seq_k[2];
+        plan_total[o]   = release_total[2];
+      end else if (plan_low_read[o] | plan_high_read[o]) begin
+        plan_release[o] = release_count[1];
+        plan_seq[o]     = release_seq_k[1];
+        plan_total[o]   = release_total[1];
+      end else begin
+        plan_release[o] = release_count[0];
+        plan_seq[o]     = release_seq_k[0];
+        plan_total[o]   = release_total[0];
+      end
     end
   end
 
@@ -636,7 +861,52 @@ module tlp_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (checks_armed && rst_n)
+      for (int copy = 0; copy <= Options; copy++)
+        assert (start_offset_q[copy] == (x_busy ? x_count : 5'd0));
+  end
+
+  // The option selects must match the head and fill level
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      for (int copy = 0; copy < SelectCopies; copy++)
+        for (int o = 0; o < Options; o++)
+          assert (option_slot_q[copy][o] == ({QueueDepth{queue_filled[o]}} & rotate_up(queue_head, o))
+                  && option_preview_q[copy][o] == ~queue_filled[o]);
+  end
+
+  // The registered start limits must match the options they describe
+  logic [3:0] option_prefix [Options];
+
+  always_comb begin
+    option_prefix[0] = '0;
+    for (int i = 0; i < Options - 1; i++)
+      option_prefix[i + 1] = option_prefix[i] + {1'b0, option_short_dw[i]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      for (int o = 0; o < Options; o++)
+        assert (option_limits[o] == start_limits(option_prefix[o], option[o].line_start,
+                                                 option[o].total_dw, beat_width));
+  end
+
+  // The header register is read only in the cycle after a start or after
+  // the continuing TLP loads header DWs. It is held while that TLP may
+  // still load some, and rewritten in every other cycle, so that its
+  // enable stays off the start decision. A start needs the continuing TLP
+  // to end in the beat without loading a header, so it is never held.
+  logic header_keep;
+
+  assign header_keep = x_header | (x_busy & ~x_ends & (x_load_beat <= 4'sd0));
+
+  always_ff @(posedge clk) begin
+    if (rst_n && start)
+      assert (!header_keep);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!header_keep) begin
       header        <= candidate_header;
       header_rotate <= candidate.line_start[3:0];
     end
@@ -656,12 +926,12 @@ module tlp_packer (
                                    : 16'd0;
   end
 
+  // Loaded in every cycle, since short_span clears the select of every
+  // cycle that did not start a short TLP
   always_ff @(posedge clk) begin
-    if (short_start[0]) begin
-      short_header <= (option_short_dw[0] == 3'd4) ? {option[1].fields, option[0].fields}
-                                                   : {32'd0, option[1].fields, option[0].fields[95:0]};
-      short_rotate <= option_offset[0][3:0];
-    end
+    short_header <= (option_short_dw[0] == 3'd4) ? {option[1].fields, option[0].fields}
+                                                 : {32'd0, option[1].fields, option[0].fields[95:0]};
+    short_rotate <= option_offset[0][3:0];
   end
 
   // ----------------------------------------------------------------

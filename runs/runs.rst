@@ -96,6 +96,15 @@ R14 585af0f T13 global route  -46.7  -         -      0        -      235 x 305 
 T14 5512cd4 tree, repair      -56.8  -1.2      -63.8  -        -      235 x 305 um  188,733
 T15 63281f0 T16 less 2 fixes -      -         -96.3  -        -      235 x 305 um  188,977
 T16 63281f0 tree, repair      -53.1  -1.5      -49.2  -        -      235 x 305 um  188,966
+S15 7e3fc89 synth, cones 1   -      -         -      -        -      -             -
+S17 24f2ad1 synth, cones 2   -      -         -      -        -      26,139 um2    187,043
+S19 c3cc921 synth, cones 3   -      -         -      -        -      26,163 um2    187,360
+S20 9e48db0 synth, cones 4   -      -         -      -        -      26,159 um2    187,278
+S21 e800392 synth, cones 5   -      -         -      -        -      26,162 um2    187,301
+S22 ed484df synth, cones 6   -      -         -      -        -      26,174 um2    187,489
+S23 870d18c synth, cones 7   -      -         -      -        -      26,204 um2    187,792
+S24 d805dd2 synth, cones 8   -      -         -      -        -      26,194 um2    187,531
+S25 ca9d6b6 synth, reverted  -      -         -      -        -      26,155 um2    187,211
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -141,6 +150,8 @@ Records:
   23_route_memory.rst
 * P19 to P21 and S14, the spread between placements and the packer's
   logic depth: 24_placement_spread.rst
+* S15 to S25, the deepest cones shortened in the RTL and timed without
+  wires, ports unchanged: 22_packer_cones.rst
 * W1, the hand-off views, lane report, east pin order and integration
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults
