@@ -87,6 +87,12 @@ P21 0175c8f placed, S14       -253.0 -106.8    -14.6  -        -      235 x 305 
 M0  8605082 R13 route, arenas  -      -         -      -        -      235 x 305 um  -
 M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 um  -
 M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
+T17 0175c8f tree on P21       -290.1 -144.9    -      -        -      235 x 305 um  -
+H7  0175c8f hold, T17         -      -         -35.3  -        -      235 x 305 um  -
+R15 0175c8f H7 global route   -191.3 -121.1    -      0        -      235 x 305 um  -
+R16 0175c8f R15 route, 1 pass -      -         -      -        73,616 235 x 305 um  -
+T18 21432e6 new tree on P21   -251.7 -115.6    -      -        -      235 x 305 um  -
+R17 21432e6 T18 global route  -210.5 -84.0     -      0        -      235 x 305 um  -
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
 T10 0be2515 tree, node rule   -      -         -      -        -      235 x 305 um  -
 T11 0be2515 tree, SLVT leaves -      -         -      -        -      235 x 305 um  -
@@ -152,6 +158,9 @@ Records:
   logic depth: 24_placement_spread.rst
 * S15 to S25, the deepest cones shortened in the RTL and timed without
   wires, ports unchanged: 22_packer_cones.rst
+* T17, H7, R15, R16, T18 and R17, the pass of P21 with the former and
+  the new trees, and the first route pass with sparse V1 cuts:
+  27_pass_r15_to_r17.rst
 * W1, the hand-off views, lane report, east pin order and integration
   figures of R12's layout: the Tully-TLP Lane Report, the Tully-TLP East
   Edge Pin Order and the Tully-TLP Integration Notes, with the faults

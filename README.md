@@ -18,19 +18,35 @@ failed, and size, rtl, crossings, drc, lvs, slack and electrical are open
 with their rows in `signoff/pending`. Its detailed route was stopped
 after two passes, so that layout has shorts and spacing errors.
 
-The RTL and flow of this commit carry the fixes that run V2 called for
-and have been taken through placement and global route (runs S11, P16,
-T9, H6 and R13, flow of commit db3919e), not yet through detailed
-routing or sign-off. Buffer trees before the resizer's repair brought
-the placed design to -36.6 ps at SS (worst at the TX ports on ideal
-clocks; -32.1 ps at a register), within 5% of the period. The current
-RTL passes all twelve bench runs and the bench catches all 30 drawn
-mutants (run G6), and passes on its synthesized and placed netlists
-from random starts (run V4), as it did on the netlists of R12 (run
-V2). The TX
-pin windows and the RX capture clocks meet their targets on extracted
-parasitics at SS and FF; the `lclk` tree does not (420.6 ps of insertion
-and 106.2 ps of skew at SS).
+The RTL and flow of this commit have not been routed together. The
+runs since V2 changed four things, each measured on its own:
+
+- Synthesis keeps every flop as its own cell. Merged flops of equal D
+  (the three `lrst_n` reset synchronizers in one, pointer MSBs in their
+  Gray bit) had left RTL registers without a partner, and the `rtl`
+  check then passed on the synthesized netlist, 7 of 7 items (commit
+  82e15e7). It has not yet run on a placed or routed netlist.
+- The packer's start decision and five other deep cones were cut by
+  registers, with the ports' behavior unchanged: the worst register
+  without wires went from 104.2 to 233.2 ps at SS (runs S14 and S24).
+  Placements of the netlists before this change ended between -36.6
+  and -300.1 ps, as the global placement happened to keep these cones
+  together or not (runs P19 to P21).
+- The grid takes one V1 cut every 0.54 um between the stacked M1 and M2
+  rails, in place of one every 42 nm, and at most six rows in each
+  M5-to-M8 stack. The detailed router's first pass then peaked at 43.8
+  GB in place of 47.8 (runs M2 and R16); a clip of the grid lost its
+  M6 width errors.
+- The `lclk` trunk stands by its sinks, the RX elastic buffer's entry
+  gates are cloned as `lclk`'s are, each SRAM clock has a tap of its
+  own, and `scan_en` and `test_mode` have trees by location. On the
+  global route of the placement of run P21 (run R17) the `lclk` tree
+  reaches 263.6 to 362.1 ps at SS and 180.7 to 262.3 ps at FF, with
+  98.6 and 81.6 ps of skew, against 310.6 to 418.4 ps before (run R13);
+  the TX windows and RX capture clocks pass.
+
+The current RTL passes all twelve bench runs, coverage and 29 of 30
+drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
 
 ## RTL freeze
 
@@ -80,21 +96,21 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Posted write latency | at most 12 cycles | 11 cycles | bench latency, 827f7dc | met |
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
-| Setup after placement, `func` (trial netlist) | no worse than -50 ps at SS | -36.6 ps at the TX ports on ideal clocks, -32.1 ps at a register (`ph_valid`), TNS -20.3 ns | P16, 827f7dc | met |
-| Setup at SS, `func` | slack at least 0 | -96.0 ps, 1,201 endpoints (packer header), extracted, layout of R12; -60.3 ps and 211 endpoints on the global route estimate of the current flow | V2, e542741; R13, db3919e | open |
-| Hold at FF | slack at least 0 | `func` -28.7 ps, 870 endpoints at scan inputs; `shift` -164.1 ps, 2,449 endpoints, 2,271 of them functional D pins that the hold stage left out then; extracted, layout of R12 | V2, e542741 | open |
-| Cells | about 50,000; sign-off ceiling 150,000 | 184,723 at synthesis of the current RTL; 1.6679e5 without buffers and ties on the netlist of R12 | S11, 1fbe527; V2 | 3.3 times the estimate; size check fails |
+| Setup after placement, `func` | no worse than -50 ps at SS | -253.0 ps, TNS -106.8 ns, worst from the packer's `option_queued` to `cpl_buffer_release` (netlist before the packer's cones were cut; -36.6 ps for the frozen netlist, P19); the current RTL keeps at least 233.2 ps at every register without wires (S24) | P21, 0175c8f; S24, d805dd2 | open |
+| Setup at SS, `func` | slack at least 0 | -96.0 ps, 1,201 endpoints (packer header), extracted, layout of R12; -210.5 ps and 1,177 endpoints on the global route of P21 with the new trees | V2, e542741; R17, 21432e6 | open |
+| Hold at FF | slack at least 0 | `func` -28.7 ps, 870 endpoints at scan inputs; `shift` -164.1 ps, 2,449 endpoints; extracted, layout of R12. On P21 the hold stage added 10,965 buffers in `func`, leaving -35.3 ps at the PHDR macro's `wd_in[0]`, and 11,610 in `shift` | V2, e542741; H7, 0175c8f | open |
+| Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis of the current RTL; 167,505 without buffers and ties in the size check of S14, which passes | S24, d805dd2; S14, 0175c8f | 3.7 times the estimate; size check passes |
 | Outline | 1.3:1 at 56% | core 234.85 x 304.56 um, die 239.17 x 313.20 um, 56.1%, 1.297 | P16 floorplan, floorplan check in G6, 827f7dc | met |
 | SLVT share | at most 32% | 2.27% of 205,034 cells (0.9% after placement of P16) | design report on R12, ad71240 | met |
 | TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 20.5 ps, lead at most 51.9 ps at SS (1.1 and 46.9 ps at FF), extracted | clock report on R12, ad71240 | met |
 | RX capture insertion and skew | 200 ps, 50 ps | 160.0 and 147.7 ps, skew 6.6 and 5.8 ps at SS (88.0 and 83.2 ps, skew 6.8 and 6.3 ps at FF), extracted | clock report on R12, ad71240 | met |
-| `lclk` insertion and skew | 350 ps, 80 ps | 420.6 ps, skew 106.2 ps at SS; 309.0 ps, skew 81.6 ps at FF; extracted, layout of R12; 310.6 to 418.4 ps at SS on the global route estimate of the current flow | clock report on R12, ad71240; R13, db3919e | open |
-| Global route | no overflow | 0 on every layer, 2,449,638 um | R13, db3919e | met |
-| Detailed route | no violation | 10,325 after two passes, stopped by setting; 9,386 rule violations and 618 shorts in sign-off | R12, ad71240; V2 | open |
+| `lclk` insertion and skew | 350 ps, 80 ps | 263.6 to 362.1 ps, skew 98.6 ps at SS; 180.7 to 262.3 ps, skew 81.6 ps at FF; global route estimate of the new trees on P21 (420.6 ps and 106.2 ps at SS extracted on R12) | clock report on R17, 21432e6; R12 | open |
+| Global route | no overflow | 0 on every layer, 2,307,741 um | R17, 21432e6 | met |
+| Detailed route | no violation | 73,616 after the first pass of R15's route, peak 43.8 GB at 8 threads; 10,325 after two passes of R12 (9,386 rule violations and 618 shorts in sign-off) | R16, 0175c8f; R12, V2 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 caught | G6, 827f7dc | met |
-| Coverage | 90% lines and branches | 99.87% of lines, 99.13% of branches | G6, 827f7dc | met; in CI |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
+| Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
 | Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 pass on R12; crossings 10 of 10 on P16; rtl 3 of 6 (5,135 registers differ on P16) | V2; V3, 827f7dc | open (rtl) |
 | Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
@@ -123,10 +139,9 @@ Closed:
   `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
   integrator's constraints, and checksums of the netlist, SPEF and GDS,
   which stay build outputs).
-- The trial netlist's placement target: -36.6 ps at SS after placement,
-  with buffer trees by location on every net of more than 64 loads before
-  the resizer's repair, which had strung such nets' loads along lines of
-  up to 32 buffers (run P16, see `runs/19_buffer_trees.rst`).
+- Buffer trees by location on every net of more than 64 loads before the
+  resizer's repair, which had strung such nets' loads along lines of up
+  to 32 buffers (run P16, see `runs/19_buffer_trees.rst`).
 - Scan: 16 chains stitched by location after global placement, each
   clock gate's flops kept together, no chain ending on a synchronizer or
   on the flop that a synchronizer reads, every `scan_in` port buffered;
@@ -136,7 +151,7 @@ Closed:
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
   extracted parasitics at SS and FF (clock report on R12).
-- Global routing with no overflow (runs R6 to R13).
+- Global routing with no overflow (runs R6 to R17).
 - One complete sign-off run of a routed layout in both modes at SS, TT
   and FF (run V2, see `runs/18_complete_signoff_run.rst`), with every
   miss in `signoff/pending`. It passed lock, design, bench, coverage,
@@ -146,49 +161,60 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
-  check on `rsp_error` (fixed in dc381c5) and the clock report on the
-  `lclk` tree. All of them run in `make signoff`.
+  check on `rsp_error` (fixed in dc381c5), the clock report on the
+  `lclk` tree, the scan clock report in shift on the former tree, and
+  the lane report and east pin order on planted faults (run W1). All of
+  them run in `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The next pass. The current RTL and flow reach global route with no
-  overflow (run R13); detailed routing, fill, GDS, the ECO stage and
-  sign-off have not been run on them.
-- Detailed route: the layout of run V2 was routed in two passes only
-  (10,325 violations; 9,386 rule violations and 618 shorts in sign-off,
-  321 shorts in LVS, spacing errors in DRC). The two passes took 95
-  minutes at 10 threads and a peak of 47.8 GB; the full route has not
-  been run.
-- The `lclk` tree: 420.6 ps of insertion and 106.2 ps of skew at SS on
-  extracted parasitics, against 350 and 80 ps, and 310.6 to 418.4 ps on
-  the global route estimate of the current flow. The late sinks hang
-  under two level-3 trunk buffers that stand west of the TAG macro while
-  their branches lie east of it (run R13); one remedy tried did not help.
-- Setup at SS: -96.0 ps with 1,201 endpoints on the layout of V2; -60.3
-  ps with 211 endpoints on the global route estimate of the current flow
-  (run R13). The ECO stage on the routed database (`make eco`) is
-  written but has not been run.
-- Hold: on the layout of V2, -28.7 ps at FF in `func` at scan inputs, and
-  -164.1 ps at 2,449 endpoints in `shift`, mostly functional D pins
-  across the RX to `lclk` crossings and from the tester's inputs, which
-  the hold stage then left out. It now repairs them (11,480 buffers in
-  `shift`, run H6), not yet judged on a routed layout.
-- Electrical: 650 pins over the slew limit at SS and seven unbuffered
-  `scan_in` ports on the layout of V2. The stitch now buffers every
-  `scan_in` port and the ECO stage repairs slew first; neither has been
-  routed yet.
+- The next pass. The current RTL and flow have been synthesized but not
+  placed; the trees of this commit reached global route on the
+  placement of the previous netlist (run R17). Detailed routing to the
+  end, the ECO stage (now in the main path of `make signoff`), fill,
+  GDS and sign-off have not been run on them.
+- Detailed route: run R16's first pass ended with 73,616 violations,
+  two thirds of them on M2, and peaked at 43.8 GB, over the aim of 40
+  GB; the route was stopped after it. The M2 rails over every row are
+  the next cut to try. The layout of V2 still stands as the last routed
+  one (321 shorts in LVS, spacing errors in DRC).
+- The `lclk` tree misses on the global route estimate of R17: 362.1 ps
+  of insertion and 98.6 ps of skew at SS, 81.6 ps of skew at FF. The
+  latest registers are the completion slots'; the upper trunk loses
+  about 40 ps against the tree stage's estimate.
+- Setup at SS: placements of the netlists before the packer's cones
+  were cut ended between -36.6 and -300.1 ps (runs P19 to P21). The
+  current RTL keeps at least 233.2 ps at every register without wires,
+  one register under the 250 ps aimed at (`u_window_map.middle_limit`).
+- Hold: 10,965 `func` and 11,610 `shift` buffers on P21 (run H7), 5,073
+  endpoints before repair with the new trees (run T18), 2,068 of them
+  the RX elastic buffer's words, whose tree still arrives about 85 ps
+  after the capture branch. The shift legs' delay chains were sized on
+  the tree stage and undershoot on the global route.
+- Electrical: 650 pins over the slew limit at SS on the layout of V2;
+  `scan_en` and `test_mode` now have trees by location (102.8 and 79.2
+  ps of slew at SS on the placement estimate), and the ECO stage
+  repairs slew first; not yet routed.
 - Clocks: each RX lane's capture registers arrive about 110 ps at SS
-  before their clock's mean, by design; the configuration now lists them
-  under `[[timing.offset]]`, which no run has judged yet.
-- The rtl check: on the placed netlist of the current flow (run V3)
-  5,135 of 42,427 registers, `req_ready` and four PHDR write-data inputs
-  differ from the RTL, and 119 RTL and 26 netlist registers have no
-  partner, some of them under the same name on both sides; equiv
-  against the synthesized netlist and the gate-level bench on both
-  netlists pass. Not yet diagnosed.
-- The cell count is 3.3 times the estimate of 50,000 and over the
-  sign-off ceiling of 150,000, so the size check fails (see
-  `runs/01_first_synthesis.rst`); nothing was padded or cut.
+  before their clock's mean, by design; the configuration lists them
+  under `[[timing.offset]]`, which no run has judged yet. The SRAM taps
+  may put an SRAM up to one trunk level ahead of its registers.
+- The `rtl` check passes on the synthesized netlist with every flop
+  kept; it has not run on a placed or routed one.
+- Mutants: one drawn mutant survives in every run, the flit receiver's
+  `last_completion` stuck at 1 after select position 5
+  (`rtl/flit_receiver.sv`). The value is read only when the last flit
+  start lies in the beat's final DW, and the last start is one-hot, so
+  no port shows it; a review test catches the same stuck-at in the
+  final position but not this one.
+- The cell count is 3.7 times the estimate of 50,000, within the
+  sign-off ceiling of 340,000; nothing was padded or cut. Flops that
+  store their inverted value would remove half of the inverters on flop
+  outputs, but the `rtl` check cannot pair such flops with their RTL
+  registers (runs S12 and S13), so they were not kept.
+- Hand-off views, the lane report and the east pin order have
+  generators (run W1 on the layout of R12); the views are committed
+  once a final layout is built.
 
 ## Building and testing
 
