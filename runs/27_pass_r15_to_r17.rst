@@ -60,9 +60,9 @@ the sparse V1 cuts. Its first pass:
 The peak fell from 47.8 GB (R12) to 43.8 GB, still over the aim of
 40 GB. Of the first pass's violations, 49,956 lie on M2 (26,301
 end-of-line keep-outs, 11,808 rechecks and 4,624 shorts), where the
-M2 rails over every row take a track beside the cells' pins. The route
-was stopped when this pass was recorded; no later pass of it is judged
-here.
+M2 rails over every row take a track beside the cells' pins. The second
+pass held 40.1 GB and 55,067 violations at 30% of its workers, and the
+route was stopped there to free the machine for the next placement.
 
 What follows: the M2 rails as the next cut in fixed shapes and in M2
 crowding, once the static IR drop without them is known; the upper trunk on the global route, where the latest
