@@ -745,45 +745,6 @@ foreach inst $forward_cells {
 set_propagated_clock [get_clocks lclk]
 estimate_clock_wires
 
-proc register_pins {net} {
-  set pins    {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc arrival_window {pins} {
-  set early ""
-  set late  ""
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {$early eq "" || $value < $early} {
-      set early $value
-    }
-    if {$late eq "" || $value > $late} {
-      set late $value
-    }
-  }
-  return [list $early $late]
-}
-
 proc tree_window {} {
   global lclk_register_pins
   return [format "%.1f to %.1f ps" {*}[arrival_window $lclk_register_pins]]

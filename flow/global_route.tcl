@@ -48,50 +48,11 @@ estimate_parasitics -global_routing
 # on the global route, as in the tree stage but up to BUFx16f, and
 # each level twice, since a level's sizes change the loads of the one
 # above it.
-proc trunk_register_pins {net} {
-  set pins    {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc trunk_window {pins} {
-  set early ""
-  set late  ""
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {$early eq "" || $value < $early} {
-      set early $value
-    }
-    if {$late eq "" || $value > $late} {
-      set late $value
-    }
-  }
-  return [list $early $late]
-}
-
 proc size_trunk_level {buffers masters} {
   set db [ord::get_db]
   set sinks {}
   foreach buffer $buffers {
-    dict set sinks $buffer [trunk_register_pins [[$buffer findITerm Y] getNet]]
+    dict set sinks $buffer [register_pins [[$buffer findITerm Y] getNet]]
   }
   set windows {}
   foreach name $masters {
@@ -100,7 +61,7 @@ proc size_trunk_level {buffers masters} {
       $buffer swapMaster $master
     }
     foreach buffer $buffers {
-      dict set windows $buffer $name [trunk_window [dict get $sinks $buffer]]
+      dict set windows $buffer $name [arrival_window [dict get $sinks $buffer]]
     }
   }
 
@@ -147,8 +108,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict lappend trunk_levels [llength [split [string trimleft $path _] _]] $inst
   }
 }
-set lclk_pins [trunk_register_pins [[ord::get_db_block] findNet lclk_clock_branch]]
-puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[trunk_window $lclk_pins]]
+set lclk_pins [register_pins [[ord::get_db_block] findNet lclk_clock_branch]]
+puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[arrival_window $lclk_pins]]
 
 # The sizes are changed behind the parasitics estimator, which then
 # stops the repair (EST-0104). The changed nets are routed again, and the
@@ -156,7 +117,7 @@ puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[trunk_w
 global_route -start_incremental
 foreach level {3 4 3 4} {
   set counts [size_trunk_level [dict get $trunk_levels $level] $trunk_masters]
-  puts [format "lclk trunk level %d sized: %s, %.1f to %.1f ps at SS" $level $counts {*}[trunk_window $lclk_pins]]
+  puts [format "lclk trunk level %d sized: %s, %.1f to %.1f ps at SS" $level $counts {*}[arrival_window $lclk_pins]]
 }
 global_route -end_incremental
 estimate_parasitics -placement
