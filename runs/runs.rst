@@ -87,6 +87,8 @@ P21 0175c8f placed, S14       -253.0 -106.8    -14.6  -        -      235 x 305 
 M0  8605082 R13 route, arenas  -      -         -      -        -      235 x 305 um  -
 M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 um  -
 M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
+G7  ac928a5 CI, global       -      -         -      -        -      235 x 305 um  -
+G8  53c81ed CI, global       -      -         -      -        -      235 x 305 um  -
 T17 0175c8f tree on P21       -290.1 -144.9    -      -        -      235 x 305 um  -
 H7  0175c8f hold, T17         -      -         -35.3  -        -      235 x 305 um  -
 R15 0175c8f H7 global route   -191.3 -121.1    -      0        -      235 x 305 um  -
@@ -184,6 +186,12 @@ and the hold figure is the functional repair's end at FF. In T14 to T16
 the hold figure is before hold repair, and T15 ran the flow of 63281f0
 without its storage root buffer and with the SRAM taps measured from
 the macros' middles.
+
+Runs G7 and G8 are ``make ci THREADS=4`` on clean clones of commits
+ac928a5 and 53c81ed beside the locked limits, with an empty home
+folder: both passed, G8 (the RTL of the packer's cones) in about 17
+minutes, with 29 of 30 drawn mutants caught, scan chains of 1,379 to
+3,081 flops shifted and the floorplan check passing at 56.0% and 1.300.
 
 Run G6 is ``make ci THREADS=4`` on a clean clone of commit 827f7dc
 beside the locked limits, on a shared machine: lock, design, bench,
