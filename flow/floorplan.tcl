@@ -81,6 +81,14 @@ set macro_grid  2.16
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set core_height [expr {$macro_grid * round($aspect * $core_width / $macro_grid)}]
+
+# The frozen netlist's core is the largest the block may take, since the
+# die must not grow past it. Later RTL growth raises the utilization
+# instead: the RTL of the packer's cones fills this core to 56.7%.
+set largest_core {234.846 304.56}
+if {$core_width > [lindex $largest_core 0]} {
+  lassign $largest_core core_width core_height
+}
 set margin_x    [expr {$macro_grid}]
 set margin_y    [expr {2 * $macro_grid}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
