@@ -8,7 +8,27 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Run R12 after detailed routing, cells coloured by unit](runs/r12_route.png)
+![Run P22 after placement, cells coloured by unit](runs/p22_placement.png)
+
+The picture shows run P22, the current RTL and flow after placement, on
+a die of 239.17 x 313.20 um (north up). Dark grey boxes are the nine
+SRAM macros, and the colours mark the units:
+
+| Colour | Unit | Colour | Unit |
+|---|---|---|---|
+| red | fabric intake | magenta | TLP packer |
+| orange | window map | dark red | TX lanes |
+| yellow | posted queue | navy | RX lanes |
+| lime | non-posted queue | teal | flit receiver |
+| green | completion slots | brown | completion receiver |
+| cyan | issue arbiter | blue | credit tracker |
+| purple | tag allocator | light grey | top-level logic and trees |
+
+The fabric port's pins lie on the west edge, the completer neighbor's on
+the north edge and the test pins on the south edge. The east edge holds
+the link controller's lanes from north to south: TX lane 0, TX lane 1,
+`lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
+its 264 pins.
 
 The block is not signed off. One complete sign-off run of a routed
 layout in both modes at SS, TT and FF (run V2: the RTL of commit 89d08d7
@@ -96,11 +116,11 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Posted write latency | at most 12 cycles | 11 cycles | bench latency, 827f7dc | met |
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
-| Setup after placement, `func` | no worse than -50 ps at SS | -253.0 ps, TNS -106.8 ns, worst from the packer's `option_queued` to `cpl_buffer_release` (netlist before the packer's cones were cut; -36.6 ps for the frozen netlist, P19); the current RTL keeps at least 233.2 ps at every register without wires (S24) | P21, 0175c8f; S24, d805dd2 | open |
+| Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
 | Setup at SS, `func` | slack at least 0 | -96.0 ps, 1,201 endpoints (packer header), extracted, layout of R12; -210.5 ps and 1,177 endpoints on the global route of P21 with the new trees | V2, e542741; R17, 21432e6 | open |
 | Hold at FF | slack at least 0 | `func` -28.7 ps, 870 endpoints at scan inputs; `shift` -164.1 ps, 2,449 endpoints; extracted, layout of R12. On P21 the hold stage added 10,965 buffers in `func`, leaving -35.3 ps at the PHDR macro's `wd_in[0]`, and 11,610 in `shift` | V2, e542741; H7, 0175c8f | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis of the current RTL; 167,505 without buffers and ties in the size check of S14, which passes | S24, d805dd2; S14, 0175c8f | 3.7 times the estimate; size check passes |
-| Outline | 1.3:1 at 56% | core 234.85 x 304.56 um, die 239.17 x 313.20 um, 56.1%, 1.297 | P16 floorplan, floorplan check in G6, 827f7dc | met |
+| Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 2.27% of 205,034 cells (0.9% after placement of P16) | design report on R12, ad71240 | met |
 | TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 20.5 ps, lead at most 51.9 ps at SS (1.1 and 46.9 ps at FF), extracted | clock report on R12, ad71240 | met |
 | RX capture insertion and skew | 200 ps, 50 ps | 160.0 and 147.7 ps, skew 6.6 and 5.8 ps at SS (88.0 and 83.2 ps, skew 6.8 and 6.3 ps at FF), extracted | clock report on R12, ad71240 | met |
