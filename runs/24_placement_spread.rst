@@ -59,3 +59,9 @@ each change measured by the same wireless timing run. Global
 placement is not timing driven here (its virtual buffering took over
 15 minutes without a report at this size), and that was not tried
 again.
+
+Run P22 placed the RTL with the cones cut (netlist of run S24, commit
+53c81ed, flow of commit 768e480 with the die capped at the frozen
+netlist's) at 8 threads: -38.3 ps at SS with the TX ports on ideal
+clocks, -24.7 ps at the worst register (``ph_valid``), and -17.9 ns of
+TNS, against -253.0 ps and -106.8 ns for P21.

@@ -51,7 +51,9 @@ runs since V2 changed four things, each measured on its own:
   without wires went from 104.2 to 233.2 ps at SS (runs S14 and S24).
   Placements of the netlists before this change ended between -36.6
   and -300.1 ps, as the global placement happened to keep these cones
-  together or not (runs P19 to P21).
+  together or not (runs P19 to P21); the current RTL places at -38.3 ps
+  with the TX ports on ideal clocks and -24.7 ps at a register (run
+  P22).
 - The grid takes one V1 cut every 0.54 um between the stacked M1 and M2
   rails, in place of one every 42 nm, and at most six rows in each
   M5-to-M8 stack. The detailed router's first pass then peaked at 43.8
@@ -188,9 +190,9 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The next pass. The current RTL and flow have been synthesized but not
-  placed; the trees of this commit reached global route on the
-  placement of the previous netlist (run R17). Detailed routing to the
+- The next pass. The current RTL and flow have been placed (run P22);
+  the trees of this commit reached global route on the placement of the
+  previous netlist (run R17). Detailed routing to the
   end, the ECO stage (now in the main path of `make signoff`), fill,
   GDS and sign-off have not been run on them.
 - Detailed route: run R16's first pass ended with 73,616 violations,
@@ -202,10 +204,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
   of insertion and 98.6 ps of skew at SS, 81.6 ps of skew at FF. The
   latest registers are the completion slots'; the upper trunk loses
   about 40 ps against the tree stage's estimate.
-- Setup at SS: placements of the netlists before the packer's cones
-  were cut ended between -36.6 and -300.1 ps (runs P19 to P21). The
-  current RTL keeps at least 233.2 ps at every register without wires,
-  one register under the 250 ps aimed at (`u_window_map.middle_limit`).
+- Setup at SS: the current RTL places at -24.7 ps at a register (run
+  P22) and keeps at least 233.2 ps at every register without wires, one
+  register under the 250 ps aimed at (`u_window_map.middle_limit`); it
+  has not been through the trees and global route.
 - Hold: 10,965 `func` and 11,610 `shift` buffers on P21 (run H7), 5,073
   endpoints before repair with the new trees (run T18), 2,068 of them
   the RX elastic buffer's words, whose tree still arrives about 85 ps
