@@ -43,9 +43,9 @@ runs since V2 changed four things, each measured on its own:
 
 - Synthesis keeps every flop as its own cell. Merged flops of equal D
   (the three `lrst_n` reset synchronizers in one, pointer MSBs in their
-  Gray bit) had left RTL registers without a partner, and the `rtl`
-  check then passed on the synthesized netlist, 7 of 7 items (commit
-  82e15e7). It has not yet run on a placed or routed netlist.
+  Gray bit) had left RTL registers without a partner. With every flop
+  kept, the `rtl` check passes on the synthesized netlist, 7 of 7 items
+  (commit 82e15e7); it has not yet run on a placed or routed netlist.
 - The packer's start decision and five other deep cones were cut by
   registers, with the ports' behavior unchanged: the worst register
   without wires went from 104.2 to 233.2 ps at SS (runs S14 and S24).
