@@ -65,3 +65,10 @@ Run P22 placed the RTL with the cones cut (netlist of run S24, commit
 netlist's) at 8 threads: -38.3 ps at SS with the TX ports on ideal
 clocks, -24.7 ps at the worst register (``ph_valid``), and -17.9 ns of
 TNS, against -253.0 ps and -106.8 ns for P21.
+
+Run T19 took P22 through the tree stage and its setup repair (merged
+trees of commit 21432e6): setup at SS then ends at +0.005 ps with no
+failing endpoint (worst ``u_window_map.middle_limit[1][15]``), and the
+clock report gives ``lclk`` 258.2 to 319.0 ps at SS (skew 60.8 ps) and
+175.6 to 217.1 ps at FF (skew 41.5 ps), RX capture at most 141.3 ps
+with 10.2 ps of skew, on placement estimates.
