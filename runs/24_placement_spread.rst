@@ -72,3 +72,8 @@ failing endpoint (worst ``u_window_map.middle_limit[1][15]``), and the
 clock report gives ``lclk`` 258.2 to 319.0 ps at SS (skew 60.8 ps) and
 175.6 to 217.1 ps at FF (skew 41.5 ps), RX capture at most 141.3 ps
 with 10.2 ps of skew, on placement estimates.
+
+Run H8, the hold stage on T19 at FF, found 9,159 failing endpoints in
+``func`` and added 10,889 buffers, leaving -5.4 ps at a scan input
+(RSZ-0064), and 2,293 in ``shift``, with 6,314 buffers (11,610 in run
+H7 before the scan clock legs).

@@ -97,6 +97,7 @@ T18 21432e6 new tree on P21   -251.7 -115.6    -      -        -      235 x 305 
 R17 21432e6 T18 global route  -210.5 -84.0     -      0        -      235 x 305 um  -
 P22 768e480 placed, S24 RTL   -38.3  -17.9     -14.8  -        -      235 x 305 um  188,304
 T19 768e480 tree, repair, P22 0.0    -         -      -        -      235 x 305 um  -
+H8  768e480 hold, T19         -      -         -5.4   -        -      235 x 305 um  -
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
 T10 0be2515 tree, node rule   -      -         -      -        -      235 x 305 um  -
 T11 0be2515 tree, SLVT leaves -      -         -      -        -      235 x 305 um  -
