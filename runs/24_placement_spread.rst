@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------
-   24_placement_spread.rst: runs P19 to P21 and S14
+   24_placement_spread.rst: runs P19 to P22, S14, T19, H8 and R18
    ----------------------------------------------------------------
 
 =====================================================
@@ -77,3 +77,13 @@ Run H8, the hold stage on T19 at FF, found 9,159 failing endpoints in
 ``func`` and added 10,889 buffers, leaving -5.4 ps at a scan input
 (RSZ-0064), and 2,293 in ``shift``, with 6,314 buffers (11,610 in run
 H7 before the scan clock legs).
+
+Run R18, the global route of H8 (1,058 s, no overflow, 2,442,948 um),
+ends setup repair at +0.033 ps at SS with no failing endpoint, worst at
+``cfg_data[5]``. The ``lclk`` tree does not hold on the routed
+estimate: the clock report gives 275.6 to 414.5 ps at SS (skew 138.9
+ps, latest at ``tag_next[11]``) and 187.7 to 298.8 ps at FF (skew 111.1
+ps), against 258.2 to 319.0 ps at the tree stage. The TX windows and
+RX capture clocks pass at both corners (RX at most 142.8 ps, skew 7.4
+ps at SS). The stage's own trunk sizing read 280.3 to 400.9 ps before
+it sized, on parasitics that run R14 found stale after a size change.

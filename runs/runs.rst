@@ -89,6 +89,7 @@ M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 
 M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
 G7  ac928a5 CI, global       -      -         -      -        -      235 x 305 um  -
 G8  53c81ed CI, global       -      -         -      -        -      235 x 305 um  -
+G9  03cd577 CI, global       -      -         -      -        -      235 x 305 um  -
 T17 0175c8f tree on P21       -290.1 -144.9    -      -        -      235 x 305 um  -
 H7  0175c8f hold, T17         -      -         -35.3  -        -      235 x 305 um  -
 R15 0175c8f H7 global route   -191.3 -121.1    -      0        -      235 x 305 um  -
@@ -98,6 +99,7 @@ R17 21432e6 T18 global route  -210.5 -84.0     -      0        -      235 x 305 
 P22 768e480 placed, S24 RTL   -38.3  -17.9     -14.8  -        -      235 x 305 um  188,304
 T19 768e480 tree, repair, P22 0.0    -         -      -        -      235 x 305 um  -
 H8  768e480 hold, T19         -      -         -5.4   -        -      235 x 305 um  -
+R18 768e480 H8 global route   0.0    -         -      0        -      235 x 305 um  -
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
 T10 0be2515 tree, node rule   -      -         -      -        -      235 x 305 um  -
 T11 0be2515 tree, SLVT leaves -      -         -      -        -      235 x 305 um  -
@@ -159,8 +161,9 @@ Records:
   20_flop_polarity.rst
 * M0 to M2, the detailed router's memory and the grid's V1 cuts:
   23_route_memory.rst
-* P19 to P21 and S14, the spread between placements and the packer's
-  logic depth: 24_placement_spread.rst
+* P19 to P21, S14, P22, T19, H8 and R18, the spread between placements,
+  the packer's logic depth and the pass of the current RTL to global
+  route: 24_placement_spread.rst
 * S15 to S25, the deepest cones shortened in the RTL and timed without
   wires, ports unchanged: 22_packer_cones.rst
 * T17, H7, R15, R16, T18 and R17, the pass of P21 with the former and
@@ -190,9 +193,9 @@ the hold figure is before hold repair, and T15 ran the flow of 63281f0
 without its storage root buffer and with the SRAM taps measured from
 the macros' middles.
 
-Runs G7 and G8 are ``make ci THREADS=4`` on clean clones of commits
-ac928a5 and 53c81ed beside the locked limits, with an empty home
-folder: both passed, G8 (the RTL of the packer's cones) in about 17
+Runs G7, G8 and G9 are ``make ci THREADS=4`` on clean clones of commits
+ac928a5, 53c81ed and 03cd577 beside the locked limits, with an empty home
+folder: all three passed, G8 (the RTL of the packer's cones) in about 17
 minutes, with 29 of 30 drawn mutants caught, scan chains of 1,379 to
 3,081 flops shifted and the floorplan check passing at 56.0% and 1.300.
 
