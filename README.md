@@ -61,11 +61,16 @@ runs since V2 changed four things, each measured on its own:
   M6 width errors.
 - The `lclk` trunk stands by its sinks, the RX elastic buffer's entry
   gates are cloned as `lclk`'s are, each SRAM clock has a tap of its
-  own, and `scan_en` and `test_mode` have trees by location. On the
-  global route of the placement of run P21 (run R17) the `lclk` tree
-  reaches 263.6 to 362.1 ps at SS and 180.7 to 262.3 ps at FF, with
-  98.6 and 81.6 ps of skew, against 310.6 to 418.4 ps before (run R13);
-  the TX windows and RX capture clocks pass.
+  own, and `scan_en` and `test_mode` have trees by location.
+
+The current RTL and flow reach global route with no overflow and setup
+met at SS on the routed estimate (+0.033 ps, run R18, commit 768e480),
+with the TX windows and RX capture clocks passing. The `lclk` tree
+meets its targets at the tree stage (258.2 to 319.0 ps, skew 60.8 ps at
+SS, run T19) but not on the routed estimate (275.6 to 414.5 ps, skew
+138.9 ps at SS). Hold takes 10,889 buffers in `func` and 6,314 in
+`shift` (run H8). Detailed routing, the ECO stage and sign-off have not
+been run on this pass.
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -119,15 +124,15 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
-| Setup at SS, `func` | slack at least 0 | -96.0 ps, 1,201 endpoints (packer header), extracted, layout of R12; -210.5 ps and 1,177 endpoints on the global route of P21 with the new trees | V2, e542741; R17, 21432e6 | open |
-| Hold at FF | slack at least 0 | `func` -28.7 ps, 870 endpoints at scan inputs; `shift` -164.1 ps, 2,449 endpoints; extracted, layout of R12. On P21 the hold stage added 10,965 buffers in `func`, leaving -35.3 ps at the PHDR macro's `wd_in[0]`, and 11,610 in `shift` | V2, e542741; H7, 0175c8f | open |
+| Setup at SS, `func` | slack at least 0 | +0.033 ps, no failing endpoint, on the global route estimate of the current RTL; -96.0 ps and 1,201 endpoints extracted on the last routed layout (R12) | R18, 768e480; V2, e542741 | met on the estimate; not routed |
+| Hold at FF | slack at least 0 | hold stage on the current RTL: 10,889 buffers in `func` (9,159 endpoints, -5.4 ps left at a scan input) and 6,314 in `shift`; extracted on R12: `func` -28.7 ps, `shift` -164.1 ps | H8, 768e480; V2, e542741 | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis of the current RTL; 167,505 without buffers and ties in the size check of S14, which passes | S24, d805dd2; S14, 0175c8f | 3.7 times the estimate; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 2.27% of 205,034 cells (0.9% after placement of P16) | design report on R12, ad71240 | met |
-| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 20.5 ps, lead at most 51.9 ps at SS (1.1 and 46.9 ps at FF), extracted | clock report on R12, ad71240 | met |
-| RX capture insertion and skew | 200 ps, 50 ps | 160.0 and 147.7 ps, skew 6.6 and 5.8 ps at SS (88.0 and 83.2 ps, skew 6.8 and 6.3 ps at FF), extracted | clock report on R12, ad71240 | met |
-| `lclk` insertion and skew | 350 ps, 80 ps | 263.6 to 362.1 ps, skew 98.6 ps at SS; 180.7 to 262.3 ps, skew 81.6 ps at FF; global route estimate of the new trees on P21 (420.6 ps and 106.2 ps at SS extracted on R12) | clock report on R17, 21432e6; R12 | open |
-| Global route | no overflow | 0 on every layer, 2,307,741 um | R17, 21432e6 | met |
+| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 51.2 ps, lead at most 58.0 ps at SS (18.0 and 43.2 ps at FF) on the global route estimate of the current RTL; 20.5 and 51.9 ps at SS extracted on R12 | clock report on R18, 768e480; R12 | met on the estimate |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 142.8 ps, skew 7.4 ps at SS (83.9 ps, 8.0 ps at FF) on the global route estimate of the current RTL; 160.0 ps, 6.6 ps at SS extracted on R12 | clock report on R18, 768e480; R12 | met on the estimate |
+| `lclk` insertion and skew | 350 ps, 80 ps | 275.6 to 414.5 ps, skew 138.9 ps at SS; 187.7 to 298.8 ps, skew 111.1 ps at FF; global route estimate of the current RTL (258.2 to 319.0 ps, skew 60.8 ps at the tree stage, T19) | clock report on R18, 768e480 | open |
+| Global route | no overflow | 0 on every layer, 2,442,948 um | R18, 768e480 | met |
 | Detailed route | no violation | 73,616 after the first pass of R15's route, peak 43.8 GB at 8 threads; 10,325 after two passes of R12 (9,386 rule violations and 618 shorts in sign-off) | R16, 0175c8f; R12, V2 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
@@ -173,7 +178,7 @@ Closed:
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
   extracted parasitics at SS and FF (clock report on R12).
-- Global routing with no overflow (runs R6 to R17).
+- Global routing with no overflow (runs R6 to R18).
 - One complete sign-off run of a routed layout in both modes at SS, TT
   and FF (run V2, see `runs/18_complete_signoff_run.rst`), with every
   miss in `signoff/pending`. It passed lock, design, bench, coverage,
@@ -190,29 +195,29 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The next pass. The current RTL and flow have been placed (run P22);
-  the trees of this commit reached global route on the placement of the
-  previous netlist (run R17). Detailed routing to the
-  end, the ECO stage (now in the main path of `make signoff`), fill,
-  GDS and sign-off have not been run on them.
+- The next pass. The current RTL and flow reach global route (run
+  R18); detailed routing to the end, the ECO stage (now in the main
+  path of `make signoff`), fill, GDS and sign-off have not been run on
+  them.
 - Detailed route: run R16's first pass ended with 73,616 violations,
   two thirds of them on M2, and peaked at 43.8 GB, over the aim of 40
   GB; the route was stopped after it. The M2 rails over every row are
   the next cut to try. The layout of V2 still stands as the last routed
   one (321 shorts in LVS, spacing errors in DRC).
-- The `lclk` tree misses on the global route estimate of R17: 362.1 ps
-  of insertion and 98.6 ps of skew at SS, 81.6 ps of skew at FF. The
-  latest registers are the completion slots'; the upper trunk loses
-  about 40 ps against the tree stage's estimate.
-- Setup at SS: the current RTL places at -24.7 ps at a register (run
-  P22) and keeps at least 233.2 ps at every register without wires, one
-  register under the 250 ps aimed at (`u_window_map.middle_limit`); it
-  has not been through the trees and global route.
-- Hold: 10,965 `func` and 11,610 `shift` buffers on P21 (run H7), 5,073
-  endpoints before repair with the new trees (run T18), 2,068 of them
-  the RX elastic buffer's words, whose tree still arrives about 85 ps
-  after the capture branch. The shift legs' delay chains were sized on
-  the tree stage and undershoot on the global route.
+- The `lclk` tree misses on the global route estimate of R18: 414.5 ps
+  of insertion and 138.9 ps of skew at SS, 111.1 ps of skew at FF,
+  against 319.0 and 60.8 ps at the tree stage. The upper trunk and the
+  global route stage's own trunk sizing, which reads parasitics that a
+  size change leaves stale (run R14), are the next to examine.
+- Setup at SS is met on the global route estimate (run R18) but has
+  not been measured on extracted parasitics of a routed layout; one
+  register keeps 233.2 ps without wires, under the 250 ps aimed at
+  (`u_window_map.middle_limit`).
+- Hold: 10,889 `func` and 6,314 `shift` buffers on the current RTL (run
+  H8; 11,610 in `shift` before the scan clock legs, run H7). With the
+  new trees on P21, 2,068 of 5,073 endpoints before repair were the RX
+  elastic buffer's words, whose tree still arrives about 85 ps after the
+  capture branch (run T18).
 - Electrical: 650 pins over the slew limit at SS on the layout of V2;
   `scan_en` and `test_mode` now have trees by location (102.8 and 79.2
   ps of slew at SS on the placement estimate), and the ECO stage
