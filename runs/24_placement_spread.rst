@@ -87,3 +87,20 @@ ps), against 258.2 to 319.0 ps at the tree stage. The TX windows and
 RX capture clocks pass at both corners (RX at most 142.8 ps, skew 7.4
 ps at SS). The stage's own trunk sizing read 280.3 to 400.9 ps before
 it sized, on parasitics that run R14 found stale after a size change.
+
+The latest ``lclk`` path of R18 at SS, to ``tag_next[11]``, shows where
+the routed estimate loses against the tree stage:
+
+.. code-block:: text
+
+   52.45 1114.04 ^ lclk_trunk_0/Y (BUFx12f_ASAP7_75t_SL)
+   83.54 1197.58 ^ lclk_trunk_0_0/Y (BUFx12f_ASAP7_75t_SL)      37.3 fF, 46.4 ps slew
+   42.50 1240.08 ^ lclk_trunk_0_0_2/Y (BUFx8_ASAP7_75t_SL)
+   75.14 1315.22 ^ lclk_trunk_0_0_2_0/Y (BUFx4f_ASAP7_75t_SL)   20.6 fF, 61.7 ps slew
+   36.89 1352.11 ^ lclk_leaf50/Y (BUFx8_ASAP7_75t_SL)
+
+The second level drives a long routed wire, and the balance sized the
+fourth level down to a BUFx4f to hold its branch back on the placement
+estimate, where on the routed wire it takes 75 ps. Both are for the
+next pass: the upper trunk's wire lengths, and sizes chosen on the
+routed estimate rather than on the placement one.
