@@ -28,11 +28,12 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL      := $(wildcard rtl/*.sv)
 LOGS     := $(FLOW_BUILD)/logs
 
-# Each stage writes its log, and its run time to logs/times.txt
+# Each stage writes its log, and its run time and peak resident memory
+# (GNU time's maximum resident set, in GB) to logs/times.txt
 define timed
 	@mkdir -p $(LOGS) $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
-	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	@start=$$(date +%s); /usr/bin/time -f %M -o $(LOGS)/$(1).rss $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s $$(awk '/^[0-9]+$$/ {printf "%.1f", $$1 / 1048576}' $(LOGS)/$(1).rss) GB" | tee -a $(LOGS)/times.txt
 endef
 
 # A stage reruns when the content of its own inputs changes, not their
