@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
+source [file dirname [info script]]/trunk_sizing.tcl
 
 read_db $build_dir/5_grt.odb
 
@@ -20,6 +21,21 @@ set_wire_rc -clock -layer $clock_leaf_layer
 read_constraints $func_sdc
 read_guides $build_dir/objects/route.guide
 set_flow_routing_layers
+
+# The lclk trunk's nets at twice the width and spacing on M6 and M7. Run
+# R18's latest lclk path lost 33 and 61 ps on the wires from the root
+# branch to the middle of the die and from there to a second-level node
+# 142 um west (102 and 184 ps of slew at SS on the global route
+# estimate): at 11.9 ohm/um on M6, those wires are resistance bound. The
+# router keeps each net within its guides, which run on M6 and M7 with
+# room to spare.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_net_count 0
+foreach net [trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_net_count
+}
+puts "lclk trunk nets at double width and spacing: $trunk_net_count"
 set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $build_dir/reports/6_route_drc.rpt \

@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------
-# eco.tcl: timing repair on the routed block, one step a session
+# eco.tcl: clock and timing repair on the routed block, one step a session
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
+source [file dirname [info script]]/trunk_sizing.tcl
 
-# Setup at SS in func, then hold at FF in func and in shift. Each step
-# repairs against extracted parasitics, moves only the cells it adds or
-# resizes, and routes the nets that those cells touch.
+# The lclk trunk's sizes and setup at SS in func, then hold at FF in
+# func and in shift. Each step works on extracted parasitics, moves only
+# the cells it adds or resizes, and routes the nets that it touched.
 set step $::env(ECO_STEP)
 set steps {
-  setup      {6_route      6_eco_setup ss func}
+  setup      {6_route      6_eco_setup  ss func}
   hold_func  {6_eco_setup  6_eco_hold   ff func}
   hold_shift {6_eco_hold   6_eco        ff shift}
 }
@@ -48,6 +49,12 @@ set check [expr {$step eq "setup" ? "max" : "min"}]
 puts "before: worst slack [format %.1f [worst_slack -$check]] ps, total [format %.1f [total_negative_slack -$check]] ps"
 report_checks -path_delay $check -group_path_count 5 -format end > $build_dir/reports/${to}_before.txt
 
+set lclk_pins [register_pins [$block findNet lclk_clock_branch]]
+if {$mode eq "func"} {
+  set_propagated_clock [get_clocks lclk]
+  puts [format "lclk before: %.1f to %.1f ps at %s" {*}[arrival_window $lclk_pins] $corner]
+}
+
 # ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
@@ -58,6 +65,20 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$step eq "setup"} {
+  # Trunk sizes on the extracted wires: every level at its fastest size,
+  # then levels 3 and 4 brought down towards the latest register, which
+  # holds the early branches back
+  set levels [trunk_levels]
+  foreach level {1 2 3 4} {
+    set counts [size_for_speed [dict get $levels $level] $trunk_masters]
+    puts [format "lclk trunk level %d at speed: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
+  }
+  set limit [expr {[lindex [arrival_window $lclk_pins] 1] + 1.0}]
+  foreach level {3 4} {
+    set counts [size_for_balance [dict get $levels $level] $trunk_masters $limit]
+    puts [format "lclk trunk level %d balanced: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
+  }
+
   # Slew and capacitance on the extracted wires first: run V2 found 650
   # pins over the slew limit at SS on the routed layout of run R12
   repair_design
@@ -122,6 +143,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/objects/$to.spef
 read_spef $build_dir/objects/$to.spef
 puts "after: worst slack [format %.1f [worst_slack -$check]] ps, total [format %.1f [total_negative_slack -$check]] ps"
+if {$mode eq "func"} {
+  puts [format "lclk after: %.1f to %.1f ps at %s" {*}[arrival_window $lclk_pins] $corner]
+}
 report_checks -path_delay $check -group_path_count 5 -format end > $build_dir/reports/${to}_after.txt
 
 check_supplies
