@@ -19,6 +19,12 @@ if {![dict exists $steps $step]} {
 }
 lassign [dict get $steps $step] from to corner mode
 
+# Latest arrival plus skew over pins, the figure that a balance lowers
+proc tree_cost {pins} {
+  lassign [arrival_window $pins] early late
+  return [expr {2 * $late - $early}]
+}
+
 read_db $build_dir/$from.odb
 read_corners $corner
 restrict_cells
@@ -66,17 +72,38 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$step eq "setup"} {
   # Trunk sizes on the extracted wires: every level at its fastest size,
-  # then levels 3 and 4 brought down towards the latest register, which
-  # holds the early branches back
+  # then each level and the leaves brought down towards the latest
+  # register from the top, which holds the early branches back. A
+  # level's sizes stay only where they lower the latest arrival plus
+  # the skew.
   set levels [trunk_levels]
   foreach level {1 2 3 4} {
     set counts [size_for_speed [dict get $levels $level] $trunk_masters]
     puts [format "lclk trunk level %d at speed: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
   }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match lclk_leaf* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  dict set levels leaves $leaves
   set limit [expr {[lindex [arrival_window $lclk_pins] 1] + 1.0}]
-  foreach level {3 4} {
-    set counts [size_for_balance [dict get $levels $level] $trunk_masters $limit]
-    puts [format "lclk trunk level %d balanced: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
+  foreach level {1 2 3 4 leaves} {
+    set buffers [dict get $levels $level]
+    set masters {}
+    foreach buffer $buffers {
+      lappend masters [$buffer getMaster]
+    }
+    set cost   [tree_cost $lclk_pins]
+    set counts [size_for_balance $buffers $trunk_masters $limit]
+    if {[tree_cost $lclk_pins] > $cost + 0.5} {
+      foreach buffer $buffers master $masters {
+        $buffer swapMaster $master
+      }
+      set counts "sizes not kept"
+    }
+    puts [format "lclk %s balanced: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
   }
 
   # Slew and capacitance on the extracted wires first: run V2 found 650
