@@ -22,20 +22,19 @@ read_constraints $func_sdc
 read_guides $build_dir/objects/route.guide
 set_flow_routing_layers
 
-# The lclk trunk's nets at twice the width and spacing on M6 and M7. Run
-# R18's latest lclk path lost 33 and 61 ps on the wires from the root
-# branch to the middle of the die and from there to a second-level node
-# 142 um west (102 and 184 ps of slew at SS on the global route
-# estimate): at 11.9 ohm/um on M6, those wires are resistance bound. The
-# router keeps each net within its guides, which run on M6 and M7 with
-# room to spare.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The lclk trunk's nets at twice the spacing on M6 and M7, as the stock
+# tree builder gives its root nets, for less coupling on the long trunk
+# wires. A wider wire is not legal there: M6 and M7 take only the widths
+# of their width table, and an even multiple of the minimum width breaks
+# M6.W.3 (run R19 at twice the width: 928 and 76 rect-only violations on
+# M6 and M7 after two passes).
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_net_count 0
 foreach net [trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunk_net_count
 }
-puts "lclk trunk nets at double width and spacing: $trunk_net_count"
+puts "lclk trunk nets at double spacing: $trunk_net_count"
 set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $build_dir/reports/6_route_drc.rpt \
