@@ -80,30 +80,30 @@ S12 8d8e3c1 synth, polarity    -      -         -      -        -      24,400 um
 P17 8d8e3c1 placed, S12      -180.8 -81.2     -18.8  -        -      234 x 305 um  179,506
 S13 8d8e3c1 S12 with buffers  -      -         -      -        -      25,500 um2    175,780
 P18 8d8e3c1 placed, S13      -266.3 -141.4    -18.1  -        -      234 x 305 um  179,304
-P19 de3ab62 placed, S11 again -36.6  -20.3     -14.9  -        -      235 x 305 um  186,041
-P20 82e15e7 placed, flop keep -300.1 -151.6    -14.5  -        -      235 x 305 um  186,014
-S14 0175c8f synth, ABC 650 ps -      -         -      -        -      25,900 um2    185,097
-P21 0175c8f placed, S14       -253.0 -106.8    -14.6  -        -      235 x 305 um  185,893
-M0  8605082 R13 route, arenas  -      -         -      -        -      235 x 305 um  -
+P19 de3ab62 P16 again        -36.6  -20.3     -14.9  -        -      235 x 305 um  186,041
+P20 82e15e7 flops kept       -300.1 -151.6    -14.5  -        -      235 x 305 um  186,014
+S14 0175c8f synth, ABC 650ps  -      -         -      -        -      25,900 um2    185,097
+P21 0175c8f placed, S14      -253.0 -106.8    -14.6  -        -      235 x 305 um  185,893
+M0  8605082 R13, 2 arenas     -      -         -      -        -      235 x 305 um  -
 M1  8605082 R13 route, tcm    -      -         -      -        -      235 x 305 um  -
 M2  8605082 R13, V1 0.54 um   -      -         -      -        -      235 x 305 um  -
 G7  ac928a5 CI, global       -      -         -      -        -      235 x 305 um  -
 G8  53c81ed CI, global       -      -         -      -        -      235 x 305 um  -
 G9  03cd577 CI, global       -      -         -      -        -      235 x 305 um  -
-T17 0175c8f tree on P21       -290.1 -144.9    -      -        -      235 x 305 um  -
+T17 0175c8f tree on P21      -290.1 -144.9    -      -        -      235 x 305 um  -
 H7  0175c8f hold, T17         -      -         -35.3  -        -      235 x 305 um  -
-R15 0175c8f H7 global route   -191.3 -121.1    -      0        -      235 x 305 um  -
-R16 0175c8f R15 route, 1 pass -      -         -      -        73,616 235 x 305 um  -
-T18 21432e6 new tree on P21   -251.7 -115.6    -      -        -      235 x 305 um  -
-R17 21432e6 T18 global route  -210.5 -84.0     -      0        -      235 x 305 um  -
+R15 0175c8f H7 global route  -191.3 -121.1    -      0        -      235 x 305 um  -
+R16 0175c8f R15, first pass  -      -         -      -        73,616 235 x 305 um  -
+T18 21432e6 new tree on P21  -251.7 -115.6    -      -        -      235 x 305 um  -
+R17 21432e6 T18 global route -210.5 -84.0     -      0        -      235 x 305 um  -
 P22 768e480 placed, S24 RTL   -38.3  -17.9     -14.8  -        -      235 x 305 um  188,304
-T19 768e480 tree, repair, P22 0.0    -         -      -        -      235 x 305 um  -
+T19 768e480 tree, repair     0.0    -         -      -        -      235 x 305 um  -
 H8  768e480 hold, T19         -      -         -5.4   -        -      235 x 305 um  -
 R18 768e480 H8 global route   0.0    -         -      0        -      235 x 305 um  -
 W1  28037ef hand-off of R12  -      -         -      -        -      235 x 305 um  -
 T10 0be2515 tree, node rule   -      -         -      -        -      235 x 305 um  -
-T11 0be2515 tree, SLVT leaves -      -         -      -        -      235 x 305 um  -
-T12 0be2515 tree, level sizes -      -         -      -        -      235 x 305 um  -
+T11 0be2515 SLVT leaves      -      -         -      -        -      235 x 305 um  -
+T12 0be2515 level sizes      -      -         -      -        -      235 x 305 um  -
 T13 585af0f tree, repair      -54.6  -         -      -        -      235 x 305 um  -
 R14 585af0f T13 global route  -46.7  -         -      0        -      235 x 305 um  -
 T14 5512cd4 tree, repair      -56.8  -1.2      -63.8  -        -      235 x 305 um  188,733
@@ -118,6 +118,11 @@ S22 ed484df synth, cones 6   -      -         -      -        -      26,174 um2 
 S23 870d18c synth, cones 7   -      -         -      -        -      26,204 um2    187,792
 S24 d805dd2 synth, cones 8   -      -         -      -        -      26,194 um2    187,531
 S25 ca9d6b6 synth, reverted  -      -         -      -        -      26,155 um2    187,211
+R19 726854c R18, 2x width    -      -         -      -        13,850 235 x 305 um  -
+R20 84d6887 R18, 2x space    -      -         -      -        76,698 235 x 305 um  -
+G10 84d6887 CI, global       -      -         -      -        -      235 x 305 um  -
+R21 84d6887 clean rebuild    0.0    -         -      0        -      235 x 305 um  -
+V5  84d6887 R21 hold, checks -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -178,6 +183,9 @@ Records:
 * T14 to T16, RX entry gates cloned under the storage branch and SRAM
   clock taps on the lclk trunk, with hold at FF before repair:
   26_hold_causes.rst
+* R19 to R21, V5 and G10, the lclk trunk's wire rule, a rebuild from an
+  empty folder and the logic checks before the final stage:
+  28_trunk_spacing_and_rebuild.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the
@@ -198,6 +206,12 @@ ac928a5, 53c81ed and 03cd577 beside the locked limits, with an empty home
 folder: all three passed, G8 (the RTL of the packer's cones) in about 17
 minutes, with 29 of 30 drawn mutants caught, scan chains of 1,379 to
 3,081 flops shifted and the floorplan check passing at 56.0% and 1.300.
+
+Run G10 is ``make ci THREADS=4`` on a clean clone of commit 84d6887 beside
+the locked limits, with an empty home folder, beside the placement of run
+R21: it passed in about 43 minutes. The DRC column of R19 and R20 is the
+router's count after its second and first pass, and R21's slack is the
+global route stage's last line.
 
 Run G6 is ``make ci THREADS=4`` on a clean clone of commit 827f7dc
 beside the locked limits, on a shared machine: lock, design, bench,
