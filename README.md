@@ -38,7 +38,7 @@ failed, and size, rtl, crossings, drc, lvs, slack and electrical are open
 with their rows in `signoff/pending`. Its detailed route was stopped
 after two passes, so that layout has shorts and spacing errors.
 
-The RTL and flow of this commit have not been routed together. The
+The RTL and flow of this commit have not been routed to the end. The
 runs since V2 changed four things, each measured on its own:
 
 - Synthesis keeps every flop as its own cell. Merged flops of equal D
@@ -69,8 +69,12 @@ with the TX windows and RX capture clocks passing. The `lclk` tree
 meets its targets at the tree stage (258.2 to 319.0 ps, skew 60.8 ps at
 SS, run T19) but not on the routed estimate (275.6 to 414.5 ps, skew
 138.9 ps at SS). Hold takes 10,889 buffers in `func` and 6,314 in
-`shift` (run H8). Detailed routing, the ECO stage and sign-off have not
-been run on this pass.
+`shift` (run H8). A rebuild of commit 84d6887 from an empty build
+folder repeats these figures (run R21). The detailed route of this pass
+has run its first pass only: 76,698 router violations at a peak of 25.3
+GB at 10 threads, with the trunk at double spacing on M6 and M7 (run
+R20); double width is illegal there and left rectangle-only errors (run
+R19). The ECO stage and sign-off have not been run on this pass.
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -133,13 +137,13 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | RX capture insertion and skew | 200 ps, 50 ps | at most 142.8 ps, skew 7.4 ps at SS (83.9 ps, 8.0 ps at FF) on the global route estimate of the current RTL; 160.0 ps, 6.6 ps at SS extracted on R12 | clock report on R18, 768e480; R12 | met on the estimate |
 | `lclk` insertion and skew | 350 ps, 80 ps | 275.6 to 414.5 ps, skew 138.9 ps at SS; 187.7 to 298.8 ps, skew 111.1 ps at FF; global route estimate of the current RTL (258.2 to 319.0 ps, skew 60.8 ps at the tree stage, T19) | clock report on R18, 768e480 | open |
 | Global route | no overflow | 0 on every layer, 2,442,948 um | R18, 768e480 | met |
-| Detailed route | no violation | 73,616 after the first pass of R15's route, peak 43.8 GB at 8 threads; 10,325 after two passes of R12 (9,386 rule violations and 618 shorts in sign-off) | R16, 0175c8f; R12, V2 | open |
+| Detailed route | no violation | 76,698 after the first pass of the current pass's route, peak 25.3 GB at 10 threads; 73,616 after R15's first pass at 43.8 GB; 10,325 after two passes of R12 (9,386 rule violations and 618 shorts in sign-off) | R20, 84d6887; R16, 0175c8f; R12, V2 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
-| Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 pass on R12; crossings 10 of 10 on P16; rtl 3 of 6 (5,135 registers differ on P16) | V2; V3, 827f7dc | open (rtl) |
+| Equivalence, structure, crossings | pass | structure 7 of 7 and crossings 10 of 10 on the hold stage's netlist of the current pass; rtl 5 of 6 there (601 of 42,930 registers differ); equiv 6 of 6 on R12 | V5, 84d6887; V2 | open (rtl) |
 | Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | `SIGNOFF FAIL`: 19 passed; failed routing and clocks; open size, rtl, crossings, drc, lvs, slack, electrical | V2, e542741 | open |
 
@@ -199,9 +203,11 @@ Open (each sign-off miss has its row in `signoff/pending`):
   R18); detailed routing to the end, the ECO stage (now in the main
   path of `make signoff`), fill, GDS and sign-off have not been run on
   them.
-- Detailed route: run R16's first pass ended with 73,616 violations,
-  two thirds of them on M2, and peaked at 43.8 GB, over the aim of 40
-  GB; the route was stopped after it. The M2 rails over every row are
+- Detailed route: no route of the current pass has run to its end.
+  Its first pass ended with 76,698 violations, most of them on M2, at a
+  peak of 25.3 GB (run R20, cut off with its machine); run R16's first
+  pass on the former pass peaked at 43.8 GB. The cause of the lower
+  peak has not been isolated. The M2 rails over every row are
   the next cut to try. The layout of V2 still stands as the last routed
   one (321 shorts in LVS, spacing errors in DRC).
 - The `lclk` tree misses on the global route estimate of R18: 414.5 ps
@@ -226,8 +232,13 @@ Open (each sign-off miss has its row in `signoff/pending`):
   before their clock's mean, by design; the configuration lists them
   under `[[timing.offset]]`, which no run has judged yet. The SRAM taps
   may put an SRAM up to one trunk level ahead of its registers.
-- The `rtl` check passes on the synthesized netlist with every flop
-  kept; it has not run on a placed or routed one.
+- The `rtl` check passed on the synthesized netlist with every flop
+  kept (commit 82e15e7), before the window map's split adds. On the hold
+  stage's netlist of the current pass, 601 of 42,930 register next
+  states differ: 600 RTL registers of the window map's `fabric_limit`
+  and `translation` and of `rsp_id` have no partner, and 21 netlist
+  registers none (run V5). Outputs, clocks, resets and SRAM inputs are
+  proved equal. The cause is not yet found.
 - Mutants: one drawn mutant survives in every run, the flit receiver's
   `last_completion` stuck at 1 after select position 5
   (`rtl/flit_receiver.sv`). The value is read only when the last flit
