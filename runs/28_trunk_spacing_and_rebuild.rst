@@ -114,7 +114,12 @@ the netlist's none in the RTL: 14 bits of
 ``u_flit_receiver.parse_visit_q``, six named by a net of the resizer
 (``_319854_`` and on) and one by a fanout tree's net
 (``hfn_36642_0_0``). One register, ``u_fabric_intake.stored_total``,
-differs, and 34 are undecided. The window map's split adds (commits
+differs, and 34 are undecided. Every bit of the window map's two
+arrays is in the netlist under its RTL name (all 53 bits of
+``fabric_limit[0]``, for example), so these registers were found but
+their next states could not be paired. The lower 16 bits of each
+window, which a plain 16-bit add forms, are paired. The
+window map's split adds (commits
 870d18c to ca9d6b6) came after the check last passed on a synthesized
 netlist (commit 82e15e7), so synthesis of the current RTL is the first
 suspect. It has not been diagnosed.
