@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------
-   28_trunk_spacing_and_rebuild.rst: runs R19 to R21, V5, G10
+   28_trunk_spacing_and_rebuild.rst: runs R19 to R21, V5, V6, G10
    ----------------------------------------------------------------
 
 =======================================================
@@ -82,8 +82,8 @@ trunk lines:
    lclk trunk level 3 sized: BUFx4f 63 BUFx12f 1, 261.5 to 365.1 ps at SS
 
 The detailed route's pin access took 24.0 minutes at 10 threads (3 h
-57 min of processor time), and the first pass had 16,242 violations at
-40% of its workers when this record was written. The route and the
+57 min of processor time), and the first pass had 43,274 violations at
+90% of its workers when this record was written. The route and the
 ECO stage had not finished when the session ended.
 
 Logic checks before the final stage
@@ -118,16 +118,26 @@ differs, and 34 are undecided. Every bit of the window map's two
 arrays is in the netlist under its RTL name (all 53 bits of
 ``fabric_limit[0]``, for example), so these registers were found but
 their next states could not be paired. The lower 16 bits of each
-window, which a plain 16-bit add forms, are paired. The
-window map's split adds (commits
-870d18c to ca9d6b6) came after the check last passed on a synthesized
-netlist (commit 82e15e7), so synthesis of the current RTL is the first
-suspect. It has not been diagnosed.
+window, which a plain 16-bit add forms, are paired.
+
+Run V6 then ran the ``rtl`` check on R21's floorplan database, the
+synthesized netlist after scan replacement and before any buffer of the
+physical stages, with the same copy of the configuration:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1547 s
+     note: not a full proof: 16 of 130040 compare points rest on 20000 random cycles
+
+So synthesis of the current RTL is equivalent, and the 601 registers
+come from a stage between placement and hold: a buffer tree, a
+resizer's buffer or a hold buffer that changes the logic, or a change
+that the check cannot follow. It has not been narrowed further.
 
 Not run
 =======
 
 The detailed route to its end, the ECO stage, fill, GDS, the reports
-and a sign-off run of this pass. The ``rtl`` check on the floorplan's
-database, which separates synthesis from the physical stages, was
-started and had not finished.
+and a sign-off run of this pass; the ``rtl`` check on the placement's
+and the tree stage's databases, which would narrow V5's registers to a
+stage.

@@ -123,6 +123,7 @@ R20 84d6887 R18, 2x space    -      -         -      -        76,698 235 x 305 u
 G10 84d6887 CI, global       -      -         -      -        -      235 x 305 um  -
 R21 84d6887 clean rebuild    0.0    -         -      0        -      235 x 305 um  -
 V5  84d6887 R21 hold, checks -      -         -      -        -      235 x 305 um  -
+V6  84d6887 R21 fp, rtl      -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -183,7 +184,7 @@ Records:
 * T14 to T16, RX entry gates cloned under the storage branch and SRAM
   clock taps on the lclk trunk, with hold at FF before repair:
   26_hold_causes.rst
-* R19 to R21, V5 and G10, the lclk trunk's wire rule, a rebuild from an
+* R19 to R21, V5, V6 and G10, the lclk trunk's wire rule, a rebuild from an
   empty folder and the logic checks before the final stage:
   28_trunk_spacing_and_rebuild.rst
 

@@ -238,7 +238,9 @@ Open (each sign-off miss has its row in `signoff/pending`):
   states differ: 600 RTL registers of the window map's `fabric_limit`
   and `translation` and of `rsp_id` have no partner, and 21 netlist
   registers none (run V5). Outputs, clocks, resets and SRAM inputs are
-  proved equal. The cause is not yet found.
+  proved equal. The check passes, 7 of 7, on the floorplan database
+  of the same pass (run V6), so a stage between placement and hold
+  brings the difference; it has not been narrowed to a stage.
 - Mutants: one drawn mutant survives in every run, the flit receiver's
   `last_completion` stuck at 1 after select position 5
   (`rtl/flit_receiver.sv`). The value is read only when the last flit
