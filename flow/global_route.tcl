@@ -18,14 +18,19 @@ set_wire_rc -clock -layer $clock_leaf_layer
 # Global route
 # ----------------------------------------------------------------
 # Signals on M2 to M7 (M1 only inside cells), clock trunks on M6 and
-# M7. M8 and M9 carry the supply mesh alone. A quarter of every layer is
+# M7. M8 and M9 carry the supply mesh alone. A quarter of M4 and M5 is
 # held back for the detailed router, and more of M2 and M3, which the
 # cell pins crowd.
+# M6 and M7 keep a tenth only. Over the SRAMs M6 is the only horizontal
+# layer, and the buses that cross them fill it; with a quarter held back
+# the lclk trunk went round the TAG macro on M2 to M5 (run T21: a 142 um
+# trunk net routed over 272 um, 456 ps at SS).
 read_constraints $func_sdc
 set_flow_routing_layers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 # Not timing driven: the router's slack updates took the whole design's
 # delays again in each maze routing pass (over 15 minutes without one
 # pass reported at 200,000 cells); timing is repaired below instead
@@ -39,89 +44,14 @@ global_route \
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------
-# lclk trunk balance on the global route
+# lclk trunk on the global route
 # ----------------------------------------------------------------
-# The tree stage sizes the two lowest trunk levels on placement
-# estimates. Routed, some of their nets carry twice the load that was
-# estimated (run R9: a BUFx4f driving 31.8 fF at a 92 ps slew, and 409.5
-# ps of insertion at SS), so each buffer of those levels is sized again
-# on the global route, as in the tree stage but up to BUFx16f, and
-# each level twice, since a level's sizes change the loads of the one
-# above it.
-proc size_trunk_level {buffers masters} {
-  set db [ord::get_db]
-  set sinks {}
-  foreach buffer $buffers {
-    dict set sinks $buffer [register_pins [[$buffer findITerm Y] getNet]]
-  }
-  set windows {}
-  foreach name $masters {
-    set master [$db findMaster $name]
-    foreach buffer $buffers {
-      $buffer swapMaster $master
-    }
-    foreach buffer $buffers {
-      dict set windows $buffer $name [arrival_window [dict get $sinks $buffer]]
-    }
-  }
-
-  # Each buffer takes the slowest size whose registers arrive no later
-  # than the latest branch of the level at its fastest size
-  set limit ""
-  foreach buffer $buffers {
-    set fastest ""
-    foreach window [dict values [dict get $windows $buffer]] {
-      set late [lindex $window 1]
-      if {$fastest eq "" || $late < $fastest} {
-        set fastest $late
-      }
-    }
-    if {$limit eq "" || $fastest > $limit} {
-      set limit $fastest
-    }
-  }
-  set counts {}
-  foreach buffer $buffers {
-    set best ""
-    dict for {name window} [dict get $windows $buffer] {
-      lassign $window early late
-      if {$late > $limit + 0.01} continue
-      if {$best eq "" || $early > $best_early} {
-        set best $name
-        set best_early $early
-      }
-    }
-    $buffer swapMaster [$db findMaster $best]
-    dict incr counts [string map {_ASAP7_75t_SL ""} $best]
-  }
-  return $counts
-}
-
+# The trunk is sized again by the ECO stage on extracted parasitics, not
+# here: after a size change the estimator drops the buffer's nets, and
+# the arrivals read next came out 30 to 50 ps early (run R14)
 set_propagated_clock [get_clocks lclk]
-set trunk_masters {
-  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-}
-set trunk_levels {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^lclk_trunk((?:_[0-9]+)+)$} [$inst getName] -> path]} {
-    dict lappend trunk_levels [llength [split [string trimleft $path _] _]] $inst
-  }
-}
 set lclk_pins [register_pins [[ord::get_db_block] findNet lclk_clock_branch]]
 puts [format "lclk trunk on the global route: %.1f to %.1f ps at SS" {*}[arrival_window $lclk_pins]]
-
-# The sizes are changed behind the parasitics estimator, which then
-# stops the repair (EST-0104). The changed nets are routed again, and the
-# estimator is reset by a placement estimate before the routed one.
-global_route -start_incremental
-foreach level {3 4 3 4} {
-  set counts [size_trunk_level [dict get $trunk_levels $level] $trunk_masters]
-  puts [format "lclk trunk level %d sized: %s, %.1f to %.1f ps at SS" $level $counts {*}[arrival_window $lclk_pins]]
-}
-global_route -end_incremental
-estimate_parasitics -placement
-estimate_parasitics -global_routing
 
 # Repair against the routed estimate, then route the changes
 allow_slvt
