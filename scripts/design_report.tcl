@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# design_report.tcl: SLVT share, outline and floorplan utilization
+# design_report.tcl: SLVT share, scan enable, outline and utilization
 # ----------------------------------------------------------------
 set design_odb    [file normalize $::env(DESIGN_ODB)]
 set report_file   $::env(DESIGN_REPORT)
@@ -88,6 +88,65 @@ foreach {flavor label} {L "LVT cells" R "RVT cells" SL "SLVT cells" other "Other
 }
 verdict "SLVT share" [format "%.2f %%" [expr {100 * $share}]] \
   [format "at most %.0f %%" [expr {100 * $slvt_limit}]] [expr {$share <= $slvt_limit}]
+line ""
+
+# ----------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------
+# Every SE pin (scan flops and clock gates) must hang on the scan_en port
+# through buffers only. With scan_en at 0, as the functional mode holds
+# it, no SI pin then reaches a register, and the chains cannot change
+# the function. The rtl check does not show this on a stitched netlist
+# (run V10).
+proc scan_enable_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return "scan_en"
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName] ([[$inst getMaster] getName])"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "a chain of over 32 buffers"
+}
+
+set enables 0
+set strays  {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL"} continue
+  incr enables
+  set source [scan_enable_source $pin]
+  if {$source ne "scan_en"} {
+    lappend strays "[$inst getName]/SE from $source"
+  }
+}
+if {$enables == 0} {
+  error "no SE pins in $design_odb"
+}
+line "Scan enable"
+line [format "  %-26s %14d" "SE pins" $enables]
+verdict "SE pins off scan_en" [llength $strays] "none" [expr {[llength $strays] == 0}]
+foreach stray [lrange $strays 0 9] {
+  line "    $stray"
+}
 line ""
 
 # ----------------------------------------------------------------
