@@ -124,6 +124,12 @@ G10 84d6887 CI, global       -      -         -      -        -      235 x 305 u
 R21 84d6887 clean rebuild    0.0    -         -      0        -      235 x 305 um  -
 V5  84d6887 R21 hold, checks -      -         -      -        -      235 x 305 um  -
 V6  84d6887 R21 fp, rtl      -      -         -      -        -      235 x 305 um  -
+R22 e2c1baa clean rebuild    0.002  -         -      0        -      235 x 305 um  -
+T21 a02b603 R22 tree, grt    -      -         -      0        -      235 x 305 um  -
+V7  a02b603 R22 place, rtl   -      -         -      -        -      235 x 305 um  -
+V8  a02b603 R22 global, rtl  -      -         -      -        -      235 x 305 um  -
+V9  a02b603 port buffers     -      -         -      -        -      235 x 305 um  -
+V10 a02b603 V8 unstitched    -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -187,6 +193,9 @@ Records:
 * R19 to R21, V5, V6 and G10, the lclk trunk's wire rule, a rebuild from an
   empty folder and the logic checks before the final stage:
   28_trunk_spacing_and_rebuild.rst
+* R22, T21 and V7 to V10, the lclk trunk's crossing of the SRAMs on the
+  global route, and the scan stitch in the rtl check:
+  29_trunk_over_macros.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the

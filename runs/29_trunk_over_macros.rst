@@ -1,0 +1,176 @@
+..
+   ----------------------------------------------------------------
+   29_trunk_over_macros.rst: runs R22, T21, V7 to V10, G11
+   ----------------------------------------------------------------
+
+==========================================================
+Runs R22 to V10: The Trunk over the SRAMs, and Scan in rtl
+==========================================================
+
+Run R22 is the whole flow from an empty build folder on a new machine,
+at 8 threads to global route and 10 in the detailed route: commit
+a02b603 to the hold stage (the flow of commit 84d6887), then the global
+route of commit e2c1baa. Runs T21 are global routes of R22's tree stage
+database alone, without repair, to find why the ``lclk`` trunk lost 80
+to 140 ps there. Runs V7 to V10 narrow the ``rtl`` check's 601
+registers of run V5 to one step of the placement stage.
+
+Rebuild
+=======
+
+The stage times from ``logs/times.txt``. This machine is about three
+times as fast as that of run R21.
+
+================ ========== ============ ==============
+Stage            Time (s)   Peak memory  R21 (s)
+================ ========== ============ ==============
+Synthesis        214        1.1 GB       498
+Floorplan        28         1.0 GB       57
+Grid             28         1.0 GB       54
+Placement        665        3.5 GB       2,146
+Clock trees      543        3.2 GB       1,334
+Tree repair      287        2.7 GB       723
+Hold, func       127        2.7 GB       326
+Hold, shift      110        2.8 GB       310
+Global route     1,288      5.1 GB       2,476
+Global route     320        4.9 GB       -
+================ ========== ============ ==============
+
+The first global route is that of commit 84d6887 and repeats R21 (280.3
+to 400.9 ps at SS on its own line). The second is that of commit
+e2c1baa below. Every stage before it repeats R21 exactly: the tree
+stage ends at 258.2 to 319.0 ps at SS.
+
+Trunk on the global route
+=========================
+
+Cause
+-----
+
+Run T21 took R22's tree stage database (``5_tree.odb``) through a plain
+global route with the flow's settings and timed the ``lclk`` tree on its
+estimate. The tree came to 284.2 to 456.0 ps at SS, against 258.2 to
+319.0 ps on the placement estimate. The whole loss lay in one quarter of
+the trunk:
+
+=================== ============ ============ ==================
+First-level branch  Input (ps)   Registers    Window (ps)
+=================== ============ ============ ==================
+``lclk_trunk_0``    109.5        9,983        387.6 to 456.0
+``lclk_trunk_1``    109.7        12,025       284.2 to 336.8
+``lclk_trunk_2``    109.7        7,109        320.0 to 356.7
+``lclk_trunk_3``    109.5        7,867        310.5 to 367.3
+=================== ============ ============ ==================
+
+``lclk_trunk_0`` drives one wire from the middle of the die (138.6,
+156.6 um) to its four children west of the TAG macro (31.8, 122.0 um),
+142 um apart. The global router gave that net 271.9 um, 117 um of it on
+M2 to M5, and its far end saw a slew of 346.7 ps:
+
+.. code-block:: text
+
+   [INFO GRT-0237] Net lclk_trunk_0 global route wire length: 271.89um
+        Layer M2   :  2.85um
+        Layer M3   : 16.53um
+        Layer M4   : 58.14um
+        Layer M5   : 39.90um
+        Layer M6   : 63.84um
+        Layer M7   : 90.63um
+
+Its guide runs north along the TAG macro's west side, east through the
+4 um gap between TAG and NPH0, and on to the middle on the lower layers.
+Over an SRAM, M6 is the only horizontal routing layer, since the macros
+block M1 to M4. The fabric port's buses cross the TAG column and the
+payload buses cross PDAT1 and PDAT3 on it, and with a quarter of M6 held
+back, the router counted 35 to 45 tracks used of about 45 in every 5.7
+um band across TAG. The trunk's crossing lost to them. The root net took
+160.7 um for its 93 um across PDAT1 and PDAT3 for the same reason.
+
+Fix
+---
+
+M6 and M7 are light over the whole die (27% and 13% used in R21), so
+they now keep a tenth for the detailed router in place of a quarter.
+M2 to M5 keep their reserve. The global route stage also no longer
+resizes the trunk on its estimate: after a size change the estimator
+drops the buffer's nets, and the arrivals read next were 30 to 50 ps
+early (run R14). The ECO stage sizes the trunk on extracted parasitics.
+T21 repeated the plain global route with each reserve:
+
+=============== ====================== ============ ============
+M6, M7 reserve  lclk at SS (ps)        Trunk_0 net  Root net
+=============== ====================== ============ ============
+25%             284.2 to 456.0         271.9 um     160.7 um
+10%             273.5 to 340.0         -            -
+5%              272.5 to 338.6         145.9 um     120.3 um
+=============== ====================== ============ ============
+
+The net lengths of the 10% probe were not printed.
+
+A tenth holds the trunk on its straight path, and leaves more room to
+the detailed router than a twentieth.
+
+R22's global route with the fix (commit e2c1baa): no overflow, 2,361,103
+um of wire (R21: 2,442,948 um), and usage of 23.1% on M6 and 8.6% on M7.
+
+.. code-block:: text
+
+   lclk trunk on the global route: 273.1 to 337.5 ps at SS
+
+Setup repair found 194 failing endpoints and ended at +0.002 ps with
+none (R21 took twice as long for its repair). The project's clock report
+on the saved database (global route estimate) passes all ten targets at
+both corners, in ps:
+
+============================== ============== ============== ========
+Figure                         SS             FF             Target
+============================== ============== ============== ========
+lclk insertion, latest         337.5          238.0          350
+lclk insertion, earliest       273.1          189.9          -
+lclk skew                      64.4           48.1           80
+TX0 lag, lead                  59.0, 54.7     23.2, 39.8     70, 90
+TX1 lag, lead                  25.9, 49.3     9.6, 35.0      70, 90
+RX0 insertion, skew            141.4, 7.4     82.3, 7.9      200, 50
+RX1 insertion, skew            142.8, 7.4     83.9, 8.0      200, 50
+============================== ============== ============== ========
+
+The latest ``lclk`` registers are the completion slots' data buffer,
+the earliest the posted queue's head. R21's figures on the same stage
+were 280.3 to 400.9 ps at SS on its own line.
+
+The rtl check and the scan chains
+=================================
+
+Run V5 found 601 registers whose next states the ``rtl`` check could not
+pair on R21's hold stage, and run V6 none on its floorplan database.
+Runs V7 to V10 ran the check alone, 4 cores, on copies of R22's
+databases with the final stage's net renaming:
+
+==== ===================================================== ============
+Run  Database                                              rtl
+==== ===================================================== ============
+V7   ``4_place.odb``, after repair                          601 differ
+V8   ``4_place_global.odb``, stitched, before repair        601 differ
+V9   ``3_pdn.odb`` with the port buffers of placement       7 of 7
+V10  V8's database with every SI pin put back on its D net  7 of 7
+==== ===================================================== ============
+
+Between V9 and V8 the placement stage places the lane cells, places
+the rest globally and stitches the scan chains, and only the stitch
+changes the netlist. Before it, each scan flop's SI pin shares the D
+net (synthesis and scan replacement leave it so), and V10 shows the
+netlist with the chains undone passes. Every one of the 42,560 SE pins
+is on ``scan_en``, which the check holds at 0 (``[[inserted]]``), so
+no SI pin can reach a register's next state. The 21 netlist registers
+without a partner are flops that the RTL leaves unread and that now
+drive the next flop's SI. The failure is the check's handling of the
+stitched chains, and its row in ``signoff/pending`` says so. In its
+place, the design report checks on each layout that every SE pin hangs
+on ``scan_en`` through buffers only, and it was seen to fail with one
+SE pin moved to ``test_mode`` on a copy of V7's database.
+
+Not run
+=======
+
+The ``rtl`` check on a routed netlist, which will carry the same
+chains.
