@@ -4,6 +4,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
 source [file dirname [info script]]/trunk_sizing.tcl
+source [file dirname [info script]]/net_names.tcl
 
 # The lclk trunk's sizes and setup at SS in func, then hold at FF in
 # func and in shift. Each step works on extracted parasitics, moves only
@@ -32,6 +33,10 @@ set_parasitics
 set_flow_routing_layers
 set block [ord::get_db_block]
 
+# Before extraction: a net with an instance's name loses its nodes in
+# the SPEF (STA-1652 on every lclk leaf net in the first try)
+rename_instance_nets
+
 set ::clock_tree_built 1
 read_constraints [dict get [list func $func_sdc shift $::env(SHIFT_SDC)] $mode]
 
@@ -55,7 +60,7 @@ set check [expr {$step eq "setup" ? "max" : "min"}]
 puts "before: worst slack [format %.1f [worst_slack -$check]] ps, total [format %.1f [total_negative_slack -$check]] ps"
 report_checks -path_delay $check -group_path_count 5 -format end > $build_dir/reports/${to}_before.txt
 
-set lclk_pins [register_pins [$block findNet lclk_clock_branch]]
+set lclk_pins [register_pins [[[$block findInst lclk_clock_branch] findITerm Y] getNet]]
 if {$mode eq "func"} {
   set_propagated_clock [get_clocks lclk]
   puts [format "lclk before: %.1f to %.1f ps at %s" {*}[arrival_window $lclk_pins] $corner]

@@ -2,8 +2,9 @@
 # final.tcl: fill, checks and hand-off views of the routed block
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/net_names.tcl
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/$::env(FINAL_INPUT).odb
 read_corners {ss ff}
 set_parasitics
 
@@ -28,23 +29,9 @@ check_macros
 # ----------------------------------------------------------------
 # Net names
 # ----------------------------------------------------------------
-# In Verilog a wire and an instance share one namespace. The buffers that
-# the tree stage adds (lane branches and leaves, leaf clock gates, the
-# fanout trees of scan_en and test_mode) have their output net's name,
-# which a netlist reader rejects, so each such net takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new ${name}_net
-  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-    append new _
-  }
-  $net rename $new
-  incr renamed
-}
-puts "nets renamed apart from an instance of the same name: $renamed"
+# The ECO stage renamed the tree's nets; nets that fill or a late
+# repair named after an instance are renamed here
+rename_instance_nets
 
 # ----------------------------------------------------------------
 # Views

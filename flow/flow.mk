@@ -14,11 +14,14 @@ ROUTE_THREADS   ?= 10
 # Last pass of the detailed route, counted from 0 (1 makes two passes).
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
+# Database that the final stage fills: 6_route, or 6_eco with the ECO
+# stage's repair
+FINAL_INPUT     ?= 6_route
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
 
-export FLOW_BUILD DESIGN_JSON FUNC_SDC SHIFT_SDC PLATFORM_DIR THREADS
+export FLOW_BUILD DESIGN_JSON FUNC_SDC SHIFT_SDC PLATFORM_DIR THREADS FINAL_INPUT
 export CLOCK_PERIOD_PS PLACE_DENSITY
 
 # Yosys's ABC hangs on a long TMPDIR
@@ -58,8 +61,8 @@ $(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock_wires.tcl $
 $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/setup.tcl))
+$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
 
 .PHONY: synth floorplan pdn place cts grt route eco final gds early FORCE
 
@@ -114,7 +117,11 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
 # Timing repair on the routed database, one step a session; each step
-# routes the nets of the cells it changed
+# routes the nets of the cells it changed. It is outside the main path
+# for now: its detailed route took every net again over the routed ones
+# (run E1: 3.3 million violations at 30% of the first pass), so the
+# final stage reads the detailed route (FINAL_INPUT above).
+
 ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
@@ -126,7 +133,7 @@ $(FLOW_BUILD)/6_eco_hold.odb: $(FLOW_BUILD)/6_eco_setup.odb
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_hold.odb
 	$(call timed,6_eco,env ECO_STEP=hold_shift THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/final.md5
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 # ----------------------------------------------------------------
