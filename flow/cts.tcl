@@ -721,19 +721,20 @@ proc test_net_tree {port leaf_max leaf_span} {
   puts "$port: $sinks pins behind $count buffers, $level levels and $repeats from the port"
 }
 
-test_net_tree scan_en   24 [expr {round(40 * $dbu)}]
-test_net_tree test_mode 8  [expr {round(40 * $dbu)}]
-
-detailed_placement
-
-# ----------------------------------------------------------------
-# RX storage trees
-# ----------------------------------------------------------------
+# The RX storage trees clone the elastic buffers' entry gates, and each
+# clone takes its gate's scan_en net, so they come before the scan_en
+# tree. Built after it, they put 156 SE pins on one leaf buffer (run
+# V11: 978.8 ps of slew at SS).
 source [file dirname [info script]]/clock_taps.tcl
 
 foreach lane {0 1} {
   storage_tree $lane
 }
+
+test_net_tree scan_en   24 [expr {round(40 * $dbu)}]
+test_net_tree test_mode 8  [expr {round(40 * $dbu)}]
+
+detailed_placement
 
 foreach inst $forward_cells {
   $inst setDoNotTouch 1
