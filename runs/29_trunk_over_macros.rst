@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------
-   29_trunk_over_macros.rst: runs R22, T21, V7 to V10, G11
+   29_trunk_over_macros.rst: runs R22, T21, T22, E1, V7 to V11, G11
    ----------------------------------------------------------------
 
 ==========================================================
@@ -169,8 +169,114 @@ place, the design report checks on each layout that every SE pin hangs
 on ``scan_en`` through buffers only, and it was seen to fail with one
 SE pin moved to ``test_mode`` on a copy of V7's database.
 
+Detailed route
+==============
+
+R22's detailed route (commit e2c1baa, 10 threads) ran to no violation
+in 8 passes and 4,412 s, with a peak of 24.6 GB:
+
+.. code-block:: text
+
+   pass   0       1       2      3    4   5   6   7
+   viol.  76,264  12,460  9,263  329  23  2   2   0
+
+The first pass took 18.5 minutes and the second 20.0; the antenna check
+found no net or pin violation. Pin access took about a minute, against
+24 minutes in run R21 on the former machine.
+
+The project's clock report on the routed database, extracted (a copy
+with the final stage's net renaming), passes all ten targets at both
+corners:
+
+============================== ============== ============== ========
+Figure                         SS             FF             Target
+============================== ============== ============== ========
+lclk insertion, latest         327.2          227.6          350
+lclk insertion, earliest       265.4          182.9          -
+lclk skew                      61.8           44.7           80
+TX0 lag, lead                  57.7, 52.3     23.1, 37.9     70, 90
+TX1 lag, lead                  26.2, 46.0     10.8, 32.4     70, 90
+RX0 insertion, skew            136.3, 6.8     78.8, 7.4      200, 50
+RX1 insertion, skew            135.9, 6.1     79.1, 6.9      200, 50
+============================== ============== ============== ========
+
+The same report on the final layout gives the same figures.
+
+ECO stage
+=========
+
+Run E1 is the ECO stage's setup step on R22's routed database. Its
+first try read a SPEF in which 14,800 nets named like their driving
+instance lost their nodes (STA-1652 on every ``lclk`` leaf net), so the
+stage now renames those nets before extraction (commit 2d530c0). With
+the names apart, the step read -43.3 ps of setup at SS, sized the trunk
+for speed to 247.2 to 311.8 ps (no balance pass was kept), repaired 186
+slew violations with 316 buffers and setup to +0.099 ps. Its detailed route then took every net again, with the routed
+wires in place:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 1106154 vertical wires in 9 frboxes and 829285 horizontal wires in 11 frboxes.
+       Completing 30% with 3300012 violations.
+       Completing 50% with 4906219 violations.
+
+A second try with the former net names put back before the incremental
+global route (run E2, 3 threads) showed the same track assignment of
+1.1 million wires and the same markers on the ``scan_en`` tree's nets,
+so the renaming is not the cause. Both were stopped. The final stage
+now reads the detailed route (``FINAL_INPUT = 6_route``), and the ECO
+stage stays outside the main path until its route is incremental.
+
+Sign-off run
+============
+
+Run V11 is ``signoff run signoff/tully_tlp.toml -j 12 --record`` on
+R22's final layout (fill and GDS of the routed database, final stage
+69 s, GDS 22 s). The checks that had ended when this record was
+written:
+
+============ ================== ================================================
+Check        Result             Note
+============ ================== ================================================
+size         pass               169,691 cells of 340,000
+structure    pass, 7 of 7       27 listed unread inputs
+placement    pass, 4 of 4
+equiv        pass, 6 of 6       synthesized against final netlist
+mutants      pass               survivor 5 as before
+lvs          7 of 8             fails only on its stale pending row
+rtl          5 of 6, open       600 registers, the tool row of V10
+grid         pass, 7 of 7
+electrical   7 of 13, open      926 pins over the slew limit at SS
+parasitics   pass, 3 of 3
+slack        44 of 48, open     setup -43.3 ps at SS; hold -9.9 ps at FF
+corners      pass, 11 of 11
+power        pass, 6 of 6
+============ ================== ================================================
+
+Setup at SS misses at 121 endpoints by 0.76 ns in all, the worst from
+``u_posted_queue.beat_fill_seq[0]`` to the packer's ``window_high``.
+Hold misses at 15 endpoints at FF in both modes, all from the RX
+capture registers to the elastic buffer's words, and at one in shift at
+SS (``scan_in[15]``). The worst slew, 1.321 ns, is at the packer's
+``option_limits[1][18]``. The ECO stage's repair addresses all three,
+and E1 fixed the slew misses that it saw before its route failed.
+
+The project's scan clock report on the final layout fails at SS: the RX
+domains see ``scan_ck`` 69.4 and 77.6 ps after ``lclk``'s mean (30 ps
+allowed; 3.4 and 0.5 ps at FF), and one ``scan_en`` leaf drives 156 SE
+pins at 978.8 ps of slew. That leaf holds the RX entry gates' clones,
+which the tree stage made after building the ``scan_en`` tree, so each
+clone joined its original gate's leaf. Run T22 ran the tree stage of
+commit 59f98c6, which builds the RX storage trees first, on R22's
+placement: every ``scan_en`` leaf drives at most 24 pins (R22: 192 on
+one), and ``lclk`` repeats 258.2 to 319.0 ps at SS.
+
 Not run
 =======
 
-The ``rtl`` check on a routed netlist, which will carry the same
-chains.
+The ECO stage to its end, and the rest of run V11 (routing, drc, ir,
+clocks, crossings, gatesim and the constraint audit), which had not
+ended when this record was written; the DRC deck had listed about
+74,000 markers, most of them via enclosure (``V4.M5.AUX.2``,
+``V5.M6.AUX.2``, ``V2.M3.AUX.2``) and cell-level spacing (``M1.S.2``,
+``LIG.S.4-5``), not yet sorted by source.

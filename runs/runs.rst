@@ -124,12 +124,17 @@ G10 84d6887 CI, global       -      -         -      -        -      235 x 305 u
 R21 84d6887 clean rebuild    0.0    -         -      0        -      235 x 305 um  -
 V5  84d6887 R21 hold, checks -      -         -      -        -      235 x 305 um  -
 V6  84d6887 R21 fp, rtl      -      -         -      -        -      235 x 305 um  -
-R22 e2c1baa clean rebuild    0.002  -         -      0        -      235 x 305 um  -
+R22 e2c1baa clean rebuild    0.002  -         -      0        0      235 x 305 um  213,017
 T21 a02b603 R22 tree, grt    -      -         -      0        -      235 x 305 um  -
 V7  a02b603 R22 place, rtl   -      -         -      -        -      235 x 305 um  -
 V8  a02b603 R22 global, rtl  -      -         -      -        -      235 x 305 um  -
 V9  a02b603 port buffers     -      -         -      -        -      235 x 305 um  -
 V10 a02b603 V8 unstitched    -      -         -      -        -      235 x 305 um  -
+E1  2d530c0 ECO setup on R22  +0.1   -         -      -        -      235 x 305 um  -
+E2  2d530c0 E1, names back   -      -         -      -        -      235 x 305 um  -
+V11 2d530c0 R22 final, s/o   -43.3  -0.76     -9.9   0        0      235 x 305 um  213,017
+T22 59f98c6 tree on R22 P    -      -         -      -        -      235 x 305 um  -
+G11 251f45d CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -193,8 +198,10 @@ Records:
 * R19 to R21, V5, V6 and G10, the lclk trunk's wire rule, a rebuild from an
   empty folder and the logic checks before the final stage:
   28_trunk_spacing_and_rebuild.rst
-* R22, T21 and V7 to V10, the lclk trunk's crossing of the SRAMs on the
-  global route, and the scan stitch in the rtl check:
+* R22, T21, T22, E1, E2, V7 to V11 and G11, the lclk trunk's crossing
+  of the SRAMs on the global route, the first route of the current RTL
+  to no violation, the ECO stage's route, the scan stitch in the rtl
+  check and the sign-off run of R22's final layout:
   29_trunk_over_macros.rst
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
@@ -216,6 +223,13 @@ ac928a5, 53c81ed and 03cd577 beside the locked limits, with an empty home
 folder: all three passed, G8 (the RTL of the packer's cones) in about 17
 minutes, with 29 of 30 drawn mutants caught, scan chains of 1,379 to
 3,081 flops shifted and the floorplan check passing at 56.0% and 1.300.
+
+Run G11 is ``make ci THREADS=4`` on a clean clone of commit 251f45d
+beside the locked limits, with an empty home folder, beside the detailed
+route of R22: it passed in about 33 minutes. In R22 the DRC column is
+the detailed router's count at its last pass, and in V11 the slack and
+hold are the sign-off run's worst at SS and FF, its DRC column the
+router's count, not the deck's.
 
 Run G10 is ``make ci THREADS=4`` on a clean clone of commit 84d6887 beside
 the locked limits, with an empty home folder, beside the placement of run

@@ -8,11 +8,12 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Run P22 after placement, cells coloured by unit](runs/p22_placement.png)
+![Run R22's final layout, cells coloured by unit](runs/r22_final.png)
 
-The picture shows run P22, the current RTL and flow after placement, on
-a die of 239.17 x 313.20 um (north up). Dark grey boxes are the nine
-SRAM macros, and the colours mark the units:
+The picture shows run R22, the current RTL and flow after detailed
+routing and fill, on a die of 239.17 x 313.20 um (north up). Dark grey
+boxes are the nine SRAM macros, light grey is fill, clock and fanout
+trees and top-level logic, and the colours mark the units:
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -22,7 +23,7 @@ SRAM macros, and the colours mark the units:
 | lime | non-posted queue | teal | flit receiver |
 | green | completion slots | brown | completion receiver |
 | cyan | issue arbiter | blue | credit tracker |
-| purple | tag allocator | light grey | top-level logic and trees |
+| purple | tag allocator | light grey | top-level logic, trees and fill |
 
 The fabric port's pins lie on the west edge, the completer neighbor's on
 the north edge and the test pins on the south edge. The east edge holds
@@ -30,51 +31,25 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. One complete sign-off run of a routed
-layout in both modes at SS, TT and FF (run V2: the RTL of commit 89d08d7
-routed with the flow of commit ad71240 in run R12, judged at commit
-e542741) ended `SIGNOFF FAIL`: 19 checks passed, routing and clocks
-failed, and size, rtl, crossings, drc, lvs, slack and electrical are open
-with their rows in `signoff/pending`. Its detailed route was stopped
-after two passes, so that layout has shorts and spacing errors.
+The block is not signed off. Run R22 built the current RTL from an
+empty build folder through a detailed route with no violation (8
+passes, 74 minutes at 10 threads, peak 24.6 GB), fill and GDS; the ECO
+stage was left out, since its detailed route took every net again over
+the routed ones (run E1). Figures below come from R22's final layout
+(flow of commit 2d530c0, which renames the same nets as the layout
+that was judged) and from the sign-off run V11 on it.
 
-The RTL and flow of this commit have not been routed to the end. The
-runs since V2 changed four things, each measured on its own:
-
-- Synthesis keeps every flop as its own cell. Merged flops of equal D
-  (the three `lrst_n` reset synchronizers in one, pointer MSBs in their
-  Gray bit) had left RTL registers without a partner. With every flop
-  kept, the `rtl` check passes on the synthesized netlist, 7 of 7 items
-  (commit 82e15e7); it has not yet run on a placed or routed netlist.
-- The packer's start decision and five other deep cones were cut by
-  registers, with the ports' behavior unchanged: the worst register
-  without wires went from 104.2 to 233.2 ps at SS (runs S14 and S24).
-  Placements of the netlists before this change ended between -36.6
-  and -300.1 ps, as the global placement happened to keep these cones
-  together or not (runs P19 to P21); the current RTL places at -38.3 ps
-  with the TX ports on ideal clocks and -24.7 ps at a register (run
-  P22).
-- The grid takes one V1 cut every 0.54 um between the stacked M1 and M2
-  rails, in place of one every 42 nm, and at most six rows in each
-  M5-to-M8 stack. The detailed router's first pass then peaked at 43.8
-  GB in place of 47.8 (runs M2 and R16); a clip of the grid lost its
-  M6 width errors.
-- The `lclk` trunk stands by its sinks, the RX elastic buffer's entry
-  gates are cloned as `lclk`'s are, each SRAM clock has a tap of its
-  own, and `scan_en` and `test_mode` have trees by location.
-
-The current RTL and flow reach global route with no overflow and setup
-met at SS on the routed estimate (+0.033 ps, run R18, commit 768e480),
-with the TX windows and RX capture clocks passing. The `lclk` tree
-meets its targets at the tree stage (258.2 to 319.0 ps, skew 60.8 ps at
-SS, run T19) but not on the routed estimate (275.6 to 414.5 ps, skew
-138.9 ps at SS). Hold takes 10,889 buffers in `func` and 6,314 in
-`shift` (run H8). A rebuild of commit 84d6887 from an empty build
-folder repeats these figures (run R21). The detailed route of this pass
-has run its first pass only: 76,698 router violations at a peak of 25.3
-GB at 10 threads, with the trunk at double spacing on M6 and M7 (run
-R20); double width is illegal there and left rectangle-only errors (run
-R19). The ECO stage and sign-off have not been run on this pass.
+On that layout, extracted, the `lclk` tree meets its targets for the
+first time: 265.4 to 327.2 ps of insertion and 61.8 ps of skew at SS,
+182.9 to 227.6 ps and 44.7 ps at FF. The cause of the former misses was
+the global route: with a quarter of M6 held back, the trunk went round
+the TAG macro on M2 to M5 (run T21, `runs/29_trunk_over_macros.rst`).
+The TX windows and RX capture clocks pass at both corners. Sign-off
+passes lock, size, structure, placement, design, bench, coverage,
+mutants, equiv, grid, parasitics, corners and power, and LVS apart from
+a stale pending row. Setup at SS misses by 43.3 ps at 121 endpoints,
+hold by 9.9 ps at 15 endpoints at FF, and 926 pins are over the slew
+limit at SS; these are what the ECO stage repairs once its route works.
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -128,24 +103,25 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
-| Setup at SS, `func` | slack at least 0 | +0.033 ps, no failing endpoint, on the global route estimate of the current RTL; -96.0 ps and 1,201 endpoints extracted on the last routed layout (R12) | R18, 768e480; V2, e542741 | met on the estimate; not routed |
-| Hold at FF | slack at least 0 | hold stage on the current RTL: 10,889 buffers in `func` (9,159 endpoints, -5.4 ps left at a scan input) and 6,314 in `shift`; extracted on R12: `func` -28.7 ps, `shift` -164.1 ps | H8, 768e480; V2, e542741 | open |
-| Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis of the current RTL; 167,505 without buffers and ties in the size check of S14, which passes | S24, d805dd2; S14, 0175c8f | 3.7 times the estimate; size check passes |
+| Setup at SS, `func` | slack at least 0 | -43.3 ps, 121 of 87,661 endpoints, TNS -0.76 ns, extracted on the final layout without the ECO stage (worst `beat_fill_seq[0]` to the packer's `window_high`); +0.002 ps on the global route estimate | V11 on R22, 2d530c0; R22, e2c1baa | open |
+| Hold at FF and SS | slack at least 0 | `func` FF -9.9 ps at 15 endpoints (RX capture to elastic buffer words); `shift` FF -9.9 ps at 15, `shift` SS -4.7 ps at 1 (`scan_in[15]`); extracted on the final layout without the ECO stage, after hold repair before global route | V11 on R22, 2d530c0 | open |
+| Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
-| SLVT share | at most 32% | 2.27% of 205,034 cells (0.9% after placement of P16) | design report on R12, ad71240 | met |
-| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 51.2 ps, lead at most 58.0 ps at SS (18.0 and 43.2 ps at FF) on the global route estimate of the current RTL; 20.5 and 51.9 ps at SS extracted on R12 | clock report on R18, 768e480; R12 | met on the estimate |
-| RX capture insertion and skew | 200 ps, 50 ps | at most 142.8 ps, skew 7.4 ps at SS (83.9 ps, 8.0 ps at FF) on the global route estimate of the current RTL; 160.0 ps, 6.6 ps at SS extracted on R12 | clock report on R18, 768e480; R12 | met on the estimate |
-| `lclk` insertion and skew | 350 ps, 80 ps | 275.6 to 414.5 ps, skew 138.9 ps at SS; 187.7 to 298.8 ps, skew 111.1 ps at FF; global route estimate of the current RTL (258.2 to 319.0 ps, skew 60.8 ps at the tree stage, T19) | clock report on R18, 768e480 | open |
-| Global route | no overflow | 0 on every layer, 2,442,948 um | R18, 768e480 | met |
-| Detailed route | no violation | 76,698 after the first pass of the current pass's route, peak 25.3 GB at 10 threads; 73,616 after R15's first pass at 43.8 GB; 10,325 after two passes of R12 (9,386 rule violations and 618 shorts in sign-off) | R20, 84d6887; R16, 0175c8f; R12, V2 | open |
+| SLVT share | at most 32% | 1.84% of 213,017 cells | design report on R22, 2d530c0 | met |
+| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 57.7 ps, lead at most 52.3 ps at SS; 23.1 and 37.9 ps at FF; extracted on the final layout | clock report on R22, 2d530c0 | met |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 136.3 ps, skew 6.8 ps at SS; 79.1 ps, 7.4 ps at FF; extracted on the final layout | clock report on R22, 2d530c0 | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 265.4 to 327.2 ps, skew 61.8 ps at SS; 182.9 to 227.6 ps, skew 44.7 ps at FF; extracted on the final layout | clock report on R22, 2d530c0 | met |
+| Global route | no overflow | 0 on every layer, 2,361,103 um | R22, e2c1baa | met |
+| Detailed route | no violation | 0 after 8 passes (76,264, 12,460, 9,263, 329, 23, 2, 2, 0), 4,412 s, peak 24.6 GB at 10 threads; antenna check 0 | R22, e2c1baa | met in the router; sign-off routing and DRC below |
+| Slew and capacitance | library limits | 926 pins over the slew limit at SS, 300 at FF, the worst the packer's `option_limits[1][18]` at 1.321 ns; the `scan_en` leaf that the RX entry gates' clones joined drives 156 SE pins at 978.8 ps | V11 on R22, 2d530c0; scan clock report | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
-| Equivalence, structure, crossings | pass | structure 7 of 7 and crossings 10 of 10 on the hold stage's netlist of the current pass; rtl 5 of 6 there (601 of 42,930 registers differ); equiv 6 of 6 on R12 | V5, 84d6887; V2 | open (rtl) |
+| Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 on the final netlist; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item) | V11 on R22; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | `SIGNOFF FAIL`: 19 passed; failed routing and clocks; open size, rtl, crossings, drc, lvs, slack, electrical | V2, e542741 | open |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | run V11 on R22's final layout, not ended at this commit: passed lock, size, structure, placement, design, bench, coverage, mutants, equiv, grid, parasitics, corners and power; LVS passed but for its stale pending row (removed); open rtl (tool), electrical and slack; routing, drc, ir, clocks, crossings and gatesim still running; the last complete run was V2 (`SIGNOFF FAIL`) | V11, 2d530c0; V2, e542741 | open |
 
 ## What is closed and open
 
@@ -181,8 +157,13 @@ Closed:
   for each lane's TX output flops with the forwarded clock and for each
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
-  extracted parasitics at SS and FF (clock report on R12).
-- Global routing with no overflow (runs R6 to R18).
+  extracted parasitics at SS and FF (clock report on R22's final layout).
+- The `lclk` tree: insertion and skew met on extracted parasitics of a
+  routed layout at SS and FF (R22), with the trunk crossing the SRAMs
+  on M6 once the global route holds back a tenth of M6 and M7 (run T21).
+- Global routing with no overflow, and a detailed route of the current
+  RTL to no violation in 74 minutes at 10 threads with a peak of 24.6
+  GB, within the machine's 48 GB (run R22).
 - One complete sign-off run of a routed layout in both modes at SS, TT
   and FF (run V2, see `runs/18_complete_signoff_run.rst`), with every
   miss in `signoff/pending`. It passed lock, design, bench, coverage,
@@ -192,55 +173,47 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
-  check on `rsp_error` (fixed in dc381c5), the clock report on the
-  `lclk` tree, the scan clock report in shift on the former tree, and
+  check on `rsp_error` (fixed in dc381c5), the design report's SE
+  wiring on an SE pin moved to `test_mode` (run V10), the clock report
+  on the `lclk` tree, the scan clock report in shift on the former tree, and
   the lane report and east pin order on planted faults (run W1). All of
   them run in `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The next pass. The current RTL and flow reach global route (run
-  R18); detailed routing to the end, the ECO stage (now in the main
-  path of `make signoff`), fill, GDS and sign-off have not been run on
-  them.
-- Detailed route: no route of the current pass has run to its end.
-  Its first pass ended with 76,698 violations, most of them on M2, at a
-  peak of 25.3 GB (run R20, cut off with its machine); run R16's first
-  pass on the former pass peaked at 43.8 GB. The cause of the lower
-  peak has not been isolated. The M2 rails over every row are
-  the next cut to try. The layout of V2 still stands as the last routed
-  one (321 shorts in LVS, spacing errors in DRC).
-- The `lclk` tree misses on the global route estimate of R18: 414.5 ps
-  of insertion and 138.9 ps of skew at SS, 111.1 ps of skew at FF,
-  against 319.0 and 60.8 ps at the tree stage. The upper trunk and the
-  global route stage's own trunk sizing, which reads parasitics that a
-  size change leaves stale (run R14), are the next to examine.
-- Setup at SS is met on the global route estimate (run R18) but has
-  not been measured on extracted parasitics of a routed layout; one
-  register keeps 233.2 ps without wires, under the 250 ps aimed at
-  (`u_window_map.middle_limit`).
-- Hold: 10,889 `func` and 6,314 `shift` buffers on the current RTL (run
-  H8; 11,610 in `shift` before the scan clock legs, run H7). With the
-  new trees on P21, 2,068 of 5,073 endpoints before repair were the RX
-  elastic buffer's words, whose tree still arrives about 85 ps after the
-  capture branch (run T18).
-- Electrical: 650 pins over the slew limit at SS on the layout of V2;
-  `scan_en` and `test_mode` now have trees by location (102.8 and 79.2
-  ps of slew at SS on the placement estimate), and the ECO stage
-  repairs slew first; not yet routed.
+- The ECO stage. On R22's routed database its setup step repaired setup
+  to +0.099 ps and 186 slew misses on extracted parasitics, but its
+  detailed route took every net again over the routed wires (3.3
+  million violations at 30% of the first pass, runs E1 and E2), so it
+  was stopped, and the final stage now reads the detailed route
+  (`FINAL_INPUT = 6_route`). Without it the final layout misses setup
+  at SS by 43.3 ps (121 endpoints), hold at FF by 9.9 ps (15 RX capture
+  to storage paths) and the slew limit at 926 pins (run V11). A repair
+  that keeps the routed wires (size and threshold swaps in place, which
+  need no new route) or an incremental route are the next to try.
+- Sign-off run V11 on R22's final layout had not ended when this
+  commit was made: routing, drc, ir, clocks, crossings, gate-level
+  simulation and the constraint audit were still running. The DRC deck
+  had listed about 74,000 markers, mostly via enclosure and cell-level
+  spacing, not yet sorted by source.
+- The `scan_en` leaf that the RX entry gates' clones joined drives 156
+  SE pins (978.8 ps at SS); commit 59f98c6 builds the RX storage trees
+  before the `scan_en` tree (run T22: at most 24 pins a leaf), not yet
+  routed. In shift the RX domains see `scan_ck` 69.4 and 77.6 ps after
+  `lclk`'s mean at SS on the final layout (scan clock report, 30 ps
+  allowed), 3.4 and 0.5 ps at FF.
+- Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
+  before global route (runs H8 and R22).
 - Clocks: each RX lane's capture registers arrive about 110 ps at SS
   before their clock's mean, by design; the configuration lists them
-  under `[[timing.offset]]`, which no run has judged yet. The SRAM taps
-  may put an SRAM up to one trunk level ahead of its registers.
-- The `rtl` check passed on the synthesized netlist with every flop
-  kept (commit 82e15e7), before the window map's split adds. On the hold
-  stage's netlist of the current pass, 601 of 42,930 register next
-  states differ: 600 RTL registers of the window map's `fabric_limit`
-  and `translation` and of `rsp_id` have no partner, and 21 netlist
-  registers none (run V5). Outputs, clocks, resets and SRAM inputs are
-  proved equal. The check passes, 7 of 7, on the floorplan database
-  of the same pass (run V6), so a stage between placement and hold
-  brings the difference; it has not been narrowed to a stage.
+  under `[[timing.offset]]`, which no finished run has judged yet.
+- The `rtl` check reports 600 registers on the final netlist and 601 on
+  the placed one. The same placed database with every SI pin put back
+  on its D net passes 7 of 7 (run V10), as does the netlist before the
+  stitch (V6); every SE pin is on `scan_en` through buffers only, which
+  the check holds at 0, so the chains cannot change the function. The
+  row is a tool item, and the design report checks the SE wiring on
+  each layout in its place.
 - Mutants: one drawn mutant survives in every run, the flit receiver's
   `last_completion` stuck at 1 after select position 5
   (`rtl/flit_receiver.sv`). The value is read only when the last flit
@@ -279,7 +252,8 @@ needed for the last two.
 Other targets: `make synth`, `make floorplan`, `make place` (with timing
 repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (setup and hold repair
-on the routed database, one step a session), `make final`, `make gds`,
+on the routed database, one step a session; outside the main path,
+see Open, and taken in with `FINAL_INPUT=6_eco`), `make final`, `make gds`,
 `make views` (hand-off views), `make lane-report` (`doc/lane_report.rst`:
 TX and RX lane timing at SS and FF), `make pin-order`
 (`doc/east_pin_order.rst` and `.csv`, checked against the interface),
