@@ -279,4 +279,8 @@ clocks, crossings, gatesim and the constraint audit), which had not
 ended when this record was written; the DRC deck had listed about
 74,000 markers, most of them via enclosure (``V4.M5.AUX.2``,
 ``V5.M6.AUX.2``, ``V2.M3.AUX.2``) and cell-level spacing (``M1.S.2``,
-``LIG.S.4-5``), not yet sorted by source.
+``LIG.S.4-5``). Of the via enclosure markers, every ``V2.M3.AUX.2``
+(9,902), ``V4.M5.AUX.2`` (19,911) and ``V7.M8.AUX.2`` (2,258) marker
+and 2,258 of the 11,368 ``V5.M6.AUX.2`` markers stand at two to four
+fixed offsets modulo 5.4 um, the pitch of the M5 straps, so they come
+from the grid's via stacks; the rest are not yet sorted by source.

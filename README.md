@@ -195,7 +195,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
   commit was made: routing, drc, ir, clocks, crossings, gate-level
   simulation and the constraint audit were still running. The DRC deck
   had listed about 74,000 markers, mostly via enclosure and cell-level
-  spacing, not yet sorted by source.
+  spacing; about 34,000 of the via enclosure markers repeat at the 5.4
+  um pitch of the M5 straps, so they come from the grid's via stacks.
 - The `scan_en` leaf that the RX entry gates' clones joined drives 156
   SE pins (978.8 ps at SS); commit 59f98c6 builds the RX storage trees
   before the `scan_en` tree (run T22: at most 24 pins a leaf), not yet
