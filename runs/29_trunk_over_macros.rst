@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------
-   29_trunk_over_macros.rst: runs R22, T21, T22, E1, V7 to V11, G11
+   29_trunk_over_macros.rst: runs R22, T21, T22, E1 to E3, V7 to V11
    ----------------------------------------------------------------
 
 ==========================================================
@@ -226,6 +226,23 @@ global route (run E2, 3 threads) showed the same track assignment of
 so the renaming is not the cause. Both were stopped. The final stage
 now reads the detailed route (``FINAL_INPUT = 6_route``), and the ECO
 stage stays outside the main path until its route is incremental.
+
+Run E3 tried a repair that keeps the routed wires, on R22's routed
+database at SS with extracted parasitics: ``repair_timing -setup
+-sequence vt_swap -match_cell_footprint`` with every other move
+skipped, in a session of its own and not saved. A first try crashed in
+the global router's callback on the first swap (``addDirtyNet``), and
+``global_route -start_incremental`` ahead of the repair avoided it.
+
+.. code-block:: text
+
+   VT before: -43.3 ps, tns -762.4
+   VT after: -11.0 ps, tns -11.0
+   VT changed 58, width changed 1, added 0
+
+Threshold swaps alone took setup from -43.3 ps at 121 endpoints to
+-11.0 ps at one (``u_window_map.low_limit[13]``). One of the 58 swaps
+changed the cell's width, which a repair in place must refuse.
 
 Sign-off run
 ============

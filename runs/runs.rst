@@ -132,6 +132,7 @@ V9  a02b603 port buffers     -      -         -      -        -      235 x 305 u
 V10 a02b603 V8 unstitched    -      -         -      -        -      235 x 305 um  -
 E1  2d530c0 ECO setup on R22  +0.1   -         -      -        -      235 x 305 um  -
 E2  2d530c0 E1, names back   -      -         -      -        -      235 x 305 um  -
+E3  7385724 VT swap on R22   -11.0  -0.011    -      -        -      235 x 305 um  -
 V11 2d530c0 R22 final, s/o   -43.3  -0.76     -9.9   0        0      235 x 305 um  213,017
 T22 59f98c6 tree on R22 P    -      -         -      -        -      235 x 305 um  -
 G11 251f45d CI, global       -      -         -      -        -      235 x 305 um  -
@@ -198,7 +199,7 @@ Records:
 * R19 to R21, V5, V6 and G10, the lclk trunk's wire rule, a rebuild from an
   empty folder and the logic checks before the final stage:
   28_trunk_spacing_and_rebuild.rst
-* R22, T21, T22, E1, E2, V7 to V11 and G11, the lclk trunk's crossing
+* R22, T21, T22, E1 to E3, V7 to V11 and G11, the lclk trunk's crossing
   of the SRAMs on the global route, the first route of the current RTL
   to no violation, the ECO stage's route, the scan stitch in the rtl
   check and the sign-off run of R22's final layout:

@@ -188,9 +188,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
   was stopped, and the final stage now reads the detailed route
   (`FINAL_INPUT = 6_route`). Without it the final layout misses setup
   at SS by 43.3 ps (121 endpoints), hold at FF by 9.9 ps (15 RX capture
-  to storage paths) and the slew limit at 926 pins (run V11). A repair
-  that keeps the routed wires (size and threshold swaps in place, which
-  need no new route) or an incremental route are the next to try.
+  to storage paths) and the slew limit at 926 pins (run V11). Threshold
+  swaps alone, which keep the routed wires, took setup to -11.0 ps at
+  one endpoint in a trial (run E3, not saved); a scripted repair in place
+  and an incremental route for the hold and slew buffers are next.
 - Sign-off run V11 on R22's final layout had not ended when this
   commit was made: routing, drc, ir, clocks, crossings, gate-level
   simulation and the constraint audit were still running. The DRC deck
