@@ -136,6 +136,7 @@ E3  7385724 VT swap on R22   -11.0  -0.011    -      -        -      235 x 305 u
 V11 2d530c0 R22 final, s/o   -43.3  -0.76     -9.9   0        0      235 x 305 um  213,017
 T22 59f98c6 tree on R22 P    -      -         -      -        -      235 x 305 um  -
 G11 251f45d CI, global       -      -         -      -        -      235 x 305 um  -
+G12 947ab7b CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -227,7 +228,8 @@ minutes, with 29 of 30 drawn mutants caught, scan chains of 1,379 to
 
 Run G11 is ``make ci THREADS=4`` on a clean clone of commit 251f45d
 beside the locked limits, with an empty home folder, beside the detailed
-route of R22: it passed in about 33 minutes. In R22 the DRC column is
+route of R22: it passed in about 33 minutes. Run G12 repeated it on
+commit 947ab7b, beside sign-off run V11: passed in about 21 minutes. In R22 the DRC column is
 the detailed router's count at its last pass, and in V11 the slack and
 hold are the sign-off run's worst at SS and FF, its DRC column the
 router's count, not the deck's.
