@@ -1,33 +1,32 @@
 # ----------------------------------------------------------------
-# eco.tcl: clock and timing repair on the routed block, one step a session
+# eco.tcl: timing repair and route on the routed block
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
-source [file dirname [info script]]/trunk_sizing.tcl
 source [file dirname [info script]]/net_names.tcl
 
-# The lclk trunk's sizes and setup at SS in func, then hold at FF in
-# func and in shift. Each step works on extracted parasitics, moves only
-# the cells it adds or resizes, and routes the nets that it touched.
+# Hold at FF in func, the scan clock legs and hold at SS and FF in
+# shift, then setup at SS in func, and one route of the nets that these
+# changed. The repair steps work on extracted wires and leave the nets
+# that they change without wires. Hold comes first because a net
+# without wires has no delay: after the setup step, hold repair took
+# 203 endpoints at FF for misses, against 15 on the routed layout (run
+# E5). The hold buffers sit beside their loads, so their missing wires
+# change little in the steps after.
 set step $::env(ECO_STEP)
 set steps {
-  setup      {6_route      6_eco_setup  ss func}
-  hold_func  {6_eco_setup  6_eco_hold   ff func}
-  hold_shift {6_eco_hold   6_eco        ff shift}
+  hold_func  {6_route          6_eco_hold_func  ff      func}
+  hold_shift {6_eco_hold_func  6_eco_hold_shift {ss ff} shift}
+  setup      {6_eco_hold_shift 6_eco_setup      ss      func}
+  route      {6_eco_setup      6_eco            ss      func}
 }
 if {![dict exists $steps $step]} {
   error "ECO_STEP is '$step', expected one of [dict keys $steps]"
 }
-lassign [dict get $steps $step] from to corner mode
-
-# Latest arrival plus skew over pins, the figure that a balance lowers
-proc tree_cost {pins} {
-  lassign [arrival_window $pins] early late
-  return [expr {2 * $late - $early}]
-}
+lassign [dict get $steps $step] from to corners mode
 
 read_db $build_dir/$from.odb
-read_corners $corner
+read_corners $corners
 restrict_cells
 set_parasitics
 set_flow_routing_layers
@@ -48,77 +47,313 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports scan_en]
 }
 
+# Extraction drops the router's patches from the wires, so a database
+# that is written afterwards loses them. The repair steps read the SPEF
+# of their input database from a session of its own.
+set flow_dir [file dirname [info script]]
+
+proc read_extracted {spef} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc extract_apart {odb spef} {
+  global flow_dir
+  file delete $spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "extraction of $odb wrote no SPEF"
+  }
+  read_extracted $spef
+}
+
+proc slack_line {when check} {
+  return [format "%s: worst %s slack %.1f ps, total %.1f ps" $when \
+    [dict get {max setup min hold} $check] [worst_slack -$check] [total_negative_slack -$check]]
+}
+
+# ----------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------
+# The router takes every net that has a guide, and would route the
+# routed nets again over their own wires (run E1: 3.3 million violations
+# at 30% of the first pass). Routed nets therefore lose their guides, and
+# a net without wires must have one.
+proc clear_routed_guides {} {
+  set cleared 0
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      if {[llength [$net getGuides]]} {
+        $net clearGuides
+        incr cleared
+      }
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      if {![llength [$net getGuides]]} {
+        error "net [$net getName] has neither wires nor a guide"
+      }
+      lappend open $net
+    }
+  }
+  puts "nets to route: [llength $open], routed nets without their guides: $cleared"
+}
+
+if {$step eq "route"} {
+  clear_routed_guides
+
+  # The router can stop on a pin without an access point on a routed
+  # net that no step changed (DRT-1231, a pin beside new cells in run
+  # R23). That net loses its wires, gets a guide from the global router
+  # and the route starts again.
+  set attempt_log $build_dir/reports/${to}_attempt.log
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $attempt_log
+    set failed [catch {
+      detailed_route \
+        -output_drc $build_dir/reports/${to}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set handle [open $attempt_log]
+    set text [read $handle]
+    close $handle
+    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "detailed route, attempt $attempt: $message"
+    }
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "detailed route, attempt $attempt: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    set net   [$iterm getNet]
+    puts "attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -start_incremental
+    $iterm disconnect
+    $iterm connect $net
+    global_route -end_incremental
+    clear_routed_guides
+  }
+  check_antennas -report_file $build_dir/reports/${to}_antennas.rpt
+  check_supplies
+  save_stage $to
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/objects/$to.spef
+  read_extracted $build_dir/objects/$to.spef
+  puts [slack_line "routed" max]
+  report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/${to}_setup_ss.txt
+  return
+}
+
 # ----------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/objects/$to.spef
-read_spef $build_dir/objects/$to.spef
+extract_apart $build_dir/$from.odb $build_dir/objects/$from.spef
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "nets without wires: $unrouted"
 
 set check [expr {$step eq "setup" ? "max" : "min"}]
-puts "before: worst slack [format %.1f [worst_slack -$check]] ps, total [format %.1f [total_negative_slack -$check]] ps"
+puts [slack_line "before" $check]
 report_checks -path_delay $check -group_path_count 5 -format end > $build_dir/reports/${to}_before.txt
 
-set lclk_pins [register_pins [[[$block findInst lclk_clock_branch] findITerm Y] getNet]]
-if {$mode eq "func"} {
-  set_propagated_clock [get_clocks lclk]
-  puts [format "lclk before: %.1f to %.1f ps at %s" {*}[arrival_window $lclk_pins] $corner]
+# Cells and net connections before the repair. Pin swaps and gate
+# clones change a net's pins without moving a cell.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set net_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_before [$net getName] [net_pins $net]
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------
+# Scan clock legs
+# ----------------------------------------------------------------
+# The tree stage sets each RX mux's scan leg on estimated wires. Here the
+# leg is cut short, or its buffers swapped to SLVT, where that brings the
+# RX domain's mean scan_ck arrival closest to lclk's at both corners on
+# the extracted wires: late arrivals give SS and early ones FF. The
+# buffers' delays are measured once in each flavour and the choice is
+# made from their sums.
+proc mean_arrival {pins key} {
+  set total 0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_$key]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc pin_arrival {inst pin key} {
+  return [get_property [sta::find_pin [$inst getName]/$pin] arrival_$key]
+}
+
+proc leg_delays {legs} {
+  set delays {}
+  foreach leg $legs {
+    set row {}
+    foreach key {max_rise min_rise} {
+      lappend row [expr {[pin_arrival $leg Y $key] - [pin_arrival $leg A $key]}]
+    }
+    lappend delays $row
+  }
+  return $delays
+}
+
+if {$mode eq "shift"} {
+  set fast_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  set domains {}
+  foreach {domain mux} {lclk u_lclk_mux rx_ck0 u_rx_ck0_mux rx_ck1 u_rx_ck1_mux} {
+    dict set domains $domain [register_pins [[[$block findInst $mux.u_mux] findITerm Y] getNet]]
+  }
+  foreach lane {0 1} {
+    # Leg buffers from the scan_ck side to the mux's scan input
+    set input [[$block findInst u_rx_ck${lane}_mux.u_mux] findITerm B1]
+    set legs  {}
+    set net   [$input getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match rx${lane}_scan_leg* [[$driver getInst] getName]]} break
+      set legs [linsert $legs 0 [$driver getInst]]
+      set net  [[[$driver getInst] findITerm A] getNet]
+    }
+    set count [llength $legs]
+
+    set offset {}
+    foreach key {max_rise min_rise} {
+      lappend offset [expr {[mean_arrival [dict get $domains rx_ck$lane] $key] -
+                            [mean_arrival [dict get $domains lclk] $key]}]
+    }
+    # The tree stage marks the leg buffers dont_touch against the repairs
+    foreach leg $legs {
+      $leg setDoNotTouch 0
+    }
+    set slow_delays [leg_delays $legs]
+    set masters {}
+    foreach leg $legs {
+      lappend masters [$leg getMaster]
+      $leg swapMaster $fast_master
+    }
+    set fast_delays [leg_delays $legs]
+    foreach leg $legs master $masters {
+      $leg swapMaster $master
+    }
+
+    # Keep the first 'kept' buffers, of which the last 'fast' are SLVT
+    set best ""
+    for {set kept 0} {$kept <= $count} {incr kept} {
+      for {set fast 0} {$fast <= $kept} {incr fast} {
+        set worst 0
+        set result {}
+        foreach index {0 1} {
+          set value [lindex $offset $index]
+          for {set leg $kept} {$leg < $count} {incr leg} {
+            set value [expr {$value - [lindex $slow_delays $leg $index]}]
+          }
+          for {set leg [expr {$kept - $fast}]} {$leg < $kept} {incr leg} {
+            set value [expr {$value - [lindex $slow_delays $leg $index] + [lindex $fast_delays $leg $index]}]
+          }
+          lappend result $value
+          set worst [expr {max($worst, abs($value))}]
+        }
+        if {$best eq "" || $worst < $best - 0.5} {
+          set best   $worst
+          set choice [list $kept $fast {*}$result]
+        }
+      }
+    }
+    lassign $choice kept fast
+    if {$kept < $count} {
+      set feed [[[lindex $legs $kept] findITerm A] getNet]
+      $input disconnect
+      $input connect $feed
+      foreach leg [lrange $legs $kept end] {
+        set output [[$leg findITerm Y] getNet]
+        odb::dbInst_destroy $leg
+        if {[llength [$output getITerms]] == 0} {
+          odb::dbNet_destroy $output
+        }
+      }
+    }
+    foreach leg [lrange $legs 0 [expr {$kept - 1}]] {
+      if {$leg in [lrange $legs [expr {$kept - $fast}] end]} {
+        $leg swapMaster $fast_master
+      }
+      $leg setDoNotTouch 1
+    }
+    set now {}
+    foreach key {max_rise min_rise} {
+      lappend now [expr {[mean_arrival [dict get $domains rx_ck$lane] $key] -
+                         [mean_arrival [dict get $domains lclk] $key]}]
+    }
+    puts [format "rx_ck%d scan leg: %d of %d buffers kept, %d in SLVT; offset from lclk %+.1f/%+.1f ps (SS/FF) before, %+.1f/%+.1f planned, %+.1f/%+.1f after" \
+      $lane $kept $count $fast {*}$offset {*}[lrange $choice 2 3] {*}$now]
+  }
 }
 
 # ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
 if {$step eq "setup"} {
-  # Trunk sizes on the extracted wires: every level at its fastest size,
-  # then each level and the leaves brought down towards the latest
-  # register from the top, which holds the early branches back. A
-  # level's sizes stay only where they lower the latest arrival plus
-  # the skew.
-  set levels [trunk_levels]
-  foreach level {1 2 3 4} {
-    set counts [size_for_speed [dict get $levels $level] $trunk_masters]
-    puts [format "lclk trunk level %d at speed: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
-  }
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {[string match lclk_leaf* [$inst getName]]} {
-      lappend leaves $inst
-    }
-  }
-  dict set levels leaves $leaves
-  set limit [expr {[lindex [arrival_window $lclk_pins] 1] + 1.0}]
-  foreach level {1 2 3 4 leaves} {
-    set buffers [dict get $levels $level]
-    set masters {}
-    foreach buffer $buffers {
-      lappend masters [$buffer getMaster]
-    }
-    set cost   [tree_cost $lclk_pins]
-    set counts [size_for_balance $buffers $trunk_masters $limit]
-    if {[tree_cost $lclk_pins] > $cost + 0.5} {
-      foreach buffer $buffers master $masters {
-        $buffer swapMaster $master
-      }
-      set counts "sizes not kept"
-    }
-    puts [format "lclk %s balanced: %s, %.1f to %.1f ps" $level $counts {*}[arrival_window $lclk_pins]]
-  }
-
-  # Slew and capacitance on the extracted wires first: run V2 found 650
-  # pins over the slew limit at SS on the routed layout of run R12
+  # Slew and capacitance on the extracted wires first: run V11 found 926
+  # pins over the slew limit at SS on the routed layout of run R22
   repair_design
   allow_slvt
-  repair_timing -setup -repair_tns 100
+  # Buffer removal is left out so that the hold buffers stay
+  repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
 } else {
   repair_timing -hold -hold_margin 5
+
+  # The repair can leave a few endpoints (RSZ-0064: one register at -6.2
+  # ps in run R23). Each gets a buffer in front of its pin, up to three
+  # rounds, until no hold slack is negative.
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[string first / [get_full_name $pin]] < 0} {
+        error "hold miss at port [get_full_name $pin] after repair"
+      }
+      incr added
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        -buffer_name eco_${step}_delay$added -net_name eco_${step}_delay${added}_net
+    }
+  }
+  puts "delay buffers in front of endpoints that the repair left: $added"
 }
+puts [slack_line "repaired, changed nets unrouted" $check]
 
 # Cells that the repair left alone are locked, so that legalization
 # moves only the new and resized ones
@@ -137,16 +372,39 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets of every added, resized or moved cell lose their wires
+# Nets of every added, resized or moved cell lose their wires. A swap
+# between threshold flavours keeps the cell's outline and pins, so its
+# nets keep theirs.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master_name {}]
+}
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$location eq [$inst getLocation]} {
+      if {$master eq [[$inst getMaster] getName]} continue
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+        incr swapped
+        continue
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# Nets whose pins changed
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 set rewired 0
@@ -157,29 +415,9 @@ dict for {name net} $touched {
     incr rewired
   }
 }
-puts "cells changed: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched] ($rewired had wires)"
+puts "cells swapped in place: $swapped, nets to route again: [dict size $touched] ($rewired had wires)"
 
 connect_supplies
 global_route -end_incremental -congestion_report_file $build_dir/reports/${to}_congestion.rpt
-
-# ----------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------
-detailed_route \
-  -output_drc $build_dir/reports/${to}_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-# Slack on the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/objects/$to.spef
-read_spef $build_dir/objects/$to.spef
-puts "after: worst slack [format %.1f [worst_slack -$check]] ps, total [format %.1f [total_negative_slack -$check]] ps"
-if {$mode eq "func"} {
-  puts [format "lclk after: %.1f to %.1f ps at %s" {*}[arrival_window $lclk_pins] $corner]
-}
-report_checks -path_delay $check -group_path_count 5 -format end > $build_dir/reports/${to}_after.txt
-
 check_supplies
-check_antennas -report_file $build_dir/reports/${to}_antennas.rpt
 save_stage $to

@@ -14,9 +14,9 @@ ROUTE_THREADS   ?= 10
 # Last pass of the detailed route, counted from 0 (1 makes two passes).
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
-# Database that the final stage fills: 6_route, or 6_eco with the ECO
-# stage's repair
-FINAL_INPUT     ?= 6_route
+# Database that the final stage fills: 6_eco, the detailed route with
+# the ECO stage's repair, or 6_route without it
+FINAL_INPUT     ?= 6_eco
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
@@ -61,7 +61,7 @@ $(eval $(call stamp,cts,$(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock_wires.tcl $
 $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
 
 .PHONY: synth floorplan pdn place cts grt route eco final gds early FORCE
@@ -116,22 +116,22 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 	$(call timed,6_route,env THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
-# Timing repair on the routed database, one step a session; each step
-# routes the nets of the cells it changed. It is outside the main path
-# for now: its detailed route took every net again over the routed ones
-# (run E1: 3.3 million violations at 30% of the first pass), so the
-# final stage reads the detailed route (FINAL_INPUT above).
+# Timing repair on the routed database, one step a session: hold at FF,
+# the scan clock legs and hold in shift, setup at SS, then a route of
+# the nets that the repair steps changed, which they leave without wires.
+ECO_OPENROAD := openroad -no_init -no_splash -exit
 
-ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+$(FLOW_BUILD)/6_eco_hold_func.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
+	$(call timed,6_eco_hold_func,env ECO_STEP=hold_func $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
-	$(call timed,6_eco_setup,env ECO_STEP=setup THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
+$(FLOW_BUILD)/6_eco_hold_shift.odb: $(FLOW_BUILD)/6_eco_hold_func.odb
+	$(call timed,6_eco_hold_shift,env ECO_STEP=hold_shift $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_eco_hold.odb: $(FLOW_BUILD)/6_eco_setup.odb
-	$(call timed,6_eco_hold,env ECO_STEP=hold_func THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
+$(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb
+	$(call timed,6_eco_setup,env ECO_STEP=setup $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_hold.odb
-	$(call timed,6_eco,env ECO_STEP=hold_shift THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) $(FLOW_DIR)/eco.tcl)
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb
+	$(call timed,6_eco,env ECO_STEP=route THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
