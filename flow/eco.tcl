@@ -103,45 +103,56 @@ proc clear_routed_guides {} {
 }
 
 if {$step eq "route"} {
-  clear_routed_guides
-
   # The router can stop on a pin without an access point on a routed
   # net that no step changed (DRT-1231, a pin beside new cells in run
-  # R23). That net loses its wires, gets a guide from the global router
-  # and the route starts again.
+  # R23). The step then adds that net to the list in ECO_REROUTE_FILE
+  # and exits with status 3, and make runs it again: a net on the list
+  # loses its wires and keeps its guide.
+  set reroute_file $::env(ECO_REROUTE_FILE)
+  set reroute {}
+  if {[file exists $reroute_file]} {
+    set handle [open $reroute_file]
+    set reroute [split [string trim [read $handle]] \n]
+    close $handle
+  }
+  foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$reroute_file names no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  clear_routed_guides
+
   set attempt_log $build_dir/reports/${to}_attempt.log
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $attempt_log
-    set failed [catch {
-      detailed_route \
-        -output_drc $build_dir/reports/${to}_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} break
+  utl::teeFileBegin $attempt_log
+  set failed [catch {
+    detailed_route \
+      -output_drc $build_dir/reports/${to}_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {$failed} {
     set handle [open $attempt_log]
     set text [read $handle]
     close $handle
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "detailed route, attempt $attempt: $message"
+    if {[llength $reroute] >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "detailed route: $message"
     }
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-      error "detailed route, attempt $attempt: no instance $inst_name"
+      error "detailed route: no instance $inst_name"
     }
-    set iterm [$inst findITerm $term_name]
-    set net   [$iterm getNet]
-    puts "attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -start_incremental
-    $iterm disconnect
-    $iterm connect $net
-    global_route -end_incremental
-    clear_routed_guides
+    set name [[[$inst findITerm $term_name] getNet] getName]
+    puts "route stopped at $pin_name; net $name is routed again in the next session"
+    set handle [open $reroute_file a]
+    puts $handle $name
+    close $handle
+    exit 3
   }
   check_antennas -report_file $build_dir/reports/${to}_antennas.rpt
   check_supplies

@@ -14,9 +14,10 @@ ROUTE_THREADS   ?= 10
 # Last pass of the detailed route, counted from 0 (1 makes two passes).
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
-# Database that the final stage fills: 6_eco, the detailed route with
-# the ECO stage's repair, or 6_route without it
-FINAL_INPUT     ?= 6_eco
+# Database that the final stage fills: 6_route, or 6_eco with the ECO
+# stage's repair. The ECO route of run R23 kept 39 M2 shorts through its
+# passes, so the main path stays on the detailed route for now.
+FINAL_INPUT     ?= 6_route
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
@@ -130,8 +131,16 @@ $(FLOW_BUILD)/6_eco_hold_shift.odb: $(FLOW_BUILD)/6_eco_hold_func.odb
 $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb
 	$(call timed,6_eco_setup,env ECO_STEP=setup $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
+# The route step exits with status 3 when the router stops on a pin
+# without an access point, having listed that pin's net, and runs again
+ECO_REROUTE_FILE := $(FLOW_BUILD)/objects/6_eco_reroute.txt
+
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb
-	$(call timed,6_eco,env ECO_STEP=route THREADS=$(ROUTE_THREADS) $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl)
+	@rm -f $(ECO_REROUTE_FILE)
+	$(call timed,6_eco,sh -c 'for attempt in 1 2 3 4 5 6; do \
+	  env ECO_STEP=route ECO_REROUTE_FILE=$(ECO_REROUTE_FILE) THREADS=$(ROUTE_THREADS) \
+	    $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1')
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
