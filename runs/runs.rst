@@ -137,6 +137,12 @@ V11 2d530c0 R22 final, s/o   -43.3  -0.76     -9.9   0        0      235 x 305 u
 T22 59f98c6 tree on R22 P    -      -         -      -        -      235 x 305 um  -
 G11 251f45d CI, global       -      -         -      -        -      235 x 305 um  -
 G12 947ab7b CI, global       -      -         -      -        -      235 x 305 um  -
+E4  7385724 ECO route trial   -      -         -      -        0      235 x 305 um  -
+E5  0e1578b ECO setup, hold  +3.4   -         -40.5  -        -      235 x 305 um  -
+E6  0e1578b ECO hold first   +3.4   -         +0.6   -        -      235 x 305 um  -
+V12 2d530c0 R22 final, s/o   -      -         -      -        0      235 x 305 um  -
+R23 0e1578b tree on, ECO     +3.2   -         +0.6   0        39     235 x 305 um  -
+V13 0e1578b R23 final, s/o   -37.4  -         -12.7  -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -205,6 +211,18 @@ Records:
   to no violation, the ECO stage's route, the scan stitch in the rtl
   check and the sign-off run of R22's final layout:
   29_trunk_over_macros.rst
+* R23, E4 to E6, V12 and V13, the ECO stage that routes only the nets
+  it changed, the scan clock legs on extracted wires, and sign-off
+  checks of R22's and R23's final layouts: 30_eco_in_place.rst
+
+E5 and E6 ran working copies of the ECO stage's repair steps, equal to
+those of commit 0e1578b but for the delay buffers after hold repair,
+and their slack figures are those of the repair with the changed nets
+unrouted (E5's hold is the hold step after its setup step). R23's
+slack and hold figures are the same, from its ECO steps; its DRC
+column is the ECO route's count when it was stopped, whose route step
+is that of the next commit. R23's final layout is its detailed route
+without the ECO repair.
 
 Run G3 is ``.ci/run`` on a clean clone of commit 031dd8e, with the scan
 shift simulation (passed, 16 chains of 1,378 to 3,039 flops) and the

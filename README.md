@@ -8,10 +8,10 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Run R22's final layout, cells coloured by unit](runs/r22_final.png)
+![Run R23's final layout, cells coloured by unit](runs/r23_final.png)
 
-The picture shows run R22, the current RTL and flow after detailed
-routing and fill, on a die of 239.17 x 313.20 um (north up). Dark grey
+The picture shows run R23, the current RTL and flow after detailed
+routing and fill without the ECO stage, on a die of 239.17 x 313.20 um (north up). Dark grey
 boxes are the nine SRAM macros, light grey is fill, clock and fanout
 trees and top-level logic, and the colours mark the units:
 
@@ -33,23 +33,31 @@ its 264 pins.
 
 The block is not signed off. Run R22 built the current RTL from an
 empty build folder through a detailed route with no violation (8
-passes, 74 minutes at 10 threads, peak 24.6 GB), fill and GDS; the ECO
-stage was left out, since its detailed route took every net again over
-the routed ones (run E1). Figures below come from R22's final layout
-(flow of commit 2d530c0, which renames the same nets as the layout
-that was judged) and from the sign-off run V11 on it.
+passes, 74 minutes at 10 threads, peak 24.6 GB), fill and GDS, without
+the ECO stage. Run R23
+repeated the flow from the tree stage on with the `scan_en` leaf fix
+(commit 59f98c6), routed to no violation in 7 passes, and took the new
+ECO stage (commit 0e1578b): its repair steps met hold in both modes and
+setup on extracted parasitics, but its route of the changed nets kept
+39 violations on M2 (35 of them shorts) from its seventh pass to its
+tenth, and was stopped. The final stage therefore still fills the
+detailed route without the repair (`FINAL_INPUT = 6_route`), and R23's
+final layout is that route. The table's figures come from R23's final
+layout and the sign-off run V13 on it where they name R23, and from
+R22's final layout and the runs V11 and V12 on it otherwise.
 
-On that layout, extracted, the `lclk` tree meets its targets for the
-first time: 265.4 to 327.2 ps of insertion and 61.8 ps of skew at SS,
-182.9 to 227.6 ps and 44.7 ps at FF. The cause of the former misses was
-the global route: with a quarter of M6 held back, the trunk went round
-the TAG macro on M2 to M5 (run T21, `runs/29_trunk_over_macros.rst`).
+On R22's final layout, extracted, the `lclk` tree met its targets for
+the first time (265.4 to 327.2 ps of insertion and 61.8 ps of skew at
+SS), once the global route held back a tenth of M6 in place of a
+quarter (run T21, `runs/29_trunk_over_macros.rst`); R23's repeats it.
 The TX windows and RX capture clocks pass at both corners. Sign-off
-passes lock, size, structure, placement, design, bench, coverage,
-mutants, equiv, grid, parasitics, corners and power, and LVS apart from
-a stale pending row. Setup at SS misses by 43.3 ps at 121 endpoints,
-hold by 9.9 ps at 15 endpoints at FF, and 926 pins are over the slew
-limit at SS; these are what the ECO stage repairs once its route works.
+runs V11 and V12 on R22's layout passed lock, size, structure,
+placement, design, bench, coverage, mutants, equiv, grid, parasitics,
+corners, power, LVS, crossings, gate-level simulation and DRC. On R23's
+layout setup at SS misses by 37.4 ps at 150 endpoints, hold by 12.7 ps
+at FF in `func` and by 15.8 ps at SS in `shift`, and 556 pins are over
+the slew limit at SS (run V13); these are what the ECO stage repairs
+once its route is clean (`runs/30_eco_in_place.rst`).
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -103,25 +111,25 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
-| Setup at SS, `func` | slack at least 0 | -43.3 ps, 121 of 87,661 endpoints, TNS -0.76 ns, extracted on the final layout without the ECO stage (worst `beat_fill_seq[0]` to the packer's `window_high`); +0.002 ps on the global route estimate | V11 on R22, 2d530c0; R22, e2c1baa | open |
-| Hold at FF and SS | slack at least 0 | `func` FF -9.9 ps at 15 endpoints (RX capture to elastic buffer words); `shift` FF -9.9 ps at 15, `shift` SS -4.7 ps at 1 (`scan_in[15]`); extracted on the final layout without the ECO stage, after hold repair before global route | V11 on R22, 2d530c0 | open |
+| Setup at SS, `func` | slack at least 0 | -37.4 ps, 150 endpoints, extracted on R23's final layout without the ECO stage (worst the packer's `window_low[0][10]`); the ECO stage's setup step reached +3.2 ps on it with its changed nets unrouted; R22: -43.3 ps at 121 | V13 on R23, 0e1578b; R23 ECO; V11 on R22 | open |
+| Hold at FF and SS | slack at least 0 | `func` FF -12.7 ps at 29 endpoints (RX beat and new-data registers, elastic buffer words); `shift` SS -15.8 ps at 32, removal -0.6 ps at 1; extracted on R23's final layout without the ECO stage; its hold steps reached +0.6 ps (`func` FF) and +5.0 ps (`shift`, SS and FF) with their changed nets unrouted | V13 on R23, 0e1578b; R23 ECO | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 1.84% of 213,017 cells | design report on R22, 2d530c0 | met |
-| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 57.7 ps, lead at most 52.3 ps at SS; 23.1 and 37.9 ps at FF; extracted on the final layout | clock report on R22, 2d530c0 | met |
-| RX capture insertion and skew | 200 ps, 50 ps | at most 136.3 ps, skew 6.8 ps at SS; 79.1 ps, 7.4 ps at FF; extracted on the final layout | clock report on R22, 2d530c0 | met |
-| `lclk` insertion and skew | 350 ps, 80 ps | 265.4 to 327.2 ps, skew 61.8 ps at SS; 182.9 to 227.6 ps, skew 44.7 ps at FF; extracted on the final layout | clock report on R22, 2d530c0 | met |
+| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 55.5 ps, lead at most 52.8 ps at SS; 21.5 and 38.5 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 136.5 ps, skew 6.5 ps at SS; 79.1 ps, 7.0 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 264.8 to 322.6 ps, skew 57.8 ps at SS; 182.0 to 232.6 ps, skew 50.6 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
 | Global route | no overflow | 0 on every layer, 2,361,103 um | R22, e2c1baa | met |
-| Detailed route | no violation | 0 after 8 passes (76,264, 12,460, 9,263, 329, 23, 2, 2, 0), 4,412 s, peak 24.6 GB at 10 threads; antenna check 0 | R22, e2c1baa | met in the router; sign-off routing and DRC below |
-| Slew and capacitance | library limits | 926 pins over the slew limit at SS, 300 at FF, the worst the packer's `option_limits[1][18]` at 1.321 ns; the `scan_en` leaf that the RX entry gates' clones joined drives 156 SE pins at 978.8 ps | V11 on R22, 2d530c0; scan clock report | open |
+| Detailed route | no violation | 0 after 7 passes (74,420, 12,508, 10,013, 318, 4, 1, 0), 4,161 s, peak 24.6 GB at 10 threads; R22: 0 after 8 passes, 4,412 s; the ECO stage's route of its changed nets kept 39 M2 violations and was stopped | R23, 0e1578b; R22, e2c1baa | met in the router without the ECO stage; sign-off routing not yet run |
+| Slew and capacitance | library limits | 556 pins over the slew limit at SS, the worst the packer's `option_limits[1][18]` at 1.326 ns, no capacitance miss, on R23's final layout without the ECO stage (R22: 926); `scan_en` at most 95.8 ps (R22: 978.8 ps on one leaf) | V13 and scan clock report on R23, 0e1578b | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
-| Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 on the final netlist; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item) | V11 on R22; V10 | open (rtl, tool) |
+| Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 on R23's final netlist; crossings 10 of 10 on R22's; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item) | V13 on R23; V12 and V11 on R22; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | run V11 on R22's final layout, not ended at this commit: passed lock, size, structure, placement, design, bench, coverage, mutants, equiv, grid, parasitics, corners and power; LVS passed but for its stale pending row (removed); open rtl (tool), electrical and slack; routing, drc, ir, clocks, crossings and gatesim still running; the last complete run was V2 (`SIGNOFF FAIL`) | V11, 2d530c0; V2, e542741 | open |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | no complete run of a current layout: V11 and V12 on R22's final layout passed lock, size, structure, placement, design, bench, coverage, mutants, equiv, grid, parasitics, corners, power, lvs, crossings, gatesim and drc; V13 on R23's passed structure and equiv and, when this commit was made, had timed `func` and `shift` at SS and `func` at FF (setup, hold and slew open); routing, ir and clocks have not reported on a current layout; the last complete run was V2 (`SIGNOFF FAIL`) | V11, V12 (2d530c0); V13 (0e1578b); V2, e542741 | open |
 
 ## What is closed and open
 
@@ -181,29 +189,35 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The ECO stage. On R22's routed database its setup step repaired setup
-  to +0.099 ps and 186 slew misses on extracted parasitics, but its
-  detailed route took every net again over the routed wires (3.3
-  million violations at 30% of the first pass, runs E1 and E2), so it
-  was stopped, and the final stage now reads the detailed route
-  (`FINAL_INPUT = 6_route`). Without it the final layout misses setup
-  at SS by 43.3 ps (121 endpoints), hold at FF by 9.9 ps (15 RX capture
-  to storage paths) and the slew limit at 926 pins (run V11). Threshold
-  swaps alone, which keep the routed wires, took setup to -11.0 ps at
-  one endpoint in a trial (run E3, not saved); a scripted repair in place
-  and an incremental route for the hold and slew buffers are next.
-- Sign-off run V11 on R22's final layout had not ended when this
-  commit was made: routing, drc, ir, clocks, crossings, gate-level
-  simulation and the constraint audit were still running. The DRC deck
-  had listed about 74,000 markers, mostly via enclosure and cell-level
-  spacing; about 34,000 of the via enclosure markers repeat at the 5.4
-  um pitch of the M5 straps, so they come from the grid's via stacks.
-- The `scan_en` leaf that the RX entry gates' clones joined drives 156
-  SE pins (978.8 ps at SS); commit 59f98c6 builds the RX storage trees
-  before the `scan_en` tree (run T22: at most 24 pins a leaf), not yet
-  routed. In shift the RX domains see `scan_ck` 69.4 and 77.6 ps after
-  `lclk`'s mean at SS on the final layout (scan clock report, 30 ps
-  allowed), 3.4 and 0.5 ps at FF.
+- The ECO stage's route. The stage now repairs hold at FF in `func`,
+  the scan clock legs and hold at SS and FF in `shift`, and setup at SS
+  in `func`, each on extracted parasitics, and routes only the nets that
+  it changed, with the guides of every routed net cleared (the former
+  stage's route took every net again, run E1). On R23's routed database
+  the repair steps took hold in `func` from -12.7 to +0.6 ps, hold in
+  `shift` from -45.3 to +5.0 ps and setup from -37.4 to +3.2 ps, with
+  164 slew violations buffered, before their nets were routed. The
+  route stopped twice on `scan_en` SE pins without an access point
+  (DRT-1231), which the stage now handles by routing that net again in
+  a new session. The third session's route fell from 7,964 violations
+  after its first pass to 39 after its seventh, and kept 39 (35 shorts,
+  3 end-of-line keep-outs and one spacing, all on M2) to its tenth,
+  peak 37.0 GB; it was stopped (see `runs/30_eco_in_place.rst`). Shorts
+  that stay are likely between new wires and the wires of nets that
+  kept theirs, which the router cannot move without a guide; its marker
+  report, written only at the end, was not seen. No sign-off run has
+  judged an ECO layout.
+- Sign-off runs V11 and V12 on R22's final layout: V12 passed
+  crossings (10 of 10 on the routed netlist), gate-level simulation (24
+  of 24) and drc (3 of 3; 74,986 markers in 15 rules that stock blocks
+  break too); it was stopped for memory before routing, ir and clocks
+  reported, and the constraint audit of V11 never ended.
+- In shift the RX domains saw `scan_ck` 69.4 and 77.6 ps after
+  `lclk`'s mean at SS on R22's final layout (scan clock report, 30 ps
+  allowed). The ECO stage now sets each RX mux's scan leg on the
+  extracted wires: 17.1 and 18.7 ps at SS, -18.9 and -19.6 ps at FF on
+  R23 (before the ECO route). The `scan_en` leaf of 156 SE pins is gone
+  in R23 (commit 59f98c6, at most 24 pins a leaf in run T22).
 - Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
   before global route (runs H8 and R22).
 - Clocks: each RX lane's capture registers arrive about 110 ps at SS
@@ -253,9 +267,10 @@ needed for the last two.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing
 repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
-both modes), `make grt`, `make route`, `make eco` (setup and hold repair
-on the routed database, one step a session; outside the main path,
-see Open, and taken in with `FINAL_INPUT=6_eco`), `make final`, `make gds`,
+both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg and
+setup repair on the routed database, one step a session, then a route
+of the changed nets; `FINAL_INPUT` names the database that `make final`
+fills, 6_route by default until the ECO route is clean), `make final`, `make gds`,
 `make views` (hand-off views), `make lane-report` (`doc/lane_report.rst`:
 TX and RX lane timing at SS and FF), `make pin-order`
 (`doc/east_pin_order.rst` and `.csv`, checked against the interface),
