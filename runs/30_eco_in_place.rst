@@ -223,11 +223,13 @@ R23's final layout (V13)
 
 Run V13 ran ``--only clocks,slack,electrical,parasitics,corners,equiv,structure``
 (10 cores, ``--record``) on R23's final layout, which has no ECO repair.
-Structure passed 7 of 7 and equiv 6 of 6 (42,499 registers). The timing
-sessions had reported the figures below, worst slack from each
-session's ``sta.tsv``, when this record was written; the run had not
-ended, so the checks have no verdict here and ``runs/signoff.csv`` is
-not renewed:
+Structure passed 7 of 7, equiv 6 of 6 (42,499 registers), parasitics 3
+of 3 and corners 11 of 11; slack (41 of 48) and electrical (7 of 13)
+are open, with the figures below. Hold also misses at TT by 3.3 ps at 8
+endpoints in both modes, and at FF in ``shift`` as in ``func``; 13 pins
+are over the slew limit at TT and FF. The clocks check had not reported
+when this record was written, so the run had not ended and
+``runs/signoff.csv`` is not renewed:
 
 ========== ======== ========================= ============================================
 Mode       Corner   Check                     Worst

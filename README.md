@@ -112,7 +112,7 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
 | Setup at SS, `func` | slack at least 0 | -37.4 ps, 150 endpoints, extracted on R23's final layout without the ECO stage (worst the packer's `window_low[0][10]`); the ECO stage's setup step reached +3.2 ps on it with its changed nets unrouted; R22: -43.3 ps at 121 | V13 on R23, 0e1578b; R23 ECO; V11 on R22 | open |
-| Hold at FF and SS | slack at least 0 | `func` FF -12.7 ps at 29 endpoints (RX beat and new-data registers, elastic buffer words); `shift` SS -15.8 ps at 32, removal -0.6 ps at 1; extracted on R23's final layout without the ECO stage; its hold steps reached +0.6 ps (`func` FF) and +5.0 ps (`shift`, SS and FF) with their changed nets unrouted | V13 on R23, 0e1578b; R23 ECO | open |
+| Hold at FF and SS | slack at least 0 | `func` FF -12.7 ps at 29 endpoints (RX beat and new-data registers, elastic buffer words); `shift` SS -15.8 ps at 32, removal -0.6 ps at 1; TT -3.3 ps at 8 in both modes; extracted on R23's final layout without the ECO stage; its hold steps reached +0.6 ps (`func` FF) and +5.0 ps (`shift`, SS and FF) with their changed nets unrouted | V13 on R23, 0e1578b; R23 ECO | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 1.84% of 213,017 cells | design report on R22, 2d530c0 | met |
@@ -129,7 +129,7 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
 | Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 on R23's final netlist; crossings 10 of 10 on R22's; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item) | V13 on R23; V12 and V11 on R22; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | no complete run of a current layout: V11 and V12 on R22's final layout passed lock, size, structure, placement, design, bench, coverage, mutants, equiv, grid, parasitics, corners, power, lvs, crossings, gatesim and drc; V13 on R23's passed structure and equiv and, when this commit was made, had timed `func` and `shift` at SS and `func` at FF (setup, hold and slew open); routing, ir and clocks have not reported on a current layout; the last complete run was V2 (`SIGNOFF FAIL`) | V11, V12 (2d530c0); V13 (0e1578b); V2, e542741 | open |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | no complete run of a current layout: V11 and V12 on R22's final layout passed lock, size, structure, placement, design, bench, coverage, mutants, equiv, grid, parasitics, corners, power, lvs, crossings, gatesim and drc; V13 on R23's passed structure, equiv, parasitics and corners, with slack and electrical open; its clocks check had not reported when this commit was made; routing, ir and clocks have not reported on a current layout; the last complete run was V2 (`SIGNOFF FAIL`) | V11, V12 (2d530c0); V13 (0e1578b); V2, e542741 | open |
 
 ## What is closed and open
 
