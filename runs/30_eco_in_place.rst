@@ -250,6 +250,11 @@ the ``scan_en`` leaf fixed (95.8 ps at worst, against 978.8 ps on
 R22) and the RX scan offsets still missed at SS without the ECO stage
 (69.9 and 86.3 ps, against 30).
 
+Run G13 is ``.ci/run`` on a clean clone of commit f9c1a96 with an
+empty HOME: lock, bench, coverage, mutants, the flow to global
+placement, the floorplan check, the early sign-off, the scan shift
+simulation and the four-state reset check passed, in about 24 minutes.
+
 Not run
 =======
 

@@ -143,6 +143,7 @@ E6  0e1578b ECO hold first   +3.4   -         +0.6   -        -      235 x 305 u
 V12 2d530c0 R22 final, s/o   -      -         -      -        0      235 x 305 um  -
 R23 0e1578b tree on, ECO     +3.2   -         +0.6   0        39     235 x 305 um  -
 V13 0e1578b R23 final, s/o   -37.4  -         -12.7  -        -      235 x 305 um  -
+G13 f9c1a96 CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -211,7 +212,7 @@ Records:
   to no violation, the ECO stage's route, the scan stitch in the rtl
   check and the sign-off run of R22's final layout:
   29_trunk_over_macros.rst
-* R23, E4 to E6, V12 and V13, the ECO stage that routes only the nets
+* R23, E4 to E6, V12, V13 and G13, the ECO stage that routes only the nets
   it changed, the scan clock legs on extracted wires, and sign-off
   checks of R22's and R23's final layouts: 30_eco_in_place.rst
 
