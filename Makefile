@@ -111,16 +111,17 @@ scan-sim: $(SCAN_ODB)
 xcheck: $(XCHECK_NETLIST)
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST)
 
-# Everything from a clean checkout to GDS, then the sign-off command, the
-# project's own checks and the hand-off views. A miss of one does not stop
-# the others.
+# Everything from a clean checkout to GDS, the hand-off views, then the
+# sign-off command, which compares the views with handoff/, and the
+# project's own checks. A miss of one does not stop the others.
 # SIGNOFF_FLAGS passes options such as --record or -j to the command
 SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_BUILD)/6_final.gds
 	@status=0; \
+	$(MAKE) views || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k reports scan-sim xcheck views || status=1; \
+	$(MAKE) -k reports scan-sim xcheck lane-report pin-order || status=1; \
 	exit $$status
 
 clean:

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------
-# eco.tcl: timing repair and route on the routed block
+# eco.tcl: timing repair on the routed block
 # ----------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
 source [file dirname [info script]]/net_names.tcl
 
 # Hold at FF in func, the scan clock legs and hold at SS and FF in
-# shift, then setup at SS in func, and one route of the nets that these
-# changed. The repair steps work on extracted wires and leave the nets
-# that they change without wires. Hold comes first because a net
+# shift, then setup at SS in func; eco_route.tcl then routes the nets
+# that these changed. The steps work on extracted wires and leave the
+# nets that they change without wires. Hold comes first because a net
 # without wires has no delay: after the setup step, hold repair took
 # 203 endpoints at FF for misses, against 15 on the routed layout (run
 # E5). The hold buffers sit beside their loads, so their missing wires
@@ -18,7 +18,6 @@ set steps {
   hold_func  {6_route          6_eco_hold_func  ff      func}
   hold_shift {6_eco_hold_func  6_eco_hold_shift {ss ff} shift}
   setup      {6_eco_hold_shift 6_eco_setup      ss      func}
-  route      {6_eco_setup      6_eco            ss      func}
 }
 if {![dict exists $steps $step]} {
   error "ECO_STEP is '$step', expected one of [dict keys $steps]"
@@ -73,98 +72,6 @@ proc extract_apart {odb spef} {
 proc slack_line {when check} {
   return [format "%s: worst %s slack %.1f ps, total %.1f ps" $when \
     [dict get {max setup min hold} $check] [worst_slack -$check] [total_negative_slack -$check]]
-}
-
-# ----------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------
-# The router takes every net that has a guide, and would route the
-# routed nets again over their own wires (run E1: 3.3 million violations
-# at 30% of the first pass). Routed nets therefore lose their guides, and
-# a net without wires must have one.
-proc clear_routed_guides {} {
-  set cleared 0
-  set open {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      if {[llength [$net getGuides]]} {
-        $net clearGuides
-        incr cleared
-      }
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      if {![llength [$net getGuides]]} {
-        error "net [$net getName] has neither wires nor a guide"
-      }
-      lappend open $net
-    }
-  }
-  puts "nets to route: [llength $open], routed nets without their guides: $cleared"
-}
-
-if {$step eq "route"} {
-  # The router can stop on a pin without an access point on a routed
-  # net that no step changed (DRT-1231, a pin beside new cells in run
-  # R23). The step then adds that net to the list in ECO_REROUTE_FILE
-  # and exits with status 3, and make runs it again: a net on the list
-  # loses its wires and keeps its guide.
-  set reroute_file $::env(ECO_REROUTE_FILE)
-  set reroute {}
-  if {[file exists $reroute_file]} {
-    set handle [open $reroute_file]
-    set reroute [split [string trim [read $handle]] \n]
-    close $handle
-  }
-  foreach name $reroute {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "$reroute_file names no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  clear_routed_guides
-
-  set attempt_log $build_dir/reports/${to}_attempt.log
-  utl::teeFileBegin $attempt_log
-  set failed [catch {
-    detailed_route \
-      -output_drc $build_dir/reports/${to}_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {$failed} {
-    set handle [open $attempt_log]
-    set text [read $handle]
-    close $handle
-    if {[llength $reroute] >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "detailed route: $message"
-    }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "detailed route: no instance $inst_name"
-    }
-    set name [[[$inst findITerm $term_name] getNet] getName]
-    puts "route stopped at $pin_name; net $name is routed again in the next session"
-    set handle [open $reroute_file a]
-    puts $handle $name
-    close $handle
-    exit 3
-  }
-  check_antennas -report_file $build_dir/reports/${to}_antennas.rpt
-  check_supplies
-  save_stage $to
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/objects/$to.spef
-  read_extracted $build_dir/objects/$to.spef
-  puts [slack_line "routed" max]
-  report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/${to}_setup_ss.txt
-  return
 }
 
 # ----------------------------------------------------------------

@@ -15,8 +15,9 @@ ROUTE_THREADS   ?= 10
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
 # Database that the final stage fills: 6_route, or 6_eco with the ECO
-# stage's repair. The ECO route of run R23 kept 39 M2 shorts through its
-# passes, so the main path stays on the detailed route for now.
+# stage's repair. The ECO route on run R23 kept 39 violations on M2 with
+# the changed nets alone, and 62 with the nets over the new cells routed
+# again as well (run E7), so the main path stays on the detailed route.
 FINAL_INPUT     ?= 6_route
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
@@ -63,6 +64,7 @@ $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
 
 .PHONY: synth floorplan pdn place cts grt route eco final gds early FORCE
@@ -135,11 +137,11 @@ $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb
 # without an access point, having listed that pin's net, and runs again
 ECO_REROUTE_FILE := $(FLOW_BUILD)/objects/6_eco_reroute.txt
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb $(STAMPS)/eco_route.md5
 	@rm -f $(ECO_REROUTE_FILE)
 	$(call timed,6_eco,sh -c 'for attempt in 1 2 3 4 5 6; do \
-	  env ECO_STEP=route ECO_REROUTE_FILE=$(ECO_REROUTE_FILE) THREADS=$(ROUTE_THREADS) \
-	    $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl; \
+	  env ECO_REROUTE_FILE=$(ECO_REROUTE_FILE) THREADS=$(ROUTE_THREADS) \
+	    $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl; \
 	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1')
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
