@@ -8,11 +8,11 @@ source [file dirname [info script]]/net_names.tcl
 # Hold at FF in func, the scan clock legs and hold at SS and FF in
 # shift, then setup at SS in func; eco_route.tcl then routes the nets
 # that these changed. The steps work on extracted wires and leave the
-# nets that they change without wires. Hold comes first because a net
-# without wires has no delay: after the setup step, hold repair took
-# 203 endpoints at FF for misses, against 15 on the routed layout (run
-# E5). The hold buffers sit beside their loads, so their missing wires
-# change little in the steps after.
+# nets that they change without wires, which the next steps time on
+# placement estimates. Hold comes first: after a setup step whose nets
+# had no wire delay, hold repair took 203 endpoints at FF for misses,
+# against 15 on the routed layout (run E5). The hold buffers sit beside
+# their loads, so their estimates change little in the steps after.
 set step $::env(ECO_STEP)
 set steps {
   hold_func  {6_route          6_eco_hold_func  ff      func}
@@ -77,6 +77,11 @@ proc slack_line {when check} {
 # ----------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------
+# Nets that the repair adds or changes lose their SPEF parasitics and,
+# without an estimate, have no wire at all (trial E8: 0 fF on a new 52
+# um net, and its driver sized for that). Placement estimates come first
+# and the SPEF replaces them on every routed net.
+estimate_parasitics -placement
 extract_apart $build_dir/$from.odb $build_dir/objects/$from.spef
 
 set unrouted 0
