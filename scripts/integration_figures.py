@@ -38,6 +38,17 @@ def read_chains(path):
     return sorted(chains)
 
 
+def read_power_split(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"missing power split {path}")
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    groups = [row["group"] for row in rows]
+    if groups != ["macros", "clock trees", "registers", "logic"]:
+        raise SystemExit(f"{path}: groups {groups}")
+    return [(row["group"], int(row["cells"]), float(row["power_mw"])) for row in rows]
+
+
 def read_signoff(path):
     if not os.path.isfile(path):
         raise SystemExit(f"missing sign-off report {path}")
@@ -76,6 +87,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--power-split", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", required=True)
@@ -145,6 +157,10 @@ def main():
         figures[f"ir_{net.lower()}_place"] = f"``{place}``"
     figures["power"] = f"{power:.1f} mW"
     figures["macro_power"] = f"{macro_power:.1f} mW"
+    for group, cells, value in read_power_split(arguments.power_split):
+        key = group.replace(" ", "_")
+        figures[f"power_{key}"] = f"{value:.1f} mW"
+        figures[f"power_{key}_cells"] = f"{cells:,}"
 
     lines = ["..", f"   {RULE}", "   integration_figures.rst: generated figures of the integration notes",
              f"   {RULE}", "", f"   Written by make integration-figures in run {arguments.run}, commit {head}.", ""]
