@@ -5,8 +5,8 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
 source [file dirname [info script]]/net_names.tcl
 
-# Hold at FF in func, the scan clock legs and hold at SS and FF in
-# shift, then setup at SS in func; eco_route.tcl then routes the nets
+# Hold at FF in func, the scan clock legs, hold at SS and FF in shift,
+# then setup at SS in func; eco_route.tcl then routes the nets
 # that these changed. The steps work on extracted wires and leave the
 # nets that they change without wires, which the next steps time on
 # placement estimates. Hold comes first: after a setup step whose nets
@@ -16,7 +16,8 @@ source [file dirname [info script]]/net_names.tcl
 set step $::env(ECO_STEP)
 set steps {
   hold_func  {6_route          6_eco_hold_func  ff      func}
-  hold_shift {6_eco_hold_func  6_eco_hold_shift {ss ff} shift}
+  legs       {6_eco_hold_func  6_eco_legs       {ss ff} shift}
+  hold_shift {6_eco_legs       6_eco_hold_shift {ss ff} shift}
   setup      {6_eco_hold_shift 6_eco_setup      ss      func}
 }
 if {![dict exists $steps $step]} {
@@ -80,8 +81,13 @@ proc slack_line {when check} {
 # Nets that the repair adds or changes lose their SPEF parasitics and,
 # without an estimate, have no wire at all (trial E8: 0 fF on a new 52
 # um net, and its driver sized for that). Placement estimates come first
-# and the SPEF replaces them on every routed net.
-estimate_parasitics -placement
+# and the SPEF replaces them on every routed net. The leg step removes
+# cells and nets outside the resizer, which leaves its estimates
+# inconsistent (EST-0104 in run E9), so it repairs nothing and reads
+# the SPEF alone.
+if {$step ne "legs"} {
+  estimate_parasitics -placement
+}
 extract_apart $build_dir/$from.odb $build_dir/objects/$from.spef
 
 set unrouted 0
@@ -153,7 +159,7 @@ proc leg_delays {legs} {
   return $delays
 }
 
-if {$mode eq "shift"} {
+if {$step eq "legs"} {
   set fast_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
   set domains {}
   foreach {domain mux} {lclk u_lclk_mux rx_ck0 u_rx_ck0_mux rx_ck1 u_rx_ck1_mux} {
@@ -254,7 +260,7 @@ if {$step eq "setup"} {
   allow_slvt
   # Buffer removal is left out so that the hold buffers stay
   repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
-} else {
+} elseif {$step ne "legs"} {
   repair_timing -hold -hold_margin 5
 
   # The repair can leave a few endpoints (RSZ-0064: one register at -6.2

@@ -120,14 +120,17 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
 # Timing repair on the routed database, one step a session: hold at FF,
-# the scan clock legs and hold in shift, setup at SS, then a route of
+# the scan clock legs, hold in shift, setup at SS, then a route of
 # the nets that the repair steps changed, which they leave without wires.
 ECO_OPENROAD := openroad -no_init -no_splash -exit
 
 $(FLOW_BUILD)/6_eco_hold_func.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
 	$(call timed,6_eco_hold_func,env ECO_STEP=hold_func $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_eco_hold_shift.odb: $(FLOW_BUILD)/6_eco_hold_func.odb
+$(FLOW_BUILD)/6_eco_legs.odb: $(FLOW_BUILD)/6_eco_hold_func.odb
+	$(call timed,6_eco_legs,env ECO_STEP=legs $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_BUILD)/6_eco_hold_shift.odb: $(FLOW_BUILD)/6_eco_legs.odb
 	$(call timed,6_eco_hold_shift,env ECO_STEP=hold_shift $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb

@@ -267,22 +267,26 @@ needed for the last two.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with timing
 repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
-both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg and
-setup repair on the routed database, one step a session, then a route
-of the changed nets; `FINAL_INPUT` names the database that `make final`
-fills, 6_route by default until the ECO route is clean), `make final`, `make gds`,
+both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg,
+shift hold and setup repair on the routed database, one step a session,
+then a route of the changed nets and of the routed nets over the new
+cells; `FINAL_INPUT` names the database that `make final` fills,
+6_route by default until the ECO route is clean), `make final`, `make gds`,
 `make views` (hand-off views), `make lane-report` (`doc/lane_report.rst`:
 TX and RX lane timing at SS and FF), `make pin-order`
 (`doc/east_pin_order.rst` and `.csv`, checked against the interface),
-`make integration-figures` (the figures of `doc/integration.rst`),
+`make power-split` (the sign-off run's power by macros, clock trees,
+registers and logic), `make integration-figures` (the figures of
+`doc/integration.rst`),
 `make reports` (TX pin windows, RX capture
 clocks, `lclk` tree, SLVT share and outline, at SS and FF), `make picture`
 (the placement picture by unit), `make model` (the Murphi models, outside
-CI), and `make signoff`, which builds everything to GDS and runs the
-sign-off command, the project's own checks and the views
+CI), and `make signoff`, which builds everything to GDS, the views, then
+runs the sign-off command (which compares the views with `handoff/`),
+the project's own checks, the lane report and the pin order
 (`SIGNOFF_FLAGS="--record"` writes the run's figures to
-`runs/signoff.csv`). The sign-off command alone took 3.6 hours on the
-routed layout (run V2), most of it in the constraint audit of each mode
+`runs/signoff.csv`). The sign-off command alone took V14_TIME on R23's
+final layout (run V14), most of it in the constraint audit of each mode
 and in the routing check. `ROUTE_END_ITER` sets the last pass of the detailed
 route, counted from 0 (64 by default; run R12 used 1). Each stage
 reruns when the content of its inputs changes, so a change of the RTL
