@@ -256,6 +256,25 @@ Sign-off run |signoff_run| found a static drop of |ir_vdd| on VDD and
 figures are estimates, because the macros' power rests on their Liberty
 files and the figures above, not on a power view of their own.
 
+5.3 Power
+---------
+
+The block's power at TT and 1.0 GHz, on the activity of the bench's
+sustained workload run, is split below as sign-off run |signoff_run|
+reports it. Clock trees are the cells of the clock networks (buffers,
+clock gates, clock muxes and the TX clock inverters), and logic is
+every other cell that is not a register or a macro.
+
+=============== ==========================
+Group           Power
+=============== ==========================
+Macros          |macro_power|
+Clock trees     |power_clock|
+Registers       |power_sequential|
+Logic           |power_combinational|
+Total           |power|
+=============== ==========================
+
 6. Timing Budgets
 =================
 
@@ -293,11 +312,25 @@ slack at FF in the block's own timing.
 7. Status
 =========
 
-The current layout is not signed off. The layout of run R12 was routed
-in two passes only, and its sign-off run |signoff_run| ended
-|signoff_verdict|, with shorts in routing and LVS, the ``lclk`` tree over
-its insertion and skew targets, and setup and hold slack below zero. The
-current RTL and flow have not been routed. Every figure above is written
-again from the reports of the next layout by ``make views``,
-``make lane-report``, ``make pin-order`` and ``make integration-figures``,
-and none of them is signed off until a sign-off run of that layout passes.
+The block is not signed off. The figures above come from the layout
+of run |layout_run|, whose detailed route has no router violation, and
+its sign-off run |signoff_run| ended |signoff_verdict|. What stays open
+there is listed below, and every lane target of this document is met at
+SS and FF on that layout.
+
+============== ==========================================================
+Item           State on the layout of run |layout_run|
+============== ==========================================================
+Setup, hold    Setup at SS misses by 37.4 ps at 150 endpoints in
+               ``func``; hold misses by 12.7 ps at FF (29 endpoints, RX
+               capture to elastic buffer storage) and by 15.8 ps at SS
+               in ``shift``
+Slew           556 pins over the library's limit at SS, 13 at TT and FF
+STATUS_ROWS
+============== ==========================================================
+
+The block's own ECO stage repairs setup, hold and slew on the routed
+database, but its route of the repaired nets is not yet clean, so the
+layout above does not include it. Every figure of this document is
+written again from the next layout by ``make views``,
+``make lane-report``, ``make pin-order`` and ``make integration-figures``.

@@ -14,7 +14,7 @@ HANDOFF_REPORTS := $(FLOW_BUILD)/reports
 VIEW_MODELS     := $(foreach mode,func shift,$(foreach corner,ss tt ff,tully_tlp_$(mode)_$(corner)))
 HANDOFF_FILES   := tully_tlp.lef $(VIEW_MODELS:=.lib) func.sdc shift.sdc tully_tlp.sha256
 
-.PHONY: views lane-report pin-order power-split integration-figures
+.PHONY: views lane-report pin-order integration-figures
 
 # ----------------------------------------------------------------
 # Views
@@ -74,29 +74,14 @@ pin-order: $(HANDOFF_REPORTS)/pins.txt
 	  --csv doc/east_pin_order.csv --out doc/east_pin_order.rst $<
 
 # ----------------------------------------------------------------
-# Power split
-# ----------------------------------------------------------------
-# The sign-off run's power of each instance, grouped into macros, the
-# cells of the clock networks, registers and the other logic
-SIGNOFF_POWER ?= $(dir $(SIGNOFF_REPORT))power/instances.tsv
-POWER_SPLIT   := $(HANDOFF_REPORTS)/power_split.txt
-
-$(HANDOFF_REPORTS)/clock_cells.txt: $(HANDOFF_ODB) scripts/clock_cells.tcl
-	$(call timed,8_clock_cells,env CLOCK_CELLS_ODB=$(HANDOFF_ODB) CLOCK_CELLS_LIST=$@ $(OPENROAD) scripts/clock_cells.tcl)
-
-power-split: $(HANDOFF_REPORTS)/clock_cells.txt
-	python3 scripts/power_split.py --instances $(SIGNOFF_POWER) --clock-cells $< \
-	  --signoff $(SIGNOFF_REPORT) --out $(POWER_SPLIT)
-
-# ----------------------------------------------------------------
 # Figures of the integration notes
 # ----------------------------------------------------------------
 # The mean clock arrivals come from the timing models
 MODEL_MEANS := $(foreach model,tully_tlp_func tully_tlp_shift,$(foreach corner,ss tt ff,$(VIEWS)/$(model)_$(corner).mean))
 
-integration-figures: power-split $(LANE_PARTS) $(HANDOFF_REPORTS)/pins.txt $(VIEWS)/tully_tlp.lef $(addprefix $(VIEWS)/,$(VIEW_MODELS:=.lib))
+integration-figures: $(LANE_PARTS) $(HANDOFF_REPORTS)/pins.txt $(VIEWS)/tully_tlp.lef $(addprefix $(VIEWS)/,$(VIEW_MODELS:=.lib))
 	python3 scripts/integration_figures.py --run "$(HANDOFF_RUN)" --layout "$(LAYOUT_RUN)" \
-	  --signoff $(SIGNOFF_REPORT) --signoff-run "$(SIGNOFF_RUN)" --power-split $(POWER_SPLIT) \
+	  --signoff $(SIGNOFF_REPORT) --signoff-run "$(SIGNOFF_RUN)" \
 	  --chains $(HANDOFF_REPORTS)/scan_chains.txt --pins $(HANDOFF_REPORTS)/pins.txt \
 	  --lef $(VIEWS)/tully_tlp.lef --means $(MODEL_MEANS) \
 	  --out doc/integration_figures.rst $(LANE_PARTS)

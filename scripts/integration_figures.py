@@ -38,17 +38,6 @@ def read_chains(path):
     return sorted(chains)
 
 
-def read_power_split(path):
-    if not os.path.isfile(path):
-        raise SystemExit(f"missing power split {path}")
-    with open(path) as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
-    groups = [row["group"] for row in rows]
-    if groups != ["macros", "clock trees", "registers", "logic"]:
-        raise SystemExit(f"{path}: groups {groups}")
-    return [(row["group"], int(row["cells"]), float(row["power_mw"])) for row in rows]
-
-
 def read_signoff(path):
     if not os.path.isfile(path):
         raise SystemExit(f"missing sign-off report {path}")
@@ -69,7 +58,13 @@ def read_signoff(path):
     macro_power = report["figures"].get("macro_power_mw")
     if power is None or macro_power is None:
         raise SystemExit(f"{path}: no power figures")
-    return report["verdict"], drops, power, macro_power
+    split = {}
+    for group in ("clock", "sequential", "combinational"):
+        value = report["figures"].get(f"{group}_power_mw")
+        if value is None:
+            raise SystemExit(f"{path}: no {group} power figure")
+        split[group] = value
+    return report["verdict"], drops, power, macro_power, split
 
 
 def lef_size(path):
@@ -87,7 +82,6 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--signoff-run", required=True)
-    parser.add_argument("--power-split", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", required=True)
@@ -150,17 +144,15 @@ def main():
     figures["outline"] = f"{width:.2f} x {height:.2f} um"
 
     # Sign-off run
-    verdict, drops, power, macro_power = read_signoff(arguments.signoff)
+    verdict, drops, power, macro_power, split = read_signoff(arguments.signoff)
     figures["signoff_verdict"] = f"SIGNOFF {verdict}"
     for net, (percent, millivolts, place) in drops.items():
         figures[f"ir_{net.lower()}"] = f"{percent:.2f}% ({millivolts:.1f} mV)"
         figures[f"ir_{net.lower()}_place"] = f"``{place}``"
     figures["power"] = f"{power:.1f} mW"
     figures["macro_power"] = f"{macro_power:.1f} mW"
-    for group, cells, value in read_power_split(arguments.power_split):
-        key = group.replace(" ", "_")
-        figures[f"power_{key}"] = f"{value:.1f} mW"
-        figures[f"power_{key}_cells"] = f"{cells:,}"
+    for group, value in split.items():
+        figures[f"power_{group}"] = f"{value:.1f} mW"
 
     lines = ["..", f"   {RULE}", "   integration_figures.rst: generated figures of the integration notes",
              f"   {RULE}", "", f"   Written by make integration-figures in run {arguments.run}, commit {head}.", ""]

@@ -14,6 +14,28 @@ odb   = "build/tully_tlp/6_final.odb"
 gds   = "build/tully_tlp/6_final.gds"
 
 # ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+# make views writes them under build/tully_tlp/views; the checksums
+# stand for the netlist, the SPEF and the GDS, which are not committed
+
+[[rebuilt]]
+committed = "handoff/tully_tlp.lef"
+built     = "build/tully_tlp/views/tully_tlp.lef"
+
+[[rebuilt]]
+committed = "handoff/tully_tlp_*.lib"
+built     = "build/tully_tlp/views/tully_tlp_*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/tully_tlp/views/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tully_tlp.sha256"
+built     = "build/tully_tlp/views/tully_tlp.sha256"
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 
@@ -52,7 +74,9 @@ model = ["tb/macro_models/fakeram7_128x64.sv"]
 # their clock, not at its mean arrival.
 
 [[timing.offset]]
-name   = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*"]
+# Synthesis names each lane's capture_ctrl_q[0] after the write enable
+# that it drives
+name   = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*", "u_rx_lane0.write_enable", "u_rx_lane1.write_enable"]
 reason = "source-synchronous capture registers on their own early branch by the RX pins, balanced among themselves, while the rest of the RX clock domain hangs on a later branch"
 
 # ----------------------------------------------------------------
