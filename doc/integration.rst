@@ -314,8 +314,9 @@ slack at FF in the block's own timing.
 
 The block is not signed off. The figures above come from the layout
 of run |layout_run|, whose detailed route has no router violation, and
-its sign-off run |signoff_run| ended |signoff_verdict|. What stays open
-there is listed below, and every lane target of this document is met at
+its sign-off run |signoff_run| ended |signoff_verdict|: the IR drop
+missed with no pending row, and the routing check, which passed, still
+had one. What stays open there is listed below, and every lane target of this document is met at
 SS and FF on that layout.
 
 ============== ==========================================================
@@ -326,7 +327,9 @@ Setup, hold    Setup at SS misses by 37.4 ps at 150 endpoints in
                capture to elastic buffer storage) and by 15.8 ps at SS
                in ``shift``
 Slew           556 pins over the library's limit at SS, 13 at TT and FF
-STATUS_ROWS
+IR drop        2.85% on VDD and 2.88% on VSS, against 2.5%
+RX clocks      Each lane's ``capture_ctrl_q[0]`` is held to its clock's
+               mean arrival, which it misses by 83.5 ps at SS
 ============== ==========================================================
 
 The block's own ECO stage repairs setup, hold and slew on the routed

@@ -144,6 +144,12 @@ V12 2d530c0 R22 final, s/o   -      -         -      -        0      235 x 305 u
 R23 0e1578b tree on, ECO     +3.2   -         +0.6   0        39     235 x 305 um  -
 V13 0e1578b R23 final, s/o   -37.4  -         -12.7  -        -      235 x 305 um  -
 G13 f9c1a96 CI, global       -      -         -      -        -      235 x 305 um  -
+E7  5a72322 ECO route, R23    -61.2  -9.88     -      -        62     235 x 305 um  -
+V14 5a72322 R23 final, s/o   -37.4  -1.03     -12.7  -        0      235 x 305 um  -
+W2  5a72322 hand-off of R23  -      -         -      -        -      235 x 305 um  -
+E8  6892da9 ECO setup trial  +3.4   -         -      -        -      235 x 305 um  -
+E9  8c89e9e ECO repair, est. +3.4   -         +0.6   -        -      235 x 305 um  -
+G14 42da11f CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -215,6 +221,16 @@ Records:
 * R23, E4 to E6, V12, V13 and G13, the ECO stage that routes only the nets
   it changed, the scan clock legs on extracted wires, and sign-off
   checks of R22's and R23's final layouts: 30_eco_in_place.rst
+
+* E7 to E9, V14, W2 and G14, the ECO route over the new cells, the
+  changed nets' estimates, the first complete sign-off run of a current
+  layout and the hand-off of R23's final layout:
+  31_eco_route_neighbours.rst
+
+V14's DRC column is the routing check's count of rule markers. E8 and
+E9 give the repair's slack with the changed nets unrouted. Run G14 is
+``.ci/run`` on a clean clone of commit 42da11f with an empty HOME:
+passed in 1,024 s.
 
 E5 and E6 ran working copies of the ECO stage's repair steps, equal to
 those of commit 0e1578b but for the delay buffers after hold repair,

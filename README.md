@@ -31,33 +31,7 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. Run R22 built the current RTL from an
-empty build folder through a detailed route with no violation (8
-passes, 74 minutes at 10 threads, peak 24.6 GB), fill and GDS, without
-the ECO stage. Run R23
-repeated the flow from the tree stage on with the `scan_en` leaf fix
-(commit 59f98c6), routed to no violation in 7 passes, and took the new
-ECO stage (commit 0e1578b): its repair steps met hold in both modes and
-setup on extracted parasitics, but its route of the changed nets kept
-39 violations on M2 (35 of them shorts) from its seventh pass to its
-tenth, and was stopped. The final stage therefore still fills the
-detailed route without the repair (`FINAL_INPUT = 6_route`), and R23's
-final layout is that route. The table's figures come from R23's final
-layout and the sign-off run V13 on it where they name R23, and from
-R22's final layout and the runs V11 and V12 on it otherwise.
-
-On R22's final layout, extracted, the `lclk` tree met its targets for
-the first time (265.4 to 327.2 ps of insertion and 61.8 ps of skew at
-SS), once the global route held back a tenth of M6 in place of a
-quarter (run T21, `runs/29_trunk_over_macros.rst`); R23's repeats it.
-The TX windows and RX capture clocks pass at both corners. Sign-off
-runs V11 and V12 on R22's layout passed lock, size, structure,
-placement, design, bench, coverage, mutants, equiv, grid, parasitics,
-corners, power, LVS, crossings, gate-level simulation and DRC. On R23's
-layout setup at SS misses by 37.4 ps at 150 endpoints, hold by 12.7 ps
-at FF in `func` and by 15.8 ps at SS in `shift`, and 556 pins are over
-the slew limit at SS (run V13); these are what the ECO stage repairs
-once its route is clean (`runs/30_eco_in_place.rst`).
+The block is not signed off. Run R23 routed the current RTL and flow to no router violation in 7 passes (4,161 s, peak 24.6 GB at 10 threads), without the ECO stage, and its final layout is the one in the picture and the table. Sign-off run V14 (commit 5a72322) is the first complete run on a current layout: it passed 22 checks, among them routing, drc, lvs, gatesim, crossings, equiv, structure, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, macros and goals, and ended `SIGNOFF FAIL` on the static IR drop (2.85% and 2.88% against 2.5%), which had no pending row, and on the pending row of the routing check, which passed and whose row is now removed. Open there: setup at SS (-37.4 ps), hold at FF and in `shift` (-12.7 and -15.8 ps), 556 slew pins at SS, each RX lane's `capture_ctrl_q[0]` against its clock's mean, and the `rtl` tool item (see `runs/31_eco_route_neighbours.rst`). The ECO stage that repairs setup, hold and slew on the routed database is not yet in the final layout, because its route of the repaired nets does not converge (run E7). The lane report, the east pin order and the hand-off views of R23's final layout are committed (run W2), and every lane target holds at SS and FF.
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -111,25 +85,27 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
-| Setup at SS, `func` | slack at least 0 | -37.4 ps, 150 endpoints, extracted on R23's final layout without the ECO stage (worst the packer's `window_low[0][10]`); the ECO stage's setup step reached +3.2 ps on it with its changed nets unrouted; R22: -43.3 ps at 121 | V13 on R23, 0e1578b; R23 ECO; V11 on R22 | open |
-| Hold at FF and SS | slack at least 0 | `func` FF -12.7 ps at 29 endpoints (RX beat and new-data registers, elastic buffer words); `shift` SS -15.8 ps at 32, removal -0.6 ps at 1; TT -3.3 ps at 8 in both modes; extracted on R23's final layout without the ECO stage; its hold steps reached +0.6 ps (`func` FF) and +5.0 ps (`shift`, SS and FF) with their changed nets unrouted | V13 on R23, 0e1578b; R23 ECO | open |
+| Setup at SS, `func` | slack at least 0 | -37.4 ps, 150 endpoints, extracted on R23's final layout without the ECO stage (worst the packer's `window_low[0][10]`); the ECO stage's repair reached +3.2 ps with its changed nets unrouted, but -61.2 ps once they were routed (E7) | V14 on R23, 5a72322; E7 | open |
+| Hold at FF and SS | slack at least 0 | `func` FF -12.7 ps at 29 endpoints (RX beat and new-data registers, elastic buffer words); `shift` SS -15.8 ps at 32, removal -0.6 ps at 1; TT -3.3 ps at 8 in both modes; extracted on R23's final layout without the ECO stage; its hold steps reached +0.6 ps (`func` FF) and +5.0 ps (`shift`, SS and FF) with their changed nets unrouted | V14 on R23, 5a72322; R23 ECO | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 1.84% of 213,017 cells | design report on R22, 2d530c0 | met |
-| TX lane window | data 70 ps behind to 90 ps ahead of `tx_ckN` | lag at most 55.5 ps, lead at most 52.8 ps at SS; 21.5 and 38.5 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
-| RX capture insertion and skew | 200 ps, 50 ps | at most 136.5 ps, skew 6.5 ps at SS; 79.1 ps, 7.0 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
+| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 14.5 ps, hold at least 37.2 ps, spread at most 55.6 ps at SS; 48.5, 51.5 and 29.4 ps at FF; extracted on the final layout | lane report W2 on R23, 5a72322 | met |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 136.5 ps, skew at most 6.5 ps at SS; 79.1 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on the final layout | lane report W2 on R23, 5a72322 | met |
 | `lclk` insertion and skew | 350 ps, 80 ps | 264.8 to 322.6 ps, skew 57.8 ps at SS; 182.0 to 232.6 ps, skew 50.6 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
 | Global route | no overflow | 0 on every layer, 2,361,103 um | R22, e2c1baa | met |
-| Detailed route | no violation | 0 after 7 passes (74,420, 12,508, 10,013, 318, 4, 1, 0), 4,161 s, peak 24.6 GB at 10 threads; R22: 0 after 8 passes, 4,412 s; the ECO stage's route of its changed nets kept 39 M2 violations and was stopped | R23, 0e1578b; R22, e2c1baa | met in the router without the ECO stage; sign-off routing not yet run |
-| Slew and capacitance | library limits | 556 pins over the slew limit at SS, the worst the packer's `option_limits[1][18]` at 1.326 ns, no capacitance miss, on R23's final layout without the ECO stage (R22: 926); `scan_en` at most 95.8 ps (R22: 978.8 ps on one leaf) | V13 and scan clock report on R23, 0e1578b | open |
+| Detailed route | no violation | 0 after 7 passes (74,420, 12,508, 10,013, 318, 4, 1, 0), 4,161 s, peak 24.6 GB at 10 threads; sign-off routing check passes (V14); the ECO stage's route kept 62 violations after 55 passes (E7) | R23, 0e1578b; V14 on R23, 5a72322; E7, 5a72322 | met without the ECO stage |
+| Slew and capacitance | library limits | 556 pins over the slew limit at SS and 13 at TT and FF in both modes, the worst the packer's `option_limits[1][18]` at 1.326 ns, no capacitance miss, on R23's final layout without the ECO stage; `scan_en` at most 95.8 ps | V14 and scan clock report on R23, 5a72322 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
-| Static IR drop | at most 2.5% per rail | 1.60% on VDD, 1.89% on VSS, static, estimate (SRAM power from their views) | V1, ad71240 | met on estimate |
+| Static IR drop | at most 2.5% per rail | 2.85% on VDD and 2.88% on VSS, static, the worst at the NPH0 macro; estimate (SRAM power from the specification's figures) | V14 on R23, 5a72322 | missed |
+| Power | (reported) | 162.0 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.8 mW and logic 22.7 mW; estimate (SRAM power from their views and the specification's figures) | V14 on R23, 5a72322; power split W2 | reported |
+| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 (75,168 markers, all in 15 rules that stock blocks break too), lvs 7 of 7 | V14 on R23, 5a72322 | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
-| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,378 to 3,050 flops; the shift simulation passes on the global placement; crossings passes on the placed netlist of P16 | G6, 827f7dc; V3 | met before routing |
-| Equivalence, structure, crossings | pass | equiv 6 of 6 and structure 7 of 7 on R23's final netlist; crossings 10 of 10 on R22's; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item) | V13 on R23; V12 and V11 on R22; V10 | open (rtl, tool) |
-| Gate-level bench | pass from random starts | every run passes on the synthesized and the final netlist from three random starts and all ones (R12); on the synthesized and placed netlists of the current RTL (P16) | V2, e542741; V4, f1be2be | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | no complete run of a current layout: V11 and V12 on R22's final layout passed lock, size, structure, placement, design, bench, coverage, mutants, equiv, grid, parasitics, corners, power, lvs, crossings, gatesim and drc; V13 on R23's passed structure, equiv, parasitics and corners, with slack and electrical open; its clocks check had not reported when this commit was made; routing, ir and clocks have not reported on a current layout; the last complete run was V2 (`SIGNOFF FAIL`) | V11, V12 (2d530c0); V13 (0e1578b); V2, e542741 | open |
+| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W2 and V14 on R23, 5a72322 | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on R23's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V14) | V14 on R23, 5a72322; V10 | open (rtl, tool) |
+| Gate-level bench | pass from random starts | 24 of 24 runs on R23's final netlist; the four-state reset check finds no control output unknown on it | V14 and xcheck W2 on R23, 5a72322 | met |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | `SIGNOFF FAIL` in the first complete run on a current layout: 22 checks passed; failed on ir and on the stale pending row of routing (which passed); open slack, electrical, clocks (each lane's `capture_ctrl_q[0]`) and rtl (tool); 3 h 13 min at 12 jobs | V14 on R23, 5a72322 | open |
 
 ## What is closed and open
 
@@ -153,7 +129,9 @@ Closed:
   database after each stage; `make views` writes the hand-off views into
   `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
   integrator's constraints, and checksums of the netlist, SPEF and GDS,
-  which stay build outputs).
+  which stay build outputs). The committed views are those of R23's
+  final layout (run W2), and the sign-off configuration compares them
+  with the ones it finds built (`[[rebuilt]]`, 10 of 10 on W2's build).
 - Buffer trees by location on every net of more than 64 loads before the
   resizer's repair, which had strung such nets' loads along lines of up
   to 32 buffers (run P16, see `runs/19_buffer_trees.rst`).
@@ -165,53 +143,38 @@ Closed:
   for each lane's TX output flops with the forwarded clock and for each
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
-  extracted parasitics at SS and FF (clock report on R22's final layout).
+  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W2 on
+  R23's final layout).
 - The `lclk` tree: insertion and skew met on extracted parasitics of a
   routed layout at SS and FF (R22), with the trunk crossing the SRAMs
   on M6 once the global route holds back a tenth of M6 and M7 (run T21).
 - Global routing with no overflow, and a detailed route of the current
   RTL to no violation in 74 minutes at 10 threads with a peak of 24.6
   GB, within the machine's 48 GB (run R22).
-- One complete sign-off run of a routed layout in both modes at SS, TT
-  and FF (run V2, see `runs/18_complete_signoff_run.rst`), with every
-  miss in `signoff/pending`. It passed lock, design, bench, coverage,
-  mutants, gate-level simulation on the final netlist, structure, equiv,
-  placement, grid, macros, power, IR drop, parasitics, corners, sdc,
-  constrained, exceptions and goals.
+- A complete sign-off run of the current layout in both modes at SS, TT and FF (run V14 on R23, see `runs/31_eco_route_neighbours.rst`), with every miss in `signoff/pending`: lock, size, design, bench, coverage, mutants, gate-level simulation on the final netlist, structure, equiv, crossings, lvs, drc, routing, placement, grid, macros, power, parasitics, corners, sdc, constrained, exceptions and goals passed.
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
   check on `rsp_error` (fixed in dc381c5), the design report's SE
   wiring on an SE pin moved to `test_mode` (run V10), the clock report
   on the `lclk` tree, the scan clock report in shift on the former tree, and
-  the lane report and east pin order on planted faults (run W1). All of
-  them run in `make signoff`.
+  the lane report and east pin order on planted faults (run W1), and the
+  power split on a total that does not match its run (run W2). All of
+  them but the power split run in `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The ECO stage's route. The stage now repairs hold at FF in `func`,
-  the scan clock legs and hold at SS and FF in `shift`, and setup at SS
-  in `func`, each on extracted parasitics, and routes only the nets that
-  it changed, with the guides of every routed net cleared (the former
-  stage's route took every net again, run E1). On R23's routed database
-  the repair steps took hold in `func` from -12.7 to +0.6 ps, hold in
-  `shift` from -45.3 to +5.0 ps and setup from -37.4 to +3.2 ps, with
-  164 slew violations buffered, before their nets were routed. The
-  route stopped twice on `scan_en` SE pins without an access point
-  (DRT-1231), which the stage now handles by routing that net again in
-  a new session. The third session's route fell from 7,964 violations
-  after its first pass to 39 after its seventh, and kept 39 (35 shorts,
-  3 end-of-line keep-outs and one spacing, all on M2) to its tenth,
-  peak 37.0 GB; it was stopped (see `runs/30_eco_in_place.rst`). Shorts
-  that stay are likely between new wires and the wires of nets that
-  kept theirs, which the router cannot move without a guide; its marker
-  report, written only at the end, was not seen. No sign-off run has
-  judged an ECO layout.
-- Sign-off runs V11 and V12 on R22's final layout: V12 passed
-  crossings (10 of 10 on the routed netlist), gate-level simulation (24
-  of 24) and drc (3 of 3; 74,986 markers in 15 rules that stock blocks
-  break too); it was stopped for memory before routing, ir and clocks
-  reported, and the constraint audit of V11 never ended.
+- The ECO stage's route. The stage repairs hold at FF in `func`, the
+  scan clock legs, hold at SS and FF in `shift`, and setup at SS in
+  `func`, each on extracted parasitics, then routes what it changed.
+  Routing the routed nets over its new cells again as well (run E7)
+  did not converge: 62 violations after 55 passes, and three restarts
+  on pins without an access point. Its routed setup fell to -61.2 ps,
+  because the repair had timed the nets it changed with no wire at
+  all; the repair now gives them placement estimates (trials E8 and
+  E9). The next trial routes every signal net again from its guide.
+  See `runs/31_eco_route_neighbours.rst`.
+- Static IR drop: 2.85% on VDD and 2.88% on VSS at the NPH0 macro (V14), against 1.60% and 1.89% in run V1, before the grid's via cut pitch was widened for the router's memory (commit 3adff40). Not yet diagnosed further.
 - In shift the RX domains saw `scan_ck` 69.4 and 77.6 ps after
   `lclk`'s mean at SS on R22's final layout (scan clock report, 30 ps
   allowed). The ECO stage now sets each RX mux's scan leg on the
@@ -220,11 +183,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
   in R23 (commit 59f98c6, at most 24 pins a leaf in run T22).
 - Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
   before global route (runs H8 and R22).
-- Clocks: each RX lane's capture registers arrive about 110 ps at SS
-  before their clock's mean, by design; the configuration lists them
-  under `[[timing.offset]]`, which no finished run has judged yet.
-- The `rtl` check reports 600 registers on the final netlist and 601 on
-  the placed one. The same placed database with every SI pin put back
+- Clocks: V14 holds the 526 listed RX capture registers apart from their clock's mean; each lane's `capture_ctrl_q[0]`, which synthesis names `write_enable`, was not listed and missed port skew by 83.5 and 82.8 ps at SS. The configuration now lists it; no run has judged that yet.
+- The `rtl` check reports 601 registers on R23's final netlist (run
+  V14, the tool item tried again), 600 on R22's and 601 on the placed
+  one. The same placed database with every SI pin put back
   on its D net passes 7 of 7 (run V10), as does the netlist before the
   stitch (V6); every SE pin is on `scan_en` through buffers only, which
   the check holds at 0, so the chains cannot change the function. The
@@ -241,9 +203,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
   store their inverted value would remove half of the inverters on flop
   outputs, but the `rtl` check cannot pair such flops with their RTL
   registers (runs S12 and S13), so they were not kept.
-- Hand-off views, the lane report and the east pin order have
-  generators (run W1 on the layout of R12); the views are committed
-  once a final layout is built.
+- Release 1.0 is not made: the block is not signed off, so no release
+  notes are written and `signoff run --release` has not been run.
 
 ## Building and testing
 
@@ -285,7 +246,7 @@ CI), and `make signoff`, which builds everything to GDS, the views, then
 runs the sign-off command (which compares the views with `handoff/`),
 the project's own checks, the lane report and the pin order
 (`SIGNOFF_FLAGS="--record"` writes the run's figures to
-`runs/signoff.csv`). The sign-off command alone took V14_TIME on R23's
+`runs/signoff.csv`). The sign-off command alone took 3 hours 13 minutes on R23's
 final layout (run V14), most of it in the constraint audit of each mode
 and in the routing check. `ROUTE_END_ITER` sets the last pass of the detailed
 route, counted from 0 (64 by default; run R12 used 1). Each stage
