@@ -254,9 +254,27 @@ if {$step eq "legs"} {
 # Repair
 # ----------------------------------------------------------------
 if {$step eq "setup"} {
-  # Slew and capacitance on the extracted wires first: run V11 found 926
-  # pins over the slew limit at SS on the routed layout of run R22
-  repair_design
+  # Synthesis leaves one tie cell of each kind for the whole block, and
+  # the TIELO net reached 60 pins across the die with 1.33 ns of slew
+  # (run V14). Every load gets a tie cell of its own beside it. The split
+  # leaves the estimator inconsistent (EST-0104 in run E10), so the
+  # estimates and the SPEF are read again after it.
+  foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie]] 0] library]]
+    repair_tie_fanout -separation 1 $library/$tie
+  }
+  estimate_parasitics -placement
+  read_extracted $build_dir/objects/$from.spef
+
+  # Slew and capacitance on the extracted wires next: run V11 found 926
+  # pins over the slew limit at SS on the routed layout of run R22. The
+  # margin covers the detours that the new nets take once routed.
+  repair_design -slew_margin 10
+  set report $build_dir/reports/${to}_slew.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  puts "pins over the slew or capacitance limit after repair: [regexp -all VIOLATED [read $handle]]"
+  close $handle
   allow_slvt
   # Buffer removal is left out so that the hold buffers stay
   repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal

@@ -14,11 +14,9 @@ ROUTE_THREADS   ?= 10
 # Last pass of the detailed route, counted from 0 (1 makes two passes).
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
-# Database that the final stage fills: 6_route, or 6_eco with the ECO
-# stage's repair. The ECO route on run R23 kept 39 violations on M2 with
-# the changed nets alone, and 62 with the nets over the new cells routed
-# again as well (run E7), so the main path stays on the detailed route.
-FINAL_INPUT     ?= 6_route
+# Database that the final stage fills: 6_eco, the ECO stage's repair of
+# the detailed route, or 6_route without it
+FINAL_INPUT     ?= 6_eco
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
@@ -136,16 +134,9 @@ $(FLOW_BUILD)/6_eco_hold_shift.odb: $(FLOW_BUILD)/6_eco_legs.odb
 $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb
 	$(call timed,6_eco_setup,env ECO_STEP=setup $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
-# The route step exits with status 3 when the router stops on a pin
-# without an access point, having listed that pin's net, and runs again
-ECO_REROUTE_FILE := $(FLOW_BUILD)/objects/6_eco_reroute.txt
-
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb $(STAMPS)/eco_route.md5
-	@rm -f $(ECO_REROUTE_FILE)
-	$(call timed,6_eco,sh -c 'for attempt in 1 2 3 4 5 6; do \
-	  env ECO_REROUTE_FILE=$(ECO_REROUTE_FILE) THREADS=$(ROUTE_THREADS) \
-	    $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl; \
-	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1')
+	$(call timed,6_eco,env THREADS=$(ROUTE_THREADS) \
+	  $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
