@@ -7,7 +7,7 @@ DESIGN  := tully_tlp
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-check ci-early ci-scan ci-xcheck global bench mutants model check picture reports report-design scan-sim xcheck signoff clean
+.PHONY: all ci ci-bench ci-check ci-early ci-scan ci-xcheck global bench mutants model check picture grid-share reports report-design scan-sim xcheck signoff clean
 
 all: place
 
@@ -68,6 +68,14 @@ PICTURE_ODB ?= $(FLOW_BUILD)/4_place.odb
 picture: $(PICTURE_ODB)
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(FLOW_BUILD)/reports/cells.txt $(OPENROAD) scripts/dump_cells.tcl
 	python3 scripts/layout_picture.py $(FLOW_BUILD)/reports/cells.txt $(FLOW_BUILD)/reports/placement.png 600
+
+# Static drop of the grid by layer group, a diagnosis beside the sign-off
+# run's figure; GRID_MACRO_EXTRA_MW adds power to each SRAM
+GRID_ODB ?= $(FLOW_BUILD)/5_grt.odb
+grid-share: $(GRID_ODB)
+	@mkdir -p $(FLOW_BUILD)/reports
+	GRID_ODB=$< GRID_REPORT=$(FLOW_BUILD)/reports/grid_share.txt $(OPENROAD) scripts/grid_share.tcl
+	cat $(FLOW_BUILD)/reports/grid_share.txt
 
 # ----------------------------------------------------------------
 # Sign-off

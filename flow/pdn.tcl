@@ -14,13 +14,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------
 # M1 and M2 rails, M5 straps across the whole core and over the macros,
-# and the mesh on M8 and M9, whose M9 straps are the block's supply pins
+# and the mesh on M8 and M9, whose M9 straps are the block's supply pins.
+# The M8 straps stand every 8 um. At 16 um the narrow M5 straps carried
+# each SRAM's current up to 8 um to the mesh, and the static drop reached
+# 2.88% at the NPH0 macro (run V14). Without the M5 straps' resistance it
+# fell by 69%, without that of the stacks up to M8 by 40% (grid trial
+# D1). The 8 um pitch halved it, for 0.7% of the M6 routing resource.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 16.0 -offset 4.0
 
 # The M1 and M2 rails lie on top of each other, and a full via array
