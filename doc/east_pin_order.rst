@@ -19,10 +19,10 @@ The inputs of the run are listed below.
 ======== ======================================================
 Item     Source
 ======== ======================================================
-Run      W2
-Commit   5a72322
-Layout   run R23
-Database ``build/tully_tlp/6_final.odb`` (SHA-256 11adb32ffcc8)
+Run      W3
+Commit   90372e2
+Layout   run run E10
+Database ``build/tully_tlp/6_final.odb`` (SHA-256 1b18c9bef260)
 Order    Tully-TLP Interface Specification, section 1.7
 ======== ======================================================
 

@@ -252,9 +252,12 @@ Macro                Count Power each Total
 
 Sign-off run |signoff_run| found a static drop of |ir_vdd| on VDD and
 |ir_vss| on VSS, the worst at |ir_vss_place|, on a workload of
-|power| at TT, of which |macro_power| is the macros'. These
-figures are estimates, because the macros' power rests on their Liberty
-files and the figures above, not on a power view of their own.
+|power| at TT, of which |macro_power| is the macros'. The sign-off run
+adds each figure above to the macro's own Liberty power (2.82 mW for
+each macro), so it counts 75.4 mW for the nine macros where the
+specification counts 50 mW. These figures are estimates, because the
+macros' power rests on their Liberty files and the figures above, not
+on a power view of their own.
 
 5.3 Power
 ---------

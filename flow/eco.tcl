@@ -279,7 +279,10 @@ if {$step eq "setup"} {
   # Buffer removal is left out so that the hold buffers stay
   repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
 } elseif {$step ne "legs"} {
-  repair_timing -hold -hold_margin 5
+  # The route of every net took up to 7.5 ps from the repaired hold
+  # slack (run E10: +0.6 ps unrouted, -6.9 ps at FF routed). A margin of
+  # 10 ps cost 0.2% of area in func at FF (trial E11).
+  repair_timing -hold -hold_margin 10
 
   # The repair can leave a few endpoints (RSZ-0064: one register at -6.2
   # ps in run R23). Each gets a buffer in front of its pin, up to three

@@ -14,9 +14,9 @@ ROUTE_THREADS   ?= 10
 # Last pass of the detailed route, counted from 0 (1 makes two passes).
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
-# Database that the final stage fills: 6_eco, the ECO stage's repair of
-# the detailed route, or 6_route without it
-FINAL_INPUT     ?= 6_eco
+# Database that the final stage fills: 6_eco_swap, the ECO stage's
+# repair of the detailed route, or 6_route without it
+FINAL_INPUT     ?= 6_eco_swap
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
 SIGNOFF_CONFIG  ?= signoff/tully_tlp.toml
@@ -63,6 +63,7 @@ $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
+$(eval $(call stamp,eco_swap,$(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
 
 .PHONY: synth floorplan pdn place cts grt route eco final gds early FORCE
@@ -74,7 +75,7 @@ place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/place_timing.txt
 cts: $(FLOW_BUILD)/5_hold.odb
 grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
-eco: $(FLOW_BUILD)/6_eco.odb
+eco: $(FLOW_BUILD)/6_eco_swap.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -118,8 +119,8 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
 # Timing repair on the routed database, one step a session: hold at FF,
-# the scan clock legs, hold in shift, setup at SS, then a route of
-# the nets that the repair steps changed, which they leave without wires.
+# the scan clock legs, hold in shift, setup at SS, then a route of every
+# signal net from its guide, and threshold swaps on the routed result.
 ECO_OPENROAD := openroad -no_init -no_splash -exit
 
 $(FLOW_BUILD)/6_eco_hold_func.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
@@ -137,6 +138,10 @@ $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb $(STAMPS)/eco_route.md5
 	$(call timed,6_eco,env THREADS=$(ROUTE_THREADS) \
 	  $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
+
+# Threshold swaps on the routed database, which keep every wire
+$(FLOW_BUILD)/6_eco_swap.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/eco_swap.md5
+	$(call timed,6_eco_swap,$(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_swap.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

@@ -150,6 +150,9 @@ W2  5a72322 hand-off of R23  -      -         -      -        -      235 x 305 u
 E8  6892da9 ECO setup trial  +3.4   -         -      -        -      235 x 305 um  -
 E9  8c89e9e ECO repair, est. +3.4   -         +0.6   -        -      235 x 305 um  -
 G14 42da11f CI, global       -      -         -      -        -      235 x 305 um  -
+E10 cb49166 ECO, full route  -13.8  -0.047    -6.9   -        0      235 x 305 um  214,210
+D1  90372e2 8 um M8, global  +0.3   -         -      0        -      235 x 305 um  -
+W3  cb49166 hand-off of E10  -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -226,6 +229,13 @@ Records:
   changed nets' estimates, the first complete sign-off run of a current
   layout and the hand-off of R23's final layout:
   31_eco_route_neighbours.rst
+* E10, D1, W3, V15 and G15, the ECO stage with every net routed again,
+  the grid's drop by layer, the hand-off and complete sign-off run of
+  E10's final layout: 32_eco_full_route.rst
+
+E10's slack and hold come from a timing session of the flow on its
+final layout with the views' SPEF, and D1's slack is the global route
+stage's after its repair.
 
 V14's DRC column is the routing check's count of rule markers. E8 and
 E9 give the repair's slack with the changed nets unrouted. Run G14 is

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------
+# eco_swap.tcl: threshold swaps on the routed ECO database
+# ----------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_wires.tcl
+source [file dirname [info script]]/net_names.tcl
+
+# The route of the ECO stage moves every wire, and the repair's last
+# picoseconds go with it (run E10: setup -13.8 ps at 12 endpoints and
+# 26 pins over the slew limit at SS). A cell swapped between threshold
+# flavours keeps its outline and pins, so this step closes what is left
+# with LVT to SLVT swaps alone and the routed wires stay as they are.
+read_db $build_dir/6_eco.odb
+# One corner: with SS and FF in one session the forwarded TX clocks mix
+# their latencies (setup -144.0 ps at the TX ports in the first try)
+read_corners ss
+restrict_cells
+set_parasitics
+set_flow_routing_layers
+set block [ord::get_db_block]
+rename_instance_nets
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+read_spef -corner ss $build_dir/objects/6_eco.spef
+
+# The resizer's callbacks need the global router's state
+global_route -start_incremental
+
+proc flavour {inst suffix} {
+  set name [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] _ASAP7_75t_$suffix]
+  return [[ord::get_db] findMaster $name]
+}
+
+proc slack_line {when} {
+  return [format "%s: setup SS %.1f ps, total %.1f ps" $when \
+    [worst_slack -max] [total_negative_slack -max]]
+}
+
+puts [slack_line "before"]
+
+# ----------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------
+allow_slvt
+repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_buffer_removal
+
+# ----------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------
+# Each net over the limit at SS gets an SLVT driver, whose stronger
+# output brings the edge back under the limit where it was a few
+# percent over
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+set slew_file $build_dir/reports/6_eco_swap_slew.txt
+set swapped_drivers 0
+foreach name [slew_violators $slew_file] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "slew report names pin $name, which is not found"
+  }
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set fast [flavour $inst SL]
+  if {$fast eq "NULL"} continue
+  $inst swapMaster $fast
+  incr swapped_drivers
+}
+puts "drivers swapped to SLVT for slew: $swapped_drivers, pins still over: [llength [slew_violators $slew_file]]"
+
+puts [slack_line "after the swaps"]
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/6_eco_swap_setup_ss.txt
+check_placement
+save_stage 6_eco_swap

@@ -230,15 +230,16 @@ Other targets: `make synth`, `make floorplan`, `make place` (with timing
 repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg,
 shift hold and setup repair on the routed database, one step a session,
-then a route of the changed nets and of the routed nets over the new
-cells; `FINAL_INPUT` names the database that `make final` fills,
-6_route by default until the ECO route is clean), `make final`, `make gds`,
+a route of every signal net from its guide, then threshold swaps for
+setup and slew that keep every wire; `FINAL_INPUT` names the database
+that `make final` fills, 6_eco_swap by default), `make final`, `make gds`,
 `make views` (hand-off views), `make lane-report` (`doc/lane_report.rst`:
 TX and RX lane timing at SS and FF), `make pin-order`
 (`doc/east_pin_order.rst` and `.csv`, checked against the interface),
-`make power-split` (the sign-off run's power by macros, clock trees,
-registers and logic), `make integration-figures` (the figures of
-`doc/integration.rst`),
+`make integration-figures` (the figures of `doc/integration.rst`,
+with the sign-off run's power by macros, clock trees, registers and
+logic), `make grid-share` (the static drop of the grid by layer group,
+a diagnosis),
 `make reports` (TX pin windows, RX capture
 clocks, `lclk` tree, SLVT share and outline, at SS and FF), `make picture`
 (the placement picture by unit), `make model` (the Murphi models, outside
