@@ -725,6 +725,13 @@ Signals are routed on M1 to M7. The macros block M1 to M4 only, so wide
 buses cross them on M6 east to west and on M5 and M7 north to south. The
 supply grid has M1 and M2 rails, M5 straps that also cross the macros down
 to their M4 pins, and an M8 and M9 mesh fed from the block's M9 pins.
+The M5 straps stand every 5.4 um, the M8 straps every 8 um and the M9
+straps every 16 um. An SRAM's current leaves its M4 pins through the
+narrow M5 straps, which carry it at most half the M8 pitch to the mesh,
+so the M8 pitch sets the drop at the macros: at 16 um the worst point,
+at the NPH0 macro, dropped 2.88% (sign-off run V14), and at 8 um 1.45%
+(grid trial D1). Both figures are estimates, on the SRAM power that
+sign-off counts.
 Static IR drop is held to 2.5% per rail with the macros counted at 6 mW for
 each 256x128, 8 mW for the 2048x39 and 3 mW for each 128x64, 50 mW in all.
 

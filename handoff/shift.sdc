@@ -12,7 +12,7 @@
 if {![info exists tully_tlp_corner] || $tully_tlp_corner ni {ss tt ff}} {
   error "set tully_tlp_corner to ss, tt or ff before reading shift.sdc"
 }
-set scan_ck_mean [dict get {ss 366.6 tt 297.6 ff 260.2} $tully_tlp_corner]
+set scan_ck_mean [dict get {ss 366.6 tt 297.5 ff 260.1} $tully_tlp_corner]
 
 # ----------------------------------------------------------------
 # Clocks

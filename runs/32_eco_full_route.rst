@@ -225,3 +225,51 @@ passes: the RX domains see ``scan_ck`` 17.2 and 17.8 ps late at SS and
 21.9 and 24.4 ps early at FF (30 ps allowed), and ``scan_en`` has at
 most 92.6 ps of slew. The design report passes: 214,210 cells, 1.87%
 SLVT, no SE pin off ``scan_en``, 56.66% utilization.
+
+Complete sign-off run of E10's final layout (V15)
+=================================================
+
+Run V15 is ``signoff run signoff/tully_tlp.toml --record -j 12`` at
+commit cb49166 on E10's final layout, from 12:08 to 14:52 (9,844 s),
+with the hand-off views of W3 in ``handoff/``. Beside it ran the W3
+reports, trials E11 and E12, grid trial D1's solves and G15, at most
+about 12 threads in all:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt (10 of 10), size, structure, bench, design,
+         coverage, equiv (6 of 6), mutants, lvs (7 of 7), gatesim
+         (24 of 24), drc (3 of 3; 75,662 markers in 16 stock rules),
+         power, crossings (10 of 10), grid (7 of 7), placement,
+         parasitics, corners (11 of 11), exceptions, constrained
+         (19 of 19), sdc (25 of 25), macros (15 of 15), routing (6 of 6),
+         goals (6 of 6)
+   OPEN  rtl          5 of 6, 601 of 42,930 registers (tool item)
+   OPEN  ir           0 of 2, drop/VSS 2.8811 %, drop/VDD 2.8524 %
+   OPEN  electrical   11 of 13, 26 pins over the slew limit at SS in
+                      both modes, worst _207408_/A2 0.3599 ns
+   OPEN  slack        45 of 48: setup func SS -13.8 ps at 12 endpoints,
+                      hold func FF -6.9 ps at 2, hold shift FF -7.7 ps
+                      at 6
+   ERROR clocks       [[timing.offset]] u_rx_lane0.write_enable matches
+                      no register
+   SIGNOFF FAIL tully_tlp (not signed off): 24 passed; failed: clocks;
+   open: rtl, ir, slack, electrical
+
+* Routing passes on the ECO layout: no rule marker, open or short among
+  217,009 signal nets, and nothing above M7.
+* The clocks check did not run: synthesis names the register
+  ``u_rx_lane0.write_enable$_SDFF_PN0_``, and the entry named it
+  without the suffix. The entry now ends in ``*``; run V16 judges it.
+* Setup at SS improved from -37.4 ps at 150 endpoints (V14) to -13.8 ps
+  at 12, worst from ``u_posted_queue.beat_fill_seq[0]`` to the packer's
+  ``window_low[1][229]``. Hold at FF is -6.9 ps in ``func``
+  (``pq_beat_data[299]`` to ``pq_beat_data[2]/SI``, a scan hop with no
+  cell between) and -7.7 ps in ``shift`` (the RX lanes' pointer
+  synchronizers, ``async_in`` to ``first_stage``). Slew fell from 556
+  pins to 26, none at TT or FF, and no shift SS hold miss is left.
+* The IR drop is unchanged (same grid), and rtl reports the same 601
+  registers.
+* ``--record`` wrote 17 figures to ``runs/signoff.csv``: 162.28 mW at TT
+  (macros 75.40, clock networks 22.07, registers 41.57, logic 23.24),
+  1,936,700 um of wire, 169,690 cells in the size count.

@@ -153,6 +153,10 @@ G14 42da11f CI, global       -      -         -      -        -      235 x 305 u
 E10 cb49166 ECO, full route  -13.8  -0.047    -6.9   -        0      235 x 305 um  214,210
 D1  90372e2 8 um M8, global  +0.3   -         -      0        -      235 x 305 um  -
 W3  cb49166 hand-off of E10  -      -         -      -        -      235 x 305 um  -
+E11 cb49166 ECO margin trial -3.0   -         +0.6   -        -      235 x 305 um  -
+E12 70f7a23 VT swaps on E10  +0.4   0         -6.9   -        0      235 x 305 um  214,210
+V15 cb49166 E10 final, s/o   -13.8  -0.047    -7.7   -        0      235 x 305 um  -
+G15 90372e2 CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -235,7 +239,11 @@ Records:
 
 E10's slack and hold come from a timing session of the flow on its
 final layout with the views' SPEF, and D1's slack is the global route
-stage's after its repair.
+stage's after its repair. E11 gives the repair's slack with the changed
+nets unrouted, and E12's the swap step's own at SS with E10's SPEF (its
+hold, at FF in ``func``, from a session of its own). V15's hold is the
+worst of both modes at FF. Run G15 is ``.ci/run`` on a clean clone of
+commit 90372e2 with an empty HOME: passed in 1,010 s.
 
 V14's DRC column is the routing check's count of rule markers. E8 and
 E9 give the repair's slack with the changed nets unrouted. Run G14 is

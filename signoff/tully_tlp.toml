@@ -76,7 +76,7 @@ model = ["tb/macro_models/fakeram7_128x64.sv"]
 [[timing.offset]]
 # Synthesis names each lane's capture_ctrl_q[0] after the write enable
 # that it drives
-name   = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*", "u_rx_lane0.write_enable", "u_rx_lane1.write_enable"]
+name   = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*", "u_rx_lane0.write_enable*", "u_rx_lane1.write_enable*"]
 reason = "source-synchronous capture registers on their own early branch by the RX pins, balanced among themselves, while the rest of the RX clock domain hangs on a later branch"
 
 # ----------------------------------------------------------------
