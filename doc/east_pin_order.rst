@@ -19,10 +19,10 @@ The inputs of the run are listed below.
 ======== ======================================================
 Item     Source
 ======== ======================================================
-Run      W3
-Commit   90372e2
-Layout   run run E10
-Database ``build/tully_tlp/6_final.odb`` (SHA-256 1b18c9bef260)
+Run      W4
+Commit   41e1379
+Layout   run run E12
+Database ``build/tully_tlp/6_final.odb`` (SHA-256 fd9c8f568019)
 Order    Tully-TLP Interface Specification, section 1.7
 ======== ======================================================
 

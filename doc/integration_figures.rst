@@ -3,45 +3,45 @@
    integration_figures.rst: generated figures of the integration notes
    ----------------------------------------------------------------
 
-   Written by make integration-figures in run W2, commit d60c62c.
+   Written by make integration-figures in run W4, commit 41e1379.
 
-.. |run| replace:: W2 (commit d60c62c)
-.. |layout_run| replace:: R23
-.. |signoff_run| replace:: V14
-.. |tx0_spread_ss| replace:: 55.6 ps
-.. |tx0_setup_ss| replace:: 14.5 ps
-.. |tx0_hold_ss| replace:: 37.2 ps
-.. |rx0_insertion_ss| replace:: 130.1 to 136.5 ps
-.. |rx0_skew_ss| replace:: 6.5 ps
-.. |rx0_setup_ss| replace:: 236.6 ps
-.. |rx0_hold_ss| replace:: 233.5 ps
-.. |tx1_spread_ss| replace:: 23.7 ps
-.. |tx1_setup_ss| replace:: 44.9 ps
-.. |tx1_hold_ss| replace:: 43.5 ps
-.. |rx1_insertion_ss| replace:: 129.6 to 135.9 ps
-.. |rx1_skew_ss| replace:: 6.3 ps
-.. |rx1_setup_ss| replace:: 258.1 ps
-.. |rx1_hold_ss| replace:: 213.8 ps
-.. |tx0_spread_ff| replace:: 29.4 ps
+.. |run| replace:: W4 (commit 41e1379)
+.. |layout_run| replace:: E12
+.. |signoff_run| replace:: V15
+.. |tx0_spread_ss| replace:: 55.0 ps
+.. |tx0_setup_ss| replace:: 15.0 ps
+.. |tx0_hold_ss| replace:: 37.5 ps
+.. |rx0_insertion_ss| replace:: 129.8 to 137.3 ps
+.. |rx0_skew_ss| replace:: 7.4 ps
+.. |rx0_setup_ss| replace:: 236.8 ps
+.. |rx0_hold_ss| replace:: 232.7 ps
+.. |tx1_spread_ss| replace:: 23.4 ps
+.. |tx1_setup_ss| replace:: 44.5 ps
+.. |tx1_hold_ss| replace:: 43.9 ps
+.. |rx1_insertion_ss| replace:: 129.3 to 135.6 ps
+.. |rx1_skew_ss| replace:: 6.4 ps
+.. |rx1_setup_ss| replace:: 257.2 ps
+.. |rx1_hold_ss| replace:: 214.0 ps
+.. |tx0_spread_ff| replace:: 29.2 ps
 .. |tx0_setup_ff| replace:: 48.5 ps
-.. |tx0_hold_ff| replace:: 51.5 ps
-.. |rx0_insertion_ff| replace:: 71.8 to 78.7 ps
-.. |rx0_skew_ff| replace:: 6.9 ps
-.. |rx0_setup_ff| replace:: 259.4 ps
-.. |rx0_hold_ff| replace:: 250.0 ps
-.. |tx1_spread_ff| replace:: 20.9 ps
-.. |tx1_setup_ff| replace:: 60.3 ps
-.. |tx1_hold_ff| replace:: 57.4 ps
-.. |rx1_insertion_ff| replace:: 72.0 to 79.1 ps
+.. |tx0_hold_ff| replace:: 51.8 ps
+.. |rx0_insertion_ff| replace:: 71.6 to 79.6 ps
+.. |rx0_skew_ff| replace:: 8.1 ps
+.. |rx0_setup_ff| replace:: 259.6 ps
+.. |rx0_hold_ff| replace:: 249.1 ps
+.. |tx1_spread_ff| replace:: 20.7 ps
+.. |tx1_setup_ff| replace:: 60.0 ps
+.. |tx1_hold_ff| replace:: 57.5 ps
+.. |rx1_insertion_ff| replace:: 71.7 to 78.8 ps
 .. |rx1_skew_ff| replace:: 7.0 ps
-.. |rx1_setup_ff| replace:: 270.4 ps
-.. |rx1_hold_ff| replace:: 239.0 ps
-.. |lclk_mean_ss| replace:: 255.1 ps
-.. |lclk_mean_tt| replace:: 205.7 ps
-.. |lclk_mean_ff| replace:: 181.2 ps
-.. |scan_ck_mean_ss| replace:: 363.8 ps
-.. |scan_ck_mean_tt| replace:: 295.3 ps
-.. |scan_ck_mean_ff| replace:: 258.0 ps
+.. |rx1_setup_ff| replace:: 269.6 ps
+.. |rx1_hold_ff| replace:: 239.7 ps
+.. |lclk_mean_ss| replace:: 254.0 ps
+.. |lclk_mean_tt| replace:: 204.7 ps
+.. |lclk_mean_ff| replace:: 180.2 ps
+.. |scan_ck_mean_ss| replace:: 366.6 ps
+.. |scan_ck_mean_tt| replace:: 297.5 ps
+.. |scan_ck_mean_ff| replace:: 260.1 ps
 .. |chain0_length| replace:: 3,081
 .. |chain1_length| replace:: 3,081
 .. |chain2_length| replace:: 3,080
@@ -71,8 +71,8 @@
 .. |ir_vss_place| replace:: ``u_np_queue.u_nph0.u_macro``
 .. |ir_vdd| replace:: 2.85% (20.0 mV)
 .. |ir_vdd_place| replace:: ``u_np_queue.u_nph0.u_macro``
-.. |power| replace:: 162.0 mW
+.. |power| replace:: 162.3 mW
 .. |macro_power| replace:: 75.4 mW
 .. |power_clock| replace:: 22.1 mW
-.. |power_sequential| replace:: 41.8 mW
-.. |power_combinational| replace:: 22.7 mW
+.. |power_sequential| replace:: 41.6 mW
+.. |power_combinational| replace:: 23.2 mW

@@ -17,13 +17,13 @@ The inputs of the run are listed below.
 =========== ================================================================================
 Item        Source
 =========== ================================================================================
-Run         W3
-Commit      90372e2
-Layout      run run E10
-Database    ``build/tully_tlp/6_final.odb`` (SHA-256 1b18c9bef260)
+Run         W4
+Commit      41e1379
+Layout      run run E12
+Database    ``build/tully_tlp/6_final.odb`` (SHA-256 fd9c8f568019)
 Constraints ``constraints/func.sdc``
-SPEF, SS    ``build/tully_tlp/views/tully_tlp.spef`` (SHA-256 1ce53182f6ff without its date)
-SPEF, FF    ``build/tully_tlp/views/tully_tlp.spef`` (SHA-256 1ce53182f6ff without its date)
+SPEF, SS    ``build/tully_tlp/views/tully_tlp.spef`` (SHA-256 2720ab8405b3 without its date)
+SPEF, FF    ``build/tully_tlp/views/tully_tlp.spef`` (SHA-256 2720ab8405b3 without its date)
 =========== ================================================================================
 
 The kit has one set of extraction rules, so both corners may read one
@@ -33,8 +33,8 @@ but no lane path passes a macro.
 1. Summary
 ==========
 
-Each lane's targets are given below with the figures of run W3
-(commit 90372e2) in ps.
+Each lane's targets are given below with the figures of run W4
+(commit 41e1379) in ps.
 
 ======================= ============== ===== ====== ===== ======
 Lane and figure         Target         SS    Result FF    Result
@@ -42,7 +42,7 @@ Lane and figure         Target         SS    Result FF    Result
 TX0 arrival spread      at most 100 ps 55.0  pass   29.2  pass
 TX0 setup slack, window at least 0 ps  15.0  pass   48.5  pass
 TX0 hold slack, window  at least 0 ps  37.5  pass   51.8  pass
-TX1 arrival spread      at most 100 ps 23.5  pass   20.8  pass
+TX1 arrival spread      at most 100 ps 23.4  pass   20.7  pass
 TX1 setup slack, window at least 0 ps  44.5  pass   60.0  pass
 TX1 hold slack, window  at least 0 ps  43.9  pass   57.5  pass
 RX0 insertion, least    at most 200 ps 129.8 pass   71.6  pass
@@ -81,8 +81,8 @@ Lane Corner Bits, earliest Bits, latest Clock, early Clock, late Spread
 ==== ====== ============== ============ ============ =========== ======
 TX0  SS     338.9          458.2        361.2        433.4       55.0
 TX0  FF     224.9          293.7        244.2        291.1       29.2
-TX1  SS     336.5          419.5        353.4        423.2       23.5
-TX1  FF     218.5          269.7        233.1        277.7       20.8
+TX1  SS     336.1          419.1        353.0        422.8       23.4
+TX1  FF     218.3          269.4        232.8        277.4       20.7
 ==== ====== ============== ============ ============ =========== ======
 
 2.1 TX lane 0
@@ -95,38 +95,38 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ================= ======== ======= ======== ======= ======== ======= ======== =======
 ``tx_ck0``        361.2    433.4                    244.2    291.1
 ``tx0_data[255]`` 345.0    411.0   62.1     43.6    230.7    271.7   70.5     57.7
-``tx0_data[254]`` 353.7    418.3   54.9     52.2    234.8    275.9   66.4     61.7
-``tx0_data[253]`` 345.1    411.2   61.9     43.7    230.9    272.0   70.3     57.8
+``tx0_data[254]`` 353.7    418.2   54.9     52.2    234.8    275.9   66.4     61.7
+``tx0_data[253]`` 345.1    411.2   61.9     43.7    230.9    272.0   70.2     57.8
 ``tx0_data[252]`` 377.2    443.7   29.4     75.7    245.2    287.1   55.1     72.2
 ``tx0_data[251]`` 355.5    420.3   52.8     54.1    235.6    276.7   65.6     62.5
-``tx0_data[250]`` 355.1    419.9   53.2     53.6    236.0    276.8   65.4     62.9
+``tx0_data[250]`` 355.1    419.9   53.2     53.6    235.9    276.8   65.4     62.9
 ``tx0_data[249]`` 355.3    420.2   52.9     53.9    235.5    276.6   65.6     62.5
 ``tx0_data[248]`` 354.0    418.7   54.5     52.6    234.9    276.1   66.1     61.9
 ``tx0_data[247]`` 389.3    458.2   15.0     87.9    251.0    293.7   48.5     78.0
 ``tx0_data[246]`` 372.9    439.0   34.1     71.4    243.4    284.9   57.3     70.4
 ``tx0_data[245]`` 384.7    452.8   20.3     83.2    248.7    291.1   51.1     75.7
-``tx0_data[244]`` 355.9    420.8   52.3     54.4    235.7    276.8   65.4     62.7
-``tx0_data[243]`` 354.6    419.3   53.8     53.1    235.0    276.1   66.1     62.0
+``tx0_data[244]`` 355.8    420.8   52.3     54.4    235.7    276.8   65.4     62.7
+``tx0_data[243]`` 354.5    419.3   53.8     53.1    235.0    276.1   66.1     62.0
 ``tx0_data[242]`` 352.6    417.0   56.2     51.2    234.5    275.3   67.0     61.5
 ``tx0_data[241]`` 355.0    420.1   53.0     53.6    235.1    276.3   65.9     62.0
 ``tx0_data[240]`` 352.7    417.1   56.0     51.3    234.5    275.3   66.9     61.5
 ``tx0_data[239]`` 354.2    418.8   54.3     52.8    234.7    275.7   66.5     61.6
-``tx0_data[238]`` 346.4    412.6   60.5     44.9    231.4    272.4   69.8     58.4
+``tx0_data[238]`` 346.4    412.6   60.5     45.0    231.4    272.4   69.8     58.4
 ``tx0_data[237]`` 345.4    411.5   61.6     44.0    230.9    272.0   70.2     57.9
-``tx0_data[236]`` 355.2    420.0   53.2     53.7    235.3    276.4   65.8     62.3
+``tx0_data[236]`` 355.1    419.9   53.2     53.7    235.3    276.4   65.8     62.3
 ``tx0_data[235]`` 352.1    416.4   56.7     50.7    234.2    275.1   67.2     61.2
 ``tx0_data[234]`` 353.3    417.8   55.3     51.9    234.5    275.6   66.6     61.5
 ``tx0_data[233]`` 353.4    418.0   55.1     52.0    234.5    275.6   66.6     61.5
 ``tx0_data[232]`` 353.4    417.9   55.2     51.9    234.6    275.6   66.6     61.5
-``tx0_data[231]`` 356.6    421.3   51.8     55.2    235.8    276.9   65.3     62.7
+``tx0_data[231]`` 356.6    421.3   51.8     55.2    235.8    276.9   65.3     62.8
 ``tx0_data[230]`` 353.0    417.6   55.6     51.6    234.4    275.5   66.7     61.4
 ``tx0_data[229]`` 360.8    425.9   47.2     59.4    237.5    278.4   63.8     64.5
 ``tx0_data[228]`` 352.5    416.9   56.2     51.1    233.9    274.9   67.3     60.9
 ``tx0_data[227]`` 353.5    418.0   55.2     52.0    234.3    275.3   67.0     61.2
-``tx0_data[226]`` 353.0    417.4   55.7     51.6    234.1    275.1   67.2     61.0
+``tx0_data[226]`` 353.0    417.4   55.7     51.6    234.1    275.0   67.2     61.0
 ``tx0_data[225]`` 350.3    414.2   58.9     48.9    233.1    273.8   68.4     60.0
 ``tx0_data[224]`` 352.7    417.1   56.0     51.3    234.0    274.9   67.3     60.9
-``tx0_data[223]`` 343.4    409.1   64.0     42.0    229.7    270.6   71.6     56.6
+``tx0_data[223]`` 343.4    409.1   64.0     42.0    229.6    270.6   71.6     56.6
 ``tx0_data[222]`` 343.6    409.4   63.8     42.2    229.7    270.6   71.7     56.6
 ``tx0_data[221]`` 352.1    416.7   56.4     50.6    233.5    274.7   67.6     60.4
 ``tx0_data[220]`` 351.3    415.4   57.7     49.9    233.6    274.4   67.8     60.6
@@ -137,7 +137,7 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[215]`` 352.2    416.5   56.6     50.8    233.7    274.7   67.5     60.7
 ``tx0_data[214]`` 352.6    417.1   56.1     51.2    234.0    275.0   67.2     61.0
 ``tx0_data[213]`` 351.6    415.9   57.2     50.2    233.5    274.6   67.7     60.4
-``tx0_data[212]`` 350.5    414.7   58.4     49.0    232.4    273.4   68.8     59.3
+``tx0_data[212]`` 350.4    414.7   58.4     49.0    232.4    273.4   68.8     59.3
 ``tx0_data[211]`` 351.8    415.8   57.3     50.3    233.1    273.9   68.3     60.0
 ``tx0_data[210]`` 355.5    419.8   53.3     54.1    234.6    275.4   66.8     61.6
 ``tx0_data[209]`` 352.8    417.0   56.1     51.3    233.6    274.3   67.9     60.5
@@ -146,22 +146,22 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[206]`` 349.7    413.2   59.9     48.3    232.3    272.8   69.5     59.3
 ``tx0_data[205]`` 342.9    408.5   64.7     41.5    229.1    269.9   72.3     56.1
 ``tx0_data[204]`` 351.7    415.8   57.3     50.3    233.1    274.0   68.3     60.0
-``tx0_data[203]`` 349.4    413.0   60.2     48.0    232.3    272.8   69.4     59.2
+``tx0_data[203]`` 349.4    412.9   60.2     48.0    232.2    272.8   69.4     59.2
 ``tx0_data[202]`` 351.5    415.5   57.6     50.1    233.0    273.9   68.4     60.0
 ``tx0_data[201]`` 349.5    413.1   60.0     48.1    232.4    272.9   69.3     59.3
 ``tx0_data[200]`` 351.6    415.7   57.4     50.2    233.1    274.0   68.2     60.1
 ``tx0_data[199]`` 351.9    416.3   56.8     50.5    233.1    274.0   68.2     60.0
 ``tx0_data[198]`` 351.6    415.7   57.4     50.2    233.1    274.0   68.2     60.1
-``tx0_data[197]`` 351.4    415.5   57.6     50.0    233.0    273.9   68.4     59.9
+``tx0_data[197]`` 351.4    415.5   57.6     50.0    233.0    273.8   68.4     59.9
 ``tx0_data[196]`` 351.9    416.4   56.7     50.5    233.0    274.0   68.2     60.0
 ``tx0_data[195]`` 351.7    415.9   57.2     50.3    233.0    273.9   68.3     60.0
-``tx0_data[194]`` 351.8    416.0   57.1     50.4    233.1    273.9   68.3     60.0
+``tx0_data[194]`` 351.8    416.0   57.2     50.4    233.1    273.9   68.3     60.0
 ``tx0_data[193]`` 349.7    413.4   59.7     48.3    232.3    272.9   69.3     59.3
-``tx0_data[192]`` 352.2    416.4   56.7     50.8    233.3    274.1   68.1     60.2
-``tx0_data[191]`` 349.7    413.4   59.8     48.2    232.3    272.9   69.4     59.2
+``tx0_data[192]`` 352.2    416.4   56.7     50.8    233.2    274.1   68.1     60.2
+``tx0_data[191]`` 349.7    413.3   59.8     48.2    232.3    272.9   69.4     59.2
 ``tx0_data[190]`` 351.4    415.5   57.6     50.0    232.8    273.7   68.5     59.8
 ``tx0_data[189]`` 352.6    417.1   56.0     51.2    233.2    274.1   68.1     60.2
-``tx0_data[188]`` 349.5    413.1   60.1     48.0    232.1    272.5   69.7     59.0
+``tx0_data[188]`` 349.5    413.0   60.1     48.0    232.1    272.5   69.7     59.0
 ``tx0_data[187]`` 351.1    415.2   58.0     49.7    232.6    273.4   68.8     59.6
 ``tx0_data[186]`` 349.3    413.0   60.1     47.9    232.1    272.7   69.5     59.1
 ``tx0_data[185]`` 351.4    415.5   57.6     50.0    232.8    273.6   68.6     59.7
@@ -170,40 +170,40 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[182]`` 352.5    416.7   56.4     51.1    233.4    274.2   68.0     60.4
 ``tx0_data[181]`` 351.5    415.7   57.5     50.1    232.9    273.7   68.5     59.9
 ``tx0_data[180]`` 352.2    416.4   56.7     50.8    233.3    274.1   68.2     60.2
-``tx0_data[179]`` 349.8    413.6   59.5     48.3    231.1    271.7   70.5     58.0
+``tx0_data[179]`` 349.7    413.6   59.5     48.3    231.1    271.7   70.5     58.0
 ``tx0_data[178]`` 352.2    416.0   57.1     50.8    232.2    272.7   69.5     59.2
 ``tx0_data[177]`` 350.0    413.6   59.5     48.6    231.3    271.8   70.4     58.3
-``tx0_data[176]`` 350.5    414.1   59.0     49.0    231.6    272.0   70.2     58.5
+``tx0_data[176]`` 350.4    414.1   59.0     49.0    231.6    272.0   70.2     58.5
 ``tx0_data[175]`` 349.9    413.5   59.6     48.5    231.3    271.7   70.5     58.2
-``tx0_data[174]`` 348.8    412.0   61.2     47.3    231.0    271.2   71.0     58.0
+``tx0_data[174]`` 348.7    412.0   61.2     47.3    231.0    271.2   71.0     58.0
 ``tx0_data[173]`` 350.7    414.4   58.7     49.3    231.6    272.0   70.2     58.5
-``tx0_data[172]`` 341.0    405.9   67.2     39.6    227.2    267.5   74.7     54.1
+``tx0_data[172]`` 341.0    405.9   67.2     39.6    227.1    267.5   74.7     54.1
 ``tx0_data[171]`` 341.5    406.5   66.6     40.1    227.4    267.8   74.4     54.4
 ``tx0_data[170]`` 349.9    413.5   59.6     48.5    231.3    271.7   70.5     58.2
-``tx0_data[169]`` 348.3    411.5   61.7     46.9    230.8    270.9   71.3     57.7
+``tx0_data[169]`` 348.3    411.4   61.7     46.9    230.8    270.9   71.3     57.7
 ``tx0_data[168]`` 348.8    412.6   60.5     47.4    230.7    271.3   70.9     57.6
-``tx0_data[167]`` 349.7    413.3   59.8     48.3    231.2    271.7   70.6     58.1
+``tx0_data[167]`` 349.7    413.3   59.8     48.3    231.2    271.6   70.6     58.1
 ``tx0_data[166]`` 350.5    414.1   59.0     49.1    231.6    272.0   70.2     58.6
 ``tx0_data[165]`` 349.8    413.4   59.7     48.4    231.2    271.7   70.5     58.2
 ``tx0_data[164]`` 350.3    413.9   59.2     48.9    231.5    272.0   70.2     58.5
-``tx0_data[163]`` 348.1    411.7   61.4     46.6    229.8    270.2   72.0     56.7
+``tx0_data[163]`` 348.0    411.7   61.4     46.6    229.8    270.2   72.0     56.7
 ``tx0_data[162]`` 349.7    413.1   60.0     48.2    230.7    270.9   71.3     57.6
 ``tx0_data[161]`` 349.2    412.6   60.5     47.7    230.4    270.7   71.6     57.4
 ``tx0_data[160]`` 349.8    413.2   59.9     48.3    230.7    270.9   71.3     57.7
-``tx0_data[159]`` 349.3    412.8   60.4     47.9    230.5    270.7   71.5     57.4
+``tx0_data[159]`` 349.3    412.7   60.4     47.9    230.5    270.7   71.5     57.4
 ``tx0_data[158]`` 349.2    412.6   60.5     47.8    230.4    270.7   71.5     57.4
 ``tx0_data[157]`` 347.4    410.4   62.7     46.0    229.8    269.8   72.4     56.8
 ``tx0_data[156]`` 347.8    411.4   61.7     46.4    229.6    270.0   72.2     56.6
 ``tx0_data[155]`` 340.3    405.1   68.0     38.9    226.3    266.5   75.8     53.3
 ``tx0_data[154]`` 341.1    406.1   67.0     39.7    226.8    266.9   75.3     53.7
-``tx0_data[153]`` 350.6    414.2   58.9     49.2    231.0    271.3   71.0     57.9
+``tx0_data[153]`` 350.6    414.2   58.9     49.2    231.0    271.2   71.0     57.9
 ``tx0_data[152]`` 349.4    412.8   60.3     48.0    230.5    270.7   71.5     57.4
 ``tx0_data[151]`` 348.8    412.2   60.9     47.4    230.2    270.4   71.8     57.1
 ``tx0_data[150]`` 348.9    412.3   60.8     47.5    230.3    270.6   71.6     57.3
 ``tx0_data[149]`` 349.0    412.4   60.7     47.6    230.3    270.6   71.7     57.3
 ``tx0_data[148]`` 349.5    412.9   60.2     48.1    230.6    270.8   71.4     57.5
-``tx0_data[147]`` 348.9    412.2   60.9     47.4    230.3    270.5   71.7     57.2
-``tx0_data[146]`` 348.1    411.3   61.8     46.6    229.0    269.0   73.2     56.0
+``tx0_data[147]`` 348.9    412.2   60.9     47.4    230.2    270.5   71.7     57.2
+``tx0_data[146]`` 348.0    411.3   61.8     46.6    229.0    269.0   73.2     56.0
 ``tx0_data[145]`` 347.3    410.2   62.9     45.9    228.8    268.7   73.6     55.8
 ``tx0_data[144]`` 348.2    411.1   62.0     46.8    229.2    269.1   73.1     56.2
 ``tx0_data[143]`` 347.8    410.7   62.4     46.4    229.0    268.8   73.4     56.0
@@ -211,17 +211,17 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[141]`` 348.0    410.9   62.2     46.5    229.1    268.9   73.3     56.0
 ``tx0_data[140]`` 346.1    408.6   64.5     44.7    228.5    268.0   74.2     55.5
 ``tx0_data[139]`` 347.9    410.8   62.3     46.5    229.0    268.8   73.4     55.9
-``tx0_data[138]`` 338.9    403.1   70.0     37.5    224.9    264.6   77.7     51.8
+``tx0_data[138]`` 338.9    403.1   70.0     37.5    224.9    264.5   77.7     51.8
 ``tx0_data[137]`` 339.8    404.2   68.9     38.4    225.4    265.1   77.1     52.3
 ``tx0_data[136]`` 347.1    410.3   62.9     45.7    228.6    268.6   73.6     55.5
 ``tx0_data[135]`` 348.2    411.2   61.9     46.8    229.2    269.0   73.2     56.1
-``tx0_data[134]`` 348.0    411.0   62.1     46.6    229.2    269.0   73.3     56.1
+``tx0_data[134]`` 348.0    411.0   62.1     46.6    229.1    269.0   73.3     56.1
 ``tx0_data[133]`` 346.7    409.3   63.8     45.3    228.8    268.3   73.9     55.8
-``tx0_data[132]`` 348.3    411.3   61.9     46.9    229.3    269.1   73.1     56.2
-``tx0_data[131]`` 340.2    404.7   68.4     38.7    225.7    265.5   76.8     52.6
+``tx0_data[132]`` 348.3    411.2   61.9     46.9    229.3    269.1   73.1     56.2
+``tx0_data[131]`` 340.1    404.7   68.4     38.7    225.7    265.5   76.8     52.6
 ``tx0_data[130]`` 352.8    417.3   62.8     58.3    232.3    273.0   73.3     63.4
 ``tx0_data[129]`` 351.7    416.0   64.1     57.2    231.8    272.4   74.0     62.8
-``tx0_data[128]`` 351.1    415.3   64.7     56.7    231.4    271.9   74.4     62.4
+``tx0_data[128]`` 351.1    415.3   64.7     56.7    231.3    271.9   74.4     62.4
 ``tx0_data[127]`` 351.5    415.7   64.4     57.0    231.5    272.0   74.4     62.5
 ``tx0_data[126]`` 348.6    412.9   67.2     54.2    229.9    270.6   75.8     61.0
 ``tx0_data[125]`` 350.9    415.0   65.1     56.4    231.1    271.5   74.8     62.2
@@ -239,7 +239,7 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[113]`` 349.6    413.2   59.9     48.1    231.3    271.9   70.3     58.3
 ``tx0_data[112]`` 349.6    413.2   59.9     48.2    231.3    271.9   70.3     58.2
 ``tx0_data[111]`` 347.7    410.9   62.2     46.3    230.7    271.0   71.2     57.7
-``tx0_data[110]`` 349.6    413.2   59.9     48.1    231.3    271.8   70.4     58.2
+``tx0_data[110]`` 349.5    413.2   59.9     48.1    231.3    271.8   70.4     58.2
 ``tx0_data[109]`` 348.0    411.2   61.9     46.6    230.8    271.1   71.1     57.8
 ``tx0_data[108]`` 349.6    413.2   59.9     48.2    231.3    271.8   70.4     58.2
 ``tx0_data[107]`` 347.9    411.1   62.0     46.5    230.8    271.0   71.2     57.7
@@ -251,17 +251,17 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[101]`` 349.7    413.4   59.7     48.3    231.4    271.9   70.3     58.3
 ``tx0_data[100]`` 349.2    412.8   60.3     47.8    231.1    271.7   70.5     58.0
 ``tx0_data[99]``  349.9    413.6   59.5     48.5    231.4    272.0   70.2     58.4
-``tx0_data[98]``  351.4    415.7   57.5     50.0    233.0    274.0   68.3     60.0
+``tx0_data[98]``  351.4    415.6   57.5     50.0    233.0    274.0   68.3     60.0
 ``tx0_data[97]``  351.6    415.8   57.3     50.1    233.1    274.1   68.1     60.1
 ``tx0_data[96]``  351.4    415.6   57.5     49.9    233.0    273.9   68.3     59.9
-``tx0_data[95]``  351.1    415.4   57.8     49.7    232.9    273.9   68.3     59.9
-``tx0_data[94]``  357.0    421.7   51.5     55.6    235.4    276.2   66.0     62.3
+``tx0_data[95]``  351.1    415.3   57.8     49.7    232.9    273.9   68.3     59.9
+``tx0_data[94]``  357.0    421.6   51.5     55.6    235.3    276.2   66.0     62.3
 ``tx0_data[93]``  351.5    415.7   57.4     50.1    233.0    274.0   68.2     60.0
 ``tx0_data[92]``  348.9    412.6   60.6     47.4    232.0    272.7   69.5     59.0
 ``tx0_data[91]``  351.1    415.3   57.8     49.7    232.8    273.8   68.4     59.8
 ``tx0_data[90]``  344.1    409.9   63.2     42.7    229.7    270.5   71.7     56.6
 ``tx0_data[89]``  351.7    415.9   57.2     50.3    233.5    274.2   68.1     60.5
-``tx0_data[88]``  353.4    417.9   55.2     51.9    233.9    274.9   67.4     60.8
+``tx0_data[88]``  353.4    417.9   55.2     51.9    233.9    274.8   67.4     60.8
 ``tx0_data[87]``  351.9    416.1   57.0     50.5    233.6    274.3   67.9     60.6
 ``tx0_data[86]``  354.8    419.6   53.5     53.4    234.6    275.6   66.6     61.6
 ``tx0_data[85]``  353.1    417.6   55.5     51.7    233.9    274.8   67.4     60.8
@@ -269,16 +269,16 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[83]``  352.8    417.2   55.9     51.4    233.7    274.7   67.5     60.7
 ``tx0_data[82]``  353.0    417.5   55.6     51.6    233.8    274.8   67.5     60.7
 ``tx0_data[81]``  353.8    418.5   54.6     52.4    235.0    276.2   66.0     61.9
-``tx0_data[80]``  352.8    417.3   55.8     51.3    234.4    275.7   66.6     61.4
+``tx0_data[80]``  352.8    417.3   55.8     51.3    234.4    275.6   66.6     61.4
 ``tx0_data[79]``  351.1    415.2   57.9     49.6    234.0    274.9   67.3     60.9
 ``tx0_data[78]``  353.4    418.1   55.1     52.0    234.7    275.9   66.3     61.7
 ``tx0_data[77]``  350.8    414.9   58.2     49.4    233.8    274.8   67.5     60.8
-``tx0_data[76]``  353.0    417.6   55.6     51.5    234.5    275.7   66.5     61.4
+``tx0_data[76]``  352.9    417.6   55.6     51.5    234.5    275.7   66.5     61.4
 ``tx0_data[75]``  344.0    410.0   63.1     42.6    230.5    271.6   70.6     57.4
 ``tx0_data[74]``  352.6    417.2   55.9     51.2    234.3    275.5   66.8     61.3
 ``tx0_data[73]``  352.5    417.2   55.9     51.0    234.1    275.4   66.9     61.1
 ``tx0_data[72]``  344.3    410.3   62.8     42.9    230.5    271.5   70.7     57.4
-``tx0_data[71]``  352.1    416.6   56.6     50.7    234.1    275.3   66.9     61.0
+``tx0_data[71]``  352.1    416.5   56.6     50.7    234.1    275.3   66.9     61.0
 ``tx0_data[70]``  351.4    415.7   57.4     50.0    234.1    274.9   67.3     61.0
 ``tx0_data[69]``  354.4    419.1   54.0     53.0    235.2    276.3   65.9     62.1
 ``tx0_data[68]``  355.5    420.2   52.9     54.0    235.6    276.7   65.5     62.5
@@ -287,8 +287,8 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[65]``  354.7    419.7   53.4     53.2    235.9    277.3   64.9     62.8
 ``tx0_data[64]``  354.4    419.5   53.7     53.0    235.7    277.2   65.0     62.7
 ``tx0_data[63]``  355.7    421.1   52.1     54.3    236.2    277.8   64.4     63.2
-``tx0_data[62]``  354.9    420.1   53.1     53.5    236.0    277.4   64.8     62.9
-``tx0_data[61]``  355.1    420.2   53.0     53.7    236.1    277.5   64.7     63.0
+``tx0_data[62]``  354.9    420.0   53.1     53.5    235.9    277.4   64.8     62.9
+``tx0_data[61]``  355.1    420.2   53.0     53.7    236.0    277.5   64.7     63.0
 ``tx0_data[60]``  351.8    416.3   56.8     50.4    234.8    276.0   66.3     61.7
 ``tx0_data[59]``  353.8    418.8   54.3     52.4    235.4    276.9   65.3     62.4
 ``tx0_data[58]``  345.0    411.4   61.8     43.6    231.4    272.8   69.4     58.3
@@ -298,17 +298,17 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[54]``  355.6    420.8   52.3     54.2    236.2    277.7   64.5     63.1
 ``tx0_data[53]``  352.4    416.9   56.2     51.0    235.1    276.3   66.0     62.0
 ``tx0_data[52]``  352.6    417.7   55.4     51.2    234.7    276.4   65.8     61.7
-``tx0_data[51]``  355.0    420.1   53.0     53.6    236.0    277.5   64.7     62.9
+``tx0_data[51]``  355.0    420.1   53.0     53.6    236.0    277.5   64.7     63.0
 ``tx0_data[50]``  354.3    419.3   53.8     52.9    235.6    277.1   65.1     62.6
 ``tx0_data[49]``  354.2    419.2   53.9     52.8    235.7    277.1   65.1     62.6
-``tx0_data[48]``  356.0    421.5   51.7     54.6    236.6    278.2   64.0     63.5
+``tx0_data[48]``  356.0    421.4   51.7     54.6    236.6    278.2   64.0     63.5
 ``tx0_data[47]``  354.6    419.7   53.4     53.2    236.1    277.7   64.5     63.1
-``tx0_data[46]``  354.1    419.1   54.1     52.6    235.8    277.4   64.9     62.7
+``tx0_data[46]``  354.1    419.0   54.1     52.6    235.8    277.3   64.9     62.7
 ``tx0_data[45]``  352.7    417.3   55.8     51.3    235.5    276.8   65.5     62.4
 ``tx0_data[44]``  354.3    419.3   53.8     52.9    235.9    277.4   64.8     62.8
 ``tx0_data[43]``  352.4    416.9   56.2     51.0    235.3    276.6   65.7     62.2
 ``tx0_data[42]``  354.1    419.1   54.0     52.7    235.8    277.3   64.9     62.7
-``tx0_data[41]``  355.4    420.6   52.5     53.9    236.1    277.7   64.5     63.1
+``tx0_data[41]``  355.3    420.6   52.5     53.9    236.1    277.7   64.5     63.1
 ``tx0_data[40]``  346.2    412.8   60.3     44.8    232.3    273.8   68.4     59.2
 ``tx0_data[39]``  354.8    419.9   53.2     53.4    236.2    277.8   64.4     63.1
 ``tx0_data[38]``  353.1    417.8   55.3     51.6    235.7    276.9   65.3     62.6
@@ -317,14 +317,14 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[35]``  355.4    420.6   52.5     54.0    236.5    278.1   64.1     63.4
 ``tx0_data[34]``  355.0    420.1   53.0     53.5    236.3    277.9   64.3     63.2
 ``tx0_data[33]``  356.5    421.8   51.3     55.1    237.0    278.6   63.6     64.0
-``tx0_data[32]``  356.4    422.3   50.8     55.0    237.1    279.0   63.2     64.0
+``tx0_data[32]``  356.4    422.3   50.8     55.0    237.0    279.0   63.2     64.0
 ``tx0_data[31]``  348.6    415.7   57.4     47.2    233.6    275.4   66.8     60.5
-``tx0_data[30]``  358.2    424.0   49.2     56.8    238.0    279.8   62.4     65.0
+``tx0_data[30]``  358.2    423.9   49.2     56.8    238.0    279.8   62.4     65.0
 ``tx0_data[29]``  358.1    423.8   49.3     56.7    238.0    279.8   62.5     65.0
 ``tx0_data[28]``  355.8    421.1   52.0     54.3    237.3    278.7   63.5     64.2
 ``tx0_data[27]``  358.3    424.1   49.0     56.8    238.1    279.8   62.4     65.0
 ``tx0_data[26]``  355.0    420.2   52.9     53.6    236.8    278.2   64.0     63.8
-``tx0_data[25]``  357.8    423.3   49.8     56.3    237.8    279.4   62.8     64.7
+``tx0_data[25]``  357.7    423.3   49.8     56.3    237.8    279.4   62.8     64.7
 ``tx0_data[24]``  354.4    419.5   53.6     53.0    236.4    277.8   64.5     63.4
 ``tx0_data[23]``  348.0    414.9   58.2     46.6    233.4    275.0   67.2     60.3
 ``tx0_data[22]``  354.0    419.4   53.7     52.6    235.8    277.7   64.5     62.8
@@ -339,7 +339,7 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[13]``  353.6    418.7   54.4     52.2    235.9    277.7   64.5     62.9
 ``tx0_data[12]``  354.6    419.7   53.4     53.1    236.3    278.0   64.2     63.3
 ``tx0_data[11]``  352.6    417.3   55.8     51.2    235.7    277.2   65.0     62.7
-``tx0_data[10]``  354.1    419.3   53.9     52.7    236.1    277.9   64.4     63.1
+``tx0_data[10]``  354.1    419.2   53.9     52.7    236.1    277.8   64.4     63.1
 ``tx0_data[9]``   352.5    417.2   55.9     51.1    235.7    277.1   65.1     62.6
 ``tx0_data[8]``   354.3    419.4   53.7     52.9    236.1    277.8   64.4     63.1
 ``tx0_data[7]``   346.0    412.6   60.5     44.5    232.5    274.1   68.1     59.4
@@ -348,9 +348,9 @@ Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF
 ``tx0_data[4]``   354.2    419.2   53.9     52.8    236.5    277.9   64.3     63.5
 ``tx0_data[3]``   356.6    422.3   50.8     55.2    237.2    279.1   63.1     64.2
 ``tx0_data[2]``   359.4    425.2   47.9     57.9    238.7    280.4   61.8     65.6
-``tx0_data[1]``   357.7    423.1   50.0     56.2    237.8    279.5   62.7     64.8
+``tx0_data[1]``   357.6    423.1   50.0     56.2    237.8    279.5   62.7     64.8
 ``tx0_data[0]``   357.4    423.0   50.1     56.0    237.7    279.5   62.8     64.7
-``tx0_ctrl[7]``   386.4    455.8   17.3     85.0    249.5    292.3   49.9     76.4
+``tx0_ctrl[7]``   386.4    455.8   17.3     85.0    249.4    292.3   49.9     76.4
 ``tx0_ctrl[6]``   386.6    455.1   18.0     85.2    250.3    292.9   49.3     77.2
 ``tx0_ctrl[5]``   355.6    420.2   52.9     54.2    235.7    276.7   65.5     62.6
 ``tx0_ctrl[4]``   359.2    424.6   48.5     57.8    237.5    278.7   63.5     64.4
@@ -368,271 +368,271 @@ The arrivals and window slacks of each pin of TX lane 1 are given below in ps.
 ================= ======== ======= ======== ======= ======== ======= ======== =======
 Pin               SS early SS late SS setup SS hold FF early FF late FF setup FF hold
 ================= ======== ======= ======== ======= ======== ======= ======== =======
-``tx_ck1``        353.4    423.2                    233.1    277.7
-``tx1_data[255]`` 350.5    413.9   50.1     58.0    227.4    267.0   62.8     66.4
-``tx1_data[254]`` 342.5    407.4   56.6     50.0    224.0    263.6   66.1     63.0
-``tx1_data[253]`` 341.6    406.5   57.6     49.0    223.5    263.2   66.6     62.5
-``tx1_data[252]`` 352.4    416.3   47.7     59.8    228.6    268.3   61.4     67.6
-``tx1_data[251]`` 348.2    411.2   52.8     55.6    226.8    266.2   63.6     65.8
-``tx1_data[250]`` 352.5    416.5   47.5     60.0    228.6    268.4   61.4     67.6
-``tx1_data[249]`` 355.4    419.5   44.5     62.8    229.8    269.5   60.3     68.7
-``tx1_data[248]`` 349.6    413.0   51.0     57.0    227.2    266.9   62.9     66.2
-``tx1_data[247]`` 349.4    412.8   51.2     56.8    227.1    266.7   63.0     66.0
-``tx1_data[246]`` 353.5    417.3   46.8     60.9    228.7    268.4   61.3     67.7
-``tx1_data[245]`` 350.1    413.5   50.5     57.5    227.2    266.9   62.8     66.2
-``tx1_data[244]`` 349.4    412.7   51.3     56.8    227.0    266.7   63.1     65.9
-``tx1_data[243]`` 349.0    412.3   51.7     56.4    226.7    266.4   63.4     65.7
-``tx1_data[242]`` 348.9    412.2   51.9     56.3    226.7    266.4   63.3     65.7
-``tx1_data[241]`` 346.7    409.4   54.6     54.1    225.9    265.2   64.5     64.9
-``tx1_data[240]`` 348.3    411.4   52.6     55.7    226.4    266.0   63.7     65.3
-``tx1_data[239]`` 338.5    402.9   61.1     45.9    221.8    261.4   68.4     60.8
-``tx1_data[238]`` 347.8    410.9   53.1     55.2    226.2    265.9   63.8     65.1
-``tx1_data[237]`` 339.9    404.6   59.4     47.4    222.7    262.3   67.5     61.7
-``tx1_data[236]`` 339.3    403.9   60.1     46.8    222.4    262.1   67.7     61.4
-``tx1_data[235]`` 348.3    411.5   52.5     55.7    226.4    266.1   63.6     65.4
-``tx1_data[234]`` 346.5    409.3   54.8     53.9    225.9    265.3   64.5     64.9
-``tx1_data[233]`` 347.8    411.0   53.0     55.3    226.2    265.9   63.8     65.2
-``tx1_data[232]`` 348.0    411.1   52.9     55.4    226.4    266.0   63.7     65.3
-``tx1_data[231]`` 348.3    411.5   52.5     55.8    226.5    266.1   63.6     65.5
-``tx1_data[230]`` 347.4    410.8   53.2     54.9    226.0    265.8   63.9     65.0
-``tx1_data[229]`` 347.1    410.4   53.6     54.5    225.5    265.2   64.5     64.5
-``tx1_data[228]`` 347.5    410.5   53.5     54.9    225.9    265.5   64.3     64.9
-``tx1_data[227]`` 347.9    410.9   53.1     55.3    226.0    265.6   64.2     65.0
-``tx1_data[226]`` 347.5    410.5   53.5     54.9    225.9    265.4   64.3     64.8
-``tx1_data[225]`` 347.5    410.6   53.5     55.0    225.8    265.4   64.3     64.8
-``tx1_data[224]`` 345.6    408.1   55.9     53.0    225.2    264.5   65.2     64.2
-``tx1_data[223]`` 347.5    410.4   53.6     54.9    225.7    265.2   64.5     64.6
-``tx1_data[222]`` 338.5    402.9   61.1     45.9    221.8    261.3   68.4     60.8
-``tx1_data[221]`` 339.4    403.9   60.1     46.8    222.2    261.8   68.0     61.2
-``tx1_data[220]`` 348.6    411.7   52.3     56.0    226.4    266.0   63.8     65.4
-``tx1_data[219]`` 346.5    409.3   54.7     54.0    225.7    265.1   64.7     64.7
-``tx1_data[218]`` 348.1    411.3   52.8     55.6    226.2    265.8   63.9     65.2
-``tx1_data[217]`` 346.3    409.0   55.0     53.7    225.7    265.0   64.7     64.6
-``tx1_data[216]`` 347.7    410.8   53.2     55.2    226.1    265.7   64.0     65.1
-``tx1_data[215]`` 347.1    410.1   53.9     54.5    225.8    265.4   64.3     64.7
-``tx1_data[214]`` 347.7    410.8   53.2     55.1    226.1    265.8   64.0     65.0
-``tx1_data[213]`` 347.0    410.0   54.1     54.4    225.7    265.4   64.4     64.7
-``tx1_data[212]`` 347.4    410.5   53.5     54.8    225.4    264.9   64.9     64.3
-``tx1_data[211]`` 350.1    413.0   51.0     57.6    226.5    265.9   63.9     65.5
-``tx1_data[210]`` 346.3    408.9   55.1     53.7    225.0    264.4   65.3     64.0
-``tx1_data[209]`` 344.9    407.2   56.8     52.3    224.6    263.7   66.0     63.5
-``tx1_data[208]`` 346.5    409.1   54.9     53.9    225.1    264.5   65.3     64.0
-``tx1_data[207]`` 344.8    407.1   57.0     52.2    224.5    263.6   66.1     63.5
-``tx1_data[206]`` 346.7    409.4   54.6     54.1    225.1    264.5   65.2     64.1
-``tx1_data[205]`` 345.2    407.4   56.6     52.6    224.6    263.6   66.1     63.5
-``tx1_data[204]`` 346.2    408.8   55.2     53.6    224.9    264.3   65.4     63.9
-``tx1_data[203]`` 338.1    402.3   61.7     45.5    221.3    260.6   69.1     60.2
-``tx1_data[202]`` 345.0    407.3   56.7     52.4    224.7    263.8   65.9     63.6
-``tx1_data[201]`` 348.7    411.6   52.4     56.1    226.1    265.5   64.3     65.0
-``tx1_data[200]`` 345.1    407.4   56.6     52.5    224.7    263.9   65.8     63.7
-``tx1_data[199]`` 347.1    409.9   54.1     54.6    225.4    264.8   64.9     64.3
-``tx1_data[198]`` 347.3    410.1   53.9     54.7    225.5    264.9   64.8     64.4
-``tx1_data[197]`` 347.5    410.3   53.7     54.9    225.5    265.0   64.8     64.5
-``tx1_data[196]`` 349.7    412.8   51.2     57.1    226.1    265.5   64.2     65.1
-``tx1_data[195]`` 347.4    410.2   53.8     54.8    225.2    264.6   65.2     64.1
-``tx1_data[194]`` 347.3    410.2   53.9     54.8    225.2    264.6   65.2     64.1
-``tx1_data[193]`` 350.9    413.9   50.1     58.3    226.5    265.9   63.9     65.5
-``tx1_data[192]`` 345.0    407.3   56.7     52.4    224.4    263.5   66.3     63.3
-``tx1_data[191]`` 347.0    409.8   54.2     54.4    224.9    264.3   65.5     63.9
-``tx1_data[190]`` 345.8    408.3   55.8     53.2    224.7    263.8   66.0     63.7
-``tx1_data[189]`` 348.7    411.6   52.4     56.1    225.7    265.0   64.7     64.7
-``tx1_data[188]`` 342.3    407.1   56.9     49.7    222.3    262.0   67.8     61.3
-``tx1_data[187]`` 347.3    410.0   54.0     54.8    225.4    264.4   65.4     64.4
-``tx1_data[186]`` 350.6    413.6   50.5     58.0    226.4    265.6   64.1     65.4
-``tx1_data[185]`` 346.4    408.9   55.1     53.8    224.9    263.9   65.8     63.9
-``tx1_data[184]`` 346.8    409.4   54.6     54.2    224.8    264.1   65.7     63.7
-``tx1_data[183]`` 346.1    408.7   55.4     53.5    224.4    263.7   66.0     63.4
-``tx1_data[182]`` 345.9    408.5   55.6     53.3    224.4    263.6   66.1     63.3
-``tx1_data[181]`` 345.7    408.2   55.8     53.1    224.2    263.5   66.2     63.2
-``tx1_data[180]`` 346.1    408.6   55.4     53.5    224.4    263.7   66.0     63.4
-``tx1_data[179]`` 346.0    408.6   55.4     53.4    223.8    263.0   66.7     62.8
-``tx1_data[178]`` 345.5    407.7   56.3     52.9    223.8    262.9   66.9     62.7
-``tx1_data[177]`` 345.1    407.3   56.7     52.5    223.6    262.7   67.1     62.5
-``tx1_data[176]`` 346.4    408.9   55.2     53.9    224.2    263.4   66.4     63.2
-``tx1_data[175]`` 346.3    408.7   55.3     53.8    224.1    263.3   66.5     63.1
-``tx1_data[174]`` 344.2    406.7   57.3     51.6    223.0    262.3   67.4     62.0
-``tx1_data[173]`` 343.8    405.7   58.4     51.2    223.2    262.0   67.8     62.2
-``tx1_data[172]`` 345.4    407.7   56.3     52.9    223.7    262.8   67.0     62.7
-``tx1_data[171]`` 336.7    400.3   63.7     44.1    219.6    258.6   71.2     58.6
-``tx1_data[170]`` 347.9    410.5   53.5     55.3    224.9    264.0   65.8     63.8
-``tx1_data[169]`` 337.0    400.7   63.3     44.4    219.9    259.0   70.8     58.8
-``tx1_data[168]`` 346.1    408.4   55.6     53.5    224.4    263.3   66.5     63.4
-``tx1_data[167]`` 347.8    410.4   53.7     55.2    224.8    263.9   65.8     63.8
-``tx1_data[166]`` 344.1    406.1   58.0     51.6    223.4    262.3   67.4     62.4
-``tx1_data[165]`` 347.5    409.9   54.1     54.9    224.7    263.7   66.0     63.6
-``tx1_data[164]`` 346.3    408.7   55.3     53.8    224.2    263.3   66.5     63.2
-``tx1_data[163]`` 346.9    409.4   54.6     54.3    223.8    262.7   67.0     62.8
-``tx1_data[162]`` 345.8    408.1   55.9     53.3    223.5    262.4   67.4     62.5
-``tx1_data[161]`` 345.8    408.0   56.0     53.2    223.4    262.3   67.4     62.4
-``tx1_data[160]`` 346.6    408.8   55.2     54.0    223.8    262.6   67.1     62.8
-``tx1_data[159]`` 346.0    408.3   55.7     53.4    223.5    262.4   67.3     62.5
-``tx1_data[158]`` 343.6    405.3   58.7     51.0    222.7    261.3   68.5     61.6
-``tx1_data[157]`` 345.6    407.8   56.2     53.0    223.3    262.1   67.6     62.2
-``tx1_data[156]`` 343.3    405.0   59.0     50.7    222.5    261.1   68.7     61.5
-``tx1_data[155]`` 347.5    410.0   54.1     55.0    224.0    262.8   67.0     62.9
-``tx1_data[154]`` 346.3    408.5   55.5     53.7    223.5    262.3   67.4     62.4
-``tx1_data[153]`` 337.2    400.9   63.1     44.6    219.5    258.3   71.5     58.4
-``tx1_data[152]`` 346.0    408.2   55.8     53.4    223.5    262.4   67.4     62.4
-``tx1_data[151]`` 344.8    406.8   57.2     52.2    223.2    261.8   67.9     62.2
-``tx1_data[150]`` 349.0    411.5   52.5     56.4    224.9    263.7   66.0     63.9
-``tx1_data[149]`` 344.8    406.7   57.3     52.2    223.2    261.8   68.0     62.2
-``tx1_data[148]`` 346.6    408.9   55.1     54.0    223.8    262.6   67.1     62.8
-``tx1_data[147]`` 346.1    408.4   55.6     53.6    223.6    262.4   67.4     62.5
-``tx1_data[146]`` 346.9    408.8   55.2     54.3    223.1    261.6   68.2     62.0
-``tx1_data[145]`` 345.7    407.5   56.5     53.1    222.7    261.1   68.6     61.6
-``tx1_data[144]`` 345.8    407.6   56.4     53.3    222.8    261.2   68.6     61.7
-``tx1_data[143]`` 346.3    408.3   55.7     53.8    223.0    261.4   68.3     61.9
-``tx1_data[142]`` 346.0    407.9   56.1     53.4    222.8    261.3   68.5     61.8
-``tx1_data[141]`` 343.9    405.4   58.6     51.3    222.2    260.3   69.4     61.1
-``tx1_data[140]`` 345.9    407.8   56.2     53.3    222.7    261.2   68.5     61.7
-``tx1_data[139]`` 343.5    405.0   59.0     50.9    221.9    260.1   69.6     60.9
-``tx1_data[138]`` 337.0    400.3   63.7     44.4    218.8    257.1   72.6     57.7
-``tx1_data[137]`` 344.4    406.4   57.7     51.8    221.8    260.4   69.3     60.7
-``tx1_data[136]`` 336.5    399.8   64.3     43.9    218.5    256.9   72.8     57.5
-``tx1_data[135]`` 347.0    408.9   55.1     54.4    223.2    261.6   68.1     62.2
-``tx1_data[134]`` 343.8    405.5   58.5     51.3    222.2    260.5   69.3     61.2
-``tx1_data[133]`` 346.9    409.1   54.9     54.3    223.3    261.8   68.0     62.2
-``tx1_data[132]`` 345.0    406.8   57.2     52.4    222.8    261.0   68.7     61.7
-``tx1_data[131]`` 337.5    401.0   63.0     45.0    219.1    257.5   72.2     58.0
-``tx1_data[130]`` 350.3    413.4   57.4     64.5    225.2    264.2   69.5     68.1
-``tx1_data[129]`` 349.8    413.0   57.8     64.0    225.0    263.9   69.8     67.9
-``tx1_data[128]`` 350.1    413.3   57.5     64.3    225.0    263.9   69.8     67.9
-``tx1_data[127]`` 349.0    411.9   58.9     63.3    224.4    263.3   70.5     67.4
-``tx1_data[126]`` 348.4    411.3   59.5     62.6    224.1    263.0   70.7     67.1
-``tx1_data[125]`` 345.1    407.4   63.4     59.4    222.8    261.3   72.4     65.7
-``tx1_data[124]`` 346.9    409.6   61.2     61.1    223.4    262.3   71.5     66.3
-``tx1_data[123]`` 344.9    407.2   63.6     59.1    222.8    261.4   72.3     65.8
-``tx1_data[122]`` 345.7    408.2   62.6     59.9    222.8    261.7   72.0     65.8
-``tx1_data[121]`` 337.2    401.2   69.6     51.4    219.0    257.9   75.8     62.0
-``tx1_data[120]`` 346.2    409.2   61.6     60.5    223.0    262.1   71.6     66.0
-``tx1_data[119]`` 346.5    409.1   61.7     60.7    223.3    262.2   71.5     66.2
-``tx1_data[118]`` 344.4    406.6   64.2     58.6    222.6    261.2   72.5     65.5
-``tx1_data[117]`` 348.3    411.1   59.7     62.5    224.2    263.1   70.7     67.1
-``tx1_data[116]`` 347.8    410.7   60.1     62.0    223.9    262.8   70.9     66.9
-``tx1_data[115]`` 346.9    409.7   61.1     61.1    223.6    262.5   71.2     66.5
-``tx1_data[114]`` 345.7    407.9   56.2     53.1    223.5    262.4   67.3     62.4
-``tx1_data[113]`` 346.2    408.4   55.6     53.6    223.7    262.6   67.1     62.7
-``tx1_data[112]`` 344.3    406.3   57.7     51.8    222.8    261.7   68.0     61.8
-``tx1_data[111]`` 345.1    407.2   56.8     52.5    223.2    262.1   67.6     62.2
-``tx1_data[110]`` 342.9    404.5   59.5     50.4    222.4    261.0   68.7     61.4
-``tx1_data[109]`` 345.9    408.1   55.9     53.3    223.6    262.4   67.3     62.5
-``tx1_data[108]`` 344.3    406.2   57.8     51.8    223.1    261.7   68.1     62.1
-``tx1_data[107]`` 338.5    402.2   61.8     45.9    220.3    259.0   70.7     59.2
-``tx1_data[106]`` 347.4    409.7   54.3     54.8    224.1    262.9   66.8     63.1
-``tx1_data[105]`` 346.1    408.2   55.8     53.5    224.0    262.6   67.2     63.0
-``tx1_data[104]`` 348.1    410.5   53.5     55.5    224.5    263.4   66.4     63.5
-``tx1_data[103]`` 346.2    408.4   55.6     53.7    224.1    262.7   67.0     63.1
-``tx1_data[102]`` 347.3    409.6   54.4     54.7    224.2    263.0   66.7     63.2
-``tx1_data[101]`` 348.1    410.7   53.3     55.6    224.5    263.5   66.3     63.5
-``tx1_data[100]`` 347.8    410.1   53.9     55.2    224.4    263.3   66.5     63.4
-``tx1_data[99]``  347.3    409.7   54.3     54.7    224.3    263.1   66.6     63.2
-``tx1_data[98]``  349.6    412.5   51.6     57.0    226.1    265.3   64.4     65.0
-``tx1_data[97]``  349.8    412.7   51.3     57.3    226.2    265.5   64.3     65.2
-``tx1_data[96]``  346.1    408.6   55.4     53.5    224.4    263.7   66.1     63.4
-``tx1_data[95]``  346.6    409.2   54.8     54.1    224.6    263.9   65.8     63.6
-``tx1_data[94]``  346.0    408.5   55.5     53.4    224.3    263.6   66.1     63.3
-``tx1_data[93]``  346.6    409.2   54.8     54.0    224.6    263.9   65.8     63.6
-``tx1_data[92]``  346.4    409.0   55.0     53.9    224.5    263.7   66.0     63.5
-``tx1_data[91]``  344.8    406.9   57.1     52.2    224.0    263.0   66.8     63.0
-``tx1_data[90]``  346.7    409.2   54.8     54.1    224.5    263.7   66.1     63.4
-``tx1_data[89]``  338.2    402.3   61.7     45.7    220.9    260.0   69.7     59.8
-``tx1_data[88]``  339.9    404.2   59.9     47.3    221.7    260.8   68.9     60.6
-``tx1_data[87]``  349.3    412.2   51.8     56.7    225.9    265.1   64.6     64.9
-``tx1_data[86]``  346.3    408.8   55.3     53.8    224.8    263.8   66.0     63.8
-``tx1_data[85]``  349.0    412.0   52.0     56.5    225.8    265.1   64.7     64.8
-``tx1_data[84]``  350.0    413.0   51.1     57.4    226.2    265.4   64.3     65.2
-``tx1_data[83]``  350.5    413.7   50.3     58.0    226.6    265.8   63.9     65.5
-``tx1_data[82]``  343.7    408.5   55.5     51.1    223.3    262.6   67.1     62.3
-``tx1_data[81]``  350.5    413.8   50.2     57.9    227.1    266.5   63.3     66.0
-``tx1_data[80]``  351.1    414.4   49.6     58.6    227.3    266.7   63.0     66.3
-``tx1_data[79]``  350.8    414.0   50.0     58.2    227.2    266.5   63.2     66.1
-``tx1_data[78]``  350.9    414.0   50.0     58.3    227.1    266.5   63.2     66.1
-``tx1_data[77]``  352.1    415.6   48.4     59.5    227.6    267.1   62.7     66.6
-``tx1_data[76]``  348.3    411.2   52.8     55.7    226.3    265.5   64.3     65.3
-``tx1_data[75]``  350.8    413.9   50.1     58.3    227.0    266.4   63.4     66.0
-``tx1_data[74]``  342.3    406.8   57.2     49.7    223.3    262.7   67.1     62.2
-``tx1_data[73]``  352.0    415.5   48.5     59.4    227.8    267.2   62.6     66.7
-``tx1_data[72]``  349.4    412.3   51.7     56.8    226.9    266.0   63.8     65.9
-``tx1_data[71]``  342.3    406.8   57.2     49.8    223.4    262.8   67.0     62.3
-``tx1_data[70]``  350.9    414.2   49.8     58.3    227.3    266.7   63.0     66.2
-``tx1_data[69]``  350.2    413.4   50.6     57.7    226.9    266.4   63.4     65.9
-``tx1_data[68]``  350.3    413.3   50.7     57.8    226.9    266.3   63.5     65.9
-``tx1_data[67]``  351.0    414.3   49.7     58.4    227.3    266.7   63.0     66.3
-``tx1_data[66]``  350.4    413.8   50.2     57.9    227.1    266.5   63.2     66.0
-``tx1_data[65]``  352.7    416.7   47.4     60.1    229.1    268.9   60.8     68.1
-``tx1_data[64]``  350.9    414.5   49.5     58.3    228.1    267.9   61.8     67.1
-``tx1_data[63]``  350.5    414.1   49.9     57.9    228.0    267.8   61.9     67.0
-``tx1_data[62]``  348.4    411.6   52.4     55.8    226.9    266.7   63.0     65.9
-``tx1_data[61]``  348.5    411.8   52.2     56.0    227.0    266.8   62.9     66.0
-``tx1_data[60]``  348.3    411.6   52.4     55.7    226.9    266.6   63.1     65.8
-``tx1_data[59]``  350.4    413.9   50.1     57.8    227.7    267.5   62.3     66.7
-``tx1_data[58]``  348.2    411.5   52.5     55.7    226.8    266.5   63.2     65.8
-``tx1_data[57]``  346.6    409.4   54.6     54.0    226.3    265.8   64.0     65.3
-``tx1_data[56]``  348.2    411.4   52.6     55.6    226.7    266.4   63.3     65.7
-``tx1_data[55]``  339.4    403.9   60.1     46.8    222.7    262.4   67.3     61.7
-``tx1_data[54]``  341.5    406.3   57.7     49.0    223.4    262.9   66.8     62.4
-``tx1_data[53]``  349.3    412.7   51.3     56.8    227.3    267.0   62.7     66.2
-``tx1_data[52]``  346.4    409.2   54.9     53.8    226.1    265.5   64.2     65.1
-``tx1_data[51]``  347.9    411.1   52.9     55.3    226.6    266.3   63.4     65.6
-``tx1_data[50]``  349.4    412.7   51.3     56.8    227.3    266.9   62.8     66.2
-``tx1_data[49]``  348.6    411.8   52.2     56.0    227.0    266.7   63.1     65.9
-``tx1_data[48]``  353.8    417.7   46.3     61.2    229.4    269.3   60.5     68.4
-``tx1_data[47]``  350.4    413.9   50.1     57.9    228.0    267.8   61.9     67.0
-``tx1_data[46]``  349.8    413.2   50.8     57.2    227.7    267.5   62.2     66.7
-``tx1_data[45]``  350.7    414.2   49.9     58.1    228.1    267.9   61.9     67.1
-``tx1_data[44]``  349.0    412.3   51.7     56.5    227.3    267.1   62.6     66.3
-``tx1_data[43]``  349.4    412.8   51.2     56.9    227.5    267.3   62.4     66.5
-``tx1_data[42]``  347.5    410.4   53.6     54.9    226.9    266.3   63.4     65.8
-``tx1_data[41]``  352.6    416.3   47.7     60.1    228.8    268.6   61.1     67.7
-``tx1_data[40]``  347.4    410.2   53.8     54.8    226.8    266.2   63.5     65.7
-``tx1_data[39]``  341.2    406.1   58.0     48.7    223.7    263.4   66.4     62.7
-``tx1_data[38]``  350.7    414.0   50.1     58.1    228.0    267.6   62.1     67.0
-``tx1_data[37]``  348.2    411.2   52.8     55.6    227.2    266.7   63.0     66.2
-``tx1_data[36]``  351.3    414.8   49.2     58.7    228.3    268.0   61.7     67.3
-``tx1_data[35]``  354.2    418.0   46.0     61.7    229.7    269.5   60.2     68.7
-``tx1_data[34]``  350.0    413.4   50.7     57.4    227.7    267.4   62.3     66.7
-``tx1_data[33]``  350.0    413.4   50.6     57.4    227.8    267.5   62.3     66.7
-``tx1_data[32]``  353.9    417.8   46.2     61.4    229.7    269.7   60.0     68.7
-``tx1_data[31]``  351.1    414.9   49.2     58.5    228.7    268.7   61.1     67.6
-``tx1_data[30]``  350.9    414.6   49.4     58.3    228.6    268.5   61.3     67.5
-``tx1_data[29]``  350.7    414.4   49.6     58.1    228.5    268.5   61.3     67.5
-``tx1_data[28]``  351.0    414.7   49.4     58.4    228.6    268.5   61.3     67.5
-``tx1_data[27]``  351.3    415.0   49.0     58.7    228.8    268.7   61.1     67.7
-``tx1_data[26]``  351.1    414.7   49.3     58.5    228.6    268.5   61.3     67.5
-``tx1_data[25]``  349.0    412.4   51.6     56.5    228.0    267.7   62.1     67.0
-``tx1_data[24]``  352.0    415.7   48.3     59.4    228.8    268.7   61.0     67.8
-``tx1_data[23]``  348.0    411.1   52.9     55.4    227.4    267.0   62.7     66.3
-``tx1_data[22]``  341.0    405.9   58.1     48.4    223.9    263.8   65.9     62.9
-``tx1_data[21]``  351.2    414.9   49.1     58.6    228.6    268.5   61.2     67.6
-``tx1_data[20]``  349.5    412.9   51.1     56.9    228.2    267.8   61.9     67.1
-``tx1_data[19]``  352.6    416.5   47.5     60.0    229.3    269.3   60.5     68.3
-``tx1_data[18]``  350.2    413.8   50.2     57.7    228.2    268.1   61.6     67.1
-``tx1_data[17]``  349.3    412.7   51.3     56.7    227.7    267.7   62.1     66.7
-``tx1_data[16]``  348.8    412.2   51.8     56.2    227.5    267.4   62.3     66.4
-``tx1_data[15]``  350.7    414.5   49.5     58.2    228.6    268.7   61.1     67.6
-``tx1_data[14]``  349.2    412.7   51.3     56.6    228.0    268.0   61.7     66.9
-``tx1_data[13]``  349.2    412.7   51.3     56.6    228.0    268.1   61.6     67.0
-``tx1_data[12]``  349.2    412.6   51.4     56.6    227.9    268.0   61.8     66.9
-``tx1_data[11]``  349.0    412.4   51.6     56.4    227.9    267.9   61.8     66.9
-``tx1_data[10]``  349.0    412.4   51.6     56.4    227.8    267.9   61.9     66.8
-``tx1_data[9]``   348.9    412.3   51.7     56.3    227.8    267.8   61.9     66.8
-``tx1_data[8]``   347.1    410.1   53.9     54.5    227.2    266.9   62.8     66.1
-``tx1_data[7]``   350.0    413.5   50.5     57.4    228.2    268.2   61.5     67.2
-``tx1_data[6]``   349.4    413.1   50.9     56.9    227.7    267.8   62.0     66.7
-``tx1_data[5]``   341.0    406.0   58.1     48.4    224.2    264.2   65.6     63.2
-``tx1_data[4]``   349.8    413.4   50.7     57.2    228.2    268.3   61.5     67.2
-``tx1_data[3]``   347.3    410.3   53.7     54.7    227.3    267.1   62.7     66.3
-``tx1_data[2]``   349.3    412.8   51.2     56.7    228.0    268.0   61.7     66.9
-``tx1_data[1]``   350.2    413.8   50.3     57.6    228.4    268.5   61.3     67.4
-``tx1_data[0]``   349.5    413.0   51.0     57.0    228.1    268.1   61.6     67.1
-``tx1_ctrl[7]``   352.7    416.5   47.5     60.1    228.4    268.2   61.5     67.4
-``tx1_ctrl[6]``   344.7    410.1   53.9     52.2    225.0    264.8   65.0     64.0
-``tx1_ctrl[5]``   351.6    415.2   48.8     59.1    228.1    267.8   62.0     67.1
-``tx1_ctrl[4]``   351.4    414.8   49.2     58.8    228.0    267.6   62.1     67.0
-``tx1_ctrl[3]``   351.2    414.8   49.2     58.6    227.9    267.6   62.2     66.8
-``tx1_ctrl[2]``   349.2    412.5   51.5     56.6    227.4    266.8   62.9     66.4
-``tx1_ctrl[1]``   351.3    414.8   49.2     58.8    227.9    267.5   62.2     66.8
-``tx1_ctrl[0]``   341.5    406.4   57.6     48.9    223.5    263.1   66.6     62.5
+``tx_ck1``        353.0    422.8                    232.8    277.4
+``tx1_data[255]`` 350.1    413.4   50.1     58.0    227.1    266.7   62.7     66.4
+``tx1_data[254]`` 342.1    407.0   56.6     50.0    223.7    263.3   66.1     63.0
+``tx1_data[253]`` 341.1    406.0   57.6     49.0    223.3    262.9   66.6     62.5
+``tx1_data[252]`` 351.9    415.9   47.7     59.8    228.3    268.0   61.4     67.6
+``tx1_data[251]`` 347.8    410.8   52.8     55.6    226.5    265.9   63.5     65.8
+``tx1_data[250]`` 352.1    416.1   47.5     60.0    228.4    268.1   61.3     67.6
+``tx1_data[249]`` 355.0    419.1   44.5     62.8    229.5    269.2   60.2     68.8
+``tx1_data[248]`` 349.2    412.5   51.0     57.0    226.9    266.6   62.8     66.2
+``tx1_data[247]`` 349.0    412.4   51.2     56.9    226.8    266.4   63.0     66.1
+``tx1_data[246]`` 353.1    416.8   46.8     60.9    228.5    268.1   61.3     67.7
+``tx1_data[245]`` 349.7    413.1   50.5     57.5    227.0    266.6   62.8     66.2
+``tx1_data[244]`` 349.0    412.3   51.3     56.8    226.7    266.4   63.1     66.0
+``tx1_data[243]`` 348.6    411.8   51.7     56.4    226.4    266.1   63.3     65.7
+``tx1_data[242]`` 348.5    411.7   51.9     56.3    226.4    266.1   63.3     65.7
+``tx1_data[241]`` 346.2    409.0   54.6     54.1    225.6    264.9   64.5     64.9
+``tx1_data[240]`` 347.9    411.0   52.6     55.7    226.1    265.7   63.7     65.4
+``tx1_data[239]`` 338.1    402.5   61.1     46.0    221.6    261.1   68.3     60.8
+``tx1_data[238]`` 347.4    410.4   53.1     55.2    225.9    265.6   63.8     65.2
+``tx1_data[237]`` 339.5    404.2   59.4     47.4    222.4    262.0   67.4     61.7
+``tx1_data[236]`` 338.9    403.4   60.1     46.8    222.1    261.8   67.6     61.4
+``tx1_data[235]`` 347.9    411.0   52.5     55.7    226.1    265.8   63.6     65.4
+``tx1_data[234]`` 346.1    408.8   54.8     53.9    225.6    265.0   64.4     64.9
+``tx1_data[233]`` 347.4    410.5   53.0     55.3    226.0    265.6   63.8     65.2
+``tx1_data[232]`` 347.6    410.7   52.9     55.4    226.1    265.7   63.7     65.4
+``tx1_data[231]`` 347.9    411.1   52.5     55.8    226.2    265.8   63.6     65.5
+``tx1_data[230]`` 347.0    410.4   53.2     54.9    225.7    265.5   63.9     65.0
+``tx1_data[229]`` 346.7    409.9   53.6     54.5    225.3    264.9   64.5     64.5
+``tx1_data[228]`` 347.1    410.1   53.5     55.0    225.6    265.2   64.2     64.9
+``tx1_data[227]`` 347.5    410.5   53.1     55.3    225.8    265.3   64.1     65.0
+``tx1_data[226]`` 347.1    410.0   53.5     54.9    225.6    265.1   64.3     64.9
+``tx1_data[225]`` 347.1    410.1   53.4     55.0    225.6    265.1   64.3     64.8
+``tx1_data[224]`` 345.2    407.7   55.9     53.0    225.0    264.2   65.2     64.2
+``tx1_data[223]`` 347.1    410.0   53.6     54.9    225.4    264.9   64.5     64.7
+``tx1_data[222]`` 338.1    402.4   61.1     45.9    221.5    261.0   68.4     60.8
+``tx1_data[221]`` 339.0    403.5   60.1     46.8    221.9    261.5   68.0     61.2
+``tx1_data[220]`` 348.2    411.3   52.3     56.0    226.1    265.7   63.7     65.4
+``tx1_data[219]`` 346.1    408.8   54.7     54.0    225.5    264.8   64.6     64.7
+``tx1_data[218]`` 347.7    410.8   52.7     55.6    226.0    265.5   63.9     65.2
+``tx1_data[217]`` 345.9    408.5   55.0     53.7    225.4    264.7   64.7     64.7
+``tx1_data[216]`` 347.3    410.4   53.2     55.2    225.8    265.4   64.0     65.1
+``tx1_data[215]`` 346.7    409.6   53.9     54.5    225.5    265.1   64.3     64.8
+``tx1_data[214]`` 347.3    410.3   53.2     55.1    225.8    265.5   63.9     65.1
+``tx1_data[213]`` 346.6    409.5   54.1     54.4    225.5    265.1   64.3     64.7
+``tx1_data[212]`` 347.0    410.0   53.5     54.8    225.1    264.6   64.8     64.4
+``tx1_data[211]`` 349.7    412.6   51.0     57.6    226.2    265.6   63.8     65.5
+``tx1_data[210]`` 345.9    408.5   55.1     53.7    224.7    264.1   65.3     64.0
+``tx1_data[209]`` 344.5    406.8   56.8     52.3    224.3    263.4   66.0     63.6
+``tx1_data[208]`` 346.1    408.7   54.9     53.9    224.8    264.2   65.2     64.1
+``tx1_data[207]`` 344.4    406.6   56.9     52.2    224.2    263.3   66.1     63.5
+``tx1_data[206]`` 346.3    409.0   54.6     54.2    224.9    264.2   65.2     64.1
+``tx1_data[205]`` 344.8    407.0   56.6     52.6    224.3    263.3   66.1     63.6
+``tx1_data[204]`` 345.8    408.4   55.2     53.6    224.6    264.0   65.4     63.9
+``tx1_data[203]`` 337.7    401.8   61.7     45.6    221.0    260.3   69.1     60.3
+``tx1_data[202]`` 344.6    406.8   56.7     52.4    224.4    263.5   65.9     63.7
+``tx1_data[201]`` 348.3    411.2   52.4     56.1    225.8    265.2   64.2     65.1
+``tx1_data[200]`` 344.7    407.0   56.6     52.5    224.5    263.6   65.8     63.7
+``tx1_data[199]`` 346.7    409.5   54.1     54.6    225.1    264.5   64.9     64.4
+``tx1_data[198]`` 346.9    409.6   53.9     54.7    225.2    264.6   64.8     64.5
+``tx1_data[197]`` 347.1    409.9   53.7     54.9    225.3    264.7   64.7     64.5
+``tx1_data[196]`` 349.3    412.4   51.2     57.1    225.8    265.2   64.2     65.1
+``tx1_data[195]`` 347.0    409.8   53.8     54.8    224.9    264.3   65.2     64.2
+``tx1_data[194]`` 346.9    409.7   53.9     54.8    224.9    264.3   65.1     64.2
+``tx1_data[193]`` 350.5    413.5   50.1     58.3    226.3    265.6   63.8     65.5
+``tx1_data[192]`` 344.6    406.9   56.7     52.4    224.1    263.2   66.2     63.4
+``tx1_data[191]`` 346.6    409.3   54.2     54.4    224.7    264.0   65.4     63.9
+``tx1_data[190]`` 345.4    407.8   55.8     53.3    224.5    263.5   65.9     63.7
+``tx1_data[189]`` 348.3    411.2   52.4     56.1    225.4    264.7   64.7     64.7
+``tx1_data[188]`` 341.9    406.7   56.9     49.7    222.1    261.7   67.7     61.3
+``tx1_data[187]`` 346.9    409.5   54.0     54.8    225.1    264.1   65.3     64.4
+``tx1_data[186]`` 350.2    413.1   50.5     58.0    226.2    265.3   64.1     65.4
+``tx1_data[185]`` 346.0    408.5   55.1     53.8    224.7    263.6   65.8     63.9
+``tx1_data[184]`` 346.4    409.0   54.6     54.2    224.5    263.8   65.6     63.8
+``tx1_data[183]`` 345.7    408.2   55.4     53.5    224.2    263.4   66.0     63.4
+``tx1_data[182]`` 345.5    408.0   55.5     53.3    224.1    263.4   66.1     63.4
+``tx1_data[181]`` 345.3    407.8   55.8     53.1    224.0    263.2   66.2     63.2
+``tx1_data[180]`` 345.7    408.2   55.4     53.5    224.2    263.4   66.0     63.4
+``tx1_data[179]`` 345.6    408.1   55.4     53.4    223.6    262.7   66.7     62.8
+``tx1_data[178]`` 345.1    407.3   56.3     52.9    223.5    262.6   66.8     62.8
+``tx1_data[177]`` 344.7    406.9   56.7     52.5    223.3    262.4   67.0     62.6
+``tx1_data[176]`` 346.0    408.4   55.2     53.9    224.0    263.1   66.3     63.2
+``tx1_data[175]`` 345.9    408.3   55.3     53.8    223.9    263.0   66.4     63.2
+``tx1_data[174]`` 343.8    406.2   57.3     51.6    222.8    262.0   67.4     62.0
+``tx1_data[173]`` 343.4    405.2   58.4     51.2    223.0    261.7   67.7     62.2
+``tx1_data[172]`` 345.0    407.2   56.3     52.9    223.4    262.5   66.9     62.7
+``tx1_data[171]`` 336.3    399.9   63.7     44.1    219.4    258.3   71.1     58.6
+``tx1_data[170]`` 347.5    410.0   53.5     55.3    224.6    263.7   65.8     63.9
+``tx1_data[169]`` 336.6    400.2   63.3     44.4    219.6    258.7   70.7     58.9
+``tx1_data[168]`` 345.7    408.0   55.6     53.5    224.2    263.0   66.4     63.5
+``tx1_data[167]`` 347.4    409.9   53.7     55.2    224.6    263.6   65.8     63.8
+``tx1_data[166]`` 343.7    405.6   58.0     51.6    223.2    262.0   67.4     62.5
+``tx1_data[165]`` 347.1    409.5   54.1     54.9    224.4    263.4   66.0     63.7
+``tx1_data[164]`` 345.9    408.3   55.3     53.8    223.9    263.0   66.4     63.2
+``tx1_data[163]`` 346.5    409.0   54.6     54.3    223.5    262.4   67.0     62.8
+``tx1_data[162]`` 345.4    407.6   55.9     53.3    223.2    262.1   67.3     62.5
+``tx1_data[161]`` 345.4    407.6   56.0     53.2    223.2    262.0   67.4     62.4
+``tx1_data[160]`` 346.2    408.4   55.2     54.0    223.6    262.3   67.1     62.8
+``tx1_data[159]`` 345.6    407.8   55.7     53.4    223.3    262.1   67.3     62.5
+``tx1_data[158]`` 343.1    404.9   58.7     51.0    222.4    261.0   68.4     61.7
+``tx1_data[157]`` 345.2    407.4   56.2     53.1    223.0    261.8   67.6     62.3
+``tx1_data[156]`` 342.9    404.6   59.0     50.7    222.2    260.8   68.6     61.5
+``tx1_data[155]`` 347.1    409.5   54.1     55.0    223.7    262.5   66.9     63.0
+``tx1_data[154]`` 345.9    408.1   55.5     53.7    223.2    262.0   67.4     62.5
+``tx1_data[153]`` 336.8    400.4   63.1     44.6    219.2    258.0   71.4     58.5
+``tx1_data[152]`` 345.6    407.8   55.8     53.4    223.2    262.1   67.4     62.5
+``tx1_data[151]`` 344.4    406.4   57.2     52.2    223.0    261.5   67.9     62.2
+``tx1_data[150]`` 348.6    411.0   52.5     56.4    224.6    263.5   66.0     63.9
+``tx1_data[149]`` 344.4    406.3   57.3     52.2    223.0    261.5   67.9     62.2
+``tx1_data[148]`` 346.2    408.5   55.1     54.0    223.5    262.4   67.1     62.8
+``tx1_data[147]`` 345.7    408.0   55.6     53.6    223.3    262.1   67.3     62.6
+``tx1_data[146]`` 346.5    408.4   55.2     54.3    222.8    261.3   68.1     62.1
+``tx1_data[145]`` 345.3    407.1   56.5     53.1    222.4    260.8   68.6     61.7
+``tx1_data[144]`` 345.4    407.2   56.4     53.3    222.5    260.9   68.5     61.8
+``tx1_data[143]`` 345.9    407.8   55.7     53.8    222.7    261.1   68.3     62.0
+``tx1_data[142]`` 345.6    407.5   56.1     53.4    222.5    261.0   68.4     61.8
+``tx1_data[141]`` 343.5    405.0   58.6     51.3    221.9    260.0   69.4     61.2
+``tx1_data[140]`` 345.5    407.4   56.2     53.3    222.5    260.9   68.5     61.7
+``tx1_data[139]`` 343.1    404.6   59.0     50.9    221.7    259.8   69.6     60.9
+``tx1_data[138]`` 336.6    399.9   63.7     44.4    218.5    256.9   72.6     57.8
+``tx1_data[137]`` 344.0    405.9   57.6     51.8    221.5    260.1   69.3     60.8
+``tx1_data[136]`` 336.1    399.3   64.2     43.9    218.3    256.6   72.8     57.5
+``tx1_data[135]`` 346.6    408.5   55.1     54.4    222.9    261.4   68.1     62.2
+``tx1_data[134]`` 343.4    405.1   58.5     51.3    222.0    260.2   69.2     61.2
+``tx1_data[133]`` 346.5    408.7   54.9     54.3    223.0    261.5   67.9     62.3
+``tx1_data[132]`` 344.6    406.4   57.2     52.4    222.5    260.7   68.7     61.8
+``tx1_data[131]`` 337.1    400.5   63.0     45.0    218.8    257.2   72.2     58.1
+``tx1_data[130]`` 349.9    413.0   57.4     64.5    224.9    263.9   69.5     68.2
+``tx1_data[129]`` 349.4    412.5   57.8     64.0    224.7    263.6   69.8     67.9
+``tx1_data[128]`` 349.7    412.9   57.5     64.3    224.7    263.6   69.8     68.0
+``tx1_data[127]`` 348.6    411.4   58.9     63.3    224.2    263.0   70.4     67.4
+``tx1_data[126]`` 348.0    410.9   59.5     62.6    223.9    262.7   70.7     67.1
+``tx1_data[125]`` 344.7    407.0   63.4     59.4    222.5    261.0   72.4     65.8
+``tx1_data[124]`` 346.5    409.2   61.2     61.1    223.1    262.0   71.4     66.4
+``tx1_data[123]`` 344.5    406.7   63.6     59.1    222.5    261.1   72.2     65.8
+``tx1_data[122]`` 345.3    407.8   62.6     59.9    222.6    261.4   72.0     65.8
+``tx1_data[121]`` 336.8    400.7   69.6     51.4    218.8    257.6   75.8     62.0
+``tx1_data[120]`` 345.8    408.8   61.6     60.5    222.8    261.8   71.6     66.0
+``tx1_data[119]`` 346.1    408.7   61.6     60.7    223.0    261.9   71.5     66.3
+``tx1_data[118]`` 344.0    406.1   64.2     58.6    222.3    260.9   72.5     65.6
+``tx1_data[117]`` 347.9    410.7   59.7     62.5    223.9    262.8   70.6     67.2
+``tx1_data[116]`` 347.4    410.2   60.1     62.0    223.6    262.5   70.9     66.9
+``tx1_data[115]`` 346.5    409.2   61.1     61.1    223.3    262.2   71.2     66.5
+``tx1_data[114]`` 345.3    407.4   56.2     53.1    223.2    262.1   67.3     62.5
+``tx1_data[113]`` 345.8    408.0   55.6     53.6    223.5    262.4   67.1     62.7
+``tx1_data[112]`` 343.9    405.9   57.7     51.8    222.6    261.4   68.0     61.8
+``tx1_data[111]`` 344.7    406.7   56.8     52.5    222.9    261.8   67.6     62.2
+``tx1_data[110]`` 342.5    404.1   59.5     50.4    222.2    260.7   68.7     61.4
+``tx1_data[109]`` 345.5    407.6   55.9     53.3    223.3    262.1   67.3     62.6
+``tx1_data[108]`` 343.9    405.7   57.8     51.8    222.8    261.4   68.1     62.1
+``tx1_data[107]`` 338.1    401.8   61.8     45.9    220.0    258.7   70.7     59.3
+``tx1_data[106]`` 347.0    409.3   54.3     54.8    223.8    262.6   66.8     63.1
+``tx1_data[105]`` 345.7    407.8   55.8     53.5    223.8    262.3   67.1     63.0
+``tx1_data[104]`` 347.7    410.1   53.5     55.5    224.3    263.1   66.3     63.5
+``tx1_data[103]`` 345.8    408.0   55.6     53.7    223.9    262.4   67.0     63.1
+``tx1_data[102]`` 346.9    409.2   54.4     54.7    223.9    262.7   66.7     63.2
+``tx1_data[101]`` 347.7    410.3   53.3     55.6    224.2    263.2   66.3     63.5
+``tx1_data[100]`` 347.4    409.7   53.9     55.2    224.2    263.0   66.4     63.4
+``tx1_data[99]``  346.9    409.2   54.3     54.8    224.0    262.8   66.6     63.3
+``tx1_data[98]``  349.2    412.0   51.6     57.0    225.8    265.0   64.4     65.1
+``tx1_data[97]``  349.4    412.3   51.3     57.3    226.0    265.2   64.2     65.2
+``tx1_data[96]``  345.7    408.2   55.4     53.5    224.1    263.4   66.0     63.4
+``tx1_data[95]``  346.2    408.8   54.8     54.1    224.4    263.6   65.8     63.6
+``tx1_data[94]``  345.6    408.1   55.5     53.4    224.1    263.3   66.1     63.3
+``tx1_data[93]``  346.2    408.8   54.8     54.0    224.4    263.6   65.8     63.6
+``tx1_data[92]``  346.0    408.5   55.0     53.9    224.2    263.4   66.0     63.5
+``tx1_data[91]``  344.4    406.5   57.1     52.2    223.8    262.7   66.7     63.0
+``tx1_data[90]``  346.3    408.8   54.8     54.1    224.2    263.4   66.0     63.5
+``tx1_data[89]``  337.8    401.9   61.7     45.7    220.6    259.7   69.7     59.9
+``tx1_data[88]``  339.5    403.7   59.9     47.3    221.4    260.5   68.9     60.7
+``tx1_data[87]``  348.9    411.8   51.8     56.7    225.6    264.8   64.6     64.9
+``tx1_data[86]``  345.9    408.3   55.3     53.8    224.6    263.5   66.0     63.8
+``tx1_data[85]``  348.6    411.5   52.0     56.5    225.5    264.8   64.6     64.8
+``tx1_data[84]``  349.6    412.5   51.1     57.4    225.9    265.1   64.3     65.2
+``tx1_data[83]``  350.1    413.2   50.3     58.0    226.3    265.5   63.9     65.6
+``tx1_data[82]``  343.3    408.1   55.5     51.1    223.1    262.3   67.1     62.3
+``tx1_data[81]``  350.1    413.3   50.2     57.9    226.8    266.2   63.2     66.1
+``tx1_data[80]``  350.7    414.0   49.6     58.6    227.0    266.4   63.0     66.3
+``tx1_data[79]``  350.4    413.5   50.0     58.2    226.9    266.2   63.2     66.2
+``tx1_data[78]``  350.5    413.6   50.0     58.3    226.9    266.2   63.2     66.1
+``tx1_data[77]``  351.7    415.1   48.4     59.5    227.3    266.8   62.6     66.6
+``tx1_data[76]``  347.9    410.8   52.8     55.7    226.1    265.2   64.2     65.3
+``tx1_data[75]``  350.4    413.5   50.1     58.3    226.8    266.1   63.4     66.0
+``tx1_data[74]``  341.9    406.3   57.2     49.7    223.0    262.4   67.1     62.3
+``tx1_data[73]``  351.6    415.0   48.5     59.4    227.5    266.9   62.5     66.8
+``tx1_data[72]``  349.0    411.8   51.7     56.8    226.6    265.7   63.7     65.9
+``tx1_data[71]``  341.9    406.4   57.2     49.8    223.1    262.5   66.9     62.4
+``tx1_data[70]``  350.5    413.8   49.8     58.3    227.0    266.4   63.0     66.3
+``tx1_data[69]``  349.8    413.0   50.6     57.7    226.7    266.1   63.3     66.0
+``tx1_data[68]``  349.9    412.9   50.7     57.8    226.6    266.0   63.4     65.9
+``tx1_data[67]``  350.6    413.8   49.7     58.5    227.1    266.5   63.0     66.3
+``tx1_data[66]``  350.0    413.4   50.2     57.9    226.8    266.2   63.2     66.1
+``tx1_data[65]``  352.3    416.2   47.3     60.1    228.8    268.6   60.8     68.1
+``tx1_data[64]``  350.5    414.1   49.5     58.3    227.9    267.6   61.8     67.1
+``tx1_data[63]``  350.1    413.6   49.9     57.9    227.7    267.5   61.9     67.0
+``tx1_data[62]``  348.0    411.2   52.4     55.8    226.7    266.4   63.0     65.9
+``tx1_data[61]``  348.1    411.4   52.2     56.0    226.8    266.5   62.9     66.0
+``tx1_data[60]``  347.9    411.1   52.4     55.8    226.6    266.3   63.1     65.9
+``tx1_data[59]``  349.9    413.5   50.1     57.8    227.4    267.2   62.2     66.7
+``tx1_data[58]``  347.8    411.0   52.5     55.7    226.5    266.3   63.2     65.8
+``tx1_data[57]``  346.2    408.9   54.6     54.0    226.1    265.5   63.9     65.3
+``tx1_data[56]``  347.8    410.9   52.6     55.6    226.5    266.1   63.3     65.7
+``tx1_data[55]``  338.9    403.5   60.1     46.8    222.5    262.1   67.3     61.7
+``tx1_data[54]``  341.1    405.9   57.7     49.0    223.2    262.7   66.8     62.4
+``tx1_data[53]``  348.9    412.2   51.3     56.8    227.0    266.7   62.7     66.3
+``tx1_data[52]``  346.0    408.7   54.9     53.8    225.9    265.3   64.2     65.1
+``tx1_data[51]``  347.5    410.6   52.9     55.4    226.3    266.0   63.4     65.6
+``tx1_data[50]``  349.0    412.3   51.3     56.8    227.0    266.6   62.8     66.3
+``tx1_data[49]``  348.1    411.4   52.2     56.0    226.7    266.4   63.0     66.0
+``tx1_data[48]``  353.4    417.2   46.3     61.2    229.1    269.0   60.4     68.4
+``tx1_data[47]``  350.0    413.5   50.1     57.9    227.8    267.5   61.9     67.0
+``tx1_data[46]``  349.4    412.8   50.8     57.3    227.4    267.2   62.2     66.7
+``tx1_data[45]``  350.3    413.7   49.9     58.1    227.9    267.6   61.8     67.1
+``tx1_data[44]``  348.6    411.9   51.7     56.5    227.1    266.8   62.6     66.3
+``tx1_data[43]``  349.0    412.3   51.2     56.9    227.3    267.0   62.4     66.5
+``tx1_data[42]``  347.1    409.9   53.6     54.9    226.6    266.0   63.4     65.9
+``tx1_data[41]``  352.2    415.9   47.7     60.1    228.5    268.3   61.1     67.8
+``tx1_data[40]``  346.9    409.8   53.8     54.8    226.5    265.9   63.5     65.8
+``tx1_data[39]``  340.8    405.6   58.0     48.7    223.5    263.1   66.3     62.7
+``tx1_data[38]``  350.2    413.5   50.1     58.1    227.7    267.4   62.1     67.0
+``tx1_data[37]``  347.8    410.7   52.8     55.6    227.0    266.4   63.0     66.3
+``tx1_data[36]``  350.9    414.3   49.2     58.7    228.1    267.7   61.7     67.3
+``tx1_data[35]``  353.8    417.6   46.0     61.7    229.5    269.2   60.2     68.7
+``tx1_data[34]``  349.6    412.9   50.7     57.4    227.4    267.1   62.3     66.7
+``tx1_data[33]``  349.6    412.9   50.6     57.4    227.5    267.2   62.2     66.8
+``tx1_data[32]``  353.5    417.3   46.2     61.4    229.5    269.4   60.0     68.7
+``tx1_data[31]``  350.7    414.4   49.2     58.5    228.4    268.4   61.0     67.7
+``tx1_data[30]``  350.5    414.1   49.4     58.4    228.3    268.2   61.2     67.6
+``tx1_data[29]``  350.3    414.0   49.6     58.2    228.2    268.2   61.2     67.5
+``tx1_data[28]``  350.6    414.2   49.4     58.4    228.3    268.2   61.2     67.6
+``tx1_data[27]``  350.9    414.5   49.0     58.7    228.5    268.4   61.0     67.8
+``tx1_data[26]``  350.7    414.3   49.3     58.5    228.3    268.2   61.2     67.6
+``tx1_data[25]``  348.6    411.9   51.6     56.5    227.7    267.4   62.1     67.0
+``tx1_data[24]``  351.5    415.3   48.3     59.4    228.5    268.4   61.0     67.8
+``tx1_data[23]``  347.6    410.6   52.9     55.4    227.1    266.7   62.7     66.4
+``tx1_data[22]``  340.6    405.5   58.1     48.4    223.7    263.5   65.9     62.9
+``tx1_data[21]``  350.8    414.4   49.1     58.6    228.3    268.2   61.2     67.6
+``tx1_data[20]``  349.1    412.5   51.1     56.9    227.9    267.5   61.9     67.2
+``tx1_data[19]``  352.2    416.1   47.5     60.1    229.1    269.0   60.5     68.3
+``tx1_data[18]``  349.8    413.4   50.2     57.7    227.9    267.8   61.6     67.2
+``tx1_data[17]``  348.9    412.3   51.3     56.7    227.5    267.4   62.0     66.7
+``tx1_data[16]``  348.4    411.8   51.8     56.2    227.2    267.1   62.3     66.5
+``tx1_data[15]``  350.3    414.1   49.5     58.2    228.3    268.4   61.0     67.6
+``tx1_data[14]``  348.8    412.2   51.3     56.6    227.7    267.7   61.7     67.0
+``tx1_data[13]``  348.8    412.3   51.3     56.6    227.8    267.8   61.6     67.0
+``tx1_data[12]``  348.8    412.2   51.4     56.6    227.7    267.7   61.7     66.9
+``tx1_data[11]``  348.6    412.0   51.6     56.4    227.6    267.6   61.8     66.9
+``tx1_data[10]``  348.6    411.9   51.6     56.4    227.6    267.6   61.8     66.8
+``tx1_data[9]``   348.5    411.9   51.7     56.3    227.5    267.6   61.9     66.8
+``tx1_data[8]``   346.7    409.6   53.9     54.5    226.9    266.6   62.8     66.2
+``tx1_data[7]``   349.5    413.0   50.5     57.4    228.0    267.9   61.5     67.2
+``tx1_data[6]``   349.0    412.7   50.9     56.9    227.5    267.5   61.9     66.7
+``tx1_data[5]``   340.6    405.5   58.1     48.4    223.9    263.9   65.6     63.2
+``tx1_data[4]``   349.4    412.9   50.6     57.3    228.0    268.0   61.4     67.2
+``tx1_data[3]``   346.9    409.9   53.7     54.7    227.0    266.8   62.6     66.3
+``tx1_data[2]``   348.9    412.3   51.2     56.8    227.7    267.7   61.7     67.0
+``tx1_data[1]``   349.8    413.3   50.3     57.6    228.2    268.2   61.2     67.4
+``tx1_data[0]``   349.1    412.6   51.0     57.0    227.8    267.8   61.6     67.1
+``tx1_ctrl[7]``   352.3    416.1   47.5     60.1    228.2    267.9   61.5     67.4
+``tx1_ctrl[6]``   344.3    409.7   53.9     52.2    224.7    264.5   64.9     64.0
+``tx1_ctrl[5]``   351.2    414.8   48.8     59.1    227.8    267.5   61.9     67.1
+``tx1_ctrl[4]``   351.0    414.4   49.2     58.8    227.7    267.3   62.1     67.0
+``tx1_ctrl[3]``   350.7    414.4   49.2     58.6    227.6    267.3   62.1     66.9
+``tx1_ctrl[2]``   348.8    412.1   51.5     56.6    227.1    266.5   62.9     66.4
+``tx1_ctrl[1]``   350.9    414.3   49.2     58.8    227.6    267.2   62.2     66.9
+``tx1_ctrl[0]``   341.1    405.9   57.6     48.9    223.3    262.8   66.6     62.5
 ================= ======== ======= ======== ======= ======== ======= ======== =======
 
 3. RX Lanes
