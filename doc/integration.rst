@@ -315,28 +315,29 @@ slack at FF in the block's own timing.
 7. Status
 =========
 
-The block is not signed off. The figures above come from the layout
-of run |layout_run|, whose detailed route has no router violation, and
-its sign-off run |signoff_run| ended |signoff_verdict|: the IR drop
-missed with no pending row, and the routing check, which passed, still
-had one. What stays open there is listed below, and every lane target of this document is met at
-SS and FF on that layout.
+The block is not signed off. The figures above come from the layout of
+run |layout_run|, the routed block after the ECO stage's repair, its
+route of every net and its threshold swaps. The last complete sign-off
+run, |signoff_run|, judged that layout before the swaps and ended
+|signoff_verdict|; run V16 judged its timing, slew and clocks after
+them. What stays open is listed below, and every lane target of this
+document is met at SS and FF on the final layout.
 
 ============== ==========================================================
-Item           State on the layout of run |layout_run|
+Item           State on the final layout
 ============== ==========================================================
-Setup, hold    Setup at SS misses by 37.4 ps at 150 endpoints in
-               ``func``; hold misses by 12.7 ps at FF (29 endpoints, RX
-               capture to elastic buffer storage) and by 15.8 ps at SS
-               in ``shift``
-Slew           556 pins over the library's limit at SS, 13 at TT and FF
-IR drop        2.85% on VDD and 2.88% on VSS, against 2.5%
-RX clocks      Each lane's ``capture_ctrl_q[0]`` is held to its clock's
-               mean arrival, which it misses by 83.5 ps at SS
+Hold           Misses by 6.9 ps at 2 endpoints at FF in ``func`` (a scan
+               hop and an SRAM write-data pin) and by 7.7 ps at 6 in
+               ``shift`` (RX pointer synchronizers); setup and slew
+               are met
+IR drop        2.85% on VDD and 2.88% on VSS against 2.5%, at the NPH0
+               macro; a denser M8 mesh halves it in a trial, but no
+               layout with it is routed yet
+RX clocks      Each lane's capture registers are held apart from their
+               clock's mean; the entry that names them is not yet
+               judged on the final layout
 ============== ==========================================================
 
-The block's own ECO stage repairs setup, hold and slew on the routed
-database, but its route of the repaired nets is not yet clean, so the
-layout above does not include it. Every figure of this document is
-written again from the next layout by ``make views``,
-``make lane-report``, ``make pin-order`` and ``make integration-figures``.
+Every figure of this document is written again from the next layout by
+``make views``, ``make lane-report``, ``make pin-order`` and
+``make integration-figures``.

@@ -1,18 +1,21 @@
 ..
    ----------------------------------------------------------------
-   32_eco_full_route.rst: runs E10, D1, W3, V15 and G15
+   32_eco_full_route.rst: runs E10 to E12, D1, W3, W4, V15, V16, G15
    ----------------------------------------------------------------
 
 =====================================================================
-Runs E10, D1, W3, V15 and G15: ECO Route of Every Net, Grid Drop
+Runs E10 to E12, D1, W3, W4, V15, V16: ECO Route of Every Net
 =====================================================================
 
 Run E10 is the ECO stage on R23's routed database with every signal
 net routed again from its guide, and the first ECO layout to reach the
-final stage. D1 finds where the grid loses its static drop and tries a
-denser M8 mesh up to global route. W3 is the hand-off of E10's final
-layout, V15 its complete sign-off run, and G15 the continuous
-integration run on a clean clone of the grid change.
+final stage. E11 tries wider repair margins, and E12 closes setup and
+slew on E10's route with threshold swaps. D1 finds where the grid loses
+its static drop and tries a denser M8 mesh up to global route. W3 and
+W4 are the hand-offs of E10's and E12's final layouts, V15 the complete
+sign-off run of E10's and V16 a run of the timing checks on E12's.
+G15, the continuous integration run on a clean clone of the grid change
+(commit 90372e2), passed in 1,010 s.
 
 ECO stage with every net routed again (E10)
 ===========================================
@@ -226,6 +229,20 @@ passes: the RX domains see ``scan_ck`` 17.2 and 17.8 ps late at SS and
 most 92.6 ps of slew. The design report passes: 214,210 cells, 1.87%
 SLVT, no SE pin off ``scan_en``, 56.66% utilization.
 
+Hand-off of the final layout (W4)
+=================================
+
+After V15, ``make final gds`` filled E12's database (73 s and 24 s), and
+``make views``, the lane report, the east pin order, the reports, the
+scan shift simulation and the four-state reset check ran on it again at
+commit 41e1379. The views under ``handoff/`` are now E12's. The lane
+figures equal W3's but TX1's spread (23.4 ps at SS, 20.7 ps at FF),
+since no lane cell was swapped. ``lclk`` reaches its registers in 263.5
+to 318.6 ps at SS and 180.9 to 232.6 ps at FF, the SLVT share is 1.89%
+(4,058 of 214,210 cells), the scan shift simulation passes through the
+16 chains and the four-state reset check finds none of its 11 control
+outputs unknown.
+
 Complete sign-off run of E10's final layout (V15)
 =================================================
 
@@ -273,3 +290,39 @@ about 12 threads in all:
 * ``--record`` wrote 17 figures to ``runs/signoff.csv``: 162.28 mW at TT
   (macros 75.40, clock networks 22.07, registers 41.57, logic 23.24),
   1,936,700 um of wire, 169,690 cells in the size count.
+
+Slack, electrical and clocks on the final layout (V16)
+======================================================
+
+Run V16 is ``signoff run signoff/tully_tlp.toml --only
+slack,electrical,clocks --out build/signoff/v16 -j 8`` on E12's final
+layout, from 15:02, with the configuration of commit 41e1379 (the RX
+offset entry as a pattern):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1897 s
+           fail pending/*: nothing fails under the pending row
+           tully_tlp:electrical: remove the row
+   OPEN  slack        46 of 48 items passed, 1901 s
+           fail hold/func/FF: -0.006874 ns, pq_beat_data[299]/QN to
+           pq_beat_data[2]/SI; 2 of 87646 endpoints miss
+           fail hold/shift/FF: -0.007665 ns, u_rx_lane1.g_pointer_sync[2]
+           .u_sync.async_in/QN to first_stage/D; 6 of 87658 endpoints miss
+
+Setup at SS passes at +0.5 ps in ``func``, every slew, capacitance and
+fanout item passes at SS, TT and FF in both modes, and the electrical
+row is removed. Hold at FF is as in V15. The clocks check waits for the
+constraint audit of each mode, which started at 15:33 and had not ended
+when this record was written (about an hour a mode in V15), so V16 was
+stopped before clocks reported and wrote no ``report.json``; the RX
+offset entry is still not judged by a run.
+
+Not run
+=======
+
+No layout with the 8 um M8 grid was routed in detail; D1 stopped at
+global route. No complete sign-off run has judged the final layout
+after the swap step; V15 judged it before the swaps and V16 only its
+slack and electrical checks. The hold misses at FF were not repaired.
+The release run was not made.

@@ -157,6 +157,8 @@ E11 cb49166 ECO margin trial -3.0   -         +0.6   -        -      235 x 305 u
 E12 70f7a23 VT swaps on E10  +0.4   0         -6.9   -        0      235 x 305 um  214,210
 V15 cb49166 E10 final, s/o   -13.8  -0.047    -7.7   -        0      235 x 305 um  -
 G15 90372e2 CI, global       -      -         -      -        -      235 x 305 um  -
+W4  41e1379 hand-off of E12  -      -         -      -        -      235 x 305 um  214,210
+V16 41e1379 E12 final, part  +0.5   0         -7.7   -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -233,9 +235,10 @@ Records:
   changed nets' estimates, the first complete sign-off run of a current
   layout and the hand-off of R23's final layout:
   31_eco_route_neighbours.rst
-* E10, D1, W3, V15 and G15, the ECO stage with every net routed again,
-  the grid's drop by layer, the hand-off and complete sign-off run of
-  E10's final layout: 32_eco_full_route.rst
+* E10 to E12, D1, W3, W4, V15, V16 and G15, the ECO stage with every
+  net routed again, its margins and threshold swaps, the grid's drop by
+  layer, the hand-off and sign-off runs of the ECO layouts:
+  32_eco_full_route.rst
 
 E10's slack and hold come from a timing session of the flow on its
 final layout with the views' SPEF, and D1's slack is the global route

@@ -8,10 +8,11 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Run R23's final layout, cells coloured by unit](runs/r23_final.png)
+![Run E10's final layout, cells coloured by unit](runs/e10_final.png)
 
-The picture shows run R23, the current RTL and flow after detailed
-routing and fill without the ECO stage, on a die of 239.17 x 313.20 um (north up). Dark grey
+The picture shows run E10, the current RTL after detailed routing, the
+ECO stage's repair and route, and fill, on a die of 239.17 x 313.20 um
+(north up). Dark grey
 boxes are the nine SRAM macros, light grey is fill, clock and fanout
 trees and top-level logic, and the colours mark the units:
 
@@ -31,7 +32,7 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. Run R23 routed the current RTL and flow to no router violation in 7 passes (4,161 s, peak 24.6 GB at 10 threads), without the ECO stage, and its final layout is the one in the picture and the table. Sign-off run V14 (commit 5a72322) is the first complete run on a current layout: it passed 22 checks, among them routing, drc, lvs, gatesim, crossings, equiv, structure, placement, grid, power, parasitics, corners, sdc, constrained, exceptions, macros and goals, and ended `SIGNOFF FAIL` on the static IR drop (2.85% and 2.88% against 2.5%), which had no pending row, and on the pending row of the routing check, which passed and whose row is now removed. Open there: setup at SS (-37.4 ps), hold at FF and in `shift` (-12.7 and -15.8 ps), 556 slew pins at SS, each RX lane's `capture_ctrl_q[0]` against its clock's mean, and the `rtl` tool item (see `runs/31_eco_route_neighbours.rst`). The ECO stage that repairs setup, hold and slew on the routed database is not yet in the final layout, because its route of the repaired nets does not converge (run E7). The lane report, the east pin order and the hand-off views of R23's final layout are committed (run W2), and every lane target holds at SS and FF.
+The block is not signed off. The final layout is run R23's route repaired by the ECO stage: its repair steps, a route of every signal net from its guide (run E10: no router violation in 8 passes, 3,735 s, peak 24.1 GB at 10 threads), and threshold swaps that keep every wire (run E12). Sign-off run V15 (commit cb49166) judged E10's final layout, before the swaps: 24 checks passed, among them routing, drc, lvs, gatesim, crossings, equiv, structure, power and goals, and it ended `SIGNOFF FAIL` because the clocks check's entry named no register. Setup at SS (-13.8 ps), hold at FF (-6.9 ps in `func`, -7.7 ps in `shift`), 26 slew pins at SS, the static IR drop (2.88%) and the `rtl` tool item were open there. Run V16, a sign-off run of slack, electrical and clocks on the final layout after the swaps (commit 41e1379), passed setup at SS (+0.5 ps) and every slew and capacitance limit; hold at FF still misses by 6.9 ps in `func` and 7.7 ps in `shift`, and the clocks check had not finished when this state was recorded, so the RX capture clocks' entry is still unjudged. The grid's M8 straps now stand every 8 um (commit 90372e2), which halves the drop in the grid trial (D1, 1.45%), but no layout with that grid is routed yet. The figures of this file therefore come from layouts that the flow built before that commit: R23's route (flow of commit 0e1578b), the ECO stage of commit cb49166 and the swap step of commit 70f7a23; `make` from the current commit builds the 8 um grid, whose route and sign-off have not been run. Every lane target holds at SS and FF on the final layout (run W4). See `runs/32_eco_full_route.rst`.
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -85,27 +86,27 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
-| Setup at SS, `func` | slack at least 0 | -37.4 ps, 150 endpoints, extracted on R23's final layout without the ECO stage (worst the packer's `window_low[0][10]`); the ECO stage's repair reached +3.2 ps with its changed nets unrouted, but -61.2 ps once they were routed (E7) | V14 on R23, 5a72322; E7 | open |
-| Hold at FF and SS | slack at least 0 | `func` FF -12.7 ps at 29 endpoints (RX beat and new-data registers, elastic buffer words); `shift` SS -15.8 ps at 32, removal -0.6 ps at 1; TT -3.3 ps at 8 in both modes; extracted on R23's final layout without the ECO stage; its hold steps reached +0.6 ps (`func` FF) and +5.0 ps (`shift`, SS and FF) with their changed nets unrouted | V14 on R23, 5a72322; R23 ECO | open |
+| Setup at SS, `func` | slack at least 0 | +0.5 ps on the final layout in sign-off, after the swap step (35 cells to SLVT); -13.8 ps at 12 endpoints on the ECO route before it (worst the packer's `window_low[1][229]`), and -37.4 ps at 150 on R23's route | V16 on E12, 41e1379; V15 on E10, cb49166; V14 | met |
+| Hold at FF and SS | slack at least 0 | `func` FF -6.9 ps at 2 endpoints (a scan hop `pq_beat_data[299]` to `pq_beat_data[2]/SI` and an SRAM write-data pin); `shift` FF -7.7 ps at 6 (RX pointer synchronizers); SS and TT met in both modes; extracted on the ECO layout; the swap step leaves hold as it was | V15 on E10, cb49166; E12, 70f7a23 | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
-| SLVT share | at most 32% | 1.84% of 213,017 cells | design report on R22, 2d530c0 | met |
-| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 14.5 ps, hold at least 37.2 ps, spread at most 55.6 ps at SS; 48.5, 51.5 and 29.4 ps at FF; extracted on the final layout | lane report W2 on R23, 5a72322 | met |
-| RX capture insertion and skew | 200 ps, 50 ps | at most 136.5 ps, skew at most 6.5 ps at SS; 79.1 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on the final layout | lane report W2 on R23, 5a72322 | met |
-| `lclk` insertion and skew | 350 ps, 80 ps | 264.8 to 322.6 ps, skew 57.8 ps at SS; 182.0 to 232.6 ps, skew 50.6 ps at FF; extracted on the final layout | clock report on R23, 0e1578b | met |
-| Global route | no overflow | 0 on every layer, 2,361,103 um | R22, e2c1baa | met |
-| Detailed route | no violation | 0 after 7 passes (74,420, 12,508, 10,013, 318, 4, 1, 0), 4,161 s, peak 24.6 GB at 10 threads; sign-off routing check passes (V14); the ECO stage's route kept 62 violations after 55 passes (E7) | R23, 0e1578b; V14 on R23, 5a72322; E7, 5a72322 | met without the ECO stage |
-| Slew and capacitance | library limits | 556 pins over the slew limit at SS and 13 at TT and FF in both modes, the worst the packer's `option_limits[1][18]` at 1.326 ns, no capacitance miss, on R23's final layout without the ECO stage; `scan_en` at most 95.8 ps | V14 and scan clock report on R23, 5a72322 | open |
+| SLVT share | at most 32% | 1.89% of 214,210 cells on the final layout | design report W4 on E12, 41e1379 | met |
+| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 15.0 ps, hold at least 37.5 ps, spread at most 55.0 ps at SS; 48.5, 51.8 and 29.2 ps at FF; extracted on the final layout | lane report W4 on E12, 41e1379 | met |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 137.3 ps, skew at most 7.4 ps at SS; 79.6 ps, 8.1 ps at FF; setup and hold slack of the 264 capture paths at least 214.0 ps; extracted on the final layout | lane report W4 on E12, 41e1379 | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 263.5 to 318.6 ps, skew 55.1 ps at SS; 180.9 to 232.6 ps, skew 51.7 ps at FF; extracted on the final layout | clock report W4 on E12, 41e1379 | met |
+| Global route | no overflow | 0 on every layer, 2,360,507 um (R23); 0 with the 8 um M8 grid, which takes 0.7% of the M6 resource (D1) | R23, 0e1578b; D1, 90372e2 | met |
+| Detailed route | no violation | ECO route of every net: 0 after 8 passes (75,720, 12,788, 9,703, 307, 3, 1, 1, 0), 3,735 s, peak 24.1 GB at 10 threads; sign-off routing check passes | E10, cb49166; V15 on E10 | met |
+| Slew and capacitance | library limits | no pin over at SS, TT or FF in either mode on the final layout, after the swap step gave 9 drivers SLVT; 26 pins at SS on the ECO route before it, 556 on R23's route | V16 on E12, 41e1379; V15 on E10, cb49166; V14 | met |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
-| Static IR drop | at most 2.5% per rail | 2.85% on VDD and 2.88% on VSS, static, the worst at the NPH0 macro; estimate (SRAM power from the specification's figures) | V14 on R23, 5a72322 | missed |
-| Power | (reported) | 162.0 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.8 mW and logic 22.7 mW; estimate (SRAM power from their views and the specification's figures) | V14 on R23, 5a72322; power split W2 | reported |
-| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 (75,168 markers, all in 15 rules that stock blocks break too), lvs 7 of 7 | V14 on R23, 5a72322 | met |
+| Static IR drop | at most 2.5% per rail | 2.85% on VDD and 2.88% on VSS at the NPH0 macro with the 16 um M8 grid of the final layout; 1.45% on VSS with the 8 um grid of commit 90372e2 in the grid trial, not yet routed; estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V15 on E10, cb49166; D1, 90372e2 | missed on the final layout |
+| Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V15 on E10, cb49166 | reported |
+| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 (75,662 markers, all in 16 rules that stock blocks break too), lvs 7 of 7 | V15 on E10, cb49166 | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
-| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W2 and V14 on R23, 5a72322 | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on R23's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V14) | V14 on R23, 5a72322; V10 | open (rtl, tool) |
-| Gate-level bench | pass from random starts | 24 of 24 runs on R23's final netlist; the four-state reset check finds no control output unknown on it | V14 and xcheck W2 on R23, 5a72322 | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | `SIGNOFF FAIL` in the first complete run on a current layout: 22 checks passed; failed on ir and on the stale pending row of routing (which passed); open slack, electrical, clocks (each lane's `capture_ctrl_q[0]`) and rtl (tool); 3 h 13 min at 12 jobs | V14 on R23, 5a72322 | open |
+| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W4 on E12, 41e1379; V15 on E10, cb49166 | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E10's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V15) | V15 on E10, cb49166; V10 | open (rtl, tool) |
+| Gate-level bench | pass from random starts | 24 of 24 runs on E10's final netlist; the four-state reset check finds no control output unknown on the final netlist | V15 on E10, cb49166; xcheck W4 on E12, 41e1379 | met |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | V15 on E10's final layout: `SIGNOFF FAIL`, 24 checks passed, clocks did not run (its entry named no register), rtl (tool), ir, slack and electrical open; 2 h 44 min at 12 jobs. V16 on the final layout (slack, electrical, clocks): electrical passes, slack open on hold at FF only, clocks not finished | V15 on E10, cb49166; V16 on E12, 41e1379 | open |
 
 ## What is closed and open
 
@@ -129,9 +130,10 @@ Closed:
   database after each stage; `make views` writes the hand-off views into
   `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
   integrator's constraints, and checksums of the netlist, SPEF and GDS,
-  which stay build outputs). The committed views are those of R23's
-  final layout (run W2), and the sign-off configuration compares them
-  with the ones it finds built (`[[rebuilt]]`, 10 of 10 on W2's build).
+  which stay build outputs). The committed views are those of the
+  final layout after the swap step (run W4), and the sign-off
+  configuration compares them with the ones it finds built
+  (`[[rebuilt]]`, 10 of 10 on W3's build of E10's layout in V15).
 - Buffer trees by location on every net of more than 64 loads before the
   resizer's repair, which had strung such nets' loads along lines of up
   to 32 buffers (run P16, see `runs/19_buffer_trees.rst`).
@@ -143,15 +145,16 @@ Closed:
   for each lane's TX output flops with the forwarded clock and for each
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
-  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W2 on
-  R23's final layout).
+  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W4 on
+  the final layout).
 - The `lclk` tree: insertion and skew met on extracted parasitics of a
   routed layout at SS and FF (R22), with the trunk crossing the SRAMs
   on M6 once the global route holds back a tenth of M6 and M7 (run T21).
-- Global routing with no overflow, and a detailed route of the current
-  RTL to no violation in 74 minutes at 10 threads with a peak of 24.6
-  GB, within the machine's 48 GB (run R22).
-- A complete sign-off run of the current layout in both modes at SS, TT and FF (run V14 on R23, see `runs/31_eco_route_neighbours.rst`), with every miss in `signoff/pending`: lock, size, design, bench, coverage, mutants, gate-level simulation on the final netlist, structure, equiv, crossings, lvs, drc, routing, placement, grid, macros, power, parasitics, corners, sdc, constrained, exceptions and goals passed.
+- Global routing with no overflow, a detailed route of the current RTL
+  to no violation in 69 minutes at 10 threads with a peak of 24.6 GB,
+  within the machine's 48 GB (run R23), and the ECO stage's route of
+  every net to no violation in 62 minutes and 24.1 GB (run E10).
+- A complete sign-off run of the ECO layout in both modes at SS, TT and FF (run V15 on E10, see `runs/32_eco_full_route.rst`): lock, rebuilt, size, design, bench, coverage, mutants, gate-level simulation on the final netlist, structure, equiv, crossings, lvs, drc, routing, placement, grid, macros, power, parasitics, corners, sdc, constrained, exceptions and goals passed.
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
@@ -164,29 +167,38 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The ECO stage's route. The stage repairs hold at FF in `func`, the
-  scan clock legs, hold at SS and FF in `shift`, and setup at SS in
-  `func`, each on extracted parasitics, then routes what it changed.
-  Routing the routed nets over its new cells again as well (run E7)
-  did not converge: 62 violations after 55 passes, and three restarts
-  on pins without an access point. Its routed setup fell to -61.2 ps,
-  because the repair had timed the nets it changed with no wire at
-  all; the repair now gives them placement estimates (trials E8 and
-  E9). The next trial routes every signal net again from its guide.
-  See `runs/31_eco_route_neighbours.rst`.
-- Static IR drop: 2.85% on VDD and 2.88% on VSS at the NPH0 macro (V14), against 1.60% and 1.89% in run V1, before the grid's via cut pitch was widened for the router's memory (commit 3adff40). Not yet diagnosed further.
-- In shift the RX domains saw `scan_ck` 69.4 and 77.6 ps after
-  `lclk`'s mean at SS on R22's final layout (scan clock report, 30 ps
-  allowed). The ECO stage now sets each RX mux's scan leg on the
-  extracted wires: 17.1 and 18.7 ps at SS, -18.9 and -19.6 ps at FF on
-  R23 (before the ECO route). The `scan_en` leaf of 156 SE pins is gone
-  in R23 (commit 59f98c6, at most 24 pins a leaf in run T22).
+- Hold at FF: -6.9 ps at 2 endpoints in `func` and -7.7 ps at 6 in
+  `shift` on the ECO route (V15), where the repair had left +0.6 and
+  +5.0 ps before it (E9). A threshold swap cannot slow a path without
+  RVT cells, so these wait for the next route, for which the repair's
+  hold margin is now 10 ps (trial E11: 0.2% more area).
+- Static IR drop: 2.85% on VDD and 2.88% on VSS at the NPH0 macro on the
+  final layout (V15). The grid trial (`make grid-share`, run D1) puts
+  69% of it in the narrow M5 straps that carry each SRAM's current up to
+  8 um to the M8 mesh, and 40% in the stacks up to M8. With M8 straps
+  every 8 um (commit 90372e2) the trial gives 1.45% and the global route
+  loses 0.7% of M6; that grid is not yet routed in detail. Sign-off adds
+  the specification's SRAM power to each macro's own Liberty power
+  (2.82 mW each), so it counts 5.82 mW for an NPH macro where the
+  specification assumes 3 mW; with the specification's figures alone the
+  trial gives 1.51% on the 16 um grid. The locked `[power]` table
+  therefore overstates the requirement, and the row in `signoff/pending`
+  says so.
+- In shift the RX domains see `scan_ck` 17.3 and 17.8 ps late at SS
+  and 21.9 and 24.4 ps early at FF against `lclk`'s mean (30 ps
+  allowed, scan clock report W4 on the final layout), set by the ECO stage's leg
+  step.
 - Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
   before global route (runs H8 and R22).
-- Clocks: V14 holds the 526 listed RX capture registers apart from their clock's mean; each lane's `capture_ctrl_q[0]`, which synthesis names `write_enable`, was not listed and missed port skew by 83.5 and 82.8 ps at SS. The configuration now lists it; no run has judged that yet.
-- The `rtl` check reports 601 registers on R23's final netlist (run
-  V14, the tool item tried again), 600 on R22's and 601 on the placed
-  one. The same placed database with every SI pin put back
+- Clocks: V15 did not judge the RX capture clocks, because the
+  `[[timing.offset]]` entry named each lane's `write_enable` register
+  without the `$_SDFF_PN0_` suffix that synthesis gives it. The entry
+  now ends in `*`. Run V16 started the check on the final layout, but
+  its constraint audit, which the check waits for, had not finished when
+  this state was recorded.
+- The `rtl` check reports 601 registers on E10's final netlist (run
+  V15, the tool item tried again), as on R23's (V14), 600 on R22's and
+  601 on the placed one. The same placed database with every SI pin put back
   on its D net passes 7 of 7 (run V10), as does the netlist before the
   stitch (V6); every SE pin is on `scan_en` through buffers only, which
   the check holds at 0, so the chains cannot change the function. The
@@ -247,8 +259,8 @@ CI), and `make signoff`, which builds everything to GDS, the views, then
 runs the sign-off command (which compares the views with `handoff/`),
 the project's own checks, the lane report and the pin order
 (`SIGNOFF_FLAGS="--record"` writes the run's figures to
-`runs/signoff.csv`). The sign-off command alone took 3 hours 13 minutes on R23's
-final layout (run V14), most of it in the constraint audit of each mode
+`runs/signoff.csv`). The sign-off command alone took 2 hours 44 minutes on E10's
+final layout (run V15), most of it in the constraint audit of each mode
 and in the routing check. `ROUTE_END_ITER` sets the last pass of the detailed
 route, counted from 0 (64 by default; run R12 used 1). Each stage
 reruns when the content of its inputs changes, so a change of the RTL
