@@ -312,10 +312,10 @@ offset entry as a pattern):
 
 Setup at SS passes at +0.5 ps in ``func``, every slew, capacitance and
 fanout item passes at SS, TT and FF in both modes, and the electrical
-row is removed. Hold at FF is as in V15. The clocks check waits for the
-constraint audit of each mode, which started at 15:33 and had not ended
-when this record was written (about an hour a mode in V15), so V16 was
-stopped before clocks reported and wrote no ``report.json``; the RX
+row is removed. Hold at FF is as in V15. The clocks check had not
+reported when this record was written, while the constraint audit that
+started at 15:33 was still going (about an hour a mode in V15), so V16
+was stopped before clocks reported and wrote no ``report.json``; the RX
 offset entry is still not judged by a run.
 
 Not run

@@ -186,16 +186,16 @@ Open (each sign-off miss has its row in `signoff/pending`):
   says so.
 - In shift the RX domains see `scan_ck` 17.3 and 17.8 ps late at SS
   and 21.9 and 24.4 ps early at FF against `lclk`'s mean (30 ps
-  allowed, scan clock report W4 on the final layout), set by the ECO stage's leg
-  step.
+  allowed, scan clock report W4 on the final layout), set by the ECO
+  stage's leg step; this target is met.
 - Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
   before global route (runs H8 and R22).
 - Clocks: V15 did not judge the RX capture clocks, because the
   `[[timing.offset]]` entry named each lane's `write_enable` register
   without the `$_SDFF_PN0_` suffix that synthesis gives it. The entry
-  now ends in `*`. Run V16 started the check on the final layout, but
-  its constraint audit, which the check waits for, had not finished when
-  this state was recorded.
+  now ends in `*`. Run V16 started the check on the final layout, but it
+  had not reported when this state was recorded, while the run's
+  constraint audit was still going.
 - The `rtl` check reports 601 registers on E10's final netlist (run
   V15, the tool item tried again), as on R23's (V14), 600 on R22's and
   601 on the placed one. The same placed database with every SI pin put back
