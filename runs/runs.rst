@@ -159,6 +159,7 @@ V15 cb49166 E10 final, s/o   -13.8  -0.047    -7.7   -        0      235 x 305 u
 G15 90372e2 CI, global       -      -         -      -        -      235 x 305 um  -
 W4  41e1379 hand-off of E12  -      -         -      -        -      235 x 305 um  214,210
 V16 41e1379 E12 final, part  +0.5   0         -7.7   -        -      235 x 305 um  -
+G16 dbb4ded CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -246,7 +247,8 @@ stage's after its repair. E11 gives the repair's slack with the changed
 nets unrouted, and E12's the swap step's own at SS with E10's SPEF (its
 hold, at FF in ``func``, from a session of its own). V15's hold is the
 worst of both modes at FF. Run G15 is ``.ci/run`` on a clean clone of
-commit 90372e2 with an empty HOME: passed in 1,010 s.
+commit 90372e2 with an empty HOME: passed in 1,010 s. G16, the same on
+commit dbb4ded, passed in 1,157 s.
 
 V14's DRC column is the routing check's count of rule markers. E8 and
 E9 give the repair's slack with the changed nets unrouted. Run G14 is
