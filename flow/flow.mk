@@ -15,7 +15,8 @@ ROUTE_THREADS   ?= 10
 # Fewer passes leave violations in the layout.
 ROUTE_END_ITER  ?= 64
 # Database that the final stage fills: 6_eco_swap, the ECO stage's
-# repair of the detailed route, or 6_route without it
+# repair of the detailed route, 6_eco_fix with the last slew and hold
+# repair after it, or 6_route without either
 FINAL_INPUT     ?= 6_eco_swap
 CLOCK_PERIOD_PS ?= 1000
 PLACE_DENSITY   ?= 0.60
@@ -64,9 +65,10 @@ $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizin
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco_swap,$(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
+$(eval $(call stamp,eco_fix,$(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds early FORCE
+.PHONY: synth floorplan pdn place cts grt route eco eco-fix final gds early FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/3_pdn.odb
@@ -76,6 +78,7 @@ cts: $(FLOW_BUILD)/5_hold.odb
 grt: $(FLOW_BUILD)/5_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco_swap.odb
+eco-fix: $(FLOW_BUILD)/6_eco_fix.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -120,7 +123,8 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 
 # Timing repair on the routed database, one step a session: hold at FF,
 # the scan clock legs, hold in shift, setup at SS, then a route of every
-# signal net from its guide, and threshold swaps on the routed result.
+# signal net from its guide, threshold swaps on the routed result, and
+# delay buffers for the hold misses that are left.
 ECO_OPENROAD := openroad -no_init -no_splash -exit
 
 $(FLOW_BUILD)/6_eco_hold_func.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
@@ -142,6 +146,28 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb $(STAMPS)/eco_route.md5
 # Threshold swaps on the routed database, which keep every wire
 $(FLOW_BUILD)/6_eco_swap.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/eco_swap.md5
 	$(call timed,6_eco_swap,$(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_swap.tcl)
+
+# Slew at SS and delay buffers for the hold misses that the route left,
+# at FF in each mode, then a route of the changed nets alone
+$(FLOW_BUILD)/6_eco_fix_slew.odb: $(FLOW_BUILD)/6_eco_swap.odb $(STAMPS)/eco_fix.md5
+	$(call timed,6_eco_fix_slew,env ECO_STEP=slew $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_fix.tcl)
+
+$(FLOW_BUILD)/6_eco_fix_func.odb: $(FLOW_BUILD)/6_eco_fix_slew.odb
+	$(call timed,6_eco_fix_func,env ECO_STEP=func $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_fix.tcl)
+
+$(FLOW_BUILD)/6_eco_fix_shift.odb: $(FLOW_BUILD)/6_eco_fix_func.odb
+	$(call timed,6_eco_fix_shift,env ECO_STEP=shift $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_fix.tcl)
+
+# The route step exits with status 3 when the router stops on a pin
+# without an access point, having listed that pin's net, and runs again
+ECO_REROUTE_FILE := $(FLOW_BUILD)/objects/6_eco_fix_reroute.txt
+
+$(FLOW_BUILD)/6_eco_fix.odb: $(FLOW_BUILD)/6_eco_fix_shift.odb
+	@rm -f $(ECO_REROUTE_FILE)
+	$(call timed,6_eco_fix,sh -c 'for attempt in 1 2 3 4 5 6; do \
+	  env ECO_STEP=route ECO_REROUTE_FILE=$(ECO_REROUTE_FILE) THREADS=$(ROUTE_THREADS) \
+	    $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_fix.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1')
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_INPUT).odb $(STAMPS)/final.md5
 	$(call timed,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

@@ -243,8 +243,11 @@ repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg,
 shift hold and setup repair on the routed database, one step a session,
 a route of every signal net from its guide, then threshold swaps for
-setup and slew that keep every wire; `FINAL_INPUT` names the database
-that `make final` fills, 6_eco_swap by default), `make final`, `make gds`,
+setup and slew that keep every wire; `make eco-fix` adds slew repair at
+SS, a delay buffer in front of each endpoint still under 3 ps of hold
+at FF in either mode, and a route of the changed nets alone;
+`FINAL_INPUT` names the database that `make final` fills, 6_eco_swap by
+default), `make final`, `make gds`,
 `make views` (hand-off views), `make lane-report` (`doc/lane_report.rst`:
 TX and RX lane timing at SS and FF), `make pin-order`
 (`doc/east_pin_order.rst` and `.csv`, checked against the interface),
