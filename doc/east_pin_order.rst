@@ -19,10 +19,10 @@ The inputs of the run are listed below.
 ======== ======================================================
 Item     Source
 ======== ======================================================
-Run      W4
-Commit   41e1379
-Layout   run run E12
-Database ``build/tully_tlp/6_final.odb`` (SHA-256 fd9c8f568019)
+Run      W5
+Commit   1d455d5
+Layout   run E13
+Database ``build/tully_tlp/6_final.odb`` (SHA-256 abf2f15602cc)
 Order    Tully-TLP Interface Specification, section 1.7
 ======== ======================================================
 

@@ -94,8 +94,13 @@ if {$step eq "route"} {
     if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
       error "detailed route: $message"
     }
-    regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin_name] -> inst_name term_name
+    # The router prints the name with its brackets escaped, as the
+    # database may hold it
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "detailed route: no instance $inst_name"
     }
@@ -112,7 +117,7 @@ if {$step eq "route"} {
   check_antennas -report_file $build_dir/reports/${to}_antennas.rpt
   check_supplies
   save_stage $to
-  return
+  exit
 }
 
 # ----------------------------------------------------------------

@@ -10,7 +10,49 @@ source [file dirname [info script]]/net_names.tcl
 # 26 pins over the slew limit at SS). A cell swapped between threshold
 # flavours keeps its outline and pins, so this step closes what is left
 # with LVT to SLVT swaps alone and the routed wires stay as they are.
+# ----------------------------------------------------------------
+# Swaps applied to the routed database
+# ----------------------------------------------------------------
+# A master swap under the incremental global route, which the resizer
+# needs, drops the wires of the cell's nets (run V18: 89 nets open after
+# 40 swaps). The swaps are therefore decided below and applied here, in
+# a session of its own without the global router.
+if {[info exists ::env(SWAP_LIST)]} {
+  read_db $build_dir/6_eco.odb
+  set block [ord::get_db_block]
+  set handle [open $::env(SWAP_LIST)]
+  set swaps [split [string trim [read $handle]] \n]
+  close $handle
+  foreach line $swaps {
+    lassign $line name master_name
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "swap list names $name $master_name, which is not found"
+    }
+    $inst swapMaster $master
+  }
+
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  if {$open} {
+    error "$open signal nets without wires after [llength $swaps] swaps"
+  }
+  puts "swaps applied: [llength $swaps], signal nets without wires: 0"
+  save_stage 6_eco_swap
+  exit
+}
+
 read_db $build_dir/6_eco.odb
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 # One corner: with SS and FF in one session the forwarded TX clocks mix
 # their latencies (setup -144.0 ps at the TX ports in the first try)
 read_corners ss
@@ -89,4 +131,15 @@ puts "drivers swapped to SLVT for slew: $swapped_drivers, pins still over: [llen
 puts [slack_line "after the swaps"]
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/6_eco_swap_setup_ss.txt
 check_placement
-save_stage 6_eco_swap
+
+set swap_list $build_dir/objects/6_eco_swap.txt
+set handle [open $swap_list w]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[dict get $masters_before [$inst getName]] ne $master_name} {
+    puts $handle [list [$inst getName] $master_name]
+  }
+}
+close $handle
+exec env SWAP_LIST=$swap_list openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+  [info script] >@ stdout 2>@ stderr

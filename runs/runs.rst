@@ -160,6 +160,14 @@ G15 90372e2 CI, global       -      -         -      -        -      235 x 305 u
 W4  41e1379 hand-off of E12  -      -         -      -        -      235 x 305 um  214,210
 V16 41e1379 E12 final, part  +0.5   0         -7.7   -        -      235 x 305 um  -
 G16 dbb4ded CI, global       -      -         -      -        -      235 x 305 um  -
+G17 20b565b CI, global       -      -         -      -        -      235 x 305 um  -
+R24 90372e2 route, 8 um grid -38.0  -0.43     -11.2  0        0      235 x 305 um  -
+E13 20b565b ECO, full route  +3.3   0         -40.8  -        0      235 x 305 um  -
+V17 1d455d5 E12 final, clock -      -         -      -        -      235 x 305 um  -
+V18 1d455d5 E13 final, part  met    -         -13.4  -        0      235 x 305 um  -
+W5  1d455d5 hand-off of E13  -      -         -      -        -      235 x 305 um  215,209
+E14 this    swaps apart, E13 +3.3   0         -      -        0      235 x 305 um  -
+V19 this    E14 lvs, routing -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -240,6 +248,20 @@ Records:
   net routed again, its margins and threshold swaps, the grid's drop by
   layer, the hand-off and sign-off runs of the ECO layouts:
   32_eco_full_route.rst
+* R24, E13, V17, V18, W5 and G17, the route with the 8 um M8 grid, the
+  ECO stage's last slew and hold repair, the open nets of the swap step
+  and the clocks check: 33_grid_route_and_hold_fix.rst
+
+R24's slack and hold are the ECO steps' own before their repair on
+R24's extracted wires (setup at SS after the hold steps, hold at FF in
+``func``). E13's setup is the swap step's at SS and its hold the fix
+step's at FF in ``func``, both on the layout whose 89 nets of swapped
+cells had lost their wires. V17 ran the clocks check alone, in 10,977
+s at 3 jobs. G17 is ``.ci/run`` on a clean clone of commit 20b565b
+with an empty HOME: passed in 1,324 s, beside R24's route. V18's
+setup passed in both modes at every corner; the check prints only the
+failing items' figures. E14 and V19 come from the commit that holds
+this table's last rows.
 
 E10's slack and hold come from a timing session of the flow on its
 final layout with the views' SPEF, and D1's slack is the global route

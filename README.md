@@ -32,7 +32,7 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. The final layout is run R23's route repaired by the ECO stage: its repair steps, a route of every signal net from its guide (run E10: no router violation in 8 passes, 3,735 s, peak 24.1 GB at 10 threads), and threshold swaps that keep every wire (run E12). Sign-off run V15 (commit cb49166) judged E10's final layout, before the swaps: 24 checks passed, among them routing, drc, lvs, gatesim, crossings, equiv, structure, power and goals, and it ended `SIGNOFF FAIL` because the clocks check's entry named no register. Setup at SS (-13.8 ps), hold at FF (-6.9 ps in `func`, -7.7 ps in `shift`), 26 slew pins at SS, the static IR drop (2.88%) and the `rtl` tool item were open there. Run V16, a sign-off run of slack, electrical and clocks on the final layout after the swaps (commit 41e1379), passed setup at SS (+0.5 ps) and every slew and capacitance limit; hold at FF still misses by 6.9 ps in `func` and 7.7 ps in `shift`, and the clocks check had not finished when this state was recorded, so the RX capture clocks' entry is still unjudged. The grid's M8 straps now stand every 8 um (commit 90372e2), which halves the drop in the grid trial (D1, 1.45%), but no layout with that grid is routed yet. The figures of this file therefore come from layouts that the flow built before that commit: R23's route (flow of commit 0e1578b), the ECO stage of commit cb49166 and the swap step of commit 70f7a23; `make` from the current commit builds the 8 um grid, whose route and sign-off have not been run. Every lane target holds at SS and FF on the final layout (run W4). See `runs/32_eco_full_route.rst`.
+The block is not signed off. The current layout is run R24's route, the first with the grid's M8 straps every 8 um, repaired by the ECO stage (run E13): its repair steps, a route of every signal net from its guide, and threshold swaps. Sign-off run V18 (commit 1d455d5) ran every check but the four that wait for the constraint audit (clocks, sdc, constrained, exceptions) on that layout; the results are in the table below and in `runs/33_grid_route_and_hold_fix.rst`. Its lvs check found 89 nets open: the swap step dropped the wires of the swapped cells' nets, as it had on E12's layout before. The step now applies its swaps in a session without the global router, which leaves no net without wires (E14, the final layout that `make` now builds), and lvs and routing pass on it (run V19); the other checks have not judged E14. The clocks check alone passed 10 of 10 on E12's layout (run V17), with the RX capture registers' offset entry. Hold at FF misses by up to 40.8 ps in `func` on E13 after the route of every net; the new step `make eco-fix` mends it before its own route (+3.0 ps in `func`, +3.3 ps in `shift`), but that route stopped on a pin without an access point and its retry did not finish in this state, so it is not yet part of the default flow. Every lane target holds at SS and FF on E13's final layout before the swap fix (run W5).
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -86,27 +86,27 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
-| Setup at SS, `func` | slack at least 0 | +0.5 ps on the final layout in sign-off, after the swap step (35 cells to SLVT); -13.8 ps at 12 endpoints on the ECO route before it (worst the packer's `window_low[1][229]`), and -37.4 ps at 150 on R23's route | V16 on E12, 41e1379; V15 on E10, cb49166; V14 | met |
-| Hold at FF and SS | slack at least 0 | `func` FF -6.9 ps at 2 endpoints (a scan hop `pq_beat_data[299]` to `pq_beat_data[2]/SI` and an SRAM write-data pin); `shift` FF -7.7 ps at 6 (RX pointer synchronizers); SS and TT met in both modes; extracted on the ECO layout; the swap step leaves hold as it was | V15 on E10, cb49166; E12, 70f7a23 | open |
+| Setup at SS, `func` | slack at least 0 | met in sign-off on E13's final layout, R24's route with the 8 um grid after the ECO stage (89 nets of swapped cells without wires there); +3.3 ps in the swap step's own timing (34 cells to SLVT) from -19.4 ps after the route of every net; +0.5 ps on E12 (V16) | V18 on E13, 1d455d5 | met |
+| Hold at FF and SS | slack at least 0 | `func` FF -13.4 ps at 5 endpoints, `shift` FF -13.4 ps at 7, the worst the scan hop `pq_beat_data[331]` to `pq_beat_data[415]/SI`; SS and TT met; `make eco-fix` mends them before its own route (+3.0 and +3.3 ps), whose route has not been run to the end | V18 on E13, 1d455d5; E13 | open |
 | Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
-| SLVT share | at most 32% | 1.89% of 214,210 cells on the final layout | design report W4 on E12, 41e1379 | met |
-| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 15.0 ps, hold at least 37.5 ps, spread at most 55.0 ps at SS; 48.5, 51.8 and 29.2 ps at FF; extracted on the final layout | lane report W4 on E12, 41e1379 | met |
-| RX capture insertion and skew | 200 ps, 50 ps | at most 137.3 ps, skew at most 7.4 ps at SS; 79.6 ps, 8.1 ps at FF; setup and hold slack of the 264 capture paths at least 214.0 ps; extracted on the final layout | lane report W4 on E12, 41e1379 | met |
-| `lclk` insertion and skew | 350 ps, 80 ps | 263.5 to 318.6 ps, skew 55.1 ps at SS; 180.9 to 232.6 ps, skew 51.7 ps at FF; extracted on the final layout | clock report W4 on E12, 41e1379 | met |
-| Global route | no overflow | 0 on every layer, 2,360,507 um (R23); 0 with the 8 um M8 grid, which takes 0.7% of the M6 resource (D1) | R23, 0e1578b; D1, 90372e2 | met |
-| Detailed route | no violation | ECO route of every net: 0 after 8 passes (75,720, 12,788, 9,703, 307, 3, 1, 1, 0), 3,735 s, peak 24.1 GB at 10 threads; sign-off routing check passes | E10, cb49166; V15 on E10 | met |
-| Slew and capacitance | library limits | no pin over at SS, TT or FF in either mode on the final layout, after the swap step gave 9 drivers SLVT; 26 pins at SS on the ECO route before it, 556 on R23's route | V16 on E12, 41e1379; V15 on E10, cb49166; V14 | met |
+| SLVT share | at most 32% | 1.89% of 215,209 cells (4,075) on E13's final layout | design report W5 on E13, 1d455d5 | met |
+| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 13.7 ps, hold at least 38.5 ps, spread at most 55.5 ps at SS; 47.8, 52.6 and 29.3 ps at FF; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.4 ps at SS; 78.8 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 261.6 to 319.1 ps, skew 57.5 ps at SS; 178.9 to 227.1 ps, skew 48.1 ps at FF; extracted on E13's final layout | clock report W5 on E13, 1d455d5 | met |
+| Global route | no overflow | 0 on every layer with the 8 um M8 grid, 2,367,255 um, 0.7% less M6 resource than with the 16 um grid (2,360,507 um, R23) | D1 (the global route of R24), 90372e2 | met |
+| Detailed route | no violation | R24: 0 after 8 passes (76,208, 12,648, 10,134, 340, 2, 1, 1, 0), 4,233 s, peak 24.7 GB at 10 threads; ECO route of every net on it: 0 after 8 passes, 5,393 s, 24.3 GB; sign-off routing check passes on E14 (E13 with the swaps applied apart) | R24, 90372e2; E13; V19 on E14 | met |
+| Slew and capacitance | library limits | 4 pins over the slew limit at SS in both modes on E13, the worst `_298913_/B` at 351.1 ps; no capacitance miss; `make eco-fix` repairs them ahead of its route | V18 on E13, 1d455d5 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
-| Static IR drop | at most 2.5% per rail | 2.85% on VDD and 2.88% on VSS at the NPH0 macro with the 16 um M8 grid of the final layout; 1.45% on VSS with the 8 um grid of commit 90372e2 in the grid trial, not yet routed; estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V15 on E10, cb49166; D1, 90372e2 | missed on the final layout |
+| Static IR drop | at most 2.5% per rail | 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV) with the 8 um M8 grid; 2.85% and 2.88% with the 16 um grid (V15); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met (estimate) |
 | Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V15 on E10, cb49166 | reported |
-| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 (75,662 markers, all in 16 rules that stock blocks break too), lvs 7 of 7 | V15 on E10, cb49166 | met |
+| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 on E13; lvs found 89 nets open on E13 (the swap step's fault, see above) and passes 7 of 7 on E14, the final layout with the swaps applied apart | V18 on E13, V19 on E14, 1d455d5 and this state | met on E14 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
-| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W4 on E12, 41e1379; V15 on E10, cb49166 | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E10's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V15) | V15 on E10, cb49166; V10 | open (rtl, tool) |
-| Gate-level bench | pass from random starts | 24 of 24 runs on E10's final netlist; the four-state reset check finds no control output unknown on the final netlist | V15 on E10, cb49166; xcheck W4 on E12, 41e1379 | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | V15 on E10's final layout: `SIGNOFF FAIL`, 24 checks passed, clocks did not run (its entry named no register), rtl (tool), ir, slack and electrical open; 2 h 44 min at 12 jobs. V16 on the final layout (slack, electrical, clocks): electrical passes, slack open on hold at FF only, clocks not finished | V15 on E10, cb49166; V16 on E12, 41e1379 | open |
+| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W5 on E13, 1d455d5; V18 on E13 | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E13's final netlist; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V18) | V18 on E13, 1d455d5; V10 | open (rtl, tool) |
+| Gate-level bench | pass from random starts | 24 of 24 runs on E13's final netlist; the four-state reset check finds no control output unknown on the final netlist | V18 on E13, 1d455d5; xcheck W5 | met |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | V18 on E13 (every check but clocks, sdc, constrained and exceptions): 17 pass, among them rebuilt, equiv, crossings, gatesim, grid, power, drc, placement and corners; ir passes (its stale row then fails); open: slack (hold at FF), electrical (4 slew pins), rtl (tool); failed: lvs and parasitics on 89 nets that the swap step left without wires, lvs 7 of 7 on E14 with the fix (V19); clocks 10 of 10 on E12 (V17, 10,977 s); the last complete run is V15 on E10 (2 h 44 min at 12 jobs) | V18 on E13, V17 on E12, V19 on E14, 1d455d5; V15, cb49166 | open |
 
 ## What is closed and open
 
@@ -131,9 +131,9 @@ Closed:
   `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
   integrator's constraints, and checksums of the netlist, SPEF and GDS,
   which stay build outputs). The committed views are those of the
-  final layout after the swap step (run W4), and the sign-off
+  final layout E14, and the sign-off
   configuration compares them with the ones it finds built
-  (`[[rebuilt]]`, 10 of 10 on W3's build of E10's layout in V15).
+  (`[[rebuilt]]`, 10 of 10 on E13's views in V18).
 - Buffer trees by location on every net of more than 64 loads before the
   resizer's repair, which had strung such nets' loads along lines of up
   to 32 buffers (run P16, see `runs/19_buffer_trees.rst`).
@@ -145,7 +145,7 @@ Closed:
   for each lane's TX output flops with the forwarded clock and for each
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
-  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W4 on
+  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W5 on
   the final layout).
 - The `lclk` tree: insertion and skew met on extracted parasitics of a
   routed layout at SS and FF (R22), with the trunk crossing the SRAMs
@@ -167,37 +167,40 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- Hold at FF: -6.9 ps at 2 endpoints in `func` and -7.7 ps at 6 in
-  `shift` on the ECO route (V15), where the repair had left +0.6 and
-  +5.0 ps before it (E9). A threshold swap cannot slow a path without
-  RVT cells, so these wait for the next route, for which the repair's
-  hold margin is now 10 ps (trial E11: 0.2% more area).
-- Static IR drop: 2.85% on VDD and 2.88% on VSS at the NPH0 macro on the
-  final layout (V15). The grid trial (`make grid-share`, run D1) puts
-  69% of it in the narrow M5 straps that carry each SRAM's current up to
-  8 um to the M8 mesh, and 40% in the stacks up to M8. With M8 straps
-  every 8 um (commit 90372e2) the trial gives 1.45% and the global route
-  loses 0.7% of M6; that grid is not yet routed in detail. Sign-off adds
-  the specification's SRAM power to each macro's own Liberty power
-  (2.82 mW each), so it counts 5.82 mW for an NPH macro where the
-  specification assumes 3 mW; with the specification's figures alone the
-  trial gives 1.51% on the 16 um grid. The locked `[power]` table
-  therefore overstates the requirement, and the row in `signoff/pending`
-  says so.
-- In shift the RX domains see `scan_ck` 17.3 and 17.8 ps late at SS
-  and 21.9 and 24.4 ps early at FF against `lclk`'s mean (30 ps
-  allowed, scan clock report W4 on the final layout), set by the ECO
-  stage's leg step; this target is met.
+- Hold at FF: -13.4 ps at 5 endpoints in `func` and at 7 in `shift` on
+  E13 (V18), where the ECO repair had left +0.4 ps before the route of
+  every net (E13). `make eco-fix` (`flow/eco_fix.tcl`) puts a delay
+  buffer in front of each endpoint under 3 ps at FF in each mode (+3.0
+  and +3.3 ps before its route), but its route of the changed nets
+  stopped on a pin without an access point (DRT-1231 on
+  `u_tlp_packer.assembled[156]/SE`); the step now retries with that net's
+  wires removed, and the retry has not been run to the end.
+- Slew: 4 pins over the limit at SS on E13 (V18), left by the route of
+  every net; the fix step's slew repair takes them to 0 ahead of the
+  same route.
+- The swap step dropped the wires of the swapped cells' nets (89 nets
+  open on E13 in V18's lvs and parasitics checks, and on E12 before
+  it, so V16's setup figure and the W4 hand-off rested on a layout with
+  open nets). The step now applies the swaps in a session of its own
+  and stops if any signal net is left without wires; E14, built so,
+  has none and passes lvs 7 of 7 (V19). The committed hand-off views
+  are E14's; the lane report and pin order are W5's, on E13.
+- Static IR drop is met on the 8 um grid (1.83% on VDD, 2.07% on VSS,
+  V18), with the SRAM power that sign-off counts: the locked `[power]`
+  table is added to each macro's own Liberty power (2.82 mW each), so
+  an NPH macro counts 5.82 mW where the specification assumes 3 mW. The
+  row `power_macro_mw` in `signoff/pending` states this.
+- In shift the RX domains see `scan_ck` 19.1 and 19.3 ps late at SS
+  against `lclk`'s mean (30 ps allowed, scan clock report W5 on E13),
+  set by the ECO stage's leg step; this target is met.
 - Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
   before global route (runs H8 and R22).
-- Clocks: V15 did not judge the RX capture clocks, because the
-  `[[timing.offset]]` entry named each lane's `write_enable` register
-  without the `$_SDFF_PN0_` suffix that synthesis gives it. The entry
-  now ends in `*`. Run V16 started the check on the final layout, but it
-  had not reported when this state was recorded, while the run's
-  constraint audit was still going.
-- The `rtl` check reports 601 registers on E10's final netlist (run
-  V15, the tool item tried again), as on R23's (V14), 600 on R22's and
+- Clocks: the clocks check passes 10 of 10 on E12's layout (V17), the
+  RX capture registers' `[[timing.offset]]` entry included; it has not
+  run on E13 or E14. A complete sign-off run of the final layout takes
+  about three hours, most of it in the constraint audit.
+- The `rtl` check reports 600 registers on E13's final netlist (run
+  V18, the tool item tried again), 601 on E10's (V15) and R23's (V14), 600 on R22's and
   601 on the placed one. The same placed database with every SI pin put back
   on its D net passes 7 of 7 (run V10), as does the netlist before the
   stitch (V6); every SE pin is on `scan_en` through buffers only, which
