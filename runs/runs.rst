@@ -166,8 +166,8 @@ E13 20b565b ECO, full route  +3.3   0         -40.8  -        0      235 x 305 u
 V17 1d455d5 E12 final, clock -      -         -      -        -      235 x 305 um  -
 V18 1d455d5 E13 final, part  met    -         -13.4  -        0      235 x 305 um  -
 W5  1d455d5 hand-off of E13  -      -         -      -        -      235 x 305 um  215,209
-E14 this    swaps apart, E13 +3.3   0         -      -        0      235 x 305 um  -
-V19 this    E14 lvs, routing -      -         -      -        -      235 x 305 um  -
+E14 b766a9c swaps apart, E13 +3.3   0         -      -        0      235 x 305 um  -
+V19 b766a9c E14 lvs, routing -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -260,8 +260,7 @@ cells had lost their wires. V17 ran the clocks check alone, in 10,977
 s at 3 jobs. G17 is ``.ci/run`` on a clean clone of commit 20b565b
 with an empty HOME: passed in 1,324 s, beside R24's route. V18's
 setup passed in both modes at every corner; the check prints only the
-failing items' figures. E14 and V19 come from the commit that holds
-this table's last rows.
+failing items' figures.
 
 E10's slack and hold come from a timing session of the flow on its
 final layout with the views' SPEF, and D1's slack is the global route

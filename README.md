@@ -95,18 +95,18 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.4 ps at SS; 78.8 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
 | `lclk` insertion and skew | 350 ps, 80 ps | 261.6 to 319.1 ps, skew 57.5 ps at SS; 178.9 to 227.1 ps, skew 48.1 ps at FF; extracted on E13's final layout | clock report W5 on E13, 1d455d5 | met |
 | Global route | no overflow | 0 on every layer with the 8 um M8 grid, 2,367,255 um, 0.7% less M6 resource than with the 16 um grid (2,360,507 um, R23) | D1 (the global route of R24), 90372e2 | met |
-| Detailed route | no violation | R24: 0 after 8 passes (76,208, 12,648, 10,134, 340, 2, 1, 1, 0), 4,233 s, peak 24.7 GB at 10 threads; ECO route of every net on it: 0 after 8 passes, 5,393 s, 24.3 GB; sign-off routing check passes on E14 (E13 with the swaps applied apart) | R24, 90372e2; E13; V19 on E14 | met |
+| Detailed route | no violation | R24: 0 after 8 passes (76,208, 12,648, 10,134, 340, 2, 1, 1, 0), 4,233 s, peak 24.7 GB at 10 threads; ECO route of every net on it: 0 after 8 passes, 5,393 s, 24.3 GB; sign-off routing check passes on E14 (E13 with the swaps applied apart) | R24, 90372e2; E13; V19 on E14, b766a9c | met |
 | Slew and capacitance | library limits | 4 pins over the slew limit at SS in both modes on E13, the worst `_298913_/B` at 351.1 ps; no capacitance miss; `make eco-fix` repairs them ahead of its route | V18 on E13, 1d455d5 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV) with the 8 um M8 grid; 2.85% and 2.88% with the 16 um grid (V15); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met (estimate) |
 | Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V15 on E10, cb49166 | reported |
-| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 on E13; lvs found 89 nets open on E13 (the swap step's fault, see above) and passes 7 of 7 on E14, the final layout with the swaps applied apart | V18 on E13, V19 on E14, 1d455d5 and this state | met on E14 |
+| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 on E13; lvs found 89 nets open on E13 (the swap step's fault, see above) and passes 7 of 7 on E14, the final layout with the swaps applied apart | V18 on E13, 1d455d5; V19 on E14, b766a9c | met on E14 |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W5 on E13, 1d455d5; V18 on E13 | met |
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E13's final netlist; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V18) | V18 on E13, 1d455d5; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | 24 of 24 runs on E13's final netlist; the four-state reset check finds no control output unknown on the final netlist | V18 on E13, 1d455d5; xcheck W5 | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | V18 on E13 (every check but clocks, sdc, constrained and exceptions): 17 pass, among them rebuilt, equiv, crossings, gatesim, grid, power, drc, placement and corners; ir passes (its stale row then fails); open: slack (hold at FF), electrical (4 slew pins), rtl (tool); failed: lvs and parasitics on 89 nets that the swap step left without wires, lvs 7 of 7 on E14 with the fix (V19); clocks 10 of 10 on E12 (V17, 10,977 s); the last complete run is V15 on E10 (2 h 44 min at 12 jobs) | V18 on E13, V17 on E12, V19 on E14, 1d455d5; V15, cb49166 | open |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | V18 on E13 (every check but clocks, sdc, constrained and exceptions): 17 pass, among them rebuilt, equiv, crossings, gatesim, grid, power, drc, placement and corners; ir passes (its stale row then fails); open: slack (hold at FF), electrical (4 slew pins), rtl (tool); failed: lvs and parasitics on 89 nets that the swap step left without wires, lvs 7 of 7 on E14 with the fix (V19); clocks 10 of 10 on E12 (V17, 10,977 s); the last complete run is V15 on E10 (2 h 44 min at 12 jobs) | V18 on E13, V17 on E12, 1d455d5; V19 on E14, b766a9c; V15, cb49166 | open |
 
 ## What is closed and open
 
