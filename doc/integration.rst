@@ -326,16 +326,15 @@ document is met at SS and FF on the final layout.
 ============== ==========================================================
 Item           State on the final layout
 ============== ==========================================================
-Hold           Misses by 6.9 ps at 2 endpoints at FF in ``func`` (a scan
-               hop and an SRAM write-data pin) and by 7.7 ps at 6 in
-               ``shift`` (RX pointer synchronizers); setup and slew
-               are met
-IR drop        2.85% on VDD and 2.88% on VSS against 2.5%, at the NPH0
-               macro; a denser M8 mesh halves it in a trial, but no
-               layout with it is routed yet
+Hold           Misses by 13.4 ps at 5 endpoints at FF in ``func`` and at
+               7 in ``shift`` (scan hops); setup is met, and 4 pins
+               miss the slew limit at SS
+IR drop        1.83% on VDD and 2.07% on VSS against 2.5%, with M8
+               straps every 8 um (an estimate, with the SRAM power that
+               sign-off counts)
 RX clocks      Each lane's capture registers are held apart from their
-               clock's mean; the entry that names them is not yet
-               judged on the final layout
+               clock's mean; the clocks check passes with that entry on
+               the layout before the last route
 ============== ==========================================================
 
 Every figure of this document is written again from the next layout by

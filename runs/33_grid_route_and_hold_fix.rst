@@ -134,7 +134,7 @@ and left none:
 
    swaps applied: 40, signal nets without wires: 0
 
-V19 (lvs and routing on E14) passed lvs 7 of 7. That stop has not yet
+V19 (lvs and routing on E14) passed lvs 7 of 7; its routing check had not finished when it was stopped. That stop has not yet
 been seen to fail on a bad input: the first try, whose swap list lost
 the escapes of bracketed names, stopped earlier on the name lookup.
 
@@ -184,5 +184,6 @@ Not run
 =======
 
 The clocks, sdc, constrained and exceptions checks on E13 or E14, and
-every check but lvs and routing on E14. The retry of the fix step's
+every check but lvs on E14. V18's routing, antenna and goals checks
+had not finished when the run was stopped. The retry of the fix step's
 route. A layout picture of E13.

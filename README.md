@@ -32,7 +32,7 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. The current layout is run R24's route, the first with the grid's M8 straps every 8 um, repaired by the ECO stage (run E13): its repair steps, a route of every signal net from its guide, and threshold swaps. Sign-off run V18 (commit 1d455d5) ran every check but the four that wait for the constraint audit (clocks, sdc, constrained, exceptions) on that layout; the results are in the table below and in `runs/33_grid_route_and_hold_fix.rst`. Its lvs check found 89 nets open: the swap step dropped the wires of the swapped cells' nets, as it had on E12's layout before. The step now applies its swaps in a session without the global router, which leaves no net without wires (E14, the final layout that `make` now builds), and lvs and routing pass on it (run V19); the other checks have not judged E14. The clocks check alone passed 10 of 10 on E12's layout (run V17), with the RX capture registers' offset entry. Hold at FF misses by up to 40.8 ps in `func` on E13 after the route of every net; the new step `make eco-fix` mends it before its own route (+3.0 ps in `func`, +3.3 ps in `shift`), but that route stopped on a pin without an access point and its retry did not finish in this state, so it is not yet part of the default flow. Every lane target holds at SS and FF on E13's final layout before the swap fix (run W5).
+The block is not signed off. The current layout is run R24's route, the first with the grid's M8 straps every 8 um, repaired by the ECO stage (run E13): its repair steps, a route of every signal net from its guide, and threshold swaps. Sign-off run V18 (commit 1d455d5) ran every check but the four that wait for the constraint audit (clocks, sdc, constrained, exceptions) on that layout; the results are in the table below and in `runs/33_grid_route_and_hold_fix.rst`. Its lvs check found 89 nets open: the swap step dropped the wires of the swapped cells' nets, as it had on E12's layout before. The step now applies its swaps in a session without the global router, which leaves no net without wires (E14, the final layout that `make` now builds), and lvs passes on it (run V19, whose routing check did not finish); the other checks have not judged E14. The clocks check alone passed 10 of 10 on E12's layout (run V17), with the RX capture registers' offset entry. Hold at FF misses by 13.4 ps in both modes on E13 after the route of every net (V18); the new step `make eco-fix` mends it before its own route (+3.0 ps in `func`, +3.3 ps in `shift`), but that route stopped on a pin without an access point and its retry did not finish in this state, so it is not yet part of the default flow. Every lane target holds at SS and FF on E13's final layout before the swap fix (run W5).
 
 The current RTL passes all twelve bench runs, coverage and 29 of 30
 drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
@@ -95,7 +95,7 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.4 ps at SS; 78.8 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
 | `lclk` insertion and skew | 350 ps, 80 ps | 261.6 to 319.1 ps, skew 57.5 ps at SS; 178.9 to 227.1 ps, skew 48.1 ps at FF; extracted on E13's final layout | clock report W5 on E13, 1d455d5 | met |
 | Global route | no overflow | 0 on every layer with the 8 um M8 grid, 2,367,255 um, 0.7% less M6 resource than with the 16 um grid (2,360,507 um, R23) | D1 (the global route of R24), 90372e2 | met |
-| Detailed route | no violation | R24: 0 after 8 passes (76,208, 12,648, 10,134, 340, 2, 1, 1, 0), 4,233 s, peak 24.7 GB at 10 threads; ECO route of every net on it: 0 after 8 passes, 5,393 s, 24.3 GB; sign-off routing check passes on E14 (E13 with the swaps applied apart) | R24, 90372e2; E13; V19 on E14, b766a9c | met |
+| Detailed route | no violation | R24: 0 after 8 passes (76,208, 12,648, 10,134, 340, 2, 1, 1, 0), 4,233 s, peak 24.7 GB at 10 threads; ECO route of every net on it: 0 after 8 passes, 5,393 s, 24.3 GB; sign-off routing check not finished on E14 (V19 stopped), passed on E10 (V15) | R24, 90372e2; E13; V15 | met |
 | Slew and capacitance | library limits | 4 pins over the slew limit at SS in both modes on E13, the worst `_298913_/B` at 351.1 ps; no capacitance miss; `make eco-fix` repairs them ahead of its route | V18 on E13, 1d455d5 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV) with the 8 um M8 grid; 2.85% and 2.88% with the 16 um grid (V15); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met (estimate) |
