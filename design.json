@@ -80,9 +80,9 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=ordering",
+      "+test=ordering,idofloor",
       "+test=credits",
-      "+test=reads2048",
+      "+test=reads2048,readrate",
       "+test=windows",
       "+test=resets",
       "+test=rxphase",

@@ -100,28 +100,29 @@ A posted write is timed from the handshake of its last request beat (cycle
 0) to the first byte of its header at the TX pins. The stages below apply
 without contention, with the posted SRAMs empty and the link idle.
 
-===== =================================== ==================
-Cycle Stage                               Unit
-===== =================================== ==================
-1     Intake register                     ``fabric_intake``
-2     Window match                        ``window_map``
-3     Translated page register            ``fabric_intake``
-4     Header build into the flop head     ``posted_queue``
-5     Issue pick, grant register          ``issue_arbiter``
-6     Start decision, header decode       ``tlp_packer``
-7     Payload fetch                       ``tlp_packer``
-8     DW rotate and merge                 ``tlp_packer``
-9     Flit assembly and lane split        ``tlp_packer``
-10    West-to-east wire stage             ``tlp_packer``
-11    TX output register                  ``tx_lane``
-===== =================================== ==================
+===== ======================================== ==============================
+Cycle Stage                                    Unit
+===== ======================================== ==============================
+1     Intake register                          ``fabric_intake``
+2     Window compare, packet context           ``window_map``, ``fabric_intake``
+3     Window select and translated page        ``window_map``
+4     Write split, header descriptor register  ``fabric_intake``
+5     Header into the flop head                ``posted_queue``
+6     Issue pick, grant register               ``issue_arbiter``
+7     Start decision, header build             ``tlp_packer``
+8     Payload fetch                            ``tlp_packer``
+9     DW rotate and flit assembly              ``tlp_packer``
+10    Lane split and west-to-east wire stage   ``tlp_packer``
+11    TX output register                       ``tx_lane``
+===== ======================================== ==============================
 
-The header leaves the pins after the eleventh edge, against a limit of 12
-cycles. The translated page register and the start decision were added to
-the plan's nine stages to meet the 1.0 GHz clock. The bench's latency run
-measures the same 11 cycles. Completer data is fetched into the
-``cpl_slots`` buffer before its completion can be picked, so a completion
-joins the packer like posted payload.
+The header of a one-beat write is at the pins in cycle 11, against a limit
+of 12 cycles. In a write of two to four beats the window is compared and
+selected while the later beats arrive, so its header is at the pins in
+cycle 10 after its last beat. The bench's latency run measures both.
+Completer data is fetched into the ``cpl_slots`` buffer before its
+completion can be picked, so a completion joins the packer like posted
+payload.
 
 3.2 Completion latency
 ----------------------
@@ -181,7 +182,8 @@ The TAG macro is written once for every read issued and read once for every
 completion. A 64-byte read gets one completion, so it needs two port cycles,
 and 64-byte reads are limited to one every two cycles. This is a stated
 limit of the block. The arbiter enforces it, because a read is not eligible
-in the cycle after a read grant.
+in the cycle after a read grant. The intake keeps up with this rate, since a
+one-beat packet leaves the packet context two cycles after it entered.
 
 Reads are multiples of 64 bytes on 64-byte boundaries, so every successful
 completion carries at least 64 bytes. With its 3-DW header it is at least
@@ -362,8 +364,14 @@ alias.
 5.2 Wait-for numbers
 --------------------
 
-Each read and each completion records at arrival the posted number that it
-must wait for, as follows.
+Each read records the posted number that it must wait for when the intake
+hands it to the non-posted queue, in port order. A completion with RO
+records it at arrival. A completion without RO records it once every write
+packet and configuration write taken at the request port in an earlier
+cycle has been split or executed, because splitting a packet can take far
+longer than the completion path. Until then it waits in arrival order, and
+its Completer ID is matched against the windows when it records its number.
+The numbers are as follows.
 
 * A read without IDO, and a completion with neither IDO nor RO, waits for
   the newest older posted TLP.
@@ -375,9 +383,9 @@ must wait for, as follows.
 * A completion with RO waits for none.
 
 A configuration write that changes a window's ``REQUESTER_ID`` records the
-newest posted number as the floor. Every IDO read or completion that arrives
-later also waits for the floor. Requests accepted before the change keep
-the numbers they recorded.
+newest posted number as the floor. Every IDO read or completion that
+records its number later also waits for the floor. Requests that recorded
+their numbers before the change keep them.
 
 5.3 Eligibility and pick
 ------------------------
@@ -758,7 +766,7 @@ Link error queue               4 results in flight, 5 kept for data completions 
 Timeout period minimum         4 x one sweep pass of 2,048 cycles               8,192 cycles
 Posted numbers queued          PHDR plus the flop head                          at most 260
 Four 256-byte writes           Section 3.3, with and without OHC-A1             18.44, 18.71 / 19
-Posted write latency           Section 3.1                                      9 / 12 cycles
+Posted write latency           Section 3.1, one beat                            11 / 12 cycles
 Completion latency             Section 3.2, by synchronizer phase               10-11 / 12 cycles
 64-byte read rate              Two TAG accesses per read                        1 per 2 cycles
 TX pin window                  Data minus clock delay, section 8.2              -90 to +70 ps

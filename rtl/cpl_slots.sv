@@ -25,8 +25,8 @@ module cpl_slots #(
   input  logic [7:0][15:0]  requester_ids,
   input  logic [7:0][8:0]   window_posted_delta,
   input  logic [8:0]        floor_posted_delta,
-  input  logic [1:0]        write_packets_pending,
-  input  logic              write_packet_numbered,
+  input  logic [1:0]        writes_pending,
+  input  logic              write_settled,
 
   // Slots seen by the issue arbiter
   output logic [15:0]       slot_valid,
@@ -46,10 +46,6 @@ module cpl_slots #(
 );
 
   localparam logic [8:0] DELTA_SATURATED = 9'h1ff;
-
-  // Posted distance of a waiting completion: a window, the floor or none
-  localparam logic [3:0] SOURCE_FLOOR = 4'd8;
-  localparam logic [3:0] SOURCE_NONE  = 4'd9;
 
   // ----------------------------------------------------------------
   // Header input register
@@ -124,35 +120,26 @@ module cpl_slots #(
 
   // Relaxed order waits for no posted TLP, and ID-based order for the
   // newest one of the windows with the Completer ID
-  logic [7:0] id_match;
-  logic [8:0] id_delta;
-  logic [3:0] id_source;
-  logic [8:0] arrival_delta;
-  logic [3:0] arrival_source;
-
-  always_comb begin
-    id_delta  = floor_posted_delta;
-    id_source = SOURCE_FLOOR;
+  function automatic logic [8:0] id_delta(input logic [15:0] completer);
+    id_delta = floor_posted_delta;
     for (int w = 7; w >= 0; w--) begin
-      id_match[w] = requester_ids[w] == arrival_completer;
-      if (id_match[w]) begin
-        id_delta  = window_posted_delta[w];
-        id_source = 4'(w);
+      if (requester_ids[w] == completer) begin
+        id_delta = window_posted_delta[w];
       end
     end
-  end
+  endfunction
+
+  logic [8:0] arrival_delta;
 
   always_comb begin
     if (arrival_ro) begin
       arrival_delta = DELTA_SATURATED;
     end else if (arrival_ido) begin
-      arrival_delta = id_delta;
+      arrival_delta = id_delta(arrival_completer);
     end else begin
       arrival_delta = '0;
     end
   end
-
-  assign arrival_source = arrival_ido ? id_source : SOURCE_NONE;
 
   // ----------------------------------------------------------------
   // Slot allocation
@@ -176,14 +163,16 @@ module cpl_slots #(
   // Posted number and announcement to the issue arbiter
   // ----------------------------------------------------------------
   // The posted count includes a TLP only once the intake has split it off,
-  // which can be many cycles after its packet was accepted. A completion
-  // without RO that arrives while accepted write packets are still pending
-  // therefore waits, in arrival order, until they are numbered, and takes
-  // its posted number then. A completion with RO waits for no posted TLP
-  // and is announced at arrival, ahead of a waiting one.
+  // which can be many cycles after its packet was accepted, and a
+  // configuration write changes the requester IDs and the floor only when
+  // it executes. A completion without RO that arrives while such writes
+  // are pending therefore waits, in arrival order, until they are numbered
+  // or executed, and then takes its posted number and matches its
+  // Completer ID against the windows. A completion with RO waits for no
+  // posted TLP and is announced at arrival, ahead of a waiting one.
 
   logic [15:0][3:0] waiting_slot;
-  logic [15:0][3:0] waiting_source;
+  logic [15:0]      waiting_ido;
   logic [15:0][1:0] waiting_ahead;
   logic [3:0]       waiting_read;
   logic [3:0]       waiting_write;
@@ -192,25 +181,30 @@ module cpl_slots #(
   logic             waiting_pop;
   logic             announce_direct;
   logic [3:0]       head_slot;
-  logic [3:0]       head_source;
+  logic             head_ido;
+  logic [95:0]      head_header;
+  logic [15:0]      head_completer;
   logic [8:0]       head_delta;
   logic [15:0]      announce_slot;
   logic [8:0]       announce_delta;
 
   assign head_slot   = waiting_slot[waiting_read];
-  assign head_source = waiting_source[waiting_read];
+  assign head_ido    = waiting_ido[waiting_read];
+  assign head_header = slot_header[head_slot];
+
+  assign head_completer = {head_header[71:64], head_header[79:72]};
 
   assign announce_direct = arrival_valid
-                           && (arrival_ro || (waiting_count == '0 && write_packets_pending == '0));
+                           && (arrival_ro || (waiting_count == '0 && writes_pending == '0));
   assign waiting_push    = arrival_valid && !announce_direct;
   assign waiting_pop     = waiting_count != '0 && waiting_ahead[waiting_read] == '0 && !announce_direct;
 
   always_comb begin
-    case (head_source)
-      SOURCE_FLOOR: head_delta = floor_posted_delta;
-      SOURCE_NONE:  head_delta = '0;
-      default:      head_delta = window_posted_delta[head_source[2:0]];
-    endcase
+    if (head_ido) begin
+      head_delta = id_delta(head_completer);
+    end else begin
+      head_delta = '0;
+    end
   end
 
   always_comb begin
@@ -224,16 +218,16 @@ module cpl_slots #(
   always_ff @(posedge clk) begin
     if (waiting_push) begin
       waiting_slot[waiting_write]   <= free_index;
-      waiting_source[waiting_write] <= arrival_source;
+      waiting_ido[waiting_write]    <= arrival_ido;
     end
   end
 
-  // Packets still to be numbered ahead of each waiting completion
+  // Writes still to be numbered or executed ahead of each waiting completion
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
       if (waiting_push && waiting_write == e[3:0]) begin
-        waiting_ahead[e] <= write_packets_pending;
-      end else if (write_packet_numbered && waiting_ahead[e] != '0) begin
+        waiting_ahead[e] <= writes_pending;
+      end else if (write_settled && waiting_ahead[e] != '0) begin
         waiting_ahead[e] <= waiting_ahead[e] - 2'd1;
       end
     end

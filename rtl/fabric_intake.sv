@@ -25,7 +25,9 @@ module fabric_intake (
   output logic             select_load,
   input  logic             window_hit,
   input  logic [2:0]       window_index,
-  input  logic [51:0]      window_delta,
+  output logic [51:0]      select_page,
+  input  logic [51:0]      window_page,
+  input  logic [51:0]      window_page_next,
   input  logic [15:0]      window_requester_id,
   input  logic [2:0]       window_tc,
   input  logic             window_ro,
@@ -80,8 +82,8 @@ module fabric_intake (
   output logic [9:0]       posted_count,
   output logic [7:0][8:0]  window_posted_delta,
   output logic [8:0]       floor_posted_delta,
-  output logic [1:0]       write_packets_pending,
-  output logic             write_packet_numbered
+  output logic [1:0]       writes_pending,
+  output logic             write_settled
 );
 
   localparam logic [1:0] KIND_WRITE      = 2'd0;
@@ -445,7 +447,6 @@ module fabric_intake (
   logic [51:0] context_page;
   logic [5:0]  context_length;
   logic        packet_complete;
-  logic        translation_ready;
   logic        translation_valid;
   logic        beats_sent;
   logic        split_ready;
@@ -511,16 +512,6 @@ module fabric_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      translation_ready <= 1'b0;
-    end else if (new_context) begin
-      translation_ready <= 1'b0;
-    end else if (select_load) begin
-      translation_ready <= 1'b1;
-    end
-  end
-
   logic context_clock;
 
   clock_gate u_context_gate (
@@ -536,28 +527,18 @@ module fabric_intake (
     context_length <= request_len[5:0];
   end
 
-  // PCIe page of the packet and of the page after it. Both are registered
-  // the cycle after the window select, which delays the split and the
-  // read hand-off by one cycle to keep the two adds off the header path.
-  // The next page subtracts the inverted delta, so that the increment is
-  // the carry-in of a single adder.
-  logic [51:0] page_translated;
-  logic [51:0] page_translated_next;
+  // The window map registers the translated page and the page after it
+  // in the select cycle, so a one-beat packet leaves the context two
+  // cycles after it entered and reads sustain one every two cycles
+  assign select_page = context_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       translation_valid <= 1'b0;
     end else if (new_context) begin
       translation_valid <= 1'b0;
-    end else if (translation_ready) begin
+    end else if (select_load) begin
       translation_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (translation_ready && !translation_valid) begin
-      page_translated      <= context_page + window_delta;
-      page_translated_next <= context_page - ~window_delta;
     end
   end
 
@@ -829,7 +810,7 @@ module fabric_intake (
   );
 
   always_ff @(posedge header_clock) begin
-    pq_hdr_addr          <= {offset_sum[6] ? page_translated_next : page_translated, offset_sum[5:0],
+    pq_hdr_addr          <= {offset_sum[6] ? window_page_next : window_page, offset_sum[5:0],
                              start_position[3:0]};
     pq_hdr_length        <= {1'b0, end_position} - {1'b0, start_position} + 7'd1;
     pq_hdr_first_be      <= first_be;
@@ -872,27 +853,37 @@ module fabric_intake (
     end
   end
 
-  // Write packets accepted at the port and not yet numbered. A completion
-  // without RO waits for them before it takes its posted number, because
-  // splitting a packet can take far longer than the completion path. The
-  // port handshake is registered first to keep the count off the input path.
-  logic write_packet_accept;
-  logic write_packet_accepted;
-  logic write_packet_finish;
+  // Write packets and configuration writes accepted at the port and not
+  // yet numbered or executed. A completion without RO waits for them
+  // before it takes its posted number and matches its Completer ID,
+  // because splitting a packet can take far longer than the completion
+  // path, and a configuration write can change the requester IDs and
+  // the floor. The port handshake is registered first to keep the count
+  // off the input path.
+  logic write_accept;
+  logic write_accepted;
+  logic write_finish;
 
-  assign write_packet_accept = accept && incoming_kind == KIND_WRITE && incoming_last;
-  assign write_packet_finish = packet_done && !context_read;
+  assign write_accept = accept && incoming_last && (incoming_kind == KIND_WRITE || incoming_kind == KIND_CFG_WRITE);
+  assign write_finish = (packet_done && !context_read) || (config_execute && request_kind == KIND_CFG_WRITE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_packet_accepted <= 1'b0;
-      write_packets_pending <= '0;
-      write_packet_numbered <= 1'b0;
+      write_accepted <= 1'b0;
+      writes_pending <= '0;
+      write_settled  <= 1'b0;
     end else begin
-      write_packet_accepted <= write_packet_accept;
-      write_packets_pending <= write_packets_pending + {1'b0, write_packet_accepted} - {1'b0, write_packet_finish};
-      write_packet_numbered <= write_packet_finish;
+      write_accepted <= write_accept;
+      writes_pending <= writes_pending + {1'b0, write_accepted} - {1'b0, write_finish};
+      write_settled  <= write_finish;
     end
+  end
+
+  // The context, the request register and the skid register hold at
+  // most three writes
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      assert (!(writes_pending == 2'd3 && write_accepted && !write_finish));
   end
 
   // ----------------------------------------------------------------
@@ -924,7 +915,7 @@ module fabric_intake (
 
   always_ff @(posedge push_clock) begin
     np_push_entry <= {8'd0, read_delta, posted_count, forward_id, window_ido, window_ro, window_tc,
-                      window_requester_id, context_length, page_translated, context_offset};
+                      window_requester_id, context_length, window_page, context_offset};
   end
 
   // ----------------------------------------------------------------

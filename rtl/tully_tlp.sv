@@ -244,7 +244,9 @@ module tully_tlp #(
   logic                    select_load;
   logic                    window_hit;
   logic [2:0]              window_index;
-  logic [51:0]             window_delta;
+  logic [51:0]             select_page;
+  logic [51:0]             window_page;
+  logic [51:0]             window_page_next;
   logic [15:0]             window_requester_id;
   logic [2:0]              window_tc;
   logic                    window_ro;
@@ -287,8 +289,8 @@ module tully_tlp #(
   logic [9:0]              posted_count;
   logic [7:0][8:0]         window_posted_delta;
   logic [8:0]              floor_posted_delta;
-  logic [1:0]              write_packets_pending;
-  logic                    write_packet_numbered;
+  logic [1:0]              writes_pending;
+  logic                    write_settled;
 
   fabric_intake u_fabric_intake (
     .clk                     (clk),
@@ -308,9 +310,11 @@ module tully_tlp #(
     .lookup_page             (lookup_page),
     .lookup_hit              (window_lookup_hit),
     .select_load             (select_load),
+    .select_page             (select_page),
     .window_hit              (window_hit),
     .window_index            (window_index),
-    .window_delta            (window_delta),
+    .window_page             (window_page),
+    .window_page_next        (window_page_next),
     .window_requester_id     (window_requester_id),
     .window_tc               (window_tc),
     .window_ro               (window_ro),
@@ -353,8 +357,8 @@ module tully_tlp #(
     .posted_count            (posted_count),
     .window_posted_delta     (window_posted_delta),
     .floor_posted_delta      (floor_posted_delta),
-    .write_packets_pending   (write_packets_pending),
-    .write_packet_numbered   (write_packet_numbered)
+    .writes_pending          (writes_pending),
+    .write_settled           (write_settled)
   );
 
   window_map u_window_map (
@@ -365,9 +369,11 @@ module tully_tlp #(
     .lookup_page             (lookup_page),
     .lookup_hit              (window_lookup_hit),
     .select_load             (select_load),
+    .select_page             (select_page),
     .window_hit              (window_hit),
     .window_index            (window_index),
-    .window_delta            (window_delta),
+    .window_page             (window_page),
+    .window_page_next        (window_page_next),
     .window_requester_id     (window_requester_id),
     .window_tc               (window_tc),
     .window_ro               (window_ro),
@@ -496,8 +502,8 @@ module tully_tlp #(
     .requester_ids            (requester_ids),
     .window_posted_delta      (window_posted_delta),
     .floor_posted_delta       (floor_posted_delta),
-    .write_packets_pending    (write_packets_pending),
-    .write_packet_numbered    (write_packet_numbered),
+    .writes_pending           (writes_pending),
+    .write_settled            (write_settled),
     .slot_valid               (),
     .slot_ready               (slot_ready),
     .slot_new                 (slot_new),

@@ -13,7 +13,9 @@ module window_map (
   input  logic             select_load,
   output logic             window_hit,
   output logic [2:0]       window_index,
-  output logic [51:0]      window_delta,
+  input  logic [51:0]      select_page,
+  output logic [51:0]      window_page,
+  output logic [51:0]      window_page_next,
   output logic [15:0]      window_requester_id,
   output logic [2:0]       window_tc,
   output logic             window_ro,
@@ -315,7 +317,8 @@ module window_map (
 
   always_ff @(posedge select_clock) begin
     window_index        <= winner_index;
-    window_delta        <= select_translation;
+    window_page         <= select_page + select_translation;
+    window_page_next    <= select_page - ~select_translation;
     window_requester_id <= select_requester_id;
     window_tc           <= select_tc;
     window_ro           <= select_ro;

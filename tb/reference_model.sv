@@ -343,7 +343,7 @@ package tully_tlp_model_pkg;
     longint     rx_window_start;
 
     function new();
-      order_slack = 16;
+      order_slack = 1;
       rx_window_margin = 32;
       failed = 0;
       fail_count = 0;
@@ -713,7 +713,8 @@ package tully_tlp_model_pkg;
       completion.accept_cycle = cycle;
       completion.sequence_number = ++sequence_number;
 
-      // A posted TLP counts as older only when it was accepted order_slack cycles before
+      // A posted TLP or a requester ID change counts as older when it was
+      // taken order_slack cycles before or earlier
       limit = cycle - order_slack;
       if (completion.ro) begin
         completion.wait_ordinal = 0;

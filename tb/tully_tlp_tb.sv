@@ -177,6 +177,7 @@ module tully_tlp_tb;
   int     low_edges     = 0;
   longint release_cycle = -100;
   longint handshake_cycle = -1;
+  longint test_start    = 0;
 
   function automatic void fail(string message);
     model.fail(message);
@@ -196,7 +197,7 @@ module tully_tlp_tb;
 
   // A failed check lets the run go on, and only the watchdog cuts it short
   always @(posedge lclk) begin
-    if (model != null && !ending && cycle > watchdog) begin
+    if (model != null && !ending && cycle - test_start > watchdog) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles (%0d beats, %0d reads open, %0d posted)",
                      test_name, watchdog, fabric_q.size(), model.reads_open, model.posted_q.size()));
       finish_run();
@@ -703,7 +704,10 @@ module tully_tlp_tb;
       fail("posted latency: the probe write was not sent");
       return;
     end
-    latency = int'(model.last_posted.tx_cycle - model.last_posted.accept_cycle);
+    // The accept stamp is the edge that ends the handshake cycle (cycle 0)
+    // and the TX stamp the edge that starts the cycle with the header at
+    // the pins, so the cycle number is one more than their difference
+    latency = int'(model.last_posted.tx_cycle - model.last_posted.accept_cycle) + 1;
   endtask
 
   // First RX beat captured to the lclk edge that loads rsp_valid with the first data
@@ -2679,31 +2683,305 @@ module tully_tlp_tb;
   endtask
 
   // ================================================================
+  // Test: floor of a requester ID change
+  // ================================================================
+
+  // Cycle of the next request handshake of one kind, -1 when none comes
+  task automatic wait_taken(bit [1:0] kind, int limit, output longint when);
+    longint start;
+    start = cycle;
+    when = -1;
+    while (cycle - start <= limit) begin
+      @(posedge lclk);
+      if (req_valid && req_ready && req_kind == kind) begin
+        when = cycle;
+        return;
+      end
+    end
+  endtask
+
+  // A packet of one-DW writes through window 0 waits for posted credits,
+  // window 4 changes its requester ID in the next cycle, and an IDO
+  // completion is taken delay cycles later. With own_write set, a write
+  // through window 4 follows the change, and the completion is taken
+  // delay cycles after that write.
+  task automatic floor_case(int beats, int delay, bit with_data, bit [15:0] completer_id, bit own_write,
+                            bit [13:0] tag);
+    bit [63:0] be[$];
+    ncpl_c     cpl;
+    string     what;
+    string     kind;
+    string     after;
+    longint    config_cycle;
+    longint    write_cycle;
+    longint    base;
+    longint    credits;
+    int        queued;
+    int        first;
+    int        cpl_index;
+    int        passed;
+    int        writes;
+    kind = "Cpl";
+    if (with_data)
+      kind = "CplD";
+    after = "the requester ID change";
+    if (own_write)
+      after = "a write of the new ID";
+    what = $sformatf("idofloor, %0d-beat packet, IDO %s with Completer ID %04x taken in cycle %0d after %s",
+                     beats, kind, completer_id, delay, after);
+
+    // The first write takes the only posted header credit
+    write_full(window_base(0) + 64'h8_0000 + 64'(64 * tag), 1);
+    wait_posted_sent(400, what);
+    wait_cycles(20);
+    first = link.tx_log.size();
+
+    // Packet, then the change in the next cycle
+    for (int k = 0; k < beats; k++)
+      be.push_back(64'h2222_2222_2222_2222);
+    write_packet(window_base(0) + 64'(4096 * tag), be);
+    cfg_write(12'h098, window_attr(16'h0F0F, 5, 0, 0));
+    if (own_write)
+      write_full(window_base(4) + 64'(4096 * tag), 1);
+    wait_taken(KIND_CFG_WRITE, 400, config_cycle);
+    if (config_cycle < 0) begin
+      fail($sformatf("%s: the configuration write was not taken", what));
+      return;
+    end
+    base = config_cycle;
+    if (own_write) begin
+      wait_taken(KIND_WRITE, 400, write_cycle);
+      if (write_cycle < 0) begin
+        fail($sformatf("%s: the write through window 4 was not taken", what));
+        return;
+      end
+      base = write_cycle;
+    end
+
+    // The header is driven from the next falling edge, so it is taken delay cycles after base
+    while (cycle < base + delay - 1)
+      @(posedge lclk);
+    cpl = completer.create(with_data ? 8 : 0, 1'b0, 1'b1, 16'h0333, tag, completer_id, STATUS_UR);
+    wait_cycles(100);
+    if (model.posted_q.size() == 0 || model.posted_q[0].accept_cycle != config_cycle - 1)
+      fail($sformatf("testbench: %s: the configuration write did not follow the packet's last beat", what));
+    if (cpl.accept_cycle != base + delay)
+      fail($sformatf("testbench: %s: the completion was taken in cycle %0d, expected %0d", what, cpl.accept_cycle,
+                     base + delay));
+    queued = model.posted_q.size();
+    if (queued != 16 * beats + int'(own_write))
+      fail($sformatf("testbench: %s: %0d posted TLPs wait for credits, expected %0d", what, queued,
+                     16 * beats + int'(own_write)));
+    if (cpl.issued)
+      fail($sformatf("%s: sent while %0d posted TLPs accepted before it waited for credits", what, queued));
+
+    // Credits for the queue and for the next case's first write
+    credits = 4;
+    foreach (model.posted_q[i])
+      credits += data_credits(model.posted_q[i].payload.size());
+    link.send_updatefc(FC_P, model.fc[FC_P].hdr_used + queued + 1, model.fc[FC_P].data_used + credits);
+    wait_quiet(what, 2000);
+
+    // Order on the TX lanes
+    cpl_index = -1;
+    passed = 0;
+    writes = 0;
+    for (int i = first; i < link.tx_log.size(); i++) begin
+      if (link.tx_log[i].ttype == TYPE_MWR) begin
+        writes++;
+        if (cpl_index >= 0)
+          passed++;
+      end else if (link.tx_log[i].tag == {2'b00, tag}) begin
+        cpl_index = i;
+      end
+    end
+    if (writes != queued)
+      fail($sformatf("%s: %0d posted TLPs sent after the credit return, expected %0d", what, writes, queued));
+    if (cpl_index < 0)
+      fail($sformatf("%s: not seen on the TX lanes", what));
+    else if (passed > 0)
+      fail($sformatf("%s: sent ahead of %0d of the %0d posted TLPs accepted before it", what, passed, queued));
+
+    cfg_write(12'h098, window_attr(16'h0E0E, 5, 0, 0));
+    wait_quiet(what);
+  endtask
+
+  task automatic test_idofloor();
+    int beats;
+    watchdog = 12000;
+    link.init_hdr = '{1, 0, 0};
+    link.init_data = '{64, 0, 0};
+    link.hdr_scale = '{0, 0, 0};
+    link.data_scale = '{0, 0, 0};
+    link.auto_return = '{0, 0, 0};
+    power_on();
+    program_window(0, window_base(0), 64'h10_0000, 64'h0000_0010_0000_0000, window_attr(16'h0A0A, 0, 0, 0));
+    program_window(4, window_base(4), 64'h10_0000, 64'h0000_0014_0000_0000, window_attr(16'h0E0E, 5, 0, 0));
+    wait_quiet("idofloor setup");
+
+    // Four beats and a CplD seven cycles after the change, then every delay
+    // up to 14 with the packet size, completion type and Completer ID varied
+    floor_case(4, 7, 1, 16'h7777, 0, 14'd100);
+    for (int delay = 1; delay <= 14; delay++) begin
+      beats = 2 + delay % 3;
+      floor_case(beats, delay, delay % 2, (delay % 4 >= 2) ? 16'h0F0F : 16'h7777, 0, 14'(100 + delay));
+    end
+
+    // The completion shares the new ID with a write taken after the change,
+    // while the packet ahead of that write is still being split, and after
+    floor_case(4, 16, 1, 16'h0F0F, 1, 14'd120);
+    floor_case(4, 30, 0, 16'h0F0F, 1, 14'd121);
+    floor_case(4, 50, 1, 16'h0F0F, 1, 14'd122);
+    floor_case(2, 16, 0, 16'h0F0F, 1, 14'd123);
+    floor_case(4, 88, 1, 16'h0F0F, 1, 14'd124);
+    floor_case(2, 56, 0, 16'h0F0F, 1, 14'd125);
+    check_status("idofloor");
+  endtask
+
+  // ================================================================
+  // Test: rate of 64-byte reads
+  // ================================================================
+
+  task automatic test_readrate();
+    bit [15:0] ids[$];
+    read_c     reads[$];
+    read_c     held[$];
+    read_c     read;
+    longint    sent[$];
+    longint    start;
+    real       tx_rate;
+    real       accept_rate;
+    int        first;
+    watchdog = 12000;
+    link.respond_mode = RESPOND_HOLD;
+    power_on();
+    program_window(0, window_base(0), 64'h10_0000, 64'h0000_0020_0000_0000, window_attr(16'h0D00, 0, 0, 0));
+    wait_quiet("readrate setup");
+    wait_cycles(40);
+
+    // 600 reads back to back, completions held for 4,000 cycles
+    first = link.tx_log.size();
+    start = cycle;
+    for (int k = 0; k < 600; k++)
+      ids.push_back(read_request(window_base(0) + 64'(64 * k), 1));
+    wait_until(start + 4000);
+    foreach (ids[k]) begin
+      get_read(ids[k], read);
+      reads.push_back(read);
+    end
+    for (int i = first; i < link.tx_log.size(); i++)
+      if (link.tx_log[i].ttype == TYPE_MRD)
+        sent.push_back(link.tx_log[i].first_cycle);
+    if (sent.size() != 600 || link.held.size() != 600)
+      fail($sformatf("readrate: %0d reads sent and %0d held after 4,000 cycles, expected 600", sent.size(),
+                     link.held.size()));
+    foreach (reads[k])
+      if (reads[k].done)
+        fail($sformatf("readrate: read %04x ended before its completion was sent", reads[k].id));
+
+    // Reads 100 to 600
+    if (sent.size() == 600) begin
+      tx_rate = real'(sent[599] - sent[99]) / 500.0;
+      accept_rate = real'(reads[599].accept_cycle - reads[99].accept_cycle) / 500.0;
+      $display("FIGURE read64_cycles_per_read %0.3f", tx_rate);
+      $display("readrate: %0.3f cycles per read at req_ready, %0.3f per MRd on the TX lanes", accept_rate, tx_rate);
+      if (tx_rate > 2.02)
+        fail($sformatf("readrate: 64-byte reads leave the TX lanes every %0.3f cycles, limit 2.0", tx_rate));
+      if (accept_rate > 2.02)
+        fail($sformatf("readrate: 64-byte reads are taken every %0.3f cycles, limit 2.0", accept_rate));
+    end
+
+    // Each read gets its one response
+    link.respond_mode = RESPOND_AUTO;
+    held = link.held;
+    foreach (held[k])
+      link.answer_now(held[k]);
+    wait_reads(reads, 4000, "readrate completions");
+    check_status("readrate");
+  endtask
+
+  // ================================================================
   // Run
   // ================================================================
 
+  // Every port back in reset and every model setting at its start value,
+  // so that the next test of a run starts as from power-on
+  task automatic next_test();
+    wait_quiet("end of test");
+    model.final_check();
+    @(negedge lclk);
+    lrst_n = 0;
+    link.hold_lanes();
+    fabric_flush = 1;
+    wait_cycles(4);
+    model.clear_all();
+    completer.flush();
+
+    fabric_noise = 0;
+    scattered_enables = 1;
+    posted_top_up = 0;
+    completer.noise = 0;
+    completer.gap_percent = 0;
+    link.noise = 0;
+    link.gap_percent = 0;
+    link.respond_mode = RESPOND_AUTO;
+    link.split_max = 256;
+    link.error_percent = 0;
+    link.reorder = 1;
+    link.hold_id.delete();
+    link.auto_init = 1;
+    link.init_hdr = '{0, 0, 0};
+    link.init_data = '{0, 0, 0};
+    link.hdr_scale = '{3, 3, 3};
+    link.data_scale = '{3, 3, 3};
+    link.auto_return = '{0, 0, 0};
+    link.return_delay = 8;
+    link.resume_gap = 0;
+    model.status_mask = '1;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "ordering":    test_ordering();
+      "credits":     test_credits();
+      "reads2048":   test_reads2048();
+      "windows":     test_windows();
+      "resets":      test_resets();
+      "rxphase":     test_rxphase();
+      "review":      test_review();
+      "tagrace":     test_tagrace();
+      "timeout":     test_timeout();
+      "ordercredit": test_ordercredit();
+      "idofloor":    test_idofloor();
+      "readrate":    test_readrate();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // +test takes one name or several with commas, run one after another
   initial begin : run
-    int seed;
+    int    seed;
+    int    from;
+    string names[$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     wait (model != null);
-    case (test_name)
-      "workload":  test_workload();
-      "latency":   test_latency();
-      "ordering":  test_ordering();
-      "credits":   test_credits();
-      "reads2048": test_reads2048();
-      "windows":   test_windows();
-      "resets":    test_resets();
-      "rxphase":   test_rxphase();
-      "review":    test_review();
-      "tagrace":   test_tagrace();
-      "timeout":   test_timeout();
-      "ordercredit": test_ordercredit();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[n]) begin
+      if (n > 0)
+        next_test();
+      test_start = cycle;
+      run_test(names[n]);
+    end
     wait_cycles(8);
     finish_run();
   end
