@@ -131,10 +131,17 @@ Every bit's figures at both corners are in the Tully-TLP Lane Report
 Each domain has its own active-low reset pin, asserted asynchronously and
 released through a synchronizer in its own domain. The RX lane domains
 leave reset two edges of their clock after the pin rises, and the ``lclk``
-domain three edges of ``lclk`` after ``lrst_n`` rises, so each clock must
-run while its reset is released. Each reset ends on one edge for the whole
-of its domain. The elastic buffer of a lane is held in reset while either
-of its domains is.
+domain three edges of ``lclk`` after ``lrst_n`` rises. Each reset ends on
+one edge for the whole of its domain. The elastic buffer of a lane is held
+in reset while either of its domains is.
+
+Each reset pin must stay low across at least two rising edges of each clock
+whose registers it resets, with that clock running: ``rx_ckN`` for
+``rx_rstN_n``, and ``lclk``, ``rx_ck0`` and ``rx_ck1`` for ``lrst_n``. The
+write side of an elastic buffer is cleared only on edges of its RX clock,
+while its read side is released two ``lclk`` edges after the pin rises. A
+shorter pulse can therefore leave old beats in the buffer, which the read
+side then replays.
 
 ``lrst_n`` must be asserted only together with a link reset, after which
 the link controller runs flow control initialization again. A reset of one

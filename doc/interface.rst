@@ -70,9 +70,10 @@ Packets follow these rules.
   and ``req_len`` are read from the first beat only. A beat may have any
   byte-enable pattern, including none.
 * A memory read, a configuration write and a configuration read are one beat
-  each, and ``req_last`` is ignored for them.
-* A fifth write beat without ``req_last`` ends the packet as if
-  ``req_last`` had been set on the fourth beat, and starts a new packet.
+  each, and ``req_last`` is ignored for them. A memory read also takes
+  ``req_addr[5:0]`` as 0.
+* The fourth beat of a write ends its packet, whether or not ``req_last`` is
+  set, and the beat after it starts a new packet.
 
 1.3 Fabric response port (west)
 -------------------------------
@@ -170,7 +171,8 @@ Both lanes carry the same beat of a flit in the same cycle of their own
 clocks. The block pairs the beats of the two lanes in order of arrival.
 Beats of one flit may be separated by cycles with ``ctrl[0]`` = 0.
 The RX lanes have no backpressure, and a beat that arrives while its lane
-is in reset is lost.
+is in reset is lost. A received completion carries up to 4096 bytes of
+payload.
 
 1.7 East edge pin order
 -----------------------
@@ -199,9 +201,10 @@ Configuration packets (``req_kind`` 2 and 3) address 64-bit registers by
 ``req_addr[11:3]``. ``req_addr[63:12]`` and ``req_addr[2:0]`` are ignored.
 A configuration write updates the bytes of the register whose enables are
 set in ``req_be[7:0]``, from ``req_data[63:0]``. A configuration read is
-answered on the response port with ``rsp_data[63:0]`` holding the register,
-``rsp_offset`` 0 and ``rsp_last`` 1. A read of an unused address returns 0
-with ``rsp_error`` 1, and a write to it is ignored. Reserved bits read as 0.
+answered on the response port with the register in ``rsp_data[63:0]``,
+zero in ``rsp_data[511:64]``, ``rsp_offset`` 0 and ``rsp_last`` 1. A read
+of an unused address returns 0 with ``rsp_error`` 1, and a write to it is
+ignored. Reserved bits read as 0.
 
 2.1 Register map
 ----------------
@@ -236,7 +239,8 @@ Bits     Field            Description
 
 The ``CONTROL`` field Max_Read_Request_Size is coded as in PCIe:
 0 is 128 bytes, 1 is 256, 2 is 512, 3 is 1024, 4 is 2048, and 5, 6 and 7
-are 4096. A ``TIMEOUT`` value below 8192 is taken as 8192.
+are 4096. A write that would leave ``TIMEOUT`` below 8192 stores 8192
+instead.
 
 The ``STATUS`` register holds four 16-bit counters, each saturating at
 0xFFFF and cleared only by ``lrst_n``.
@@ -257,8 +261,8 @@ Bits     Counter
 
 A memory request matches window ``w`` when the window is enabled and
 ``WIN_FABRIC_BASE <= req_addr < WIN_FABRIC_BASE + WIN_FABRIC_SIZE``, with
-both values in 4 KB units. Where several windows match, the lowest numbered
-wins. The PCIe address is
+the sum taken without wrap at 2^64 and both values in 4 KB units. Where
+several windows match, the lowest numbered wins. The PCIe address is
 ``WIN_PCIE_BASE + (req_addr - WIN_FABRIC_BASE)``. The TLP takes its
 requester ID, traffic class, RO and IDO from the window. The match is
 decided by the packet's first beat. A write packet that runs past the end
@@ -431,6 +435,11 @@ the oldest non-posted requests and the completions, by these rules.
 * Among the TLPs that these rules and the credits allow, the oldest is
   sent. Posted TLPs may always pass reads and completions.
 
+Between the fabric request port and the completer neighbor port, a write
+packet whose last beat is taken in an earlier cycle than a completion header
+is older than that completion, and a configuration write orders the
+completions taken in later cycles.
+
 4.2 Where requests meet
 -----------------------
 
@@ -480,9 +489,13 @@ ends with ``rsp_error`` 1 (and ``rsp_last`` 1, with zero data) when
 * a completion with a status other than SC arrives for it,
 * it is outstanding longer than the completion timeout, which ends it
   between one and three ``TIMEOUT`` periods after it was sent,
-* or it was outstanding when an RX lane reset ended; its final response then
+* it was outstanding when an RX lane reset ended; its final response then
   carries ``rsp_error`` 1 on the last data beat, or as a separate error
-  response when it times out.
+  response when it times out,
+* or its last completion is cut by an RX lane reset after its header, and it
+  then ends soon after the reset with a separate error response.
+
+A separate error response has ``rsp_offset`` 0.
 
 Completions are checked in this order, and dropped and counted when a
 check fails: the tag's entry is outstanding, and its generation equals the
@@ -499,6 +512,9 @@ Each domain has its own reset, asserted asynchronously and released
 synchronously to its own clock. The RX lane domains leave reset two edges
 after their pin rises, and the ``lclk`` domain three edges after
 ``lrst_n`` rises. Each reset ends on one edge for the whole of its domain.
+Each reset pin must stay low across at least two rising edges of each clock
+whose registers it resets, with that clock running: ``rx_ckN`` for
+``rx_rstN_n``, and ``lclk``, ``rx_ck0`` and ``rx_ck1`` for ``lrst_n``.
 
 ========================= ====================================================
 Reset                     Effect

@@ -203,8 +203,8 @@ The model had to fix the points below. The specification states them.
   previous owner's word, so the lookup would otherwise compare against the
   previous generation and epoch.
 * The write buffer bypass is compared in the cycle of the TAG read, youngest
-  matching entry first. The sweep does not use it, because it runs only
-  when the write buffer is empty.
+  matching entry first. The model's sweep runs only while the write buffer
+  is empty and does not use the bypass.
 * The sweep reads every index in turn and decides on the data register. The
   epoch advances when the TIMEOUT period has passed and the sweep has
   completed a pass since the last advance. A read then times out at an age
@@ -227,5 +227,6 @@ keep every unanswered read outstanding and answered before its age wraps.
 Data completions may arrive in every cycle, which is faster than the link
 allows. Only one completion arrives in a cycle, so an error queue that takes
 six in one beat is not exercised. The RX lanes, ``flit_receiver`` and the
-response data path are not modelled. A lane reset loses exactly one
-completion.
+response data path are not modelled, nor is the late sweep that takes the
+TAG port ahead of state writes and uses the bypass. A lane reset loses
+exactly one completion.
