@@ -22,7 +22,8 @@ found by the protocol models, R20 by the testbench, R21 by reading the
 credit tracker against the PCIe rule, R22 by the latency run, and R23 by
 the testbench's random starts, which first put the RX lanes a cycle apart
 at the flit receiver. R24 was found by a unit probe of the completion
-receiver while its pop condition was timed.
+receiver while its pop condition was timed. R25 and R26 were found by
+directed cases at the ports after layout.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +283,33 @@ receiver while its pop condition was timed.
        completions ending in the two flits after a NOP flit, each read
        ending with ``rsp_error`` within 300 cycles and ``STATUS[31:16]``
        at 0
+   * - R25
+     - A 4-beat write of 64 one-DW TLPs waits for posted credit, and a
+       configuration write in the next cycle changes window 4's
+       requester ID. An IDO completion taken 1 to 14 cycles later, with
+       Completer ID 0x7777 or the new ID, was sent while all 64 TLPs
+       still waited. The intake executes a configuration write only once
+       it is drained, while the completion took its posted number and
+       matched its Completer ID before that.
+     - serious
+     - A configuration write counts as pending from its port handshake
+       until it executes, so a completion without RO takes its posted
+       number after it, and its Completer ID is matched against the
+       windows at that time.
+     - ordering run, step ``idofloor``: 2 to 4 beats, delays of 1 to 14
+       cycles, Cpl and CplD, and a write of the new ID taken 16 to 88
+       cycles before the completion
+   * - R26
+     - 600 back-to-back 64-byte reads with every credit infinite were
+       taken one every three cycles, against one every two. A one-beat
+       packet held the intake's packet context for three cycles, one of
+       them for the translated page alone.
+     - minor
+     - The window map adds the translation in its select cycle, so a
+       one-beat packet leaves the context after two cycles. A one-beat
+       write's header reaches the pins a cycle earlier as well.
+     - reads2048 run, step ``readrate``: 2.00 cycles a read at
+       ``req_ready`` and on the TX lanes over reads 100 to 600
 
 2. Checked and Found Right
 ==========================
