@@ -52,7 +52,11 @@ $(STAMPS)/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(DESIGN_JSON) $(RTL)))
+# Synthesis reads only the source list of the design file, so the bench's
+# entries there do not rebuild the layout
+SYNTH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+$(eval $(call stamp,synth,$(FLOW_DIR)/synth.tcl $(RTL),files=$(SYNTH_FILES)))
 $(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/setup.tcl))
 $(eval $(call stamp,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
