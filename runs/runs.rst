@@ -168,6 +168,11 @@ V18 1d455d5 E13 final, part  met    -         -13.4  -        0      235 x 305 u
 W5  1d455d5 hand-off of E13  -      -         -      -        -      235 x 305 um  215,209
 E14 b766a9c swaps apart, E13 +3.3   0         -      -        0      235 x 305 um  -
 V19 b766a9c E14 lvs, routing -      -         -      -        -      235 x 305 um  -
+S26 9bf2a73 synth, R25, R26  -      -         -      -        -      26,207 um2    187,745
+P23 9bf2a73 placed, S26 RTL   -39.8  -18.4     -14.9  -        -      235 x 305 um  188,397
+G18 31c3109 CI, global       -      -         -      -        -      235 x 305 um  -
+R25 31c3109 clean rebuild    +0.3   -         -10.1  0        0      235 x 305 um  -
+E15 31c3109 ECO steps, R25    -      -         +10.0  -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -251,6 +256,12 @@ Records:
 * R24, E13, V17, V18, W5 and G17, the route with the 8 um M8 grid, the
   ECO stage's last slew and hold repair, the open nets of the swap step
   and the clocks check: 33_grid_route_and_hold_fix.rst
+* S26, P23, R25 and G18, the intake and completion slot repair (findings
+  R25 and R26) and the rebuild of its layout: 34_intake_repair.rst
+
+R25's slack is its global route's estimate after repair and its hold the
+ECO step's at FF in ``func`` on its extracted route; E15's hold is that
+step's after repair, with its changed nets not yet routed.
 
 R24's slack and hold are the ECO steps' own before their repair on
 R24's extracted wires (setup at SS after the hold steps, hold at FF in

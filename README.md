@@ -32,15 +32,27 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. The current layout is run R24's route, the first with the grid's M8 straps every 8 um, repaired by the ECO stage (run E13): its repair steps, a route of every signal net from its guide, and threshold swaps. Sign-off run V18 (commit 1d455d5) ran every check but the four that wait for the constraint audit (clocks, sdc, constrained, exceptions) on that layout; the results are in the table below and in `runs/33_grid_route_and_hold_fix.rst`. Its lvs check found 89 nets open: the swap step dropped the wires of the swapped cells' nets, as it had on E12's layout before. The step now applies its swaps in a session without the global router, which leaves no net without wires (E14, the final layout that `make` now builds), and lvs passes on it (run V19, whose routing check did not finish); the other checks have not judged E14. The clocks check alone passed 10 of 10 on E12's layout (run V17), with the RX capture registers' offset entry. Hold at FF misses by 13.4 ps in both modes on E13 after the route of every net (V18); the new step `make eco-fix` mends it before its own route (+3.0 ps in `func`, +3.3 ps in `shift`), but that route stopped on a pin without an access point and its retry did not finish in this state, so it is not yet part of the default flow. Every lane target holds at SS and FF on E13's final layout before the swap fix (run W5).
+The block is not signed off. Commit 9bf2a73 changed the RTL for findings
+R25 and R26 of the design review (see "RTL freeze"). The layout of that
+RTL is being rebuilt and has reached the detailed route (run R25, 0 violations) and the first three repair steps of its ECO stage (run E15); its ECO route, final
+layout, hand-off views and sign-off run are still to be made. Rows that
+name runs E13, E14, V15 to V19 or W5 describe the final layouts of the
+previous RTL (commits 1d455d5 and b766a9c), as do the committed hand-off
+views (E14), the lane report and pin order (W5 on E13) and the figures
+of the integration notes (W4 on E12). On E13, sign-off run V18 passed
+every check that it ran but hold at FF (-13.4 ps in both modes), 4 slew
+pins at SS and the `rtl` tool item, and E14 passed lvs (V19). `make
+eco-fix` mends the hold and slew misses before a route of its own, which
+has not yet run to the end, so the step is not part of the default flow.
 
-The current RTL passes all twelve bench runs, coverage and 29 of 30
-drawn mutants (run G8, commit 53c81ed); the survivor is listed below.
+The current RTL passes all twelve bench runs, which hold fourteen tests,
+coverage and 29 of 30 drawn mutants (run G18, commit 31c3109); the
+survivor is listed below.
 
 ## RTL freeze
 
 The RTL was frozen at commit 8a938fe. Later RTL changes need a reason
-from a report, a review finding or a failing test. Four have been made
+from a report, a review finding or a failing test. Five have been made
 since. Commit 9bd619b flushes a lone flit start from its own RX lane
 only, for the failing resets case of finding R23 (see
 `runs/12_random_start_and_receiver_flush.rst`). Commit 89d08d7 takes the
@@ -66,6 +78,16 @@ d805dd2) every register keeps at least 250 ps but the window map's
 `middle_limit[1][15]` (233.2 ps), and the netlist has 187,531 cells and
 26,194 um2 (see `runs/22_packer_cones.rst`).
 
+Commit 9bf2a73 fixes findings R25 and R26 (see
+`runs/34_intake_repair.rst`). A configuration write now counts as
+pending from its port handshake until it executes, so that a completion
+without RO takes its posted number, and matches its Completer ID against
+the windows, after it. The window map adds the translation in its select
+cycle, so that a one-beat packet leaves the intake after two cycles:
+64-byte reads are taken one every two cycles, and a one-beat write's
+header is at the pins in cycle 11. The netlist has 187,745 cells and
+26,206.5 um2 (run S26).
+
 The frozen RTL with the first three changes synthesizes to 184,723 cells and
 25,825 um2 (run S11, commit 1fbe527). At 56% utilization and a height 1.3
 times the width, with 12,536 um2 of SRAM macros, it gives a core of
@@ -81,28 +103,29 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, 827f7dc | met |
-| Posted write latency | at most 12 cycles | 11 cycles | bench latency, 827f7dc | met |
-| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, 827f7dc | met |
+| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, G18, 31c3109 | met |
+| Posted write latency | at most 12 cycles | 11 cycles for a one-beat write, 10 for two to four beats | bench latency, G18, 31c3109 | met |
+| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, G18, 31c3109 | met |
+| 64-byte reads (block specification, section 3.4) | one every 2 cycles | 2.00 cycles a read over reads 100 to 600, at `req_ready` and on the TX lanes | bench readrate, G18, 31c3109 | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
-| Setup after placement, `func` | no worse than -50 ps at SS | -38.3 ps at the TX ports on ideal clocks, -24.7 ps at a register (`ph_valid`), TNS -17.9 ns; placements of the netlists before the packer's cones were cut ended between -36.6 and -300.1 ps | P22, 768e480; P19 to P21 | met |
+| Setup after placement, `func` | no worse than -50 ps at SS | -39.8 ps at the TX ports on ideal clocks, -22.9 ps at a register (`cpl_hdr_valid` to `u_cpl_slots.occupancy`), TNS -18.4 ns | P23, 9bf2a73 | met |
 | Setup at SS, `func` | slack at least 0 | met in sign-off on E13's final layout, R24's route with the 8 um grid after the ECO stage (89 nets of swapped cells without wires there); +3.3 ps in the swap step's own timing (34 cells to SLVT) from -19.4 ps after the route of every net; +0.5 ps on E12 (V16) | V18 on E13, 1d455d5 | met |
 | Hold at FF and SS | slack at least 0 | `func` FF -13.4 ps at 5 endpoints, `shift` FF -13.4 ps at 7, the worst the scan hop `pq_beat_data[331]` to `pq_beat_data[415]/SI`; SS and TT met; `make eco-fix` mends them before its own route (+3.0 and +3.3 ps), whose route has not been run to the end | V18 on E13, 1d455d5; E13 | open |
-| Cells | about 50,000; sign-off ceiling 340,000 | 187,531 at synthesis, 213,017 in the final layout with trees, repair and hold buffers; 169,691 in the size check, which passes | S24, d805dd2; design report and V11 on R22, 2d530c0 | 3.7 times the estimate at synthesis; size check passes |
+| Cells | about 50,000 (an estimate); the size check's bar is 340,000 (1.5 times the locked `cells` of 226,667) | 187,745 at synthesis; 169,766 in the size check, buffers and ties aside; 215,209 in E13's final layout with trees, repair and hold buffers | S26, 9bf2a73; W5 on E13, 1d455d5 | 3.8 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 1.89% of 215,209 cells (4,075) on E13's final layout | design report W5 on E13, 1d455d5 | met |
 | TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 13.7 ps, hold at least 38.5 ps, spread at most 55.5 ps at SS; 47.8, 52.6 and 29.3 ps at FF; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
 | RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.4 ps at SS; 78.8 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
 | `lclk` insertion and skew | 350 ps, 80 ps | 261.6 to 319.1 ps, skew 57.5 ps at SS; 178.9 to 227.1 ps, skew 48.1 ps at FF; extracted on E13's final layout | clock report W5 on E13, 1d455d5 | met |
-| Global route | no overflow | 0 on every layer with the 8 um M8 grid, 2,367,255 um, 0.7% less M6 resource than with the 16 um grid (2,360,507 um, R23) | D1 (the global route of R24), 90372e2 | met |
-| Detailed route | no violation | R24: 0 after 8 passes (76,208, 12,648, 10,134, 340, 2, 1, 1, 0), 4,233 s, peak 24.7 GB at 10 threads; ECO route of every net on it: 0 after 8 passes, 5,393 s, 24.3 GB; sign-off routing check not finished on E14 (V19 stopped), passed on E10 (V15) | R24, 90372e2; E13; V15 | met |
+| Global route | no overflow | 0 on every layer, 2,405,851 um, setup at SS +0.3 ps on its estimate | R25, 31c3109 | met |
+| Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; on the previous RTL the ECO route of every net took 5,393 s and 24.3 GB (E13) and the sign-off routing check passed on E10 (V15) | R25, 31c3109; E13; V15 | met; no sign-off check of R25 |
 | Slew and capacitance | library limits | 4 pins over the slew limit at SS in both modes on E13, the worst `_298913_/B` at 351.1 ps; no capacitance miss; `make eco-fix` repairs them ahead of its route | V18 on E13, 1d455d5 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV) with the 8 um M8 grid; 2.85% and 2.88% with the 16 um grid (V15); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met (estimate) |
 | Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V15 on E10, cb49166 | reported |
 | DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 on E13; lvs found 89 nets open on E13 (the swap step's fault, see above) and passes 7 of 7 on E14, the final layout with the swaps applied apart | V18 on E13, 1d455d5; V19 on E14, b766a9c | met on E14 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G8, 53c81ed | met |
-| Coverage | 90% lines and branches | 99.88% of lines, 99.18% of branches; passes in G8 | coverage on d805dd2 (RTL of S24); G8, 53c81ed | met; in CI |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G18, 31c3109 | met |
+| Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | G18, 31c3109 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W5 on E13, 1d455d5; V18 on E13 | met |
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E13's final netlist; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V18) | V18 on E13, 1d455d5; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | 24 of 24 runs on E13's final netlist; the four-state reset check finds no control output unknown on the final netlist | V18 on E13, 1d455d5; xcheck W5 | met |
@@ -117,15 +140,17 @@ Closed:
   and the protocol models (`doc/models.rst`, `make model`).
 - The full RTL, one module per file, with every SRAM, clock gate, clock mux,
   clock inverter and synchronizer behind a wrapper, and a registered reset
-  copy beside each unit; frozen at 8a938fe, with four changes since, each
-  for a finding or a report (see "RTL freeze"), the last for the depth of
-  the packer's start decision and of the other cones that kept less than
-  250 ps without wires (run S14).
+  copy beside each unit; frozen at 8a938fe, with five changes since, each
+  for a finding or a report (see "RTL freeze"), the last for findings R25
+  and R26: completions ordered behind a configuration write, and 64-byte
+  reads at one every two cycles.
 - The self-checking testbench with its reference model, written from the
-  specification: twelve runs, about 18 s together, all passing from zeros
-  and from random starts, including one run for each counterexample of the
-  protocol models, the lane resets with the lanes a cycle apart, the
-  test-mode resets, and tests for every mutant that once survived.
+  specification: twelve runs of fourteen tests, about 18 s together, all
+  passing from zeros and from random starts, including one run for each
+  counterexample of the protocol models, the lane resets with the lanes a
+  cycle apart, the test-mode resets, tests for every mutant that once
+  survived, and the cases of findings R25 and R26, which fail on the RTL
+  before their fix.
 - Constraints for both modes, and the flow from synthesis to GDS with a
   database after each stage; `make views` writes the hand-off views into
   `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
@@ -167,6 +192,14 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
+- The layout of the current RTL (commit 9bf2a73) has reached the
+  detailed route (R25) and the ECO stage's hold, scan leg and shift hold
+  steps (E15: hold at FF in `func` from -10.1 to +10.0 ps and in `shift`
+  from -52.8 to +10.0 ps before their route). Its setup step, ECO route,
+  swaps, final layout, hand-off views,
+  lane report, pin order, integration figures and a sign-off run in both
+  modes are still to be made; until then the items below describe the
+  previous RTL's layouts.
 - Hold at FF: -13.4 ps at 5 endpoints in `func` and at 7 in `shift` on
   E13 (V18), where the ECO repair had left +0.4 ps before the route of
   every net (E13). `make eco-fix` (`flow/eco_fix.tcl`) puts a delay
@@ -193,8 +226,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - In shift the RX domains see `scan_ck` 19.1 and 19.3 ps late at SS
   against `lclk`'s mean (30 ps allowed, scan clock report W5 on E13),
   set by the ECO stage's leg step; this target is met.
-- Hold: the hold stage takes 10,889 `func` and 6,314 `shift` buffers
-  before global route (runs H8 and R22).
+- Hold: the hold stage takes 11,688 `func` and 6,815 `shift` buffers
+  before global route (run R25).
 - Clocks: the clocks check passes 10 of 10 on E12's layout (V17), the
   RX capture registers' `[[timing.offset]]` entry included; it has not
   run on E13 or E14. A complete sign-off run of the final layout takes
@@ -213,8 +246,8 @@ Open (each sign-off miss has its row in `signoff/pending`):
   start lies in the beat's final DW, and the last start is one-hot, so
   no port shows it; a review test catches the same stuck-at in the
   final position but not this one.
-- The cell count is 3.7 times the estimate of 50,000, within the
-  sign-off ceiling of 340,000; nothing was padded or cut. Flops that
+- The cell count is 3.8 times the estimate of 50,000 at synthesis, and
+  the size check passes; nothing was padded or cut. Flops that
   store their inverted value would remove half of the inverters on flop
   outputs, but the `rtl` check cannot pair such flops with their RTL
   registers (runs S12 and S13), so they were not kept.
