@@ -30,6 +30,9 @@ if {[info exists ::env(SWAP_LIST)]} {
     if {$inst eq "NULL" || $master eq "NULL"} {
       error "swap list names $name $master_name, which is not found"
     }
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+      error "swap of $name to $master_name changes its outline"
+    }
     $inst swapMaster $master
   }
 
@@ -86,6 +89,26 @@ puts [slack_line "before"]
 # ----------------------------------------------------------------
 allow_slvt
 repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_buffer_removal
+
+# The resizer also sizes a cell up where it is already SLVT (run E15:
+# AO21x1 to AO21x2, 54 nm wider, under its routed wires). Such a change
+# goes back to the cell's own size, in its fastest flavour.
+proc stem {master_name} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master_name {}]
+}
+
+set resized_back 0
+foreach inst [$block getInsts] {
+  set before [dict get $masters_before [$inst getName]]
+  if {[stem $before] eq [stem [[$inst getMaster] getName]]} continue
+  set fastest [[ord::get_db] findMaster [stem $before]_ASAP7_75t_SL]
+  if {$fastest eq "NULL"} {
+    error "[$inst getName] was resized from $before, which has no SLVT flavour"
+  }
+  $inst swapMaster $fastest
+  incr resized_back
+}
+puts "size changes taken back: $resized_back"
 
 # ----------------------------------------------------------------
 # Slew
