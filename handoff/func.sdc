@@ -12,7 +12,7 @@
 if {![info exists tully_tlp_corner] || $tully_tlp_corner ni {ss tt ff}} {
   error "set tully_tlp_corner to ss, tt or ff before reading func.sdc"
 }
-set lclk_mean [dict get {ss 254.3 tt 204.4 ff 179.6} $tully_tlp_corner]
+set lclk_mean [dict get {ss 249.5 tt 198.8 ff 173.2} $tully_tlp_corner]
 
 # ----------------------------------------------------------------
 # Clocks

@@ -12,7 +12,7 @@
 if {![info exists tully_tlp_corner] || $tully_tlp_corner ni {ss tt ff}} {
   error "set tully_tlp_corner to ss, tt or ff before reading shift.sdc"
 }
-set scan_ck_mean [dict get {ss 359.8 tt 291.2 ff 254.0} $tully_tlp_corner]
+set scan_ck_mean [dict get {ss 357.9 tt 287.7 ff 249.4} $tully_tlp_corner]
 
 # ----------------------------------------------------------------
 # Clocks
