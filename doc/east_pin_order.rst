@@ -19,10 +19,10 @@ The inputs of the run are listed below.
 ======== ======================================================
 Item     Source
 ======== ======================================================
-Run      W5
-Commit   1d455d5
-Layout   run E13
-Database ``build/tully_tlp/6_final.odb`` (SHA-256 abf2f15602cc)
+Run      W6
+Commit   b1d32f0
+Layout   run E15
+Database ``build/tully_tlp/6_final.odb`` (SHA-256 89f077b4af1a)
 Order    Tully-TLP Interface Specification, section 1.7
 ======== ======================================================
 
