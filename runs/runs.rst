@@ -172,7 +172,11 @@ S26 9bf2a73 synth, R25, R26  -      -         -      -        -      26,207 um2 
 P23 9bf2a73 placed, S26 RTL   -39.8  -18.4     -14.9  -        -      235 x 305 um  188,397
 G18 31c3109 CI, global       -      -         -      -        -      235 x 305 um  -
 R25 31c3109 clean rebuild    +0.3   -         -10.1  0        0      235 x 305 um  -
-E15 31c3109 ECO steps, R25    -      -         +10.0  -        -      235 x 305 um  -
+E15 415cf49 ECO, full route  -0.7   -0.001    -12.8  -        0      235 x 305 um  216,459
+F2  31c3109 swap stop check  -      -         -      -        -      235 x 305 um  -
+V20 5af0f24 stopped, RTL     -      -         -      -        -      -             -
+V21 b1d32f0 E15 final, s/o   -0.7   -0.001    -12.8  -        0      235 x 305 um  -
+W6  b1d32f0 hand-off of E15  -      -         -      -        -      235 x 305 um  216,459
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -258,10 +262,14 @@ Records:
   and the clocks check: 33_grid_route_and_hold_fix.rst
 * S26, P23, R25 and G18, the intake and completion slot repair (findings
   R25 and R26) and the rebuild of its layout: 34_intake_repair.rst
+* E15, F2, V20, V21 and W6, the ECO route and final layout of the
+  current RTL, its sign-off run and hand-off: 35_eco_route_and_signoff.rst
 
 R25's slack is its global route's estimate after repair and its hold the
-ECO step's at FF in ``func`` on its extracted route; E15's hold is that
-step's after repair, with its changed nets not yet routed.
+ECO step's at FF in ``func`` on its extracted route. E15's slack is the
+swap step's own at SS on its ECO route, its hold sign-off's at FF (V21). V20 was
+stopped after its checks of the RTL alone (see the record). V21's
+slack and hold are sign-off's worst at SS and FF in both modes.
 
 R24's slack and hold are the ECO steps' own before their repair on
 R24's extracted wires (setup at SS after the hold steps, hold at FF in

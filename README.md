@@ -8,9 +8,9 @@ fabric. It holds 2,048 outstanding reads, nine SRAM macros, and
 source-synchronous TX and RX lanes (256 data and 8 control bits each, two of
 each) to the link controller.
 
-![Run E10's final layout, cells coloured by unit](runs/e10_final.png)
+![Run E15's final layout, cells coloured by unit](runs/e15_final.png)
 
-The picture shows run E10, the current RTL after detailed routing, the
+The picture shows run E15, the current RTL after detailed routing, the
 ECO stage's repair and route, and fill, on a die of 239.17 x 313.20 um
 (north up). Dark grey
 boxes are the nine SRAM macros, light grey is fill, clock and fanout
@@ -33,21 +33,24 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 its 264 pins.
 
 The block is not signed off. Commit 9bf2a73 changed the RTL for findings
-R25 and R26 of the design review (see "RTL freeze"). The layout of that
-RTL is being rebuilt and has reached the detailed route (run R25, 0 violations) and the first three repair steps of its ECO stage (run E15); its ECO route, final
-layout, hand-off views and sign-off run are still to be made. Rows that
-name runs E13, E14, V15 to V19 or W5 describe the final layouts of the
-previous RTL (commits 1d455d5 and b766a9c), as do the committed hand-off
-views (E14), the lane report and pin order (W5 on E13) and the figures
-of the integration notes (W4 on E12). On E13, sign-off run V18 passed
-every check that it ran but hold at FF (-13.4 ps in both modes), 4 slew
-pins at SS and the `rtl` tool item, and E14 passed lvs (V19). `make
-eco-fix` mends the hold and slew misses before a route of its own, which
-has not yet run to the end, so the step is not part of the default flow.
+R25 and R26 of the design review (see "RTL freeze"), and run E15 is the
+final layout of that RTL: R25's route after the ECO stage's repair, its
+route of every net and its threshold swaps. The hand-off views in
+`handoff/`, the lane report, the pin order and the project's reports
+come from E15 (run W6). Sign-off run V21 on E15 ran every check but
+bench, coverage and mutants, which run V20 passed on the same RTL.
+Its constraint audit (sdc, constrained, exceptions) and clocks, routing,
+macros, ir, goals and record checks had not reported when this was
+written, about two hours in. Of the checks that reported, lock, rebuilt,
+size, design, structure, equiv, lvs, drc, gatesim, crossings,
+placement, parasitics, corners, grid and power passed, and three are
+open: setup at SS (-0.7 ps at one endpoint) and hold at FF (-12.8 ps at
+11 endpoints in `func` and 12 in `shift`), 6 pins over the slew limit
+at SS, and the `rtl` tool item.
 
 The current RTL passes all twelve bench runs, which hold fourteen tests,
-coverage and 29 of 30 drawn mutants (run G18, commit 31c3109); the
-survivor is listed below.
+coverage and 29 of 30 drawn mutants (run G18, commit 31c3109, and again
+in run V20); the survivor is listed below.
 
 ## RTL freeze
 
@@ -109,27 +112,27 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | 64-byte reads (block specification, section 3.4) | one every 2 cycles | 2.00 cycles a read over reads 100 to 600, at `req_ready` and on the TX lanes | bench readrate, G18, 31c3109 | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -39.8 ps at the TX ports on ideal clocks, -22.9 ps at a register (`cpl_hdr_valid` to `u_cpl_slots.occupancy`), TNS -18.4 ns | P23, 9bf2a73 | met |
-| Setup at SS, `func` | slack at least 0 | met in sign-off on E13's final layout, R24's route with the 8 um grid after the ECO stage (89 nets of swapped cells without wires there); +3.3 ps in the swap step's own timing (34 cells to SLVT) from -19.4 ps after the route of every net; +0.5 ps on E12 (V16) | V18 on E13, 1d455d5 | met |
-| Hold at FF and SS | slack at least 0 | `func` FF -13.4 ps at 5 endpoints, `shift` FF -13.4 ps at 7, the worst the scan hop `pq_beat_data[331]` to `pq_beat_data[415]/SI`; SS and TT met; `make eco-fix` mends them before its own route (+3.0 and +3.3 ps), whose route has not been run to the end | V18 on E13, 1d455d5; E13 | open |
-| Cells | about 50,000 (an estimate); the size check's bar is 340,000 (1.5 times the locked `cells` of 226,667) | 187,745 at synthesis; 169,766 in the size check, buffers and ties aside; 215,209 in E13's final layout with trees, repair and hold buffers | S26, 9bf2a73; W5 on E13, 1d455d5 | 3.8 times the estimate at synthesis; size check passes |
+| Setup at SS, `func` | slack at least 0 | -0.7 ps at 1 endpoint, `u_posted_queue.beat_fill_seq[0]` to `u_tlp_packer.window_low[1][429]`, after the swap step took back a size change under routed wires (+3.7 ps with it); -24.0 ps at 73 endpoints after the route of every net; TT, FF and `shift` met | V21 on E15, b1d32f0; E15 | open |
+| Hold at FF and SS | slack at least 0 | FF -12.8 ps at 11 endpoints in `func` and 12 in `shift`, the worst `pq_beat_data[327]` to the PDAT2 macro's `wd_in[71]`; SS and TT met; `make eco-fix` mends them before its own route (+3.4 and +3.0 ps on E15), which is not in the default flow | V21 on E15, b1d32f0; E15 | open |
+| Cells | about 50,000 (an estimate); the size check's bar is 340,000 (1.5 times the locked `cells` of 226,667) | 187,745 at synthesis; 169,766 in the size check, buffers and ties aside; 216,459 in E15's final layout with trees, repair and hold buffers (fill, decap, tap and end-cap cells aside) | S26, 9bf2a73; design report W6 on E15, b1d32f0 | 3.8 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
-| SLVT share | at most 32% | 1.89% of 215,209 cells (4,075) on E13's final layout | design report W5 on E13, 1d455d5 | met |
-| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 13.7 ps, hold at least 38.5 ps, spread at most 55.5 ps at SS; 47.8, 52.6 and 29.3 ps at FF; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
-| RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.4 ps at SS; 78.8 ps, 7.0 ps at FF; setup and hold slack of the 264 capture paths at least 213.8 ps; extracted on E13's final layout | lane report W5 on E13, 1d455d5 | met |
-| `lclk` insertion and skew | 350 ps, 80 ps | 261.6 to 319.1 ps, skew 57.5 ps at SS; 178.9 to 227.1 ps, skew 48.1 ps at FF; extracted on E13's final layout | clock report W5 on E13, 1d455d5 | met |
+| SLVT share | at most 32% | 1.89% of 216,459 cells (4,088) on E15's final layout | design report W6 on E15, b1d32f0 | met |
+| TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 13.2 ps, hold at least 40.1 ps, spread at most 55.0 ps at SS; 45.6, 54.8 and 29.7 ps at FF; extracted on E15's final layout | lane report W6 on E15, b1d32f0 | met |
+| RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.8 ps at SS; 79.1 ps, 7.5 ps at FF; setup and hold slack of the 264 capture paths at least 214.8 ps; extracted on E15's final layout | lane report W6 on E15, b1d32f0 | met |
+| `lclk` insertion and skew | 350 ps, 80 ps | 252.7 to 317.6 ps, skew 64.9 ps at SS; 167.4 to 223.8 ps, skew 56.4 ps at FF; extracted on E15's final layout | clock report W6 on E15, b1d32f0 | met |
 | Global route | no overflow | 0 on every layer, 2,405,851 um, setup at SS +0.3 ps on its estimate | R25, 31c3109 | met |
-| Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; on the previous RTL the ECO route of every net took 5,393 s and 24.3 GB (E13) and the sign-off routing check passed on E10 (V15) | R25, 31c3109; E13; V15 | met; no sign-off check of R25 |
-| Slew and capacitance | library limits | 4 pins over the slew limit at SS in both modes on E13, the worst `_298913_/B` at 351.1 ps; no capacitance miss; `make eco-fix` repairs them ahead of its route | V18 on E13, 1d455d5 | open |
+| Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; the ECO stage's route of every net: 0 after 8 passes (77,539 to 0), 11,212 s, 25.0 GB, no antenna violation | R25, 31c3109; E15, 415cf49 | met; lvs and drc pass on E15 (V21) |
+| Slew and capacitance | library limits | 6 pins over the slew limit at SS, the worst `u_tag_allocator.sweep_index_q[4]` SI at 348.0 ps against 320 ps; no capacitance miss | V21 timing session on E15, b1d32f0 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
-| Static IR drop | at most 2.5% per rail | 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV) with the 8 um M8 grid; 2.85% and 2.88% with the 16 um grid (V15); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met (estimate) |
-| Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V15 on E10, cb49166 | reported |
-| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3 on E13; lvs found 89 nets open on E13 (the swap step's fault, see above) and passes 7 of 7 on E14, the final layout with the swaps applied apart | V18 on E13, 1d455d5; V19 on E14, b766a9c | met on E14 |
+| Static IR drop | at most 2.5% per rail | not yet judged on E15 (V21's ir check had not reported); on the previous RTL with the same 8 um grid 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met on the previous RTL (estimate) |
+| Power | (reported) | power check passes 6 of 6 on E15 (V21), whose figures were not yet written; on the previous RTL 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V21 on E15, b1d32f0; V15 on E10, cb49166 | reported |
+| DRC and LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 on E15 | V21 on E15, b1d32f0 | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G18, 31c3109 | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | G18, 31c3109 | met; in CI |
-| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,081 flops; the shift simulation passes on the final database; crossings passes on the routed netlist | scan-sim W5 on E13, 1d455d5; V18 on E13 | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E13's final netlist; rtl 5 of 6, 600 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V18) | V18 on E13, 1d455d5; V10 | open (rtl, tool) |
-| Gate-level bench | pass from random starts | 24 of 24 runs on E13's final netlist; the four-state reset check finds no control output unknown on the final netlist | V18 on E13, 1d455d5; xcheck W5 | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | V18 on E13 (every check but clocks, sdc, constrained and exceptions): 17 pass, among them rebuilt, equiv, crossings, gatesim, grid, power, drc, placement and corners; ir passes (its stale row then fails); open: slack (hold at FF), electrical (4 slew pins), rtl (tool); failed: lvs and parasitics on 89 nets that the swap step left without wires, lvs 7 of 7 on E14 with the fix (V19); clocks 10 of 10 on E12 (V17, 10,977 s); the last complete run is V15 on E10 (2 h 44 min at 12 jobs) | V18 on E13, V17 on E12, 1d455d5; V19 on E14, b766a9c; V15, cb49166 | open |
+| Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,072 flops; the shift simulation passes on the final database; crossings passes 10 of 10 on the final netlist | scan-sim W6 on E15; V21 on E15, b1d32f0 | met |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21) | V21 on E15, b1d32f0; V10 | open (rtl, tool) |
+| Gate-level bench | pass from random starts | 24 of 24 runs on the synthesized and E15's final netlist; the four-state reset check finds no control output unknown on the final netlist | V21 on E15, b1d32f0; xcheck W6 | met |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | V21 on E15 (every check but bench, coverage and mutants, which V20 passed on the same RTL): 15 passed, among them rebuilt, equiv, lvs, drc, gatesim, crossings, grid, power and corners; open: slack (setup -0.7 ps at SS, hold -12.8 ps at FF), electrical (6 slew pins), rtl (tool); sdc, constrained, exceptions, clocks, routing, macros, ir, goals and record had not reported when this was written | V21 on E15, V20, b1d32f0 | open |
 
 ## What is closed and open
 
@@ -156,9 +159,9 @@ Closed:
   `handoff/` (abstract, timing models of both modes at SS, TT and FF, the
   integrator's constraints, and checksums of the netlist, SPEF and GDS,
   which stay build outputs). The committed views are those of the
-  final layout E14, and the sign-off
+  final layout E15, and the sign-off
   configuration compares them with the ones it finds built
-  (`[[rebuilt]]`, 10 of 10 on E13's views in V18).
+  (`[[rebuilt]]`, 10 of 10 in V21).
 - Buffer trees by location on every net of more than 64 loads before the
   resizer's repair, which had strung such nets' loads along lines of up
   to 32 buffers (run P16, see `runs/19_buffer_trees.rst`).
@@ -170,16 +173,22 @@ Closed:
   for each lane's TX output flops with the forwarded clock and for each
   lane's RX capture register, each with a leaf buffer for every 24 flops.
   The TX pin windows and the RX capture clocks meet their targets on
-  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W5 on
-  the final layout).
-- The `lclk` tree: insertion and skew met on extracted parasitics of a
-  routed layout at SS and FF (R22), with the trunk crossing the SRAMs
-  on M6 once the global route holds back a tenth of M6 and M7 (run T21).
+  extracted parasitics at SS and FF (`doc/lane_report.rst`, run W6 on
+  the final layout E15).
+- The `lclk` tree: insertion and skew met on extracted parasitics of
+  the final layout at SS and FF (W6 on E15), with the trunk crossing
+  the SRAMs on M6 once the global route holds back a tenth of M6 and M7
+  (run T21).
 - Global routing with no overflow, a detailed route of the current RTL
-  to no violation in 69 minutes at 10 threads with a peak of 24.6 GB,
-  within the machine's 48 GB (run R23), and the ECO stage's route of
-  every net to no violation in 62 minutes and 24.1 GB (run E10).
-- A complete sign-off run of the ECO layout in both modes at SS, TT and FF (run V15 on E10, see `runs/32_eco_full_route.rst`): lock, rebuilt, size, design, bench, coverage, mutants, gate-level simulation on the final netlist, structure, equiv, crossings, lvs, drc, routing, placement, grid, macros, power, parasitics, corners, sdc, constrained, exceptions and goals passed.
+  to no violation in 8,691 s at 10 threads with a peak of 25.4 GB,
+  within the machine's 48 GB (run R25), and the ECO stage's route of
+  every net to no violation in 11,212 s and 25.0 GB (run E15).
+- Sign-off of the final layout E15 in both modes at SS, TT and FF (run
+  V21, see `runs/35_eco_route_and_signoff.rst`): lock, rebuilt, size,
+  design, structure, equiv, lvs, drc, gate-level simulation on the
+  synthesized and final netlists, crossings, placement, parasitics,
+  corners, grid and power passed; bench, coverage and mutants passed on
+  the same RTL in run V20.
 - The project's own checks, each seen to fail on a bad input: the
   floorplan check and the design report on planted faults (run F1), the
   scan shift simulation on a broken chain (run P5), the four-state reset
@@ -187,53 +196,53 @@ Closed:
   wiring on an SE pin moved to `test_mode` (run V10), the clock report
   on the `lclk` tree, the scan clock report in shift on the former tree, and
   the lane report and east pin order on planted faults (run W1), and the
-  power split on a total that does not match its run (run W2). All of
-  them but the power split run in `make signoff`.
+  power split on a total that does not match its run (run W2), and the
+  swap step's stop on signal nets without wires, given a database whose
+  changed nets were not yet routed (run F2). All of them but the power
+  split and the swap step's stop run in `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
-- The layout of the current RTL (commit 9bf2a73) has reached the
-  detailed route (R25) and the ECO stage's hold, scan leg and shift hold
-  steps (E15: hold at FF in `func` from -10.1 to +10.0 ps and in `shift`
-  from -52.8 to +10.0 ps before their route). Its setup step, ECO route,
-  swaps, final layout, hand-off views,
-  lane report, pin order, integration figures and a sign-off run in both
-  modes are still to be made; until then the items below describe the
-  previous RTL's layouts.
-- Hold at FF: -13.4 ps at 5 endpoints in `func` and at 7 in `shift` on
-  E13 (V18), where the ECO repair had left +0.4 ps before the route of
-  every net (E13). `make eco-fix` (`flow/eco_fix.tcl`) puts a delay
-  buffer in front of each endpoint under 3 ps at FF in each mode (+3.0
-  and +3.3 ps before its route), but its route of the changed nets
-  stopped on a pin without an access point (DRT-1231 on
-  `u_tlp_packer.assembled[156]/SE`); the step now retries with that net's
-  wires removed, and the retry has not been run to the end.
-- Slew: 4 pins over the limit at SS on E13 (V18), left by the route of
-  every net; the fix step's slew repair takes them to 0 ahead of the
-  same route.
-- The swap step dropped the wires of the swapped cells' nets (89 nets
-  open on E13 in V18's lvs and parasitics checks, and on E12 before
-  it, so V16's setup figure and the W4 hand-off rested on a layout with
-  open nets). The step now applies the swaps in a session of its own
-  and stops if any signal net is left without wires; E14, built so,
-  has none and passes lvs 7 of 7 (V19). The committed hand-off views
-  are E14's; the lane report and pin order are W5's, on E13.
-- Static IR drop is met on the 8 um grid (1.83% on VDD, 2.07% on VSS,
-  V18), with the SRAM power that sign-off counts: the locked `[power]`
-  table is added to each macro's own Liberty power (2.82 mW each), so
-  an NPH macro counts 5.82 mW where the specification assumes 3 mW. The
-  row `power_macro_mw` in `signoff/pending` states this.
-- In shift the RX domains see `scan_ck` 19.1 and 19.3 ps late at SS
-  against `lclk`'s mean (30 ps allowed, scan clock report W5 on E13),
-  set by the ECO stage's leg step; this target is met.
+- Timing on E15 (V21): setup at SS is 0.7 ps short at
+  `u_tlp_packer.window_low[1][429]`, and hold at FF 12.8 ps short at 11
+  endpoints in `func` and 12 in `shift`, SRAM inputs of the PDAT2 macro
+  among them. 6 pins are over the slew limit at SS, the worst 348.0 ps
+  against 320 ps. The ECO stage's hold repair left +10.0 ps before the
+  route of every net, which took the rest.
+- V21's constraint audit, clocks, routing, macros, ir, goals and record
+  checks had not reported when this was written, so the integration
+  notes' generated figures (`doc/integration_figures.rst`) are still
+  those of run W4 on the previous RTL's layout E12, and section 7 of
+  the notes does not yet name E15's sign-off. On the previous RTL the
+  clocks check passed 10 of 10 (V17 on E12) and the static drop was
+  1.83% on VDD and 2.07% on VSS with the same grid (V18 on E13).
+- The swap step sized one cell up under its routed wires on E15's ECO
+  route (AO21x1 to AO21x2, 54 nm wider), which the resizer's `vt_swap`
+  sequence allows. The step now takes such a change back, and E15 is
+  built so, at -0.7 ps of setup in the step's own timing at SS (+3.7 ps
+  with the change). Threshold swaps alone cannot recover that path.
+- `make eco-fix` (`flow/eco_fix.tcl`), the last slew and hold repair
+  with a route of the changed nets, is not part of the default flow:
+  its route stopped on a pin without an access point on E13 (DRT-1231),
+  and its retry has not been run to the end. It did not run on E15.
+- Static IR drop is counted with the SRAM power that sign-off adds:
+  the locked `[power]` table is added to each macro's own Liberty power
+  (2.82 mW each), so an NPH macro counts 5.82 mW where the
+  specification assumes 3 mW. The row `power_macro_mw` in
+  `signoff/pending` states this.
+- In shift the RX domains see `scan_ck` 12.8 and 20.1 ps late at SS
+  and 18.3 and 20.5 ps early at FF against `lclk`'s mean (30 ps
+  allowed, scan clock report W6 on E15), set by the ECO stage's leg
+  step; this target is met.
 - Hold: the hold stage takes 11,688 `func` and 6,815 `shift` buffers
   before global route (run R25).
-- Clocks: the clocks check passes 10 of 10 on E12's layout (V17), the
-  RX capture registers' `[[timing.offset]]` entry included; it has not
-  run on E13 or E14. A complete sign-off run of the final layout takes
-  about three hours, most of it in the constraint audit.
-- The `rtl` check reports 600 registers on E13's final netlist (run
-  V18, the tool item tried again), 601 on E10's (V15) and R23's (V14), 600 on R22's and
+- Turnaround: on this machine the flow from synthesis to the final
+  layout takes about 9 hours (R25 and E15, with the detailed route and
+  the ECO route at 8,691 s and 11,212 s), and a sign-off run of the
+  final layout about three hours more.
+- The `rtl` check reports 601 registers on E15's final netlist (run
+  V21, the tool item tried again), 600 on E13's (V18), 601 on E10's
+  (V15) and R23's (V14), 600 on R22's and
   601 on the placed one. The same placed database with every SI pin put back
   on its D net passes 7 of 7 (run V10), as does the netlist before the
   stitch (V6); every SE pin is on `scan_en` through buffers only, which
@@ -279,7 +288,8 @@ repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg,
 shift hold and setup repair on the routed database, one step a session,
 a route of every signal net from its guide, then threshold swaps for
-setup and slew that keep every wire; `make eco-fix` adds slew repair at
+setup and slew that keep every wire (a size change of the resizer is
+taken back); `make eco-fix` adds slew repair at
 SS, a delay buffer in front of each endpoint still under 3 ps of hold
 at FF in either mode, and a route of the changed nets alone;
 `FINAL_INPUT` names the database that `make final` fills, 6_eco_swap by
