@@ -261,8 +261,8 @@ Sign-off run |signoff_run| found a static drop of |ir_vdd| on VDD and
 |ir_vss| on VSS, the worst at |ir_vss_place|, on a workload of
 |power| at TT, of which |macro_power| is the macros'. The sign-off run
 adds each figure above to the macro's own Liberty power (2.82 mW for
-each macro), so it counts 75.4 mW for the nine macros where the
-specification counts 50 mW. These figures are estimates, because the
+each macro), so the macros' share lies above the 50 mW that the
+specification counts. These figures are estimates, because the
 macros' power rests on their Liberty files and the figures above, not
 on a power view of their own.
 
@@ -324,24 +324,22 @@ slack at FF in the block's own timing.
 
 The block is not signed off. The figures above come from the layout of
 run |layout_run|, the routed block after the ECO stage's repair, its
-route of every net and its threshold swaps. The last complete sign-off
-run, |signoff_run|, judged that layout before the swaps and ended
-|signoff_verdict|; run V16 judged its timing, slew and clocks after
-them. What stays open is listed below, and every lane target of this
-document is met at SS and FF on the final layout.
+route of every net and its threshold swaps. Sign-off run
+|signoff_run| measured its power and static drop, and run V21 judged
+its timing. What stays open is listed below. Every lane target of this
+document is met at SS and FF on that layout.
 
 ============== ==========================================================
 Item           State on the final layout
 ============== ==========================================================
-Hold           Misses by 13.4 ps at 5 endpoints at FF in ``func`` and at
-               7 in ``shift`` (scan hops); setup is met, and 4 pins
-               miss the slew limit at SS
-IR drop        1.83% on VDD and 2.07% on VSS against 2.5%, with M8
-               straps every 8 um (an estimate, with the SRAM power that
-               sign-off counts)
-RX clocks      Each lane's capture registers are held apart from their
-               clock's mean; the clocks check passes with that entry on
-               the layout before the last route
+Setup          Misses by 0.7 ps at one packer register at SS in
+               ``func``; TT, FF and ``shift`` are met
+Hold           Misses by 12.8 ps at FF at 11 endpoints in ``func`` and
+               12 in ``shift``, inputs of one payload SRAM among them
+Slew           6 pins over the limit at SS, the worst 348.0 ps against
+               320 ps
+IR drop        An estimate, with the SRAM power that sign-off counts
+               (section 5.2)
 ============== ==========================================================
 
 Every figure of this document is written again from the next layout by
