@@ -1,10 +1,10 @@
 ..
    ----------------------------------------------------------------
-   35_eco_route_and_signoff.rst: runs E15, F2, V20, V21, W6
+   35_eco_route_and_signoff.rst: runs E15, F2, V20, V21, V22, W6
    ----------------------------------------------------------------
 
 =====================================================================
-Runs E15, F2, V20, V21, W6: ECO Route, Final Layout and Sign-off
+Runs E15, F2, V20 to V22, W6: ECO Route, Final Layout and Sign-off
 =====================================================================
 
 E15 is the ECO stage on R25's route, the first layout of the RTL of
@@ -184,15 +184,26 @@ Four-state check    11 outputs sampled 100 times over 50 cycles, none unknown
 =================== =========================================================
 
 The lane figures equal those of the first final layout, whose lane
-cells were the same. The integration notes' figures were written from
-V21's report once it ended (see below).
+cells were the same. V22, ``signoff run --only power,ir --out
+build/signoff/v22 -j 2`` on E15, passed both checks and gave the
+integration notes' figures (``make integration-figures``):
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 2509 s
+   PASS  ir           2 of 2 items passed, 2932 s
+   figures: power_mw=162.31
+
+The static drop is 2.00% on VDD (14.0 mV) and 1.89% on VSS (13.2 mV),
+the worst beside the ``lclk`` trunk buffers, against 2.5%. The ``lclk``
+mean arrival in the models and in the integrator's constraints is 249.5
+ps at SS, 198.8 at TT and 173.2 at FF.
 
 Not run
 =======
 
 Bench, coverage and mutants in V21 (V20 passed them on the same RTL);
-V21's checks that had not reported (see above); the integration
-figures from E15, which need V21's power and drop figures; a sign-off
+V21's checks that had not reported (see above); a sign-off
 run of the fix step's result; ``.ci/run`` on a clean clone (the
 commits since G18 change only ``flow/eco_swap.tcl``, which it does not
 run, the hand-off views and documents, and the machine was busy with

@@ -176,6 +176,7 @@ E15 415cf49 ECO, full route  -0.7   -0.001    -12.8  -        0      235 x 305 u
 F2  31c3109 swap stop check  -      -         -      -        -      235 x 305 um  -
 V20 5af0f24 stopped, RTL     -      -         -      -        -      -             -
 V21 b1d32f0 E15 final, s/o   -0.7   -0.001    -12.8  -        0      235 x 305 um  -
+V22 b1d32f0 E15 power, ir     -      -         -      -        -      235 x 305 um  -
 W6  b1d32f0 hand-off of E15  -      -         -      -        -      235 x 305 um  216,459
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
@@ -262,7 +263,7 @@ Records:
   and the clocks check: 33_grid_route_and_hold_fix.rst
 * S26, P23, R25 and G18, the intake and completion slot repair (findings
   R25 and R26) and the rebuild of its layout: 34_intake_repair.rst
-* E15, F2, V20, V21 and W6, the ECO route and final layout of the
+* E15, F2, V20 to V22 and W6, the ECO route and final layout of the
   current RTL, its sign-off run and hand-off: 35_eco_route_and_signoff.rst
 
 R25's slack is its global route's estimate after repair and its hold the

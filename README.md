@@ -41,7 +41,8 @@ come from E15 (run W6). Sign-off run V21 on E15 ran every check but
 bench, coverage and mutants, which run V20 passed on the same RTL.
 Its constraint audit (sdc, constrained, exceptions) and clocks, routing,
 macros, ir, goals and record checks had not reported when this was
-written, about two hours in. Of the checks that reported, lock, rebuilt,
+written, about two hours in; run V22 passed power and ir on E15 (2.00%
+on VDD, 1.89% on VSS). Of the checks that reported, lock, rebuilt,
 size, design, structure, equiv, lvs, drc, gatesim, crossings,
 placement, parasitics, corners, grid and power passed, and three are
 open: setup at SS (-0.7 ps at one endpoint) and hold at FF (-12.8 ps at
@@ -124,8 +125,8 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; the ECO stage's route of every net: 0 after 8 passes (77,539 to 0), 11,212 s, 25.0 GB, no antenna violation | R25, 31c3109; E15, 415cf49 | met; lvs and drc pass on E15 (V21) |
 | Slew and capacitance | library limits | 6 pins over the slew limit at SS, the worst `u_tag_allocator.sweep_index_q[4]` SI at 348.0 ps against 320 ps; no capacitance miss | V21 timing session on E15, b1d32f0 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
-| Static IR drop | at most 2.5% per rail | not yet judged on E15 (V21's ir check had not reported); on the previous RTL with the same 8 um grid 1.83% on VDD (12.8 mV) and 2.07% on VSS (14.5 mV); estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V18 on E13, 1d455d5 | met on the previous RTL (estimate) |
-| Power | (reported) | power check passes 6 of 6 on E15 (V21), whose figures were not yet written; on the previous RTL 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.6 mW and logic 23.2 mW; estimate (SRAM power from their Liberty files plus the specification's figures) | V21 on E15, b1d32f0; V15 on E10, cb49166 | reported |
+| Static IR drop | at most 2.5% per rail | 2.00% on VDD (14.0 mV) and 1.89% on VSS (13.2 mV) on E15; estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V22 on E15, b1d32f0 | met (estimate) |
+| Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.4 mW and logic 23.4 mW, on E15; estimate (SRAM power from their Liberty files plus the specification's figures) | V22 on E15, b1d32f0 | reported |
 | DRC and LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 on E15 | V21 on E15, b1d32f0 | met |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G18, 31c3109 | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | G18, 31c3109 | met; in CI |
@@ -210,12 +211,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
   against 320 ps. The ECO stage's hold repair left +10.0 ps before the
   route of every net, which took the rest.
 - V21's constraint audit, clocks, routing, macros, ir, goals and record
-  checks had not reported when this was written, so the integration
-  notes' generated figures (`doc/integration_figures.rst`) are still
-  those of run W4 on the previous RTL's layout E12, and section 7 of
-  the notes does not yet name E15's sign-off. On the previous RTL the
-  clocks check passed 10 of 10 (V17 on E12) and the static drop was
-  1.83% on VDD and 2.07% on VSS with the same grid (V18 on E13).
+  checks had not reported when this was written. Run V22 (`--only
+  power,ir`) measured E15's drop and power for the integration notes'
+  figures (W6). On the previous RTL the clocks check passed 10 of 10
+  (V17 on E12).
 - The swap step sized one cell up under its routed wires on E15's ECO
   route (AO21x1 to AO21x2, 54 nm wider), which the resizer's `vt_swap`
   sequence allows. The step now takes such a change back, and E15 is
