@@ -22,7 +22,7 @@ found by the protocol models, R20 by the testbench, R21 by reading the
 credit tracker against the PCIe rule, R22 by the latency run, and R23 by
 the testbench's random starts, which first put the RX lanes a cycle apart
 at the flit receiver. R24 was found by a unit probe of the completion
-receiver while its pop condition was timed. R25 and R26 were found by
+receiver while its pop condition was timed. R25 to R27 were found by
 directed cases at the ports after layout.
 
 .. list-table::
@@ -292,10 +292,10 @@ directed cases at the ports after layout.
        it is drained, while the completion took its posted number and
        matched its Completer ID before that.
      - serious
-     - A configuration write counts as pending from its port handshake
-       until it executes, so a completion without RO takes its posted
-       number after it, and its Completer ID is matched against the
-       windows at that time.
+     - A completion without RO that arrives between the port handshake
+       of a configuration write and its execution is ordered as one
+       without IDO, so it waits for the newest posted TLP taken before
+       it, which covers any floor that the write sets.
      - ordering run, step ``idofloor``: 2 to 4 beats, delays of 1 to 14
        cycles, Cpl and CplD, and a write of the new ID taken 16 to 88
        cycles before the completion
@@ -310,6 +310,21 @@ directed cases at the ports after layout.
        write's header reaches the pins a cycle earlier as well.
      - reads2048 run, step ``readrate``: 2.00 cycles a read at
        ``req_ready`` and on the TX lanes over reads 100 to 600
+   * - R27
+     - With one NPH credit withheld, reads alternate with configuration
+       writes of ``TIMEOUT`` until the non-posted queue is full, so a
+       read waits in the intake and the configuration write behind it
+       cannot execute. Eight completions taken later, with no posted TLP
+       requested since reset, were not sent in 400 cycles. The fix for
+       R25 had made every completion without RO wait until the
+       configuration write executed.
+     - serious
+     - Configuration writes are counted apart from write packets, and a
+       completion waits only for the write packets taken before it
+       (R25's fix as it stands above).
+     - ordering run, step ``cfgwait``: ``TIMEOUT`` writes, ``WIN_ATTR``
+       writes that keep or change a requester ID, eight completions on
+       the TX lanes while the credit is withheld
 
 2. Checked and Found Right
 ==========================

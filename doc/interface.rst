@@ -437,8 +437,8 @@ the oldest non-posted requests and the completions, by these rules.
 
 Between the fabric request port and the completer neighbor port, a write
 packet whose last beat is taken in an earlier cycle than a completion header
-is older than that completion, and a configuration write orders the
-completions taken in later cycles.
+is older than that completion, and a configuration write that changes a
+requester ID applies to the IDO completions taken in later cycles.
 
 4.2 Where requests meet
 -----------------------

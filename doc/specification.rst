@@ -367,10 +367,14 @@ alias.
 Each read records the posted number that it must wait for when the intake
 hands it to the non-posted queue, in port order. A completion with RO
 records it at arrival. A completion without RO records it once every write
-packet and configuration write taken at the request port in an earlier
-cycle has been split or executed, because splitting a packet can take far
-longer than the completion path. Until then it waits in arrival order, and
-its Completer ID is matched against the windows when it records its number.
+packet taken at the request port in an earlier cycle has been split,
+because splitting a packet can take far longer than the completion path.
+Until then it waits in arrival order, and its Completer ID is matched
+against the windows when it records its number. A completion that arrives
+while a configuration write taken in an earlier cycle has not executed is
+ordered as one without IDO, because that write can still change the
+requester IDs and the floor. The completion never waits for the
+configuration write itself, which can wait in the intake behind a read.
 The numbers are as follows.
 
 * A read without IDO, and a completion with neither IDO nor RO, waits for

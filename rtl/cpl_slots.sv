@@ -27,6 +27,7 @@ module cpl_slots #(
   input  logic [8:0]        floor_posted_delta,
   input  logic [1:0]        writes_pending,
   input  logic              write_settled,
+  input  logic [1:0]        configs_pending,
 
   // Slots seen by the issue arbiter
   output logic [15:0]       slot_valid,
@@ -119,7 +120,9 @@ module cpl_slots #(
   assign arrival_beats       = arrival_data ? 3'((arrival_length + 10'd15) >> 4) : 3'd0;
 
   // Relaxed order waits for no posted TLP, and ID-based order for the
-  // newest one of the windows with the Completer ID
+  // newest one of the windows with the Completer ID. While a
+  // configuration write waits to execute, the windows and the floor may
+  // be about to change, so an IDO completion is ordered as one without IDO.
   function automatic logic [8:0] id_delta(input logic [15:0] completer);
     id_delta = floor_posted_delta;
     for (int w = 7; w >= 0; w--) begin
@@ -130,11 +133,14 @@ module cpl_slots #(
   endfunction
 
   logic [8:0] arrival_delta;
+  logic       arrival_by_id;
+
+  assign arrival_by_id = arrival_ido && configs_pending == '0;
 
   always_comb begin
     if (arrival_ro) begin
       arrival_delta = DELTA_SATURATED;
-    end else if (arrival_ido) begin
+    end else if (arrival_by_id) begin
       arrival_delta = id_delta(arrival_completer);
     end else begin
       arrival_delta = '0;
@@ -163,13 +169,12 @@ module cpl_slots #(
   // Posted number and announcement to the issue arbiter
   // ----------------------------------------------------------------
   // The posted count includes a TLP only once the intake has split it off,
-  // which can be many cycles after its packet was accepted, and a
-  // configuration write changes the requester IDs and the floor only when
-  // it executes. A completion without RO that arrives while such writes
-  // are pending therefore waits, in arrival order, until they are numbered
-  // or executed, and then takes its posted number and matches its
-  // Completer ID against the windows. A completion with RO waits for no
-  // posted TLP and is announced at arrival, ahead of a waiting one.
+  // which can be many cycles after its packet was accepted. A completion
+  // without RO that arrives while write packets are pending therefore
+  // waits, in arrival order, until they are numbered, and then takes its
+  // posted number and matches its Completer ID against the windows. A
+  // completion with RO waits for no posted TLP and is announced at
+  // arrival, ahead of a waiting one.
 
   logic [15:0][3:0] waiting_slot;
   logic [15:0]      waiting_ido;
@@ -218,11 +223,11 @@ module cpl_slots #(
   always_ff @(posedge clk) begin
     if (waiting_push) begin
       waiting_slot[waiting_write]   <= free_index;
-      waiting_ido[waiting_write]    <= arrival_ido;
+      waiting_ido[waiting_write]    <= arrival_by_id;
     end
   end
 
-  // Writes still to be numbered or executed ahead of each waiting completion
+  // Write packets still to be numbered ahead of each waiting completion
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
       if (waiting_push && waiting_write == e[3:0]) begin

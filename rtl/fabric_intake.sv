@@ -83,7 +83,8 @@ module fabric_intake (
   output logic [7:0][8:0]  window_posted_delta,
   output logic [8:0]       floor_posted_delta,
   output logic [1:0]       writes_pending,
-  output logic             write_settled
+  output logic             write_settled,
+  output logic [1:0]       configs_pending
 );
 
   localparam logic [1:0] KIND_WRITE      = 2'd0;
@@ -853,19 +854,17 @@ module fabric_intake (
     end
   end
 
-  // Write packets and configuration writes accepted at the port and not
-  // yet numbered or executed. A completion without RO waits for them
-  // before it takes its posted number and matches its Completer ID,
-  // because splitting a packet can take far longer than the completion
-  // path, and a configuration write can change the requester IDs and
-  // the floor. The port handshake is registered first to keep the count
-  // off the input path.
+  // Write packets accepted at the port and not yet numbered. A
+  // completion without RO waits for them before it takes its posted
+  // number and matches its Completer ID, because splitting a packet can
+  // take far longer than the completion path. The port handshake is
+  // registered first to keep the count off the input path.
   logic write_accept;
   logic write_accepted;
   logic write_finish;
 
-  assign write_accept = accept && incoming_last && (incoming_kind == KIND_WRITE || incoming_kind == KIND_CFG_WRITE);
-  assign write_finish = (packet_done && !context_read) || (config_execute && request_kind == KIND_CFG_WRITE);
+  assign write_accept = accept && incoming_last && incoming_kind == KIND_WRITE;
+  assign write_finish = packet_done && !context_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -884,6 +883,34 @@ module fabric_intake (
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n)
       assert (!(writes_pending == 2'd3 && write_accepted && !write_finish));
+  end
+
+  // Configuration writes accepted at the port and not yet executed.
+  // One of them can change the requester IDs and the floor, so a
+  // completion without RO that arrives meanwhile waits for the newest
+  // older posted TLP. It never waits for the write itself, which can sit
+  // behind a read that waits for non-posted queue room.
+  logic config_accept;
+  logic config_accepted;
+  logic config_finish;
+
+  assign config_accept = accept && incoming_kind == KIND_CFG_WRITE;
+  assign config_finish = config_execute && request_kind == KIND_CFG_WRITE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_accepted <= 1'b0;
+      configs_pending <= '0;
+    end else begin
+      config_accepted <= config_accept;
+      configs_pending <= configs_pending + {1'b0, config_accepted} - {1'b0, config_finish};
+    end
+  end
+
+  // The request and skid registers hold at most two configuration writes
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n)
+      assert (!(configs_pending == 2'd2 && config_accepted && !config_finish));
   end
 
   // ----------------------------------------------------------------

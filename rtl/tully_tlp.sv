@@ -291,6 +291,7 @@ module tully_tlp #(
   logic [8:0]              floor_posted_delta;
   logic [1:0]              writes_pending;
   logic                    write_settled;
+  logic [1:0]              configs_pending;
 
   fabric_intake u_fabric_intake (
     .clk                     (clk),
@@ -358,7 +359,8 @@ module tully_tlp #(
     .window_posted_delta     (window_posted_delta),
     .floor_posted_delta      (floor_posted_delta),
     .writes_pending          (writes_pending),
-    .write_settled           (write_settled)
+    .write_settled           (write_settled),
+    .configs_pending         (configs_pending)
   );
 
   window_map u_window_map (
@@ -504,6 +506,7 @@ module tully_tlp #(
     .floor_posted_delta       (floor_posted_delta),
     .writes_pending           (writes_pending),
     .write_settled            (write_settled),
+    .configs_pending          (configs_pending),
     .slot_valid               (),
     .slot_ready               (slot_ready),
     .slot_new                 (slot_new),

@@ -318,6 +318,8 @@ module window_map (
   always_ff @(posedge select_clock) begin
     window_index        <= winner_index;
     window_page         <= select_page + select_translation;
+    // Page plus translation plus one: a subtraction of the complement
+    // maps to one adder with its carry in set
     window_page_next    <= select_page - ~select_translation;
     window_requester_id <= select_requester_id;
     window_tc           <= select_tc;
