@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=ordering,idofloor",
+      "+test=ordering,idofloor,cfgwait",
       "+test=credits",
       "+test=reads2048,readrate",
       "+test=windows",

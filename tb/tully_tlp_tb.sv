@@ -2839,6 +2839,150 @@ module tully_tlp_tb;
   endtask
 
   // ================================================================
+  // Test: completions past a waiting configuration write
+  // ================================================================
+
+  localparam int CFGWAIT_TIMEOUT = 0;
+  localparam int CFGWAIT_ATTR    = 1;
+  localparam int CFGWAIT_NEW_ID  = 2;
+
+  // Window 7 swaps between two requester IDs, so every write of it is a change
+  function automatic void cfgwait_write(int variant, int pair);
+    case (variant)
+      CFGWAIT_TIMEOUT: cfg_write(REG_TIMEOUT, TIMEOUT_RESET);
+      CFGWAIT_ATTR:    cfg_write(12'h018, window_attr(16'h0100, 0, 0, 0));
+      default:         cfg_write(12'h0F8, window_attr(16'h0700 + 16'((pair + 1) % 2), 7, 1, 1));
+    endcase
+  endfunction
+
+  // One read holds the only read header credit, and reads alternate with
+  // configuration writes until the request port closes. Eight completions
+  // without RO are then taken, and no posted TLP is older than them.
+  task automatic cfgwait_case(int variant, string what);
+    bit [15:0] ids[$];
+    read_c     first;
+    read_c     read;
+    ncpl_c     cpl[$];
+    ncpl_c     slowest;
+    longint    reads_before;
+    longint    closed_cycle;
+    longint    taken;
+    longint    last_due;
+    longint    worst;
+    int        low;
+    int        pairs;
+    int        late;
+    bit        pending;
+
+    standard_windows();
+    wait_quiet({what, " setup"});
+    reads_before = link.tx_count[FC_NP];
+
+    // First read takes the credit
+    get_read(read_request(window_base(0), 1), first);
+    wait_issued(first, 400, what);
+    wait_done(first, 400, what);
+
+    // Reads and configuration writes back to back
+    low = 0;
+    pairs = 0;
+    closed_cycle = -1;
+    while (closed_cycle < 0 && pairs < 400) begin
+      if (fabric_q.size() < 4) begin
+        ids.push_back(read_request(window_base(0) + 64'(64 * (pairs + 1)), 1));
+        cfgwait_write(variant, pairs);
+        pairs++;
+      end
+      @(posedge lclk);
+      low = (req_valid && !req_ready) ? low + 1 : 0;
+      if (low == 50)
+        closed_cycle = cycle;
+    end
+
+    if (closed_cycle < 0) begin
+      fail($sformatf("testbench: %s: the request port still takes requests after %0d reads with one read credit",
+                     what, pairs));
+    end else begin
+      // Eight completions, one header a cycle
+      taken = completer.accepted;
+      for (int k = 0; k < 8; k++)
+        cpl.push_back(completer.create((k % 2 == 0) ? 32 : 0, 1'b0, 1'((k / 2) % 2), 16'h0777, 14'(200 + k),
+                                       16'h0100, (k % 4 == 1) ? STATUS_UR : STATUS_CA));
+      while (completer.accepted < taken + 8 && cycle - closed_cycle < 100)
+        @(posedge lclk);
+      if (completer.accepted < taken + 8)
+        fail($sformatf("%s: %0d of 8 neighbor headers taken with every completion slot free", what,
+                       completer.accepted - taken));
+      else if (cpl[7].accept_cycle - cpl[0].accept_cycle != 7)
+        fail($sformatf("%s: 8 neighbor headers taken over %0d cycles, expected one a cycle", what,
+                       cpl[7].accept_cycle - cpl[0].accept_cycle + 1));
+
+      // Every completion on the TX lanes within 100 cycles of its header
+      last_due = cpl[7].accept_cycle + 100;
+      pending = 1;
+      while (pending && cycle <= last_due) begin
+        @(posedge lclk);
+        pending = 0;
+        foreach (cpl[k])
+          pending |= !cpl[k].issued;
+      end
+      late = 0;
+      worst = 0;
+      slowest = null;
+      foreach (cpl[k]) begin
+        if (!cpl[k].issued || cpl[k].tx_cycle - cpl[k].accept_cycle > 100) begin
+          late++;
+          if (slowest == null)
+            slowest = cpl[k];
+        end else if (cpl[k].tx_cycle - cpl[k].accept_cycle > worst) begin
+          worst = cpl[k].tx_cycle - cpl[k].accept_cycle;
+        end
+      end
+      if (late < 8)
+        $display("%s: port closed in cycle %0d after %0d reads were offered, %0d of 8 completions sent, the slowest %0d cycles after its header",
+                 what, closed_cycle, pairs + 1, 8 - late, worst);
+      if (late > 0)
+        fail($sformatf("%s: %0d of 8 completions without RO not sent within 100 cycles of their headers while a configuration write waits behind a read without credit (first tag %0d, no posted TLP)",
+                       what, late, slowest.tag));
+      if (link.tx_count[FC_NP] != reads_before + 1 || handshake_cycle > closed_cycle)
+        fail($sformatf("testbench: %s: the request port reopened or %0d reads were sent with one read credit",
+                       what, link.tx_count[FC_NP] - reads_before));
+    end
+
+    // Credit return: every read is sent and answered once
+    link.auto_return[FC_NP] = 1;
+    link.send_updatefc(FC_NP, model.fc[FC_NP].hdr_used + 64, 0);
+    wait_quiet({what, " after the credit return"}, 8000);
+    foreach (ids[k]) begin
+      get_read(ids[k], read);
+      if (!read.waived && (!read.done || read.done_error))
+        fail($sformatf("%s: read %04x ended with done %0d, error %0d after the credit return", what, read.id,
+                       read.done, read.done_error));
+    end
+    if (link.tx_count[FC_NP] - reads_before != ids.size() + 1)
+      fail($sformatf("%s: %0d reads sent, expected %0d", what, link.tx_count[FC_NP] - reads_before, ids.size() + 1));
+    check_status(what);
+    link.auto_return[FC_NP] = 0;
+  endtask
+
+  // Posted and completion credits are infinite, and the read header limit
+  // stays at 1 until each case returns it
+  task automatic test_cfgwait();
+    watchdog = 20000;
+    link.init_hdr = '{0, 1, 0};
+    link.init_data = '{0, 0, 0};
+    link.hdr_scale = '{0, 0, 0};
+    link.data_scale = '{0, 0, 0};
+    link.auto_return = '{0, 0, 0};
+    power_on();
+    cfgwait_case(CFGWAIT_TIMEOUT, "cfgwait, TIMEOUT rewrite");
+    pulse_lrst(6, ACCESS_NONE, 0, 0);
+    cfgwait_case(CFGWAIT_ATTR, "cfgwait, WIN_ATTR rewrite of window 0");
+    pulse_lrst(6, ACCESS_NONE, 0, 0);
+    cfgwait_case(CFGWAIT_NEW_ID, "cfgwait, requester ID change of window 7");
+  endtask
+
+  // ================================================================
   // Test: rate of 64-byte reads
   // ================================================================
 
@@ -2955,6 +3099,7 @@ module tully_tlp_tb;
       "timeout":     test_timeout();
       "ordercredit": test_ordercredit();
       "idofloor":    test_idofloor();
+      "cfgwait":     test_cfgwait();
       "readrate":    test_readrate();
       default:       fail($sformatf("unknown test %s", name));
     endcase
