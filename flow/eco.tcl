@@ -6,19 +6,24 @@ source [file dirname [info script]]/clock_wires.tcl
 source [file dirname [info script]]/net_names.tcl
 
 # Hold at FF in func, the scan clock legs, hold at SS and FF in shift,
-# then setup at SS in func; eco_route.tcl then routes the nets
-# that these changed. The steps work on extracted wires and leave the
-# nets that they change without wires, which the next steps time on
-# placement estimates. Hold comes first: after a setup step whose nets
-# had no wire delay, hold repair took 203 endpoints at FF for misses,
-# against 15 on the routed layout (run E5). The hold buffers sit beside
-# their loads, so their estimates change little in the steps after.
+# setup at SS in func, then hold again in both modes; eco_route.tcl then
+# routes the nets that these changed. The steps work on extracted wires
+# and leave the nets that they change without wires, which the next
+# steps time on placement estimates. Hold comes first: after a setup
+# step whose nets had no wire delay, hold repair took 203 endpoints at
+# FF for misses, against 15 on the routed layout (run E5). The setup
+# step's buffers take load off flops that also drive hold paths, so
+# hold is repaired once more after it (run E15: an SRAM data pin went
+# from +25.8 to -12.8 ps at FF when its flop's other loads were
+# buffered).
 set step $::env(ECO_STEP)
 set steps {
   hold_func  {6_route          6_eco_hold_func  ff      func}
   legs       {6_eco_hold_func  6_eco_legs       {ss ff} shift}
   hold_shift {6_eco_legs       6_eco_hold_shift {ss ff} shift}
   setup      {6_eco_hold_shift 6_eco_setup      ss      func}
+  late_func  {6_eco_setup      6_eco_late_func  ff      func}
+  late_shift {6_eco_late_func  6_eco_late_shift {ss ff} shift}
 }
 if {![dict exists $steps $step]} {
   error "ECO_STEP is '$step', expected one of [dict keys $steps]"

@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_wires.tcl
 source [file dirname [info script]]/net_names.tcl
 
-read_db $build_dir/6_eco_setup.odb
+read_db $build_dir/6_eco_late_shift.odb
 read_corners ss
 restrict_cells
 set_parasitics

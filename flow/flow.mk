@@ -126,9 +126,10 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_grt.odb $(STAMPS)/route.md5
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/detailed_route.tcl)
 
 # Timing repair on the routed database, one step a session: hold at FF,
-# the scan clock legs, hold in shift, setup at SS, then a route of every
-# signal net from its guide, threshold swaps on the routed result, and
-# delay buffers for the hold misses that are left.
+# the scan clock legs, hold in shift, setup at SS, hold in both modes
+# again, then a route of every signal net from its guide, threshold swaps
+# on the routed result, and delay buffers for the hold misses that are
+# left.
 ECO_OPENROAD := openroad -no_init -no_splash -exit
 
 $(FLOW_BUILD)/6_eco_hold_func.odb: $(FLOW_BUILD)/6_route.odb $(STAMPS)/eco.md5
@@ -143,7 +144,13 @@ $(FLOW_BUILD)/6_eco_hold_shift.odb: $(FLOW_BUILD)/6_eco_legs.odb
 $(FLOW_BUILD)/6_eco_setup.odb: $(FLOW_BUILD)/6_eco_hold_shift.odb
 	$(call timed,6_eco_setup,env ECO_STEP=setup $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_setup.odb $(STAMPS)/eco_route.md5
+$(FLOW_BUILD)/6_eco_late_func.odb: $(FLOW_BUILD)/6_eco_setup.odb
+	$(call timed,6_eco_late_func,env ECO_STEP=late_func $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_BUILD)/6_eco_late_shift.odb: $(FLOW_BUILD)/6_eco_late_func.odb
+	$(call timed,6_eco_late_shift,env ECO_STEP=late_shift $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_late_shift.odb $(STAMPS)/eco_route.md5
 	$(call timed,6_eco,env THREADS=$(ROUTE_THREADS) \
 	  $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
 

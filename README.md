@@ -285,7 +285,8 @@ needed for the last two.
 Other targets: `make synth`, `make floorplan`, `make place` (with timing
 repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg,
-shift hold and setup repair on the routed database, one step a session,
+shift hold and setup repair on the routed database, then hold in both
+modes again, one step a session,
 a route of every signal net from its guide, then threshold swaps for
 setup and slew that keep every wire (a size change of the resizer is
 taken back); `make eco-fix` adds slew repair at
