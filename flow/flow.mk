@@ -11,9 +11,13 @@ THREADS         ?= 8
 # Detailed routing takes most of the run. At 14 threads it reached 49 GB
 # and was stopped by the kernel on a 47 GB machine (run R6)
 ROUTE_THREADS   ?= 10
-# Last pass of the detailed route, counted from 0 (1 makes two passes).
-# Fewer passes leave violations in the layout.
-ROUTE_END_ITER  ?= 64
+# Last pass of the detailed route, counted from 0. The ECO stage routes
+# every signal net again from its guide, so this route serves only the
+# extraction that the ECO repair reads. Its first pass puts in every
+# wire, and the seven passes that cleared its violations took about 80 of its
+# 145 minutes in run R25. FINAL_INPUT=6_route needs the full route
+# (ROUTE_END_ITER=64).
+ROUTE_END_ITER  ?= 0
 # Database that the final stage fills: 6_eco_swap, the ECO stage's
 # repair of the detailed route, 6_eco_fix with the last slew and hold
 # repair after it, or 6_route without either
