@@ -280,6 +280,42 @@ if {$step eq "setup"} {
   set handle [open $report]
   puts "pins over the slew or capacitance limit after repair: [regexp -all VIOLATED [read $handle]]"
   close $handle
+
+  # The resizer buffers a net from its estimated wire, and a net whose
+  # routed wire is far more resistive keeps its miss (run E15: a buffer
+  # tree leaf of 16 loads over 70 um read 309.5 ps at its far load on
+  # R25's route and 348.0 ps after the route of every net, against 320).
+  # Loads still over 85% of the limit get a buffer at their centre, one
+  # for each net. The tighter limit holds only for this search.
+  set_max_transition 272 [current_design]
+  set split_report $build_dir/reports/${to}_slew_split.txt
+  report_check_types -max_slew -violators > $split_report
+  set_max_transition 100000 [current_design]
+  set split_loads {}
+  set handle [open $split_report]
+  foreach line [split [read $handle] \n] {
+    if {![string match "*(VIOLATED)" $line] || ![regexp {^\s*(\S+)} $line -> name]} continue
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {[get_property $pin direction] ne "input" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict lappend split_loads [get_full_name $net] $pin
+  }
+  close $handle
+  set split 0
+  dict for {net_name pins} $split_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set x [expr {$x + [lindex $location 0] / 1000.0}]
+      set y [expr {$y + [lindex $location 1] / 1000.0}]
+    }
+    incr split
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
+      -buffer_name eco_slew_split$split -net_name eco_slew_split${split}_net
+  }
+  puts "nets split for slew: $split, loads moved: [llength [concat {*}[dict values $split_loads]]]"
   allow_slvt
   # Buffer removal is left out so that the hold buffers stay
   repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
