@@ -11,6 +11,11 @@ THREADS         ?= 8
 # Detailed routing takes most of the run. At 14 threads it reached 49 GB
 # and was stopped by the kernel on a 47 GB machine (run R6)
 ROUTE_THREADS   ?= 10
+# The ECO stage's route of every net runs alone on the machine. It peaked
+# at 25.0 GB at 10 threads (run E15), and the router's memory follows the
+# design more than the thread count (run R6: the first pass grew alike at
+# 14 and 10 threads).
+ECO_ROUTE_THREADS ?= 14
 # Last pass of the detailed route, counted from 0. The ECO stage routes
 # every signal net again from its guide, so this route serves only the
 # extraction that the ECO repair reads. Its first pass puts in every
@@ -71,7 +76,7 @@ $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
+$(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)))
 $(eval $(call stamp,eco_swap,$(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,eco_fix,$(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
@@ -155,8 +160,8 @@ $(FLOW_BUILD)/6_eco_late_shift.odb: $(FLOW_BUILD)/6_eco_late_func.odb
 	$(call timed,6_eco_late_shift,env ECO_STEP=late_shift $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_late_shift.odb $(STAMPS)/eco_route.md5
-	$(call timed,6_eco,env THREADS=$(ROUTE_THREADS) \
-	  $(ECO_OPENROAD) -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
+	$(call timed,6_eco,env THREADS=$(ECO_ROUTE_THREADS) \
+	  $(ECO_OPENROAD) -threads $(ECO_ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
 
 # Threshold swaps on the routed database, which keep every wire
 $(FLOW_BUILD)/6_eco_swap.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/eco_swap.md5
