@@ -327,7 +327,10 @@ run |layout_run|, the routed block after the ECO stage's repair, its
 route of every net and its threshold swaps. Sign-off run
 |signoff_run| measured its power and static drop, and run V21 judged
 its timing. What stays open is listed below. Every lane target of this
-document is met at SS and FF on that layout.
+document is met at SS and FF on that layout. The layout is of the RTL
+before its last change, commit ac22a2b, which changes when a completion
+waits behind a configuration write (Tully-TLP Interface Specification,
+section 4.1) and leaves the ports as they are.
 
 ============== ==========================================================
 Item           State on the final layout

@@ -178,6 +178,12 @@ V20 5af0f24 stopped, RTL     -      -         -      -        -      -          
 V21 b1d32f0 E15 final, s/o   -0.7   -0.001    -12.8  -        0      235 x 305 um  -
 V22 b1d32f0 E15 power, ir     -      -         -      -        -      235 x 305 um  -
 W6  b1d32f0 hand-off of E15  -      -         -      -        -      235 x 305 um  216,459
+V23 56b4c60 cfgwait, old RTL -      -         -      -        -      -             -
+V24 56b4c60 bench, cov, mut  -      -         -      -        -      -             -
+S27 ac22a2b synthesis, R27   -      -         -      -        -      26,226 um2    188,067
+P24 ac22a2b placed (R26)     -32.0  -16.3     -      -        -      235 x 305 um  -
+G19 8540244 CI, global       -      -         -      -        -      235 x 305 um  -
+E17 2fa22e3 slew split, E15  +3.2   -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -264,7 +270,11 @@ Records:
 * S26, P23, R25 and G18, the intake and completion slot repair (findings
   R25 and R26) and the rebuild of its layout: 34_intake_repair.rst
 * E15, F2, V20 to V22 and W6, the ECO route and final layout of the
-  current RTL, its sign-off run and hand-off: 35_eco_route_and_signoff.rst
+  RTL of 9bf2a73, its sign-off run and hand-off:
+  35_eco_route_and_signoff.rst
+* V23, V24, S27, P24, R26, E16, E17 and G19, the configuration wait
+  repair (finding R27), the ECO stage's late hold and slew steps, and the
+  rebuild of the layout: 36_configuration_wait.rst
 
 R25's slack is its global route's estimate after repair and its hold the
 ECO step's at FF in ``func`` on its extracted route. E15's slack is the

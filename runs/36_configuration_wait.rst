@@ -1,0 +1,165 @@
+..
+   ----------------------------------------------------------------
+   36_configuration_wait.rst: runs V23, V24, S27, P24, R26, E16, E17, G19
+   ----------------------------------------------------------------
+
+===========================================================================
+Runs V23, V24, S27, P24, R26, E16, E17, G19: Configuration Wait and Rebuild
+===========================================================================
+
+Commit ac22a2b mends finding R27 of the design review, a fault of the
+repair of R25, and commit 56b4c60 adds its bench step. V23 is that step
+on the RTL before the mend, and V24 the bench, coverage and mutants on
+the mended RTL. R26 rebuilds the layout from synthesis (S27) and
+placement (P24), with changes to the flow that E15's results called
+for: hold repaired again after the ECO stage's setup step, and a buffer
+for the loads of a net that the resizer's slew repair leaves over the
+limit (tried on E15's database as E17). Two more cut the run's time:
+one pass of the detailed route before the ECO stage, and 14 threads for
+the ECO stage's route. E16 is the last repair step (``make eco-fix``)
+on E15, outside the flow, to see its route to the end. G19 is
+``.ci/run`` with an empty HOME on a clean clone of commit 8540244.
+
+Completions behind a waiting configuration write (R27)
+======================================================
+
+With one NPH credit withheld, reads alternate at the request port with
+configuration writes of ``TIMEOUT`` that keep its value. Once the
+non-posted queue is full, a read waits in the intake for room in it,
+and the configuration write behind it cannot execute, because the
+intake executes one only when it is drained. Eight completions taken
+at the neighbor port, with no posted TLP requested since reset, were
+then held for as long as the credit was withheld.
+
+R25's repair counted a configuration write in ``writes_pending`` from
+its port handshake until it executed, so that a completion without RO
+took its posted number after it. That made every such completion wait
+for the configuration write itself, and through it for the read and
+the non-posted credit, which no ordering rule asks for.
+
+The intake now counts configuration writes apart
+(``configs_pending``), and a completion without RO waits only for the
+write packets taken before it. One that arrives while a configuration
+write is pending is ordered as one without IDO: it waits for the newest
+posted TLP taken before it, which covers any floor that the write
+sets, and no Completer ID is matched against requester IDs that may
+still change. The block specification's section 5.2 and the
+interface's section 4.1 state the rule.
+
+The new step ``cfgwait`` runs after ``idofloor`` in the ordering run,
+in three cases: ``TIMEOUT`` rewrites, a ``WIN_ATTR`` rewrite of window
+0 that keeps its value, and requester ID changes of window 7, which
+the reads do not use. Each case requires the eight completions on the
+TX lanes within 100 cycles of their headers while the credit is
+withheld, and then returns the credit and checks one response for
+every read.
+
+============================ =============================== ============================
+Step ``cfgwait``             RTL of 9bf2a73 (V23)            RTL of ac22a2b (V24)
+============================ =============================== ============================
+Completions sent in 100      0 of 8 in each case             8 of 8 in each case, the
+cycles                                                       slowest 21 cycles after its
+                                                             header
+Bench                        17 of 18                        18 of 18
+============================ =============================== ============================
+
+V23's first failure:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 8908: cfgwait, TIMEOUT rewrite: 8 of 8 completions
+   without RO not sent within 100 cycles of their headers while a
+   configuration write waits behind a read without credit (first tag
+   200, no posted TLP)
+
+V24, ``signoff run signoff/tully_tlp.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit 56b4c60:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  coverage     3 of 3 items passed, 373 s
+   PASS  bench        18 of 18 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 890 s
+
+Coverage is 99.88% of lines and 99.38% of branches, and the mutants
+check caught 29 of 30 and 20 of 20, with the known survivor in
+``rtl/flit_receiver.sv`` line 526. The ``idofloor`` cases of R25 pass
+on the mended RTL.
+
+E15's hold and slew misses
+==========================
+
+Sign-off run V21 found hold at FF 12.8 ps short at the PDAT2 macro's
+``wd_in[71]``, and 6 pins over the slew limit at SS. The flow's own
+extraction of E15's swap step database gives the same figures, so the
+cause lies in the flow, not in a difference of extraction.
+
+The data path of the hold miss kept its cells from the detailed route
+to the final layout, ``pq_beat_data[327]`` to a hold buffer and an
+inverter. Its flop also drives two setup-critical loads, and the ECO
+stage's setup step buffered them, so the flop's QN net fell from 23.4
+to 6.1 fF:
+
+================================ ========== ========== =========
+Timing of the path at FF         QN load    QN delay   Slack
+================================ ========== ========== =========
+R25's route (flow extraction)    23.4 fF    75.2 ps    +25.8 ps
+E15's ECO route                  6.1 fF     44.4 ps    -12.8 ps
+================================ ========== ========== =========
+
+No step timed hold after the setup step. Two steps, ``late_func`` at FF
+and ``late_shift`` at SS and FF, now repair hold with the ECO stage's
+10 ps margin after it, and the route of every net starts from their
+result.
+
+The six slew pins are loads of one net, ``hfn_12233_0_0_net``, a leaf
+of a buffer tree with 16 loads spread over 70 by 49 um and 40.6 fF of
+wire. Its BUFx6f driver switches in 75.5 ps, and the far scan input
+``u_tag_allocator.sweep_index_q[4]`` SI sees 348.0 ps against 320. On
+R25's route that pin read 309.5 ps, inside the setup step's 10% slew
+margin, yet neither that step's ``repair_design`` nor the fix step's
+mended it, since the resizer sizes its buffering from estimated wires.
+The setup step now gives the loads that are still over 85% of the limit
+after ``repair_design`` a buffer of their own at their centre, one for
+each net. E17 ran the new setup step on E15's ``hold_shift`` database
+in a scratch folder at 4 threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 757 buffers in 447 nets.
+   pins over the slew or capacitance limit after repair: 1
+   nets split for slew: 209, loads moved: 1204
+   repaired, changed nets unrouted: worst setup slack 3.2 ps, total 0.0 ps
+
+The leaf's far scan input was among the loads moved, at 308.9 ps on the
+extracted wire. The listed loads lay between 272.0 and 322.0 ps, half
+of them under 278.8 ps, and the setup repair reached the same +3.2 ps
+as without the split.
+
+Layout rebuild (R26)
+====================
+
+R26 is ``make eco THREADS=8 ROUTE_THREADS=10`` from commit ac22a2b to
+placement (P24), and from commit a44294b on. Its stages so far:
+
+================ ========== ============ ============================================
+Stage            Time (s)   Peak memory  Result
+================ ========== ============ ============================================
+Synthesis        570        1.2 GB       188,067 cells, 26,225.7 um2 (S27)
+Floorplan        65         1.0 GB       core 234.85 x 304.56 um
+Grid             59         1.0 GB
+Placement        1,834      3.6 GB       setup -32.0 ps at ``tx1_data[141]``, ideal
+                                         clocks (P24)
+Clock trees      1,240      3.2 GB       ``lclk`` 270.6 to 317.2 ps at SS
+Tree repair      894        2.7 GB       setup SS -67.6 to +0.2 ps
+Hold, func       299        2.7 GB       11,484 buffers, FF -43.7 to +3.1 ps
+Hold, shift      185        2.8 GB       2,571 buffers, FF -24.4 to +10.0 ps
+Global route     941        4.8 GB       0 overflow, 2,363,534 um, setup +0.2 ps
+================ ========== ============ ============================================
+
+The placement's repair left 539 endpoints under 0 on ideal clocks, the
+worst at the TX ports, where the tree stage's clocks decide. The
+figures follow R25's closely (P23: -39.8 ps at the TX ports; global
+route +0.3 ps, 2,405,851 um).

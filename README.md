@@ -32,31 +32,36 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off. Commit 9bf2a73 changed the RTL for findings
-R25 and R26 of the design review (see "RTL freeze"), and run E15 is the
-final layout of that RTL: R25's route after the ECO stage's repair, its
-route of every net and its threshold swaps. The hand-off views in
-`handoff/`, the lane report, the pin order and the project's reports
-come from E15 (run W6). Sign-off run V21 on E15 ran every check but
-bench, coverage and mutants, which run V20 passed on the same RTL.
-Its constraint audit (sdc, constrained, exceptions) and clocks, routing,
-macros, ir, goals and record checks had not reported when this was
-written, about two hours in; run V22 passed power and ir on E15 (2.00%
-on VDD, 1.89% on VSS). Of the checks that reported, lock, rebuilt,
-size, design, structure, equiv, lvs, drc, gatesim, crossings,
-placement, parasitics, corners, grid and power passed, and three are
-open: setup at SS (-0.7 ps at one endpoint) and hold at FF (-12.8 ps at
-11 endpoints in `func` and 12 in `shift`), 6 pins over the slew limit
-at SS, and the `rtl` tool item.
+The block is not signed off, and there is no layout of the current RTL
+yet. Commit ac22a2b changed the RTL for finding R27 of the design review
+(see "RTL freeze"): completions no longer wait for a configuration write.
+Run R26 rebuilds the layout from that RTL and was still running when this
+was written (see `runs/36_configuration_wait.rst`).
 
-The current RTL passes all twelve bench runs, which hold fourteen tests,
-coverage and 29 of 30 drawn mutants (run G18, commit 31c3109, and again
-in run V20); the survivor is listed below.
+The layout figures below, the picture, the hand-off views in `handoff/`,
+the lane report, the pin order and the project's reports come from run
+E15 (hand-off run W6), the final layout of the previous RTL, that of
+commit 9bf2a73. Sign-off run V21 on E15 ran every check but bench,
+coverage and mutants. Its constraint audit (sdc, constrained,
+exceptions) and clocks, routing, macros, ir, goals and record checks had
+not reported when it was stopped, about three hours in; run V22 passed
+power and ir on E15 (2.00% on VDD, 1.89% on VSS). Of the checks that
+reported, lock, rebuilt, size, design, structure, equiv, lvs, drc,
+gatesim, crossings, placement, parasitics, corners, grid and power
+passed, and three are open: setup at SS (-0.7 ps at one endpoint) and
+hold at FF (-12.8 ps at 11 endpoints in `func` and 12 in `shift`), 6
+pins over the slew limit at SS, and the `rtl` tool item. The flow now
+has a fix for the causes of the hold and slew misses, which R26 is the
+first run of.
+
+The current RTL passes all twelve bench runs, which hold fifteen tests,
+coverage and 29 of 30 drawn mutants (run V24, commit 56b4c60); the
+survivor is listed below.
 
 ## RTL freeze
 
 The RTL was frozen at commit 8a938fe. Later RTL changes need a reason
-from a report, a review finding or a failing test. Five have been made
+from a report, a review finding or a failing test. Six have been made
 since. Commit 9bd619b flushes a lone flit start from its own RX lane
 only, for the failing resets case of finding R23 (see
 `runs/12_random_start_and_receiver_flush.rst`). Commit 89d08d7 takes the
@@ -83,14 +88,17 @@ d805dd2) every register keeps at least 250 ps but the window map's
 26,194 um2 (see `runs/22_packer_cones.rst`).
 
 Commit 9bf2a73 fixes findings R25 and R26 (see
-`runs/34_intake_repair.rst`). A configuration write now counts as
-pending from its port handshake until it executes, so that a completion
-without RO takes its posted number, and matches its Completer ID against
-the windows, after it. The window map adds the translation in its select
-cycle, so that a one-beat packet leaves the intake after two cycles:
-64-byte reads are taken one every two cycles, and a one-beat write's
-header is at the pins in cycle 11. The netlist has 187,745 cells and
-26,206.5 um2 (run S26).
+`runs/34_intake_repair.rst`). The window map adds the translation in
+its select cycle, so that a one-beat packet leaves the intake after two
+cycles: 64-byte reads are taken one every two cycles, and a one-beat
+write's header is at the pins in cycle 11. Commit ac22a2b fixes finding
+R27 and, with it, R25 as it stands (see
+`runs/36_configuration_wait.rst`). A completion without RO waits only for
+the write packets taken before it. One that arrives while a
+configuration write waits to execute is ordered as one without IDO, so
+it never waits for that write, which can sit in the intake behind a
+read without non-posted credit. The netlist has 188,067 cells and
+26,225.7 um2 (run S27).
 
 The frozen RTL with the first three changes synthesizes to 184,723 cells and
 25,825 um2 (run S11, commit 1fbe527). At 56% utilization and a height 1.3
@@ -104,18 +112,19 @@ figure, with the run and commit that made it. Bench figures come from
 `signoff run signoff/tully_tlp.toml --only lock,design,bench,mutants`.
 Timing before routing uses placement or global route estimates. Figures
 that rest on the SRAM macros' typical-only timing views are estimates.
+Layout figures come from E15, the final layout of the previous RTL.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, G18, 31c3109 | met |
-| Posted write latency | at most 12 cycles | 11 cycles for a one-beat write, 10 for two to four beats | bench latency, G18, 31c3109 | met |
-| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, G18, 31c3109 | met |
-| 64-byte reads (block specification, section 3.4) | one every 2 cycles | 2.00 cycles a read over reads 100 to 600, at `req_ready` and on the TX lanes | bench readrate, G18, 31c3109 | met |
+| Four 256-byte writes | at most 19 cycles | 18.46 cycles | bench workload, V24, 56b4c60 | met |
+| Posted write latency | at most 12 cycles | 11 cycles for a one-beat write, 10 for two to four beats | bench latency, V24, 56b4c60 | met |
+| Completion latency | at most 12 cycles | 10 cycles (11 in rxphase) | bench latency and rxphase, V24, 56b4c60 | met |
+| 64-byte reads (block specification, section 3.4) | one every 2 cycles | 2.00 cycles a read over reads 100 to 600, at `req_ready` and on the TX lanes | bench readrate, V24, 56b4c60 | met |
 | Issue decision | one cycle | one cycle from registered state; no idle DW between granted TLPs | bench latency, d3bdf29 | met in simulation |
 | Setup after placement, `func` | no worse than -50 ps at SS | -39.8 ps at the TX ports on ideal clocks, -22.9 ps at a register (`cpl_hdr_valid` to `u_cpl_slots.occupancy`), TNS -18.4 ns | P23, 9bf2a73 | met |
 | Setup at SS, `func` | slack at least 0 | -0.7 ps at 1 endpoint, `u_posted_queue.beat_fill_seq[0]` to `u_tlp_packer.window_low[1][429]`, after the swap step took back a size change under routed wires (+3.7 ps with it); -24.0 ps at 73 endpoints after the route of every net; TT, FF and `shift` met | V21 on E15, b1d32f0; E15 | open |
 | Hold at FF and SS | slack at least 0 | FF -12.8 ps at 11 endpoints in `func` and 12 in `shift`, the worst `pq_beat_data[327]` to the PDAT2 macro's `wd_in[71]`; SS and TT met; `make eco-fix` mends them before its own route (+3.4 and +3.0 ps on E15), which is not in the default flow | V21 on E15, b1d32f0; E15 | open |
-| Cells | about 50,000 (an estimate); the size check's bar is 340,000 (1.5 times the locked `cells` of 226,667) | 187,745 at synthesis; 169,766 in the size check, buffers and ties aside; 216,459 in E15's final layout with trees, repair and hold buffers (fill, decap, tap and end-cap cells aside) | S26, 9bf2a73; design report W6 on E15, b1d32f0 | 3.8 times the estimate at synthesis; size check passes |
+| Cells | about 50,000 (an estimate); the size check's bar is 340,000 (1.5 times the locked `cells` of 226,667) | 188,067 at synthesis of the current RTL; 169,766 in the size check of the previous RTL, buffers and ties aside; 216,459 in E15's final layout with trees, repair and hold buffers (fill, decap, tap and end-cap cells aside) | S27, ac22a2b; S26, 9bf2a73; design report W6 on E15, b1d32f0 | 3.8 times the estimate at synthesis; size check passes |
 | Outline | 1.3:1 at 56%; die at most 75,000 um2, height over width 1.28 to 1.32 | core 234.85 x 304.56 um, die 239.17 x 313.20 um (74,907 um2, 1.310), 56.7% for the current netlist, whose 56% core would have made a die of 75,764 um2 | P22 floorplan, 768e480; G8 | met |
 | SLVT share | at most 32% | 1.89% of 216,459 cells (4,088) on E15's final layout | design report W6 on E15, b1d32f0 | met |
 | TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 13.2 ps, hold at least 40.1 ps, spread at most 55.0 ps at SS; 45.6, 54.8 and 29.7 ps at FF; extracted on E15's final layout | lane report W6 on E15, b1d32f0 | met |
@@ -128,8 +137,8 @@ that rest on the SRAM macros' typical-only timing views are estimates.
 | Static IR drop | at most 2.5% per rail | 2.00% on VDD (14.0 mV) and 1.89% on VSS (13.2 mV) on E15; estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V22 on E15, b1d32f0 | met (estimate) |
 | Power | (reported) | 162.3 mW at TT on the bench's workload, of which macros 75.4 mW, clock trees 22.1 mW, registers 41.4 mW and logic 23.4 mW, on E15; estimate (SRAM power from their Liberty files plus the specification's figures) | V22 on E15, b1d32f0 | reported |
 | DRC and LVS | no class of error beyond a stock block's | drc 3 of 3, lvs 7 of 7 on E15 | V21 on E15, b1d32f0 | met |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | G18, 31c3109 | met |
-| Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | G18, 31c3109 | met; in CI |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | V24, 56b4c60 | met |
+| Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | V24, 56b4c60 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,072 flops; the shift simulation passes on the final database; crossings passes 10 of 10 on the final netlist | scan-sim W6 on E15; V21 on E15, b1d32f0 | met |
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21) | V21 on E15, b1d32f0; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | 24 of 24 runs on the synthesized and E15's final netlist; the four-state reset check finds no control output unknown on the final netlist | V21 on E15, b1d32f0; xcheck W6 | met |
@@ -144,16 +153,16 @@ Closed:
   and the protocol models (`doc/models.rst`, `make model`).
 - The full RTL, one module per file, with every SRAM, clock gate, clock mux,
   clock inverter and synchronizer behind a wrapper, and a registered reset
-  copy beside each unit; frozen at 8a938fe, with five changes since, each
-  for a finding or a report (see "RTL freeze"), the last for findings R25
-  and R26: completions ordered behind a configuration write, and 64-byte
-  reads at one every two cycles.
+  copy beside each unit; frozen at 8a938fe, with six changes since, each
+  for a finding or a report (see "RTL freeze"), the last for finding R27:
+  completions no longer wait for a configuration write that waits behind
+  a read.
 - The self-checking testbench with its reference model, written from the
-  specification: twelve runs of fourteen tests, about 18 s together, all
+  specification: twelve runs of fifteen tests, about 18 s together, all
   passing from zeros and from random starts, including one run for each
   counterexample of the protocol models, the lane resets with the lanes a
   cycle apart, the test-mode resets, tests for every mutant that once
-  survived, and the cases of findings R25 and R26, which fail on the RTL
+  survived, and the cases of findings R25 to R27, which fail on the RTL
   before their fix.
 - Constraints for both modes, and the flow from synthesis to GDS with a
   database after each stage; `make views` writes the hand-off views into
@@ -208,8 +217,14 @@ Open (each sign-off miss has its row in `signoff/pending`):
   `u_tlp_packer.window_low[1][429]`, and hold at FF 12.8 ps short at 11
   endpoints in `func` and 12 in `shift`, SRAM inputs of the PDAT2 macro
   among them. 6 pins are over the slew limit at SS, the worst 348.0 ps
-  against 320 ps. The ECO stage's hold repair left +10.0 ps before the
-  route of every net, which took the rest.
+  against 320 ps. The hold misses came from the ECO stage's setup step,
+  whose buffers took load off flops that also drive hold paths (the
+  PDAT2 path went from +25.8 to -12.8 ps), and the six slew pins are
+  loads of one buffer tree leaf whose wire the resizer's slew repair
+  underrates. The ECO stage now repairs hold in both modes after its
+  setup step, and buffers the loads that are still over 85% of the slew
+  limit after the resizer's repair (see
+  `runs/36_configuration_wait.rst`); R26 is the first layout with both.
 - V21's constraint audit, clocks, routing, macros, ir, goals and record
   checks had not reported when this was written. Run V22 (`--only
   power,ir`) measured E15's drop and power for the integration notes'
@@ -236,9 +251,11 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Hold: the hold stage takes 11,688 `func` and 6,815 `shift` buffers
   before global route (run R25).
 - Turnaround: on this machine the flow from synthesis to the final
-  layout takes about 9 hours (R25 and E15, with the detailed route and
+  layout took about 9 hours (R25 and E15, with the detailed route and
   the ECO route at 8,691 s and 11,212 s), and a sign-off run of the
-  final layout about three hours more.
+  final layout about three hours more. The detailed route before the
+  ECO stage now makes one pass, since the ECO stage routes every net
+  again, which saves about 80 minutes.
 - The `rtl` check reports 601 registers on E15's final netlist (run
   V21, the tool item tried again), 600 on E13's (V18), 601 on E10's
   (V15) and R23's (V14), 600 on R22's and
@@ -311,7 +328,9 @@ the project's own checks, the lane report and the pin order
 `runs/signoff.csv`). The sign-off command alone took 2 hours 44 minutes on E10's
 final layout (run V15), most of it in the constraint audit of each mode
 and in the routing check. `ROUTE_END_ITER` sets the last pass of the detailed
-route, counted from 0 (64 by default; run R12 used 1). Each stage
+route, counted from 0: 0 by default, a single pass whose wires the ECO
+stage's repair is timed on before its route of every net, and 64 for a
+route to no violation (run R25). Each stage
 reruns when the content of its inputs changes, so a change of the RTL
 rebuilds every stage after synthesis.
 
