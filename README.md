@@ -142,7 +142,7 @@ Layout figures come from E15, the final layout of the previous RTL.
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,072 flops; the shift simulation passes on the final database; crossings passes 10 of 10 on the final netlist | scan-sim W6 on E15; V21 on E15, b1d32f0 | met |
 | Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21) | V21 on E15, b1d32f0; V10 | open (rtl, tool) |
 | Gate-level bench | pass from random starts | 24 of 24 runs on the synthesized and E15's final netlist; the four-state reset check finds no control output unknown on the final netlist | V21 on E15, b1d32f0; xcheck W6 | met |
-| Sign-off in `func` and `shift` | SIGNOFF PASS | V21 on E15 (every check but bench, coverage and mutants, which V20 passed on the same RTL): 15 passed, among them rebuilt, equiv, lvs, drc, gatesim, crossings, grid, power and corners; open: slack (setup -0.7 ps at SS, hold -12.8 ps at FF), electrical (6 slew pins), rtl (tool); sdc, constrained, exceptions, clocks, routing, macros, ir, goals and record had not reported when this was written | V21 on E15, V20, b1d32f0 | open |
+| Sign-off in `func` and `shift` | SIGNOFF PASS | V21 on E15 (every check but bench, coverage and mutants, which V20 passed on the same RTL): 15 passed, among them rebuilt, equiv, lvs, drc, gatesim, crossings, grid, power and corners; open: slack (setup -0.7 ps at SS, hold -12.8 ps at FF), electrical (6 slew pins), rtl (tool); sdc, constrained, exceptions, clocks, routing, macros, ir, goals and record had not reported when it was stopped; no sign-off run of the current RTL yet | V21 on E15, V20, b1d32f0 | open |
 
 ## What is closed and open
 
@@ -226,10 +226,10 @@ Open (each sign-off miss has its row in `signoff/pending`):
   limit after the resizer's repair (see
   `runs/36_configuration_wait.rst`); R26 is the first layout with both.
 - V21's constraint audit, clocks, routing, macros, ir, goals and record
-  checks had not reported when this was written. Run V22 (`--only
+  checks had not reported when it was stopped. Run V22 (`--only
   power,ir`) measured E15's drop and power for the integration notes'
-  figures (W6). On the previous RTL the clocks check passed 10 of 10
-  (V17 on E12).
+  figures (W6). On the earlier layout E12 the clocks check passed 10 of
+  10 (V17).
 - The swap step sized one cell up under its routed wires on E15's ECO
   route (AO21x1 to AO21x2, 54 nm wider), which the resizer's `vt_swap`
   sequence allows. The step now takes such a change back, and E15 is
