@@ -163,3 +163,28 @@ The placement's repair left 539 endpoints under 0 on ideal clocks, the
 worst at the TX ports, where the tree stage's clocks decide. The
 figures follow R25's closely (P23: -39.8 ps at the TX ports; global
 route +0.3 ps, 2,405,851 um).
+
+Route of the fix step on E15 (E16)
+==================================
+
+E16 ran the route of ``make eco-fix`` on E15's fix-step database (slew,
+``func`` and ``shift`` steps of the previous record) in a scratch
+folder at 4 threads, beside R26:
+
+=========== ======================================================
+Attempt     Result
+=========== ======================================================
+1           pin access of every instance, then DRT-1231 at
+            ``u_rx_lane0.capture_data_q[227]`` SE, an untouched net
+            (``scan_en_tree_0_1302_net``); 6,956 s with 35 minutes
+            paused
+2           58 nets to route; pin access 63 minutes, first pass 48
+            minutes over the whole die, 262 violations; stopped in
+            the second pass to free the machine for R26
+=========== ======================================================
+
+The router's passes walk every region of the die however few nets are
+open, so a route of a few nets in the fix step costs about as much as
+the ECO stage's route of every net. The fix step stays outside the
+default flow, and the causes of E15's last hold and slew misses are
+repaired in the ECO stage before its route instead.

@@ -183,6 +183,7 @@ V24 56b4c60 bench, cov, mut  -      -         -      -        -      -          
 S27 ac22a2b synthesis, R27   -      -         -      -        -      26,226 um2    188,067
 P24 ac22a2b placed (R26)     -32.0  -16.3     -      -        -      235 x 305 um  -
 G19 8540244 CI, global       -      -         -      -        -      235 x 305 um  -
+E16 ac22a2b eco-fix, E15     -      -         -      -        262    235 x 305 um  -
 E17 2fa22e3 slew split, E15  +3.2   -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 

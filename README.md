@@ -238,7 +238,12 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - `make eco-fix` (`flow/eco_fix.tcl`), the last slew and hold repair
   with a route of the changed nets, is not part of the default flow:
   its route stopped on a pin without an access point on E13 (DRT-1231),
-  and its retry has not been run to the end. It did not run on E15.
+  and on E15 (run E16) its route cost as much as a full one. Its first
+  attempt stopped on DRT-1231 at an RX capture flop's SE pin after pin
+  access, and its retry of 58 nets took 63 minutes of pin access and 48
+  of a first pass over the whole die (262 violations) at 4 threads, and
+  was stopped in its second pass. The repair now sits in the ECO stage
+  before its route of every net.
 - Static IR drop is counted with the SRAM power that sign-off adds:
   the locked `[power]` table is added to each macro's own Liberty power
   (2.82 mW each), so an NPH macro counts 5.82 mW where the
