@@ -295,7 +295,9 @@ if {$step eq "setup"} {
   set handle [open $split_report]
   foreach line [split [read $handle] \n] {
     if {![string match "*(VIOLATED)" $line] || ![regexp {^\s*(\S+)} $line -> name]} continue
-    set pin [get_pins $name]
+    # Output ports are listed too, and are left to the port buffers
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
     set net [get_nets -of_objects $pin]
     if {[get_property $pin direction] ne "input" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
     dict lappend split_loads [get_full_name $net] $pin
