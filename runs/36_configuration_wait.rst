@@ -188,3 +188,36 @@ open, so a route of a few nets in the fix step costs about as much as
 the ECO stage's route of every net. The fix step stays outside the
 default flow, and the causes of E15's last hold and slew misses are
 repaired in the ECO stage before its route instead.
+
+R26 from the detailed route
+---------------------------
+
+The detailed route made its one pass in 4,304 s (peak 24.6 GB, 76,200
+violations, pass 45 minutes beside E16), against 8,691 s for R25's
+eight passes. The ECO stage's steps on it:
+
+=============== ======== ==================================================
+Step            Time     Result
+=============== ======== ==================================================
+``hold_func``   1,060 s  hold FF -20.0 ps (TNS -678.4) to +8.3 ps
+``legs``        976 s    RX scan legs 5 of 7 and 7 of 9 buffers kept;
+                         ``scan_ck`` +15.3/-18.5 and +17.2/-20.7 ps from
+                         ``lclk`` at SS/FF
+``hold_shift``  1,571 s  hold FF -50.7 to +10.0 ps
+``setup``       stopped  setup SS -28.1 ps before; 666 slew buffers in 388
+                         nets, no pin over the limit after them
+=============== ======== ==================================================
+
+The first setup step stopped in the slew split, whose report also lists
+output ports (``scan_out[10]``), which ``get_pins`` does not find:
+
+.. code-block:: text
+
+   [WARNING STA-0363] pin 'scan_out[10]' not found.
+   [ERROR STA-2200] get_property object is null.
+
+The split now skips ports (commit c5f16c3). The change lies in
+the setup step's own branch, so the databases of the three steps before
+it were kept: the stamp was rewritten and their dates set after it by
+hand, where make would have redone them with the same result. The
+setup step then ran again.
