@@ -206,7 +206,16 @@ Step            Time     Result
 ``hold_shift``  1,571 s  hold FF -50.7 to +10.0 ps
 ``setup``       stopped  setup SS -28.1 ps before; 666 slew buffers in 388
                          nets, no pin over the limit after them
+``setup``       926 s    the same repair; 167 nets split for slew (852
+                         loads); setup SS -28.1 to -0.4 ps (TNS -0.4 ps)
+``late_func``   683 s    hold FF -55.2 ps (TNS -18,159.6 ps) to +10.0 ps;
+                         845 nets to route again
 =============== ======== ==================================================
+
+The setup step's changed nets are timed on placement estimates in
+``late_func``, which reads hold misses there as E5 did (-55.2 ps, where
+``hold_func`` began at -20.0 ps on extracted wires), so its repair errs
+on the side of more delay buffers.
 
 The first setup step stopped in the slew split, whose report also lists
 output ports (``scan_out[10]``), which ``get_pins`` does not find:

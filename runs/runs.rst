@@ -185,6 +185,7 @@ P24 ac22a2b placed (R26)     -32.0  -16.3     -      -        -      235 x 305 u
 G19 8540244 CI, global       -      -         -      -        -      235 x 305 um  -
 E16 ac22a2b eco-fix, E15     -      -         -      -        262    235 x 305 um  -
 E17 2fa22e3 slew split, E15  +3.2   -         -      -        -      235 x 305 um  -
+R26 c5f16c3 rebuild, ECO     -0.4   -0.0004   +10.0  0        76,200 235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -276,6 +277,12 @@ Records:
 * V23, V24, S27, P24, R26, E16, E17 and G19, the configuration wait
   repair (finding R27), the ECO stage's late hold and slew steps, and the
   rebuild of the layout: 36_configuration_wait.rst
+
+R26's slack is its ECO setup step's own at SS, its hold the
+``late_func`` step's at FF, both with the changed nets on placement
+estimates, and its DRC count that of its one-pass detailed route; its
+ECO route, final layout and sign-off had not run when the table was
+last written.
 
 R25's slack is its global route's estimate after repair and its hold the
 ECO step's at FF in ``func`` on its extracted route. E15's slack is the
