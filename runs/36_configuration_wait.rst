@@ -210,12 +210,16 @@ Step            Time     Result
                          loads); setup SS -28.1 to -0.4 ps (TNS -0.4 ps)
 ``late_func``   683 s    hold FF -55.2 ps (TNS -18,159.6 ps) to +10.0 ps;
                          845 nets to route again
+``late_shift``  800 s    hold FF -63.2 ps (TNS -19,389.0 ps) to +10.0 ps;
+                         604 nets to route again
 =============== ======== ==================================================
 
 The setup step's changed nets are timed on placement estimates in
 ``late_func``, which reads hold misses there as E5 did (-55.2 ps, where
 ``hold_func`` began at -20.0 ps on extracted wires), so its repair errs
-on the side of more delay buffers.
+on the side of more delay buffers. The ECO stage's route of every net
+started at 14 threads when this record was written; its result, the
+final layout and the sign-off run go into the next record.
 
 The first setup step stopped in the slew split, whose report also lists
 output ports (``scan_out[10]``), which ``get_pins`` does not find:

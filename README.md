@@ -37,9 +37,9 @@ yet. Commit ac22a2b changed the RTL for finding R27 of the design review
 (see "RTL freeze"): completions no longer wait for a configuration write.
 Run R26 rebuilds the layout from that RTL (see
 `runs/36_configuration_wait.rst`). When this was written it had passed
-global route with no overflow and the ECO stage's repair steps up to its
-second hold step in `func`; the ECO stage's route of every net, the
-final layout, its hand-off and its sign-off are still to run.
+global route with no overflow and every repair step of the ECO stage;
+the ECO stage's route of every net, the final layout, its hand-off and
+its sign-off are still to run.
 
 The layout figures below, the picture, the hand-off views in `handoff/`,
 the lane report, the pin order and the project's reports come from run
