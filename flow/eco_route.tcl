@@ -38,10 +38,15 @@ puts "signal nets routed again from their guides: $destroyed"
 # ----------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $build_dir/reports/6_eco_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -verbose 1
+set drc_report [open $build_dir/reports/6_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+puts "violations left after the route: $violations"
 check_antennas -report_file $build_dir/reports/6_eco_antennas.rpt
 check_supplies
 save_stage 6_eco

@@ -16,6 +16,11 @@ ROUTE_THREADS   ?= 10
 # design more than the thread count (run R6: the first pass grew alike at
 # 14 and 10 threads).
 ECO_ROUTE_THREADS ?= 14
+# Last pass of the ECO stage's route. In run R26 four M3 spacing
+# violations stayed from pass 22 on, and the router's stubborn-tile passes
+# then grew to over half an hour each, so the route stops at pass 40
+# with what is left in reports/6_eco_drc.rpt.
+ECO_ROUTE_END_ITER ?= 40
 # Last pass of the detailed route, counted from 0. The ECO stage routes
 # every signal net again from its guide, so this route serves only the
 # extraction that the ECO repair reads. Its first pass puts in every
@@ -76,7 +81,7 @@ $(eval $(call stamp,hold,$(FLOW_DIR)/hold.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW
 $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)))
+$(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)))
 $(eval $(call stamp,eco_swap,$(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,eco_fix,$(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
@@ -160,7 +165,7 @@ $(FLOW_BUILD)/6_eco_late_shift.odb: $(FLOW_BUILD)/6_eco_late_func.odb
 	$(call timed,6_eco_late_shift,env ECO_STEP=late_shift $(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_late_shift.odb $(STAMPS)/eco_route.md5
-	$(call timed,6_eco,env THREADS=$(ECO_ROUTE_THREADS) \
+	$(call timed,6_eco,env THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
 	  $(ECO_OPENROAD) -threads $(ECO_ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
 
 # Threshold swaps on the routed database, which keep every wire
