@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------
-   36_configuration_wait.rst: runs V23, V24, S27, P24, R26, E16, E17, G19
+   36_configuration_wait.rst: runs V23 to V25, S27, P24, R26, E16, E17, G19, G20
    ----------------------------------------------------------------
 
-===========================================================================
-Runs V23, V24, S27, P24, R26, E16, E17, G19: Configuration Wait and Rebuild
-===========================================================================
+====================================================================================
+Runs V23 to V25, S27, P24, R26, E16, E17, G19, G20: Configuration Wait and Rebuild
+====================================================================================
 
 Commit ac22a2b mends finding R27 of the design review, a fault of the
 repair of R25, and commit 56b4c60 adds its bench step. V23 is that step
@@ -17,8 +17,10 @@ for the loads of a net that the resizer's slew repair leaves over the
 limit (tried on E15's database as E17). Two more cut the run's time:
 one pass of the detailed route before the ECO stage, and 14 threads for
 the ECO stage's route. E16 is the last repair step (``make eco-fix``)
-on E15, outside the flow, to see its route to the end. G19 is
-``.ci/run`` with an empty HOME on a clean clone of commit 8540244.
+on E15, outside the flow, to see its route to the end. G19 and G20 are
+``.ci/run`` with an empty HOME on clean clones of commits 8540244 and
+4b684af, and V25 is the ``rtl`` check on R26's database before its
+ECO route.
 
 Completions behind a waiting configuration write (R27)
 ======================================================
@@ -234,3 +236,85 @@ the setup step's own branch, so the databases of the three steps before
 it were kept: the stamp was rewritten and their dates set after it by
 hand, where make would have redone them with the same result. The
 setup step then ran again.
+
+ECO route of R26
+----------------
+
+The ECO stage's route of every net ran at 14 threads from the
+``late_shift`` database (``make gds THREADS=8``, commit 4b684af). Pin
+access took 13 minutes, and its violations after each pass were:
+
+.. code-block:: text
+
+   94291 18129 14366 2571 1428 1079 878 737 635 404 273 141 91 29 17
+   12 12 12 11 10 8 8 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4 4
+   4 4
+
+Passes 28, 29, 36, 47 and 48 printed no count.
+
+The first pass found 94,291 violations, against 77,539 on E15, with
+the 1,449 nets of the two late hold steps and the 167 split nets
+among the new wires. Passes 0 to 3 took 108 minutes, the router reached
+8 violations after pass 20 (about three hours in), and 4 stayed from
+pass 22 on, all of them M3 spacing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4.
+   Viol/Layer          M3
+   Metal Spacing        4
+
+From then on the router alternated short passes over the guides with
+its stubborn-tile passes, which grew from under 5 minutes to 33.6
+minutes (pass 43, 3 h 6 min of CPU time) and 41.1 minutes (pass 46,
+3 h 38 min). The router writes the locations of its violations only when it
+ends, so their nets are not known:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 43rd stubborn tiles iteration.
+   [INFO DRT-0267] cpu time = 03:05:34, elapsed time = 00:33:39, memory = 20663.64 (MB), peak = 26453.64 (MB)
+
+The route was stopped in pass 53 after 5 hours 15 minutes, since its
+remaining passes could not end in the time left for the run, and
+nothing after it has run. No
+database of the ECO route was written, so the swap step, the final layout, the hand-off and the
+sign-off run of R26 are still to come. Its peak memory was 26.5 GB at
+14 threads.
+
+The ECO stage's route now stops after pass 40 (``ECO_ROUTE_END_ITER``,
+commit 972b61c), where R26 would have reached its 4 violations
+and spent about 3 hours 15 minutes, and prints the count left in its
+report. A stop with violations left is then seen in the swap step's
+database and in sign-off's routing and drc checks, with the report
+naming their nets, where the unbounded route would have run past the
+session.
+
+The ``rtl`` check again (V25)
+-----------------------------
+
+V25 ran the ``rtl`` check alone with signoff 1.6d on R26's
+``late_shift`` database, through a scratch copy of the configuration
+whose ``odb`` named that database, beside the route at one job. It
+reports the same count as on every stitched netlist before it:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2282 s
+           fail registers: 601 of 42832 registers' next states differ from the RTL: u_fabric_intake.stored_total, rsp_id[0], rsp_id[10], rsp_id[11], rsp_id[12] and 596 more
+           note: compared only with scan_en = 0, test_mode = 0
+
+Its list of points holds 600 unmatched registers, 26 undecided, one
+that differs and 21 found only in the netlist. The tool item in
+``signoff/pending`` stays, with this run added.
+
+Continuous integration (G20)
+----------------------------
+
+G20 is ``.ci/run`` with an empty HOME on a clean clone of commit
+4b684af, beside the route. It passed in 2,575 s: bench 18 of 18,
+coverage, mutants (2 of 2 items, with the known survivor in
+``rtl/flit_receiver.sv`` line 526), the flow
+through global placement with its checks, ``signoff run --early``, the
+scan shift simulation and the four-state reset check. Commit 972b61c,
+which follows it, changes only the ECO route, which CI does not run.

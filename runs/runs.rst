@@ -186,6 +186,8 @@ G19 8540244 CI, global       -      -         -      -        -      235 x 305 u
 E16 ac22a2b eco-fix, E15     -      -         -      -        262    235 x 305 um  -
 E17 2fa22e3 slew split, E15  +3.2   -         -      -        -      235 x 305 um  -
 R26 c5f16c3 rebuild, ECO     -0.4   -0.0004   +10.0  0        76,200 235 x 305 um  -
+V25 4b684af rtl, R26 pre-ECO -      -         -      -        -      -             -
+G20 4b684af CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -274,15 +276,16 @@ Records:
 * E15, F2, V20 to V22 and W6, the ECO route and final layout of the
   RTL of 9bf2a73, its sign-off run and hand-off:
   35_eco_route_and_signoff.rst
-* V23, V24, S27, P24, R26, E16, E17 and G19, the configuration wait
+* V23 to V25, S27, P24, R26, E16, E17, G19 and G20, the configuration wait
   repair (finding R27), the ECO stage's late hold and slew steps, and the
   rebuild of the layout: 36_configuration_wait.rst
 
 R26's slack is its ECO setup step's own at SS, its hold the
 ``late_func`` step's at FF, both with the changed nets on placement
-estimates, and its DRC count that of its one-pass detailed route; its
-ECO route, final layout and sign-off had not run when the table was
-last written.
+estimates, and its DRC count that of its one-pass detailed route. Its
+ECO route was stopped in pass 53 with 4 violations left from pass 22
+on, before it wrote a database, so R26 has no final layout. V25 is the
+``rtl`` check alone on R26's database before the ECO route.
 
 R25's slack is its global route's estimate after repair and its hold the
 ECO step's at FF in ``func`` on its extracted route. E15's slack is the

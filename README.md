@@ -36,10 +36,13 @@ The block is not signed off, and there is no layout of the current RTL
 yet. Commit ac22a2b changed the RTL for finding R27 of the design review
 (see "RTL freeze"): completions no longer wait for a configuration write.
 Run R26 rebuilds the layout from that RTL (see
-`runs/36_configuration_wait.rst`). When this was written it had passed
-global route with no overflow and every repair step of the ECO stage;
-the ECO stage's route of every net, the final layout, its hand-off and
-its sign-off are still to run.
+`runs/36_configuration_wait.rst`). It passed global route with no
+overflow and every repair step of the ECO stage. The ECO stage's route
+of every net kept 4 M3 spacing violations from its pass 22 on, and its
+later passes grew past half an hour each, so it was stopped in pass 53
+before it wrote a database. That route now stops after pass 40 (commit
+972b61c). The final layout of the current RTL, its hand-off and its
+sign-off are still to run.
 
 The layout figures below, the picture, the hand-off views in `handoff/`,
 the lane report, the pin order and the project's reports come from run
@@ -134,7 +137,7 @@ Layout figures come from E15, the final layout of the previous RTL.
 | RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.8 ps at SS; 79.1 ps, 7.5 ps at FF; setup and hold slack of the 264 capture paths at least 214.8 ps; extracted on E15's final layout | lane report W6 on E15, b1d32f0 | met |
 | `lclk` insertion and skew | 350 ps, 80 ps | 252.7 to 317.6 ps, skew 64.9 ps at SS; 167.4 to 223.8 ps, skew 56.4 ps at FF; extracted on E15's final layout | clock report W6 on E15, b1d32f0 | met |
 | Global route | no overflow | 0 on every layer, 2,405,851 um, setup at SS +0.3 ps on its estimate | R25, 31c3109 | met |
-| Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; the ECO stage's route of every net: 0 after 8 passes (77,539 to 0), 11,212 s, 25.0 GB, no antenna violation | R25, 31c3109; E15, 415cf49 | met; lvs and drc pass on E15 (V21) |
+| Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; the ECO stage's route of every net: 0 after 8 passes (77,539 to 0), 11,212 s, 25.0 GB, no antenna violation; on the current RTL that route kept 4 M3 spacing violations from pass 22 to pass 52, and it was stopped in pass 53 without a database (94,291 after pass 0, 26.5 GB at 14 threads) | R25, 31c3109; E15, 415cf49; R26, 4b684af | met on the previous RTL; lvs and drc pass on E15 (V21); open on the current RTL |
 | Slew and capacitance | library limits | 6 pins over the slew limit at SS, the worst `u_tag_allocator.sweep_index_q[4]` SI at 348.0 ps against 320 ps; no capacitance miss | V21 timing session on E15, b1d32f0 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 2.00% on VDD (14.0 mV) and 1.89% on VSS (13.2 mV) on E15; estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V22 on E15, b1d32f0 | met (estimate) |
@@ -143,7 +146,7 @@ Layout figures come from E15, the final layout of the previous RTL.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | V24, 56b4c60 | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | V24, 56b4c60 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,072 flops; the shift simulation passes on the final database; crossings passes 10 of 10 on the final netlist | scan-sim W6 on E15; V21 on E15, b1d32f0 | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21) | V21 on E15, b1d32f0; V10 | open (rtl, tool) |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21 and, with signoff 1.6d on R26's database before its ECO route, in V25) | V21 on E15, b1d32f0; V10; V25, 4b684af | open (rtl, tool) |
 | Gate-level bench | pass from random starts | 24 of 24 runs on the synthesized and E15's final netlist; the four-state reset check finds no control output unknown on the final netlist | V21 on E15, b1d32f0; xcheck W6 | met |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | V21 on E15 (every check but bench, coverage and mutants, which V20 passed on the same RTL): 15 passed, among them rebuilt, equiv, lvs, drc, gatesim, crossings, grid, power and corners; open: slack (setup -0.7 ps at SS, hold -12.8 ps at FF), electrical (6 slew pins), rtl (tool); sdc, constrained, exceptions, clocks, routing, macros, ir, goals and record had not reported when it was stopped; no sign-off run of the current RTL yet | V21 on E15, V20, b1d32f0 | open |
 
@@ -263,9 +266,16 @@ Open (each sign-off miss has its row in `signoff/pending`):
   the ECO route at 8,691 s and 11,212 s), and a sign-off run of the
   final layout about three hours more. The detailed route before the
   ECO stage now makes one pass, since the ECO stage routes every net
-  again, which saves about 80 minutes.
-- The `rtl` check reports 601 registers on E15's final netlist (run
-  V21, the tool item tried again), 600 on E13's (V18), 601 on E10's
+  again, which saves about 80 minutes (R26: 4,304 s).
+- R26's ECO route (see above) did not end: 4 M3 spacing violations
+  stayed from pass 22, and the router writes their locations only when
+  it ends, so their cause is not known. The route now stops after pass
+  40 and prints the count left, which the swap step's database and
+  sign-off's routing and drc checks then carry, with the report naming
+  their nets.
+- The `rtl` check reports 601 registers on R26's database before its
+  ECO route (run V25, signoff 1.6d, the tool item tried again), 601 on
+  E15's final netlist (run V21), 600 on E13's (V18), 601 on E10's
   (V15) and R23's (V14), 600 on R22's and
   601 on the placed one. The same placed database with every SI pin put back
   on its D net passes 7 of 7 (run V10), as does the netlist before the
@@ -338,7 +348,8 @@ final layout (run V15), most of it in the constraint audit of each mode
 and in the routing check. `ROUTE_END_ITER` sets the last pass of the detailed
 route, counted from 0: 0 by default, a single pass whose wires the ECO
 stage's repair is timed on before its route of every net, and 64 for a
-route to no violation (run R25). Each stage
+route to no violation (run R25). `ECO_ROUTE_END_ITER` (40 by default)
+sets the last pass of the ECO stage's route. Each stage
 reruns when the content of its inputs changes, so a change of the RTL
 rebuilds every stage after synthesis.
 
