@@ -268,7 +268,9 @@ From then on the router alternated short passes over the guides with
 its stubborn-tile passes, which grew from under 5 minutes to 33.6
 minutes (pass 43, 3 h 6 min of CPU time) and 41.1 minutes (pass 46,
 3 h 38 min). The router writes the locations of its violations only when it
-ends, so their nets are not known:
+ends, so their nets are not known. ``check_placement`` finds no
+overlap or off-row cell in the ``late_shift`` database, so the route
+started from a legal placement:
 
 .. code-block:: text
 
