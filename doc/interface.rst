@@ -439,6 +439,11 @@ Between the fabric request port and the completer neighbor port, a write
 packet whose last beat is taken in an earlier cycle than a completion header
 is older than that completion, and a configuration write that changes a
 requester ID applies to the IDO completions taken in later cycles.
+A completion without RO is ordered only once every write packet taken in
+an earlier cycle has been split into TLPs, which can wait behind a read
+for room in the non-posted queue. An IDO completion taken while a
+configuration write taken in an earlier cycle has not executed is ordered
+as one without IDO.
 
 4.2 Where requests meet
 -----------------------
