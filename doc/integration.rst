@@ -327,10 +327,15 @@ run |layout_run|, the routed block after the ECO stage's repair, its
 route of every net and its threshold swaps. Sign-off run
 |signoff_run| measured its power and static drop, and run V21 judged
 its timing. What stays open is listed below. Every lane target of this
-document is met at SS and FF on that layout. The layout is of the RTL
-before its last change, commit ac22a2b, which changes when a completion
-waits behind a configuration write (Tully-TLP Interface Specification,
-section 4.1) and leaves the ports as they are.
+document is met at SS and FF on that layout.
+
+The layout is of the RTL of commit 9bf2a73, which has a fault that the
+current RTL (commit ac22a2b) mends. When a configuration write waits in
+the request path behind a read that has no non-posted credit, that
+layout holds every completion of the completer neighbor without RO
+until the credit returns, although the ordering rules of the Tully-TLP
+Interface Specification, section 4.1, let them pass. The ports are the
+same in both. No finished layout of the current RTL exists yet.
 
 ============== ==========================================================
 Item           State on the final layout
