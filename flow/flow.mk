@@ -16,11 +16,12 @@ ROUTE_THREADS   ?= 10
 # design more than the thread count (run R6: the first pass grew alike at
 # 14 and 10 threads).
 ECO_ROUTE_THREADS ?= 14
-# Last pass of the ECO stage's route. In run R26 four M3 spacing
-# violations stayed from pass 22 on, and the router's stubborn-tile passes
-# then grew to over half an hour each, so the route stops at pass 40
-# with what is left in reports/6_eco_drc.rpt.
-ECO_ROUTE_END_ITER ?= 40
+# Last pass of the ECO stage's route, counted from 0. Routes of every
+# net have ended in 8 passes (runs E10, E15), and in run R26 four M3
+# spacing violations stayed from pass 22 to pass 52 while the router's
+# stubborn-tile passes grew to over half an hour each. After pass 24 the
+# nets at each violation left are routed again (flow/eco_route.tcl).
+ECO_ROUTE_END_ITER ?= 24
 # Last pass of the detailed route, counted from 0. The ECO stage routes
 # every signal net again from its guide, so this route serves only the
 # extraction that the ECO repair reads. Its first pass puts in every

@@ -348,7 +348,7 @@ final layout (run V15), most of it in the constraint audit of each mode
 and in the routing check. `ROUTE_END_ITER` sets the last pass of the detailed
 route, counted from 0: 0 by default, a single pass whose wires the ECO
 stage's repair is timed on before its route of every net, and 64 for a
-route to no violation (run R25). `ECO_ROUTE_END_ITER` (40 by default)
+route to no violation (run R25). `ECO_ROUTE_END_ITER` (24 by default)
 sets the last pass of the ECO stage's route. Each stage
 reruns when the content of its inputs changes, so a change of the RTL
 rebuilds every stage after synthesis.
