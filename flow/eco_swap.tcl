@@ -18,7 +18,7 @@ source [file dirname [info script]]/net_names.tcl
 # 40 swaps). The swaps are therefore decided below and applied here, in
 # a session of its own without the global router.
 if {[info exists ::env(SWAP_LIST)]} {
-  read_db $build_dir/6_eco.odb
+  read_db $build_dir/6_eco_vias.odb
   set block [ord::get_db_block]
   set handle [open $::env(SWAP_LIST)]
   set swaps [split [string trim [read $handle]] \n]
@@ -51,7 +51,7 @@ if {[info exists ::env(SWAP_LIST)]} {
   exit
 }
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_eco_vias.odb
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]

@@ -83,6 +83,7 @@ $(eval $(call stamp,grt,$(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_wires.tcl
 $(eval $(call stamp,route,$(FLOW_DIR)/detailed_route.tcl $(FLOW_DIR)/trunk_sizing.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,eco,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,eco_route,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)))
+$(eval $(call stamp,eco_vias,$(FLOW_DIR)/eco_vias.tcl $(FLOW_DIR)/setup.tcl))
 $(eval $(call stamp,eco_swap,$(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC)))
 $(eval $(call stamp,eco_fix,$(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/clock_wires.tcl $(FLOW_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC),ROUTE_THREADS=$(ROUTE_THREADS)))
 $(eval $(call stamp,final,$(FLOW_DIR)/final.tcl $(FLOW_DIR)/net_names.tcl $(FLOW_DIR)/setup.tcl,FINAL_INPUT=$(FINAL_INPUT)))
@@ -169,8 +170,12 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_late_shift.odb $(STAMPS)/eco_route.
 	$(call timed,6_eco,env THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
 	  $(ECO_OPENROAD) -threads $(ECO_ROUTE_THREADS) $(FLOW_DIR)/eco_route.tcl)
 
+# Supply via stacks removed where the route left a violation beside one
+$(FLOW_BUILD)/6_eco_vias.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/eco_vias.md5
+	$(call timed,6_eco_vias,$(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_vias.tcl)
+
 # Threshold swaps on the routed database, which keep every wire
-$(FLOW_BUILD)/6_eco_swap.odb: $(FLOW_BUILD)/6_eco.odb $(STAMPS)/eco_swap.md5
+$(FLOW_BUILD)/6_eco_swap.odb: $(FLOW_BUILD)/6_eco_vias.odb $(STAMPS)/eco_swap.md5
 	$(call timed,6_eco_swap,$(ECO_OPENROAD) -threads $(THREADS) $(FLOW_DIR)/eco_swap.tcl)
 
 # Slew at SS and delay buffers for the hold misses that the route left,
