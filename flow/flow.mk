@@ -19,8 +19,9 @@ ECO_ROUTE_THREADS ?= 14
 # Last pass of the ECO stage's route, counted from 0. Routes of every
 # net have ended in 8 passes (runs E10, E15), and in run R26 four M3
 # spacing violations stayed from pass 22 to pass 52 while the router's
-# stubborn-tile passes grew to over half an hour each. After pass 24 the
-# nets at each violation left are routed again (flow/eco_route.tcl).
+# stubborn-tile passes grew to over half an hour each. The violations
+# left after pass 24 lie beside supply via stacks, which the next step
+# removes (flow/eco_vias.tcl).
 ECO_ROUTE_END_ITER ?= 24
 # Last pass of the detailed route, counted from 0. The ECO stage routes
 # every signal net again from its guide, so this route serves only the
