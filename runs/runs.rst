@@ -188,6 +188,9 @@ E17 2fa22e3 slew split, E15  +3.2   -         -      -        -      235 x 305 u
 R26 c5f16c3 rebuild, ECO     -0.4   -0.0004   +10.0  0        76,200 235 x 305 um  -
 V25 4b684af rtl, R26 pre-ECO -      -         -      -        -      -             -
 G20 4b684af CI, global       -      -         -      -        -      235 x 305 um  -
+S28 064175a synthesis, R27   -      -         -      -        -      26,226 um2    188,067
+P25 064175a placed (R27)     -32.0  -16.3     -      -        -      235 x 305 um  -
+R27 ff88cd4 rebuild, ECO rte -0.4   -0.0004   +10.0  0        4      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -279,6 +282,13 @@ Records:
 * V23 to V25, S27, P24, R26, E16, E17, G19 and G20, the configuration wait
   repair (finding R27), the ECO stage's late hold and slew steps, and the
   rebuild of the layout: 36_configuration_wait.rst
+* S28, P25 and R27, the rebuild of the layout on a new machine and the
+  ECO route's last violations beside supply via stacks:
+  37_supply_via_violations.rst
+
+R27 repeats R26's figures up to the ECO route, whose DRC count is that
+after its pass 24. The route of the nets at those 4 violations that
+followed in the same session left hundreds, so R27 has no final layout.
 
 R26's slack is its ECO setup step's own at SS, its hold the
 ``late_func`` step's at FF, both with the changed nets on placement

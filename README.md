@@ -10,9 +10,9 @@ each) to the link controller.
 
 ![Run E15's final layout, cells coloured by unit](runs/e15_final.png)
 
-The picture shows run E15, the current RTL after detailed routing, the
-ECO stage's repair and route, and fill, on a die of 239.17 x 313.20 um
-(north up). Dark grey
+The picture shows run E15, the final layout of the RTL of commit
+9bf2a73 after detailed routing, the ECO stage's repair and route, and
+fill, on a die of 239.17 x 313.20 um (north up). Dark grey
 boxes are the nine SRAM macros, light grey is fill, clock and fanout
 trees and top-level logic, and the colours mark the units:
 
@@ -32,33 +32,33 @@ the link controller's lanes from north to south: TX lane 0, TX lane 1,
 `lclk`, RX lane 0 and RX lane 1, each lane's clock pin in the middle of
 its 264 pins.
 
-The block is not signed off, and there is no layout of the current RTL
-yet. Commit ac22a2b changed the RTL for finding R27 of the design review
-(see "RTL freeze"): completions no longer wait for a configuration write.
-Run R26 rebuilds the layout from that RTL (see
-`runs/36_configuration_wait.rst`). It passed global route with no
-overflow and every repair step of the ECO stage. The ECO stage's route
-of every net kept 4 M3 spacing violations from its pass 22 on, and its
-later passes grew past half an hour each, so it was stopped in pass 53
-before it wrote a database. That route now stops after pass 40 (commit
-972b61c). The final layout of the current RTL, its hand-off and its
-sign-off are still to run.
+The block is not signed off, and no finished layout of the current RTL
+exists. The picture, the hand-off views in `handoff/`, the lane report,
+the pin order and the layout figures below come from run E15 (hand-off
+run W6), the final layout of the RTL of commit 9bf2a73. That RTL holds
+every completion of the completer neighbor without RO for as long as
+non-posted credit is withheld, when a configuration write waits in the
+intake behind a read that has no credit (finding R27 of the design
+review). The current RTL, commit ac22a2b, mends this, and the ports of
+the two are the same. Sign-off run V21 on E15 left three more items
+open: setup at SS (-0.7 ps at one endpoint), hold at FF (-12.8 ps at 11
+endpoints in `func` and 12 in `shift`) and 6 pins over the slew limit
+at SS. Its constraint audit (sdc, constrained, exceptions) and its
+clocks, routing, macros, ir, goals and record checks had not reported
+when it was stopped, about three hours in. Run V22 passed power and ir
+on E15 (2.00% on VDD, 1.89% on VSS).
 
-The layout figures below, the picture, the hand-off views in `handoff/`,
-the lane report, the pin order and the project's reports come from run
-E15 (hand-off run W6), the final layout of the previous RTL, that of
-commit 9bf2a73. Sign-off run V21 on E15 ran every check but bench,
-coverage and mutants. Its constraint audit (sdc, constrained,
-exceptions) and clocks, routing, macros, ir, goals and record checks had
-not reported when it was stopped, about three hours in; run V22 passed
-power and ir on E15 (2.00% on VDD, 1.89% on VSS). Of the checks that
-reported, lock, rebuilt, size, design, structure, equiv, lvs, drc,
-gatesim, crossings, placement, parasitics, corners, grid and power
-passed, and three are open: setup at SS (-0.7 ps at one endpoint) and
-hold at FF (-12.8 ps at 11 endpoints in `func` and 12 in `shift`), 6
-pins over the slew limit at SS, and the `rtl` tool item. The flow now
-has a fix for the causes of the hold and slew misses, which R26 is the
-first run of.
+Run R27 builds the layout of the current RTL (see
+`runs/37_supply_via_violations.rst`). It passes global route with no
+overflow and every repair step of the ECO stage, with hold at FF
+repaired to +10.0 ps in both modes and setup at SS to -0.4 ps on
+placement estimates of the changed nets. The ECO stage's route of every
+net ends after pass 24 with 4 M3 spacing violations, each between a
+signal wire and the M3 pad of a supply via stack in the north-east
+corner. The step after the route now removes the stack beside each such
+violation (`flow/eco_vias.tcl`), and has not yet run on that route. The
+swap step, the final layout, its hand-off and its sign-off are still to
+run.
 
 The current RTL passes all twelve bench runs, which hold fifteen tests,
 coverage and 29 of 30 drawn mutants (run V24, commit 56b4c60); the
@@ -136,8 +136,8 @@ Layout figures come from E15, the final layout of the previous RTL.
 | TX lane window | every bit stable 400 ps either side of `tx_ckN`; arrivals within 100 ps | setup slack at least 13.2 ps, hold at least 40.1 ps, spread at most 55.0 ps at SS; 45.6, 54.8 and 29.7 ps at FF; extracted on E15's final layout | lane report W6 on E15, b1d32f0 | met |
 | RX capture insertion and skew | 200 ps, 50 ps | at most 136.1 ps, skew at most 6.8 ps at SS; 79.1 ps, 7.5 ps at FF; setup and hold slack of the 264 capture paths at least 214.8 ps; extracted on E15's final layout | lane report W6 on E15, b1d32f0 | met |
 | `lclk` insertion and skew | 350 ps, 80 ps | 252.7 to 317.6 ps, skew 64.9 ps at SS; 167.4 to 223.8 ps, skew 56.4 ps at FF; extracted on E15's final layout | clock report W6 on E15, b1d32f0 | met |
-| Global route | no overflow | 0 on every layer, 2,405,851 um, setup at SS +0.3 ps on its estimate | R25, 31c3109 | met |
-| Detailed route | no violation | 0 after 8 passes (75,741, 12,612, 10,572, 458, 22, 6, 6, 0), 8,691 s, peak 25.4 GB at 10 threads; the ECO stage's route of every net: 0 after 8 passes (77,539 to 0), 11,212 s, 25.0 GB, no antenna violation; on the current RTL that route kept 4 M3 spacing violations from pass 22 to pass 52, and it was stopped in pass 53 without a database (94,291 after pass 0, 26.5 GB at 14 threads) | R25, 31c3109; E15, 415cf49; R26, 4b684af | met on the previous RTL; lvs and drc pass on E15 (V21); open on the current RTL |
+| Global route | no overflow | 0 on every layer, 2,363,534 um for the current RTL | R27, 064175a | met |
+| Detailed route | no violation | E15 (previous RTL): 0 after the ECO stage's route of every net (8 passes, 77,539 to 0, 11,212 s, 25.0 GB at 10 threads), no antenna violation; current RTL: the ECO route ends after pass 24 with 4 M3 spacing violations beside supply via stacks (94,291 after pass 0, about 1 h 36 min at 14 threads), which the supply via step is to remove | E15, 415cf49; R27, ff88cd4 | met on the previous RTL; lvs and drc pass on E15 (V21); open on the current RTL |
 | Slew and capacitance | library limits | 6 pins over the slew limit at SS, the worst `u_tag_allocator.sweep_index_q[4]` SI at 348.0 ps against 320 ps; no capacitance miss | V21 timing session on E15, b1d32f0 | open |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 for the grid; nothing above M7 in sign-off | V2, e542741 | met |
 | Static IR drop | at most 2.5% per rail | 2.00% on VDD (14.0 mV) and 1.89% on VSS (13.2 mV) on E15; estimates (SRAM power from their Liberty files plus the specification's figures, as sign-off counts it) | V22 on E15, b1d32f0 | met (estimate) |
@@ -219,37 +219,24 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 
+- No final layout of the current RTL: R27's ECO route ends with 4 M3
+  spacing violations beside supply via stacks, and the step that removes
+  those stacks, the swap step, the final layout, its hand-off and its
+  sign-off have not run on it.
 - Timing on E15 (V21): setup at SS is 0.7 ps short at
-  `u_tlp_packer.window_low[1][429]`, and hold at FF 12.8 ps short at 11
+  `u_tlp_packer.window_low[1][429]`, hold at FF 12.8 ps short at 11
   endpoints in `func` and 12 in `shift`, SRAM inputs of the PDAT2 macro
-  among them. 6 pins are over the slew limit at SS, the worst 348.0 ps
-  against 320 ps. The hold misses came from the ECO stage's setup step,
-  whose buffers took load off flops that also drive hold paths (the
-  PDAT2 path went from +25.8 to -12.8 ps), and the six slew pins are
-  loads of one buffer tree leaf whose wire the resizer's slew repair
-  underrates. The ECO stage now repairs hold in both modes after its
-  setup step, and buffers the loads that are still over 85% of the slew
-  limit after the resizer's repair (see
-  `runs/36_configuration_wait.rst`); R26 is the first layout with both.
+  among them, and 6 pins are over the slew limit at SS, the worst 348.0
+  ps against 320 ps. The ECO stage now repairs hold in both modes after
+  its setup step and buffers the loads that stay over 85% of the slew
+  limit after the resizer's repair, which R27 is the first run of to
+  reach its route.
 - V21's constraint audit, clocks, routing, macros, ir, goals and record
-  checks had not reported when it was stopped. Run V22 (`--only
-  power,ir`) measured E15's drop and power for the integration notes'
-  figures (W6). On the earlier layout E12 the clocks check passed 10 of
-  10 (V17).
-- The swap step sized one cell up under its routed wires on E15's ECO
-  route (AO21x1 to AO21x2, 54 nm wider), which the resizer's `vt_swap`
-  sequence allows. The step now takes such a change back, and E15 is
-  built so, at -0.7 ps of setup in the step's own timing at SS (+3.7 ps
-  with the change). Threshold swaps alone cannot recover that path.
+  checks had not reported on E15 when it was stopped.
 - `make eco-fix` (`flow/eco_fix.tcl`), the last slew and hold repair
-  with a route of the changed nets, is not part of the default flow:
-  its route stopped on a pin without an access point on E13 (DRT-1231),
-  and on E15 (run E16) its route cost as much as a full one. Its first
-  attempt stopped on DRT-1231 at an RX capture flop's SE pin after pin
-  access, and its retry of 58 nets took 63 minutes of pin access and 48
-  of a first pass over the whole die (262 violations) at 4 threads, and
-  was stopped in its second pass. The repair now sits in the ECO stage
-  before its route of every net.
+  with a route of the changed nets, is not part of the default flow or
+  of CI. It last ran at commit ac22a2b, on E15's database (run E16),
+  where its route was stopped in its second pass.
 - Static IR drop is counted with the SRAM power that sign-off adds:
   the locked `[power]` table is added to each macro's own Liberty power
   (2.82 mW each), so an NPH macro counts 5.82 mW where the
@@ -259,20 +246,13 @@ Open (each sign-off miss has its row in `signoff/pending`):
   and 18.3 and 20.5 ps early at FF against `lclk`'s mean (30 ps
   allowed, scan clock report W6 on E15), set by the ECO stage's leg
   step; this target is met.
-- Hold: the hold stage takes 11,688 `func` and 6,815 `shift` buffers
-  before global route (run R25).
-- Turnaround: on this machine the flow from synthesis to the final
-  layout took about 9 hours (R25 and E15, with the detailed route and
-  the ECO route at 8,691 s and 11,212 s), and a sign-off run of the
-  final layout about three hours more. The detailed route before the
-  ECO stage now makes one pass, since the ECO stage routes every net
-  again, which saves about 80 minutes (R26: 4,304 s).
-- R26's ECO route (see above) did not end: 4 M3 spacing violations
-  stayed from pass 22, and the router writes their locations only when
-  it ends, so their cause is not known. The route now stops after pass
-  40 and prints the count left, which the swap step's database and
-  sign-off's routing and drc checks then carry, with the report naming
-  their nets.
+- Hold: the hold stage takes 11,484 `func` and 2,571 `shift` buffers
+  before global route (run R27).
+- Turnaround: on a machine running nothing else, the flow from
+  synthesis to the ECO stage's route took 2 hours 21 minutes, and that
+  route about 1 hour 40 minutes at 14 threads (run R27). A sign-off run
+  of a final layout took about three hours on the earlier machine (run
+  V21).
 - The `rtl` check reports 601 registers on R26's database before its
   ECO route (run V25, signoff 1.6d, the tool item tried again), 601 on
   E15's final netlist (run V21), 600 on E13's (V18), 601 on E10's
@@ -322,7 +302,8 @@ repair), `make cts` (clock trees, setup repair at SS, hold repair at FF in
 both modes), `make grt`, `make route`, `make eco` (hold, scan clock leg,
 shift hold and setup repair on the routed database, then hold in both
 modes again, one step a session,
-a route of every signal net from its guide, then threshold swaps for
+a route of every signal net from its guide, removal of the supply via
+stacks beside the violations that the route leaves, then threshold swaps for
 setup and slew that keep every wire (a size change of the resizer is
 taken back); `make eco-fix` adds slew repair at
 SS, a delay buffer in front of each endpoint still under 3 ps of hold
