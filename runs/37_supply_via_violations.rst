@@ -13,9 +13,10 @@ builds the layout of commit ac22a2b's RTL again from synthesis
 064175a to the ECO stage's ``late_shift`` step and, for the ECO route,
 the route script of commit 18ecbd9 with the end pass of commit ff88cd4. The ECO route now writes its
 violations every 5 passes, which showed what R26's last 4 violations
-were. R27 has no final layout: the route of the nets at its violations,
-tried after the ECO route in the same session, spoiled the route before
-the database was written.
+were. R27 has no final layout: the route of the nets at those
+violations, tried after the ECO route in the same session, made
+hundreds of new ones and was stopped, so no database of the ECO route
+was written.
 
 Rebuild (S28, P25, R27)
 =======================
@@ -92,12 +93,12 @@ Route of the nets at the violations
 
 Commit 18ecbd9 routed again, in the same session, the 279 nets with a
 pin within 2 um of a violation left, with the wires of every other net
-kept and their guides cleared. That route made things worse, and the
-session went on to write its database with the result:
+kept and their guides cleared. That route made things worse, and it
+was stopped after its tenth pass, before the session wrote a database:
 
 .. code-block:: text
 
-   2598 936 761 573 548 521 463 449 449 ...
+   2598 936 761 573 548 521 463 449 449 442
 
 The 279 nets, some of them long, had to be routed among the kept wires
 of every other net, as in run E7, whose route of the ECO stage's changed
@@ -125,8 +126,7 @@ What did not run
 ================
 
 The ECO route has to run again from the ``late_shift`` database (about
-1 hour 45 minutes at 14 threads), since its database holds the spoiled
-route. The supply via step, the swap step, the final layout, the
+1 hour 40 minutes at 14 threads). The supply via step, the swap step, the final layout, the
 hand-off, the lane report and the sign-off run of R27 have not run. The
 step's own check and its effect on the static drop are therefore not
 yet seen on the real route.

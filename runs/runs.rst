@@ -288,7 +288,8 @@ Records:
 
 R27 repeats R26's figures up to the ECO route, whose DRC count is that
 after its pass 24. The route of the nets at those 4 violations that
-followed in the same session left hundreds, so R27 has no final layout.
+followed in the same session had 442 after its tenth pass and was
+stopped before a database was written, so R27 has no final layout.
 
 R26's slack is its ECO setup step's own at SS, its hold the
 ``late_func`` step's at FF, both with the changed nets on placement
