@@ -120,13 +120,26 @@ It was tried on the one-pass route's database, with its markers on M3
 at the strap pair at x 207.6 to 207.9 um: 16 stacks were removed for
 24 markers, and the M3 markers beside them were gone in the check that
 followed. The same database with all 118 markers of the corner stops
-the step.
+the step. With the 4 markers of R27's last report put in place of its
+own, the step ran whole:
+
+.. code-block:: text
+
+   router violations in the database: 4
+   VDD stack removed at (229.392, 299.407) for a violation on M3
+   VDD stack removed at (229.392, 298.867) for a violation on M3
+   VSS stack removed at (229.200, 298.597) for a violation on M3
+   VSS stack removed at (229.200, 299.137) for a violation on M3
+   supply shapes removed: 16; violations without a supply stack beside them: 0
+   violations at the changed places after the change: 0
+
+``check_power_grid`` then finds every shape of VDD and VSS connected.
 
 What did not run
 ================
 
 The ECO route has to run again from the ``late_shift`` database (about
 1 hour 40 minutes at 14 threads). The supply via step, the swap step, the final layout, the
-hand-off, the lane report and the sign-off run of R27 have not run. The
-step's own check and its effect on the static drop are therefore not
-yet seen on the real route.
+hand-off, the lane report and the sign-off run of R27 have not run, so
+the step is not yet seen on the route that it is for, and its effect
+on the static drop is not measured.
