@@ -195,10 +195,11 @@ Closed:
   the final layout at SS and FF (W6 on E15), with the trunk crossing
   the SRAMs on M6 once the global route holds back a tenth of M6 and M7
   (run T21).
-- Global routing with no overflow, a detailed route of the current RTL
-  to no violation in 8,691 s at 10 threads with a peak of 25.4 GB,
-  within the machine's 48 GB (run R25), and the ECO stage's route of
-  every net to no violation in 11,212 s and 25.0 GB (run E15).
+- Global routing with no overflow (runs R25 and R27), and, for the RTL
+  of commit 9bf2a73, a detailed route to no violation in 8,691 s at 10
+  threads with a peak of 25.4 GB, within the machine's 48 GB (run R25),
+  and the ECO stage's route of every net to no violation in 11,212 s
+  and 25.0 GB (run E15).
 - Sign-off of the final layout E15 in both modes at SS, TT and FF (run
   V21, see `runs/35_eco_route_and_signoff.rst`): lock, rebuilt, size,
   design, structure, equiv, lvs, drc, gate-level simulation on the
