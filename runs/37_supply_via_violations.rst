@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------
-   37_supply_via_violations.rst: runs S28, P25, R27
+   37_supply_via_violations.rst: runs S28, P25, R27, G21
    ----------------------------------------------------------------
 
-======================================================================
-Runs S28, P25, R27: Rebuild and the Violations beside Supply Vias
-======================================================================
+===========================================================================
+Runs S28, P25, R27, G21: Rebuild and the Violations beside Supply Vias
+===========================================================================
 
 R26's databases were lost with the machine that held them, so R27
 builds the layout of commit ac22a2b's RTL again from synthesis
@@ -143,3 +143,11 @@ The ECO route has to run again from the ``late_shift`` database (about
 hand-off, the lane report and the sign-off run of R27 have not run, so
 the step is not yet seen on the route that it is for, and its effect
 on the static drop is not measured.
+
+Continuous integration (G21)
+============================
+
+G21 is ``.ci/run`` with an empty HOME on a clean clone of commit
+2c16c5f. It passed in 1,163 s: bench 18 of 18, coverage, mutants (2 of
+2 items), the flow through global placement with its checks, the early
+sign-off run, the scan shift simulation and the four-state reset check.

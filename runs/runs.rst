@@ -191,6 +191,7 @@ G20 4b684af CI, global       -      -         -      -        -      235 x 305 u
 S28 064175a synthesis, R27   -      -         -      -        -      26,226 um2    188,067
 P25 064175a placed (R27)     -32.0  -16.3     -      -        -      235 x 305 um  -
 R27 ff88cd4 rebuild, ECO rte -0.4   -0.0004   +10.0  0        4      235 x 305 um  -
+G21 2c16c5f CI, global       -      -         -      -        -      235 x 305 um  -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -282,14 +283,18 @@ Records:
 * V23 to V25, S27, P24, R26, E16, E17, G19 and G20, the configuration wait
   repair (finding R27), the ECO stage's late hold and slew steps, and the
   rebuild of the layout: 36_configuration_wait.rst
-* S28, P25 and R27, the rebuild of the layout on a new machine and the
-  ECO route's last violations beside supply via stacks:
+* S28, P25, R27 and G21, the rebuild of the layout on a new machine and
+  the ECO route's last violations beside supply via stacks:
   37_supply_via_violations.rst
 
 R27 repeats R26's figures up to the ECO route, whose DRC count is that
 after its pass 24. The route of the nets at those 4 violations that
 followed in the same session had 442 after its tenth pass and was
-stopped before a database was written, so R27 has no final layout.
+stopped before a database was written, so R27 has no final layout. G21
+is ``.ci/run`` with an empty HOME on a clean clone of commit 2c16c5f:
+passed in 1,163 s (bench 18 of 18, coverage, mutants, the flow through
+global placement with its checks, the early sign-off run, the scan
+shift simulation and the four-state reset check).
 
 R26's slack is its ECO setup step's own at SS, its hold the
 ``late_func`` step's at FF, both with the changed nets on placement
