@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------
-   37_supply_via_violations.rst: runs S28, P25, R27, G21
+   37_supply_via_violations.rst: runs S28, P25, R27, G21, V26
    ----------------------------------------------------------------
 
-===========================================================================
-Runs S28, P25, R27, G21: Rebuild and the Violations beside Supply Vias
-===========================================================================
+================================================================================
+Runs S28, P25, R27, G21, V26: Rebuild and the Violations beside Supply Vias
+================================================================================
 
 R26's databases were lost with the machine that held them, so R27
 builds the layout of commit ac22a2b's RTL again from synthesis
@@ -151,3 +151,18 @@ G21 is ``.ci/run`` with an empty HOME on a clean clone of commit
 2c16c5f. It passed in 1,163 s: bench 18 of 18, coverage, mutants (2 of
 2 items), the flow through global placement with its checks, the early
 sign-off run, the scan shift simulation and the four-state reset check.
+
+The ``rtl`` check again (V26)
+=============================
+
+V26 ran the ``rtl`` check alone with signoff 1.6d on R27's
+``late_shift`` database, through a scratch copy of the configuration
+whose ``odb`` named that database. It reports what V25 did on R26's:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1229 s
+           fail registers: 601 of 42832 registers' next states differ from the RTL: u_fabric_intake.stored_total, rsp_id[0], rsp_id[10], rsp_id[11], rsp_id[12] and 596 more
+           note: compared only with scan_en = 0, test_mode = 0
+
+The tool item in ``signoff/pending`` stays, with this run added.

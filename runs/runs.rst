@@ -192,6 +192,7 @@ S28 064175a synthesis, R27   -      -         -      -        -      26,226 um2 
 P25 064175a placed (R27)     -32.0  -16.3     -      -        -      235 x 305 um  -
 R27 ff88cd4 rebuild, ECO rte -0.4   -0.0004   +10.0  0        4      235 x 305 um  -
 G21 2c16c5f CI, global       -      -         -      -        -      235 x 305 um  -
+V26 e4f257c rtl, R27 pre-ECO -      -         -      -        -      -             -
 === ======= ================ ====== ========= ====== ======== ====== ============= =========
 
 Records:
@@ -283,7 +284,7 @@ Records:
 * V23 to V25, S27, P24, R26, E16, E17, G19 and G20, the configuration wait
   repair (finding R27), the ECO stage's late hold and slew steps, and the
   rebuild of the layout: 36_configuration_wait.rst
-* S28, P25, R27 and G21, the rebuild of the layout on a new machine and
+* S28, P25, R27, G21 and V26, the rebuild of the layout on a new machine and
   the ECO route's last violations beside supply via stacks:
   37_supply_via_violations.rst
 

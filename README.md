@@ -146,7 +146,7 @@ Layout figures come from E15, the final layout of the previous RTL.
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; the survivor is listed under Open | V24, 56b4c60 | met |
 | Coverage | 90% lines and branches | 99.88% of lines, 99.38% of branches | V24, 56b4c60 | met; in CI |
 | Scan | 16 chains, 12 on `lclk`, 2 on each RX clock, none ending on a synchronizer | 16 chains of 1,379 to 3,072 flops; the shift simulation passes on the final database; crossings passes 10 of 10 on the final netlist | scan-sim W6 on E15; V21 on E15, b1d32f0 | met |
-| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21 and, with signoff 1.6d on R26's database before its ECO route, in V25) | V21 on E15, b1d32f0; V10; V25, 4b684af | open (rtl, tool) |
+| Equivalence, structure, crossings | pass | equiv 6 of 6, structure 7 of 7 and crossings 10 of 10 on E15's final netlist; rtl 5 of 6, 601 registers reported on the stitched netlist, 7 of 7 with the chains undone (tool item, tried again in V21 and, with signoff 1.6d on the databases of R26 and R27 before their ECO route, in V25 and V26) | V21 on E15, b1d32f0; V10; V25, 4b684af; V26, e4f257c | open (rtl, tool) |
 | Gate-level bench | pass from random starts | 24 of 24 runs on the synthesized and E15's final netlist; the four-state reset check finds no control output unknown on the final netlist | V21 on E15, b1d32f0; xcheck W6 | met |
 | Sign-off in `func` and `shift` | SIGNOFF PASS | V21 on E15 (every check but bench, coverage and mutants, which V20 passed on the same RTL): 15 passed, among them rebuilt, equiv, lvs, drc, gatesim, crossings, grid, power and corners; open: slack (setup -0.7 ps at SS, hold -12.8 ps at FF), electrical (6 slew pins), rtl (tool); sdc, constrained, exceptions, clocks, routing, macros, ir, goals and record had not reported when it was stopped; no sign-off run of the current RTL yet | V21 on E15, V20, b1d32f0 | open |
 
@@ -254,8 +254,9 @@ Open (each sign-off miss has its row in `signoff/pending`):
   route about 1 hour 40 minutes at 14 threads (run R27). A sign-off run
   of a final layout took about three hours on the earlier machine (run
   V21).
-- The `rtl` check reports 601 registers on R26's database before its
-  ECO route (run V25, signoff 1.6d, the tool item tried again), 601 on
+- The `rtl` check reports 601 registers on the databases of R27 and R26
+  before their ECO route (runs V26 and V25, signoff 1.6d, the tool item
+  tried again), 601 on
   E15's final netlist (run V21), 600 on E13's (V18), 601 on E10's
   (V15) and R23's (V14), 600 on R22's and
   601 on the placed one. The same placed database with every SI pin put back
